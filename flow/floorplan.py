@@ -16,12 +16,9 @@ import re
 UTILIZATION = 0.46
 ASPECT = 1.4
 CHANNEL = 60.0
-STRIP = 30.0
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
-# The strips to the die edge lie inside the core, under soft blockages, so
-# that buffers can stand next to the SRAM pins that face the edge. The core
-# itself starts a few sites and rows in from the die.
+# The core starts a few sites and rows in from the die.
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 2 * ROW_HEIGHT
 MET5_PITCH_NOMINAL = 27.2
@@ -104,47 +101,66 @@ def netlist_area(netlist, areas):
 
 
 # ==================================================================
-# Macro places for a given core
+# Macro places in the freeze outline
 # ==================================================================
 
-def layout(rows, aspect=ASPECT):
-    """Places the macros in a core of the given number of rows.
+# The outline is the one of the RTL freeze (2,574.16 x 1,838.72 um, 1.4:1,
+# derived from 46% utilization over the first floorplan's channels), which
+# the redesigned floorplan keeps.
+ROWS = 670
+EDGE_STRIP = 60.0
+EAST_STRIP = 30.0
+FACE = 30.0
+UPDATE_BAND = 180.0
 
-    The rows of macros keep a strip to the core's bottom, top and east
-    edges. The met5 pitch is chosen so that both rows, and the centre band,
-    start on strap lines counted from the south row.
+
+def layout(rows=ROWS, aspect=ASPECT):
+    """Places the macros in three rows with a band of cells between each
+    pair and a strip of cells along the north and south edges.
+
+    From south to north: the channel store and payload row (H0, H1, P,
+    pins of port 1 up), the datapath band, the residual row B (port 1 up),
+    the update band, the residual row A (mirrored, port 1 down) and the
+    north strip. Both ports of every macro face cells, the port-1 faces of
+    A and B face each other across the update band, and the residual rows
+    end at the east strip, leaving a west column of cells.
+
+    Row heights are multiples of the met5 pitch counted from the south row,
+    so that the straps cross every SRAM at the same heights.
     """
     residual_width, residual_height = MACRO_SIZE[RESIDUAL]
     payload_width = MACRO_SIZE[PAYLOAD][0]
 
     core_height = rows * ROW_HEIGHT
-    south_y = STRIP
-    rise = core_height - STRIP - residual_height - south_y
-    strap_count = max(1, round(rise / MET5_PITCH_NOMINAL))
-    pitch = snap_down(rise / strap_count, GRID_STEP)
-
     die_height = core_height + 2 * MARGIN_Y
     core_width = snap_down(aspect * die_height - 2 * MARGIN_X, SITE_WIDTH)
     die_width = core_width + 2 * MARGIN_X
 
-    north_y = south_y + strap_count * pitch
-    east_x = snap_down(core_width - STRIP - residual_width, SITE_WIDTH)
-    step = snap_up(residual_width + CHANNEL, SITE_WIDTH)
+    # The datapath band takes what the strips and the update band leave,
+    # rounded down to the pitch, and the north strip the rest.
+    south_y = EDGE_STRIP
+    bands = core_height - 2 * EDGE_STRIP - 3 * residual_height
+    datapath_band = bands - UPDATE_BAND
+    pitch = MET5_PITCH_NOMINAL
+    b_rise = math.floor((residual_height + datapath_band) / pitch + 1e-9)
+    b_y = south_y + b_rise * pitch
+    a_rise = math.floor((core_height - EDGE_STRIP - residual_height - b_y) / pitch + 1e-9)
+    a_y = b_y + a_rise * pitch
 
+    step = snap_up(residual_width + CHANNEL, SITE_WIDTH)
+    east_x = snap_down(core_width - EAST_STRIP - residual_width, SITE_WIDTH)
     places = {}
     for bank in range(3):
         x = east_x - (2 - bank) * step
-        places["A%d" % bank] = (x, north_y, "MX")
-        places["B%d" % bank] = (x, south_y, "R0")
+        places["A%d" % bank] = (x, a_y, "MX")
+        places["B%d" % bank] = (x, b_y, "R0")
 
-    band_middle = (south_y + residual_height + north_y) / 2
-    centre_y = south_y + round((band_middle - residual_height / 2 - south_y) / pitch) * pitch
-    payload_x = snap_down(core_width - STRIP - payload_width, SITE_WIDTH)
+    payload_x = snap_down(core_width - EAST_STRIP - payload_width, SITE_WIDTH)
     h1_x = payload_x - snap_up(residual_width + CHANNEL, SITE_WIDTH)
     h0_x = h1_x - step
-    places["P"] = (payload_x, centre_y, "R0")
-    places["H1"] = (h1_x, centre_y, "R0")
-    places["H0"] = (h0_x, centre_y, "R0")
+    places["P"] = (payload_x, south_y, "R0")
+    places["H1"] = (h1_x, south_y, "R0")
+    places["H0"] = (h0_x, south_y, "R0")
 
     return {
         "rows": rows,
@@ -155,6 +171,12 @@ def layout(rows, aspect=ASPECT):
         "met5_pitch": pitch,
         "met5_offset": (south_y % pitch) + pitch / 2,
         "places": places,
+        "bands": {
+            "south strip": (0.0, south_y),
+            "datapath band": (south_y + residual_height, b_y),
+            "update band": (b_y + residual_height, a_y),
+            "north strip": (a_y + residual_height, core_height),
+        },
     }
 
 
@@ -165,21 +187,21 @@ def macro_box(role, place):
 
 
 def channel_boxes(plan):
-    """Each macro grows by a channel on every side that faces the core, and
-    by the strip on a side that faces the die edge. Facing macros share the
-    one channel between them, while a channel that faces cells belongs to
-    its own macro."""
+    """Each macro grows by FACE on every side, and up to the core edge where
+    it stands within FACE of it. The gaps between the macros of a row are
+    twice FACE wide, so they are covered whole; along the bands and strips
+    the cells may come to FACE from the pins."""
     width = plan["core_width"]
     height = plan["core_height"]
-    reach = STRIP + 1.0
+    reach = FACE + 1.0
     boxes = {}
     for role, place in plan["places"].items():
         x0, y0, x1, y1 = macro_box(role, place)
         boxes[role] = (
-            0.0 if x0 <= reach else x0 - CHANNEL,
-            0.0 if y0 <= reach else y0 - CHANNEL,
-            width if width - x1 <= reach else x1 + CHANNEL,
-            height if height - y1 <= reach else y1 + CHANNEL,
+            0.0 if x0 <= reach else x0 - FACE,
+            0.0 if y0 <= reach else y0 - FACE,
+            width if width - x1 <= reach else x1 + FACE,
+            height if height - y1 <= reach else y1 + FACE,
         )
     return boxes
 
@@ -202,25 +224,10 @@ def free_area(plan):
     return core - union_area(list(channel_boxes(plan).values()))
 
 
-def fits(plan):
-    """The centre band must hold its macros with a channel above and below."""
-    residual_height = MACRO_SIZE[RESIDUAL][1]
-    band = plan["places"]["A0"][1] - plan["places"]["B0"][1] - residual_height
-    return band >= residual_height + 2 * CHANNEL and plan["places"]["H0"][0] >= CHANNEL
-
-
-# ==================================================================
-# Solve for the outline
-# ==================================================================
-
 def solve(std_area, utilization):
-    """Smallest core whose utilization does not exceed the target."""
-    rows = 1
-    while True:
-        plan = layout(rows)
-        if fits(plan) and std_area / free_area(plan) <= utilization:
-            return plan
-        rows += 1
+    """The freeze outline, kept. The utilization target is reported
+    against it and not used to size the core."""
+    return layout(ROWS)
 
 
 # ==================================================================
@@ -229,16 +236,17 @@ def solve(std_area, utilization):
 
 def pin_regions(plan):
     residual_height = MACRO_SIZE[RESIDUAL][1]
-    payload_height = MACRO_SIZE[PAYLOAD][1]
-    band_low = MARGIN_Y + plan["places"]["B0"][1] + residual_height + CHANNEL
-    band_high = MARGIN_Y + plan["places"]["A0"][1] - CHANNEL
-    payload_low = MARGIN_Y + plan["places"]["P"][1] - CHANNEL
-    payload_high = MARGIN_Y + plan["places"]["P"][1] + payload_height + CHANNEL
-    south_end = MARGIN_X + plan["places"]["B0"][0]
+    datapath_low, datapath_high = plan["bands"]["datapath band"]
+    update_low, update_high = plan["bands"]["update band"]
+    south_end = MARGIN_X + plan["places"]["H0"][0]
+    datapath_middle = MARGIN_Y + (datapath_low + datapath_high) / 2
     return {
-        "front_end": ("left", band_low, band_high),
-        "llr_link": ("right", payload_high, band_high),
-        "payload_link": ("right", band_low, payload_low),
+        # fill writes reach port 0 of row B in the datapath band and of
+        # row A round the west end of the update band
+        "front_end": ("left", MARGIN_Y + datapath_low, MARGIN_Y + update_high),
+        # both FEC links in the datapath band, next to fec_link and P
+        "llr_link": ("right", datapath_middle, MARGIN_Y + datapath_high - FACE),
+        "payload_link": ("right", MARGIN_Y + datapath_low + FACE, datapath_middle),
         "south": ("bottom", MARGIN_X + 40.0, south_end),
         "corner": ("bottom", MARGIN_X, MARGIN_X + 30.0),
     }
@@ -279,6 +287,13 @@ def tcl_output(plan, regions, path):
             % (role, box[0] + MARGIN_X, box[1] + MARGIN_Y, box[2] + MARGIN_X, box[3] + MARGIN_Y)
         )
     lines.append("}")
+    lines.append("")
+    lines.append("set bands {")
+    for name, (low, high) in plan["bands"].items():
+        lines.append("  {%-14s %9.3f %9.3f}" % ("{%s}" % name, low + MARGIN_Y, high + MARGIN_Y))
+    lines.append("}")
+    west_end = min(place[0] for place in plan["places"].values()) + MARGIN_X - FACE
+    lines.append("set west_end %.3f" % west_end)
     lines.append("")
     lines.append("set pin_regions {")
     for name, (edge, begin, end) in regions.items():
@@ -344,7 +359,10 @@ def main():
         "free_area": free,
         "core_x": MARGIN_X,
         "core_y": MARGIN_Y,
-        "strip": STRIP,
+        "strip": EAST_STRIP,
+        "edge_strip": EDGE_STRIP,
+        "face": FACE,
+        "bands": plan["bands"],
         "channel": CHANNEL,
         "aspect": ASPECT,
         "die_width": plan["die_width"],

@@ -23,7 +23,7 @@ initialize_floorplan \
                    [expr {$core_y + $core_height}]] \
   -site unithd
 source $platform/make_tracks.tcl
-set_routing_layers -signal met1-met5 -clock met3-met5
+set_routing_layers -signal met1-met5 -clock met4-met5
 
 # ==================================================================
 # Macros

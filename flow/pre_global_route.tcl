@@ -3,8 +3,8 @@
 # Routing layers and capacity adjustments
 # ------------------------------------------------------------------
 
-# Clocks stay on met3 and met4, where the trunk rule was written
-set_routing_layers -signal met1-met5 -clock met3-met4
+# Clocks take met4 and met5, whose capacitance per um is the lowest
+set_routing_layers -signal met1-met5 -clock met4-met5
 
 # The 60 um gaps in the middle macro row carry every wire between the
 # north and south bands and face the port pins of H0, H1 and P. The

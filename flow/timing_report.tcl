@@ -21,7 +21,7 @@ if {[info exists ::env(REPORT_SPEF_SS)]} {
   read_spef -corner ss $::env(REPORT_SPEF_SS)
   read_spef -corner ff $::env(REPORT_SPEF_FF)
 } elseif {$::env(REPORT_ROUTES) eq "global"} {
-  set_routing_layers -signal met1-met5 -clock met3-met4
+  set_routing_layers -signal met1-met5 -clock met4-met5
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

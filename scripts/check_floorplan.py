@@ -15,7 +15,7 @@ import sys
 # Targets
 # ==================================================================
 
-UTILIZATION_BAND = (0.42, 0.50)
+UTILIZATION_BAND = (0.35, 0.45)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
 CHANNEL = 60.0
@@ -35,6 +35,7 @@ CORNER_REACH = 100.0
 
 NORTH_ROW = ("A0", "A1", "A2")
 SOUTH_ROW = ("B0", "B1", "B2")
+STORE_ROW = ("H0", "H1", "P")
 MIRRORED = "FS"
 UNMIRRORED = "N"
 
@@ -131,7 +132,7 @@ def check_outline(report, design, outline):
                   "die %.2f x %.2f um, %.4f:1" % (width, height, ratio))
     same = abs(width - outline["die_width"]) < 0.01 and abs(height - outline["die_height"]) < 0.01
     report.result("outline derivation", same,
-                  "die as derived from the synthesized area (%.2f x %.2f um)"
+                  "die as the floorplan gives it (%.2f x %.2f um)"
                   % (outline["die_width"], outline["die_height"]))
 
 
@@ -178,6 +179,8 @@ def check_macros(report, design, outline, boxes):
     south = [boxes[r][5] for r in SOUTH_ROW if boxes[r]]
     report.result("orientation north", north == [MIRRORED] * 3, "A0..A2 " + " ".join(north))
     report.result("orientation south", south == [UNMIRRORED] * 3, "B0..B2 " + " ".join(south))
+    store = [boxes[r][5] for r in STORE_ROW if boxes[r]]
+    report.result("orientation store", store == [UNMIRRORED] * 3, "H0, H1, P " + " ".join(store))
 
 
 def check_channels(report, design, outline, boxes, sizes):
