@@ -30,54 +30,20 @@ foreach name {u_fe_clk_mux.u_cell u_mac_clk_mux.u_cell} {
   lappend mux_pins [[$block findInst $name] findITerm A1]
 }
 
-# Nets with a pin within reach (um) of the given pin, so that no move
-# hangs a long wire on the trunk
-proc nets_near {iterm nets reach} {
-  lassign [location $iterm] x y
-  set found {}
-  foreach net $nets {
-    foreach other [$net getITerms] {
-      lassign [location $other] other_x other_y
-      if {abs($x - $other_x) + abs($y - $other_y) <= $reach} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # ==================================================================
 # Branch balance
 # ==================================================================
 
-# Each tap buffer and clock gate heads a domain of flops. The leaf trees
-# differ by up to four levels, and moves that hang more load on a shared
-# net shift every domain behind it, so the balance works in measured
-# passes: a late domain moves one level up the tree where that net passes
-# within 0.8 mm, then early domains get delay cells ahead of their clock
-# pin, and a second pass corrects the count.
-set reach       800.0
-set late_limit  0.30
+# Each leaf buffer and clock gate heads a domain of flops. Domains far
+# ahead of the latest get delay cells, with a second pass to correct the
+# count. Late domains stay where they are: moved up the tree they loaded
+# the distribution nets and came out later still.
 set step_master sky130_fd_sc_hd__clkbuf_4
 set step        0.30
 
 set domains [clock_domains]
-set target [mean_arrival [all_flops]]
 report_domains before $domains
-puts [format "clock tree: flop mean at ss %.3f ns" $target]
-
-begin_edit
-foreach {clock_pin pins} $domains {
-  if {[mean_arrival $pins] > $target + $late_limit} {
-    set upper [driver_input [$clock_pin getNet]]
-    if {$upper ne "" && [llength [nets_near $clock_pin [list $upper] $reach]] > 0} {
-      $clock_pin disconnect
-      $clock_pin connect $upper
-    }
-  }
-}
-end_edit
+puts [format "clock tree: flop mean at ss %.3f ns" [mean_arrival [all_flops]]]
 
 trim_domains $domains $step_master $step clock_step
 trim_domains $domains $step_master $step clock_step
@@ -137,10 +103,10 @@ trim_test_taps $step_master $step test_delay
 # Macro offset S1
 # ==================================================================
 
-# Each macro clock pin aims within 0.08 ns of -0.4 ns at ss, 0.1 ns
-# earlier than the written -0.3 ns, because extraction put the macro pins
+# Each macro clock pin aims within 0.08 ns of +0.2 ns at ss, 0.1 ns
+# earlier than the written +0.3 ns, because extraction put the macro pins
 # 0.1 to 0.2 ns later against the flops than the global-route estimate.
-trim_macros -0.40 0.08 sky130_fd_sc_hd__clkbuf_2 macro_delay 3
+trim_macros 0.20 0.08 sky130_fd_sc_hd__clkbuf_2 macro_delay 3
 
 # ==================================================================
 # Result

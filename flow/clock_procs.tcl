@@ -196,24 +196,15 @@ proc delay_pin {iterm master prefix} {
   $iterm connect $delay_net
 }
 
-# Tap buffers and clock gates, each with the flops of its domain
+# Leaf buffers and clock gates, each with the flops of its domain
 proc clock_domains {} {
   global block
   set domains {}
-  foreach net [$block getNets] {
-    if {[regexp {^clk_(north|south|east|west)_([0-9]+)_out$} [$net getName] -> branch index]} {
-      if {![info exists last($branch)] || $index > $last($branch)} {
-        set last($branch) $index
-        set tap($branch) $net
-      }
-    }
-  }
-  foreach branch [lsort [array names tap]] {
-    set buffer [[$tap($branch) getFirstOutput] getInst]
-    lappend domains [$buffer findITerm A] [flop_pins [tree_sinks $tap($branch)]]
-  }
   foreach inst [$block getInsts] {
-    if {[string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match "clk_leaf_*" [$inst getName]]} {
+      lappend domains [$inst findITerm A] [flop_pins [tree_sinks [[$inst findITerm X] getNet]]]
+    } elseif {[string match "*sdlclkp*" $master]} {
       lappend domains [$inst findITerm CLK] [flop_pins [tree_sinks [[$inst findITerm GCLK] getNet]]]
     }
   }
@@ -222,18 +213,30 @@ proc clock_domains {} {
 
 proc report_domains {label domains} {
   foreach {clock_pin pins} $domains {
+    if {[llength $pins] == 0} {
+      continue
+    }
     puts [format "clock tree: %-8s %-36s %5d flops, mean %6.3f ns" $label [pin_name $clock_pin] \
       [llength $pins] [mean_arrival $pins]]
   }
 }
 
-# Delay cells of about step ns ahead of each domain that arrives early
-# against the flop mean. The aim is a little above the mean, since late
-# domains stay where they are.
+# Delay cells of about step ns ahead of each domain that arrives over
+# half a step before the latest domain less 0.35 ns, which keeps the
+# registers' skew under 0.7 ns without raising the insertion delay.
 proc trim_domains {domains master step prefix} {
-  set target [expr {[mean_arrival [all_flops]] + 0.1}]
+  set means {}
+  foreach {clock_pin pins} $domains {
+    if {[llength $pins] > 0} {
+      lappend means [mean_arrival $pins]
+    }
+  }
+  set target [expr {[tcl::mathfunc::max {*}$means] - 0.35}]
   begin_edit
   foreach {clock_pin pins} $domains {
+    if {[llength $pins] == 0} {
+      continue
+    }
     set gap [expr {$target - [mean_arrival $pins]}]
     if {$gap < $step / 2} {
       continue
@@ -264,7 +267,7 @@ proc trim_macros {aim window master prefix rounds} {
       set offset [expr {[pin_arrival [pin_name $iterm]] - $flop_mean}]
       if {$offset > $aim + $window} {
         set upper [driver_input [$iterm getNet]]
-        if {$upper eq "" || [regexp {^clk_(trunk|hub|north|south|east|west)_} [$upper getName]]} {
+        if {$upper eq "" || [regexp {^clk_(root|hub)_} [$upper getName]]} {
           continue
         }
         $iterm disconnect
@@ -308,7 +311,7 @@ proc tree_nets_near {iterm reach} {
 # Clock cells placed by the flow rather than the tree builder, which later
 # repairs must keep as they are
 proc hand_placed_cells {} {
-  get_cells -quiet {clk_trunk_* clk_hub_* clk_north_* clk_south_* clk_east_* clk_west_* \
+  get_cells -quiet {clk_root_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
     u_fe_clk_mux_tap u_mac_clk_mux_tap}
 }

@@ -70,6 +70,82 @@ foreach corner {ss ff} {
 }
 
 # ==================================================================
+# Latest register at ss
+# ==================================================================
+
+# The clock path of the latest clk_core register, stage by stage: the
+# cell, the length of the net it drives (routed, or half the perimeter of
+# its pins before routing), and the delay of the cell and of the wire.
+proc clock_arrival {pin corner} {
+  set found [arrivals $pin $corner]
+  expr {[dict exists $found clk_core] ? [dict get $found clk_core] : ""}
+}
+
+proc net_length {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    return [expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  set box [$net getTermBBox]
+  expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set latest ""
+set latest_time -1.0
+foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+  if {[string match "*sdlclkp*" [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set time [clock_arrival [get_full_name $pin] ss]
+  if {$time ne "" && $time > $latest_time} {
+    set latest [get_full_name $pin]
+    set latest_time $time
+  }
+}
+set stages {}
+set iterm [[ord::get_db_block] findITerm $latest]
+while {1} {
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    break
+  }
+  set inst [$driver getInst]
+  set output [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+  set input_iterm ""
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+      set input_iterm $other
+    }
+  }
+  if {$input_iterm eq ""} {
+    foreach name {A CLK A0 A1} {
+      set other [$inst findITerm $name]
+      if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+        set input_iterm $other
+        break
+      }
+    }
+  }
+  set load_time [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ss]
+  set out_time [clock_arrival $output ss]
+  set in_time [clock_arrival [$inst getName]/[[$input_iterm getMTerm] getName] ss]
+  set stages [linsert $stages 0 [format "  %-40s %-28s %7.1f um  cell %6.3f ns  wire %6.3f ns  at %6.3f ns" \
+    [$inst getName] [[$inst getMaster] getName] [net_length $net] [expr {$out_time - $in_time}] \
+    [expr {$load_time - $out_time}] $load_time]]
+  set iterm $input_iterm
+}
+puts $summary [format "%-6s ss  latest clk_core register %s at %.3f ns" $mode $latest $latest_time]
+foreach line $stages {
+  puts $summary "$mode $line"
+}
+
+# ==================================================================
 # Hold buffers
 # ==================================================================
 
