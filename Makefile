@@ -32,7 +32,7 @@ endef
 .PHONY: all views synth synth-units floorplan gplace place picture early eq \
         check-floorplan check-floorplan-fails model-test sim bench-signoff ci \
         versions clean FORCE cts route final gds views-handoff picture-routed \
-        signoff signoff-timing eco
+        signoff signoff-timing eco check-handoff check-handoff-fails pin-table
 
 all: place
 
@@ -303,15 +303,17 @@ SRAM_GDS  := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 KIT_LEFS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
              $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
-# The technology file is a run-time copy in build/gds with absolute LEF paths
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds_merge.py $(SRAM_LEFS)
+# The technology file is a run-time copy in build/gds with absolute LEF
+# paths. Any stage with a DEF can be merged, so that the hand-off views
+# can be tried before the final database exists.
+$(RESULTS)/%.gds: $(RESULTS)/%.def flow/gds_merge.py $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/gds
 	klayout -zz -r flow/gds_merge.py -rd def=$(abspath $<) -rd out=$(abspath $@) \
 	  -rd platform_lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd run_lyt=$(abspath $(BUILD)/gds/sky130hd.lyt) \
 	  -rd lefs="$(KIT_LEFS) $(abspath $(SRAM_LEFS))" -rd gds="$(KIT_GDS) $(SRAM_GDS)" \
-	  > $(BUILD)/gds/log 2>&1 || { tail -20 $(BUILD)/gds/log; exit 1; }
-	tail -2 $(BUILD)/gds/log
+	  > $(BUILD)/gds/$*.log 2>&1 || { tail -20 $(BUILD)/gds/$*.log; exit 1; }
+	tail -2 $(BUILD)/gds/$*.log
 
 gds: $(RESULTS)/final.gds
 
@@ -319,31 +321,115 @@ gds: $(RESULTS)/final.gds
 # and both modes' constraints. The timing views are written from copies of
 # the SDC without set_driving_cell, which would count the port driver into
 # every arc.
-HANDOFF   := $(BUILD)/handoff
-CORNERS   := ss tt ff
+#
+# HANDOFF_STAGE names another database for a trial. Only the routed block
+# has parasitics, so a trial on an earlier stage has no SPEF, and it takes
+# the stage's netlist where the stage wrote one, else the synthesized one.
+HANDOFF_STAGE   ?= final
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_DB      := $(RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_ROUTED  := $(filter final,$(HANDOFF_STAGE))
+HANDOFF_NETLIST ?= $(if $(HANDOFF_ROUTED),$(RESULTS)/final.v,$(firstword $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v) $(RESULTS)/1_synth.v))
+HANDOFF_STAMP   := $(BUILD)/views_handoff/stage.sha256
+HANDOFF_RECORDS := $(BUILD)/views_handoff/made_by
+CORNERS         := ss tt ff
+LIB_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+HANDOFF_SPEFS := $(if $(HANDOFF_ROUTED),$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef))
+HANDOFF_LIBS  := $(foreach corner,$(LIB_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
+                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+
+# made_by: $(1) the command that wrote the target, kept for the manifest
+made_by = @mkdir -p $(HANDOFF_RECORDS); printf '%s\n' '$@' '$(1)' > $(HANDOFF_RECORDS)/$(@F)
+
+# corner_spef: $(1) Liberty corner, gives its delivered SPEF if any
+corner_spef = $(filter %.$(firstword $(subst _, ,$(1))).spef,$(HANDOFF_SPEFS))
+
+spef_note = $(if $(call corner_spef,$(1)),with $(notdir $(call corner_spef,$(1))),without parasitics)
+
+# mode_sdc: $(1) mode, gives its constraints
+mode_sdc = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+
+# Every view is written again when the stage or its database changes
+$(HANDOFF_STAMP): $(HANDOFF_DB) FORCE
+	$(call content_stamp,$(HANDOFF_DB),$(HANDOFF_STAGE))
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call made_by,cp $< (merged from $(HANDOFF_STAGE).def by flow/gds_merge.py))
+
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_NETLIST) $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call made_by,cp $<)
+
+$(HANDOFF_SPEFS): $(HANDOFF)/$(DESIGN).%.spef: $(RESULTS)/final.%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call made_by,cp $< (extracted by flow/extract.tcl))
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_STAMP) flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(BUILD)/views_handoff
+	$(call run_layout,flow/abstract.tcl,$(BUILD)/views_handoff/abstract.log,$(call LAYOUT_ENV,views_handoff) \
+	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_OUT=$(abspath $@))
+	$(call made_by,flow/abstract.tcl on $(HANDOFF_STAGE).odb (write_abstract_lef))
 
 $(BUILD)/views_handoff/func_nodrive.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	sed -e '/^ *set_driving_cell/d' $< > $@
 
-$(HANDOFF)/timing.done: $(foreach corner,$(CORNERS),$(RESULTS)/final.$(corner).spef) \
-                        flow/views.tcl $(BUILD)/views_handoff/func_nodrive.sdc
-	@mkdir -p $(HANDOFF)
-	$(foreach corner,$(CORNERS),$(call run_layout,flow/views.tcl,$(BUILD)/views_handoff/$(corner).log,\
-	  $(call LAYOUT_ENV,views_handoff) VIEW_CORNER=$(corner) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	  VIEW_SDC=$(abspath $(BUILD)/views_handoff/func_nodrive.sdc));)
-	touch $@
+$(HANDOFF_LIBS): $(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) flow/views.tcl \
+                 $(BUILD)/views_handoff/func_nodrive.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/views.tcl,$(BUILD)/views_handoff/$*.log,$(call LAYOUT_ENV,views_handoff) \
+	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_CORNER=$* VIEW_OUT=$(abspath $@) \
+	  VIEW_SDC=$(abspath $(BUILD)/views_handoff/func_nodrive.sdc) VIEW_SPEF=$(abspath $(call corner_spef,$*)))
+	$(call made_by,flow/views.tcl on $(HANDOFF_STAGE).odb at $* (write_timing_model) $(call spef_note,$*))
 
-views-handoff: $(RESULTS)/final.gds $(RESULTS)/final.v $(HANDOFF)/timing.done \
-               $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
-	$(foreach corner,$(CORNERS),cp $(RESULTS)/final.$(corner).spef $(HANDOFF)/$(DESIGN).$(corner).spef;)
-	ls -l $(HANDOFF)
+# Both modes are written resolved, with no helper file left to source
+$(HANDOFF)/func.sdc: $(SDC_FUNC)
+$(HANDOFF)/shift.sdc: $(SDC_SHIFT)
+$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) flow/views_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/views_sdc.tcl,$(BUILD)/views_handoff/sdc_$*.log,$(call LAYOUT_ENV,views_handoff) \
+	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE_SDC=$(abspath $(call mode_sdc,$*)) VIEW_OUT=$(abspath $@))
+	$(call made_by,flow/views_sdc.tcl on $(HANDOFF_STAGE).odb with $(call mode_sdc,$*) (write_sdc))
+
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(if $(HANDOFF_ROUTED),,--no-spef) --dir
+
+views-handoff: $(HANDOFF_VIEWS)
+	python3 scripts/views_manifest.py --records $(HANDOFF_RECORDS) --database $(HANDOFF_DB) \
+	  --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) $(HANDOFF)
+
+# The same check on the views present, without writing them again
+check-handoff:
+	$(HANDOFF_CHECK) $(HANDOFF)
+
+# Each broken copy carries one defect, and the check must fail on it
+# with the finding that the defect names
+HANDOFF_DEFECTS := empty-view sdc-source sdc-path missing-port pin-edge no-obs no-supply no-cell no-arcs
+
+check-handoff-fails: views-handoff
+	@mkdir -p $(BUILD)/check
+	@for defect in $(HANDOFF_DEFECTS); do \
+	  copy=$(BUILD)/check/handoff_$$defect; \
+	  finding=$$(python3 tests/cases/handoff/broken_views.py $(HANDOFF) $$copy $$defect) || exit 1; \
+	  if $(HANDOFF_CHECK) $$copy > $$copy.log 2>&1; then \
+	    echo "$$defect: check passed the broken copy"; exit 1; fi; \
+	  grep -E "^FAIL +$$finding( |$$)" $$copy.log || { echo "$$defect: no $$finding finding"; cat $$copy.log; exit 1; }; \
+	done; \
+	echo "check-handoff failed on all $(words $(HANDOFF_DEFECTS)) broken copies"
+
+# Pin table of the final DEF for the documents
+PIN_DEF   ?= $(RESULTS)/final.def
+PIN_TABLE ?= doc/pins_table.rst
+
+pin-table: $(PIN_DEF) scripts/pin_table.py
+	@mkdir -p $(dir $(PIN_TABLE))
+	python3 scripts/pin_table.py --def $(PIN_DEF) --out $(PIN_TABLE)
 
 # ==================================================================
 # Picture, early sign-off, floorplan check, equivalence

@@ -47,6 +47,8 @@ stage written) and the netlist checks the matching netlist. ``OWN_DB`` and
 ``make own-checks-fails`` builds each bad input of section 9 and requires
 its check to fail on it. The bad inputs are made from the current database
 or netlist by the scripts in ``tests/cases/``, so they follow the design.
+``make check-handoff-fails`` does the same for the check of the hand-off
+views (integration notes, section 2) on the views in ``build/handoff/``.
 
 The simulator and the router commands behind these targets are set in
 ``tools/tools.mk``.
@@ -207,6 +209,11 @@ Target              Bad input                                       Result
                     tied low                                        the netlist walk still found it whole
 ``xcheck``          ``xcheck/unknown_output.py``: fec_pl_ready      fec_pl_ready unknown in every sample
                     driven with 1'bx
+``check-handoff``   ``handoff/broken_views.py``: nine copies of     each copy failed with the finding of its
+                    the views, each with one defect (empty          defect, such as ``fe_valid on east, not west``
+                    netlist, ``source`` or a path in an SDC, a      (views of ``2_floorplan``)
+                    missing or moved pin, no met3 obstruction, no
+                    VSS, no cell, no arcs)
 ==================  ==============================================  ================================================
 
 10 Results

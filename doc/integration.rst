@@ -40,13 +40,32 @@ View                                  Content
                                       ff_n40C_1v95, one written per session
 ``pampero_sic.v``                     final netlist with scan
 ``pampero_sic.<ss|tt|ff>.spef``       extracted parasitics per corner
-``func.sdc``, ``shift.sdc``           constraints of both modes
+``func.sdc``, ``shift.sdc``           constraints of both modes, resolved
+``MANIFEST.txt``                      size of each view and the rule that wrote it
 ====================================  ==============================================
 
 The timing models are written from a copy of the functional constraints
 without ``set_driving_cell``, so the parent's own drivers are not counted
 twice. The SRAMs have a typical Liberty view only, so every timing figure
-that passes through them is an estimate.
+that passes through them is an estimate, and each Liberty file says so in
+its first line.
+
+The project's constraints source a helper of the sign-off installation
+that computes the port budgets against the mean clock arrival. The
+delivered SDC files are therefore written by the timer after it has read
+the final database and the mode's constraints. They hold plain commands
+only, with the port delays referenced to a register clock pin of the
+block, and no ``source`` and no file path. The derates on the renamed ff
+copy of the SRAM views are left out, since the original library name
+covers the same cells.
+
+``make views-handoff`` ends with ``scripts/check_handoff.py``, which fails
+when a view is missing or empty, when an SDC file holds ``source`` or an
+absolute path, when the abstract lacks a port of the netlist, puts a signal
+pin off its edge in section 1, lacks obstructions on any of met1 to met5 or
+lacks VDD and VSS on met5 at the west and east edges, and when a Liberty
+file lacks the cell or its timing arcs. ``make pin-table`` writes the
+position of every pin from the final DEF into ``doc/pins_table.rst``.
 
 3 Clocks and the skew schedule
 ==============================

@@ -48,7 +48,8 @@ The RTL is frozen at commit 7e317c9 (plan, section 10).
 | `make sim` | the ten testbench runs in the simulator |
 | `make place` | synthesis through detailed placement, with reports in `build/` |
 | `make final gds` | clock tree, repair, routing, diodes, fill and the merged GDS |
-| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/handoff/` |
+| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC and a manifest in `build/handoff/`, then the hand-off check |
+| `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks |
 
