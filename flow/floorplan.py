@@ -112,6 +112,11 @@ EDGE_STRIP = 60.0
 EAST_STRIP = 30.0
 FACE = 30.0
 UPDATE_BAND = 180.0
+# Every wire between the update band and the datapath band or the north
+# strip crosses a residual row, so those rows leave wide channels between
+# their macros. With 60 um the channels in row B ran at 143% and the long
+# nets detoured by up to 3 mm (run r09).
+ROW_GAP = 150.0
 
 
 def layout(rows=ROWS, aspect=ASPECT):
@@ -147,7 +152,7 @@ def layout(rows=ROWS, aspect=ASPECT):
     a_rise = math.floor((core_height - EDGE_STRIP - residual_height - b_y) / pitch + 1e-9)
     a_y = b_y + a_rise * pitch
 
-    step = snap_up(residual_width + CHANNEL, SITE_WIDTH)
+    step = snap_up(residual_width + ROW_GAP, SITE_WIDTH)
     east_x = snap_down(core_width - EAST_STRIP - residual_width, SITE_WIDTH)
     places = {}
     for bank in range(3):
@@ -157,7 +162,7 @@ def layout(rows=ROWS, aspect=ASPECT):
 
     payload_x = snap_down(core_width - EAST_STRIP - payload_width, SITE_WIDTH)
     h1_x = payload_x - snap_up(residual_width + CHANNEL, SITE_WIDTH)
-    h0_x = h1_x - step
+    h0_x = h1_x - snap_up(residual_width + CHANNEL, SITE_WIDTH)
     places["P"] = (payload_x, south_y, "R0")
     places["H1"] = (h1_x, south_y, "R0")
     places["H0"] = (h0_x, south_y, "R0")
@@ -188,9 +193,10 @@ def macro_box(role, place):
 
 def channel_boxes(plan):
     """Each macro grows by FACE on every side, and up to the core edge where
-    it stands within FACE of it. The gaps between the macros of a row are
-    twice FACE wide, so they are covered whole; along the bands and strips
-    the cells may come to FACE from the pins."""
+    it stands within FACE of it. The channels between the macros of a row
+    are covered whole, so that they keep their tracks for the wires that
+    cross the row; along the bands and strips the cells may come to FACE
+    from the pins."""
     width = plan["core_width"]
     height = plan["core_height"]
     reach = FACE + 1.0
@@ -203,6 +209,12 @@ def channel_boxes(plan):
             width if width - x1 <= reach else x1 + FACE,
             height if height - y1 <= reach else y1 + FACE,
         )
+    for row in (("A0", "A1", "A2"), ("B0", "B1", "B2"), ("H0", "H1", "P")):
+        for left, right in zip(row, row[1:]):
+            _, low, gap_x0, high = boxes[left]
+            gap_x1 = boxes[right][0]
+            if gap_x1 > gap_x0 + 1.0:
+                boxes[left + "-" + right] = (gap_x0, low, gap_x1, min(high, boxes[right][3]))
     return boxes
 
 
