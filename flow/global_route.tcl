@@ -45,6 +45,18 @@ trim_macros 0.25 0.08 sky130_fd_sc_hd__clkbuf_2 route_macro_delay 2
 set_dont_touch [hand_placed_cells]
 
 # ==================================================================
+# Antennas
+# ==================================================================
+
+# The SRAM inputs carry an antenna gate area only in the run-time LEF
+# copies, so their nets are repaired here like any other. The repair puts
+# repeaters on some long nets, so it comes ahead of the timing repair,
+# which then sizes them: after it, in r09, a buf_2 left on 1.5 mm cost
+# 1.4 ns of setup.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ==================================================================
 # Timing repair on routes
 # ==================================================================
 
@@ -56,7 +68,12 @@ report_worst_slack -min -digits 3
 # estimate on the long nets to the SRAM inputs: 0.3 ns of setup, and
 # slews that went past the limit on 2 mm wires.
 global_route -start_incremental
+
+# scan_en and test_mode are constant in both modes, so their trees are
+# timed for slew and load only with the case analysis lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
@@ -75,15 +92,6 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# ==================================================================
-# Antennas
-# ==================================================================
-
-# The SRAM inputs carry an antenna gate area only in the run-time LEF
-# copies, so their nets are repaired here like any other.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
 
 # ==================================================================
 # Decap and fill

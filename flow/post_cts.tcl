@@ -37,11 +37,14 @@ puts "swap: $swapped and2_0 cells to and2_1"
 set hold_margin 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Every port that switches gets a buffer of its own. Ports held by case
-# analysis (test_mode, scan_en) and the clocks are left out.
+# analysis (test_mode, scan_en) and the clocks are left out. Their trees
+# are designed, and repair_design sees them with the case analysis lifted.
 buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.2
 
 # Hold is repaired with scan_en free so that the shift paths into the
