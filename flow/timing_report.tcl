@@ -43,6 +43,7 @@ report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 3 > $out.setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -sort_by_slack -digits 3 > $out.hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
+source [file dirname [info script]]/path_classes.tcl
 
 # ==================================================================
 # Area and utilization
@@ -64,3 +65,6 @@ puts $summary [format "%-6s cells %d  cell area %.0f um2  utilization %.4f  (fre
   $mode $cells $cell_area [expr {$cell_area / $free_area}] $free_area]
 close $summary
 puts [exec cat $out.summary]
+if {$mode eq "func"} {
+  puts [exec cat $out.classes]
+}
