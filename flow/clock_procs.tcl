@@ -296,7 +296,7 @@ proc tree_nets_near {iterm reach} {
   lassign [location $iterm] x y
   set found {}
   foreach inst [$block getInsts] {
-    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+    if {![regexp {__(clkbuf|buf)_} [[$inst getMaster] getName]]} {
       continue
     }
     set output [$inst findITerm X]

@@ -22,14 +22,18 @@ set dbu [$block getDbUnitsPerMicron]
 # Stage plan
 # ==================================================================
 
+# The stages use buf_16 and buf_8, which at ss are about 0.06 ns faster
+# than clkbuf_16 and clkbuf_8 at the loads of this tree.
 # Root at the pin, halving levels down to the taps, taps of at most 24
 # leaves along each band and the west column, and leaves of at most 24
-# sinks and 200 um of half perimeter in regions of about 560 um.
-set trunk_master  sky130_fd_sc_hd__clkbuf_16
-set leaf_master   sky130_fd_sc_hd__clkbuf_8
-set small_master  sky130_fd_sc_hd__clkbuf_4
+# sinks (8 behind a clock gate, whose delay is the larger) and 200 um of
+# half perimeter in regions of about 560 um.
+set trunk_master  sky130_fd_sc_hd__buf_16
+set leaf_master   sky130_fd_sc_hd__buf_8
+set small_master  sky130_fd_sc_hd__buf_4
 set gate_master   sky130_fd_sc_hd__sdlclkp_4
 set leaf_size     24
+set gate_size     8
 set leaf_span     200.0
 set tap_size      24
 set tap_span      900.0
@@ -209,7 +213,7 @@ foreach gate $gates {
   }
   set groups {}
   dict for {region region_members} $by_region {
-    set groups [concat $groups [split_groups $region_members $leaf_size $leaf_span]]
+    set groups [concat $groups [split_groups $region_members $gate_size $leaf_span]]
   }
   set enable [[$gate findITerm GATE] getNet]
   set test_enable [[$gate findITerm SCE] getNet]
@@ -320,8 +324,10 @@ foreach entry $tap_groups {
 # down to groups of at most five taps. The driver of each half stands at
 # the point of the half's extent nearest to its parent, so that the wire
 # from the pin runs away from it, never back, and the root at the pin
-# heads the tree. Every tap sits the same number of stages from the pin,
-# and every net holds two to five loads.
+# heads the tree. The drivers of the taps stand at their centroid: at the
+# near edge their nets reached 3.2 mm (run r10). Every tap sits the same
+# number of stages from the pin. Groups of nine taps saved a level but
+# came out 0.16 ns later (run r11).
 proc clock_driver {name x y loads} {
   global block db dbu trunk_master designed_nets
   set inst [odb::dbInst_create $block [$db findMaster $trunk_master] $name]
@@ -345,12 +351,17 @@ proc nearest_in {loads x y} {
 }
 
 proc distribute {loads level x y} {
-  if {[llength $loads] <= 5} {
+  global bottom_size
+  if {[llength $loads] <= $bottom_size} {
     return $loads
   }
   set drivers {}
   foreach half [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
-    lassign [nearest_in $half $x $y] driver_x driver_y
+    if {[llength $half] <= $bottom_size} {
+      lassign [centroid $half] driver_x driver_y
+    } else {
+      lassign [nearest_in $half $x $y] driver_x driver_y
+    }
     lappend drivers [clock_driver clk_level_${level}_[incr ::distribute_count] $driver_x $driver_y \
       [distribute $half [expr {$level + 1}] $driver_x $driver_y]]
   }
@@ -361,6 +372,7 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set start_x [expr {max($core_x + 5.0, double([$pin_box xMin]) / $dbu)}]
 set start_y [expr {$core_y + 5.0}]
 set distribute_count 0
+set bottom_size 5
 set root_input [clock_driver clk_root_0 $start_x $start_y [distribute $tap_inputs 0 $start_x $start_y]]
 [lindex $root_input 0] connect $root_net
 set root_out [[[lindex $root_input 0] getInst] findITerm X]
