@@ -36,6 +36,9 @@ endef
 
 all: place
 
+# Parasitics and figures of the routed candidates stay for the records
+.SECONDARY:
+
 # ==================================================================
 # Run-time views of the SRAMs
 # ==================================================================
@@ -197,8 +200,8 @@ $(RESULTS)/9_antenna.odb: $(RESULTS)/9_route.odb $(ANTENNA_INPUTS)
 	$(call antenna_round,9_route,9_antenna,$(BUILD)/antenna/check.rpt)
 
 # ECO on the routed block: parasitics of the diode round's database at
-# both corners, repair of slew, load and setup on them, then a diode round
-# on the result
+# both corners, repair of slew, load and setup on them, a route of the
+# touched nets and a diode round on the result
 ECO_SPEFS := $(RESULTS)/9_antenna.ss.spef $(RESULTS)/9_antenna.ff.spef
 
 $(RESULTS)/9_antenna.%.spef: $(RESULTS)/9_antenna.odb flow/extract.tcl
@@ -217,14 +220,36 @@ $(RESULTS)/10_eco.odb: $(BUILD)/eco/inputs.sha256
 $(RESULTS)/10_antenna.odb: $(RESULTS)/10_eco.odb $(ANTENNA_INPUTS)
 	$(call antenna_round,10_eco,10_antenna,$(BUILD)/antenna/eco_check.rpt)
 
-# Final database, DEF and netlist
-# The final database takes the routed block without the ECO, which left
-# more slew misses than it removed (run r07); make eco builds it beside.
-$(BUILD)/final/inputs.sha256: $(RESULTS)/9_antenna.odb FORCE
-	$(call content_stamp,$(RESULTS)/9_antenna.odb flow/finish.tcl $(FLOW_COMMON))
+$(RESULTS)/10_antenna.%.spef: $(RESULTS)/10_antenna.odb flow/extract.tcl
+	@mkdir -p $(BUILD)/eco
+	$(call run_layout,flow/extract.tcl,$(BUILD)/eco/extract_10_$*.log,$(call LAYOUT_ENV,eco) \
+	  EXTRACT_STAGE=10_antenna EXTRACT_CORNER=$*)
+
+# Each routed candidate is judged on its own routes and parasitics, by
+# class: setup and hold in both modes, slew and load on every net, and a
+# fresh antenna check of its DEF. The ECO is kept only where no class is
+# worse and one is better.
+$(BUILD)/judge/%.figures: $(RESULTS)/%.odb $(RESULTS)/%.ss.spef $(RESULTS)/%.ff.spef \
+                          flow/judge.tcl flow/antenna_check.tcl $(SDC_SHIFT) $(FLOW_COMMON)
+	@mkdir -p $(BUILD)/judge
+	CHECK_DEF=$(abspath $(RESULTS)/$*.def) CHECK_REPORT=$(abspath $(BUILD)/judge/$*.antenna.rpt) \
+	  VIEW_DIR=$(abspath $(BUILD)/views) openroad -exit flow/antenna_check.tcl > $(BUILD)/judge/$*.antenna.log 2>&1
+	$(call run_layout,flow/judge.tcl,$(BUILD)/judge/$*.log,$(call LAYOUT_ENV,judge) \
+	  JUDGE_STAGE=$* JUDGE_OUT=$(abspath $@) JUDGE_ANTENNA=$(abspath $(BUILD)/judge/$*.antenna.rpt))
+
+$(RESULTS)/route_choice: $(BUILD)/judge/9_antenna.figures $(BUILD)/judge/10_antenna.figures flow/eco_choice.py
+	python3 flow/eco_choice.py --base $(BUILD)/judge/9_antenna.figures --eco $(BUILD)/judge/10_antenna.figures \
+	  --base-stage 9_antenna --eco-stage 10_antenna --out $@.new | tee $(BUILD)/judge/choice.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Final database, DEF and netlist, from the routed block or the ECO as
+# the choice gives
+$(BUILD)/final/inputs.sha256: $(RESULTS)/route_choice FORCE
+	$(call content_stamp,$(RESULTS)/route_choice $(RESULTS)/$$(cat $(RESULTS)/route_choice).odb \
+	  flow/finish.tcl $(FLOW_COMMON))
 
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/final/inputs.sha256
-	$(call layout_stage,final,flow/finish.tcl)
+	$(call layout_stage,final,flow/finish.tcl,FINAL_SOURCE=$$(cat $(RESULTS)/route_choice))
 
 # Parasitics of the routed block, one corner a session
 $(RESULTS)/final.%.spef: $(RESULTS)/final.odb flow/extract.tcl
@@ -251,10 +276,10 @@ define stage_reports
 	touch $@
 endef
 
-$(BUILD)/gplace/reports.done: $(RESULTS)/3_gplace.odb flow/report.tcl $(SDC_SHIFT)
+$(BUILD)/gplace/reports.done: $(RESULTS)/3_gplace.odb flow/report.tcl flow/path_classes.tcl $(SDC_SHIFT)
 	$(call stage_reports,gplace,3_gplace)
 
-$(BUILD)/dplace/reports.done: $(RESULTS)/5_dplace.odb flow/report.tcl $(SDC_SHIFT)
+$(BUILD)/dplace/reports.done: $(RESULTS)/5_dplace.odb flow/report.tcl flow/path_classes.tcl $(SDC_SHIFT)
 	$(call stage_reports,dplace,5_dplace)
 
 place: $(RESULTS)/5_dplace.odb $(BUILD)/dplace/reports.done
@@ -280,7 +305,7 @@ tree_report = $(call run_layout,flow/timing_report.tcl,$(BUILD)/$(1)/timing_$(4)
 	  $(if $(filter extracted,$(3)),$(SPEF_ENV)))
 
 SPEF_ENV = REPORT_SPEF_SS=$(abspath $(RESULTS)/final.ss.spef) REPORT_SPEF_FF=$(abspath $(RESULTS)/final.ff.spef)
-TREE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/parasitics.tcl $(SDC_SHIFT)
+TREE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/parasitics.tcl flow/path_classes.tcl $(SDC_SHIFT)
 
 $(BUILD)/balance/reports.done: $(RESULTS)/6_cts.odb $(TREE_REPORTS)
 	$(call tree_reports,balance,6_cts,placement)
@@ -463,7 +488,7 @@ early: $(EARLY_DEF)
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
 	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
 	else echo "own checks: no own-checks target yet"; fi
 

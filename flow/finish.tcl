@@ -6,7 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-read_db $design_dir/9_antenna.odb
+read_db $design_dir/$::env(FINAL_SOURCE).odb
 
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
