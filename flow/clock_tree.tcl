@@ -429,7 +429,7 @@ proc buffer_groups {net loads prefix} {
     set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm X] connect $output
     foreach member $group {
       [lindex $member 0] connect $output
