@@ -105,12 +105,36 @@ if {[llength $pins] > 0 || [llength $crowded] > 0} {
   while {[$block findInst antenna_diode_$index] ne "NULL"} {
     incr index
   }
+  # An SRAM input carries a gate area of 0.06 um2 in the run-time LEF, so
+  # a long wire to it breaks the ratio beyond what any diode can cure (a
+  # ratio of 19,600 against 3,300 in r11). A buf_8 beside the pin takes the
+  # long wire on a gate twelve times larger and drives the pin over a
+  # short one.
+  set buffer_master [$db findMaster sky130_fd_sc_hd__buf_8]
+  set buffer_index 0
+  while {[$block findInst antenna_buffer_$buffer_index] ne "NULL"} {
+    incr buffer_index
+  }
   foreach pin $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
+    if {[[$inst getMaster] isBlock]} {
+      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffer_index]
+      lappend new_diodes antenna_buffer_$buffer_index
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set stub [odb::dbNet_create $block antenna_buffer_${buffer_index}_out]
+      $iterm disconnect
+      $iterm connect $stub
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $stub
+      lappend touched $net $stub
+      incr buffer_index
+      continue
+    }
     set diode [odb::dbInst_create $block $diode_master antenna_diode_$index]
     lappend new_diodes antenna_diode_$index
     $diode setLocation $x $y
