@@ -313,7 +313,7 @@ proc tree_nets_near {iterm reach} {
 proc hand_placed_cells {} {
   get_cells -quiet {clk_root_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
-    u_fe_clk_mux_tap u_mac_clk_mux_tap}
+    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}
 }
 
 # One delay cell more or less ahead of each clock mux, where its domain

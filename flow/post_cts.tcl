@@ -40,6 +40,40 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # analysis (test_mode, scan_en) and the clocks are left out. Their trees
 # are designed, and repair_design sees them with the case analysis lifted.
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over an input that already drives a repair buffer
+# among its loads, and five reg_wdata bits reached logic unbuffered in
+# r11. Each such input gets a buffer of its own here, kept through repair.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk_|scan_en$|test_mode$)} $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set index [llength $port_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] port_buffer_$index]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block port_buffer_${index}_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  lappend port_buffers port_buffer_$index
+  puts "ports: buffer added on $name"
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch [get_cells $port_buffers]
+}
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
