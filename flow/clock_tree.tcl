@@ -23,18 +23,22 @@ set dbu [$block getDbUnitsPerMicron]
 # ==================================================================
 
 # The stages use buf_16 and buf_8, which at ss are about 0.06 ns faster
-# than clkbuf_16 and clkbuf_8 at the loads of this tree.
+# than clkbuf_16 and clkbuf_8 at the loads of this tree. A plain leaf of
+# more than 12 sinks takes a buf_16 and a leaf spans at most 150 um, since
+# buf_8 leaves of 23 sinks and 200 um ran over the 150 ps clock slew limit
+# at tt (run r11).
 # Root at the pin, halving levels down to the taps, taps of at most 24
 # leaves along each band and the west column, and leaves of at most 24
-# sinks (8 behind a clock gate, whose delay is the larger) and 200 um of
+# sinks (8 behind a clock gate, whose delay is the larger) and 150 um of
 # half perimeter in regions of about 560 um.
 set trunk_master  sky130_fd_sc_hd__buf_16
-set leaf_master   sky130_fd_sc_hd__buf_8
+set leaf_master   sky130_fd_sc_hd__buf_16
+set mid_master    sky130_fd_sc_hd__buf_8
 set small_master  sky130_fd_sc_hd__buf_4
 set gate_master   sky130_fd_sc_hd__sdlclkp_4
 set leaf_size     24
 set gate_size     8
-set leaf_span     200.0
+set leaf_span     150.0
 set tap_size      24
 set tap_span      900.0
 set region_width  560.0
@@ -191,7 +195,8 @@ foreach sink $plain_sinks {
 }
 dict for {region members} $by_region {
   foreach group [split_groups $members $leaf_size $leaf_span] {
-    set master [expr {[llength $group] > 8 ? $leaf_master : $small_master}]
+    set count [llength $group]
+    set master [expr {$count > 12 ? $leaf_master : ($count > 4 ? $mid_master : $small_master)}]
     add_leaf [leaf_buffer $group $master]
   }
 }
