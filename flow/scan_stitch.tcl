@@ -204,9 +204,9 @@ foreach {domain mux} {clk_fe u_fe_clk_mux* clk_mac u_mac_clk_mux*} {
 
 # A synchronizer's first stage must not end a chain or a domain segment,
 # since it would then feed a port or a lockup latch besides its second
-# stage, which the crossing check refuses.
+# stage, which the crossing check refuses. Names carry escaped brackets.
 proc first_stage {inst} {
-  return [regexp {\.meta(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  return [regexp {\.meta(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
 }
 
 proc keep_off_end {segment} {
