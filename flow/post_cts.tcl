@@ -42,10 +42,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports -inputs -outputs
 
 # buffer_ports passes over an input that already drives a repair buffer
-# among its loads, and five reg_wdata bits reached logic unbuffered in
-# r11. Each such input gets a buffer of its own here, kept through repair.
+# among its loads, and setup repair removed the port buffers of five
+# reg_wdata bits, which then reached logic unbuffered (r11). Each input
+# gets a buffer of its own here, and every port buffer is held through
+# repair.
 set block [ord::get_db_block]
 set port_buffers {}
+set held {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk_|scan_en$|test_mode$)} $name]} {
@@ -53,7 +56,8 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {__(buf|clkbuf)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend held [[[lindex $loads 0] getInst] getName]
     continue
   }
   set index [llength $port_buffers]
@@ -71,9 +75,9 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers port_buffer_$index
   puts "ports: buffer added on $name"
 }
-if {[llength $port_buffers] > 0} {
-  set_dont_touch [get_cells $port_buffers]
-}
+global_connect
+set_dont_touch [get_cells [concat $port_buffers $held]]
+puts "ports: [llength $held] port buffers held, [llength $port_buffers] added"
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
