@@ -120,6 +120,17 @@ reason = "lockup latches of the scan chains, transparent while the clock is low"
 # Crossings
 # ==================================================================
 
+# Chain 7 ends in the clk_mac domain, since clk_mac trails the chain order,
+# and its last cell drives scan_out[7], which func times against clk_core.
+# Which report register ends the chain follows the placement. The scan
+# output carries no function in func mode.
+[[crossing]]
+scheme = "other"
+from = ["u_rpt_egress.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "last cell of scan chain 7, a clk_mac register, drives scan_out, which has no function in func mode"
+
 # delivered_gray crosses to the core end through a two-flop synchronizer,
 # and the same flop ends a scan chain at scan_out, which func times against
 # clk_core. The crossing is listed whole, because the scan output carries
