@@ -87,7 +87,7 @@ The skew schedule is given in the next table.
 =====  ================================  =======  =========
 Group  Members                           Offset   Tolerance
 =====  ================================  =======  =========
-S1     clk0 and clk1 of all nine SRAMs   -0.3 ns  0.25 ns
+S1     clk0 and clk1 of all nine SRAMs   +0.3 ns  0.25 ns
 =====  ================================  =======  =========
 
 The SRAM clock pins have typical timing only, so their arrivals rest on the

@@ -90,3 +90,83 @@ S6     A reset of one domain clears flops of       medium    A flop is cleared a
                                                              originating end stays in reset until it is
                                                              seen.
 =====  ==========================================  ========  ==============================================  ====================================
+
+3 Review of the first full pass
+===============================
+
+The first full pass (runs r05 to r08) was reviewed from its README, run
+records, pending list, layout picture, floorplan and clock scripts,
+constraints and plan, without running a flow. Each finding is given below
+with the run that measured it before and after.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Failing case                                Severity  Fix                                             Run
+=====  ==========================================  ========  ==============================================  ====================================
+F1     The middle macro row split the update       high      Three rows with a band or strip on both faces   r09 (placement), r10 (routed),
+       band, so five write-backs crossed it                  of every row: store row, datapath band, row B,  r11
+       through 60 um gaps and missed setup by                update band, row A, north strip. The residual
+       0.716 ns (r06).                                       rows keep 150 um channels, since every wire
+                                                             between the bands crosses them.
+F2     The tree was 7 to 9 levels deep (5.16 to    high      A designed tree of six stages from the pin,     r09, r10, r11 (three structures)
+       5.73 ns at ss against 3.8 ns), with one               with each clock gate cloned for every leaf
+       gate heading a whole unit.                            group of its registers, so that it stands in
+                                                             the leaf stage. Stage budget in the plan,
+                                                             section 7.
+F3     The S1 offset of -0.3 ns rested on the      medium    Offset re-derived from placement: the macro     r09 (placement), r11
+       read side, which placement showed 2.46 ns             inputs bind (0.70 ns) and the reads do not
+       clear while the inputs bound.                         (3.28 ns), so S1 moves to +0.3 ns, held to
+                                                             about 0.1 ns at ff by the inputs' hold (0.27
+                                                             ns).
+F4     Slew misses on the scan_en and test_mode    medium    The test enable of the clock gates gets a       r10, r11
+       trees, which no repair timed, and on long             buffer tree by place, and every repair_design
+       nets across the middle row.                           runs with the case analysis of scan_en and
+                                                             test_mode lifted. The long nets went with F1.
+F5     The routed ECO met its targets in its own   medium    The ECO is a stage whose result is extracted    r10, r11
+       session and read worse once rerouted and              and timed like the routed block, class by
+       extracted (r07).                                      class, and the final database takes it only
+                                                             where no class is worse and one is better.
+=====  ==========================================  ========  ==============================================  ====================================
+
+The release run r14 builds all five fixes. F2 stays open: the insertion
+delay is 4.021 ns at ss with the late derate against 3.8 ns, after three
+tree structures (plan, section 7).
+
+The revised floorplan and clock plan (plan, section 7) were reviewed in
+turn by a reviewer who had no part in them and read only the requirements
+and the revised plan, working ten cases through it. The findings and
+their disposition are given below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+P1     Level-2 drivers at the near edge of their   high      Tap drivers now stand at the centroid of their  r11
+       half span up to 1.6 mm, against the                   taps, and the stages use buf_16.
+       budget's 1 mm, so the 3.40 ns budget
+       cannot be met as written.
+P2     S1's +0.3 ns makes the macro clock pins     high      The macro pins are timed as sinks of the tree   r11
+       the latest sinks, over 3.8 ns with the                and must meet the limit too. Their offset is
+       late derate.                                          made by delay cells ahead of early pins only.
+P3     The write-backs and the macro inputs had    medium    Routed figures (r10): write-back 0.80 ns,       r10
+       0.70 and 1.32 ns at placement, which                  macro inputs 0.50 ns, led by the bank decode
+       leaves 11 to 12 ns of the cycle unnamed.              (a divide by three) and the port-0 selects in
+                                                             front of the macros. The write-back stays at
+                                                             three edges (plan, section 4.4).
+P4     A bit-supply read from row A crosses two    medium    Not changed. The read is captured in           r11 (macro reads class)
+       rows on a half cycle.                                 res_store, and the routed reads keep 3.1 ns.
+P5     Port 0 of H0, H1 and P faces a 30 um        medium    Not changed. The routed block has no overflow   r11
+       strip and its traffic crosses 60 um                   in the store row's channels (tightest spot
+       channels.                                             in the channels of row A).
+P6     The offset's reference is undefined; at     medium    The offset is taken against the mean arrival    r11
+       ff little tolerance is left for the                   of the unscheduled flops (integration notes,
+       spread of 18 macro pins.                              section 3); each pin is reported at ss and ff.
+P7     Gated leaves share the plain leaves'        medium    Gate clones drive at most 8 registers.          r11
+       budget and run slower.
+P8     Band density and the 46% starting           medium    Not changed. The outline is the one derived at  r09
+       utilization: the new keep-outs give                   46% with the first keep-outs; by the current
+       37.8% by the plan's definition.                       ones the same cells give 42.4%.
+P9     The stage table's column sums to 3.87       low       The 0.05 ns is the port's input transition      r11
+       ns against a total of 3.92 ns.                        into the root; the table now names it.
+P10    FEC outputs launched from the east of the   low       Not changed. The port paths meet setup in r11.  r11
+       band get about 3 ns for clock-to-output
+       and wire.
+=====  ==========================================  ========  ==============================================  ====================================

@@ -10,20 +10,37 @@ Pampero-SIC integration notes
 1 Block
 =======
 
-``pampero_sic`` is one flat hard block with nine SRAM macros inside. The
-ports are those of the interface description, section 1, placed by
-interface on the edges given below. Routing inside the block uses met1 to
-met5, and the supply grid ends on met5 pins at the block boundary.
+``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells that runs
+at 75 MHz and contains nine SRAM macros (eight
+sky130_sram_2kbyte_1rw1r_32x512_8 and one sky130_sram_1kbyte_1rw1r_32x256_8).
+Its outline and macro places are derived in plan sections 7 and 9, and its
+ports are those of the interface description, section 1. Signals are routed
+on met1 to met5 and clocks on met4 and met5, and the abstract blocks every
+layer in use over the whole die, so the parent routes nothing across the
+block.
 
-========================================  ==========
-Ports                                     Edge
-========================================  ==========
-fe_*, clk_fe, rst_fe_n                    west
-fec_llr_*, fec_pl_*                       east
-mac_rpt_*, clk_mac, rst_mac_n, reg_*      south
-scan_*, scan_en, test_mode                south
-clk_core, rst_core_n                      southwest corner
-========================================  ==========
+The pins are placed by interface on the edges given below. Horizontal pins
+on the west and east edges are on met3, and vertical pins on the south edge
+on met2. The north edge has no signal pin.
+
+=====  =====  ==============================================  ===============================================
+Edge   Layer  Pins                                            Place along the edge
+=====  =====  ==============================================  ===============================================
+west   met3   fe_valid, fe_data, fe_last, fe_ready, clk_fe,   beside the datapath band, row B and the update
+              rst_fe_n                                        band
+east   met3   fec_llr_*                                       upper half of the datapath band
+east   met3   fec_pl_*                                        lower half of the datapath band
+south  met2   mac_rpt_*, clk_mac, rst_mac_n, reg_*, scan_in,  from 40 um east of the core's west end to the
+              scan_out, scan_en, test_mode                    west end of H0
+south  met2   clk_core, rst_core_n                            the first 30 um from the core's west end
+west   met5   VDD, VSS                                        every met5 strap end (section 6)
+east   met5   VDD, VSS                                        every met5 strap end (section 6)
+=====  =====  ==============================================  ===============================================
+
+``make pin-table`` writes the layer and position of every pin of the final
+DEF into ``doc/pins_table.rst`` with ``scripts/pin_table.py``. That
+generated table, and not the summary above, is the reference for placing
+the block's neighbours.
 
 2 Views
 =======
@@ -46,65 +63,244 @@ View                                  Content
 
 The timing models are written from a copy of the functional constraints
 without ``set_driving_cell``, so the parent's own drivers are not counted
-twice. The SRAMs have a typical Liberty view only, so every timing figure
-that passes through them is an estimate, and each Liberty file says so in
-its first line.
+twice. Every timing figure that passes through an SRAM is an estimate, and
+each Liberty file says so in its first line.
 
-The project's constraints source a helper of the sign-off installation
-that computes the port budgets against the mean clock arrival. The
-delivered SDC files are therefore written by the timer after it has read
-the final database and the mode's constraints. They hold plain commands
-only, with the port delays referenced to a register clock pin of the
-block, and no ``source`` and no file path. The derates on the renamed ff
-copy of the SRAM views are left out, since the original library name
-covers the same cells.
+The project's constraints set the port budgets with ``at_mean_arrival``, a
+procedure of the sign-off installation. The delivered SDC files are
+therefore written by the timer after it has read the final database and the
+mode's constraints. They hold plain commands only, with the port delays
+referenced to a register clock pin of the block, and no ``source`` and no
+file path. The derates on the renamed ff copy of the SRAM views are left
+out, since the original library name covers the same cells.
 
 ``make views-handoff`` ends with ``scripts/check_handoff.py``, which fails
 when a view is missing or empty, when an SDC file holds ``source`` or an
 absolute path, when the abstract lacks a port of the netlist, puts a signal
 pin off its edge in section 1, lacks obstructions on any of met1 to met5 or
 lacks VDD and VSS on met5 at the west and east edges, and when a Liberty
-file lacks the cell or its timing arcs. ``make pin-table`` writes the
-position of every pin from the final DEF into ``doc/pins_table.rst``.
+file lacks the cell or its timing arcs.
 
 3 Clocks and the skew schedule
 ==============================
 
 The three clocks of plan section 6 enter on separate pins. In shift the
-clk_fe and clk_mac domains run from the clk_core tree through their clock
-muxes, so the tester drives clk_core only. Port budgets count from the mean
-clock arrival at the port registers, so the parent times the block's ports
-against that arrival.
+tester drives clk_core only, and the two clock muxes put the clk_fe and
+clk_mac domains on the clk_core tree.
 
-The written skew schedule has one group. Its offset, reason and the
-arrival achieved in run r06 are given below.
+The insertion delay is the latest arrival, with the late derate, at any
+register or SRAM clock pin of the clock. The parent should balance its own
+tree to each clock pin of the block with the figure below as the pin's
+latency, so that the block's registers take the edge together with the
+parent's registers that talk to them. The specification's limit is 3.8 ns.
+The insertion delay of each clock in func is given below (run r14).
 
-=====  ================================  =======  ==============================  ====================
-Group  Members                           Offset   Reason                          Achieved (ss / ff)
-=====  ================================  =======  ==============================  ====================
-S1     clk0 and clk1 of all nine SRAMs   -0.3 ns  an early read clock widens the  -0.341 / -0.125 ns
-                                                  half period from the falling
-                                                  edge to the capture flops
-=====  ================================  =======  ==============================  ====================
+=========  ==========  ===================  ===================
+Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
+=========  ==========  ===================  ===================
+clk_core   75 MHz      4.021                1.426
+clk_fe     27.648 MHz  2.028                0.750
+clk_mac    50 MHz      1.542                0.564
+=========  ==========  ===================  ===================
 
-The insertion delay from the clk_core pin is 5.16 to 5.73 ns at ss (run
-r06), above the specification's 3.8 ns, so the parent must allow for it
-when it balances the block against its neighbours.
+The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
+as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
+the SRAMs' typical view, so the insertion delays are estimates. clk_core
+misses the limit at ss, at the clk0 pin of P, by 0.22 ns. This is an open
+item of the release, and the parent must take the figure above as the
+latency of the clk_core pin. The latest register of clk_core arrives at
+3.79 ns as the mean of early and late (run r14), before the SRAM clock
+pins, which group S1 schedules late.
 
-4 Power
+3.1 Port budgets
+----------------
+
+A port budget is the time that the parent may take outside the block, from
+the launching edge to an input pin, or from an output pin to the capturing
+edge. Every budget counts from the mean arrival of its clock at the block's
+port registers, as the sign-off procedure sets it, and not from the edge
+at the clock pin. The delivered SDC files give that reference as a register
+clock pin (section 2). The maximum budgets in func are given below.
+
+==============================================================  ===  ========  ===========
+Ports                                                           Dir  Clock     Budget (ns)
+==============================================================  ===  ========  ===========
+fe_valid, fe_data, fe_last                                      in   clk_fe    16.0
+fe_ready                                                        out  clk_fe    16.0
+fec_llr_ready, fec_pl_valid, fec_pl_data, fec_pl_last           in   clk_core   7.0
+fec_pl_crc_ok                                                   in   clk_core   7.0
+fec_llr_valid, fec_llr_data, fec_llr_last, fec_pl_ready         out  clk_core   6.0
+mac_rpt_ready                                                   in   clk_mac    8.0
+mac_rpt_valid, mac_rpt_data, mac_rpt_last                       out  clk_mac    8.0
+scan_in                                                         in   clk_core   2.0
+scan_out                                                        out  clk_core  10.0
+==============================================================  ===  ========  ===========
+
+The minimum budget of every port is 0 ns, so the block meets hold for data
+that changes no earlier than the clock edge at its port registers. The
+budgets assume a sky130_fd_sc_hd__buf_2 driving every data input, a
+sky130_fd_sc_hd__clkbuf_8 driving every clock pin and a load of 10 fF on
+every pin (20 fF on the LLR link outputs and fec_pl_ready). The register
+port and the three resets are asynchronous. Their paths inside the block
+are bounded at 13.3 ns and have no hold check, and the parent owes them no
+budget.
+
+3.2 Skew schedule
+-----------------
+
+Skew is scheduled in one group, given below. Its arrival is the mean
+arrival of the 18 member pins less the mean arrival of the unscheduled
+registers of clk_core, both taken without the derate.
+
+=====  ================================  =======  =========  ==================================================
+Group  Members                           Offset   Tolerance  Reason
+=====  ================================  =======  =========  ==================================================
+S1     clk0 and clk1 of all nine SRAMs   +0.3 ns  0.25 ns    A late SRAM clock moves slack from the falling-edge
+                                                             reads, which have it to spare, to the SRAM inputs
+                                                             and the write-backs, which bind. The SRAM input
+                                                             hold at ff keeps the offset small, and no scan
+                                                             chain passes through an SRAM. Plan section 7
+                                                             gives the slacks.
+=====  ================================  =======  =========  ==================================================
+
+The achieved arrival of S1 is given below (run r14). These figures
+rest on the SRAM clock pins and are estimates.
+
+=====  ===================  ===================
+Mode   S1 at ss (ns)        S1 at ff (ns)
+=====  ===================  ===================
+func   +0.267               +0.096
+shift  +0.276               +0.097
+=====  ===================  ===================
+
+Every other register is unscheduled, and its insertion delay is bounded
+by that of its clock in the table above. The skew of the unscheduled
+registers of clk_core in func is given below (run r14). The limit is
+0.7 ns.
+
+==========================================  ===============  ===============
+Figure                                      ss (ns)          ff (ns)
+==========================================  ===============  ===============
+Skew, unscheduled registers of clk_core     0.563            0.189
+==========================================  ===============  ===============
+
+4 Register port
+===============
+
+The register port is asynchronous to every clock of the block and uses a
+four-phase handshake. Its phases are given below.
+
+=====  ================================================  ================================================
+Phase  Requester                                         Block
+=====  ================================================  ================================================
+1      raises reg_req with reg_we, reg_addr and          synchronizes reg_req into clk_core, performs the
+       reg_wdata                                         access and registers reg_rdata
+2      sees reg_ack high, takes reg_rdata on a read      raises reg_ack at least one clk_core cycle after
+       and lowers reg_req                                reg_rdata is registered
+3      waits                                             sees reg_req low and lowers reg_ack
+4      sees reg_ack low and may start the next access    idle
+=====  ================================================  ================================================
+
+While reg_req is high, reg_we, reg_addr and reg_wdata must hold steady, and
+they must be valid at the pins no later than reg_req rises. reg_req must
+not fall before reg_ack has been seen high. reg_rdata is valid while
+reg_ack is high and is loaded on every access, writes included. An
+unmapped address reads 0, ignores the write and is still acknowledged. The
+register map is in the interface description, section 7.1.
+
+A core reset lowers reg_ack and leaves reg_rdata as it was. If reg_req is
+still high when the reset ends, the access is performed again.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. A reset is asserted
+asynchronously and released through the domain's reset synchronizer, so
+its clock must run for the release to take effect. The reset state of a
+domain reaches the far end of each crossing through a two-flop
+synchronizer, and the near end stays in reset until the far end has seen
+it, so a short pulse also clears both ends. The effect of each reset
+alone and the behaviour of the ports meanwhile are given below.
+
+==========  =========================================  ================================================
+Reset       Effect                                     Ports while it acts
+==========  =========================================  ================================================
+rst_fe_n    Both ends of the ingress FIFO are          fe_ready is low. After the release, REs are
+            cleared and the window being filled is     discarded up to and including the first
+            dropped and counted. The cancellation      fe_last. The other ports work as usual.
+            goes on.
+rst_mac_n   Both ends of the report FIFO are cleared.  The report on the link, those in the FIFO and
+                                                       those produced while either end clears are lost
+                                                       whole and counted in ``CNT_RPT_LOST``. The
+                                                       stream resumes at a report boundary. The other
+                                                       ports work as usual.
+rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready and reg_ack are low.
+            to its reset value. reg_rdata is not       A report already started on the link is sent
+            reset. ``STATUS.CORE_RESET`` is set.       whole, and so is one started in the first two
+                                                       clk_mac cycles of the reset. After the release,
+                                                       one abort beat is sent on the LLR link, no LLR
+                                                       stream starts until a whole window is filled,
+                                                       payload beats before the first new LLR header
+                                                       are discarded and REs are discarded up to and
+                                                       including the first fe_last.
+==========  =========================================  ================================================
+
+At power-up all three resets are asserted, and ``STATUS`` then reads 0x7.
+In shift, test_mode bypasses the reset synchronizers (section 7).
+
+6 Power
 =======
 
-The supplies are VDD and VSS. Each SRAM's vccd1 and vssd1 join them through
-its met4 ring and the met5 straps. The workload run gives 104.5 mW at
-tt_025C_1v80, of which the nine SRAMs count 5 mW each as the specification
-sets, and the static drop inside the block is 0.26% of the supply (run
-r06). The specification's 3% limit is shared with the parent's grid, so the
-parent may use the remaining 2.7%.
+The block has one supply pair, VDD and VSS. The cells' VPWR and VPB and
+the SRAMs' vccd1 join VDD, and VGND, VNB and vssd1 join VSS. Each SRAM's
+supplies reach the grid through its met4 ring and the met5 straps that
+cross it. The block pins are 4 um ends of the met5 straps at the west and
+east edges, and the parent's grid must connect there, because they are the
+feed points of the IR analysis. The grid generator also leaves VDD and VSS
+pins on met4 at the north and south edges. These are not feed points of
+the analysis below.
 
-5 Test
+The power at the workload at tt_025C_1v80 and the worst static drop of each
+supply are given below (run r14). The sign-off command counts each SRAM
+from its Liberty power and the specification's 5 mW, so the SRAM share and
+the total are estimates.
+
+============================================  ==========  ==============
+Figure                                        Value       Unit
+============================================  ==========  ==============
+Total power, VDD to VSS                       116.6       mW
+SRAMs, as the sign-off command counts them    81.2        mW
+Clock network                                 20.3        mW
+Static drop on VDD                            0.284       % of supply
+Static drop on VSS                            0.263       % of supply
+============================================  ==========  ==============
+
+The specification's limit of 3% of the supply is shared with the parent's
+grid, so the parent may use 3% less the larger of the two drops above.
+
+7 Test
 ======
 
-The block has 8 scan chains of 1,322 or 1,323 cells between scan_in[7:0]
-and scan_out[7:0], shifted at 20 MHz with scan_en = 1 and test_mode = 1.
-Lockup latches sit where a chain passes between clock domains. The resets
-must be held inactive while the chains shift.
+The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
+1,323 cells in the netlist of run r14. The chains are ordered by
+placement. Where a chain passes from one clock domain to another, a lockup
+latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
+next to the last cell of that domain. The chains shift at 20 MHz on
+clk_core, which then clocks every scan cell (section 3). The values of the
+test pins in each mode are given below.
+
+================================  ===============  ======================
+Pin                               func             shift
+================================  ===============  ======================
+scan_en                           0                1
+test_mode                         0                1
+rst_core_n, rst_fe_n, rst_mac_n   functional       1 (held inactive)
+clk_core                          75 MHz           20 MHz from the tester
+clk_fe, clk_mac                   27.648, 50 MHz   not used
+================================  ===============  ======================
+
+In shift, every clock gate is open and the reset synchronizers are
+bypassed. The budget of every scan and functional port in shift is 10.0 ns
+in and out against the 50 ns period, from the mean arrival of clk_core at
+the port registers, with a minimum of 0 ns. The register port keeps its
+13.3 ns bound.
