@@ -219,41 +219,36 @@ Target              Bad input                                       Result
 10 Results
 ==========
 
-The results below are from ``7_post_cts``, the latest database when this
-was written, with placement parasitics. They are recorded here so that
-later runs can be compared, and every figure that rests on the SRAM clock
-pins is an estimate.
+The results below are from the release run r14, on the final database
+with extracted parasitics. Every figure that rests on the SRAM clock pins
+is an estimate.
 
 The clock figures are given in the next table.
 
 =====  ======  =========  ==========  =========  ==============  ============================
 Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
 =====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   5.386 ns    0.899 ns   -0.166 ns       -0.459 to +0.212 ns
-func   ss      clk_fe     1.938 ns    0.015 ns
-func   ss      clk_mac    1.352 ns    0.006 ns
-func   ff      clk_core   2.162 ns    0.378 ns   -0.039 ns       -0.151 to +0.130 ns
-func   ff      clk_fe     0.761 ns    0.017 ns
-func   ff      clk_mac    0.518 ns    0.006 ns
-shift  ss      clk_core   5.386 ns    0.899 ns   -0.176 ns       -0.469 to +0.202 ns
-shift  ff      clk_core   2.162 ns    0.378 ns   -0.041 ns       -0.154 to +0.128 ns
+func   ss      clk_core   4.021 ns    0.563 ns   +0.267 ns       +0.163 to +0.386 ns
+func   ss      clk_fe     2.028 ns    0.061 ns
+func   ss      clk_mac    1.542 ns    0.025 ns
+func   ff      clk_core   1.426 ns    0.189 ns   +0.096 ns       +0.052 to +0.127 ns
+func   ff      clk_fe     0.750 ns    0.034 ns
+func   ff      clk_mac    0.564 ns    0.020 ns
+shift  ss      clk_core   4.021 ns    0.563 ns   +0.276 ns       +0.172 to +0.395 ns
+shift  ff      clk_core   1.426 ns    0.189 ns   +0.097 ns       +0.052 to +0.128 ns
 =====  ======  =========  ==========  =========  ==============  ============================
 
-The insertion delay and the skew of clk_core at ss miss their limits in both
-modes, and S1 misses its tolerance at ff by about 0.01 ns. The other
-results are given in the next table.
+The insertion delay of clk_core at ss misses its limit in both modes, at
+the clk0 pin of P. Skew and S1 meet theirs. The other results are given
+in the next table.
 
 ====================  ===================================================  ======
 Check                 Result                                               Status
 ====================  ===================================================  ======
-hold buffers          337 cells, 2,685 um2, 0.42% of 635,283 um2           pass
-utilization           49.80% of 1,275,796 um2 free area                    pass
+hold buffers          156 cells, 690.7 um2, 0.10% of 684,208 um2           pass
+utilization           48.62% of 1,407,385 um2 free area                    pass
 rmw latency           3 cycles, 1 forward hit                              pass
-scan shift            8 chains (7 of 1,309 cells, 1 of 1,310), all bits    pass
-four-state, RTL       mac_rpt_last unknown in every sample                 fail
-four-state, netlist   mac_rpt_last unknown in every sample                 fail
+scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits    pass
+four-state, RTL       no output unknown after reset                        pass
+four-state, netlist   no output unknown after reset                        pass
 ====================  ===================================================  ======
-
-mac_rpt_last is bit 32 of the report skid buffer in ``rpt_egress``, a
-datapath register without reset, and the run sends no report to load it.
-The other six control outputs are known from the release of reset on.

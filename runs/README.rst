@@ -14,7 +14,9 @@ Each run that decided something has a record in this folder. The table
 gives the stage that each run reached and its main figures. Slack is in ns
 at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in the functional
 mode unless stated, with ideal clocks before the tree. Figures that rest on
-the SRAM macros' typical-only timing views are estimates.
+the SRAM macros' typical-only timing views are estimates. Overflow counts
+the global router's congested edges; the detailed route of every routed
+run ended with no markers.
 
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 Run     Commit    Stage reached        WNS         TNS       Hold    Overflow  DRC    Area (um2)  Record
@@ -27,4 +29,10 @@ r05     62fee30   full sign-off        -3.473      n/a       -0.806  none      6
 r06     24bf4d2   full sign-off        -0.716      -1.96     +0.082  2 edges   0      655,790     ``r06_back_end.rst``
 r07     12f29fa   ECO, part sign-off   -0.333      -0.394    +0.086  n/a       0      656,117     ``r07_eco.rst``
 r08     c6406a5   full sign-off        -0.716      -1.96     +0.082  2 edges   0      655,790     ``r08_final_signoff.rst``
+r09     7a69f7c   routed, extracted    -1.815      -3.456    +0.089  28        n/a    661,509     ``r09_floorplan_tree.rst``
+r10     02f8e58   routed, ECO judged   +0.227      0         +0.076  211       n/a    663,890     ``r10_channels_eco.rst``
+r11     02f8e58   full sign-off        +0.419      0         +0.104  n/a       0      n/a         ``r11_tree_signoff.rst``
+r12     af18321   partial sign-off     +0.419      0         +0.104  n/a       n/a    690,331     ``r12_routed_checks.rst``
+r13     3680437   full sign-off        +0.472      0         +0.101  155       0      684,508     ``r13_release_candidate.rst``
+r14     06d0103   release 1.0          +0.472      0         +0.101  155       0      684,508     ``r14_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================

@@ -3,9 +3,9 @@
 .. Wide channels in the residual rows and the judged ECO
 .. ------------------------------------------------------------------
 
-=================================================
+===================================================
 r10: wide channels in the residual rows, ECO judged
-=================================================
+===================================================
 
 1 Run
 =====

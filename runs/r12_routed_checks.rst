@@ -3,9 +3,9 @@
 .. Routed block with the r11 fixes and a partial sign-off
 .. ------------------------------------------------------------------
 
-===================================================
+======================================================
 r12: routed block with the r11 fixes, partial sign-off
-===================================================
+======================================================
 
 1 Run
 =====

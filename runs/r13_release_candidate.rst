@@ -3,9 +3,9 @@
 .. First clean-checkout sign-off of the closure work
 .. ------------------------------------------------------------------
 
-================================================
+=================================================
 r13: first clean-checkout sign-off of the closure
-================================================
+=================================================
 
 1 Run
 =====
