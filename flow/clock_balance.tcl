@@ -34,19 +34,33 @@ foreach name {u_fe_clk_mux.u_cell u_mac_clk_mux.u_cell} {
 # Branch balance
 # ==================================================================
 
-# Each leaf buffer and clock gate heads a domain of flops. Domains far
-# ahead of the latest get delay cells, with a second pass to correct the
-# count. Late domains stay where they are: moved up the tree they loaded
-# the distribution nets and came out later still.
-set step_master sky130_fd_sc_hd__clkbuf_4
-set step        0.30
+# Each tap heads a domain of flops, and those that arrive over 0.2 ns
+# before the latest get delay cells at their input, correcting the
+# placement estimate of the tree stage. Then each leaf buffer and clock
+# gate heads a domain. Domains far ahead of the latest get delay cells,
+# with a second pass to correct the count. Late domains stay where they
+# are: moved up the tree they loaded the distribution nets and came out
+# later still.
+set tap_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.97}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.63}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.48}
+  {sky130_fd_sc_hd__clkbuf_2        0.25}
+}
+set taps [tap_domains]
+report_domains tap $taps
+trim_mix $taps $tap_cells 0.20 tap_step
+report_domains tap $taps
+
+set step_master sky130_fd_sc_hd__clkbuf_2
+set step        0.25
 
 set domains [clock_domains]
 report_domains before $domains
 puts [format "clock tree: flop mean at ss %.3f ns" [mean_arrival [all_flops]]]
 
-trim_domains $domains $step_master $step clock_step
-trim_domains $domains $step_master $step clock_step
+trim_domains $domains $step_master $step clock_step 0.25
+trim_domains $domains $step_master $step clock_step 0.25
 report_domains after $domains
 
 # ==================================================================
@@ -55,9 +69,10 @@ report_domains after $domains
 
 # In shift the mux output domains must land on the clk_core mean. Each
 # test tap buffer takes the clock net of the tree, with its driver within
-# 0.3 mm, that brings its domain closest to the mean without passing it,
-# and delay cells make up the rest, with one pass to correct the count.
-# Nets of the tree, not only the trunk, keep the added wire short.
+# 0.3 mm or at the pin, that brings its domain closest to the mean
+# without passing it, and delay cells make up the rest, with one pass to
+# correct the count. Without the root nets the clk_mac domain had no net
+# early enough and came 0.5 ns after the mean (run r18).
 set test_reach 300.0
 set flop_mean [mean_arrival [all_flops]]
 
@@ -67,7 +82,11 @@ foreach iterm $mux_pins {
   set tap_buffer [$block findInst "[lindex [split [$mux getName] .] 0]_tap"]
   set tap_input [$tap_buffer findITerm A]
   set below [tree_nets [[$tap_buffer findITerm X] getNet]]
-  set candidates [lmap net [tree_nets_near $tap_input $test_reach] {
+  set near [tree_nets_near $tap_input $test_reach]
+  foreach root [get_cells clk_root_*] {
+    lappend near [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+  }
+  set candidates [lmap net [lsort -unique $near] {
     if {$net in $below} {
       continue
     }
@@ -103,10 +122,11 @@ trim_test_taps $step_master $step test_delay
 # Macro offset S1
 # ==================================================================
 
-# Each macro clock pin aims within 0.08 ns of +0.2 ns at ss, 0.1 ns
-# earlier than the written +0.3 ns, because extraction put the macro pins
-# 0.1 to 0.2 ns later against the flops than the global-route estimate.
-trim_macros 0.20 0.08 sky130_fd_sc_hd__clkbuf_2 macro_delay 3
+# Each macro clock pin aims within 0.08 ns of +0.08 ns at ss, 0.07 ns
+# earlier than the written +0.15 ns, because extraction put the macro
+# pins about 0.07 ns later against the flops than the global-route
+# estimate (run r14).
+trim_macros 0.08 0.08 sky130_fd_sc_hd__clkbuf_2 macro_delay 3
 
 # ==================================================================
 # Result

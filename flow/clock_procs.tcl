@@ -63,7 +63,7 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|buf|clkdlybuf4s50)_} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
       set found [concat $found [tree_sinks [[$inst findITerm X] getNet]]]
     } else {
       lappend found [pin_name $iterm]
@@ -159,7 +159,7 @@ proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__(clkbuf|buf|clkdlybuf4s50)_} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
       set found [concat $found [tree_nets [[$inst findITerm X] getNet]]]
     }
   }
@@ -222,16 +222,16 @@ proc report_domains {label domains} {
 }
 
 # Delay cells of about step ns ahead of each domain that arrives over
-# half a step before the latest domain less 0.35 ns, which keeps the
-# registers' skew under 0.7 ns without raising the insertion delay.
-proc trim_domains {domains master step prefix} {
+# half a step before the latest domain less the tolerance, which keeps
+# the registers' skew under 0.7 ns without raising the insertion delay.
+proc trim_domains {domains master step prefix {tolerance 0.35}} {
   set means {}
   foreach {clock_pin pins} $domains {
     if {[llength $pins] > 0} {
       lappend means [mean_arrival $pins]
     }
   }
-  set target [expr {[tcl::mathfunc::max {*}$means] - 0.35}]
+  set target [expr {[tcl::mathfunc::max {*}$means] - $tolerance}]
   begin_edit
   foreach {clock_pin pins} $domains {
     if {[llength $pins] == 0} {
@@ -311,7 +311,7 @@ proc tree_nets_near {iterm reach} {
 # Clock cells placed by the flow rather than the tree builder, which later
 # repairs must keep as they are
 proc hand_placed_cells {} {
-  get_cells -quiet {clk_root_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* \
+  get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
     u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}
 }
@@ -345,4 +345,66 @@ proc trim_test_taps {master step prefix} {
   }
   set_case_analysis 0 [get_ports test_mode]
   end_edit
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc all_sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} $master]} {
+      set found [concat $found [all_sinks_below [[$inst findITerm X] getNet]]]
+    } elseif {[string match "*sdlclkp*" $master]} {
+      set found [concat $found [all_sinks_below [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend found [pin_name $iterm]
+    }
+  }
+  return $found
+}
+
+# Taps, each with the flops below it
+proc tap_domains {} {
+  global block
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_tap_[0-9]+$} [$inst getName]]} {
+      lappend domains [$inst findITerm A] [flop_pins [all_sinks_below [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $domains
+}
+
+# Delay cells from the given mix ahead of each domain whose mean lies
+# further than tolerance before the latest domain's
+proc trim_mix {domains cells tolerance prefix} {
+  set means {}
+  foreach {clock_pin pins} $domains {
+    if {[llength $pins] > 0} {
+      lappend means [mean_arrival $pins]
+    }
+  }
+  set target [expr {[tcl::mathfunc::max {*}$means] - $tolerance}]
+  set added 0
+  begin_edit
+  foreach {clock_pin pins} $domains {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set gap [expr {$target - [mean_arrival $pins]}]
+    foreach entry $cells {
+      lassign $entry master step
+      while {$gap >= $step - 0.1} {
+        delay_pin $clock_pin $master $prefix
+        set gap [expr {$gap - $step}]
+        incr added
+      }
+    }
+  }
+  end_edit
+  puts [format "clock tree: %d delay cells ahead of domains before %.3f ns" $added $target]
 }

@@ -141,6 +141,21 @@ while {1} {
   set iterm $input_iterm
 }
 puts $summary [format "%-6s ss  latest clk_core register %s at %.3f ns" $mode $latest $latest_time]
+
+# Insertion delay with the late derate, flops and macro clock pins
+set late_pin ""
+set late_time -1.0
+foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+  if {[string match "*sdlclkp*" [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -scene ss -digits 4 [get_full_name $pin]]
+  if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text all early late] && $late > $late_time} {
+    set late_pin [get_full_name $pin]
+    set late_time $late
+  }
+}
+puts $summary [format "%-6s ss  insertion with the late derate %.3f ns at %s" $mode $late_time $late_pin]
 foreach line $stages {
   puts $summary "$mode $line"
 }

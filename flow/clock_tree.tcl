@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_tree.tcl
-# Designed clk_core tree of five stages
+# Clock tree of clk_core from the pin along the bands
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -26,21 +26,23 @@ set dbu [$block getDbUnitsPerMicron]
 # than clkbuf_16 and clkbuf_8 at the loads of this tree. A plain leaf of
 # more than 12 sinks takes a buf_16 and a leaf spans at most 150 um, since
 # buf_8 leaves of 23 sinks and 200 um ran over the 150 ps clock slew limit
-# at tt (run r11).
-# Root at the pin, halving levels down to the taps, taps of at most 24
-# leaves along each band and the west column, and leaves of at most 24
-# sinks (8 behind a clock gate, whose delay is the larger) and 150 um of
-# half perimeter in regions of about 560 um.
+# at tt (run r11). A gate clone of 4 registers or fewer within 75 um is
+# an sdlclkp_2, as fast as an sdlclkp_4 at that load, and slower beyond
+# it (run r18).
+# Roots at the pin, spine and ribs to the hubs, hubs of at most 6 taps,
+# taps of at most 16 leaves, and leaves of at most 24 sinks (8 behind a
+# clock gate) and 150 um of half perimeter in regions of about 560 um.
 set trunk_master  sky130_fd_sc_hd__buf_16
 set leaf_master   sky130_fd_sc_hd__buf_16
 set mid_master    sky130_fd_sc_hd__buf_8
 set small_master  sky130_fd_sc_hd__buf_4
 set gate_master   sky130_fd_sc_hd__sdlclkp_4
+set small_gate    sky130_fd_sc_hd__sdlclkp_2
 set leaf_size     24
 set gate_size     8
 set leaf_span     150.0
-set tap_size      24
-set tap_span      900.0
+set tap_size      16
+set tap_span      400.0
 set region_width  560.0
 set west_rows     3
 set designed_nets {}
@@ -111,6 +113,12 @@ proc split_count {sinks count} {
   set cut [expr {int(round(double([llength $ordered]) * $first / $count))}]
   concat [split_count [lrange $ordered 0 [expr {$cut - 1}]] $first] \
          [split_count [lrange $ordered $cut end] [expr {$count - $first}]]
+}
+
+proc span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 proc centroid {sinks} {
@@ -223,15 +231,16 @@ foreach gate $gates {
   set enable [[$gate findITerm GATE] getNet]
   set test_enable [[$gate findITerm SCE] getNet]
   set clock_in [[$gate findITerm CLK] getNet]
-  $gate swapMaster [$db findMaster $gate_master]
   set index 0
   foreach group $groups {
     lassign [centroid $group] x y
+    set master [expr {[llength $group] > 4 || [span $group] > 75.0 ? $gate_master : $small_gate}]
     if {$index == 0} {
       set inst $gate
+      $gate swapMaster [$db findMaster $master]
       set output $gated_net
     } else {
-      set inst [odb::dbInst_create $block [$db findMaster $gate_master] "[$gate getName]_r$index"]
+      set inst [odb::dbInst_create $block [$db findMaster $master] "[$gate getName]_r$index"]
       [$inst findITerm GATE] connect $enable
       [$inst findITerm SCE] connect $test_enable
       [$inst findITerm CLK] connect $clock_in
@@ -274,11 +283,28 @@ foreach iterm $macro_pins {
 # Taps
 # ==================================================================
 
-# Each band and the west column get as few taps as hold at most 24 leaves
-# each, on groups split along their length, then halved where they span
-# over 900 um, and each tap stands at the centroid of its leaves
+# Each band and the west column get taps of at most 16 leaves and 400 um
+# across, each at the centroid of its leaves
 proc clock_input {inst} {
   $inst findITerm [expr {[string match "*sdlclkp*" [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc clock_driver {name master x y loads} {
+  global block db dbu designed_nets
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach load $loads {
+    set pin [lindex $load 0]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+  }
+  list [$inst findITerm A] $x $y $net
 }
 
 set by_region [dict create]
@@ -287,8 +313,7 @@ foreach leaf $leaves {
   dict lappend by_region [lindex $region 0] $inst
 }
 set tap_index 0
-set tap_inputs {}
-set tap_groups {}
+set taps_by_band [dict create]
 dict for {region members} $by_region {
   set points [lmap inst $members {
     set pin [clock_input $inst]
@@ -297,109 +322,202 @@ dict for {region members} $by_region {
   set count [expr {([llength $points] + $tap_size - 1) / $tap_size}]
   foreach part [split_count $points $count] {
     foreach group [split_groups $part $tap_size $tap_span] {
-      lappend tap_groups [list $region $group]
+      lassign [centroid $group] x y
+      set master [expr {[llength $group] > 8 ? $trunk_master : $mid_master}]
+      set tap [clock_driver clk_tap_$tap_index $master $x $y $group]
+      dict lappend taps_by_band $region [lrange $tap 0 2]
+      puts [format "clock tree: tap %-3d %-14s %3d leaves at %7.1f %7.1f" $tap_index \
+        $region [llength $group] $x $y]
+      incr tap_index
     }
   }
 }
-foreach entry $tap_groups {
-  lassign $entry region points
-  lassign [centroid $points] x y
-  set tap [odb::dbInst_create $block [$db findMaster $trunk_master] clk_tap_$tap_index]
-  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block clk_tap_${tap_index}_out]
-  $tap_net setSigType CLOCK
-  [$tap findITerm X] connect $tap_net
-  foreach point $points {
-    set pin [lindex $point 0]
-    $pin disconnect
-    $pin connect $tap_net
+
+# ==================================================================
+# Hubs
+# ==================================================================
+
+# Each band gets hubs of at most 6 taps and 600 um across, at the
+# centroid of their taps. The west column's taps hang on the spine.
+set hub_size 6
+set hub_span 600.0
+set hub_index 0
+set hubs_by_band [dict create]
+dict for {region taps} $taps_by_band {
+  if {$region eq "west"} {
+    dict set hubs_by_band west $taps
+    continue
   }
-  lappend tap_inputs [list [$tap findITerm A] $x $y]
-  puts [format "clock tree: tap %-3d %-14s %3d leaves at %7.1f %7.1f" $tap_index \
-    $region [llength $points] $x $y]
-  incr tap_index
+  set count [expr {([llength $taps] + $hub_size - 1) / $hub_size}]
+  foreach part [split_count $taps $count] {
+    foreach group [split_groups $part $hub_size $hub_span] {
+      lassign [centroid $group] x y
+      set hub [clock_driver clk_hub_$hub_index $trunk_master $x $y $group]
+      lappend designed_nets [lindex $hub 3]
+      dict lappend hubs_by_band $region [lrange $hub 0 2]
+      puts [format "clock tree: hub %-3d %-14s %3d taps at %7.1f %7.1f" $hub_index $region [llength $group] $x $y]
+      incr hub_index
+    }
+  }
 }
 
 # ==================================================================
-# Distribution from the pin to the taps
+# Roots and ribs
 # ==================================================================
 
-# The distribution halves its loads along the longer side at every level,
-# down to groups of at most five taps. The driver of each half stands at
-# the point of the half's extent nearest to its parent, so that the wire
-# from the pin runs away from it, never back, and the root at the pin
-# heads the tree. The drivers of the taps stand at their centroid: at the
-# near edge their nets reached 3.2 mm (run r10). Every tap sits the same
-# number of stages from the pin. Groups of nine taps saved a level but
-# came out 0.16 ns later (run r11).
-proc clock_driver {name x y loads} {
-  global block db dbu trunk_master designed_nets
-  set inst [odb::dbInst_create $block [$db findMaster $trunk_master] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  lappend designed_nets $net
-  foreach load $loads {
-    [lindex $load 0] connect $net
-  }
-  list [$inst findITerm A] $x $y
-}
+# The far sinks lie up to 4.3 mm from the southwest pin, so every path
+# runs the shortest way: up the west column to its band, then east along
+# the band's rib. A buf_16 stage over met5 costs about 0.34 ns a
+# millimetre at ss with spans of 2 mm, against 0.44 at 1 mm, and wire
+# resistance counts little on met4 and met5, so each rib driver takes
+# the hubs of 1,250 um of its band and gets a root of its own at the
+# pin, rather than a stage of the rib before it (run r15).
+set rib_span 1250.0
+set spine_x [expr {($core_x + $west_end) / 2}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set start_x [expr {max($core_x + 5.0, double([$pin_box xMin]) / $dbu)}]
+set start_y [expr {$core_y + 5.0}]
 
-proc nearest_in {loads x y} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  list [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $x))}] \
-       [expr {max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $y))}]
-}
-
-proc distribute {loads level x y} {
-  global bottom_size
-  if {[llength $loads] <= $bottom_size} {
-    return $loads
-  }
+# Rib drivers of one band, one for each stretch of rib_span um east of
+# the west column, each at the west end of its stretch
+proc build_rib {band hubs} {
+  global spine_x rib_span trunk_master designed_nets bands
+  lassign [lsearch -inline -index 0 $bands $band] name low high
+  set rib_y [expr {max($low + 5.0, min($high - 5.0, [lindex [centroid $hubs] 1]))}]
+  set name [string map {" " _} $band]
   set drivers {}
-  foreach half [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
-    if {[llength $half] <= $bottom_size} {
-      lassign [centroid $half] driver_x driver_y
-    } else {
-      lassign [nearest_in $half $x $y] driver_x driver_y
-    }
-    lappend drivers [clock_driver clk_level_${level}_[incr ::distribute_count] $driver_x $driver_y \
-      [distribute $half [expr {$level + 1}] $driver_x $driver_y]]
+  set stretches [dict create]
+  foreach hub $hubs {
+    dict lappend stretches [expr {max(0, int(([lindex $hub 1] - $spine_x) / $rib_span))}] $hub
+  }
+  foreach index [lsort -integer [dict keys $stretches]] {
+    set x [expr {$spine_x + $index * $rib_span}]
+    set driver [clock_driver clk_rib_${name}_$index $trunk_master $x $rib_y [dict get $stretches $index]]
+    lappend designed_nets [lindex $driver 3]
+    lappend drivers [lrange $driver 0 2]
   }
   return $drivers
 }
 
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set start_x [expr {max($core_x + 5.0, double([$pin_box xMin]) / $dbu)}]
-set start_y [expr {$core_y + 5.0}]
-set distribute_count 0
-set bottom_size 5
-set root_input [clock_driver clk_root_0 $start_x $start_y [distribute $tap_inputs 0 $start_x $start_y]]
-[lindex $root_input 0] connect $root_net
-set root_out [[[lindex $root_input 0] getInst] findITerm X]
-set root_out [$root_out getNet]
-puts "clock tree: [llength $tap_inputs] taps, $distribute_count distribution buffers"
+# Each root adds 13 fF to the port, and nine roots took 0.29 ns from the
+# port to their inputs against 0.07 ns for one (run r16). The taps of the
+# west column and the rib drivers of the south strip, which hold few
+# sinks near the pin, therefore share one root. Shared with the first
+# datapath driver as well, that root took 0.79 ns and the datapath
+# registers behind it became the latest (run r17).
+set near_loads {}
+set root_loads {}
+dict for {region hubs} $hubs_by_band {
+  if {$region eq "west"} {
+    set near_loads [concat $near_loads $hubs]
+    continue
+  }
+  foreach driver [build_rib $region $hubs] {
+    if {$region eq "south strip"} {
+      lappend near_loads $driver
+    } else {
+      lappend root_loads [list $driver]
+    }
+  }
+}
+set root_loads [linsert $root_loads 0 $near_loads]
+set root_index 0
+foreach loads $root_loads {
+  set root [clock_driver clk_root_$root_index $trunk_master $start_x $start_y $loads]
+  lappend designed_nets [lindex $root 3]
+  [lindex $root 0] connect $root_net
+  incr root_index
+}
+puts "clock tree: $tap_index taps, $hub_index hubs, $root_index roots, [llength $designed_nets] designed nets"
+
+# ==================================================================
+# Balance by place
+# ==================================================================
+
+# Taps near the pin reach their clock up to 1.2 ns before the far ones.
+# Each early tap gets delay cells at its input, next to it, so that its
+# leaves land within 0.45 ns of the latest, and no path is lengthened.
+# Arrivals come from placement estimates on met4, which missed global
+# routes by up to 0.3 ns: at 0.2 ns a tap that the estimate put early
+# became the latest (run r18). The balance stage closes the rest on
+# global routes.
+set delay_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.97}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.63}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.48}
+  {sky130_fd_sc_hd__clkbuf_2        0.25}
+}
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer met4
+estimate_parasitics -placement
+
+proc tap_arrival {tap} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm [expr {[string match "*sdlclkp*" [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+    set arrival [pin_arrival [pin_name $output]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : ""}
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match "clk_tap_*" [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+set tap_times {}
+foreach tap $taps {
+  lappend tap_times [tap_arrival $tap]
+}
+set latest [tcl::mathfunc::max {*}[lmap time $tap_times {expr {$time eq "" ? 0 : $time}}]]
+set added 0
+foreach tap $taps time $tap_times {
+  if {$time eq ""} {
+    continue
+  }
+  set gap [expr {$latest - 0.45 - $time}]
+  set input [$tap findITerm A]
+  lassign [location $input] x y
+  set index 0
+  foreach entry $delay_cells {
+    lassign $entry master step
+    while {$gap >= $step - 0.1} {
+      set delay_net [clock_buffer [$tap getName]_delay_$index $master $x $y [$input getNet]]
+      $input disconnect
+      $input connect $delay_net
+      set gap [expr {$gap - $step}]
+      incr index
+      incr added
+    }
+  }
+}
+puts [format "clock tree: latest leaf output %.3f ns by placement, %d delay cells at the taps" $latest $added]
 
 # The clock muxes take clk_core from test taps of their own, which the
 # balance stage moves along the tree until the clk_fe and clk_mac
-# registers arrive with the clk_core registers in shift.
-# They start on the nearest net of the first level, which keeps their wire
-# off the root net.
+# registers arrive with the clk_core registers in shift. They start on
+# the nearest hub input.
 foreach iterm $mux_pins {
   lassign [location $iterm] x y
   set name [lindex [split [[$iterm getInst] getName] .] 0]
   set nearest ""
   set nearest_distance 1e9
   foreach inst [$block getInsts] {
-    if {[string match "clk_level_0_*" [$inst getName]]} {
-      lassign [location [$inst findITerm X]] driver_x driver_y
+    if {[regexp {^clk_(hub|rib)_} [$inst getName]]} {
+      lassign [location [$inst findITerm A]] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $nearest_distance} {
-        set nearest [[$inst findITerm X] getNet]
+        set nearest [[$inst findITerm A] getNet]
         set nearest_distance $distance
       }
     }
@@ -409,9 +527,9 @@ foreach iterm $mux_pins {
   $iterm connect $test_net
 }
 
-# Root, hub and distribution nets get double spacing. A double width
+# Root, spine, rib and hub nets get double spacing. A double width
 # would add capacitance, which the drivers' output resistance turns into
-# delay, while the wire's own resistance is small on met3 to met5.
+# delay, while the wire's own resistance is small on met4 and met5.
 create_ndr -name clock_trunk -spacing *2
 foreach net $designed_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# clock_bound.py
+# Repeated clock stage delays at ss for the tree bound
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+SLOW = os.path.join(KIT, "sky130_fd_sc_hd__ss_100C_1v60.lib")
+FAST = os.path.join(KIT, "sky130_fd_sc_hd__ff_n40C_1v95.lib")
+PREFIX = "sky130_fd_sc_hd__"
+
+# Wire values per um (kohm, pF) of the flow's estimate, which came within
+# about 0.15 ns of extraction on the routed trunk of release 1.0
+LAYERS = {
+    "met4": (1.567e-04, 1.48128e-04),
+    "met5": (1.781e-05, 1.54087e-04),
+    "met2": (8.929e-04, 1.36233e-04),
+}
+SEGMENTS = 20
+CHAIN = 8
+MEASURED = (4, 5)
+
+# Drivers: (name, cell, input pin, output pin, cells per repeat)
+DRIVERS = [
+    ("buf_16", "buf_16", "A", "X", 1),
+    ("clkbuf_16", "clkbuf_16", "A", "X", 1),
+    ("buf_12", "buf_12", "A", "X", 1),
+    ("buf_8", "buf_8", "A", "X", 1),
+    ("inv_16 pair", "inv_16", "A", "Y", 2),
+    ("clkinv_16 pair", "clkinv_16", "A", "Y", 2),
+]
+SPANS = [250, 500, 750, 1000, 1250, 1500, 2000, 2500, 3000]
+
+
+def spef_header(design):
+    return "\n".join([
+        '*SPEF "IEEE 1481-1998"',
+        f'*DESIGN "{design}"',
+        '*DATE "0"',
+        '*VENDOR "none"',
+        '*PROGRAM "clock_bound.py"',
+        '*VERSION "1"',
+        '*DESIGN_FLOW "NETLIST_TYPE_VERILOG"',
+        "*DIVIDER /",
+        "*DELIMITER :",
+        "*BUS_DELIMITER [ ]",
+        "*T_UNIT 1 NS",
+        "*C_UNIT 1 PF",
+        "*R_UNIT 1 KOHM",
+        "*L_UNIT 1 HENRY",
+        "",
+    ])
+
+
+def wire(net, driver_pin, load_pins, length, layer):
+    """Net of length um as a ladder of pi sections, with every load at the far end"""
+    r_um, c_um = LAYERS[layer]
+    r_seg = r_um * length / SEGMENTS
+    c_seg = c_um * length / SEGMENTS
+    lines = [f"*D_NET {net} {c_um * length:.6f}", "*CONN", f"*I {driver_pin} O"]
+    lines += [f"*I {pin} I" for pin in load_pins]
+    lines.append("*CAP")
+    caps = []
+    for node in range(SEGMENTS + 1):
+        share = c_seg / 2 if node in (0, SEGMENTS) else c_seg
+        caps.append(f"{len(caps) + 1} {net}:{node} {share:.6f}")
+    lines += caps
+    lines.append("*RES")
+    res = [f"1 {driver_pin} {net}:0 0.000001"]
+    for node in range(SEGMENTS):
+        res.append(f"{len(res) + 1} {net}:{node} {net}:{node + 1} {r_seg:.6f}")
+    for pin in load_pins:
+        res.append(f"{len(res) + 1} {net}:{SEGMENTS} {pin} 0.000001")
+    lines += res
+    lines.append("*END\n")
+    return "\n".join(lines)
+
+
+def chain(design, cell, pin_in, pin_out, per_repeat, span, layer, fanout):
+    """Verilog and SPEF of CHAIN repeats, each span um long with fanout extra loads"""
+    verilog = [f"module {design} (input clk_in, output clk_out);"]
+    spef = [spef_header(design), "*PORTS", "clk_in I", "clk_out O", ""]
+    stages = CHAIN * per_repeat
+    names = [f"n{index}" for index in range(stages + 1)]
+    verilog += [f"  wire {name};" for name in names[1:]]
+    for index in range(stages):
+        source = "clk_in" if index == 0 else names[index]
+        verilog.append(f"  {PREFIX}{cell} d{index} (.{pin_in}({source}), .{pin_out}({names[index + 1]}));")
+    for index in range(stages):
+        for extra in range(fanout):
+            verilog.append(f"  {PREFIX}{cell} f{index}_{extra} (.{pin_in}({names[index + 1]}), .{pin_out}());")
+    verilog.append("  assign clk_out = " + names[stages] + ";")
+    verilog.append("endmodule")
+    length = span / per_repeat
+    for index in range(1, stages):
+        loads = [f"d{index}:{pin_in}"] + [f"f{index - 1}_{extra}:{pin_in}" for extra in range(fanout)]
+        spef.append(wire(names[index], f"d{index - 1}:{pin_out}", loads, length, layer))
+    return "\n".join(verilog) + "\n", "\n".join(spef)
+
+
+def leaf(design, cell, pin_in, pin_out, sinks, sink_cell, span):
+    """One leaf driver with sinks spread along span um of met2, behind two buf_16"""
+    verilog = [f"module {design} (input clk_in, output clk_out);",
+               "  wire n1, n2, n3;",
+               f"  {PREFIX}buf_16 d0 (.A(clk_in), .X(n1));",
+               f"  {PREFIX}buf_16 d1 (.A(n1), .X(n2));"]
+    if cell.startswith("sdlclkp"):
+        verilog.append(f"  {PREFIX}{cell} d2 (.CLK(n2), .GATE(1'b1), .SCE(1'b0), .GCLK(n3));")
+    else:
+        verilog.append(f"  {PREFIX}{cell} d2 (.{pin_in}(n2), .{pin_out}(n3));")
+    for index in range(sinks):
+        verilog.append(f"  {PREFIX}{sink_cell} s{index} (.CLK(n3), .D(1'b0), .Q());")
+    verilog.append("  assign clk_out = n3;")
+    verilog.append("endmodule")
+    spef = [spef_header(design), "*PORTS", "clk_in I", "clk_out O", ""]
+    spef.append(wire("n1", "d0:X", ["d1:A"], 1000.0, "met5"))
+    spef.append(wire("n2", "d1:X", [f"d2:{pin_in}"], 1000.0, "met5"))
+    out = "d2:GCLK" if cell.startswith("sdlclkp") else f"d2:{pin_out}"
+    spef.append(wire("n3", out, [f"s{index}:CLK" for index in range(sinks)], span, "met2"))
+    return "\n".join(verilog) + "\n", "\n".join(spef)
+
+
+def measure(folder, design, verilog, spef, points, library=SLOW):
+    """Late arrivals with the 5% derate at the given pins, from sta"""
+    vfile = os.path.join(folder, design + ".v")
+    sfile = os.path.join(folder, design + ".spef")
+    tfile = os.path.join(folder, design + ".tcl")
+    with open(vfile, "w") as handle:
+        handle.write(verilog)
+    with open(sfile, "w") as handle:
+        handle.write(spef)
+    script = [
+        f"read_liberty {library}",
+        f"read_verilog {vfile}",
+        f"link_design {design}",
+        "create_clock -name clk -period 10 [get_ports clk_in]",
+        "set_propagated_clock [all_clocks]",
+        "set_input_transition 0.10 [get_ports clk_in]",
+        "set_timing_derate -late 1.05 -cell_delay",
+        "set_timing_derate -late 1.05 -net_delay",
+        f"read_spef {sfile}",
+        "report_checks -unconstrained > /dev/null",
+    ]
+    for point in points:
+        script.append(f"puts \"ARRIVAL {point} [get_property [get_pins {point}] arrival_max_rise]\"")
+    script.append("flush stdout")
+    with open(tfile, "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", tfile],
+                            capture_output=True, text=True)
+    arrivals = {}
+    for line in result.stdout.splitlines():
+        found = re.match(r"ARRIVAL (\S+) (\S+)", line)
+        if found:
+            arrivals[found.group(1)] = float(found.group(2))
+    missing = [point for point in points if point not in arrivals]
+    if result.returncode != 0 or missing:
+        sys.stderr.write(result.stdout + result.stderr)
+        sys.exit(f"clock_bound: sta gave no arrival for {missing or design}")
+    return arrivals
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--delay-only", action="store_true")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    if args.delay_only:
+        delay_cells(args.out)
+        return
+
+    print("Repeated stages at ss_100C_1v60, late derate 1.05 on cells and nets")
+    print(f"{'driver':16} {'layer':5} {'fanout':>6} {'span um':>8} {'stage ns':>9} {'ns/mm':>7}")
+    for label, cell, pin_in, pin_out, per_repeat in DRIVERS:
+        for layer in ("met5", "met4"):
+            for fanout in (0, 3):
+                if fanout and layer == "met4":
+                    continue
+                for span in SPANS:
+                    design = f"chain_{cell}_{layer}_{fanout}_{span}"
+                    verilog, spef = chain(design, cell, pin_in, pin_out, per_repeat, span, layer, fanout)
+                    first = MEASURED[0] * per_repeat
+                    last = MEASURED[1] * per_repeat
+                    points = [f"d{first}/{pin_in}", f"d{last}/{pin_in}"]
+                    arrivals = measure(args.out, design, verilog, spef, points)
+                    stage = arrivals[points[1]] - arrivals[points[0]]
+                    print(f"{label:16} {layer:5} {fanout:6d} {span:8d} {stage:9.3f} {stage / span * 1000:7.3f}")
+
+    print()
+    print("Leaf stages at ss behind two buf_16 stages of 1 mm on met5")
+    print(f"{'leaf':12} {'sinks':>5} {'span um':>8} {'leaf ns':>8} {'sink ns':>8}")
+    for cell, sinks, span in [("sdlclkp_4", 8, 75), ("sdlclkp_4", 8, 150), ("sdlclkp_4", 16, 150),
+                              ("sdlclkp_2", 4, 75), ("sdlclkp_2", 8, 150),
+                              ("buf_16", 24, 150), ("buf_8", 12, 150), ("buf_4", 4, 75),
+                              ("clkbuf_16", 24, 150), ("buf_16", 32, 200)]:
+        design = f"leaf_{cell}_{sinks}_{span}"
+        pin_in = "CLK" if cell.startswith("sdlclkp") else "A"
+        verilog, spef = leaf(design, cell, pin_in, "X", sinks, "dfxtp_1", span)
+        points = [f"d2/{pin_in}", f"s{sinks - 1}/CLK"]
+        arrivals = measure(args.out, design, verilog, spef, points)
+        print(f"{cell:12} {sinks:5d} {span:8d} {arrivals[points[1]] - arrivals[points[0]]:8.3f} "
+              f"{arrivals[points[1]]:8.3f}")
+
+    delay_cells(args.out)
+
+
+def delay_cells(folder):
+    """Delay of one balance cell between two buf_16 stages, 20 um each side"""
+    print()
+    print("Balance cells between buf_16 stages, 20 um of met2 each side")
+    print(f"{'cell':18} {'ss ns':>7} {'ff ns':>7} {'ff/ss':>6}")
+    for cell in ["clkbuf_1", "clkbuf_2", "clkbuf_4", "buf_2", "clkdlybuf4s15_1", "clkdlybuf4s18_1",
+                 "clkdlybuf4s25_1", "clkdlybuf4s50_1", "dlygate4sd3_1", "dlymetal6s6s_1"]:
+        design = f"delay_{cell}"
+        verilog = "\n".join([
+            f"module {design} (input clk_in, output clk_out);",
+            "  wire n1, n2, n3;",
+            f"  {PREFIX}buf_16 d0 (.A(clk_in), .X(n1));",
+            f"  {PREFIX}{cell} d1 (.A(n1), .X(n2));",
+            f"  {PREFIX}buf_16 d2 (.A(n2), .X(n3));",
+            "  assign clk_out = n3;",
+            "endmodule",
+        ]) + "\n"
+        spef = "\n".join([spef_header(design), "*PORTS", "clk_in I", "clk_out O", "",
+                          wire("n1", "d0:X", ["d1:A"], 20.0, "met2"),
+                          wire("n2", "d1:X", ["d2:A"], 20.0, "met2")])
+        times = []
+        for library in (SLOW, FAST):
+            arrivals = measure(folder, design, verilog, spef, ["d1/A", "d2/A"], library)
+            times.append(arrivals["d2/A"] - arrivals["d1/A"])
+        print(f"{cell:18} {times[0]:7.3f} {times[1]:7.3f} {times[1] / times[0]:6.2f}")
+
+
+if __name__ == "__main__":
+    main()
