@@ -67,7 +67,14 @@ views: $(SRAM_LIBS) $(SRAM_LEFS)
 # Synthesis
 # ==================================================================
 
-SYNTH_DIR := $(realpath $(BUILD))/synth
+# The real folder behind the build folder, made first, since the
+# equivalence checker refuses a path through a link and realpath gives
+# nothing for a folder that does not exist yet
+BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+ifeq ($(BUILD_DIR),)
+$(error the build folder $(BUILD) cannot be made)
+endif
+SYNTH_DIR := $(BUILD_DIR)/synth
 
 $(BUILD)/synth/inputs.sha256: $(SRAM_LIBS) FORCE
 	$(call content_stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SRAM_LIBS))
@@ -489,8 +496,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
-	else echo "own checks: no own-checks target yet"; fi
+	$(MAKE) own-checks
 
 # Timing and electrical groups only, a few minutes, between layouts
 signoff-timing: $(RESULTS)/final.def
@@ -510,7 +516,7 @@ check-floorplan-fails: $(RESULTS)/3_gplace.def
 # The equivalence checker refuses paths through links, so it works in
 # the real folder behind build.
 EQ_STAGE ?= 5_dplace
-EQ_DIR   := $(realpath $(BUILD))/eq
+EQ_DIR   := $(BUILD_DIR)/eq
 EQ_LIBS  := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(filter %.ss.lib,$(SRAM_LIBS)))
 
 eq: $(RESULTS)/$(EQ_STAGE).odb $(RESULTS)/1_synth.v

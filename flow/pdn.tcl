@@ -18,11 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Macro edges lie on multiples of the met5 pitch from the south row, so
 # the straps sit half a pitch off them and cross every SRAM at the same
-# heights.
+# heights. The met4 straps end at the core: extended to the die they
+# became supply pins on the north and south edges, which the abstract,
+# with its supply pins on met5, does not have.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch $met4_pitch \
-  -offset [expr {$met4_pitch / 2}] -extend_to_boundary
+  -offset [expr {$met4_pitch / 2}]
 add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch $met5_pitch \
   -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}

@@ -20,7 +20,9 @@ write_sdc $out
 
 # The ff corner reads a renamed copy of the typical SRAM view. Its derate
 # lines name a library that the parent does not have, so they are dropped,
-# and the lines of the original library derate the same cells.
+# and the lines of the original library derate the same cells. The
+# driving cells lose their library, so that the parent's timer takes
+# each cell from the library of the corner that it times.
 set channel [open $out]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
@@ -29,6 +31,9 @@ puts $channel "# Constraints of mode [file rootname [file tail $sdc]] of pampero
 foreach line $lines {
   if {[regexp {^set_timing_derate .*\[get_lib_cells \{[^/]+_ff/sky130_sram_} $line]} {
     continue
+  }
+  if {[string match "set_driving_cell *" $line]} {
+    regsub { -library \S+} $line {} line
   }
   puts $channel $line
 }
