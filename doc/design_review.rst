@@ -59,37 +59,37 @@ R12    As R3, from the budget review.              medium    As R3.             
 A second review of the plan worked the cases below. Each was held against
 the specification, and the fix or the reason for none is given.
 
-=====  ==========================================  ========  ==============================================  ====================================
-ID     Failing case                                Severity  Fix or reason                                   Test or run
-=====  ==========================================  ========  ==============================================  ====================================
-S1     With redundancy version 2 and a 2,048-bit   high      The pre-pass ends before the pass starts, for   ``test=single`` (rv 1, 2 and 3,
-       payload, bit selection starts in the                  every version and size. The budget is kept by   bit-exact)
-       parity words while they are still being               hiding the next detection under the pass.
+=====  ===========================================  ========  ==============================================  ====================================
+ID     Failing case                                 Severity  Fix or reason                                   Test or run
+=====  ===========================================  ========  ==============================================  ====================================
+S1     With redundancy version 2 and a 2,048-bit    high      The pre-pass ends before the pass starts, for   ``test=single`` (rv 1, 2 and 3,
+       payload, bit selection starts in the                   every version and size. The budget is kept by   bit-exact)
+       parity words while they are still being                hiding the next detection under the pass.
        written.
-S2     A 128-bit 16-QAM payload gives about 4 bits medium    Below K = 512 the pre-pass drops the dummy      ``test=short_qam16``: 1,214 cycles
-       per column word, so one read per cycle                bits and packs w into whole words, so each      at K = 40 against 1,624. Unit test
-       cannot feed two REs per cycle.                        read gives 32 bits. Column words stay for R of  of the reconstruction unit over all
-                                                             17 or more, which hold at least 17 bits. The    QPP sizes, rv and modulations,
-                                                             pass never waits for bits.                      bit-exact with passes of 571 cycles
-                                                                                                             at most
-S3     A core reset alone cuts an LLR stream or a  high      One abort beat on the LLR link after every      ``test=reset_core``
-       report, and the next packet is joined to              reset and on a deadline cut. Reports start on
-       it.                                                   the link only when whole, and a started report
-                                                             is finished before the FIFO clears.
-S4     An early fe_last drops the next good        medium    An early fe_last ends the dropped window and    ``test=reset_fe`` (fe_last at RE 500
-       window too, because the framing waits for             the next RE starts a new one. Only RE 1,119     followed by a good window)
-       the next fe_last.                                     without fe_last waits for the next fe_last.
-S5     The pass ends with symbol 0 but takes the   high      Data REs carry coded bits from symbol 0         ``test=workload`` (four users,
-       coded bits from bit 0, so every data RE               upward, and both equalization and the pass run  bit-exact), forward-hit assertion in
-       gets the wrong point.                                 in that order. The next detection starts under  ``res_rmw``
-                                                             the pass and its first STF reads are
-                                                             forwarded.
-S6     A reset of one domain clears flops of       medium    A flop is cleared asynchronously only by its    ``test=reset_fe``, ``test=reset_mac``
-       another domain asynchronously while they              own domain's reset. The other end takes the     (short pulses), sign-off crossings
-       run.                                                  reset status through a synchronizer, and the
-                                                             originating end stays in reset until it is
-                                                             seen.
-=====  ==========================================  ========  ==============================================  ====================================
+S2     A 128-bit 16-QAM payload gives about 4 bits  medium    Below K = 512 the pre-pass drops the dummy      ``test=short_qam16``: 1,214 cycles
+       per column word, so one read per cycle                 bits and packs w into whole words, so each      at K = 40 against 1,624. Unit test
+       cannot feed two REs per cycle.                         read gives 32 bits. Column words stay for R of  of the reconstruction unit over all
+                                                              17 or more, which hold at least 17 bits. The    QPP sizes, rv and modulations,
+                                                              pass never waits for bits.                      bit-exact with passes of 571 cycles
+                                                                                                              at most
+S3     A core reset alone cuts an LLR stream or a   high      One abort beat on the LLR link after every      ``test=reset_core``
+       report, and the next packet is joined to               reset and on a deadline cut. Reports start on
+       it.                                                    the link only when whole, and a started report
+                                                              is finished before the FIFO clears.
+S4     An early fe_last drops the next good         medium    An early fe_last ends the dropped window and    ``test=reset_fe`` (fe_last at RE 500
+       window too, because the framing waits for              the next RE starts a new one. Only RE 1,119     followed by a good window)
+       the next fe_last.                                      without fe_last waits for the next fe_last.
+S5     The pass ends with symbol 0 but takes the    high      Data REs carry coded bits from symbol 0         ``test=workload`` (four users,
+       coded bits from bit 0, so every data RE                upward, and both equalization and the pass run  bit-exact), forward-hit assertion in
+       gets the wrong point.                                  in that order. The next detection starts under  ``res_rmw``
+                                                              the pass and its first STF reads are
+                                                              forwarded.
+S6     A reset of one domain clears flops of        medium    A flop is cleared asynchronously only by its    ``test=reset_fe``, ``test=reset_mac``
+       another domain asynchronously while they               own domain's reset. The other end takes the     (short pulses), sign-off crossings
+       run.                                                   reset status through a synchronizer, and the
+                                                              originating end stays in reset until it is
+                                                              seen.
+=====  ===========================================  ========  ==============================================  ====================================
 
 3 Review of the first full pass
 ===============================
@@ -151,7 +151,7 @@ P3     The write-backs and the macro inputs had    medium    Routed figures (r10
        leaves 11 to 12 ns of the cycle unnamed.              (a divide by three) and the port-0 selects in
                                                              front of the macros. The write-back stays at
                                                              three edges (plan, section 4.4).
-P4     A bit-supply read from row A crosses two    medium    Not changed. The read is captured in           r11 (macro reads class)
+P4     A bit-supply read from row A crosses two    medium    Not changed. The read is captured in            r11 (macro reads class)
        rows on a half cycle.                                 res_store, and the routed reads keep 3.1 ns.
 P5     Port 0 of H0, H1 and P faces a 30 um        medium    Not changed. The routed block has no overflow   r11
        strip and its traffic crosses 60 um                   in the store row's channels (tightest spot

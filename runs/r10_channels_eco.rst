@@ -81,5 +81,6 @@ net. Its clock path, stage by stage:
   clk_level_2_14                  clkbuf_16   3174.0 um  cell 0.874 ns  wire 0.100 ns  at 2.623 ns
   clk_tap_27                      clkbuf_16    886.5 um  cell 0.770 ns  wire 0.011 ns  at 3.404 ns
   u_recon.u_turn_gate.u_cell_r39  sdlclkp_4    291.8 um  cell 0.715 ns  wire 0.004 ns  at 4.124 ns
- Five nets still break the
+
+Five nets still break the
 antenna rule in the OpenROAD check, on met5 runs to SRAM inputs.
