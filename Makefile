@@ -442,7 +442,7 @@ check-handoff:
 
 # Each broken copy carries one defect, and the check must fail on it
 # with the finding that the defect names
-HANDOFF_DEFECTS := empty-view sdc-source sdc-path missing-port pin-edge no-obs no-supply no-cell no-arcs
+HANDOFF_DEFECTS := empty-view sdc-source sdc-path sdc-driver missing-port pin-edge no-obs no-supply no-cell no-arcs
 
 check-handoff-fails: views-handoff
 	@mkdir -p $(BUILD)/check

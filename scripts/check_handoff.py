@@ -209,6 +209,10 @@ def check_sdc(report, path):
     paths = [n + 1 for n, line in enumerate(lines) if re.search(r"(^|[\s{\"\[=(])(/|~/)\w", line)]
     report.result("sdc-path", not paths, "%s: %s" % (name, "no absolute path" if not paths else
                                                      "absolute path on line %s" % ", ".join(map(str, paths[:5]))))
+    bound = [n + 1 for n, line in enumerate(lines)
+             if re.match(r"\s*set_driving_cell\b.*\s-library\s", strip_sdc_comment(line))]
+    report.result("sdc-driver", not bound, "%s: %s" % (name, "driving cells free of a corner's library" if not bound
+                                                       else "library named on line %s" % ", ".join(map(str, bound[:5]))))
     commands = "\n".join(strip_sdc_comment(line) for line in lines)
     missing = [group for group, pattern in SDC_COMMANDS
                if not re.search(r"^\s*(%s)\b" % pattern, commands, re.M)]
