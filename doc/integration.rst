@@ -72,11 +72,15 @@ therefore written by the timer after it has read the final database and the
 mode's constraints. They hold plain commands only, with the port delays
 referenced to a register clock pin of the block, and no ``source`` and no
 file path. The derates on the renamed ff copy of the SRAM views are left
-out, since the original library name covers the same cells.
+out, since the original library name covers the same cells. The driving
+cells of the ports (sky130_fd_sc_hd__buf_2 on data inputs and
+sky130_fd_sc_hd__clkbuf_8 on clock pins) are named without a library, so
+the parent's timer takes each from the library of the corner that it
+times, and the same files serve ss, tt and ff.
 
 ``make views-handoff`` ends with ``scripts/check_handoff.py``, which fails
 when a view is missing or empty, when an SDC file holds ``source`` or an
-absolute path, when the abstract lacks a port of the netlist, puts a signal
+absolute path or names a library in ``set_driving_cell``, when the abstract lacks a port of the netlist, puts a signal
 pin off its edge in section 1, lacks obstructions on any of met1 to met5 or
 lacks VDD and VSS on met5 at the west and east edges, and when a Liberty
 file lacks the cell or its timing arcs.
