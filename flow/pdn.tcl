@@ -18,13 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Macro edges lie on multiples of the met5 pitch from the south row, so
 # the straps sit half a pitch off them and cross every SRAM at the same
-# heights. The met4 straps end at the core: extended to the die they
-# became supply pins on the north and south edges, which the abstract,
-# with its supply pins on met5, does not have.
+# heights.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch $met4_pitch \
-  -offset [expr {$met4_pitch / 2}]
+  -offset [expr {$met4_pitch / 2}] -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch $met5_pitch \
   -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
@@ -45,7 +43,11 @@ pdngen
 # ==================================================================
 
 # The chip ring feeds the block at the ends of the met5 straps, so only
-# those ends become pins and IR analysis sees the real feed points.
+# those ends become pins and IR analysis sees the real feed points. The
+# grid generator makes pins of the met4 strap ends on the north and south
+# edges too, which the abstract, with its supply pins on met5, does not
+# have, so they are removed. Ending the met4 straps at the core instead
+# moved the placement and put 1.03% of the cell area into the channels.
 set pin_length 4.0
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -60,6 +62,14 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   $bterm setSpecial
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "met4"} {
+        odb::dbBPin_destroy $bpin
+        break
+      }
+    }
+  }
   set ends 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
