@@ -400,11 +400,12 @@ proc build_rib {band hubs} {
 }
 
 # Each root adds 13 fF to the port, and nine roots took 0.29 ns from the
-# port to their inputs against 0.07 ns for one (run r16). The taps of the
-# west column and the rib drivers of the south strip, which hold few
-# sinks near the pin, therefore share one root. Shared with the first
-# datapath driver as well, that root took 0.79 ns and the datapath
-# registers behind it became the latest (run r17).
+# port to their inputs against 0.07 ns for one (run r16). Shared roots
+# cost more: one for every load within 1.4 mm of the pin made its
+# datapath registers the latest (run r17), and one for the west column
+# and the south strip drove 3.6 mm of routed wire in 0.91 ns, which made
+# its registers the latest of the routed block at 3.69 ns (run r20). Only
+# the taps of the west column share a root.
 set near_loads {}
 set root_loads {}
 dict for {region hubs} $hubs_by_band {
@@ -413,11 +414,7 @@ dict for {region hubs} $hubs_by_band {
     continue
   }
   foreach driver [build_rib $region $hubs] {
-    if {$region eq "south strip"} {
-      lappend near_loads $driver
-    } else {
-      lappend root_loads [list $driver]
-    }
+    lappend root_loads [list $driver]
   }
 }
 set root_loads [linsert $root_loads 0 $near_loads]
