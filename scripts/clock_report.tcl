@@ -19,7 +19,7 @@ set group_tolerance 0.25
 
 # name, clock, offset against the mean unscheduled arrival, members
 set groups {
-  {S1 clk_core 0.15 {*/clk0 */clk1}}
+  {S1 clk_core 0.25 {*/clk0 */clk1}}
 }
 
 set clocks(func)  {clk_core clk_fe clk_mac}
