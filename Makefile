@@ -669,11 +669,17 @@ clock-report: $(OWN_DB)
 	  cat $(OWN_DIR)/clock/$(OWN_CASE)_$$mode.rpt 2>/dev/null || { tail -5 $(OWN_DIR)/clock/$(OWN_CASE)_$$mode.log; failed=1; }; \
 	done; exit $$failed
 
-clock-report-fails: $(OWN_DB)
+# The copy's new cells have no wires, which extraction of a routed
+# database refuses, so the copy is made of the tree before routing and
+# timed on placement estimates. Only a report with a MISS line counts.
+CLOCK_FAIL_DB ?= $(RESULTS)/7_post_cts.odb
+
+clock-report-fails: $(CLOCK_FAIL_DB)
 	@mkdir -p $(OWN_DIR)/clock
 	$(call run_layout,tests/cases/clock/moved_group.tcl,$(OWN_DIR)/clock/moved_group_copy.log,$(call LAYOUT_ENV,owncheck) \
-	  CLOCK_SOURCE_DB=$(abspath $(OWN_DB)) CLOCK_TARGET_DB=$(abspath $(OWN_DIR)/clock/moved_group.odb))
+	  CLOCK_SOURCE_DB=$(abspath $(CLOCK_FAIL_DB)) CLOCK_TARGET_DB=$(abspath $(OWN_DIR)/clock/moved_group.odb))
 	! $(MAKE) --no-print-directory clock-report OWN_DB=$(OWN_DIR)/clock/moved_group.odb OWN_CASE=moved_group
+	grep -h '^MISS' $(OWN_DIR)/clock/moved_group_func.rpt $(OWN_DIR)/clock/moved_group_shift.rpt
 
 # Hold buffer area, by name and against the layout before hold repair
 hold-buffers: $(OWN_DB)

@@ -5,7 +5,8 @@
 #
 # Copies a database with a clkdlybuf4s50_1 in front of every SRAM clock
 # pin, which moves group S1 about 0.9 ns later at ss. The clock report
-# must fail on the copy (make clock-report-fails).
+# must fail on the copy (make clock-report-fails). The flow holds the
+# macro clock nets against repair, so the copy releases them first.
 
 source [file dirname [info script]]/../../../flow/setup.tcl
 
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
+    $net setDoNotTouch 0
     set name [format "moved_group_delay_%d" $added]
     set delay [odb::dbInst_create $block $delay_master $name]
     set output [odb::dbNet_create $block ${name}_net]

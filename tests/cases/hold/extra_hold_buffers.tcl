@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$data getNet]
+  $net setDoNotTouch 0
   set name [format "hold%d" [expr {900000 + $added}]]
   set delay [odb::dbInst_create $block $delay_master $name]
   set output [odb::dbNet_create $block ${name}_net]
