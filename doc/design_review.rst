@@ -127,7 +127,7 @@ F5     The routed ECO met its targets in its own   medium    The ECO is a stage 
                                                              where no class is worse and one is better.
 =====  ==========================================  ========  ==============================================  ====================================
 
-The release run r14 builds all five fixes. F2 stays open: the insertion
+The release run r14 builds all five fixes. F2 stayed open: the insertion
 delay is 4.021 ns at ss with the late derate against 3.8 ns, after three
 tree structures (plan, section 7).
 
@@ -169,4 +169,75 @@ P9     The stage table's column sums to 3.87       low       The 0.05 ns is the 
 P10    FEC outputs launched from the east of the   low       Not changed. The port paths meet setup in r11.  r11
        band get about 3 ns for clock-to-output
        and wire.
+=====  ==========================================  ========  ==============================================  ====================================
+
+Row P2 was reopened by the review of release 1.0 (row G3), since run r14
+measured its macro clock pins over the limit.
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 (run r14) was reviewed against the requirements. The findings
+G1 to G6 and their disposition are given below, with the run that shows
+each fix. The release run is r22.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+G1     The clk_core insertion delay is 4.021 ns    high      New tree from the bound (plan, sections 7.1 to  r15 to r21; r22: 3.436 ns
+       at ss with the late derate, over 3.8 ns.              7.3): a root at the pin for every rib driver,
+                                                             hubs and taps along each band, delay cells
+                                                             only ahead of early taps and leaves.
+G2     SYNTH_DIR and EQ_DIR come from realpath     high      Both derive from the real build folder, which   clean clone with no build folder:
+       of a build folder that a clean checkout               make creates when it reads the Makefile, and    ``make -n synth`` writes under
+       lacks, so synthesis writes to /synth.                 make stops if it cannot.                        ``<clone>/build/synth``; r22
+G3     Review row P2 (macro clock pins under the   medium    Closed with G1. The macro clock pins are sinks  r22: P/clk0 3.436 ns
+       limit) is not met in r14.                             of the tree and their S1 offset is +0.25 ns
+                                                             from the mean of the unscheduled registers.
+G4     ``make signoff`` skips the own checks       medium    The target runs ``make own-checks`` without a   r22 (own checks ran, section 3 of
+       when their target is missing.                         condition, so a missing target fails it.        its record)
+G5     The hand-off SDC names the ss library in    low       The driving cells are written without a         r22 hand-off views; the new
+       ``set_driving_cell``.                                 library, and the integration notes (section 2)  ``sdc-driver`` finding failed on the
+                                                             say how each corner maps them.                  r14 views and on a broken copy
+G6     The bad-input runs are old, and the grid    low       Both bad-input targets were run on the release  r22 (section 5 of its record)
+       leaves met4 supply pins on the north and              database. The met4 pins are removed after the
+       south edges that the LEF lacks.                       grid is built, so the DEF and LEF both have
+                                                             supply pins on met5 only.
+=====  ==========================================  ========  ==============================================  ====================================
+
+The bound, the structure, the stage budget and the S1 derivation of plan
+section 7 were reviewed by a reviewer who had no part in them and read
+only the requirements and that section. The reviewer reran
+``scripts/clock_bound.py`` and timed further cases with its wire values.
+The review came after the trials r15 to r19, of which r16 was routed, and
+before the clean-checkout runs r20 to r22, so it did not precede the
+first trial as planned. It reviewed S1 at +0.15 ns, the offset of that
+time. Its findings and their disposition are given below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+R1     A tap of 16 loads over 400 um takes 0.585   medium    The tap and hub budgets rise to 0.50 ns and     r22: hub 0.43, tap 0.44 ns
+       ns and a hub with 1 mm of wire 0.52 ns,               the root's to 0.95 ns, a total of 3.55 ns.
+       against budgets of 0.45 and 0.50 ns.                  The routed stages are in plan section 7.3.
+R2     The S1 offset has no stated reference, and  medium    The offset counts from the mean of the          r22: +0.223 ns ss, +0.079 ff
+       against the latest registers the macro                unscheduled registers (plan section 7.4,
+       pins would sit at 3.60 to 3.73 ns.                    integration notes section 3.2), which lies
+                                                             0.2 to 0.3 ns before the latest register.
+R3     The second north-strip driver is 3.0 mm     medium    The root span is 3.1 mm in the budget, and the  r22
+       from the pin, not 2.6, and the root count             root count is stated (nine).
+       does not match the bands.
+R4     An sdlclkp_2 over 150 um gives 151 ps of    medium    An sdlclkp_2 takes at most 4 registers within   r22 (clock slew at tt: 140.1 ps)
+       clock slew at tt.                                     75 um (0.10 ns of slew).
+R5     Shift hold at ff between roots may go       medium    Not changed. Hold is repaired and signed off    r22 (hold at ff, shift: +0.109 ns)
+       negative on a direct scan link.                       in shift at ff, and chains are stitched by
+                                                             location with lockup latches between clocks.
+R6     The S1 figures rest on typical-only SRAM    medium    The plan marks them as estimates.               none
+       views.
+R7     The lower bound is not a bound: one         low       Stated as an estimate, with the single-stage    none
+       3.9 mm stage takes 0.86 ns.                           figure beside it.
+R8     met4 and met5 do not have the lowest        low       The plan gives resistance as the reason, and    none
+       capacitance per um.                                   every clock net routes on met4 and met5.
+R9     Inverter pairs lose only where they load    low       The reason is restated: nine inverting roots    none
+       the port, not where a stage branches.                 would load the port with 302 fF.
 =====  ==========================================  ========  ==============================================  ====================================

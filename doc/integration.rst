@@ -97,24 +97,22 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r14).
+The insertion delay of each clock in func is given below (run r22).
 
 =========  ==========  ===================  ===================
 Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
 =========  ==========  ===================  ===================
-clk_core   75 MHz      4.021                1.426
-clk_fe     27.648 MHz  2.028                0.750
-clk_mac    50 MHz      1.542                0.564
+clk_core   75 MHz      3.436                1.209
+clk_fe     27.648 MHz  2.024                0.747
+clk_mac    50 MHz      1.554                0.567
 =========  ==========  ===================  ===================
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
-the SRAMs' typical view, so the insertion delays are estimates. clk_core
-misses the limit at ss, at the clk0 pin of P, by 0.22 ns. This is an open
-item of the release, and the parent must take the figure above as the
-latency of the clk_core pin. The latest register of clk_core arrives at
-3.79 ns as the mean of early and late (run r14), before the SRAM clock
-pins, which group S1 schedules late.
+the SRAMs' typical view, so the insertion delays are estimates. The latest
+clk_core pin at ss is the clk0 pin of P, which carries the S1 offset, and
+the latest register arrives at 3.243 ns with the late derate. In shift the
+clk_core insertion delay is 3.436 ns at ss and 1.235 ns at ff.
 
 3.1 Port budgets
 ----------------
@@ -156,36 +154,36 @@ Skew is scheduled in one group, given below. Its arrival is the mean
 arrival of the 18 member pins less the mean arrival of the unscheduled
 registers of clk_core, both taken without the derate.
 
-=====  ================================  =======  =========  ==================================================
-Group  Members                           Offset   Tolerance  Reason
-=====  ================================  =======  =========  ==================================================
-S1     clk0 and clk1 of all nine SRAMs   +0.3 ns  0.25 ns    A late SRAM clock moves slack from the falling-edge
-                                                             reads, which have it to spare, to the SRAM inputs
-                                                             and the write-backs, which bind. The SRAM input
-                                                             hold at ff keeps the offset small, and no scan
-                                                             chain passes through an SRAM. Plan section 7
-                                                             gives the slacks.
-=====  ================================  =======  =========  ==================================================
+=====  ================================  ========  =========  ==================================================
+Group  Members                           Offset    Tolerance  Reason
+=====  ================================  ========  =========  ==================================================
+S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock moves slack from the falling-edge
+                                                              reads, which have it to spare, to the SRAM inputs
+                                                              and the write-backs, which bind. The SRAM input
+                                                              hold at ff keeps the offset small, and no scan
+                                                              chain passes through an SRAM. Plan section 7.4
+                                                              gives the slacks.
+=====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r14). These figures
+The achieved arrival of S1 is given below (run r22). These figures
 rest on the SRAM clock pins and are estimates.
 
 =====  ===================  ===================
 Mode   S1 at ss (ns)        S1 at ff (ns)
 =====  ===================  ===================
-func   +0.267               +0.096
-shift  +0.276               +0.097
+func   +0.223               +0.079
+shift  +0.206               +0.070
 =====  ===================  ===================
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core in func is given below (run r14). The limit is
-0.7 ns.
+registers of clk_core is given below (run r22). The limit is 0.7 ns.
 
 ==========================================  ===============  ===============
 Figure                                      ss (ns)          ff (ns)
 ==========================================  ===============  ===============
-Skew, unscheduled registers of clk_core     0.563            0.189
+Skew, unscheduled registers, func           0.380            0.155
+Skew, unscheduled registers, shift          0.460            0.211
 ==========================================  ===============  ===============
 
 4 Register port
@@ -260,23 +258,22 @@ the SRAMs' vccd1 join VDD, and VGND, VNB and vssd1 join VSS. Each SRAM's
 supplies reach the grid through its met4 ring and the met5 straps that
 cross it. The block pins are 4 um ends of the met5 straps at the west and
 east edges, and the parent's grid must connect there, because they are the
-feed points of the IR analysis. The grid generator also leaves VDD and VSS
-pins on met4 at the north and south edges. These are not feed points of
-the analysis below.
+feed points of the IR analysis. The met4 straps reach the north and
+south edges but carry no pin there, in the DEF as in the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r14). The sign-off command counts each SRAM
+supply are given below (run r22). The sign-off command counts each SRAM
 from its Liberty power and the specification's 5 mW, so the SRAM share and
 the total are estimates.
 
 ============================================  ==========  ==============
 Figure                                        Value       Unit
 ============================================  ==========  ==============
-Total power, VDD to VSS                       116.6       mW
+Total power, VDD to VSS                       113.8       mW
 SRAMs, as the sign-off command counts them    81.2        mW
-Clock network                                 20.3        mW
-Static drop on VDD                            0.284       % of supply
-Static drop on VSS                            0.263       % of supply
+Clock network                                 17.5        mW
+Static drop on VDD                            0.28        % of supply
+Static drop on VSS                            0.26        % of supply
 ============================================  ==========  ==============
 
 The specification's limit of 3% of the supply is shared with the parent's
@@ -286,7 +283,7 @@ grid, so the parent may use 3% less the larger of the two drops above.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
-1,323 cells in the netlist of run r14. The chains are ordered by
+1,323 cells in the netlist of run r22. The chains are ordered by
 placement. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on

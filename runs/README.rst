@@ -35,4 +35,20 @@ r11     02f8e58   full sign-off        +0.419      0         +0.104  n/a       0
 r12     af18321   partial sign-off     +0.419      0         +0.104  n/a       n/a    690,331     ``r12_routed_checks.rst``
 r13     3680437   full sign-off        +0.472      0         +0.101  155       0      684,508     ``r13_release_candidate.rst``
 r14     06d0103   release 1.0          +0.472      0         +0.101  155       0      684,508     ``r14_release.rst``
+r15     wc        tree, balance        n/a         n/a       n/a     n/a       n/a    672,122     ``r15_tree_chained_ribs.rst``
+r16     wc        routed, ECO judged   +0.287      0         +0.103  231       0      682,172     ``r16_tree_roots.rst``
+r17     wc        tree, balance        n/a         n/a       n/a     n/a       n/a    673,750     ``r17_tree_near_root.rst``
+r18     wc        tree, balance        n/a         n/a       n/a     n/a       n/a    673,094     ``r18_tree_seven_roots.rst``
+r19     wc        tree, balance        n/a         n/a       n/a     n/a       n/a    n/a         ``r19_tree_balance.rst``
+r20     af6a4b2   sign-off, stopped    +0.291      0         +0.112  n/a       n/a    691,413     ``r20_routed_trial.rst``
+r21     a55cc3a   full sign-off        +0.191      0         +0.090  147       1      676,292     ``r21_routed_nine_roots.rst``
+r22     a938fa2   release 1.1          +0.511      0         +0.109  118       0      680,031     ``r22_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
+
+Runs r15 to r19 ran on the uncommitted working copy (wc) that became
+commit 274c839, each from the placed database of r14 or of the same flow,
+and their records give the changes that each tried. Slack at the balance
+stage is not given, since the clock-gate enables are repaired only after
+it. r20 was stopped in its DRC step once r21 had started. The slack of
+r16 and r20 is the flow's on extracted parasitics, and that of r21 and
+r22 the sign-off command's.

@@ -22,16 +22,16 @@ the S1 offset.
 The results at the balance stage and on the routed, extracted block are
 given below.
 
-=================================  ==============  ==============
-Figure                             Balance         Routed
-=================================  ==============  ==============
-insertion, func, late derate       3.247 ns        3.245 ns
-insertion, shift, late derate      3.346 ns        3.339 ns
-skew, func / shift, ss             0.447 / 0.542   0.431 / 0.520
-skew, func / shift, ff             0.199 / 0.239   0.166 / 0.228
-S1 offset, ss / ff                 +0.082 / +0.037 +0.125 / +0.047
-setup func ss, hold ff             n/a             +0.287 / +0.103
-=================================  ==============  ==============
+=============================  ===============  ===============
+Figure                         Balance          Routed
+=============================  ===============  ===============
+insertion, func, late derate   3.247 ns         3.245 ns
+insertion, shift, late derate  3.346 ns         3.339 ns
+skew, func / shift, ss         0.447 / 0.542    0.431 / 0.520
+skew, func / shift, ff         0.199 / 0.239    0.166 / 0.228
+S1 offset, ss / ff             +0.082 / +0.037  +0.125 / +0.047
+setup func ss, hold ff         n/a              +0.287 / +0.103
+=============================  ===============  ===============
 
 ::
 

@@ -10,50 +10,58 @@ repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd at
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-Release 1.0 is commit 06d0103. Its `make signoff` from a clean
-checkout with an empty build folder is run r14 (`runs/r14_release.rst`),
-and every figure below comes from it unless another run is named. The
-sign-off verdict is **SIGNOFF PASS** (29 checks passed). The project's own
-clock check still fails on one target, the insertion delay of clk_core
-(4.021 ns against 3.8 ns), which stays open in `signoff/pending`. Figures that
-pass through the SRAMs rest on their typical-only views and are estimates.
+Release 1.1 is commit a938fa2. Its `make signoff` from a clean checkout
+with an empty build folder is run r22 (`runs/r22_release.rst`), and every
+figure below comes from it unless another run is named. The sign-off
+verdict is **SIGNOFF PASS** (29 checks passed), and the project's own
+checks pass, so every target that they measure is met and
+`signoff/pending` is empty. Figures that pass through the SRAMs rest on
+their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r14, bench |
-| Four users in one subslot | 15,625 cycles | 13,508 cycles | r14, bench |
-| Setup, func, ss, routed | >= 0 ns | +0.472 ns (TNS 0); tt +1.619, ff +2.092 | r14 |
-| Setup, shift, ss, routed | >= 0 ns | +5.296 ns | r14 |
-| Hold, func / shift, ff | >= 0 ns | +0.101 / +0.101 ns (ss +0.451, tt +0.212) | r14 |
-| Insertion delay, clk_core, ss, late | <= 3.8 ns | **4.021 ns** at the clk0 pin of P, open; ff 1.426 ns; latest register 3.79 ns (mean) | r14 |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | 0.563 / 0.189 ns | r14 |
-| Group S1 against +0.3 ns, ss / ff | within 0.25 ns | +0.267 / +0.096 ns (shift +0.276 / +0.097 ns) | r14 |
-| Hold buffers | < 8% of cell area | 0.10% | r14 |
-| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r14, own check |
-| Static IR drop | <= 3% per rail | 0.284% VDD, 0.263% VSS | r14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean | r14 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r14 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,566.34 x 1,833.28 um, 4,704,820 um2, 1.4:1 | r14 |
-| Utilization, plan's definition | 46% at the start | 42.4% at the floorplan, 48.6% routed | r14 |
-| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 58,452 routed | r14 |
-| Coverage, lines / branches | 90% | 97.7% / 95.8% | r14 |
-| Mutants | sign-off's bars | 90% all, 85% control | r14 |
+| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r22, bench |
+| Four users in one subslot | 15,625 cycles | 13,508 cycles | r22, bench |
+| Setup, func, routed | >= 0 ns | ss +0.511 ns (TNS 0), tt +1.604, ff +2.068 | r22 |
+| Setup, shift, routed | >= 0 ns | ss +5.031 ns, tt +9.272, ff +10.844 | r22 |
+| Hold, func / shift | >= 0 ns | ff +0.109 / +0.109 ns (ss +0.441, tt +0.214) | r22 |
+| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | 3.436 ns at the clk0 pin of P, both modes; latest register 3.243 ns; ff 1.209 ns | r22, own check |
+| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.380 / 0.155 ns, shift 0.460 / 0.211 ns | r22, own check |
+| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.223 / +0.079 ns, shift +0.206 / +0.070 ns | r22, own check |
+| Hold buffers | < 8% of cell area | 0.17% | r22, own check |
+| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r22, own check |
+| Static IR drop | <= 3% per rail | 0.28% VDD, 0.26% VSS | r22 |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 140.1 ps against 150 | r22 |
+| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r22 |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,566.34 x 1,833.28 um, 4,704,820 um2, 1.4:1 | r22 |
+| Utilization, plan's definition | 46% at the start | 42.4% at the floorplan, 48.3% routed | r22, own check |
+| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 57,918 routed | r22 |
+| Coverage, lines / branches | 90% | 97.7% / 95.8% | r22 |
+| Mutants | sign-off's bars | 90% all, 85% control | r22 |
+| Clock network power at tt | no rise over release 1.0 (20.3 mW) | 17.5 mW | r22, `scripts/clock_power.py` |
 
 The RTL is frozen at commit 7e317c9 (plan, section 10); this release
 changes no RTL.
 
 ## Closed and open
 
-Closed since the first full pass: the floorplan of three macro rows, each
-facing cells on both port faces, with 150 um channels in the residual
-rows (setup now met, slew and load clean); a designed clock tree with the
-clock gates cloned into its leaf stage (5.16 to 5.73 ns down to
-4.02 ns with the late derate); the macro offset re-derived from placed and routed
-slacks; test-enable trees built and repaired; the routed-block ECO judged
-on its own routes and kept only where no class is worse; the hand-off
-views built and checked (`make views-handoff`).
+Release 1.1 closes the insertion delay of clk_core, open in release 1.0
+at 4.021 ns. The clock tree was designed again from a measured bound
+(plan, section 7): a root at the southwest pin for every stretch of each
+band's rib, hubs and taps along the bands, and delay cells only ahead of
+the taps and leaves that arrive early. The same release makes every
+build output stay under the checkout's `build/`, has `make signoff` fail
+when the own checks cannot run, hands off constraints whose driving cells
+follow each corner, and removes the met4 supply pins that the LEF lacked.
 
-Open, in `signoff/pending`: the insertion delay of clk_core, 4.021 ns at ss with the late derate against 3.8 ns, measured by the project's clock check (`doc/checks.rst`, section 3). Three tree structures missed it, and the cause is the distance of 4.3 mm from the southwest pin to the farthest sinks, over seven stages of 0.4 to 0.8 ns each at ss. The parent must take 4.021 ns as the latency of the clk_core pin (integration notes, section 3).
+Open, and listed in the run records: the router can leave a met4 patch
+under the minimum area that only the DRC deck finds (seen once, in run
+r21, not in r22); the start utilization by the plan's definition is 42.4%
+against the 46% from which the locked outline was derived.
+
+Release 1.0 is commit 06d0103, run r14. It still builds from its own
+checkout: `git checkout 06d0103`, then `mkdir build` before `make signoff`,
+since that release's Makefile expects the build folder to exist.
 
 ## Use
 
