@@ -167,10 +167,11 @@ changes no flow file:
 7 Not done or unchecked
 =======================
 
-* Run r21, from the commit before, failed sign-off on one m4.7 violation
-  (a met4 area of 0.1 um2 in the channel between B0 and B1) that the
-  router did not report. r22 has none, but nothing in the flow prevents
-  it, and the cause is not known.
+* Run r21, from the commit before, failed sign-off on one m4.7 violation,
+  a hole of 0.1 um2 enclosed by met4 in the channel between B0 and B1,
+  against the deck's minimum hole area of 0.2 um2. The router does not
+  check holes, since the technology LEF has no such rule. r22 has none,
+  but nothing in the flow prevents one.
 * The latest register carries a balance cell that the balance stage added
   on global-route estimates. The balance does not remove cells that the
   routes show to be too much.

@@ -54,9 +54,9 @@ build output stay under the checkout's `build/`, has `make signoff` fail
 when the own checks cannot run, hands off constraints whose driving cells
 follow each corner, and removes the met4 supply pins that the LEF lacked.
 
-Open, and listed in the run records: the router can leave a met4 patch
-under the minimum area that only the DRC deck finds (seen once, in run
-r21, not in r22); the start utilization by the plan's definition is 42.4%
+Open, and listed in the run records: the router can leave a hole in met4
+under the deck's minimum hole area, which only the DRC deck checks (seen
+once, in run r21, not in r22); the start utilization by the plan's definition is 42.4%
 against the 46% from which the locked outline was derived.
 
 Release 1.0 is commit 06d0103, run r14. It still builds from its own
