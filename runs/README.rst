@@ -46,7 +46,8 @@ r22     a938fa2   release 1.1          +0.511      0         +0.109  118       0
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
-commit 274c839, each from the placed database of r14 or of the same flow,
+commits 274c839 and c77406b, r15 and r16 from the placed database of r14
+and r17 to r19 from a placement with the met4 straps ended at the core,
 and their records give the changes that each tried. Slack at the balance
 stage is not given, since the clock-gate enables are repaired only after
 it. r20 was stopped in its DRC step once r21 had started. The slack of
