@@ -30,7 +30,7 @@ define content_stamp
 endef
 
 .PHONY: all views synth synth-units floorplan gplace place picture early eq \
-        check-floorplan check-floorplan-fails model-test sim bench-signoff ci \
+        check-floorplan check-floorplan-fails outline-fails model-test sim bench-signoff ci \
         versions clean FORCE cts route final gds views-handoff picture-routed \
         signoff signoff-timing eco check-handoff check-handoff-fails pin-table
 
@@ -502,6 +502,17 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
 signoff-timing: $(RESULTS)/final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
+# The outline derivation must stop on a netlist whose cell area it
+# cannot read and on a utilization that no outline reaches
+outline-fails:
+	@mkdir -p $(BUILD)/check
+	! python3 flow/floorplan.py --netlist tests/cases/floorplan/unreadable_area.v \
+	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
+	! python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --utilization 0.9 \
+	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
+
 check-floorplan: $(RESULTS)/3_gplace.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_gplace.def \
 	  --outline $(BUILD)/floorplan/outline.json --flow flow
@@ -569,7 +580,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
 	$(MAKE) gplace
-	$(MAKE) check-floorplan check-floorplan-fails
+	$(MAKE) check-floorplan check-floorplan-fails outline-fails
 	$(MAKE) early
 	$(MAKE) eq EQ_STAGE=3_gplace
 

@@ -88,6 +88,9 @@ def netlist_area(netlist, areas):
             match = re.match(r"\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", line)
             if match:
                 counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    unknown = sorted(master for master in counts if master not in areas)
+    if not counts or unknown:
+        raise SystemExit("%s: no cell area for %s" % (netlist, " ".join(unknown) or "an empty netlist"))
     cell_area = 0.0
     scan_added = 0.0
     flops = 0
@@ -95,31 +98,39 @@ def netlist_area(netlist, areas):
         cell_area += areas[master] * count
         twin = scan_twin(master)
         if twin:
+            if twin not in areas:
+                raise SystemExit("%s: no scan twin %s in the library" % (netlist, twin))
             scan_added += (areas[twin] - areas[master]) * count
             flops += count
     return cell_area, scan_added, flops, sum(counts.values())
 
 
 # ==================================================================
-# Macro places in the freeze outline
+# Rows of macros, bands and strips
 # ==================================================================
 
-# The outline is the one of the RTL freeze (2,574.16 x 1,838.72 um, 1.4:1,
-# derived from 46% utilization over the first floorplan's channels), which
-# the redesigned floorplan keeps.
-ROWS = 670
-EDGE_STRIP = 60.0
-EAST_STRIP = 30.0
 FACE = 30.0
-UPDATE_BAND = 180.0
+EAST_STRIP = 30.0
+# Row B sits 25 met5 pitches above the store row and row A 22 above row B,
+# which leaves the datapath band 263.46 um and the update band 181.86 um,
+# as in release 1.1: at its global route the datapath band was the densest
+# region and the update band held every overflowing gcell.
+DATAPATH_RISE = 25
+UPDATE_RISE = 22
+# The cells of the two edge strips share what height the rows and bands
+# leave. The north strip takes the larger part, since the write port of
+# row A faces it and the store row's faces the south strip.
+NORTH_SHARE = 0.55
 # Every wire between the update band and the datapath band or the north
 # strip crosses a residual row, so those rows leave wide channels between
 # their macros. With 60 um the channels in row B ran at 143% and the long
 # nets detoured by up to 3 mm (run r09).
 ROW_GAP = 150.0
+ROWS_SEARCHED = range(600, 700)
+TOLERANCE = 0.005
 
 
-def layout(rows=ROWS, aspect=ASPECT):
+def layout(rows, aspect=ASPECT):
     """Places the macros in three rows with a band of cells between each
     pair and a strip of cells along the north and south edges.
 
@@ -135,22 +146,20 @@ def layout(rows=ROWS, aspect=ASPECT):
     """
     residual_width, residual_height = MACRO_SIZE[RESIDUAL]
     payload_width = MACRO_SIZE[PAYLOAD][0]
+    pitch = MET5_PITCH_NOMINAL
 
     core_height = rows * ROW_HEIGHT
     die_height = core_height + 2 * MARGIN_Y
     core_width = snap_down(aspect * die_height - 2 * MARGIN_X, SITE_WIDTH)
     die_width = core_width + 2 * MARGIN_X
 
-    # The datapath band takes what the strips and the update band leave,
-    # rounded down to the pitch, and the north strip the rest.
-    south_y = EDGE_STRIP
-    bands = core_height - 2 * EDGE_STRIP - 3 * residual_height
-    datapath_band = bands - UPDATE_BAND
-    pitch = MET5_PITCH_NOMINAL
-    b_rise = math.floor((residual_height + datapath_band) / pitch + 1e-9)
-    b_y = south_y + b_rise * pitch
-    a_rise = math.floor((core_height - EDGE_STRIP - residual_height - b_y) / pitch + 1e-9)
-    a_y = b_y + a_rise * pitch
+    stack = (DATAPATH_RISE + UPDATE_RISE) * pitch + residual_height
+    strips = core_height - stack - 2 * FACE
+    if strips < 0:
+        return None
+    south_y = FACE + snap_down((1 - NORTH_SHARE) * strips, GRID_STEP)
+    b_y = south_y + DATAPATH_RISE * pitch
+    a_y = b_y + UPDATE_RISE * pitch
 
     step = snap_up(residual_width + ROW_GAP, SITE_WIDTH)
     east_x = snap_down(core_width - EAST_STRIP - residual_width, SITE_WIDTH)
@@ -166,6 +175,8 @@ def layout(rows=ROWS, aspect=ASPECT):
     places["P"] = (payload_x, south_y, "R0")
     places["H1"] = (h1_x, south_y, "R0")
     places["H0"] = (h0_x, south_y, "R0")
+    if places["A0"][0] < FACE:
+        return None
 
     return {
         "rows": rows,
@@ -237,9 +248,25 @@ def free_area(plan):
 
 
 def solve(std_area, utilization):
-    """The freeze outline, kept. The utilization target is reported
-    against it and not used to size the core."""
-    return layout(ROWS)
+    """The outline whose utilization comes nearest the target, from the
+    rows that leave room for the macro rows and the west column. Within
+    half a point of the target it is taken as it is; otherwise the nearest
+    one above the lower bound."""
+    candidates = []
+    for rows in ROWS_SEARCHED:
+        plan = layout(rows)
+        if plan:
+            candidates.append((std_area / free_area(plan), plan))
+    if not candidates:
+        raise SystemExit("no outline leaves room for the macro rows")
+    reached, plan = min(candidates, key=lambda item: abs(item[0] - utilization))
+    if abs(reached - utilization) > TOLERANCE:
+        above = [item for item in candidates if item[0] >= utilization - TOLERANCE]
+        if not above:
+            raise SystemExit("no outline reaches %.1f%% utilization within %.1f points"
+                             % (100 * utilization, 100 * TOLERANCE))
+        reached, plan = min(above, key=lambda item: item[0])
+    return plan
 
 
 # ==================================================================
@@ -372,7 +399,8 @@ def main():
         "core_x": MARGIN_X,
         "core_y": MARGIN_Y,
         "strip": EAST_STRIP,
-        "edge_strip": EDGE_STRIP,
+        "south_strip": plan["places"]["H0"][1],
+        "north_strip": plan["core_height"] - plan["places"]["A0"][1] - MACRO_SIZE[RESIDUAL][1],
         "face": FACE,
         "bands": plan["bands"],
         "channel": CHANNEL,

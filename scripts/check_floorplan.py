@@ -15,7 +15,11 @@ import sys
 # Targets
 # ==================================================================
 
-UTILIZATION_BAND = (0.35, 0.45)
+START_UTILIZATION = 0.46
+START_TOLERANCE = 0.005
+# Placement adds the port buffers, ties and the test enable tree, about
+# 5% of the scan-inserted cell area in release 1.1.
+PLACED_GROWTH = 1.06
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
 CHANNEL = 60.0
@@ -143,11 +147,14 @@ def check_utilization(report, design, outline, sizes):
             continue
         width, height = sizes[master]
         cell_area += width * height
+    start = outline["std_area"] / outline["free_area"]
+    report.result("start utilization", abs(start - START_UTILIZATION) <= START_TOLERANCE,
+                  "%.2f%% of %.0f um2 free area from the scan-inserted netlist (%.1f%% +- %.1f)"
+                  % (100 * start, outline["free_area"], 100 * START_UTILIZATION, 100 * START_TOLERANCE))
     utilization = cell_area / outline["free_area"]
-    low, high = UTILIZATION_BAND
-    report.result("utilization", low <= utilization <= high,
-                  "%.1f%% of %.0f um2 free area (band %.0f%% to %.0f%%)"
-                  % (100 * utilization, outline["free_area"], 100 * low, 100 * high))
+    high = start * PLACED_GROWTH
+    report.result("placed utilization", start <= utilization <= high,
+                  "%.2f%% placed (%.2f%% to %.2f%%)" % (100 * utilization, 100 * start, 100 * high))
 
 
 def macro_boxes(design, outline, sizes):
