@@ -253,7 +253,7 @@ $(RESULTS)/route_choice: $(BUILD)/judge/9_antenna.figures $(BUILD)/judge/10_ante
 # the choice gives
 $(BUILD)/final/inputs.sha256: $(RESULTS)/route_choice FORCE
 	$(call content_stamp,$(RESULTS)/route_choice $(RESULTS)/$$(cat $(RESULTS)/route_choice).odb \
-	  flow/finish.tcl $(FLOW_COMMON))
+	  flow/finish.tcl flow/hole_fill.tcl $(FLOW_COMMON))
 
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/final/inputs.sha256
 	$(call layout_stage,final,flow/finish.tcl,FINAL_SOURCE=$$(cat $(RESULTS)/route_choice))
@@ -722,12 +722,43 @@ utilization-fails: $(OWN_DB)
 	! $(MAKE) --no-print-directory utilization OWN_DB=$(OWN_DIR)/utilization/no_channels.odb OWN_CASE=no_channels
 
 # ==================================================================
+# Hole fill
+# ==================================================================
+
+# The final stage fills holes under the deck's minimum hole area. This
+# run plants four holes in a copy of a routed database, and fails unless
+# the fill finds and fills every one, a second pass finds none, and a
+# hole that holds another net's metal stops the fill.
+HOLE_DB  ?= $(RESULTS)/final.odb
+HOLE_DIR := $(BUILD)/holes
+
+.PHONY: holes-fails
+
+# hole_copy: $(1) script, $(2) log, $(3) database in, $(4) database out, $(5) further environment
+hole_copy = $(call run_layout,tests/cases/holes/$(1),$(HOLE_DIR)/$(2),$(call LAYOUT_ENV,holes) \
+	  HOLE_SOURCE_DB=$(abspath $(3)) HOLE_TARGET_DB=$(abspath $(4)) $(5))
+
+holes-fails: $(HOLE_DB) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(HOLE_DIR)
+	$(call hole_copy,make_hole.tcl,planted_copy.log,$(HOLE_DB),$(HOLE_DIR)/planted.odb)
+	$(call hole_copy,repair.tcl,planted.log,$(HOLE_DIR)/planted.odb,$(HOLE_DIR)/filled.odb)
+	$(call hole_copy,repair.tcl,filled.log,$(HOLE_DIR)/filled.odb,$(HOLE_DIR)/filled_again.odb)
+	grep -h '^make_hole:' $(HOLE_DIR)/planted_copy.log
+	grep -E '^(layer|met[1-5] |filled|unsafe|hole_fill:)' $(HOLE_DIR)/planted.log
+	grep '^hole_fill:' $(HOLE_DIR)/filled.log
+	awk '/^hole_fill:/ { seen = 1; ok = ($$2 >= 4 && $$2 == $$4) } END { exit !(seen && ok) }' $(HOLE_DIR)/planted.log
+	awk '/^hole_fill:/ { seen = 1; ok = ($$2 == 0) } END { exit !(seen && ok) }' $(HOLE_DIR)/filled.log
+	$(call hole_copy,make_hole.tcl,island_copy.log,$(HOLE_DB),$(HOLE_DIR)/island.odb,HOLE_ISLAND=1)
+	! ( $(call hole_copy,repair.tcl,island.log,$(HOLE_DIR)/island.odb,$(HOLE_DIR)/island_filled.odb) )
+	grep "^ERROR: .* hold another net's metal" $(HOLE_DIR)/island.log
+
+# ==================================================================
 # Clean
 # ==================================================================
 
 # Later stages add their folders to STAGE_DIRS
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
-STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff
+STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)

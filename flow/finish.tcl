@@ -12,6 +12,7 @@ global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 check_placement -verbose
 check_supplies [ord::get_db_block]
+source [file dirname [info script]]/hole_fill.tcl
 
 write_db      $design_dir/final.odb
 write_def     $design_dir/final.def
