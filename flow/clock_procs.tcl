@@ -98,13 +98,17 @@ proc mean_arrival {pins} {
   expr {$total / $count}
 }
 
-# Flop clock pins among sinks: macros, clock gates and muxes left out
+# Register clock pins among sinks: macros, clock gates and muxes left
+# out. The scan lockup latches count, since the skew limit holds for
+# them too: a leaf of lockups alone was never trimmed and came 0.13 ns
+# before every flop (run r23).
 proc flop_pins {pins} {
   global block
   lmap pin $pins {
     set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match "*sdlclkp*" [$master getName]] || ![string match "*/CLK" $pin]} {
+    if {[$master isBlock] || [string match "*sdlclkp*" [$master getName]]
+        || !([string match "*/CLK" $pin] || [string match "*/GATE_N" $pin])} {
       continue
     }
     set pin
