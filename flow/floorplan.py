@@ -111,12 +111,14 @@ def netlist_area(netlist, areas):
 
 FACE = 30.0
 EAST_STRIP = 30.0
-# Row B sits 25 met5 pitches above the store row and row A 22 above row B,
-# which leaves the datapath band 263.46 um and the update band 181.86 um,
-# as in release 1.1: at its global route the datapath band was the densest
-# region and the update band held every overflowing gcell.
+# Row B sits 25 met5 pitches above the store row and row A 23 above row B,
+# which leaves the datapath band 263.46 um and the update band 209.06 um.
+# The datapath band is the densest region. The update band held every
+# overflowing gcell of the global route at 22 pitches (runs r22 and r23),
+# where the nets that cross rows A and B turn at the channel mouths, so it
+# has one pitch more, which the edge strips give.
 DATAPATH_RISE = 25
-UPDATE_RISE = 22
+UPDATE_RISE = 23
 # The cells of the two edge strips share what height the rows and bands
 # leave. The north strip takes the larger part, since the write port of
 # row A faces it and the store row's faces the south strip.
