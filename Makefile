@@ -603,7 +603,7 @@ RMW_RTL     ?= rtl/res_rmw.sv
 OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization
 
-.PHONY: own-checks own-checks-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
+.PHONY: own-checks own-checks-fails balance-surplus $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
         xcheck-rtl xcheck-netlist
 
 # A bench passes on a zero exit and a last verdict of CHECK PASS
@@ -691,6 +691,18 @@ clock-report-fails: $(CLOCK_FAIL_DB)
 	  CLOCK_SOURCE_DB=$(abspath $(CLOCK_FAIL_DB)) CLOCK_TARGET_DB=$(abspath $(OWN_DIR)/clock/moved_group.odb))
 	! $(MAKE) --no-print-directory clock-report OWN_DB=$(OWN_DIR)/clock/moved_group.odb OWN_CASE=moved_group
 	grep -h '^MISS' $(OWN_DIR)/clock/moved_group_func.rpt $(OWN_DIR)/clock/moved_group_shift.rpt
+
+# Balance delay cells that the routed block could lose or shrink with
+# no register falling before the earliest, from extracted arrivals and
+# the power of the sign-off run. An analysis, not a check.
+balance-surplus: $(RESULTS)/final.odb $(RESULTS)/final.ss.spef $(RESULTS)/final.ff.spef
+	@mkdir -p $(OWN_DIR)/surplus
+	$(call run_layout,scripts/balance_surplus.tcl,$(OWN_DIR)/surplus/log,$(call LAYOUT_ENV,owncheck) \
+	  SURPLUS_DB=$(abspath $(RESULTS)/final.odb) SURPLUS_SPEF_SS=$(abspath $(RESULTS)/final.ss.spef) \
+	  SURPLUS_SPEF_FF=$(abspath $(RESULTS)/final.ff.spef) \
+	  SURPLUS_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv \
+	  SURPLUS_REPORT=$(abspath $(OWN_DIR)/surplus/surplus.rpt))
+	tail -28 $(OWN_DIR)/surplus/surplus.rpt
 
 # Hold buffer area, by name and against the layout before hold repair
 hold-buffers: $(OWN_DB)
