@@ -59,8 +59,12 @@ set domains [clock_domains]
 report_domains before $domains
 puts [format "clock tree: flop mean at ss %.3f ns" [mean_arrival [all_flops]]]
 
-trim_domains $domains $step_master $step clock_step 0.25
-trim_domains $domains $step_master $step clock_step 0.25
+# Domains more than 0.35 ns before the latest get a step. At 0.25 ns the
+# domains near the mean took a step each on the outline of release 1.2,
+# 416 cells in all, and the clock network drew 18.6 mW against 17.5 in
+# release 1.1, for a skew of 0.43 ns against a limit of 0.7 (run r24).
+trim_domains $domains $step_master $step clock_step 0.35
+trim_domains $domains $step_master $step clock_step 0.35
 report_domains after $domains
 
 # ==================================================================
