@@ -189,8 +189,12 @@ $(RESULTS)/9_route.odb: $(BUILD)/route/inputs.sha256
 	$(call layout_stage,route,flow/detail_route.tcl)
 
 # Antenna round: OpenROAD's check on the routed DEF, as sign-off reads
-# it, then diodes at the failing pins and a route of the touched nets. A
-# second round was tried and cured nothing that the first had left.
+# it, then diodes at the failing pins and a route of the touched nets.
+# Three rounds a stage: a round's new routes can break the ratio
+# elsewhere, and a pin that a diode did not cure gets a buffer in the
+# next. r25 left one pin after its single round; on the same routed
+# database (r26) the three rounds found 7, 1 and 0 failing pins. A round
+# that finds none passes the database on unchanged.
 # antenna_round: $(1) database in, $(2) database out, $(3) report
 define antenna_round
 	@mkdir -p $(BUILD)/antenna
@@ -203,8 +207,14 @@ endef
 
 ANTENNA_INPUTS := flow/antenna_check.tcl flow/antenna_fix.tcl $(TREE_COMMON)
 
-$(RESULTS)/9_antenna.odb: $(RESULTS)/9_route.odb $(ANTENNA_INPUTS)
-	$(call antenna_round,9_route,9_antenna,$(BUILD)/antenna/check.rpt)
+$(RESULTS)/9_antenna_1.odb: $(RESULTS)/9_route.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,9_route,9_antenna_1,$(BUILD)/antenna/check.rpt)
+
+$(RESULTS)/9_antenna_2.odb: $(RESULTS)/9_antenna_1.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,9_antenna_1,9_antenna_2,$(BUILD)/antenna/check_2.rpt)
+
+$(RESULTS)/9_antenna.odb: $(RESULTS)/9_antenna_2.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,9_antenna_2,9_antenna,$(BUILD)/antenna/check_3.rpt)
 
 # ECO on the routed block: parasitics of the diode round's database at
 # both corners, repair of slew, load and setup on them, a route of the
@@ -224,8 +234,14 @@ $(RESULTS)/10_eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call layout_stage,eco,flow/eco.tcl,ECO_SPEF_SS=$(abspath $(RESULTS)/9_antenna.ss.spef) \
 	  ECO_SPEF_FF=$(abspath $(RESULTS)/9_antenna.ff.spef))
 
-$(RESULTS)/10_antenna.odb: $(RESULTS)/10_eco.odb $(ANTENNA_INPUTS)
-	$(call antenna_round,10_eco,10_antenna,$(BUILD)/antenna/eco_check.rpt)
+$(RESULTS)/10_antenna_1.odb: $(RESULTS)/10_eco.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,10_eco,10_antenna_1,$(BUILD)/antenna/eco_check.rpt)
+
+$(RESULTS)/10_antenna_2.odb: $(RESULTS)/10_antenna_1.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,10_antenna_1,10_antenna_2,$(BUILD)/antenna/eco_check_2.rpt)
+
+$(RESULTS)/10_antenna.odb: $(RESULTS)/10_antenna_2.odb $(ANTENNA_INPUTS)
+	$(call antenna_round,10_antenna_2,10_antenna,$(BUILD)/antenna/eco_check_3.rpt)
 
 $(RESULTS)/10_antenna.%.spef: $(RESULTS)/10_antenna.odb flow/extract.tcl
 	@mkdir -p $(BUILD)/eco

@@ -56,6 +56,20 @@ puts "antenna: [llength $crowded] cells beside tie cells"
 # Diodes
 # ==================================================================
 
+# An SRAM input, or a pin whose net a diode did not cure in an earlier
+# round, gets a buffer beside it instead of a diode
+proc gets_buffer {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return 1
+  }
+  foreach net_iterm [[$iterm getNet] getITerms] {
+    if {[[[$net_iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[llength $pins] > 0 || [llength $crowded] > 0} {
   set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
   set before [dict create]
@@ -64,8 +78,13 @@ if {[llength $pins] > 0 || [llength $crowded] > 0} {
   }
 
   # Only the spacer cells within 10 um of each pin make way, so the
-  # decap elsewhere stays
+  # decap elsewhere stays. A pin that gets a buffer clears 25 um: the
+  # buffer is four times wider than a diode, and the channels beside the
+  # macros are full of repair buffers and taps. With 10 um, r25's buffer
+  # for B2/addr0[7] was legalized 276 um from its pin, and its new wire
+  # broke the ratio again.
   set window [expr {round(10.0 * $dbu)}]
+  set block_window [expr {round(25.0 * $dbu)}]
   set spacers {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -77,9 +96,10 @@ if {[llength $pins] > 0 || [llength $crowded] > 0} {
     set split [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
     lassign [$iterm getAvgXY] found x y
+    set reach [expr {[gets_buffer $iterm] ? $block_window : $window}]
     foreach inst $spacers {
       lassign [$inst getLocation] inst_x inst_y
-      if {abs($inst_x - $x) <= $window && abs($inst_y - $y) <= $window && $inst ni $cleared} {
+      if {abs($inst_x - $x) <= $reach && abs($inst_y - $y) <= $reach && $inst ni $cleared} {
         lappend cleared $inst
       }
     }
@@ -115,13 +135,17 @@ if {[llength $pins] > 0 || [llength $crowded] > 0} {
   while {[$block findInst antenna_buffer_$buffer_index] ne "NULL"} {
     incr buffer_index
   }
+  # A diode raises the allowed ratio by little: r25's net668 ran 585 um on
+  # met4 to one a22o_2 input and still failed with three diodes (ratio
+  # 3,803 against 3,478). A pin whose net already carries a diode gets the
+  # buffer too.
   foreach pin $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    if {[[$inst getMaster] isBlock]} {
+    if {[gets_buffer $iterm]} {
       set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffer_index]
       lappend new_diodes antenna_buffer_$buffer_index
       $buffer setLocation $x $y
