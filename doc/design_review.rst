@@ -241,3 +241,33 @@ R8     met4 and met5 do not have the lowest        low       The plan gives resi
 R9     Inverter pairs lose only where they load    low       The reason is restated: nine inverting roots    none
        the port, not where a stage branches.                 would load the port with 302 fF.
 =====  ==========================================  ========  ==============================================  ====================================
+
+5 Review of release 1.1
+=======================
+
+Release 1.1 (run r22) was reviewed against the requirements: the README,
+the release record, plan section 7, the review table, the constraints'
+exceptions and the layout picture. The findings H1 to H4 and their
+disposition are given below, with the run that shows each fix. The
+release run is r27.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+H1     Start utilization is 42.4% by the plan's    medium    The outline is derived again from the frozen    r23, r24; r27: 2,535.98 x
+       definition against the specified 46%.                 netlist at 46% with the closure keep-outs       1,811.52 um, 46.03% at the
+                                                             (plan section 9). The strips, the west column   floorplan
+                                                             and the south-west block give the area, and
+                                                             the update band gets one met5 pitch more.
+H2     The router does not know the deck's         medium    The final stage finds each hole in one net's    ``make holes-fails`` on the r27
+       minimum hole area on met3 to met5 (m4.7              metal under its layer's rule (m1.7 to m5.7)     database: four planted holes
+       failed once in r21).                                  and fills it with metal of that net before the  found and filled, none on a second
+                                                             GDS. The sign-off DRC stays the check.          pass; r27 DRC clean
+H3     Balance cells added on estimates are        low       Not done, from the figures: on the extracted    ``make balance-surplus`` on r22 and
+       never removed, and the latest register of             arrivals nearly every balance cell heads a      on r27
+       r22 carries one.                                      domain whose early registers lie within its
+                                                             delay of the block's earliest, so removing it
+                                                             would widen the skew (plan section 7.3).
+H4     The bad-input runs of release 1.1 used a    low       The bad-input runs of release 1.2 use the       r27 (section 5 of its record)
+       harness commit after the release commit.              release commit on its own build.
+=====  ==========================================  ========  ==============================================  ====================================
