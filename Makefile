@@ -533,12 +533,18 @@ check-floorplan: $(RESULTS)/3_gplace.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_gplace.def \
 	  --outline $(BUILD)/floorplan/outline.json --flow flow
 
-# The same check on a copy with fe_valid moved to the east edge must fail
+# The same check on a copy with fe_valid moved to the east edge must fail,
+# and its start utilization on an outline with release 1.1's free area
 check-floorplan-fails: $(RESULTS)/3_gplace.def
 	@mkdir -p $(BUILD)/check
 	python3 tests/cases/floorplan/wrong_pin_edge.py $< $(BUILD)/check/wrong_pin_edge.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check/wrong_pin_edge.def \
 	  --outline $(BUILD)/floorplan/outline.json --flow flow
+	python3 tests/cases/floorplan/low_utilization.py $(BUILD)/floorplan/outline.json \
+	  $(BUILD)/check/low_utilization.json
+	! python3 scripts/check_floorplan.py --def $< --outline $(BUILD)/check/low_utilization.json \
+	  --flow flow > $(BUILD)/check/low_utilization.txt
+	grep -E '^FAIL +start utilization' $(BUILD)/check/low_utilization.txt
 
 # The equivalence checker refuses paths through links, so it works in
 # the real folder behind build.
