@@ -193,36 +193,50 @@ reg_ack         acknowledge
 Each check was seen to fail on the bad input given in the next table. Each
 bad input is made by its script in ``tests/cases/`` and checked by
 ``make <target>-fails``. The results are from the build of release run
-r22: the final database and netlist, the hand-off views, and for the
-clock report the database after the tree (``7_post_cts``), since the new
-cells of the copy have no wires for extraction.
+r27, made at its own commit 3cfd8c3: the final database and netlist, the
+hand-off views, for the clock report the database after the tree
+(``7_post_cts``), since the new cells of the copy have no wires for
+extraction, and for the floorplan check the placed DEF. The
+start-utilization input of the floorplan check came with commit f4b96df
+and was run on the same build.
 
-==================  ==============================================  ================================================
-Target              Bad input                                       Result
-==================  ==============================================  ================================================
-``clock-report``    ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.906 ns at ss against +0.25, insertion
-                    before each SRAM clock pin                      3.980 ns, both reported as misses
-``hold-buffers``    ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.62%)
-                    named as a hold buffer before every flop
-``utilization``     ``utilization/no_channels.tcl``: the channel    free area 55.8% above the floorplan's, no
-                    blockages removed                               channels found
-``rmw-latency``     ``rmw_latency/late_write_back.py``: res_rmw     5 cycles, over the limit, and every write-back
-                    with the write-back two edges later             off the word of the cycle before
-``scan-sim``        ``scan/broken_chain.py``: SCE of one scan cell  chain 7 gave X for all 96 pattern bits, while
-                    tied low                                        the netlist walk still found it whole
-``xcheck``          ``xcheck/unknown_output.py``: fec_pl_ready      fec_pl_ready unknown in every sample
-                    driven with 1'bx
-``check-handoff``   ``handoff/broken_views.py``: ten copies of the  each copy failed with the finding of its
-                    views, each with one defect (empty netlist,     defect, such as ``fe_valid on east, not west``
-                    ``source`` or a path in an SDC, a library in
-                    ``set_driving_cell``, a missing or moved pin,
-                    no met3 obstruction, no VSS, no cell, no arcs)
-==================  ==============================================  ================================================
+======================  ==============================================  ================================================
+Target                  Bad input                                       Result
+======================  ==============================================  ================================================
+``clock-report``        ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.941 ns at ss against +0.25, insertion
+                        before each SRAM clock pin                      3.897 ns, both reported as misses
+``hold-buffers``        ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.47%)
+                        named as a hold buffer before every flop
+``utilization``         ``utilization/no_channels.tcl``: the channel    free area 60.6% above the floorplan's, no
+                        blockages removed                               channels found
+``rmw-latency``         ``rmw_latency/late_write_back.py``: res_rmw     5 cycles, over the limit, and every write-back
+                        with the write-back two edges later             off the word of the cycle before
+``scan-sim``            ``scan/broken_chain.py``: SCE of one scan cell  chain 6 gave 45 of 96 pattern bits, and bits
+                        tied low                                        before the pattern could arrive, while the
+                                                                        netlist walk still found it whole
+``xcheck``              ``xcheck/unknown_output.py``: fec_pl_ready      fec_pl_ready unknown in every sample
+                        driven with 1'bx
+``check-handoff``       ``handoff/broken_views.py``: ten copies of the  each copy failed with the finding of its
+                        views, each with one defect (empty netlist,     defect, such as ``fe_valid on east, not west``
+                        ``source`` or a path in an SDC, a library in
+                        ``set_driving_cell``, a missing or moved pin,
+                        no met3 obstruction, no VSS, no cell, no arcs)
+``holes``               ``holes/make_hole.tcl``: four holes under the   four found and filled, none on a second pass;
+                        minimum area in a copy of ``final.odb`` (met4   with another net's metal in a hole, the stage
+                        and met2 of a signal net, met4 and met3 of      stops
+                        VDD), and one holding VSS metal
+``outline``             ``floorplan/unreadable_area.v``: a cell with    the derivation stops on both
+                        no area; a target of 90%
+``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid on    pin side failure; start utilization 42.42%
+                        the east edge; and                              against 46% +- 0.5
+                        ``floorplan/low_utilization.py``: the free
+                        area of release 1.1
+======================  ==============================================  ================================================
 
 10 Results
 ==========
 
-The results below are from the release run r22, on the final database
+The results below are from the release run r27, on the final database
 with extracted parasitics. Every figure that rests on the SRAM clock pins
 is an estimate.
 
@@ -231,14 +245,14 @@ The clock figures are given in the next table.
 =====  ======  =========  ==========  =========  ==============  ============================
 Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
 =====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   3.436 ns    0.380 ns   +0.223 ns       +0.020 to +0.393 ns
-func   ss      clk_fe     2.024 ns    0.061 ns
-func   ss      clk_mac    1.554 ns    0.026 ns
-func   ff      clk_core   1.209 ns    0.155 ns   +0.079 ns       +0.018 to +0.119 ns
-func   ff      clk_fe     0.747 ns    0.033 ns
-func   ff      clk_mac    0.567 ns    0.020 ns
-shift  ss      clk_core   3.436 ns    0.460 ns   +0.206 ns       +0.003 to +0.376 ns
-shift  ff      clk_core   1.235 ns    0.211 ns   +0.070 ns       +0.009 to +0.110 ns
+func   ss      clk_core   3.327 ns    0.524 ns   +0.198 ns       +0.095 to +0.301 ns
+func   ss      clk_fe     1.744 ns    0.040 ns
+func   ss      clk_mac    1.565 ns    0.059 ns
+func   ff      clk_core   1.214 ns    0.177 ns   +0.073 ns       +0.040 to +0.129 ns
+func   ff      clk_fe     0.645 ns    0.013 ns
+func   ff      clk_mac    0.571 ns    0.031 ns
+shift  ss      clk_core   3.445 ns    0.643 ns   +0.191 ns       +0.088 to +0.294 ns
+shift  ff      clk_core   1.219 ns    0.225 ns   +0.069 ns       +0.035 to +0.124 ns
 =====  ======  =========  ==========  =========  ==============  ============================
 
 Every clock meets its insertion limit, skew limit and S1 tolerance in both
@@ -247,8 +261,8 @@ modes. The other results are given in the next table.
 ====================  ===================================================  ======
 Check                 Result                                               Status
 ====================  ===================================================  ======
-hold buffers          227 cells, 1,126.1 um2, 0.17% of 679,851 um2         pass
-utilization           48.31% of 1,407,385 um2 free area                    pass
+hold buffers          190 cells, 919.6 um2, 0.13% of 686,836 um2           pass
+utilization           52.95% of 1,297,074 um2 free area, start 46.03%      pass
 rmw latency           3 cycles, 1 forward hit                              pass
 scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits    pass
 four-state, RTL       no output unknown after reset                        pass

@@ -260,14 +260,17 @@ H1     Start utilization is 42.4% by the plan's    medium    The outline is deri
                                                              and the south-west block give the area, and
                                                              the update band gets one met5 pitch more.
 H2     The router does not know the deck's         medium    The final stage finds each hole in one net's    ``make holes-fails`` on the r27
-       minimum hole area on met3 to met5 (m4.7              metal under its layer's rule (m1.7 to m5.7)     database: four planted holes
+       minimum hole area on met3 to met5 (m4.7               metal under its layer's rule (m1.7 to m5.7)     database: four planted holes
        failed once in r21).                                  and fills it with metal of that net before the  found and filled, none on a second
                                                              GDS. The sign-off DRC stays the check.          pass; r27 DRC clean
-H3     Balance cells added on estimates are        low       Not done, from the figures: on the extracted    ``make balance-surplus`` on r22 and
-       never removed, and the latest register of             arrivals nearly every balance cell heads a      on r27
-       r22 carries one.                                      domain whose early registers lie within its
-                                                             delay of the block's earliest, so removing it
-                                                             would widen the skew (plan section 7.3).
-H4     The bad-input runs of release 1.1 used a    low       The bad-input runs of release 1.2 use the       r27 (section 5 of its record)
-       harness commit after the release commit.              release commit on its own build.
+H3     Balance cells added on estimates are        low       Not done, from the figures: on the extracted    ``make balance-surplus`` on r27
+       never removed, and the latest register of             arrivals of r27, 3 of 257 balance cells could   (section 6 of its record), and on
+       r22 carries one.                                      go and 2 be downsized, for 0.014 mW of 17.224   r22
+                                                             mW, with no change in insertion delay or skew
+                                                             and S1 0.003 ns later. No balance cell lies
+                                                             above the latest register of r27.
+H4     The bad-input runs of release 1.1 used a    low       The bad-input runs of release 1.2 use the       r27 (section 7 of its record) at
+       harness commit after the release commit.              release commit on its own build. The floorplan  3cfd8c3; f4b96df for the start
+                                                             check's new start-utilization input came after  utilization input
+                                                             it, in a commit that changes no flow file.
 =====  ==========================================  ========  ==============================================  ====================================

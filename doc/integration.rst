@@ -97,22 +97,24 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r22).
+The insertion delay of each clock in func is given below (run r27).
 
 =========  ==========  ===================  ===================
 Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
 =========  ==========  ===================  ===================
-clk_core   75 MHz      3.436                1.209
-clk_fe     27.648 MHz  2.024                0.747
-clk_mac    50 MHz      1.554                0.567
+clk_core   75 MHz      3.327                1.214
+clk_fe     27.648 MHz  1.744                0.645
+clk_mac    50 MHz      1.565                0.571
 =========  ==========  ===================  ===================
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
 the SRAMs' typical view, so the insertion delays are estimates. The latest
-clk_core pin at ss is the clk0 pin of P, which carries the S1 offset, and
-the latest register arrives at 3.243 ns with the late derate. In shift the
-clk_core insertion delay is 3.436 ns at ss and 1.235 ns at ff.
+clk_core pin at ss is the clk0 pin of A0, which carries the S1 offset, and
+the latest register arrives at 3.320 ns with the late derate. In shift the
+clk_mac registers take clk_core through their clock mux, and the clk_core
+insertion delay is 3.445 ns at ss and 1.219 ns at ff, at one of them
+(u_rpt_egress.delivered[0]).
 
 3.1 Port budgets
 ----------------
@@ -165,25 +167,25 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               gives the slacks.
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r22). These figures
+The achieved arrival of S1 is given below (run r27). These figures
 rest on the SRAM clock pins and are estimates.
 
 =====  ===================  ===================
 Mode   S1 at ss (ns)        S1 at ff (ns)
 =====  ===================  ===================
-func   +0.223               +0.079
-shift  +0.206               +0.070
+func   +0.198               +0.073
+shift  +0.191               +0.069
 =====  ===================  ===================
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r22). The limit is 0.7 ns.
+registers of clk_core is given below (run r27). The limit is 0.7 ns.
 
 ==========================================  ===============  ===============
 Figure                                      ss (ns)          ff (ns)
 ==========================================  ===============  ===============
-Skew, unscheduled registers, func           0.380            0.155
-Skew, unscheduled registers, shift          0.460            0.211
+Skew, unscheduled registers, func           0.524            0.177
+Skew, unscheduled registers, shift          0.643            0.225
 ==========================================  ===============  ===============
 
 4 Register port
@@ -262,17 +264,17 @@ feed points of the IR analysis. The met4 straps reach the north and
 south edges but carry no pin there, in the DEF as in the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r22). The sign-off command counts each SRAM
+supply are given below (run r27). The sign-off command counts each SRAM
 from its Liberty power and the specification's 5 mW, so the SRAM share and
 the total are estimates.
 
 ============================================  ==========  ==============
 Figure                                        Value       Unit
 ============================================  ==========  ==============
-Total power, VDD to VSS                       113.8       mW
+Total power, VDD to VSS                       113.6       mW
 SRAMs, as the sign-off command counts them    81.2        mW
-Clock network                                 17.5        mW
-Static drop on VDD                            0.28        % of supply
+Clock network                                 17.2        mW
+Static drop on VDD                            0.27        % of supply
 Static drop on VSS                            0.26        % of supply
 ============================================  ==========  ==============
 
@@ -283,7 +285,7 @@ grid, so the parent may use 3% less the larger of the two drops above.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
-1,323 cells in the netlist of run r22. The chains are ordered by
+1,323 cells in the netlist of run r27. The chains are ordered by
 placement. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on

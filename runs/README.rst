@@ -47,6 +47,7 @@ r23     f27f12b   global route         +0.153      n/a       n/a     119       n
 r24     495abc8   full sign-off        +0.399      0         +0.098  112       0      n/a         ``r24_outline_routed.rst``
 r25     7bbc6a4   full sign-off        +0.421      0         +0.094  n/a       0      n/a         ``r25_antenna_miss.rst``
 r26     cdf3444   antenna rounds       n/a         n/a       n/a     122       n/a    n/a         ``r26_antenna_rounds.rst``
+r27     3cfd8c3   release 1.2          +0.421      0         +0.094  122       0      686,954     ``r27_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -56,7 +57,7 @@ and their records give the changes that each tried. Slack at the balance
 stage is not given, since the clock-gate enables are repaired only after
 it. r20 was stopped in its DRC step once r21 had started. The slack of
 r16 and r20 is the flow's on extracted parasitics, and that of r21 and
-r22 the sign-off command's, as is that of r24 and r25; r23's is the
+r22 the sign-off command's, as is that of r24, r25 and r27; r23's is the
 flow's at global route. From r23 on, the overflow is the global router's
 after repair, in tracks over the adjusted capacity, and the cell area was
 not read before the build folders of r23 to r26 were lost with the

@@ -10,8 +10,8 @@ repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd at
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-Release 1.1 is commit a938fa2. Its `make signoff` from a clean checkout
-with an empty build folder is run r22 (`runs/r22_release.rst`), and every
+Release 1.2 is commit 3cfd8c3. Its `make signoff` from a clean checkout
+with an empty build folder is run r27 (`runs/r27_release.rst`), and every
 figure below comes from it unless another run is named. The sign-off
 verdict is **SIGNOFF PASS** (29 checks passed), and the project's own
 checks pass, so every target that they measure is met and
@@ -20,48 +20,65 @@ their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r22, bench |
-| Four users in one subslot | 15,625 cycles | 13,508 cycles | r22, bench |
-| Setup, func, routed | >= 0 ns | ss +0.511 ns (TNS 0), tt +1.604, ff +2.068 | r22 |
-| Setup, shift, routed | >= 0 ns | ss +5.031 ns, tt +9.272, ff +10.844 | r22 |
-| Hold, func / shift | >= 0 ns | ff +0.109 / +0.109 ns (ss +0.441, tt +0.214) | r22 |
-| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | 3.436 ns at the clk0 pin of P, both modes; latest register 3.243 ns; ff 1.209 ns | r22, own check |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.380 / 0.155 ns, shift 0.460 / 0.211 ns | r22, own check |
-| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.223 / +0.079 ns, shift +0.206 / +0.070 ns | r22, own check |
-| Hold buffers | < 8% of cell area | 0.17% | r22, own check |
-| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r22, own check |
-| Static IR drop | <= 3% per rail | 0.28% VDD, 0.26% VSS | r22 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 140.1 ps against 150 | r22 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r22 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,566.34 x 1,833.28 um, 4,704,820 um2, 1.4:1 | r22 |
-| Utilization, plan's definition | 46% at the start | 42.4% at the floorplan, 48.3% routed | r22, own check |
-| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 57,918 routed | r22 |
-| Coverage, lines / branches | 90% | 97.7% / 95.8% | r22 |
-| Mutants | sign-off's bars | 90% all, 85% control | r22 |
-| Clock network power at tt | no rise over release 1.0 (20.3 mW) | 17.5 mW | r22, `scripts/clock_power.py` |
+| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r27, bench |
+| Four users in one subslot | 15,625 cycles | 13,508 cycles | r27, bench |
+| Setup, func, routed | >= 0 ns | ss +0.421 ns (TNS 0), tt +1.556, ff +2.039 | r27 |
+| Setup, shift, routed | >= 0 ns | ss +4.933 ns, tt +9.281, ff +10.846 | r27 |
+| Hold, func | >= 0 ns | ff +0.094 ns, ss +0.379, tt +0.183 | r27 |
+| Hold, shift | >= 0 ns | ff +0.094 ns, ss +0.416, tt +0.183 | r27 |
+| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func 3.327 ns at the clk0 pin of A0, latest register 3.320 ns; shift 3.445 ns at u_rpt_egress.delivered[0]; ff 1.214 / 1.219 ns | r27, own check |
+| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.744 / 0.645 ns, 1.565 / 0.571 ns | r27, own check |
+| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.524 / 0.177 ns, shift 0.643 / 0.225 ns | r27, own check |
+| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.198 / +0.073 ns, shift +0.191 / +0.069 ns | r27, own check |
+| Hold buffers | < 8% of cell area | 190 cells, 0.13% | r27, own check |
+| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r27, own check |
+| Static IR drop | <= 3% per rail | 0.27% VDD (4.93 mV), 0.26% VSS (4.74 mV) | r27 |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 136.9 ps against 150 | r27 |
+| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r27 |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,535.98 x 1,811.52 um (1.3999:1), 4,593,978 um2; core 2,526.78 x 1,800.64 um | r27 |
+| Utilization, plan's definition | 46% at the start | 46.03% at the floorplan (597,015 um2 of cells in 1,297,074 um2), 48.21% placed, 52.95% routed | r27, own check |
+| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 57,304 routed | r27 |
+| Coverage, lines / branches | 90% | 97.7% / 95.8% | r27 |
+| Mutants | sign-off's bars | 90% all, 85% control | r27 |
+| Clock network power at tt | no rise over release 1.1 (17.451 mW) | 17.224 mW | r27, `scripts/clock_power.py` |
 
 The RTL is frozen at commit 7e317c9 (plan, section 10); this release
 changes no RTL.
 
 ## Closed and open
 
-Release 1.1 closes the insertion delay of clk_core, open in release 1.0
-at 4.021 ns. The clock tree was designed again from a measured bound
-(plan, section 7): a root at the southwest pin for every stretch of each
-band's rib, hubs and taps along the bands, and delay cells only ahead of
-the taps and leaves that arrive early. The same release makes every
-build output stay under the checkout's `build/`, has `make signoff` fail
-when the own checks cannot run, hands off constraints whose driving cells
-follow each corner, and removes the met4 supply pins that the LEF lacked.
+Release 1.2 derives the outline again from the frozen netlist at the
+specified 46% starting utilization, with the keep-outs of the closure
+floorplan (plan, section 9): the die is 0.111 mm2 smaller than release
+1.1's, taken from the edge strips, the west column and the south-west
+block, while the update band, which holds every overflowing gcell, gets
+one met5 pitch more. The final stage fills any hole under the deck's
+minimum enclosed area on met1 to met5 before the GDS (none formed in r27;
+`make holes-fails` shows it acting on planted holes). The leaf trims of
+the clock balance keep 0.35 ns from the latest domain, which brings the
+clock network under release 1.1's power, and the antenna stage runs
+three rounds, with a buffer where a diode did not cure a pin. On the
+extracted arrivals of r27 the balance cells that could go are worth
+0.014 mW and move no insertion delay or skew, so the routed ECO keeps
+them (`runs/r27_release.rst`, section 6).
 
-Open, and listed in the run records: the router can leave a hole in met4
-under the deck's minimum hole area, which only the DRC deck checks (seen
-once, in run r21, not in r22); the start utilization by the plan's definition is 42.4%
-against the 46% from which the locked outline was derived.
+Open, and listed in the run records:
 
-Release 1.0 is commit 06d0103, run r14. It still builds from its own
-checkout: `git checkout 06d0103`, then `mkdir build` before `make signoff`,
-since that release's Makefile expects the build folder to exist.
+- The global route overflows the adjusted capacity by 122 tracks on 92
+  gcell edges, all met1 in the update band (r22: 182 on 128), where the
+  router reports free tracks on every edge; the detailed route ends with
+  no marker.
+- The shift-mode skew at ss is 0.643 ns against 0.7 ns, set by the
+  clk_mac registers, which take clk_core through their clock mux.
+- The antenna stage needed a buffer at seven pins in r27. The rounds
+  converge on this layout; a layout change can still leave a pin, which
+  the sign-off antenna check would catch (run r25 failed on one).
+
+Release 1.1 is commit a938fa2, run r22, and release 1.0 is commit 06d0103,
+run r14. Each still builds from its own checkout: `git checkout a938fa2`
+then `make signoff`; for 1.0, `git checkout 06d0103`, then `mkdir build`
+before `make signoff`, since that release's Makefile expects the build
+folder to exist.
 
 ## Use
 
@@ -74,6 +91,8 @@ since that release's Makefile expects the build folder to exist.
 | `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC and a manifest in `build/handoff/`, then the hand-off check |
 | `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
+| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails` | each own check, the hand-off check, the hole fill, the outline derivation and the floorplan check on their bad inputs (`doc/checks.rst`, section 9) |
+| `make balance-surplus` | the balance cells of the routed block timed on extracted arrivals, with what removing the surplus would give |
 | `make signoff` | everything from a clean checkout to GDS, the ECO judged on its own routes included, then the sign-off command with `--record` and the own checks |
 
 The project needs the sign-off command `signoff` (configured in
