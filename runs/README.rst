@@ -48,6 +48,7 @@ r24     495abc8   full sign-off        +0.399      0         +0.098  112       0
 r25     7bbc6a4   full sign-off        +0.421      0         +0.094  n/a       0      n/a         ``r25_antenna_miss.rst``
 r26     cdf3444   antenna rounds       n/a         n/a       n/a     122       n/a    n/a         ``r26_antenna_rounds.rst``
 r27     3cfd8c3   release 1.2          +0.421      0         +0.094  122       0      686,954     ``r27_release.rst``
+r28     wc        global route         n/a         n/a       n/a     158       n/a    n/a         ``r28_routability_trial.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -61,4 +62,6 @@ r22 the sign-off command's, as is that of r24, r25 and r27; r23's is the
 flow's at global route. From r23 on, the overflow is the global router's
 after repair, in tracks over the adjusted capacity, and the cell area was
 not read before the build folders of r23 to r26 were lost with the
-machine's cache; their records give the utilization instead.
+machine's cache; their records give the utilization instead. r28 ran on
+commit c9e834a with the one change to the working copy (wc) that its
+record gives, which was dropped.

@@ -248,9 +248,11 @@ outline with release 1.1's free area gave ``FAIL start utilization
 8 Not done or unchecked
 =======================
 
-* The global route still overflows the adjusted capacity by 122 tracks on
-  92 gcell edges, all met1 in the update band, where the router has free
-  tracks on every edge. The detailed route ends with no marker.
+* The global route still overflows the adjusted capacity by 122 tracks in
+  92 gcells, all horizontal, at the west side of the mouth of the B0-B1
+  channel in the update band (x 750 to 860 um), where the router has free
+  tracks on every edge. The detailed route ends with no marker. Run r28
+  tries routability-driven placement against it.
 * The shift-mode skew at ss is 0.643 ns against 0.7 ns, set by the clk_mac
   registers on clk_core through their clock mux.
 * The antenna rounds needed a buffer at seven pins, four of them logic

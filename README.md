@@ -64,10 +64,14 @@ them (`runs/r27_release.rst`, section 6).
 
 Open, and listed in the run records:
 
-- The global route overflows the adjusted capacity by 122 tracks on 92
-  gcell edges, all met1 in the update band (r22: 182 on 128), where the
-  router reports free tracks on every edge; the detailed route ends with
-  no marker.
+- The global route overflows the adjusted capacity by 122 tracks in 92
+  gcells (r22: 182 in 128), all horizontal, at the west side of the mouth
+  of the B0-B1 channel in the update band, where cells fill 30% of the
+  area (the band 54%) and the wires are through traffic. The router
+  reports free tracks on every edge, within the 25% met1 reserve for pin
+  access, and the detailed route ends with no marker; so the block is
+  routed with overflow reported against that reserve. Routability-driven
+  global placement (run r28) raised it to 156 tracks and was dropped.
 - The shift-mode skew at ss is 0.643 ns against 0.7 ns, set by the
   clk_mac registers, which take clk_core through their clock mux.
 - The antenna stage needed a buffer at seven pins in r27. The rounds
