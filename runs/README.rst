@@ -61,7 +61,8 @@ r16 and r20 is the flow's on extracted parasitics, and that of r21 and
 r22 the sign-off command's, as is that of r24, r25 and r27; r23's is the
 flow's at global route. From r23 on, the overflow is the global router's
 after repair, in tracks over the adjusted capacity, and the cell area was
-not read before the build folders of r23 to r26 were lost with the
-machine's cache; their records give the utilization instead. r28 ran on
+not read before the build folders of r23 to r25 were lost with the
+machine's cache (their records give the utilization instead), while r26
+stopped at the antenna rounds. r28 ran on
 commit c9e834a with the one change to the working copy (wc) that its
 record gives, which was dropped.
