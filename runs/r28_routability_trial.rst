@@ -42,6 +42,6 @@ update band density at global route    54.5%           54.6%
 
 The routability-driven placement spread the cells a little (core density
 52.0% against 52.9% at global route) but left the through traffic, and
-the overflow rose to 156 tracks in the update band and one each in the
+the overflow rose to 158 tracks: 156 in the update band and one each in the
 south strip and the datapath band. The change was dropped, and the
 timing of r28 was not looked at.

@@ -71,7 +71,7 @@ Open, and listed in the run records:
   reports free tracks on every edge, within the 25% met1 reserve for pin
   access, and the detailed route ends with no marker; so the block is
   routed with overflow reported against that reserve. Routability-driven
-  global placement (run r28) raised it to 156 tracks and was dropped.
+  global placement (run r28) raised it to 158 tracks and was dropped.
 - The shift-mode skew at ss is 0.643 ns against 0.7 ns, set by the
   clk_mac registers, which take clk_core through their clock mux.
 - The antenna stage needed a buffer at seven pins in r27. The rounds
