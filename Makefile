@@ -118,7 +118,7 @@ endef
 # Floorplan: outline from the synthesized area, then macros, grid, pins, scan cells
 $(BUILD)/floorplan/inputs.sha256: $(RESULTS)/1_synth.v $(SRAM_LEFS) FORCE
 	$(call content_stamp,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
-	  flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+	  flow/pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(FLOW_COMMON))
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	@mkdir -p $(BUILD)/floorplan
@@ -623,10 +623,10 @@ OWN_NETLIST ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,5_dplace.v 6_cts.v 
 HOLD_BEFORE ?= $(wildcard $(RESULTS)/6_cts.def)
 RMW_RTL     ?= rtl/res_rmw.sv
 OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization
+OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares
 
 .PHONY: own-checks own-checks-fails balance-surplus $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
-        xcheck-rtl xcheck-netlist
+        xcheck-rtl xcheck-netlist spares spares-fails spare-list
 
 # A bench passes on a zero exit and a last verdict of CHECK PASS
 own_verdict = status=$$?; grep -E '^(chain [0-9]:|pass [12]:|FIGURE|CHECK|[a-z_]+: unknown)' $(1); \
@@ -754,6 +754,32 @@ utilization-fails: $(OWN_DB)
 	$(call run_layout,tests/cases/utilization/no_channels.tcl,$(OWN_DIR)/utilization/no_channels_copy.log,$(call LAYOUT_ENV,owncheck) \
 	  UTIL_SOURCE_DB=$(abspath $(OWN_DB)) UTIL_TARGET_DB=$(abspath $(OWN_DIR)/utilization/no_channels.odb))
 	! $(MAKE) --no-print-directory utilization OWN_DB=$(OWN_DIR)/utilization/no_channels.odb OWN_CASE=no_channels
+
+# Spare cells of the layout against the committed list: each in its
+# place, every input held by a tie cell, every output open
+SPARE_LIST ?= doc/spare_cells.csv
+SPARE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SPARE_DEF  ?= $(OWN_DB:.odb=.def)
+
+spares: $(SPARE_DEF)
+	@mkdir -p $(OWN_DIR)/spares
+	@echo "layout $(SPARE_DEF)"
+	@python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) > $(OWN_DIR)/spares/$(OWN_CASE).log; \
+	  status=$$?; grep -v '^FAIL' $(OWN_DIR)/spares/$(OWN_CASE).log; grep -m 5 '^FAIL' $(OWN_DIR)/spares/$(OWN_CASE).log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(OWN_DIR)/spares/$(OWN_CASE).log
+
+spares-fails: $(SPARE_DEF)
+	@mkdir -p $(OWN_DIR)/spares
+	python3 tests/cases/spares/removed_spare.py $(SPARE_DEF) $(OWN_DIR)/spares/removed_spare.def
+	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/removed_spare.def OWN_CASE=removed_spare
+	python3 tests/cases/spares/floating_input.py $(SPARE_DEF) $(OWN_DIR)/spares/floating_input.def
+	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/floating_input.def OWN_CASE=floating_input
+
+# The committed list, written again from the final layout
+spare-list: $(RESULTS)/final.def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(RESULTS)/final.def --out $(SPARE_LIST) \
+	  --source "the final DEF of the flow (make spare-list)"
 
 # ==================================================================
 # Hole fill

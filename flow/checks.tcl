@@ -65,10 +65,32 @@ proc check_supplies {block {placed 1}} {
   puts "check: supply pins connected, grid connected"
 }
 
-# No unconstrained endpoint and no loop under the functional constraints
+# No unconstrained endpoint, no loop and no unclocked register under the
+# functional constraints. The spare flops have their clock held low, so
+# they are the only registers allowed without a clock.
 proc check_timing_setup {} {
-  if {![check_setup -verbose -unconstrained_endpoints -loops -no_clock]} {
-    stage_error "constraints leave endpoints unconstrained or registers unclocked"
+  if {![check_setup -verbose -unconstrained_endpoints -loops]} {
+    stage_error "constraints leave endpoints unconstrained"
   }
-  puts "check: every endpoint constrained"
+  set clocked [dict create]
+  foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  set spares 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} {
+      continue
+    }
+    if {[regexp {^spare_g[0-9]+_flop[0-9]+/CLK$} $name]} {
+      incr spares
+    } else {
+      lappend unclocked $name
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    stage_error "registers unclocked: [lrange $unclocked 0 9]"
+  }
+  puts "check: every endpoint constrained, every register clocked but $spares spare flop pins"
 }

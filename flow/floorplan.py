@@ -131,6 +131,37 @@ ROW_GAP = 150.0
 ROWS_SEARCHED = range(600, 700)
 TOLERANCE = 0.005
 
+# Spare cells for metal-only changes, one group on each point of the grid.
+# The mix follows what late fixes in this design need: the two-input
+# gates, inverters and a buffer for a path or a polarity, a mux and an
+# XOR for a select or a compare, an AOI and an OAI for a decode term, and
+# two scan flops with reset, so that a moved register keeps its chain
+# place. Each tie cell drives the inputs of part of the group, under 20.
+SPARE_MIX = [
+    ("nand2", "sky130_fd_sc_hd__nand2_2", 0),
+    ("nor2", "sky130_fd_sc_hd__nor2_2", 0),
+    ("inv0", "sky130_fd_sc_hd__inv_2", 0),
+    ("inv1", "sky130_fd_sc_hd__inv_2", 0),
+    ("buf", "sky130_fd_sc_hd__buf_4", 0),
+    ("mux2", "sky130_fd_sc_hd__mux2_2", 0),
+    ("xor2", "sky130_fd_sc_hd__xor2_1", 0),
+    ("aoi", "sky130_fd_sc_hd__a21oi_2", 0),
+    ("oai", "sky130_fd_sc_hd__o21ai_2", 0),
+    ("flop0", "sky130_fd_sc_hd__sdfrtp_1", 1),
+    ("flop1", "sky130_fd_sc_hd__sdfrtp_1", 1),
+]
+SPARE_TIES = ("sky130_fd_sc_hd__conb_1", 2)
+# Columns 170 um apart over the core, one row of groups along the middle
+# of each band and strip, two rows in the south-west block and a column
+# at 150 um in the west column. On the placed registers of r27 this left
+# 99% of them within 129 um of a group (run r29 records the figures).
+SPARE_PITCH = 170.0
+SPARE_WEST_PITCH = 150.0
+SPARE_SOUTH_WEST_ROWS = 2
+# A group spreads over a few rows and about 30 um either side of its
+# point, so points nearer a keep-out than this are dropped.
+SPARE_CLEARANCE = 8.0
+
 
 def layout(rows, aspect=ASPECT):
     """Places the macros in three rows with a band of cells between each
@@ -198,6 +229,60 @@ def layout(rows, aspect=ASPECT):
     }
 
 
+def spare_sites(plan):
+    """Points of the spare cell grid, in core coordinates."""
+    width = plan["core_width"]
+    height = plan["core_height"]
+    places = plan["places"]
+    residual_height = MACRO_SIZE[RESIDUAL][1]
+    boxes = list(channel_boxes(plan).values())
+    store_west = places["H0"][0] - FACE
+    west_end = min(place[0] for place in places.values()) - FACE
+    datapath_low, datapath_high = plan["bands"]["datapath band"]
+    update_low, update_high = plan["bands"]["update band"]
+    datapath_y = (datapath_low + datapath_high) / 2
+    south_y = (places["H0"][1] - FACE) / 2
+    north_y = (places["A0"][1] + residual_height + FACE + height) / 2
+
+    rows = [
+        (south_y, store_west, width),
+        (datapath_y, 0.0, width),
+        ((update_low + update_high) / 2, west_end, width),
+        (north_y, 0.0, width),
+    ]
+    step = datapath_y / (SPARE_SOUTH_WEST_ROWS + 0.5)
+    for index in range(1, SPARE_SOUTH_WEST_ROWS + 1):
+        rows.append((datapath_y - index * step, 0.0, store_west))
+
+    sites = []
+    for y, low, high in rows:
+        x = SPARE_PITCH / 2
+        while x < width - SPARE_CLEARANCE:
+            if low + SPARE_CLEARANCE <= x <= high - SPARE_CLEARANCE:
+                sites.append((x, y))
+            x += SPARE_PITCH
+    y = datapath_high - FACE + SPARE_WEST_PITCH / 2
+    while y < height - SPARE_CLEARANCE:
+        sites.append((west_end / 2, y))
+        y += SPARE_WEST_PITCH
+
+    def clear(x, y):
+        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
+                       and b[1] - SPARE_CLEARANCE <= y <= b[3] + SPARE_CLEARANCE for b in boxes)
+
+    def strip_clear(x, y):
+        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
+                       and b[1] < y < b[3] for b in boxes)
+
+    thin = (south_y, north_y)
+    return [(x, y) for x, y in sites if (strip_clear(x, y) if y in thin else clear(x, y))]
+
+
+def spare_group_area(areas):
+    tie_master, tie_count = SPARE_TIES
+    return sum(areas[master] for _, master, _ in SPARE_MIX) + tie_count * areas[tie_master]
+
+
 def macro_box(role, place):
     width, height = MACRO_SIZE[MACROS[role][0]]
     x, y, _ = place
@@ -249,7 +334,7 @@ def free_area(plan):
     return core - union_area(list(channel_boxes(plan).values()))
 
 
-def solve(std_area, utilization):
+def solve(std_area, utilization, group_area=0.0):
     """The outline whose utilization comes nearest the target, from the
     rows that leave room for the macro rows and the west column. Within
     half a point of the target it is taken as it is; otherwise the nearest
@@ -258,7 +343,8 @@ def solve(std_area, utilization):
     for rows in ROWS_SEARCHED:
         plan = layout(rows)
         if plan:
-            candidates.append((std_area / free_area(plan), plan))
+            total = std_area + group_area * len(spare_sites(plan))
+            candidates.append((total / free_area(plan), plan))
     if not candidates:
         raise SystemExit("no outline leaves room for the macro rows")
     reached, plan = min(candidates, key=lambda item: abs(item[0] - utilization))
@@ -297,7 +383,7 @@ def pin_regions(plan):
 # Output
 # ==================================================================
 
-def tcl_output(plan, regions, path):
+def tcl_output(plan, regions, sites, path):
     lines = [
         "set die_width   %.3f" % plan["die_width"],
         "set die_height  %.3f" % plan["die_height"],
@@ -340,6 +426,16 @@ def tcl_output(plan, regions, path):
     for name, (edge, begin, end) in regions.items():
         lines.append("  {%-12s %-6s %9.3f %9.3f}" % (name, edge, begin, end))
     lines.append("}")
+    lines.append("")
+    lines.append("set spare_mix {")
+    for kind, master, tie in SPARE_MIX:
+        lines.append("  {%-6s %-28s %d}" % (kind, master, tie))
+    lines.append("}")
+    lines.append("set spare_tie {%s %d}" % SPARE_TIES)
+    lines.append("set spare_groups {")
+    for x, y in sites:
+        lines.append("  {%9.3f %9.3f}" % (x + MARGIN_X, y + MARGIN_Y))
+    lines.append("}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -355,9 +451,16 @@ def main():
 
     areas = liberty_areas(args.liberty)
     cell_area, scan_added, flops, cells = netlist_area(args.netlist, areas)
-    std_area = cell_area + scan_added
+    scan_area = cell_area + scan_added
+    for _, master, _ in SPARE_MIX:
+        if master not in areas:
+            raise SystemExit("no cell area for spare cell %s" % master)
+    group_area = spare_group_area(areas)
 
-    plan = solve(std_area, args.utilization)
+    plan = solve(scan_area, args.utilization, group_area)
+    sites = spare_sites(plan)
+    spare_area = group_area * len(sites)
+    std_area = scan_area + spare_area
     regions = pin_regions(plan)
     core = plan["core_width"] * plan["core_height"]
     macro_area = sum(
@@ -372,6 +475,8 @@ def main():
     print("  flops swapped for scan      %10d" % flops)
     print("  cell area, synthesized      %10.0f um2" % cell_area)
     print("  area added by scan flops    %10.0f um2" % scan_added)
+    print("  spare cell groups           %10d" % len(sites))
+    print("  spare cell area             %10.0f um2 (%.0f um2 a group)" % (spare_area, group_area))
     print("  cell area, scan inserted    %10.0f um2" % std_area)
     print("  target utilization          %10.3f" % args.utilization)
     print("  core                        %10.2f x %.2f um" % (plan["core_width"], plan["core_height"]))
@@ -387,11 +492,13 @@ def main():
         print("  %-3s %-34s %9.3f %9.3f %s"
               % (role, MACROS[role][0], place[0] + MARGIN_X, place[1] + MARGIN_Y, place[2]))
 
-    tcl_output(plan, regions, args.tcl)
+    tcl_output(plan, regions, sites, args.tcl)
     record = {
         "cell_area": cell_area,
         "scan_area": scan_added,
         "std_area": std_area,
+        "spare_area": spare_area,
+        "spare_groups": [[x + MARGIN_X, y + MARGIN_Y] for x, y in sites],
         "utilization_target": args.utilization,
         "utilization": std_area / free,
         "core_area": core,

@@ -68,10 +68,11 @@ source [file dirname [info script]]/pins.tcl
 check_timing_setup
 
 # ==================================================================
-# Scan cells
+# Scan and spare cells
 # ==================================================================
 
 source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 check_supplies $block 0
 write_stage 2_floorplan

@@ -175,7 +175,7 @@ proc output_net {inst pin} {
 set cells [dict create clk_core {} clk_fe {} clk_mac {}]
 set root_net [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]

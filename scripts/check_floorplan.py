@@ -277,7 +277,7 @@ def check_chains(report, design):
             net_of_pin[(instance, pin)] = net
             loads.setdefault(net, []).append((instance, pin))
     scan_cells = {name for name, (master, *_) in design["components"].items()
-                  if re.match(r"sky130_fd_sc_hd__s(e)?df", master)}
+                  if re.match(r"sky130_fd_sc_hd__s(e)?df", master) and not name.startswith("spare_")}
 
     lengths = []
     seen = set()
@@ -312,6 +312,9 @@ def check_chains(report, design):
             problems.append("chain %d ends on the first stage %s" % (chain, last))
         lengths.append(length)
 
+    spares = sorted(name for name in seen if name.startswith("spare_"))
+    if spares:
+        problems.append("spare flops on a chain: %s" % " ".join(spares[:5]))
     missing = len(scan_cells - seen)
     if missing:
         problems.append("%d scan cells on no chain" % missing)
