@@ -40,7 +40,7 @@ all: place
 .SECONDARY:
 
 # ==================================================================
-# Run-time views of the SRAMs
+# Run-time views of the SRAMs and cells
 # ==================================================================
 
 # Liberty without the 0.04 ns pin slew limit that no cell meets, one copy
@@ -61,7 +61,19 @@ $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
 	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{input=pin} \
 	     /^ *PORT/{if (input) print "      ANTENNAGATEAREA 0.06 ;"; input=0; pin=0} {print}' $< > $@
 
-views: $(SRAM_LIBS) $(SRAM_LEFS)
+# The layout reads the kit's cell LEF without the gate area of 0.4347 um2
+# on the DIODE pin of diode_2, since the router adds that area to the gate
+# area of the net. One diode then cut an antenna ratio up to eight times,
+# and the router's repairs left the seven pins of r27 that OpenROAD's
+# check fails.
+CELL_LEF := $(BUILD)/lib/sky130_fd_sc_hd.lef
+
+$(CELL_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/{diode=1} /^END sky130_fd_sc_hd__diode_2$$/{diode=0} \
+	     !(diode && /ANTENNAGATEAREA/)' $< > $@
+
+views: $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF)
 
 # ==================================================================
 # Synthesis
@@ -106,7 +118,7 @@ LAYOUT_ENV = LIB_DIR=$(abspath $(BUILD)/lib) VIEW_DIR=$(abspath $(BUILD)/views) 
 	DESIGN_DIR=$(abspath $(RESULTS)) STAGE_DIR=$(abspath $(BUILD)/$(1)) \
 	NETLIST=$(abspath $(RESULTS)/1_synth.v) OUTLINE=$(abspath $(BUILD)/floorplan/outline.tcl) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT))
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
 TREE_COMMON := flow/parasitics.tcl tools/hooks/estimates.tcl $(FLOW_COMMON)
 
 # layout_stage: $(1) stage folder, $(2) script, $(3) further environment
@@ -116,7 +128,7 @@ define layout_stage
 endef
 
 # Floorplan: outline from the synthesized area, then macros, grid, pins, scan cells
-$(BUILD)/floorplan/inputs.sha256: $(RESULTS)/1_synth.v $(SRAM_LEFS) FORCE
+$(BUILD)/floorplan/inputs.sha256: $(RESULTS)/1_synth.v $(SRAM_LEFS) $(CELL_LEF) FORCE
 	$(call content_stamp,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
 	  flow/pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(FLOW_COMMON))
 

@@ -19,7 +19,8 @@ set_thread_count 8
 # ==================================================================
 
 read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/lef/sky130_fd_sc_hd.lef
+# Cells from the run-time copy, whose diode has no gate area
+read_lef $lib_dir/sky130_fd_sc_hd.lef
 foreach sram $srams {
   read_lef $view_dir/$sram.lef
 }
