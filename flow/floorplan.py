@@ -111,14 +111,15 @@ def netlist_area(netlist, areas):
 
 FACE = 30.0
 EAST_STRIP = 30.0
-# Row B sits 25 met5 pitches above the store row and row A 23 above row B,
-# which leaves the datapath band 263.46 um and the update band 209.06 um.
-# The datapath band is the densest region. The update band held every
-# overflowing gcell of the global route at 22 pitches (runs r22 and r23),
-# where the nets that cross rows A and B turn at the channel mouths, so it
-# has one pitch more, which the edge strips give.
-DATAPATH_RISE = 25
-UPDATE_RISE = 23
+# Row B sits 24 met5 pitches above the store row and row A 24 above row B,
+# which leaves both bands 236.26 um. The update band held every
+# overflowing gcell of the global route (runs r22 to r28), all horizontal,
+# where the wires out of the B0-B1 channel turn west along it to the
+# res_rmw and res_store hub. Few of them could take another path, so the
+# datapath band, which had no overflow at 25 pitches, gives the update
+# band one pitch of height for horizontal tracks (runs r30 to r32).
+DATAPATH_RISE = 24
+UPDATE_RISE = 24
 # The cells of the two edge strips share what height the rows and bands
 # leave. The north strip takes the larger part, since the write port of
 # row A faces it and the store row's faces the south strip.
