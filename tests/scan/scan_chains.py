@@ -23,6 +23,9 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 # Netlist
 # ==================================================================
 
+SPARE = re.compile(r"spare_g\d+_flop\d+$")
+
+
 def clean(name):
     name = name.strip()
     return name[1:] if name.startswith("\\") else name
@@ -125,7 +128,10 @@ def main():
     args = parser.parse_args()
 
     cells, loads, alias = read_netlist(args.netlist)
+    # Spare flops stay off the chains until an ECO takes one
     scan_cells = {name for name, (master, _) in cells.items() if SCAN_CELL.fullmatch(master)}
+    spares = {name for name in scan_cells if SPARE.match(name)}
+    scan_cells -= spares
 
     failed = False
     chained = set()
@@ -145,8 +151,10 @@ def main():
         listing += ["  " + name for name in order]
 
     unchained = len(scan_cells - chained)
-    print("%d scan cells, %d on no chain" % (len(scan_cells), unchained))
-    failed |= unchained > 0
+    spares_chained = sorted(spares & chained)
+    print("%d scan cells, %d on no chain, %d spare flops, %d of them on a chain"
+          % (len(scan_cells), unchained, len(spares), len(spares_chained)))
+    failed |= unchained > 0 or len(spares_chained) > 0
 
     if args.plusargs:
         with open(args.plusargs, "w") as out:
