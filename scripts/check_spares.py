@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -14,6 +15,7 @@ from spare_list import NAME
 
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
 TIE_LOW = "LO"
+REGISTER = re.compile(r"__(s?e?df|dlx)")
 
 
 def lef_directions(paths):
@@ -111,6 +113,21 @@ def main():
                         problems.append("%s/%s drives %s/%s" % (name, pin, *foreign[0]))
             elif net is not None and len(terms_of_net[net]) > 1:
                 problems.append("%s/%s is connected (%s)" % (name, pin, net))
+
+    # Distance from each register to the middle of the nearest group
+    centres = {}
+    for row in listed:
+        centres.setdefault(row["group"], []).append((float(row["x_um"]), float(row["y_um"])))
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for points in centres.values()]
+    distances = sorted(
+        min(math.hypot(x / dbu - cx, y / dbu - cy) for cx, cy in centres)
+        for name, (master, x, y, _) in design["components"].items()
+        if REGISTER.search(master) and not NAME.match(name) and x is not None)
+    if distances:
+        print("FIGURE spare_distance_max_um %.1f" % distances[-1])
+        print("FIGURE spare_distance_p99_um %.1f" % distances[int(0.99 * (len(distances) - 1))])
+        print("FIGURE registers_over_150_um %d" % sum(1 for d in distances if d > 150.0))
 
     groups = len({row["group"] for row in listed})
     for problem in problems:
