@@ -825,12 +825,90 @@ holes-fails: $(HOLE_DB) $(SRAM_LIBS) $(SRAM_LEFS)
 	grep "^ERROR: .* hold another net's metal" $(HOLE_DIR)/island.log
 
 # ==================================================================
+# Metal-only ECO on spare cells
+# ==================================================================
+
+# A netlist change from ECO_CHANGE is mapped onto spare cells of the
+# released database, and only wires and vias from mcon up are redone.
+# The release is hashed into the stamp but never made here: an ECO
+# starts from what was signed off, and remaking it would throw the
+# spares' places away.
+ECO_CHANGE ?= tests/cases/eco/rehearsal.tcl
+ECO_BASE   ?= final
+ECO_STAGE  := eco_metal
+ECO_RESULT := $(RESULTS)/$(ECO_STAGE)
+ECO_DIR    := $(BUILD)/$(ECO_STAGE)
+ECO_OUT    ?= $(BUILD)/signoff/eco
+
+.PHONY: eco-metal eco-xor eco-signoff eco-fails
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RESULTS)/$(ECO_BASE).odb $(ECO_CHANGE) flow/eco_metal.tcl flow/hole_fill.tcl \
+	  flow/pre_global_route.tcl $(FLOW_COMMON),$(ECO_BASE))
+
+# No diode can be added, so an antenna violation of the new routes stops
+# the stage
+$(ECO_RESULT).odb $(ECO_RESULT).def $(ECO_RESULT).v &: $(ECO_DIR)/inputs.sha256
+	$(call layout_stage,$(ECO_STAGE),flow/eco_metal.tcl,ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(abspath $(ECO_CHANGE)))
+	CHECK_DEF=$(abspath $(ECO_RESULT).def) CHECK_REPORT=$(abspath $(ECO_DIR)/antenna.rpt) \
+	  VIEW_DIR=$(abspath $(BUILD)/views) openroad -exit flow/antenna_check.tcl > $(ECO_DIR)/antenna.log 2>&1
+	grep -E 'ANT-000[12]' $(ECO_DIR)/antenna.log
+	! grep -E 'ANT-000[12]\] Found [1-9]' $(ECO_DIR)/antenna.log
+
+$(ECO_RESULT).%.spef: $(ECO_RESULT).odb flow/extract.tcl
+	$(call run_layout,flow/extract.tcl,$(ECO_DIR)/extract_$*.log,$(call LAYOUT_ENV,$(ECO_STAGE)) \
+	  EXTRACT_STAGE=$(ECO_STAGE) EXTRACT_CORNER=$*)
+
+$(ECO_DIR)/reports.done: SPEF_ENV = REPORT_SPEF_SS=$(abspath $(ECO_RESULT).ss.spef) \
+	REPORT_SPEF_FF=$(abspath $(ECO_RESULT).ff.spef)
+$(ECO_DIR)/reports.done: $(ECO_RESULT).ss.spef $(ECO_RESULT).ff.spef $(TREE_REPORTS)
+	$(call tree_reports,$(ECO_STAGE),$(ECO_STAGE),extracted)
+
+eco-metal: $(ECO_RESULT).gds $(ECO_DIR)/reports.done
+
+# Every layer below mcon of the ECO's GDS against the release's
+eco-xor: $(ECO_RESULT).gds
+	@python3 scripts/xor_base.py $(ECO_RESULT).gds $(RESULTS)/$(ECO_BASE).gds --threads 4 \
+	  --diff $(ECO_DIR)/xor.gds > $(ECO_DIR)/xor.rpt; \
+	  status=$$?; cat $(ECO_DIR)/xor.rpt; exit $$status
+
+# The cells are compared by sign-off's [frozen] base_layers against the
+# release DEF
+eco-signoff: $(ECO_RESULT).gds $(ECO_RESULT).def $(ECO_DIR)/reports.done
+	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_RESULT) -D release=$(RESULTS)/$(ECO_BASE) \
+	  --record --out $(ECO_OUT)
+
+# The XOR must fail on a GDS with one flop a site off, and on a missing
+# file. [frozen] must fail on a DEF with a fill cell moved, a decap
+# removed and a cell flipped in place.
+ECO_FAIL_DIR := $(BUILD)/eco_fails
+
+eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
+	@mkdir -p $(ECO_FAIL_DIR)
+	python3 tests/cases/eco/moved_cell_gds.py $(ECO_RESULT).gds $(ECO_FAIL_DIR)/moved_cell.gds
+	! python3 scripts/xor_base.py $(ECO_FAIL_DIR)/moved_cell.gds $(RESULTS)/$(ECO_BASE).gds --threads 4 \
+	  > $(ECO_FAIL_DIR)/moved_cell_xor.rpt
+	grep -E '^(FAIL|CHECK FAIL)' $(ECO_FAIL_DIR)/moved_cell_xor.rpt
+	! python3 scripts/xor_base.py $(ECO_FAIL_DIR)/missing.gds $(RESULTS)/$(ECO_BASE).gds --threads 4 \
+	  2> $(ECO_FAIL_DIR)/missing_xor.log
+	grep '^ERROR: cannot read' $(ECO_FAIL_DIR)/missing_xor.log
+	$(call run_layout,tests/cases/eco/moved_cells.tcl,$(ECO_FAIL_DIR)/moved_cells.log,$(call LAYOUT_ENV,eco_fails) \
+	  ECO_SOURCE_DB=$(abspath $(ECO_RESULT).odb) ECO_TARGET=$(abspath $(ECO_FAIL_DIR)/moved_cells))
+	grep '^moved_cells:' $(ECO_FAIL_DIR)/moved_cells.log
+	! signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_FAIL_DIR)/moved_cells \
+	  -D release=$(RESULTS)/$(ECO_BASE) --only frozen --out $(BUILD)/signoff/eco_fails \
+	  > $(ECO_FAIL_DIR)/moved_cells_frozen.log
+	grep -E '^SIGNOFF' $(ECO_FAIL_DIR)/moved_cells_frozen.log
+	grep -E '^ +fail base_layers' $(ECO_FAIL_DIR)/moved_cells_frozen.log
+
+# ==================================================================
 # Clean
 # ==================================================================
 
 # Later stages add their folders to STAGE_DIRS
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
 STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
+STAGE_DIRS += eco_metal eco_fails
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)

@@ -7,10 +7,15 @@ include = "signoff/pampero_sic.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout is the final stage unless -D layout= names another, such as
+# the metal-only ECO that signoff/pampero_sic_eco.toml judges
+[vars]
+layout = "build/pampero_sic/final"
+
 [files]
 synth = "build/pampero_sic/1_synth.v"
-def = "build/pampero_sic/final.def"
-gds = "build/pampero_sic/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # ==================================================================
 # Modes

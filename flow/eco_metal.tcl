@@ -1,0 +1,398 @@
+# ------------------------------------------------------------------
+# eco_metal.tcl
+# Metal-only ECO: design cells mapped onto spare cells
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+
+read_db $design_dir/$::env(ECO_BASE).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/pre_global_route.tcl
+
+set block [ord::get_db_block]
+
+# ==================================================================
+# Change file
+# ==================================================================
+
+# Each line of the change file is
+#   eco_move CELL SPARE {CELL_PIN SPARE_PIN ...}
+# and gives the spare that takes over the cell's function, with every
+# signal pin of both cells in the map.
+set moves {}
+proc eco_move {cell spare pins} {
+  lappend ::moves [list $cell $spare $pins]
+}
+source $::env(ECO_CHANGE)
+if {[llength $moves] == 0} {
+  stage_error "the change file $::env(ECO_CHANGE) moves no cell"
+}
+
+# ==================================================================
+# Procedures
+# ==================================================================
+
+proc lib_pin {master pin} {
+  return [lindex [get_lib_pins -quiet */$master/$pin] 0]
+}
+
+proc signal_pins {inst} {
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return [lsort $pins]
+}
+
+# Liberty function of an output as a Tcl expression over the array v,
+# empty for a sequential output
+proc pin_expression {master pin} {
+  set function [get_property [lib_pin $master $pin] function]
+  if {$function eq "" || ![regexp {^[A-Za-z0-9_ !*+^()]+$} $function]} {
+    return ""
+  }
+  foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+    set input [lib_pin $master $name]
+    if {$input eq "" || [get_property $input direction] ne "input"} {
+      return ""
+    }
+  }
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {+ | * &} $function] {$v(&)} expression
+  return $expression
+}
+
+# Same logic through the pin map: every output over every input value
+# for combinational cells, the same master family and pins for
+# sequential ones
+proc same_function {cell_master spare_master map} {
+  set inputs {}
+  set outputs {}
+  dict for {cell_pin spare_pin} $map {
+    set direction [get_property [lib_pin $spare_master $spare_pin] direction]
+    if {$direction ne [get_property [lib_pin $cell_master $cell_pin] direction]} {
+      return 0
+    }
+    if {$direction eq "output"} {
+      lappend outputs $cell_pin $spare_pin
+    } else {
+      lappend inputs $cell_pin $spare_pin
+    }
+  }
+  set count [expr {[llength $inputs] / 2}]
+  foreach {cell_pin spare_pin} $outputs {
+    set cell_expression [pin_expression $cell_master $cell_pin]
+    set spare_expression [pin_expression $spare_master $spare_pin]
+    if {$cell_expression eq "" || $spare_expression eq ""} {
+      regsub {_[0-9]+$} $cell_master {} cell_family
+      regsub {_[0-9]+$} $spare_master {} spare_family
+      dict for {cell_pin spare_pin} $map {
+        if {$cell_pin ne $spare_pin} {
+          return 0
+        }
+      }
+      return [expr {$cell_family eq $spare_family}]
+    }
+    for {set value 0} {$value < (1 << $count)} {incr value} {
+      array unset v
+      set bit 0
+      foreach {cell_pin spare_pin} $inputs {
+        set v($cell_pin) [expr {($value >> $bit) & 1}]
+        incr bit
+      }
+      set cell_value [expr $cell_expression]
+      array unset v
+      set bit 0
+      foreach {cell_pin spare_pin} $inputs {
+        set v($spare_pin) [expr {($value >> $bit) & 1}]
+        incr bit
+      }
+      if {$cell_value != [expr $spare_expression]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Nets lose dont_touch while their pins change, and get it back after
+proc release {net} {
+  if {$net ne "NULL" && ![info exists ::held([$net getName])]} {
+    set ::held([$net getName]) [$net isDoNotTouch]
+    $net setDoNotTouch 0
+  }
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Source of a clock net through buffers and inverters, and the number of
+# inversions on the way
+proc clock_root {net} {
+  if {[info exists ::root_of($net)]} {
+    return $::root_of($net)
+  }
+  set root [list "net [$net getName]" 0]
+  foreach bterm [$net getBTerms] {
+    set root [list "port [$bterm getName]" 0]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    set root [list "pin [$inst getName]/[[$iterm getMTerm] getName]" 0]
+    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lassign [clock_root [$input getNet]] source inversions
+          set root [list $source [expr {($inversions + [get_property $cell is_inverter]) % 2}]]
+        }
+      }
+    }
+  }
+  set ::root_of($net) $root
+  return $root
+}
+
+# ==================================================================
+# Checks of the change
+# ==================================================================
+
+set spare_pattern {^spare_g[0-9]{3}_[a-z]+[0-9]*$}
+set tie_pattern   {^spare_g[0-9]{3}_tie[0-9]+$}
+set lo_pattern    {^spare_g[0-9]{3}_lo[0-9]+$}
+
+set used {}
+foreach move $moves {
+  lassign $move cell_name spare_name map
+  set cell [$block findInst $cell_name]
+  set spare [$block findInst $spare_name]
+  if {$cell eq "NULL" || $spare eq "NULL"} {
+    stage_error "no instance $cell_name or $spare_name"
+  }
+  if {[regexp $spare_pattern $cell_name] || ![regexp $spare_pattern $spare_name]} {
+    stage_error "$cell_name is a spare or $spare_name is not one"
+  }
+  if {$cell_name in $used || $spare_name in $used} {
+    stage_error "$cell_name or $spare_name is named in two moves"
+  }
+  lappend used $cell_name $spare_name
+  if {[llength $map] % 2 || [lsort [dict keys $map]] ne [signal_pins $cell]
+      || [lsort [dict values $map]] ne [signal_pins $spare]} {
+    stage_error "the pin map of $cell_name does not name every signal pin of both cells once"
+  }
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] ? $net ne "NULL" : ($net eq "NULL" || ![regexp $lo_pattern [$net getName]])} {
+      stage_error "$spare_name is in use: [[$iterm getMTerm] getName] is not as the spare was left"
+    }
+  }
+  set cell_master [[$cell getMaster] getName]
+  set spare_master [[$spare getMaster] getName]
+  if {![same_function $cell_master $spare_master $map]} {
+    stage_error "$spare_name ($spare_master) does not do what $cell_name ($cell_master) does through the pin map"
+  }
+  puts "eco_metal: $cell_name ($cell_master) onto $spare_name ($spare_master)"
+}
+
+# ==================================================================
+# Tie cells and leaf clock nets
+# ==================================================================
+
+# LO outputs of the spare groups' tie cells, which take the inputs of the
+# cells left behind
+set ties {}
+foreach inst [$block getInsts] {
+  if {![regexp $tie_pattern [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [regexp $lo_pattern [$net getName]]} {
+      lappend ties [list [pin_location $iterm] $net]
+    }
+  }
+}
+puts "eco_metal: [llength $ties] tie outputs of spare groups"
+
+# Register clock pins of standard cells, by net. SRAM clock pins are left
+# out, since their nets carry the macro offset of the tree.
+set clock_sinks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [lib_pin [$master getName] [[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin is_register_clock]} {
+      dict lappend clock_sinks [$net getName] $iterm
+    }
+  }
+}
+puts "eco_metal: [dict size $clock_sinks] leaf clock nets"
+
+# ==================================================================
+# Connections
+# ==================================================================
+
+# The router works incrementally from here, and every net whose pins
+# change is routed again
+global_route -start_incremental
+
+set touched {}
+foreach move $moves {
+  lassign $move cell_name spare_name map
+  set cell [$block findInst $cell_name]
+  set spare [$block findInst $spare_name]
+  set spare_master [[$spare getMaster] getName]
+  $cell setDoNotTouch 0
+  $spare setDoNotTouch 0
+
+  set tie ""
+  foreach candidate $ties {
+    lassign $candidate place net
+    set reach [distance $place [$cell getLocation]]
+    if {$tie eq "" || $reach < $best} {
+      set tie $net
+      set best $reach
+    }
+  }
+  if {$tie eq ""} {
+    stage_error "no tie cell of a spare group to hold the inputs of $cell_name"
+  }
+
+  dict for {cell_pin spare_pin} $map {
+    set cell_iterm [$cell findITerm $cell_pin]
+    set spare_iterm [$spare findITerm $spare_pin]
+    set net [$cell_iterm getNet]
+    set target $net
+
+    # A register clock pin takes the nearest leaf net of the same clock
+    # source and sense, which is not the cell's own net in general
+    if {[get_property [lib_pin $spare_master $spare_pin] is_register_clock]} {
+      if {$net eq "NULL"} {
+        stage_error "$cell_name/$cell_pin has no clock net"
+      }
+      set root [clock_root $net]
+      set spare_place [pin_location $spare_iterm]
+      set target ""
+      dict for {name sinks} $clock_sinks {
+        set candidate [$block findNet $name]
+        if {[clock_root $candidate] ne $root} {
+          continue
+        }
+        foreach sink $sinks {
+          if {$sink eq $cell_iterm} {
+            continue
+          }
+          set reach [distance [pin_location $sink] $spare_place]
+          if {$target eq "" || $reach < $best} {
+            set target $candidate
+            set best $reach
+          }
+        }
+      }
+      if {$target eq ""} {
+        stage_error "no leaf clock net of [lindex $root 0] for $spare_name/$spare_pin"
+      }
+      puts [format "eco_metal: %s/%s on leaf net %s, sink %.1f um away (%s had %s)" $spare_name $spare_pin \
+        [$target getName] [expr {double($best) / [$block getDbUnitsPerMicron]}] $cell_name [$net getName]]
+    }
+
+    foreach changed [list [$spare_iterm getNet] $net $target $tie] {
+      release $changed
+      if {$changed ne "NULL"} {
+        lappend touched $changed
+      }
+    }
+    $spare_iterm disconnect
+    $cell_iterm disconnect
+    if {$target ne "NULL"} {
+      $spare_iterm connect $target
+    }
+    if {[$cell_iterm isInputSignal]} {
+      $cell_iterm connect $tie
+    }
+    puts "eco_metal: $spare_name/$spare_pin on [expr {$target eq "NULL" ? "no net" : [$target getName]}],\
+      $cell_name/$cell_pin on [expr {[$cell_iterm getNet] eq "NULL" ? "no net" : [[$cell_iterm getNet] getName]}]"
+  }
+
+  # The spare takes the cell's name and the cell the spare's. Registers
+  # are matched by name in the equivalence proof, constraints name
+  # instances, and the cell left behind, with its inputs tied and its
+  # outputs open, is a spare of the group from now on.
+  $spare rename eco_metal_swap
+  $cell rename $spare_name
+  $spare rename $cell_name
+  $cell setPlacementStatus FIRM
+  $cell setDoNotTouch 1
+  puts "eco_metal: the spare at [$spare getLocation] is $cell_name now, the cell at [$cell getLocation] $spare_name"
+}
+
+foreach name [array names held] {
+  [$block findNet $name] setDoNotTouch $held($name)
+}
+
+# Hole fill of the old routes goes too, since it is special wiring of
+# the net that no longer matches the wires
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+puts "eco_metal: [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+
+# ==================================================================
+# Route of the touched nets
+# ==================================================================
+
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}$route_args
+
+set markers 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set report [open $stage_dir/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "check: $markers routing markers"
+if {$markers > 0} {
+  stage_error "detailed route of the ECO left $markers markers"
+}
+
+source [file dirname [info script]]/hole_fill.tcl
+
+check_supplies $block
+write_stage eco_metal
+write_verilog $design_dir/eco_metal.v \
+  -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}
