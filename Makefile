@@ -398,7 +398,8 @@ LIB_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SPEFS := $(if $(HANDOFF_ROUTED),$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef))
 HANDOFF_LIBS  := $(foreach corner,$(LIB_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
-                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
+                 $(HANDOFF)/spare_cells.csv
 
 # made_by: $(1) the command that wrote the target, kept for the manifest
 made_by = @mkdir -p $(HANDOFF_RECORDS); printf '%s\n' '$@' '$(1)' > $(HANDOFF_RECORDS)/$(@F)
@@ -419,6 +420,11 @@ $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call made_by,cp $< (merged from $(HANDOFF_STAGE).def by flow/gds_merge.py))
+
+$(HANDOFF)/spare_cells.csv: $(RESULTS)/$(HANDOFF_STAGE).def $(HANDOFF_STAMP) scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --out $@ --source $(HANDOFF_STAGE).def
+	$(call made_by,scripts/spare_list.py on $(HANDOFF_STAGE).def)
 
 $(HANDOFF)/$(DESIGN).v: $(HANDOFF_NETLIST) $(HANDOFF_STAMP)
 	@mkdir -p $(@D)

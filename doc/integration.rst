@@ -307,3 +307,55 @@ bypassed. The budget of every scan and functional port in shift is 10.0 ns
 in and out against the 50 ns period, from the mean arrival of clk_core at
 the port registers, with a minimum of 0 ns. The register port keeps its
 13.3 ns bound.
+
+8 Spare cells and metal-only changes
+====================================
+
+The block carries 70 groups of spare cells for functional fixes after
+tape-out that change metal and vias only. Each group holds two-input NAND
+and NOR, two inverters, a buffer, a two-to-one mux, an XOR, an AOI21, an
+OAI21, two scan flops with reset and two tie cells (plan, section 7.5).
+The groups stand in columns 170 um apart, along the middle of each band
+and strip, in two rows in the south-west block and in a column of the
+west column. ``spare_cells.csv`` in the hand-off lists every spare cell
+with its group, kind, master, place and orientation. Every input of a
+spare cell is held low by a tie cell of its group and every output is
+open. The flops have their clock and reset held low, lie on no scan chain
+and draw no clock power.
+
+A change is written as a change file (``tests/cases/eco/rehearsal.tcl``
+is an example), with one line for each design cell that a spare takes
+over:
+
+::
+
+    eco_move CELL SPARE {CELL_PIN SPARE_PIN ...}
+
+``make eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` on the
+released database. The stage checks that each spare is unused and of the
+same function through the pin map, moves each of the cell's nets to the
+spare (a flop's clock pin to the nearest leaf net of the same clock, its
+place in the scan chain kept through SCD and Q), ties the original's
+inputs to a spare tie net and leaves it in place, and swaps the two
+names so that registers keep theirs. Only the touched nets are routed
+again, with an incremental global route and a detailed route of those
+nets, and the stage stops on any routing marker or antenna violation,
+since no diode can be added. No cell is added, removed or moved, fill and
+decap included. The stage then writes the GDS and the parasitics at ss
+and ff, and times both modes.
+
+Three checks judge the result:
+
+- ``make eco-xor`` compares every GDS layer below mcon (wells, diffusion,
+  implants, poly, licon and li1) with the release GDS, and fails on any
+  difference.
+- ``make eco-signoff`` runs the sign-off command with
+  ``signoff/pampero_sic_eco.toml``, which adds to the block's sign-off a
+  comparison of every cell's master, place and orientation, fill and decap
+  included, and of the ports, pins and outline, with the release DEF.
+- The same sign-off run times, extracts, checks DRC and LVS and proves
+  the netlist equal to the RTL.
+
+``make eco-fails`` shows the XOR failing on a GDS with one flop moved by a
+site and on a missing file, and the cell comparison failing on a DEF with
+a fill cell moved, a decap removed and a cell flipped.
