@@ -188,7 +188,8 @@ $(RESULTS)/7_post_cts.odb: $(BUILD)/post_cts/inputs.sha256
 
 # Global route, repair on routes, antenna diodes, decap and fill
 $(BUILD)/groute/inputs.sha256: $(RESULTS)/7_post_cts.odb FORCE
-	$(call content_stamp,$(RESULTS)/7_post_cts.odb flow/global_route.tcl flow/pre_global_route.tcl $(TREE_COMMON))
+	$(call content_stamp,$(RESULTS)/7_post_cts.odb flow/global_route.tcl flow/pre_global_route.tcl \
+	  flow/clock_procs.tcl $(TREE_COMMON))
 
 $(RESULTS)/8_groute.odb: $(BUILD)/groute/inputs.sha256
 	$(call layout_stage,groute,flow/global_route.tcl)

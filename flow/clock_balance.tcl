@@ -72,53 +72,25 @@ report_domains after $domains
 # ==================================================================
 
 # In shift the mux output domains must land on the clk_core mean. Each
-# test tap buffer takes the clock net of the tree, with its driver within
-# 0.3 mm or at the pin, that brings its domain closest to the mean
-# without passing it, and delay cells make up the rest, with one pass to
-# correct the count. Without the root nets the clk_mac domain had no net
-# early enough and came 0.5 ns after the mean (run r18).
-set test_reach 300.0
-set flop_mean [mean_arrival [all_flops]]
-
-begin_edit
+# test tap takes the clock net, with its driver within 0.3 mm or at the
+# pin, on which its domain lands latest without passing the mean by more
+# than 0.1 ns, tried on the routes, and delay cells make up the rest, with
+# one pass to correct the count. Without the root nets the clk_mac domain
+# had no net early enough and came 0.5 ns after the mean (run r18).
+set test_reach     300.0
+set test_tolerance 0.10
 foreach iterm $mux_pins {
   set mux [$iterm getInst]
-  set tap_buffer [$block findInst "[lindex [split [$mux getName] .] 0]_tap"]
-  set tap_input [$tap_buffer findITerm A]
-  set below [tree_nets [[$tap_buffer findITerm X] getNet]]
-  set near [tree_nets_near $tap_input $test_reach]
-  foreach root [get_cells clk_root_*] {
-    lappend near [[[$block findInst [get_full_name $root]] findITerm X] getNet]
-  }
-  set candidates [lmap net [lsort -unique $near] {
-    if {$net in $below} {
-      continue
-    }
-    set net
-  }]
-  set_case_analysis 1 [get_ports test_mode]
-  set base [expr {[domain_mean $mux] - [net_arrival [$tap_input getNet]]}]
-  set_case_analysis 0 [get_ports test_mode]
-  set best [$tap_input getNet]
-  set best_time [expr {[net_arrival $best] + $base}]
-  foreach candidate $candidates {
-    set predicted [expr {[net_arrival $candidate] + $base}]
-    if {$predicted <= $flop_mean + 0.1 && ($best_time > $flop_mean + 0.1 || $predicted > $best_time)} {
-      set best $candidate
-      set best_time $predicted
-    }
-  }
-  if {$best ne [$tap_input getNet]} {
-    $tap_input disconnect
-    $tap_input connect $best
-  }
-  set cells [expr {max(0, int(round(($flop_mean - $best_time) / $step)))}]
+  set offset [place_test_tap $mux $test_reach $test_tolerance]
+  set cells [expr {max(0, int(round(-$offset / $step)))}]
+  begin_edit
   for {set index 0} {$index < $cells} {incr index} {
     delay_pin $iterm $step_master test_delay
   }
-  puts [format "clock tree: %-24s test tap on %s with %d delay cells" [$mux getName] [$best getName] $cells]
+  end_edit
+  puts [format "clock tree: %-24s test tap on %s with %d delay cells" [$mux getName] \
+    [[[[test_tap $mux] findITerm A] getNet] getName] $cells]
 }
-end_edit
 
 trim_test_taps $step_master $step test_delay
 

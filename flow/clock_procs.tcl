@@ -312,6 +312,113 @@ proc tree_nets_near {iterm reach} {
   return $found
 }
 
+# Buffer that feeds a clock mux from the clk_core tree in shift
+proc test_tap {mux} {
+  global block
+  $block findInst "[lindex [split [$mux getName] .] 0]_tap"
+}
+
+# Offset of a clock mux domain from the flop mean in shift
+proc test_tap_offset {mux flop_mean} {
+  set_case_analysis 1 [get_ports test_mode]
+  set offset [expr {[domain_mean $mux] - $flop_mean}]
+  set_case_analysis 0 [get_ports test_mode]
+  return $offset
+}
+
+# Earliest, latest and mean arrival of the flops
+proc flop_window {} {
+  set arrivals {}
+  foreach pin [all_flops] {
+    set arrival [pin_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Moves the test tap of a clock mux to the clock net on which its domain
+# lands latest without passing the flop mean by more than the tolerance,
+# among the nets with their driver within reach (um) or at the pin, and
+# returns the domain's offset from the mean in shift. A tap whose domain
+# already lies within the tolerance stays.
+#
+# Each net is tried on a new global route of the block. The domain
+# predicted from the arrival at the driver missed by up to 0.4 ns, since
+# the tap's delay follows the slew where it joins the net: on the 3 mm
+# root of the north strip the clk_mac tap took 0.52 ns against 0.33 on
+# the south strip rib, and its domain, predicted at the mean, came 0.26 ns
+# after it (r27). Incremental routes of a root net touched again came out
+# up to 0.13 ns slower.
+#
+# A net that the tap lengthens moves the flops behind it: the clk_fe tap
+# on the root of the first datapath stretch made them 0.16 ns later, and
+# those of the first update stretch, which it left, 0.16 ns earlier. A net
+# is taken only where the flops stay within 0.02 ns of the earliest and
+# latest arrival they had with the tap at home.
+proc place_test_tap {mux reach tolerance} {
+  global block
+  set tap_input [[test_tap $mux] findITerm A]
+  set home [$tap_input getNet]
+  set offset [test_tap_offset $mux [mean_arrival [all_flops]]]
+  if {abs($offset) <= $tolerance} {
+    return $offset
+  }
+
+  # Nets within 0.5 ns of the mean by prediction
+  set base [expr {$offset - [net_arrival $home]}]
+  set below [tree_nets [[[test_tap $mux] findITerm X] getNet]]
+  set near [tree_nets_near $tap_input $reach]
+  foreach root [get_cells clk_root_*] {
+    lappend near [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+  }
+  set candidates [list $home]
+  foreach net [lsort -unique $near] {
+    if {$net ne $home && $net ni $below && [$net getSigType] eq "CLOCK"
+        && abs([net_arrival $net] + $base) <= 0.5} {
+      lappend candidates $net
+    }
+  }
+
+  # Trials, the first at home
+  set trials {}
+  foreach net $candidates {
+    $tap_input disconnect
+    $tap_input connect $net
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    lassign [flop_window] earliest latest flop_mean
+    lappend trials [list $net [test_tap_offset $mux $flop_mean] $earliest $latest]
+  }
+
+  # Latest within the tolerance, else the earliest, of the nets that keep
+  # the flops in their window
+  lassign [lindex $trials 0] best offset home_earliest home_latest
+  set kept [lmap trial $trials {
+    lassign $trial net trial_offset earliest latest
+    if {$earliest < $home_earliest - 0.02 || $latest > $home_latest + 0.02} {
+      continue
+    }
+    set trial
+  }]
+  set ordered [lsort -real -index 1 $kept]
+  lassign [lindex $ordered 0] best offset
+  foreach trial $ordered {
+    if {[lindex $trial 1] <= $tolerance} {
+      lassign $trial best offset
+    }
+  }
+  $tap_input disconnect
+  $tap_input connect $best
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts [format "clock tree: %-24s test tap on %s, %d of %d nets kept the flops, domain %7.3f ns from the mean in shift" \
+    [$mux getName] [$best getName] [llength $kept] [llength $trials] $offset]
+  return $offset
+}
+
 # Clock cells placed by the flow rather than the tree builder, which later
 # repairs must keep as they are
 proc hand_placed_cells {} {
