@@ -13,7 +13,8 @@ Pampero-SIC own checks
 The sign-off command judges most targets of Pampero-SIC. The project's own
 scripts measure the targets that it does not: the clock tree figures, the
 hold buffer share, the utilization by the plan's definition, the residual
-update latency, a scan shift flush and a four-state run from reset. None of
+update latency, a scan shift flush, a four-state run from reset and the
+spare cells against their committed list. None of
 them repeats a check of the sign-off command. The block is one flat level,
 so flat timing across a hierarchy does not apply and has no script.
 
@@ -33,6 +34,10 @@ Target               Measure                                   Limit            
 ``scan-sim``         pattern flush through each of 8 chains    every bit, after exactly  ``tests/scan/``
                                                                the chain's length
 ``xcheck``           control outputs after reset               never unknown             ``tests/xcheck/``
+``spares``           spare cells of the layout against         every listed cell in      ``scripts/check_spares.py``
+                     ``doc/spare_cells.csv``                   place, every input on a
+                                                               tie cell, every output
+                                                               open
 ===================  ========================================  ========================  =============================
 
 2 Running
@@ -186,6 +191,19 @@ mac_rpt_valid   valid
 mac_rpt_last    last
 reg_ack         acknowledge
 ==============  ===========
+
+8.1 Spare cells
+---------------
+
+``make spares`` reads the DEF of the latest database and the committed
+list ``doc/spare_cells.csv``, which ``make spare-list`` writes from the
+final DEF. Every listed cell must be present with its master, place and
+orientation, no other ``spare_`` cell may be present, every input of a
+spare must be on a net driven by the LO output of a tie cell, that LO
+net may reach spare cells alone, and every other output must be open.
+The scan flush counts the spare flops apart and fails if one lies on a
+chain. The check also gives the distance from every register to the
+middle of the nearest group, as figures.
 
 9 Bad inputs
 ============
