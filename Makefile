@@ -518,7 +518,14 @@ doc/images/routed.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	  VIEW_DIR=$(abspath $(BUILD)/views) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
 
-picture-routed: doc/images/routed.png
+# The spare groups alone over the macros
+doc/images/spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D) $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_KEEP='spare_*' \
+	  VIEW_DIR=$(abspath $(BUILD)/views) \
+	  openroad -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1
+
+picture-routed: doc/images/routed.png doc/images/spares.png
 
 EARLY_DEF ?= $(RESULTS)/3_gplace.def
 

@@ -49,6 +49,15 @@ r25     7bbc6a4   full sign-off        +0.421      0         +0.094  n/a       0
 r26     cdf3444   antenna rounds       n/a         n/a       n/a     122       n/a    n/a         ``r26_antenna_rounds.rst``
 r27     3cfd8c3   release 1.2          +0.421      0         +0.094  122       0      686,954     ``r27_release.rst``
 r28     wc        global route         n/a         n/a       n/a     158       n/a    n/a         ``r28_routability_trial.rst``
+r29     fead5fe   full sign-off        +0.530      0         +0.090  310       0      686,890     ``r29_spare_cells.rst``
+r30     wc        full sign-off        +0.622      0         +0.099  12        0      690,969     ``r30_update_band.rst``
+r31     wc        global route         +0.170      n/a       n/a     64        n/a    n/a         ``r31_mouth_keepout.rst``
+r32     wc        global route         +0.013      n/a       n/a     29        n/a    n/a         ``r32_wider_mouth.rst``
+r33     wc        global route         +0.050      n/a       n/a     21        n/a    n/a         ``r33_r35_release_outline_trials.rst``
+r34     wc        global route         +0.063      n/a       n/a     4         n/a    n/a         ``r33_r35_release_outline_trials.rst``
+r35     wc        global route         +0.016      n/a       n/a     91        n/a    n/a         ``r33_r35_release_outline_trials.rst``
+r36     f6c3386   full sign-off        +0.622      0         +0.099  12        0      690,969     ``r36_clean_candidate.rst``
+r37     wc        clock report         n/a         n/a       n/a     n/a       n/a    n/a         ``r37_test_taps.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -65,4 +74,8 @@ not read before the build folders of r23 to r25 were lost with the
 machine's cache (their records give the utilization instead), while r26
 stopped at the antenna rounds. r28 ran on
 commit c9e834a with the one change to the working copy (wc) that its
-record gives, which was dropped.
+record gives, which was dropped. r30 to r32 ran on working copies of the
+spare-cell flow with the floorplan change that each record gives (r30's
+became commit 4add98c), r33 to r35 on working copies of commit 217ff35,
+and r37 on a working copy with the change of commit 40e87fa; the slack of
+the global-route trials is the flow's at ss before the repair on routes.
