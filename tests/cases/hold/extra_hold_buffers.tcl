@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------
 #
 # Copies a database with a dlygate4sd3_1 named like a hold buffer in front
-# of the D pin of every flop, about 14% of the cell area. The hold buffer
-# check must fail on the copy (make hold-buffers-fails).
+# of the D pin of every flop, about 14% of the cell area. The spare flops
+# are held from every edit and keep their tie. The hold buffer check must
+# fail on the copy (make hold-buffers-fails).
 
 source [file dirname [info script]]/../../../flow/setup.tcl
 
@@ -16,7 +17,8 @@ set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set added 0
 foreach inst [$block getInsts] {
   set data [$inst findITerm D]
-  if {$data eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$data getNet] eq "NULL"} {
+  if {$data eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$data getNet] eq "NULL"
+      || [$inst isDoNotTouch]} {
     continue
   }
   set net [$data getNet]
