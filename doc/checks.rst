@@ -211,27 +211,27 @@ middle of the nearest group, as figures.
 Each check was seen to fail on the bad input given in the next table. Each
 bad input is made by its script in ``tests/cases/`` and checked by
 ``make <target>-fails``. The results are from the build of release run
-r27, made at its own commit 3cfd8c3: the final database and netlist, the
+r39, made at its own commit dd6abe7: the final database and netlist, the
 hand-off views, for the clock report the database after the tree
 (``7_post_cts``), since the new cells of the copy have no wires for
-extraction, and for the floorplan check the placed DEF. The
-start-utilization input of the floorplan check came with commit f4b96df
-and was run on the same build.
+extraction, and for the floorplan check the placed DEF. The XOR and the
+cell comparison of the metal-only ECO were run on the ECO of run r40.
 
 ======================  ==============================================  ================================================
 Target                  Bad input                                       Result
 ======================  ==============================================  ================================================
-``clock-report``        ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.941 ns at ss against +0.25, insertion
-                        before each SRAM clock pin                      3.897 ns, both reported as misses
-``hold-buffers``        ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.47%)
-                        named as a hold buffer before every flop
+``clock-report``        ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.971 ns at ss against +0.25, insertion
+                        before each SRAM clock pin                      3.922 ns, both reported as misses
+``hold-buffers``        ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.50%)
+                        named as a hold buffer before every flop but
+                        the spare flops
 ``utilization``         ``utilization/no_channels.tcl``: the channel    free area 60.6% above the floorplan's, no
                         blockages removed                               channels found
 ``rmw-latency``         ``rmw_latency/late_write_back.py``: res_rmw     5 cycles, over the limit, and every write-back
                         with the write-back two edges later             off the word of the cycle before
-``scan-sim``            ``scan/broken_chain.py``: SCE of one scan cell  chain 6 gave 45 of 96 pattern bits, and bits
-                        tied low                                        before the pattern could arrive, while the
-                                                                        netlist walk still found it whole
+``scan-sim``            ``scan/broken_chain.py``: SCE of one scan cell  chain 5 gave 0 of 96 pattern bits (unknown
+                        tied low                                        after the chain length), while the netlist
+                                                                        walk still found it whole
 ``xcheck``              ``xcheck/unknown_output.py``: fec_pl_ready      fec_pl_ready unknown in every sample
                         driven with 1'bx
 ``check-handoff``       ``handoff/broken_views.py``: ten copies of the  each copy failed with the finding of its
@@ -245,16 +245,27 @@ Target                  Bad input                                       Result
                         VDD), and one holding VSS metal
 ``outline``             ``floorplan/unreadable_area.v``: a cell with    the derivation stops on both
                         no area; a target of 90%
-``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid on    pin side failure; start utilization 42.42%
+``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid on    pin side failure; start utilization 43.09%
                         the east edge; and                              against 46% +- 0.5
                         ``floorplan/low_utilization.py``: the free
                         area of release 1.1
+``spares``              ``spares/removed_spare.py``: spare_g000_flop0   the cell reported missing; the input reported
+                        taken out of a copy of the final DEF; and       as not held by a tie cell
+                        ``spares/floating_input.py``: spare_g000_nand2
+                        A off its tie net
+``eco-xor``             ``eco/moved_cell_gds.py``: one flop of the      CHECK FAIL, 14 of 28 base layers differ (poly
+                                                                        24, li1 16); the missing file reported unread
+                        ECO's GDS moved by a site; and a missing GDS
+``eco-signoff``         ``eco/moved_cells.tcl``: a fill cell moved, a   ``fail base_layers: 5 changes`` and SIGNOFF
+                                                                        FAIL
+(frozen)                decap removed and a tie cell flipped in a copy
+                        of the ECO's database
 ======================  ==============================================  ================================================
 
 10 Results
 ==========
 
-The results below are from the release run r27, on the final database
+The results below are from the release run r39, on the final database
 with extracted parasitics. Every figure that rests on the SRAM clock pins
 is an estimate.
 
@@ -263,14 +274,14 @@ The clock figures are given in the next table.
 =====  ======  =========  ==========  =========  ==============  ============================
 Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
 =====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   3.327 ns    0.524 ns   +0.198 ns       +0.095 to +0.301 ns
-func   ss      clk_fe     1.744 ns    0.040 ns
-func   ss      clk_mac    1.565 ns    0.059 ns
-func   ff      clk_core   1.214 ns    0.177 ns   +0.073 ns       +0.040 to +0.129 ns
-func   ff      clk_fe     0.645 ns    0.013 ns
-func   ff      clk_mac    0.571 ns    0.031 ns
-shift  ss      clk_core   3.445 ns    0.643 ns   +0.191 ns       +0.088 to +0.294 ns
-shift  ff      clk_core   1.219 ns    0.225 ns   +0.069 ns       +0.035 to +0.124 ns
+func   ss      clk_core   3.321 ns    0.483 ns   +0.246 ns       +0.163 to +0.317 ns
+func   ss      clk_fe     1.767 ns    0.022 ns
+func   ss      clk_mac    1.480 ns    0.018 ns
+func   ff      clk_core   1.199 ns    0.162 ns   +0.091 ns       +0.061 to +0.119 ns
+func   ff      clk_fe     0.644 ns    0.012 ns
+func   ff      clk_mac    0.540 ns    0.009 ns
+shift  ss      clk_core   3.321 ns    0.483 ns   +0.240 ns       +0.157 to +0.311 ns
+shift  ff      clk_core   1.199 ns    0.162 ns   +0.087 ns       +0.057 to +0.115 ns
 =====  ======  =========  ==========  =========  ==============  ============================
 
 Every clock meets its insertion limit, skew limit and S1 tolerance in both
@@ -279,10 +290,14 @@ modes. The other results are given in the next table.
 ====================  ===================================================  ======
 Check                 Result                                               Status
 ====================  ===================================================  ======
-hold buffers          190 cells, 919.6 um2, 0.13% of 686,836 um2           pass
-utilization           52.95% of 1,297,074 um2 free area, start 46.03%      pass
+hold buffers          199 cells, 893.4 um2, 0.13% of 684,971 um2           pass
+utilization           51.72% of 1,324,112 um2 free area, start 45.80%      pass
 rmw latency           3 cycles, 1 forward hit                              pass
-scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits    pass
+scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits;   pass
+                      140 spare flops on no chain
 four-state, RTL       no output unknown after reset                        pass
 four-state, netlist   no output unknown after reset                        pass
+spare cells           910 listed in 70 groups, all in place and tied;      pass
+                      99% of registers within 125.1 um of a group, 9
+                      further (at most 278.8 um)
 ====================  ===================================================  ======

@@ -282,31 +282,31 @@ Release 1.2 (run r27) was reviewed against the requirements: the README,
 the release record, the records of r23 to r28, plan section 7, the review
 table and the layout picture. The findings I1 to I4 and their
 disposition are given below, with the run that shows each fix. The
-release run is r38.
+release run is r39.
 
 =====  ==========================================  ========  ==============================================  ====================================
 ID     Finding                                     Severity  Disposition                                     Run
 =====  ==========================================  ========  ==============================================  ====================================
-I1     The block is routed with global-route       medium    The overflow is through traffic between the     r30 to r35 (trials); r38: @I1@
-       overflow at the B0-B1 channel mouth                   res_rmw and res_store hub of the update band
-       (122 tracks in 92 gcells, r27).                       and the channel, and few of its nets can take
+I1     The block is routed with global-route       medium    The overflow is through traffic between the     r30 to r35 (trials); r39: 14 tracks
+       overflow at the B0-B1 channel mouth                   res_rmw and res_store hub of the update band    in 14 gcells, within 85 um of the
+       (122 tracks in 92 gcells, r27).                       and the channel, and few of its nets can take   east edge of B0; open
                                                              another path. The datapath band gives the
                                                              update band one met5 pitch (plan section 9).
                                                              Keep-outs at the mouth and a wider channel
                                                              moved the turn and were dropped. What is left
                                                              lies at the corners of B0 and stays open.
-I2     No spare cells and no metal-only ECO        medium    70 spare groups on a grid, counted in the       r38: @I2A@;
-       path.                                                 outline (plan sections 7.5 and 9), checked      r39: @I2B@
-                                                             against a committed list (``make spares``),
-                                                             and a metal-only ECO stage with a base-layer
+I2     No spare cells and no metal-only ECO        medium    70 spare groups on a grid, counted in the       r39: 910 spare cells, ``make
+       path.                                                 outline (plan sections 7.5 and 9), checked      spares`` and its bad inputs; r40:
+                                                             against a committed list (``make spares``),     the ECO rehearsal, XOR and cell
+                                                             and a metal-only ECO stage with a base-layer    comparison
                                                              XOR and a cell comparison in sign-off
                                                              (integration notes, section 8).
-I3     Shift skew has 57 ps of margin at ss.       low       A clock mux's test tap stays where its domain   r37: shift and func 0.483 ns at ss;
-                                                             lands within 0.1 ns of the mean in shift; the   r38: @I3@
+I3     Shift skew has 57 ps of margin at ss.       low       A clock mux's test tap stays where its domain   r37; r39: 0.483 ns at ss in both
+                                                             lands within 0.1 ns of the mean in shift; the   modes
                                                              balance stage's prediction had put the clk_fe
                                                              tap where its domain came 0.37 ns late (r30).
-I4     Antenna repair needed buffers after         low       The router counted the diode's DIODE pin as     r30: 0 pins before the first round;
-       diodes at seven pins (r27), and r25                   gate area, so one diode cut its ratio up to     r38: @I4@
+I4     Antenna repair needed buffers after         low       The router counted the diode's DIODE pin as     r30; r39: 0 pins before every
+       diodes at seven pins (r27), and r25                   gate area, so one diode cut its ratio up to     antenna round
        failed on one pin.                                    eight times; the layout reads the cell LEF
                                                              without that area. Each pin's net, layer and
                                                              wire is in the record of r30.

@@ -58,6 +58,8 @@ View                                  Content
 ``pampero_sic.v``                     final netlist with scan
 ``pampero_sic.<ss|tt|ff>.spef``       extracted parasitics per corner
 ``func.sdc``, ``shift.sdc``           constraints of both modes, resolved
+``spare_cells.csv``                   every spare cell with its group, kind, master,
+                                      place and orientation (section 8)
 ``MANIFEST.txt``                      size of each view and the rule that wrote it
 ====================================  ==============================================
 
@@ -97,24 +99,23 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r27).
+The insertion delay of each clock in func is given below (run r39).
 
 =========  ==========  ===================  ===================
 Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
 =========  ==========  ===================  ===================
-clk_core   75 MHz      3.327                1.214
-clk_fe     27.648 MHz  1.744                0.645
-clk_mac    50 MHz      1.565                0.571
+clk_core   75 MHz      3.321                1.199
+clk_fe     27.648 MHz  1.767                0.644
+clk_mac    50 MHz      1.480                0.540
 =========  ==========  ===================  ===================
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
 the SRAMs' typical view, so the insertion delays are estimates. The latest
-clk_core pin at ss is the clk0 pin of A0, which carries the S1 offset, and
-the latest register arrives at 3.320 ns with the late derate. In shift the
-clk_mac registers take clk_core through their clock mux, and the clk_core
-insertion delay is 3.445 ns at ss and 1.219 ns at ff, at one of them
-(u_rpt_egress.delivered[0]).
+clk_core pin at ss is the clk0 pin of A1, which carries the S1 offset. In
+shift the clk_fe and clk_mac registers take clk_core through their clock
+muxes and arrive within the clk_core registers' range, so the clk_core
+insertion delay is the same 3.321 ns at ss and 1.199 ns at ff.
 
 3.1 Port budgets
 ----------------
@@ -167,25 +168,25 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               gives the slacks.
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r27). These figures
+The achieved arrival of S1 is given below (run r39). These figures
 rest on the SRAM clock pins and are estimates.
 
 =====  ===================  ===================
 Mode   S1 at ss (ns)        S1 at ff (ns)
 =====  ===================  ===================
-func   +0.198               +0.073
-shift  +0.191               +0.069
+func   +0.246               +0.091
+shift  +0.240               +0.087
 =====  ===================  ===================
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r27). The limit is 0.7 ns.
+registers of clk_core is given below (run r39). The limit is 0.7 ns.
 
 ==========================================  ===============  ===============
 Figure                                      ss (ns)          ff (ns)
 ==========================================  ===============  ===============
-Skew, unscheduled registers, func           0.524            0.177
-Skew, unscheduled registers, shift          0.643            0.225
+Skew, unscheduled registers, func           0.483            0.162
+Skew, unscheduled registers, shift          0.483            0.162
 ==========================================  ===============  ===============
 
 4 Register port
@@ -264,18 +265,18 @@ feed points of the IR analysis. The met4 straps reach the north and
 south edges but carry no pin there, in the DEF as in the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r27). The sign-off command counts each SRAM
+supply are given below (run r39). The sign-off command counts each SRAM
 from its Liberty power and the specification's 5 mW, so the SRAM share and
 the total are estimates.
 
 ============================================  ==========  ==============
 Figure                                        Value       Unit
 ============================================  ==========  ==============
-Total power, VDD to VSS                       113.6       mW
+Total power, VDD to VSS                       112.9       mW
 SRAMs, as the sign-off command counts them    81.2        mW
-Clock network                                 17.2        mW
+Clock network                                 16.7        mW
 Static drop on VDD                            0.27        % of supply
-Static drop on VSS                            0.26        % of supply
+Static drop on VSS                            0.25        % of supply
 ============================================  ==========  ==============
 
 The specification's limit of 3% of the supply is shared with the parent's
@@ -285,7 +286,7 @@ grid, so the parent may use 3% less the larger of the two drops above.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
-1,323 cells in the netlist of run r27. The chains are ordered by
+1,323 cells in the netlist of run r39. The chains are ordered by
 placement. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on

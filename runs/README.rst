@@ -58,6 +58,9 @@ r34     wc        global route         +0.063      n/a       n/a     4         n
 r35     wc        global route         +0.016      n/a       n/a     91        n/a    n/a         ``r33_r35_release_outline_trials.rst``
 r36     f6c3386   full sign-off        +0.622      0         +0.099  12        0      690,969     ``r36_clean_candidate.rst``
 r37     wc        clock report         n/a         n/a       n/a     n/a       n/a    n/a         ``r37_test_taps.rst``
+r38     40e87fa   full sign-off        +0.554      0         +0.098  14        0      684,971     ``r39_release.rst``
+r39     dd6abe7   release 1.3          +0.554      0         +0.098  14        0      684,971     ``r39_release.rst``
+r40     dd6abe7   metal-only ECO       +0.554      0         +0.098  n/a       0      684,971     ``r40_eco_rehearsal.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became

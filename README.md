@@ -10,78 +10,81 @@ repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd at
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-Release 1.2 is commit 3cfd8c3. Its `make signoff` from a clean checkout
-with an empty build folder is run r27 (`runs/r27_release.rst`), and every
+Release 1.3 is commit dd6abe7. Its `make signoff` from a clean checkout
+with an empty build folder is run r39 (`runs/r39_release.rst`), and every
 figure below comes from it unless another run is named. The sign-off
 verdict is **SIGNOFF PASS** (29 checks passed), and the project's own
 checks pass, so every target that they measure is met and
 `signoff/pending` is empty. Figures that pass through the SRAMs rest on
-their typical-only views and are estimates.
+their typical-only views and are estimates. A second picture shows the 70
+spare cell groups over the macros (`doc/images/spares.png`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r27, bench |
-| Four users in one subslot | 15,625 cycles | 13,508 cycles | r27, bench |
-| Setup, func, routed | >= 0 ns | ss +0.421 ns (TNS 0), tt +1.556, ff +2.039 | r27 |
-| Setup, shift, routed | >= 0 ns | ss +4.933 ns, tt +9.281, ff +10.846 | r27 |
-| Hold, func | >= 0 ns | ff +0.094 ns, ss +0.379, tt +0.183 | r27 |
-| Hold, shift | >= 0 ns | ff +0.094 ns, ss +0.416, tt +0.183 | r27 |
-| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func 3.327 ns at the clk0 pin of A0, latest register 3.320 ns; shift 3.445 ns at u_rpt_egress.delivered[0]; ff 1.214 / 1.219 ns | r27, own check |
-| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.744 / 0.645 ns, 1.565 / 0.571 ns | r27, own check |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.524 / 0.177 ns, shift 0.643 / 0.225 ns | r27, own check |
-| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.198 / +0.073 ns, shift +0.191 / +0.069 ns | r27, own check |
-| Hold buffers | < 8% of cell area | 190 cells, 0.13% | r27, own check |
-| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r27, own check |
-| Static IR drop | <= 3% per rail | 0.27% VDD (4.93 mV), 0.26% VSS (4.74 mV) | r27 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 136.9 ps against 150 | r27 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r27 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,535.98 x 1,811.52 um (1.3999:1), 4,593,978 um2; core 2,526.78 x 1,800.64 um | r27 |
-| Utilization, plan's definition | 46% at the start | 46.03% at the floorplan (597,015 um2 of cells in 1,297,074 um2), 48.21% placed, 52.95% routed | r27, own check |
-| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 57,304 routed | r27 |
-| Coverage, lines / branches | 90% | 97.7% / 95.8% | r27 |
-| Mutants | sign-off's bars | 90% all, 85% control | r27 |
-| Clock network power at tt | no rise over release 1.1 (17.451 mW) | 17.224 mW | r27, `scripts/clock_power.py` |
+| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r39, bench |
+| Four users in one subslot | 15,625 cycles | 13,508 cycles | r39, bench |
+| Setup, func, routed | >= 0 ns | ss +0.554 ns (TNS 0), tt +1.622, ff +2.084 | r39 |
+| Setup, shift, routed | >= 0 ns | ss +5.238 ns, tt +9.389, ff +10.907 | r39 |
+| Hold, func | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r39 |
+| Hold, shift | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r39 |
+| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.321 ns at the clk0 pin of A1; ff 1.199 ns | r39, own check |
+| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.767 / 0.644 ns, 1.480 / 0.540 ns | r39, own check |
+| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.483 / 0.162 ns, shift 0.483 / 0.162 ns | r39, own check |
+| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.246 / +0.091 ns, shift +0.240 / +0.087 ns | r39, own check |
+| Hold buffers | < 8% of cell area | 199 cells, 0.13% | r39, own check |
+| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r39, own check |
+| Static IR drop | <= 3% per rail | 0.27% VDD (4.94 mV), 0.25% VSS (4.54 mV) | r39 |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 129.0 ps against 150 | r39 |
+| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 (0 pins before the first repair round) | r39 |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,543.34 x 1,816.96 um (1.3998:1), 4,621,147 um2; core 2,534.14 x 1,806.08 um | r39 |
+| Utilization, plan's definition | 46% at the start | 45.80% at the floorplan (606,474 um2 of cells, spare cells included, in 1,324,112 um2), 51.72% routed | r39, own check |
+| Spare cells | groups within about 150 um of every register | 70 groups, 910 cells, 9,459 um2 (1.56%); 99% of registers within 125 um | r39, own check |
+| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 58,052 routed | r39 |
+| Coverage, lines / branches | 90% | 97.7% / 95.8% | r39 |
+| Mutants | sign-off's bars | 90% all, 85% control | r39 |
+| Clock network power at tt | no rise over release 1.1 (17.451 mW) | 16.668 mW | r39, `scripts/clock_power.py` |
 
 The RTL is frozen at commit 7e317c9 (plan, section 10); this release
 changes no RTL.
 
 ## Closed and open
 
-Release 1.2 derives the outline again from the frozen netlist at the
-specified 46% starting utilization, with the keep-outs of the closure
-floorplan (plan, section 9): the die is 0.111 mm2 smaller than release
-1.1's, taken from the edge strips, the west column and the south-west
-block, while the update band, which holds every overflowing gcell, gets
-one met5 pitch more. The final stage fills any hole under the deck's
-minimum enclosed area on met1 to met5 before the GDS (none formed in r27;
-`make holes-fails` shows it acting on planted holes). The leaf trims of
-the clock balance keep 0.35 ns from the latest domain, which brings the
-clock network under release 1.1's power, and the antenna stage runs
-three rounds, with a buffer where a diode did not cure a pin. On the
-extracted arrivals of r27 the balance cells that could go are worth
-0.014 mW and move no insertion delay or skew, so the routed ECO keeps
-them (`runs/r27_release.rst`, section 6).
+Release 1.3 makes the block a base layer for metal-only changes. 70 groups
+of spare cells (NAND2, NOR2, two inverters, a buffer, MUX2, XOR2, AOI21,
+OAI21 and two scan flops with reset, every input on a tie cell) stand on a
+170 um grid over the bands, strips and west column, counted in the
+outline, which is derived again at 46% within half a point (plan,
+sections 7.5 and 9). `flow/eco_metal.tcl` maps a netlist change onto
+them. The rehearsal on the release layout (run r40) moved one AOI and one
+scan flop onto spare cells by changing only wires and vias from mcon up:
+the XOR of every base layer against the release GDS was empty, and its
+sign-off run, which also compares every cell with the release DEF, passed
+(integration notes, section 8). The update band
+takes one met5 pitch of the datapath band's height, which cut the
+global-route overflow from 122 tracks in 92 gcells to 14 in 14. The layout
+reads the cell LEF without the diode's antenna gate area, which the router
+had counted as gate area of the net, so the repair rounds after the
+detailed route start from 0 pins (7 in r27). Each clock mux's test tap
+stays where its domain lands near the mean in shift, which brought
+shift-mode skew at ss from 0.643 ns to 0.483 ns.
 
 Open, and listed in the run records:
 
-- The global route overflows the adjusted capacity by 122 tracks in 92
-  gcells (r22: 182 in 128), all horizontal, at the west side of the mouth
-  of the B0-B1 channel in the update band, where cells fill 30% of the
-  area (the band 54%) and the wires are through traffic. The router
-  reports free tracks on every edge, within the 25% met1 reserve for pin
-  access, and the detailed route ends with no marker; so the block is
-  routed with overflow reported against that reserve. Routability-driven
-  global placement (run r28) raised it to 158 tracks and was dropped.
-- The shift-mode skew at ss is 0.643 ns against 0.7 ns, set by the
-  clk_mac registers, which take clk_core through their clock mux.
-- The antenna stage needed a buffer at seven pins in r27. The rounds
-  converge on this layout; a layout change can still leave a pin, which
-  the sign-off antenna check would catch (run r25 failed on one).
+- The global route still overflows the adjusted capacity by 14 tracks in
+  14 gcells (r39; r27: 122 in 92), one track each, within 85 um of the
+  east edge of B0 near its north and south corners, where the wires out of
+  the B0-B1 channel turn west. Keep-outs at the mouth (r31, r34, r35) and
+  a wider channel (r32) moved the turn or added overflow elsewhere, so the
+  block is routed with that overflow, and the detailed route ends with no
+  marker.
+- 9 of 10,578 registers lie more than 150 um from a spare group (at most
+  279 um), 8 of them corner-turn flops that legalization put in the A0-A1
+  channel.
 
-Release 1.1 is commit a938fa2, run r22, and release 1.0 is commit 06d0103,
-run r14. Each still builds from its own checkout: `git checkout a938fa2`
-then `make signoff`; for 1.0, `git checkout 06d0103`, then `mkdir build`
-before `make signoff`, since that release's Makefile expects the build
+Release 1.2 is commit 3cfd8c3 (run r27), release 1.1 commit a938fa2 (run
+r22) and release 1.0 commit 06d0103 (run r14). Each still builds from its
+own checkout: `git checkout <commit>` then `make signoff`; for 1.0,
+`mkdir build` first, since that release's Makefile expects the build
 folder to exist.
 
 ## Use
@@ -92,10 +95,12 @@ folder to exist.
 | `make sim` | the ten testbench runs in the simulator |
 | `make place` | synthesis through detailed placement, with reports in `build/` |
 | `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS |
+| `make eco-metal eco-xor eco-signoff` | a metal-only change from `ECO_CHANGE` mapped onto spare cells of the final database, its base-layer XOR against the release GDS, and its sign-off with the cell comparison (`doc/integration.rst`, section 8) |
+| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF |
 | `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC and a manifest in `build/handoff/`, then the hand-off check |
 | `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
-| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails` | each own check, the hand-off check, the hole fill, the outline derivation and the floorplan check on their bad inputs (`doc/checks.rst`, section 9) |
+| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails eco-fails` | each own check, the hand-off check, the hole fill, the outline derivation, the floorplan check and the ECO's XOR and cell comparison on their bad inputs (`doc/checks.rst`, section 9) |
 | `make balance-surplus` | the balance cells of the routed block timed on extracted arrivals, with what removing the surplus would give |
 | `make signoff` | everything from a clean checkout to GDS, the ECO judged on its own routes included, then the sign-off command with `--record` and the own checks |
 
