@@ -716,6 +716,9 @@ scan-sim-fails: $(OWN_NETLIST)
 	@mkdir -p $(OWN_DIR)/scan
 	python3 tests/cases/scan/broken_chain.py $(OWN_NETLIST) $(OWN_DIR)/scan/broken_chain.v
 	! $(MAKE) --no-print-directory scan-sim OWN_NETLIST=$(OWN_DIR)/scan/broken_chain.v OWN_CASE=broken_chain
+	python3 tests/cases/scan/spare_on_chain.py $(OWN_NETLIST) $(OWN_DIR)/scan/spare_on_chain.v
+	! python3 tests/scan/scan_chains.py $(OWN_DIR)/scan/spare_on_chain.v > $(OWN_DIR)/scan/spare_on_chain.log
+	grep -E 'spare flops, [1-9][0-9]* of them on a chain' $(OWN_DIR)/scan/spare_on_chain.log
 
 # Insertion delay, skew and group S1 in both modes at ss and ff
 clock-report: $(OWN_DB)

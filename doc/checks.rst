@@ -215,7 +215,9 @@ r39, made at its own commit dd6abe7: the final database and netlist, the
 hand-off views, for the clock report the database after the tree
 (``7_post_cts``), since the new cells of the copy have no wires for
 extraction, and for the floorplan check the placed DEF. The XOR and the
-cell comparison of the metal-only ECO were run on the ECO of run r40.
+cell comparison of the metal-only ECO were run on the ECO of run r40. The
+spare-on-chain input of the scan flush came with commit @C@, after the
+release commit, and was run on the same build; it changes no flow file.
 
 ======================  ==============================================  ================================================
 Target                  Bad input                                       Result
@@ -232,6 +234,8 @@ Target                  Bad input                                       Result
 ``scan-sim``            ``scan/broken_chain.py``: SCE of one scan cell  chain 5 gave 0 of 96 pattern bits (unknown
                         tied low                                        after the chain length), while the netlist
                                                                         walk still found it whole
+                        ``scan/spare_on_chain.py``: spare_g000_flop0    ``1 of them on a chain``, and the walk failed
+                        stitched before one chained scan cell
 ``xcheck``              ``xcheck/unknown_output.py``: fec_pl_ready      fec_pl_ready unknown in every sample
                         driven with 1'bx
 ``check-handoff``       ``handoff/broken_views.py``: ten copies of the  each copy failed with the finding of its

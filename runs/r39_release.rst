@@ -135,7 +135,9 @@ input:
   FAIL  start utilization      43.09% of 1407385 um2 free area (46.0% +- 0.5)
 
 The planted holes were found and filled (4 of 4) and none was found on a
-second pass. The metal-only ECO rehearsal on this layout is run r40.
+second pass. The scan flush's bad input with a spare flop on a chain was
+written after the release commit and run on the same build (``1 of them
+on a chain``, commit @C@). The metal-only ECO rehearsal on this layout is run r40.
 
 5 Open
 ======
