@@ -216,7 +216,7 @@ hand-off views, for the clock report the database after the tree
 (``7_post_cts``), since the new cells of the copy have no wires for
 extraction, and for the floorplan check the placed DEF. The XOR and the
 cell comparison of the metal-only ECO were run on the ECO of run r40. The
-spare-on-chain input of the scan flush came with commit @C@, after the
+spare-on-chain input of the scan flush came with commit 38c564a, after the
 release commit, and was run on the same build; it changes no flow file.
 
 ======================  ==============================================  ================================================
