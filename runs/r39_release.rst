@@ -137,7 +137,8 @@ input:
 The planted holes were found and filled (4 of 4) and none was found on a
 second pass. The scan flush's bad input with a spare flop on a chain was
 written after the release commit and run on the same build (``1 of them
-on a chain``, commit 38c564a). The metal-only ECO rehearsal on this layout is run r40.
+on a chain``, commit 38c564a). The metal-only ECO rehearsal on this
+layout is run r40.
 
 5 Open
 ======

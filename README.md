@@ -80,6 +80,9 @@ Open, and listed in the run records:
 - 9 of 10,578 registers lie more than 150 um from a spare group (at most
   279 um), 8 of them corner-turn flops that legalization put in the A0-A1
   channel.
+- The bad input that puts a spare flop on a scan chain came with commit
+  38c564a, after the release commit; it changes no flow file and was run
+  on the release build. Every other bad input ran at the release commit.
 
 Release 1.2 is commit 3cfd8c3 (run r27), release 1.1 commit a938fa2 (run
 r22) and release 1.0 commit 06d0103 (run r14). Each still builds from its
