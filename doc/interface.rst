@@ -126,7 +126,10 @@ interleaver. Bit i of a copy is bit ``i mod 32`` of its data beat
 An exchange is in flight from the last beat of its LLR stream until its
 payload header is accepted or 8,000 clk_core cycles have passed. The time-out
 counter holds while a packet with the right tag arrives, and goes on if that
-packet has the wrong length. A one-beat packet is discarded. The outcome
+packet has the wrong length. With no payload packet, the time-out is counted
+at the 8,002nd rising edge of clk_core after the edge at which the last LLR
+beat is taken (fec_llr_valid, fec_llr_ready and fec_llr_last high): at that
+edge ``CNT_TIMEOUT`` increments and ``STATUS.FEC_TIMEOUT`` is set. A one-beat packet is discarded. The outcome
 of each packet is given below. A discarded packet is counted in
 ``CNT_PL_DISCARD``.
 
@@ -242,9 +245,10 @@ Addr    Name             Access  Reset        Fields
 ======  ===============  ======  ===========  =====================================================
 0x0000  ID               RO      0x50534943   block identifier
 0x0004  CTRL             RW      0x00000040   0 ENABLE; 7:4 MAX_USERS (0 and above 8 act as 8)
-0x0008  STATUS           RO/W1C  0x00000001   0 CORE_RESET, 1 FE_RESET, 2 MAC_RESET (sticky, W1C);
-                                              4 CANCELLING, 5 WINDOW (0 A, 1 B) (RO)
-0x000C  CONFIG           RO      LANES        3:0 LANES, the number of correlator lanes
+0x0008  STATUS           RO/W1C  0x00000001   0 CORE_RESET, 1 FE_RESET, 2 MAC_RESET, 3 FEC_TIMEOUT
+                                              (sticky, W1C); 4 CANCELLING, 5 WINDOW (0 A, 1 B) (RO)
+0x000C  CONFIG           RO      see text     3:0 LANES, the number of correlator lanes;
+                                              7:4 REVISION, the metal revision
 0x0010  FMT_MOD          RW      0x00000002   1:0 MOD (0 BPSK, 1 QPSK, 2 and 3 16-QAM); 5:4 RV
 0x0014  FMT_K            RW      0x00000800   11:0 K
 0x001C  FMT_CINIT        RW      0x00000000   30:0 CINIT
@@ -262,9 +266,38 @@ Addr    Name             Access  Reset        Fields
 The counters are 32 bits and wrap. CORE_RESET is set by rst_core_n, FE_RESET
 when the core side sees rst_fe_n and MAC_RESET when it sees rst_mac_n, so
 STATUS reads 0x7 after all three resets at power-up and 0x1 after a core
-reset alone. The address is decoded on all 16 bits, so an address that is
+reset alone. FEC_TIMEOUT is set at the clk_core edge at which a time-out is
+counted in ``CNT_TIMEOUT`` (section 4) and cleared by rst_core_n or by a
+write of 1. The address is decoded on all 16 bits, so an address that is
 not a multiple of 4 is unmapped. reg_rdata is loaded on every access, writes
 included.
+
+REVISION gives the metal revision of the layout. It reads 0 on the base
+layer, release 1.3, and 1 on metal revision 1, release 1.4, which adds
+FEC_TIMEOUT. Each later metal-only change steps it by one. On the base
+layer, bit 3 of STATUS reads 0, and CONFIG reads LANES.
+
+7.2 Access timing
+-----------------
+
+The access takes place at a fixed clk_core edge after reg_req rises. Edge 1
+is the first rising edge of clk_core at which reg_req is high and meets the
+synchronizer's setup time. The table below gives what happens at each edge.
+A reg_req that changes within the setup window of edge 1 may be taken at
+the next edge instead, and every step then comes one cycle later.
+
+======  ==========================================================================
+Edge    Event
+======  ==========================================================================
+1, 2    reg_req passes the two synchronizer stages
+3       The access takes place: a write takes effect at this edge, and reg_rdata
+        is loaded with the value of the register before the edge
+4       reg_ack rises
+======  ==========================================================================
+
+A write of 1 to a sticky bit at edge 3 therefore clears a bit that was set
+before that edge. The bit stays set if it is also set at edge 3, and it is
+set again if the event comes at a later edge.
 
 8 Requests that meet
 ====================
@@ -283,6 +316,10 @@ Counter read in the cycle it counts            The read returns the value before
                                                increment.
 Counter written                                Ignored.
 W1C of a sticky bit in the cycle it is set     The bit stays set.
+W1C of FEC_TIMEOUT at the edge at which a      The bit stays set and the time-out is counted.
+time-out is counted                            A write one edge earlier leaves the bit set by
+                                               the time-out, one edge later clears it.
+CONFIG written                                 Ignored. REVISION and LANES keep their values.
 Detection read of an RE whose write-back is    The read returns the written value (plan,
 in flight, or written at the same edge         section 4.3).
 Window deadline during a pass or pre-pass      The pass stops at once, its write-backs are
