@@ -383,14 +383,16 @@ gds: $(RESULTS)/final.gds
 # the SDC without set_driving_cell, which would count the port driver into
 # every arc.
 #
-# HANDOFF_STAGE names another database for a trial. Only the routed block
-# has parasitics, so a trial on an earlier stage has no SPEF, and it takes
-# the stage's netlist where the stage wrote one, else the synthesized one.
+# HANDOFF_STAGE names another database: eco_metal for the metal revision,
+# or an earlier stage for a trial. Only the routed block and its revision
+# have parasitics, so a trial has no SPEF, and it takes the stage's
+# netlist where the stage wrote one, else the synthesized one.
 HANDOFF_STAGE   ?= final
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_DB      := $(RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_ROUTED  := $(filter final,$(HANDOFF_STAGE))
-HANDOFF_NETLIST ?= $(if $(HANDOFF_ROUTED),$(RESULTS)/final.v,$(firstword $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v) $(RESULTS)/1_synth.v))
+HANDOFF_ROUTED  := $(filter final eco_metal,$(HANDOFF_STAGE))
+HANDOFF_NETLIST ?= $(if $(HANDOFF_ROUTED),$(RESULTS)/$(HANDOFF_STAGE).v,$(firstword $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v) $(RESULTS)/1_synth.v))
+HANDOFF_CHANGES  = $(if $(filter eco_metal,$(HANDOFF_STAGE)),$(SPARE_CHANGES))
 HANDOFF_STAMP   := $(BUILD)/views_handoff/stage.sha256
 HANDOFF_RECORDS := $(BUILD)/views_handoff/made_by
 CORNERS         := ss tt ff
@@ -400,7 +402,7 @@ HANDOFF_SPEFS := $(if $(HANDOFF_ROUTED),$(foreach corner,$(CORNERS),$(HANDOFF)/$
 HANDOFF_LIBS  := $(foreach corner,$(LIB_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
                  $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
-                 $(HANDOFF)/spare_cells.csv
+                 $(HANDOFF)/spare_cells.csv $(HANDOFF)/scan_chains.txt
 
 # made_by: $(1) the command that wrote the target, kept for the manifest
 made_by = @mkdir -p $(HANDOFF_RECORDS); printf '%s\n' '$@' '$(1)' > $(HANDOFF_RECORDS)/$(@F)
@@ -422,17 +424,25 @@ $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_STAMP)
 	cp $< $@
 	$(call made_by,cp $< (merged from $(HANDOFF_STAGE).def by flow/gds_merge.py))
 
-$(HANDOFF)/spare_cells.csv: $(RESULTS)/$(HANDOFF_STAGE).def $(HANDOFF_STAMP) scripts/spare_list.py
+# Spares by their base names and places, from the base layer, with those
+# that the revision uses marked
+$(HANDOFF)/spare_cells.csv: $(RESULTS)/final.def $(HANDOFF_STAMP) scripts/spare_list.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_list.py --def $< --out $@ --source $(HANDOFF_STAGE).def
-	$(call made_by,scripts/spare_list.py on $(HANDOFF_STAGE).def)
+	python3 scripts/spare_list.py --def $< --out $@ --source final.def $(addprefix --change ,$(HANDOFF_CHANGES))
+	$(call made_by,scripts/spare_list.py on final.def $(if $(HANDOFF_CHANGES),with $(HANDOFF_CHANGES)))
+
+# Scan cells of every chain in shift order, traced in the delivered netlist
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(DESIGN).v tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $< --order $@ > $(BUILD)/views_handoff/scan_chains.log
+	cat $(BUILD)/views_handoff/scan_chains.log
+	$(call made_by,tests/scan/scan_chains.py on $(DESIGN).v)
 
 $(HANDOFF)/$(DESIGN).v: $(HANDOFF_NETLIST) $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call made_by,cp $<)
 
-$(HANDOFF_SPEFS): $(HANDOFF)/$(DESIGN).%.spef: $(RESULTS)/final.%.spef
+$(HANDOFF_SPEFS): $(HANDOFF)/$(DESIGN).%.spef: $(RESULTS)/$(HANDOFF_STAGE).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call made_by,cp $< (extracted by flow/extract.tcl))
@@ -536,9 +546,15 @@ early: $(EARLY_DEF)
 # SIGNOFF_OUT keeps a full run apart from the quick ones.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
+# The base layer is held to the digests of release 1.3 and signed off,
+# then metal revision 1 is made on it and signed off in its own run
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
+	$(MAKE) base-check
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+	$(MAKE) eco-metal eco-xor
+	$(MAKE) eco-signoff
+	$(MAKE) eco-own-checks
 
 # Timing and electrical groups only, a few minutes, between layouts
 signoff-timing: $(RESULTS)/final.def
@@ -684,9 +700,11 @@ rmw-latency-fails:
 # Four-state run from reset, on the RTL and on the netlist
 xcheck: xcheck-rtl xcheck-netlist
 
+XCHECK_RTL ?= $(RTL)
+
 xcheck-rtl:
 	@mkdir -p $(OWN_DIR)/xcheck
-	@printf '%s\n' $(RTL) $(OWN_MODELS) tests/xcheck/xcheck_tb.sv > $(OWN_DIR)/xcheck/rtl.f
+	@printf '%s\n' $(XCHECK_RTL) $(OWN_MODELS) tests/xcheck/xcheck_tb.sv > $(OWN_DIR)/xcheck/rtl.f
 	@$(call run_unit_simulation,$(OWN_DIR)/xcheck/rtl.f,xcheck_tb,,$(OWN_DIR)/xcheck/rtl.log); \
 	  $(call own_verdict,$(OWN_DIR)/xcheck/rtl.log)
 
@@ -789,11 +807,12 @@ utilization-fails: $(OWN_DB)
 SPARE_LIST ?= doc/spare_cells.csv
 SPARE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SPARE_DEF  ?= $(OWN_DB:.odb=.def)
+SPARE_REVISION ?= 0
 
 spares: $(SPARE_DEF)
 	@mkdir -p $(OWN_DIR)/spares
 	@echo "layout $(SPARE_DEF)"
-	@python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) \
+	@python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) --revision $(SPARE_REVISION) \
 	  $(addprefix --lef ,$(SPARE_LEFS)) > $(OWN_DIR)/spares/$(OWN_CASE).log; \
 	  status=$$?; grep -v '^FAIL' $(OWN_DIR)/spares/$(OWN_CASE).log; grep -m 5 '^FAIL' $(OWN_DIR)/spares/$(OWN_CASE).log; \
 	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(OWN_DIR)/spares/$(OWN_CASE).log
@@ -805,10 +824,13 @@ spares-fails: $(SPARE_DEF)
 	python3 tests/cases/spares/floating_input.py $(SPARE_DEF) $(OWN_DIR)/spares/floating_input.def
 	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/floating_input.def OWN_CASE=floating_input
 
-# The committed list, written again from the final layout
+# The committed list, written again from the final layout, with the
+# spares that each metal revision uses
+SPARE_CHANGES := 1:eco/fec_timeout.tcl
+
 spare-list: $(RESULTS)/final.def scripts/spare_list.py
 	python3 scripts/spare_list.py --def $(RESULTS)/final.def --out $(SPARE_LIST) \
-	  --source "the final DEF of the flow (make spare-list)"
+	  --source "the final DEF of the flow (make spare-list)" $(addprefix --change ,$(SPARE_CHANGES))
 
 # ==================================================================
 # Hole fill
@@ -842,6 +864,105 @@ holes-fails: $(HOLE_DB) $(SRAM_LIBS) $(SRAM_LEFS)
 	grep "^ERROR: .* hold another net's metal" $(HOLE_DIR)/island.log
 
 # ==================================================================
+# Base of a metal-only change
+# ==================================================================
+
+# A metal-only change must start from the masks of release 1.3, so the
+# base that the build made is held against the digests of the release
+# build (run r39): the DEF and every layer that xor_base.py compares.
+# The base is never made here. A missing file fails the check instead
+# of starting the flow again.
+BASE_DEF     ?= $(RESULTS)/final.def
+BASE_GDS     ?= $(RESULTS)/final.gds
+BASE_DIGESTS ?= runs/r39_base_digests.txt
+BASE_DIR     := $(BUILD)/base_digest
+BASE_CHECK    = python3 scripts/base_digest.py check --digests $(BASE_DIGESTS)
+
+STAGE_DIRS += base_digest
+
+.PHONY: base-check base-check-fails base-digests
+
+# Base DEF and GDS against the recorded digests
+base-check:
+	@mkdir -p $(BASE_DIR)
+	@$(BASE_CHECK) --def $(BASE_DEF) --gds $(BASE_GDS) > $(BASE_DIR)/base_check.rpt 2>&1; \
+	  status=$$?; cat $(BASE_DIR)/base_check.rpt; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(BASE_DIR)/base_check.rpt
+
+# The check must fail on a copy of the base with one flop a site off,
+# and on a missing file
+base-check-fails:
+	@mkdir -p $(BASE_DIR)
+	python3 tests/cases/eco/shifted_base.py $(BASE_DEF) $(BASE_GDS) \
+	  $(BASE_DIR)/shifted_base.def $(BASE_DIR)/shifted_base.gds
+	! $(BASE_CHECK) --def $(BASE_DIR)/shifted_base.def --gds $(BASE_DIR)/shifted_base.gds \
+	  > $(BASE_DIR)/shifted_base.rpt 2>&1
+	grep -E '^(FAIL|CHECK FAIL [0-9]+ of [0-9]+ digests differ)' $(BASE_DIR)/shifted_base.rpt
+	! $(BASE_CHECK) --def $(BASE_DIR)/missing.def --gds $(BASE_GDS) > $(BASE_DIR)/missing.rpt 2>&1
+	grep '^ERROR: cannot read' $(BASE_DIR)/missing.rpt
+
+# Digest file of a given base, for the record. BASE_SOURCE names the
+# build and commit in its header and must be given.
+base-digests:
+	@test -n "$(BASE_SOURCE)" || { echo "ERROR: BASE_SOURCE must name the build and commit"; exit 1; }
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --gds $(BASE_GDS) --out $(BASE_DIGESTS) \
+	  --source "$(BASE_SOURCE)"
+
+# ==================================================================
+# Patched sources of the metal revision
+# ==================================================================
+
+# The repository's RTL, testbench and model stay those of the base
+# layer, so that the flow above rebuilds it. The revision's patches
+# apply to copies in the build folder, and a patch that does not apply
+# exactly stops the build. The copy of the RTL is synthesized with the
+# block's own script, and that netlist is the reference of the
+# revision's equivalence proof.
+ECO_PATCHES   ?= eco/rtl.patch eco/tb.patch
+ECO_SOURCE    ?= $(BUILD)/eco_source
+ECO_DESIGN    := $(ECO_SOURCE)/design.json
+ECO_RTL       := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_SYNTH_DIR := $(BUILD_DIR)/eco_synth
+ECO_REFERENCE := $(BUILD)/eco_synth/1_synth.v
+ECO_SIGNOFF   := signoff run signoff/$(DESIGN)_eco.toml -D design=$(ECO_DESIGN) -D synth=$(ECO_REFERENCE)
+
+.PHONY: eco-source eco-synth eco-bench
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	$(call content_stamp,design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/models/*.v model/*.py) \
+	  $(ECO_PATCHES) scripts/eco_design.py)
+
+$(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --fuzz=0 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json --source $(ECO_SOURCE) --out $@
+
+$(BUILD)/eco_synth/inputs.sha256: $(ECO_DESIGN) $(SRAM_LIBS) FORCE
+	$(call content_stamp,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SRAM_LIBS))
+
+$(ECO_REFERENCE): $(BUILD)/eco_synth/inputs.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	printf '%s\n' $(abspath $(ECO_RTL)) > $(ECO_SYNTH_DIR)/files.f
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(abspath $(SDC_FUNC)),$(ECO_SYNTH_DIR)/files.f,$(abspath $(filter %.ss.lib,$(SRAM_LIBS))),flat)
+	cp $(ECO_SYNTH_DIR)/$(DESIGN).v $@
+	grep -E '^(cells|registers|area|worst|total)' $(ECO_SYNTH_DIR)/results.rpt
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_REFERENCE)
+
+# Landing check of the revision: the patches apply and the patched bench
+# passes on the patched RTL
+ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
+
+eco-bench: $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BENCH_OUT)
+
+# ==================================================================
 # Metal-only ECO on spare cells
 # ==================================================================
 
@@ -850,12 +971,13 @@ holes-fails: $(HOLE_DB) $(SRAM_LIBS) $(SRAM_LEFS)
 # The release is hashed into the stamp but never made here: an ECO
 # starts from what was signed off, and remaking it would throw the
 # spares' places away.
-ECO_CHANGE ?= tests/cases/eco/rehearsal.tcl
+ECO_CHANGE ?= eco/fec_timeout.tcl
 ECO_BASE   ?= final
-ECO_STAGE  := eco_metal
+ECO_STAGE  ?= eco_metal
 ECO_RESULT := $(RESULTS)/$(ECO_STAGE)
 ECO_DIR    := $(BUILD)/$(ECO_STAGE)
 ECO_OUT    ?= $(BUILD)/signoff/eco
+ECO_SIGNOFF_ARGS ?= --record
 
 .PHONY: eco-metal eco-xor eco-signoff eco-fails
 
@@ -866,7 +988,8 @@ $(ECO_DIR)/inputs.sha256: FORCE
 # No diode can be added, so an antenna violation of the new routes stops
 # the stage
 $(ECO_RESULT).odb $(ECO_RESULT).def $(ECO_RESULT).v &: $(ECO_DIR)/inputs.sha256
-	$(call layout_stage,$(ECO_STAGE),flow/eco_metal.tcl,ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(abspath $(ECO_CHANGE)))
+	$(call layout_stage,$(ECO_STAGE),flow/eco_metal.tcl,ECO_BASE=$(ECO_BASE) ECO_STAGE=$(ECO_STAGE) \
+	  ECO_CHANGE=$(abspath $(ECO_CHANGE)))
 	CHECK_DEF=$(abspath $(ECO_RESULT).def) CHECK_REPORT=$(abspath $(ECO_DIR)/antenna.rpt) \
 	  VIEW_DIR=$(abspath $(BUILD)/views) openroad -exit flow/antenna_check.tcl > $(ECO_DIR)/antenna.log 2>&1
 	grep -E 'ANT-000[12]' $(ECO_DIR)/antenna.log
@@ -891,9 +1014,32 @@ eco-xor: $(ECO_RESULT).gds
 
 # The cells are compared by sign-off's [frozen] base_layers against the
 # release DEF
-eco-signoff: $(ECO_RESULT).gds $(ECO_RESULT).def $(ECO_DIR)/reports.done
-	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_RESULT) -D release=$(RESULTS)/$(ECO_BASE) \
-	  --record --out $(ECO_OUT)
+eco-signoff: $(ECO_RESULT).gds $(ECO_RESULT).def $(ECO_DIR)/reports.done $(ECO_DESIGN) $(ECO_REFERENCE)
+	$(ECO_SIGNOFF) -D layout=$(ECO_RESULT) -D release=$(RESULTS)/$(ECO_BASE) $(ECO_SIGNOFF_ARGS) --out $(ECO_OUT)
+
+# Cells of the revision against the base by master, place and
+# orientation, whatever their names. The sign-off's cell counts go by
+# name and count a spare that takes a register's name as one cell added
+# and one removed, so this check stands in for them.
+.PHONY: eco-cells
+
+eco-cells: $(ECO_RESULT).def
+	python3 scripts/eco_cells.py --base $(RESULTS)/$(ECO_BASE).def --revision $(ECO_RESULT).def \
+	  --change $(ECO_CHANGE)
+
+# Own checks on the revision's database and netlist, with the patched
+# RTL in the four-state run and the spares that it uses held to their
+# use, then its clock network power against the base layer's
+ECO_OWN := OWN_DB=$(ECO_RESULT).odb OWN_NETLIST=$(ECO_RESULT).v OWN_CASE=$(ECO_STAGE) \
+	SPARE_REVISION=1 XCHECK_RTL="$(ECO_RTL)"
+
+.PHONY: eco-own-checks
+
+eco-own-checks: $(ECO_RESULT).odb $(ECO_DESIGN)
+	$(MAKE) own-checks $(ECO_OWN)
+	$(MAKE) eco-cells
+	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --label "base layer"
+	python3 scripts/clock_power.py --signoff $(ECO_OUT) --label "metal revision 1"
 
 # The XOR must fail on a GDS with one flop a site off, and on a missing
 # file. [frozen] must fail on a DEF with a fill cell moved, a decap
@@ -912,11 +1058,20 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 	$(call run_layout,tests/cases/eco/moved_cells.tcl,$(ECO_FAIL_DIR)/moved_cells.log,$(call LAYOUT_ENV,eco_fails) \
 	  ECO_SOURCE_DB=$(abspath $(ECO_RESULT).odb) ECO_TARGET=$(abspath $(ECO_FAIL_DIR)/moved_cells))
 	grep '^moved_cells:' $(ECO_FAIL_DIR)/moved_cells.log
-	! signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_FAIL_DIR)/moved_cells \
+	! $(ECO_SIGNOFF) -D layout=$(ECO_FAIL_DIR)/moved_cells \
 	  -D release=$(RESULTS)/$(ECO_BASE) --only frozen --out $(BUILD)/signoff/eco_fails \
 	  > $(ECO_FAIL_DIR)/moved_cells_frozen.log
 	grep -E '^SIGNOFF' $(ECO_FAIL_DIR)/moved_cells_frozen.log
 	grep -E '^ +fail base_layers' $(ECO_FAIL_DIR)/moved_cells_frozen.log
+	! python3 scripts/eco_cells.py --base $(RESULTS)/$(ECO_BASE).def --revision $(ECO_FAIL_DIR)/moved_cells.def \
+	  --change $(ECO_CHANGE) > $(ECO_FAIL_DIR)/moved_cells_cells.log
+	grep -E '^CHECK FAIL' $(ECO_FAIL_DIR)/moved_cells_cells.log
+	python3 tests/cases/eco/wrong_connection.py $(ECO_CHANGE) $(ECO_FAIL_DIR)/wrong_connection.tcl
+	$(MAKE) $(RESULTS)/eco_wrong.def ECO_STAGE=eco_wrong ECO_CHANGE=$(ECO_FAIL_DIR)/wrong_connection.tcl
+	! $(ECO_SIGNOFF) -D layout=$(RESULTS)/eco_wrong --only equiv --out $(BUILD)/signoff/eco_wrong \
+	  > $(ECO_FAIL_DIR)/wrong_connection_equiv.log
+	grep -E '^SIGNOFF FAIL' $(ECO_FAIL_DIR)/wrong_connection_equiv.log
+	grep -E '^ +fail registers' $(ECO_FAIL_DIR)/wrong_connection_equiv.log
 
 # ==================================================================
 # Clean
@@ -925,7 +1080,7 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 # Later stages add their folders to STAGE_DIRS
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
 STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
-STAGE_DIRS += eco_metal eco_fails
+STAGE_DIRS += eco_metal eco_wrong eco_fails eco_source eco_synth
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)

@@ -18,17 +18,31 @@ set block [ord::get_db_block]
 # Change file
 # ==================================================================
 
-# Each line of the change file is
+# The change file is a Tcl script of these commands, applied in order:
 #   eco_move CELL SPARE {CELL_PIN SPARE_PIN ...}
-# and gives the spare that takes over the cell's function, with every
-# signal pin of both cells in the map.
+#       the spare takes over the cell's function, with every signal pin
+#       of both cells in the map
+#   eco_use SPARE ?NAME?
+#       an unused spare joins the design, renamed to NAME if given (a
+#       register takes the name of the RTL register, so that equivalence
+#       matches it)
+#   eco_net NET
+#       a new net
+#   eco_connect SPARE PIN NET
+#       a pin of a used spare goes from its tie net to NET
+#   eco_repin CELL PIN NET
+#       an input pin of a design cell moves to NET
 set moves {}
+set edits {}
 proc eco_move {cell spare pins} {
   lappend ::moves [list $cell $spare $pins]
 }
+foreach command {eco_use eco_net eco_connect eco_repin} {
+  proc $command {args} "lappend ::edits \[linsert \$args 0 $command\]"
+}
 source $::env(ECO_CHANGE)
-if {[llength $moves] == 0} {
-  stage_error "the change file $::env(ECO_CHANGE) moves no cell"
+if {[llength $moves] + [llength $edits] == 0} {
+  stage_error "the change file $::env(ECO_CHANGE) changes nothing"
 }
 
 # ==================================================================
@@ -352,6 +366,165 @@ foreach move $moves {
   puts "eco_metal: the spare at [$spare getLocation] is $cell_name now, the cell at [$cell getLocation] $spare_name"
 }
 
+# ==================================================================
+# Edits of function
+# ==================================================================
+
+proc spare_unused {spare} {
+  foreach iterm [$spare getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] ? $net ne "NULL" : ($net eq "NULL" || ![regexp $::lo_pattern [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc drivers {net} {
+  set count [llength [lsearch -all -inline -not [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc edit_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    stage_error "no net $name"
+  }
+  return $net
+}
+
+proc edit_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    stage_error "[$inst getName] has no signal pin $pin"
+  }
+  return $iterm
+}
+
+set taken [dict create]
+set new_nets {}
+foreach edit $edits {
+  set arguments [lassign $edit command]
+  switch $command {
+    eco_use {
+      lassign $arguments spare_name name
+      set spare [$block findInst $spare_name]
+      if {$spare eq "NULL" || ![regexp $spare_pattern $spare_name] || [regexp $tie_pattern $spare_name]} {
+        stage_error "$spare_name is not a spare gate or flop"
+      }
+      if {$spare_name in $used || ![spare_unused $spare]} {
+        stage_error "$spare_name is in use"
+      }
+      lappend used $spare_name
+      $spare setDoNotTouch 0
+      if {$name ne ""} {
+        if {[$block findInst $name] ne "NULL"} {
+          stage_error "an instance $name exists already"
+        }
+        $spare rename $name
+      }
+      dict set taken [$spare getName] $spare_name
+      puts "eco_metal: $spare_name ([[$spare getMaster] getName]) at [$spare getLocation] used as [$spare getName]"
+    }
+    eco_net {
+      lassign $arguments name
+      if {[$block findNet $name] ne "NULL"} {
+        stage_error "a net $name exists already"
+      }
+      lappend touched [odb::dbNet_create $block $name]
+      lappend new_nets $name
+      puts "eco_metal: new net $name"
+    }
+    eco_connect {
+      lassign $arguments name pin net_name
+      if {![dict exists $taken $name]} {
+        stage_error "$name is not a spare that eco_use has taken"
+      }
+      set spare [$block findInst $name]
+      set iterm [edit_pin $spare $pin]
+      set net [edit_net $net_name]
+      set old [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$old ne "NULL" || [drivers $net] > 0} {
+          stage_error "$name/$pin would drive $net_name, which has a driver, or is connected already"
+        }
+      } elseif {$old eq "NULL" || ![regexp $lo_pattern [$old getName]]} {
+        stage_error "$name/$pin is connected already"
+      }
+      set master [[$spare getMaster] getName]
+      if {[get_property [lib_pin $master $pin] is_register_clock]} {
+        if {![dict exists $clock_sinks $net_name]} {
+          stage_error "$net_name is not a leaf clock net for $name/$pin"
+        }
+        puts "eco_metal: $name/$pin on leaf net $net_name of [lindex [clock_root $net] 0]"
+      }
+      foreach changed [list $old $net] {
+        release $changed
+        if {$changed ne "NULL"} {
+          lappend touched $changed
+        }
+      }
+      if {$old ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      puts "eco_metal: $name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
+    }
+    eco_repin {
+      lassign $arguments name pin net_name
+      set cell [$block findInst $name]
+      if {$cell eq "NULL" || [regexp $spare_pattern $name] || [dict exists $taken $name]} {
+        stage_error "$name is not a design cell"
+      }
+      set iterm [edit_pin $cell $pin]
+      if {![$iterm isInputSignal]} {
+        stage_error "$name/$pin is not an input"
+      }
+      set net [edit_net $net_name]
+      set old [$iterm getNet]
+      $cell setDoNotTouch 0
+      foreach changed [list $old $net] {
+        release $changed
+        if {$changed ne "NULL"} {
+          lappend touched $changed
+        }
+      }
+      if {$old ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      puts "eco_metal: $name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
+    }
+  }
+}
+
+# Every touched net with a load has one driver, every new net a load,
+# and every output of a used spare a net
+foreach net [lsort -unique $touched] {
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - [drivers $net]}]
+  if {$loads > 0 && [drivers $net] != 1} {
+    stage_error "[$net getName] has [drivers $net] drivers"
+  }
+  if {[$net getName] in $new_nets && $loads == 0} {
+    stage_error "the new net [$net getName] has no load"
+  }
+}
+dict for {name spare_name} $taken {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      stage_error "$name/[[$iterm getMTerm] getName] drives no net"
+    }
+  }
+}
+
 foreach name [array names held] {
   [$block findNet $name] setDoNotTouch $held($name)
 }
@@ -393,6 +566,6 @@ if {$markers > 0} {
 source [file dirname [info script]]/hole_fill.tcl
 
 check_supplies $block
-write_stage eco_metal
-write_verilog $design_dir/eco_metal.v \
+write_stage $::env(ECO_STAGE)
+write_verilog $design_dir/$::env(ECO_STAGE).v \
   -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}

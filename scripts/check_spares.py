@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--list", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--revision", type=int, default=0,
+                        help="metal revision of the layout: spares used up to it are held to their use")
     args = parser.parse_args()
 
     design = read_def(args.def_path)
@@ -76,13 +78,17 @@ def main():
             net_of_pin[term] = net
 
     problems = []
+    used = [row for row in listed if row.get("revision") and int(row["revision"]) <= args.revision]
+    names = {row["used_as"] or row["instance"] if row in used else row["instance"] for row in listed}
     placed = {name for name in design["components"] if NAME.match(name)}
-    for name in sorted(placed - {row["instance"] for row in listed}):
+    for name in sorted(placed - names):
         problems.append("%s is in the layout but not in the list" % name)
 
     inputs = 0
     for row in listed:
         name = row["instance"]
+        if row in used:
+            name = row["used_as"] or name
         if name not in design["components"]:
             problems.append("%s is missing" % name)
             continue
@@ -98,6 +104,13 @@ def main():
             continue
         for pin, direction in sorted(pins.items()):
             net = net_of_pin.get((name, pin))
+            if row in used:
+                # A used spare has every pin in the design, none on a tie
+                ties = [term for term in terms_of_net.get(net, [])
+                        if design["components"].get(term[0], ("",))[0] == TIE_MASTER]
+                if net is None or len(terms_of_net[net]) < 2 or ties:
+                    problems.append("%s/%s of revision %s is open or tied" % (name, pin, row["revision"]))
+                continue
             if direction == "INPUT":
                 inputs += 1
                 drivers = [term for term in terms_of_net.get(net, [])
@@ -132,8 +145,8 @@ def main():
     groups = len({row["group"] for row in listed})
     for problem in problems:
         print("FAIL %s" % problem)
-    print("spare cells: %d listed in %d groups, %d in the layout, %d inputs, %d problems"
-          % (len(listed), groups, len(placed), inputs, len(problems)))
+    print("spare cells: %d listed in %d groups, %d in the layout, %d used up to revision %d, %d inputs, %d problems"
+          % (len(listed), groups, len(placed), len(used), args.revision, inputs, len(problems)))
     print("CHECK %s" % ("FAIL" if problems else "PASS"))
     return 1 if problems else 0
 

@@ -4,16 +4,19 @@
 # ------------------------------------------------------------------
 
 include = "signoff/pampero_sic.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
 # The layout is the final stage unless -D layout= names another, such as
-# the metal-only ECO that signoff/pampero_sic_eco.toml judges
+# the metal-only ECO that signoff/pampero_sic_eco.toml judges. That run
+# also names the patched sources and their synthesized netlist.
 [vars]
 layout = "build/pampero_sic/final"
+design = "design.json"
+synth  = "build/pampero_sic/1_synth.v"
 
 [files]
-synth = "build/pampero_sic/1_synth.v"
+synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
