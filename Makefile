@@ -535,7 +535,19 @@ doc/images/spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	  VIEW_DIR=$(abspath $(BUILD)/views) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1
 
-picture-routed: doc/images/routed.png doc/images/spares.png
+# Close view of the register port in metal revision 1: the nets that the
+# change made or routed again, and the cells on them
+REVISION_NETS := eco1_* _002834_ _007634_ _007635_ _007770_ _018010_ u_reg_port.sticky\\[2\\] \
+	u_sic_ctrl.cnt_timeout net6045 net6742
+
+doc/images/revision1.png: $(RESULTS)/eco_metal.def flow/picture.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D) $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) \
+	  PICTURE_NETS='$(REVISION_NETS)' PICTURE_AREA='320 260 500 480' VIEW_DIR=$(abspath $(BUILD)/views) \
+	  openroad -exit flow/picture.tcl > $(BUILD)/picture/revision1.log 2>&1
+	grep '^picture: 15 nets' $(BUILD)/picture/revision1.log
+
+picture-routed: doc/images/routed.png doc/images/spares.png doc/images/revision1.png
 
 EARLY_DEF ?= $(RESULTS)/3_gplace.def
 
@@ -643,6 +655,7 @@ bench-signoff:
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
+	$(MAKE) eco-bench
 	$(MAKE) gplace
 	$(MAKE) check-floorplan check-floorplan-fails outline-fails
 	$(MAKE) early
@@ -961,6 +974,37 @@ ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
 
 eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BENCH_OUT)
+
+# ==================================================================
+# Bad inputs of the revision's bench
+# ==================================================================
+
+# The patched bench must fail on the base layer's RTL, in the checks of
+# FEC_TIMEOUT and REVISION, and on a copy of the revision's RTL in which
+# a W1C at the edge of a time-out clears FEC_TIMEOUT. Each case runs in
+# its own folders, emptied first so that no earlier log can answer.
+ECO_BENCH_FAILS := $(BUILD)/eco_fails
+ECO_BASE_RUNS   := $(ECO_BENCH_FAILS)/base_bench/bench
+ECO_CLEAR_RUNS  := $(ECO_BENCH_FAILS)/clear_wins_bench/bench
+
+.PHONY: eco-bench-fails
+
+eco-bench-fails:
+	rm -rf $(ECO_BENCH_FAILS)/base_source $(ECO_BENCH_FAILS)/base_bench
+	rm -rf $(ECO_BENCH_FAILS)/clear_wins_source $(ECO_BENCH_FAILS)/clear_wins_bench
+	! $(MAKE) --no-print-directory eco-bench ECO_PATCHES=eco/tb.patch \
+	  ECO_SOURCE=$(ECO_BENCH_FAILS)/base_source ECO_BENCH_OUT=$(ECO_BENCH_FAILS)/base_bench \
+	  > $(ECO_BENCH_FAILS)/base_bench.log 2>&1
+	grep '^SIGNOFF FAIL' $(ECO_BENCH_FAILS)/base_bench.log
+	grep '^BENCH FAIL: STATUS.FEC_TIMEOUT after a time-out ' $(ECO_BASE_RUNS)/run.test=fec_timeout.log
+	grep '^BENCH FAIL: CONFIG.REVISION reads 0, expected 1 ' $(ECO_BASE_RUNS)/run.test=regport.log
+	grep '^BENCH FAIL: CONFIG.REVISION reads 0, expected 1 ' $(ECO_BASE_RUNS)/run.test=workload.log
+	! $(MAKE) --no-print-directory eco-bench \
+	  ECO_PATCHES="eco/rtl.patch eco/tb.patch tests/cases/eco/clear_wins.patch" \
+	  ECO_SOURCE=$(ECO_BENCH_FAILS)/clear_wins_source ECO_BENCH_OUT=$(ECO_BENCH_FAILS)/clear_wins_bench \
+	  > $(ECO_BENCH_FAILS)/clear_wins_bench.log 2>&1
+	grep '^SIGNOFF FAIL' $(ECO_BENCH_FAILS)/clear_wins_bench.log
+	grep '^BENCH FAIL: STATUS.FEC_TIMEOUT after W1C at the time-out edge ' $(ECO_CLEAR_RUNS)/run.test=fec_timeout.log
 
 # ==================================================================
 # Metal-only ECO on spare cells
