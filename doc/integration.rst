@@ -46,7 +46,8 @@ the block's neighbours.
 =======
 
 ``make views-handoff`` writes the hand-off views into ``build/handoff/``
-from the final database. They are listed below.
+from the final database, and ``make views-handoff HANDOFF_STAGE=eco_metal``
+from that of metal revision 1 (release 1.4). They are listed below.
 
 ====================================  ==============================================
 View                                  Content
@@ -59,7 +60,10 @@ View                                  Content
 ``pampero_sic.<ss|tt|ff>.spef``       extracted parasitics per corner
 ``func.sdc``, ``shift.sdc``           constraints of both modes, resolved
 ``spare_cells.csv``                   every spare cell with its group, kind, master,
-                                      place and orientation (section 8)
+                                      place and orientation, and the revision that
+                                      uses it with the name it takes (section 8)
+``scan_chains.txt``                   every scan chain's cells in shift order, traced
+                                      in the delivered netlist (section 7)
 ``MANIFEST.txt``                      size of each view and the rule that wrote it
 ====================================  ==============================================
 
@@ -287,7 +291,13 @@ grid, so the parent may use 3% less the larger of the two drops above.
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
 1,323 cells in the netlist of run r39. The chains are ordered by
-placement. Where a chain passes from one clock domain to another, a lockup
+placement. Metal revision 1 (release 1.4) adds one cell to chain 1, which
+grows from 1,322 to 1,323 cells: the FEC_TIMEOUT register
+``u_reg_port.sticky[3]`` is cell 980 counted from scan_in[1], between
+``u_reg_port.sticky[2]`` (979) and ``u_reg_port.count_win_ok[0]`` (981).
+Every other chain is unchanged. The hand-off gives each chain's cells in
+shift order (``scan_chains.txt``), and patterns or shift checks of
+release 1.4 must be built from that list, not from that of release 1.3. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on
 clk_core, which then clocks every scan cell (section 3). The values of the
@@ -324,17 +334,27 @@ spare cell is held low by a tie cell of its group and every output is
 open. The flops have their clock and reset held low, lie on no scan chain
 and draw no clock power.
 
-A change is written as a change file (``tests/cases/eco/rehearsal.tcl``
-is an example), with one line for each design cell that a spare takes
-over:
+A change is written as a change file, a list of the commands below.
+``tests/cases/eco/rehearsal.tcl`` moves two cells onto spares of their
+kind, and ``eco/fec_timeout.tcl`` is metal revision 1.
 
-::
-
-    eco_move CELL SPARE {CELL_PIN SPARE_PIN ...}
+======================================  ========================================================
+Command                                 Effect
+======================================  ========================================================
+``eco_move CELL SPARE {PIN PIN ...}``   the spare takes over the cell's function through the
+                                        pin map, and the two swap names
+``eco_use SPARE ?NAME?``                an unused spare joins the design, renamed to NAME, the
+                                        RTL register's name for a flop
+``eco_net NET``                         a new net
+``eco_connect SPARE PIN NET``           a pin of a used spare leaves its tie net for NET
+``eco_repin CELL PIN NET``              an input of a design cell moves to NET
+======================================  ========================================================
 
 ``make eco-metal ECO_CHANGE=FILE`` runs ``flow/eco_metal.tcl`` on the
-released database. The stage checks that each spare is unused and of the
-same function through the pin map, moves each of the cell's nets to the
+released database. The stage checks that each spare is unused, that a
+spare that replaces a cell has its function through the pin map, that a
+clock pin joins a leaf clock net, and that every net it touches has one
+driver and every new net a load. For a moved cell it moves each of the cell's nets to the
 spare (a flop's clock pin to the nearest leaf net of the same clock, its
 place in the scan chain kept through SCD and Q), ties the original's
 inputs to a spare tie net and leaves it in place, and swaps the two
@@ -360,3 +380,13 @@ Three checks judge the result:
 ``make eco-fails`` shows the XOR failing on a GDS with one flop moved by a
 site and on a missing file, and the cell comparison failing on a DEF with
 a fill cell moved, a decap removed and a cell flipped.
+
+A change of function comes with patches in ``eco/`` to the RTL and the
+testbench, which the build applies to copies, so that the repository
+still builds the base layer. The patched RTL is synthesized with the
+block's script and is the reference of the revision's equivalence proof,
+and the patched bench is its sign-off bench. Before the change is made,
+``make base-check`` holds the rebuilt base to the digests of release 1.3
+(``runs/r39_base_digests.txt``: the final DEF and every layer below
+mcon), so that the change lands on the released masks. Metal revision 1
+is the first such change (plan, section 15).
