@@ -1071,6 +1071,31 @@ eco-cells: $(ECO_RESULT).def
 	python3 scripts/eco_cells.py --base $(RESULTS)/$(ECO_BASE).def --revision $(ECO_RESULT).def \
 	  --change $(ECO_CHANGE)
 
+# Worst setup at ss and hold at ff through each net that the revision
+# made, in both modes, on the stage's extracted parasitics. A net that no
+# constrained path crosses fails; a tie net of a spare group is the bad
+# input.
+PATHS_NETS ?= eco1_*
+PATHS_CASE ?= revision
+
+.PHONY: revision-paths revision-paths-fails
+
+revision-paths: $(ECO_RESULT).ss.spef $(ECO_RESULT).ff.spef
+	@mkdir -p $(OWN_DIR)/paths
+	@failed=0; for entry in func:$(abspath $(SDC_FUNC)) shift:$(abspath $(SDC_SHIFT)); do \
+	  mode=$${entry%%:*}; \
+	  $(call run_layout,scripts/revision_paths.tcl,$(OWN_DIR)/paths/$(PATHS_CASE)_$$mode.log,$(call LAYOUT_ENV,owncheck) \
+	    PATHS_DB=$(abspath $(ECO_RESULT).odb) PATHS_SDC=$${entry#*:} PATHS_MODE=$$mode \
+	    PATHS_SPEF_SS=$(abspath $(ECO_RESULT).ss.spef) PATHS_SPEF_FF=$(abspath $(ECO_RESULT).ff.spef) \
+	    PATHS_NETS='$(PATHS_NETS)' PATHS_REPORT=$(abspath $(OWN_DIR)/paths/$(PATHS_CASE)_$$mode.rpt)) > /dev/null; \
+	  cat $(OWN_DIR)/paths/$(PATHS_CASE)_$$mode.rpt; \
+	  grep -q '^CHECK PASS' $(OWN_DIR)/paths/$(PATHS_CASE)_$$mode.rpt || failed=1; \
+	done; exit $$failed
+
+revision-paths-fails:
+	! $(MAKE) --no-print-directory revision-paths PATHS_NETS='eco1_fec_timeout spare_g000_lo0' PATHS_CASE=tie_net
+	grep -h '^CHECK FAIL' $(OWN_DIR)/paths/tie_net_func.rpt
+
 # Own checks on the revision's database and netlist, with the patched
 # RTL in the four-state run and the spares that it uses held to their
 # use, then its clock network power against the base layer's
@@ -1081,7 +1106,7 @@ ECO_OWN := OWN_DB=$(ECO_RESULT).odb OWN_NETLIST=$(ECO_RESULT).v OWN_CASE=$(ECO_S
 
 eco-own-checks: $(ECO_RESULT).odb $(ECO_DESIGN)
 	$(MAKE) own-checks $(ECO_OWN)
-	$(MAKE) eco-cells
+	$(MAKE) eco-cells revision-paths
 	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --label "base layer"
 	python3 scripts/clock_power.py --signoff $(ECO_OUT) --label "metal revision 1"
 
