@@ -140,7 +140,26 @@ written after the release commit and run on the same build (``1 of them
 on a chain``, commit 38c564a). The metal-only ECO rehearsal on this
 layout is run r40.
 
-5 Open
+5 Base digests
+===============
+
+Release 1.3 is the base layer of later metal-only revisions, so the
+record keeps digests of its layout: ``runs/r39_base_digests.txt``, written
+by ``scripts/base_digest.py`` from the final DEF and GDS of this run's
+build, after the release. It holds the SHA-256 of the final DEF (which
+holds no date) and, for each of the 28 GDS layers below mcon, a hash of
+the geometry that leaves out record dates and the order of records and
+cells. A revision's build rebuilds the base from the frozen flow and
+``make base-check`` stops it when any digest differs (plan, section
+15.1). Writing the file twice gave the same file, and the check passed on
+the files it was taken from::
+
+  PASS def      final.def
+  PASS 67/20    li1
+  (27 further items, each PASS)
+  CHECK PASS 29 digests match runs/r39_base_digests.txt
+
+6 Open
 ======
 
 The global route overflows by 14 tracks in 14 gcells at the corners of
