@@ -990,6 +990,7 @@ ECO_CLEAR_RUNS  := $(ECO_BENCH_FAILS)/clear_wins_bench/bench
 .PHONY: eco-bench-fails
 
 eco-bench-fails:
+	@mkdir -p $(ECO_BENCH_FAILS)
 	rm -rf $(ECO_BENCH_FAILS)/base_source $(ECO_BENCH_FAILS)/base_bench
 	rm -rf $(ECO_BENCH_FAILS)/clear_wins_source $(ECO_BENCH_FAILS)/clear_wins_bench
 	! $(MAKE) --no-print-directory eco-bench ECO_PATCHES=eco/tb.patch \
