@@ -61,6 +61,8 @@ r37     wc        clock report         n/a         n/a       n/a     n/a       n
 r38     40e87fa   full sign-off        +0.554      0         +0.098  14        0      684,971     ``r39_release.rst``
 r39     dd6abe7   release 1.3          +0.554      0         +0.098  14        0      684,971     ``r39_release.rst``
 r40     dd6abe7   metal-only ECO       +0.554      0         +0.098  n/a       0      684,971     ``r40_eco_rehearsal.rst``
+r41     wc        metal revision 1     +0.554      0         +0.098  n/a       0      684,971     ``r41_revision1_trials.rst``
+r42     eacc1c4   release 1.4          +0.554      0         +0.098  n/a       0      684,971     ``r42_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -82,3 +84,7 @@ spare-cell flow with the floorplan change that each record gives (r30's
 became commit 4add98c), r33 to r35 on working copies of commit 217ff35,
 and r37 on a working copy with the change of commit 40e87fa; the slack of
 the global-route trials is the flow's at ss before the repair on routes.
+r41 ran on working copies of the metal revision (commits 9e4dcd6 to
+241582d) on a copy of the build of r39, and its folder was lost with the
+machine's cache. The figures of r41 and r42 are those of metal revision 1,
+whose base layer r42 rebuilt identically to r39 (14 tracks of overflow).

@@ -18,3 +18,22 @@ pampero_sic,short_iteration_budget_cycles,-410
 pampero_sic,synth_cells,48432
 pampero_sic,timed_endpoints,52593
 pampero_sic,wire_length_um,3.9907e+06
+pampero_sic_eco,bench_iteration_cycles,1314
+pampero_sic_eco,bench_lanes,2
+pampero_sic_eco,bench_short_iteration_cycles,1214
+pampero_sic_eco,bench_subslot_cycles,13508
+pampero_sic_eco,cell_area_um2,684971
+pampero_sic_eco,core_area_um2,4.57686e+06
+pampero_sic_eco,die_area_um2,4.62115e+06
+pampero_sic_eco,excepted_endpoints,952
+pampero_sic_eco,exceptions,23
+pampero_sic_eco,hold_slack_ns,0.098495
+pampero_sic_eco,iteration_budget_cycles,-310
+pampero_sic_eco,max_delays_ns,13.3
+pampero_sic_eco,period_ns,13.333
+pampero_sic_eco,power_mw,112.918
+pampero_sic_eco,setup_slack_ns,0.554266
+pampero_sic_eco,short_iteration_budget_cycles,-410
+pampero_sic_eco,synth_cells,48105
+pampero_sic_eco,timed_endpoints,52598
+pampero_sic_eco,wire_length_um,3.99159e+06
