@@ -205,6 +205,40 @@ The scan flush counts the spare flops apart and fails if one lies on a
 chain. The check also gives the distance from every register to the
 middle of the nearest group, as figures.
 
+8.2 Metal revision
+------------------
+
+A metal revision of release 1.3 has four checks of its own beside the
+sign-off of its configuration ``signoff/pampero_sic_eco.toml``:
+
+- ``make base-check`` compares the rebuilt base with the digests in
+  ``runs/r39_base_digests.txt`` (plan, section 15.1): the SHA-256 of the
+  final DEF and a geometry digest of each of the 28 GDS layers below
+  mcon, taken over each cell's merged shapes and its placed children, so
+  that dates and record order do not enter it. It passes only on
+  ``CHECK PASS`` with every digest matched.
+- ``make eco-xor`` compares every layer below mcon of the revision's GDS
+  with the base GDS, and passes only with no difference on all 28.
+- ``make eco-cells`` compares the cells of the revision's DEF with the
+  base DEF by master, place and orientation, whatever their names, and
+  fails on any cell added, removed or moved. It stands in for the
+  sign-off's cell counts, which go by instance name, so that the spare
+  flop renamed to its register (integration notes, section 8) counts as
+  one cell added and one removed.
+- ``make revision-paths`` gives the worst setup path at ss and hold path
+  at ff through each net that the change file made (``eco1_*``), in both
+  modes, on the stage's extracted parasitics, and fails when a net has no
+  constrained path through it. Its slacks are figures; the sign-off
+  command judges slack.
+
+``make eco-own-checks`` runs the own checks of section 1 on the
+revision's database and netlist, with the patched RTL in the four-state
+run and the spares of revision 1 held to their use, then these checks and
+the clock network power at tt of the base and of the revision
+(``scripts/clock_power.py``). ``make eco-bench`` applies the patches to
+copies and runs the revision's configuration with ``--only
+lock,design,bench``; ``make ci`` runs it.
+
 9 Bad inputs
 ============
 
@@ -218,6 +252,10 @@ extraction, and for the floorplan check the placed DEF. The XOR and the
 cell comparison of the metal-only ECO were run on the ECO of run r40. The
 spare-on-chain input of the scan flush came with commit 38c564a, after the
 release commit, and was run on the same build; it changes no flow file.
+The rows of metal revision 1 (XOR and [frozen] again, the revision's cell
+comparison and equivalence, the digest check, the revision's bench and
+its path check) are from the build of release run r42, made at its own
+commit eacc1c4, with the revision's database ``eco_metal``.
 
 ======================  ==============================================  ================================================
 Target                  Bad input                                       Result
@@ -264,6 +302,20 @@ Target                  Bad input                                       Result
                                                                         FAIL
 (frozen)                decap removed and a tie cell flipped in a copy
                         of the ECO's database
+``eco-cells``           the same copy of the revision's DEF             CHECK FAIL, 6 problems (a conb_1 added in
+                                                                        its flipped place, the decap removed)
+``eco-signoff``         ``eco/wrong_connection.py``: the change file    fail registers, 1 of 10579 next states
+(equiv)                 with the mux's select on ``_007631_``, staged   differ from the synthesised netlist
+                        as ``eco_wrong``                                (u_reg_port.reg_rdata[3]), SIGNOFF FAIL
+``base-check``          ``eco/shifted_base.py``: one flop of the base   CHECK FAIL, 15 of 29 digests differ (the
+                        moved by a site in copies of the final DEF      DEF, poly, li1 and 12 more); the missing
+                        and GDS; and a missing DEF                      file reported unread
+``eco-bench``           the patched bench on the RTL of release 1.3;    STATUS.FEC_TIMEOUT after a time-out reads 0,
+                        and on a copy of the revision's RTL in which    expected 0x8, and CONFIG.REVISION reads 0,
+                        a W1C wins over the set                         expected 1; on the copy, STATUS.FEC_TIMEOUT
+                        (``eco/clear_wins.patch``)                      after W1C at the time-out edge reads 0
+``revision-paths``      a tie net of a spare group named beside the     CHECK FAIL, 2 net and check pairs with no
+                        new net ``eco1_fec_timeout``                    timed path
 ======================  ==============================================  ================================================
 
 10 Results
@@ -304,4 +356,34 @@ four-state, netlist   no output unknown after reset                        pass
 spare cells           910 listed in 70 groups, all in place and tied;      pass
                       99% of registers within 125.1 um of a group, 9
                       further (at most 278.8 um)
+====================  ===================================================  ======
+
+10.1 Metal revision 1
+---------------------
+
+Release run r42 rebuilt release 1.3, whose own checks gave every figure
+above again, and ran the own checks on metal revision 1. Its clock
+figures are those of the table above; the func skew is taken over 9,843
+registers (9,842 in release 1.3) and shift S1 at ss ranges from +0.156 ns.
+The other results of the revision are given in the next table.
+
+====================  ===================================================  ======
+Check                 Result                                               Status
+====================  ===================================================  ======
+base digests          29 of 29 match ``runs/r39_base_digests.txt``         pass
+XOR below mcon        0 differences on 28 layers                           pass
+cells                 225,655 in base and revision, 0 added, 0 removed     pass
+                      by master and place, 1 spare renamed
+revision paths        every new net timed; worst setup ss +5.843 ns        pass
+                      (eco1_read_3), worst hold ff +0.361 ns
+                      (eco1_fec_timeout)
+hold buffers          199 cells, 893.4 um2, 0.13%                          pass
+scan shift            chain 1 of 1,323 cells, the other 7 unchanged, all   pass
+                      bits; 139 spare flops on no chain
+four-state            patched RTL and the revision's netlist: no output    pass
+                      unknown after reset
+spare cells           910 listed, 7 used by revision 1 and held to their   pass
+                      use, 0 problems
+clock network power   16.673 mW at tt against 16.668 mW for the base       pass
+                      (+0.005 mW on clk_leaf_57, the new flop's load)
 ====================  ===================================================  ======

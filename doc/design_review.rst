@@ -311,3 +311,55 @@ I4     Antenna repair needed buffers after         low       The router counted 
                                                              without that area. Each pin's net, layer and
                                                              wire is in the record of r30.
 =====  ==========================================  ========  ==============================================  ====================================
+
+7 Review of release 1.3
+=======================
+
+Release 1.3 (run r39) and the metal-only ECO rehearsal (run r40) were
+reviewed against the requirements: the README, the records of r29 to r40,
+the plan's spare-cell and outline sections, the integration notes on spare
+cells and metal-only changes, the metal-only stage, its sign-off
+configuration, the spare list and both layout pictures. The same review
+read plan section 15 (release 1.4) before it was built. The findings J1 to
+J4 and K1 to K3 and their disposition are given below, with the run that
+shows each fix. Release 1.4, metal revision 1 of release 1.3, is run r42.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+J1     The metal-only stage is measured against    medium    The record of release 1.3 keeps digests of its  r42: ``make base-check``, 29 of 29
+       its own build's base, which nothing ties              final DEF and of the geometry of each of the    digests match; the base with one
+       to the layout of release 1.3.                         28 layers below mcon, dates excluded            flop moved by a site fails (15 of
+                                                             (``runs/r39_base_digests.txt``). ``make         29 differ)
+                                                             signoff`` rebuilds the base and stops when a
+                                                             digest differs (plan section 15.1).
+J2     The stage can express no change of          medium    The stage takes a spare into new logic, makes   r41 (development); r42: metal
+       function.                                             nets, connects spare pins and moves a design    revision 1 built and signed off,
+                                                             cell's pin (``eco_use``, ``eco_net``,           XOR empty, cells unchanged by
+                                                             ``eco_connect``, ``eco_repin``). Release 1.4    master and place
+                                                             adds STATUS.FEC_TIMEOUT and CONFIG.REVISION
+                                                             with seven spare cells, from patches in
+                                                             ``eco/`` with its own sign-off configuration.
+J3     9 of 10,578 registers lie more than 150 um  low       No fix: no cell may move in a metal-only        r39; open
+       from a spare group, 8 of them corner-turn             release. A later full-mask revision keeps
+       flops in the A0-A1 channel.                           those flops out of the channel or adds a
+                                                             group beside it.
+J4     No metal revision field: software cannot    low       CONFIG[7:4] REVISION reads 0 on release 1.3     r42: the patched bench reads 1;
+       tell a revision from its base.                        and 1 on revision 1, and each later metal-only  on the RTL of release 1.3 it fails
+                                                             change steps it (interface, section 7).         with ``CONFIG.REVISION reads 0,
+                                                                                                             expected 1``
+K1     A sticky bit on a gated leaf whose enable   low       The new bit is clocked on clk_core with no      r42: the RTL patch and the flop on
+       holds only register accesses would miss a             gate, like the other sticky bits; the flop      clk_leaf_57_out, equivalence and
+       time-out with no access.                              takes their ungated leaf (plan section 15).     the patched bench, which counts a
+                                                                                                             time-out with no access
+K2     One scan chain grows, which the plan did    medium    Chain 1 grows from 1,322 to 1,323 cells; the    r42: scan shift on the revision's
+       not say.                                              new cell is place 980 from scan_in[1],          netlist; the hand-off's chain
+                                                             between sticky[2] and count_win_ok[0]           order
+                                                             (integration notes, section 7).
+                                                             The hand-off gives the chain order, and the
+                                                             scan flush traces the changed netlist.
+K3     A write of 1 cannot be aimed at the set     medium    The interface gives the edge at which a write   r42: the patched bench aims W1C at
+       cycle from the ports, so a design where               takes effect (edge 3 after reg_req is seen      T-1, T and T+1; on the RTL copy in
+       the clear wins passes a sweep.                        high) and the edge at which a time-out is       which the clear wins it fails at
+                                                             counted (8,002 edges after the last LLR beat).  T
+=====  ==========================================  ========  ==============================================  ====================================

@@ -10,105 +10,145 @@ repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd at
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-Release 1.3 is commit dd6abe7. Its `make signoff` from a clean checkout
-with an empty build folder is run r39 (`runs/r39_release.rst`), and every
-figure below comes from it unless another run is named. The sign-off
-verdict is **SIGNOFF PASS** (29 checks passed), and the project's own
-checks pass, so every target that they measure is met and
-`signoff/pending` is empty. Figures that pass through the SRAMs rest on
-their typical-only views and are estimates. A second picture shows the 70
-spare cell groups over the macros (`doc/images/spares.png`).
+Release 1.4 is **metal revision 1 of release 1.3**: commit eacc1c4, run
+r42 (`runs/r42_release.rst`). It adds two register fields, STATUS bit 3
+FEC_TIMEOUT and CONFIG bits 7:4 REVISION, which reads 1 (interface,
+section 7), in wires and vias from mcon up on the routed database of
+release 1.3, with seven spare cells of group 058 and no cell added,
+removed or moved (plan, section 15). The repository's RTL, testbench and
+model stay those of release 1.3; the change stands as the patches
+`eco/rtl.patch` and `eco/tb.patch`, which the build applies to copies,
+and the change file `eco/fec_timeout.tcl`. Run r42 is `make signoff` from
+a clean checkout with an empty build folder: it rebuilt release 1.3,
+matched its 29 base digests, signed it off, made the change and signed
+off the result with its own configuration `signoff/pampero_sic_eco.toml`.
+
+- Release 1.3, rebuilt in r42: **SIGNOFF PASS**, 29 checks passed, and
+  every own check passed.
+- Metal revision 1: **SIGNOFF OPEN**, so not signed off. Every check of
+  the block passed, the [frozen] comparison with the base included. The two cell-count goals
+  are open in `signoff/pending` as rows whose reason starts with 'tool:':
+  sign-off counts cells by instance name, and the spare flop that takes
+  the name of its register counts as one cell added and one removed.
+  The own check `make eco-cells`, which compares cells by master, place
+  and orientation, stands in: 0 added, 0 removed, 0 moved.
+
+Figures that pass through the SRAMs rest on their typical-only views and
+are estimates. Every figure below comes from run r42 on metal revision 1
+unless another run is named. The routed layout above is drawn from the
+final DEF of the base layer, from which the revision differs only in 21
+rerouted nets. A close view shows the register port with the seven used
+spares and the new wires (`doc/images/revision1.png`), and a second
+picture the 70 spare cell groups over the macros
+(`doc/images/spares.png`).
+
+<img src="doc/images/revision1.png" alt="Register port of revision 1: used spares and new wires" width="320">
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r39, bench |
-| Four users in one subslot | 15,625 cycles | 13,508 cycles | r39, bench |
-| Setup, func, routed | >= 0 ns | ss +0.554 ns (TNS 0), tt +1.622, ff +2.084 | r39 |
-| Setup, shift, routed | >= 0 ns | ss +5.238 ns, tt +9.389, ff +10.907 | r39 |
-| Hold, func | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r39 |
-| Hold, shift | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r39 |
-| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.321 ns at the clk0 pin of A1; ff 1.199 ns | r39, own check |
-| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.767 / 0.644 ns, 1.480 / 0.540 ns | r39, own check |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.483 / 0.162 ns, shift 0.483 / 0.162 ns | r39, own check |
-| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.246 / +0.091 ns, shift +0.240 / +0.087 ns | r39, own check |
-| Hold buffers | < 8% of cell area | 199 cells, 0.13% | r39, own check |
-| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r39, own check |
-| Static IR drop | <= 3% per rail | 0.27% VDD (4.94 mV), 0.25% VSS (4.54 mV) | r39 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean; clock slew at tt 129.0 ps against 150 | r39 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 (0 pins before the first repair round) | r39 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,543.34 x 1,816.96 um (1.3998:1), 4,621,147 um2; core 2,534.14 x 1,806.08 um | r39 |
-| Utilization, plan's definition | 46% at the start | 45.80% at the floorplan (606,474 um2 of cells, spare cells included, in 1,324,112 um2), 51.72% routed | r39, own check |
-| Spare cells | groups within about 150 um of every register | 70 groups, 910 cells, 9,459 um2 (1.56%); 99% of registers within 125 um | r39, own check |
-| Cells (LANES = 2) | about 38,000 planned | 48,432 synthesized, 58,052 routed | r39 |
-| Coverage, lines / branches | 90% | 97.7% / 95.8% | r39 |
-| Mutants | sign-off's bars | 90% all, 85% control | r39 |
-| Clock network power at tt | no rise over release 1.1 (17.451 mW) | 16.668 mW | r39, `scripts/clock_power.py` |
+| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r42, bench |
+| Four users in one subslot | 15,625 cycles | 13,508 cycles | r42, bench |
+| Setup, func, routed | >= 0 ns | ss +0.554 ns (TNS 0), tt +1.623, ff +2.084 | r42 |
+| Setup, shift, routed | >= 0 ns | ss +5.236 ns, tt +9.388, ff +10.906 | r42 |
+| Hold, func | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r42 |
+| Hold, shift | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r42 |
+| New paths of the revision, setup ss / hold ff | >= 0 ns | worst +5.843 ns (eco1_read_3) / +0.361 ns (eco1_fec_timeout) | r42, own check |
+| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.321 ns at the clk0 pin of A1; ff 1.199 ns | r42, own check |
+| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.767 / 0.644 ns, 1.480 / 0.540 ns | r42, own check |
+| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.483 / 0.162 ns, shift 0.483 / 0.162 ns | r42, own check |
+| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.246 / +0.091 ns, shift +0.240 / +0.087 ns | r42, own check |
+| Hold buffers | < 8% of cell area | 199 cells, 0.13% | r42, own check |
+| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r42, own check |
+| Static IR drop | <= 3% per rail | 0.27% VDD (4.94 mV), 0.25% VSS (4.55 mV) | r42 |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean | r42 |
+| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r42 |
+| Base layers below mcon | unchanged from release 1.3 | XOR 0 differences on 28 layers; [frozen] 0 changes; 29 of 29 base digests match | r42 |
+| Cells added / removed | 0 / 0 | 0 / 0 by master and place (own check); 1 / 1 by instance name in sign-off, open | r42 |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,543.34 x 1,816.96 um (1.3998:1), 4,621,147 um2, unchanged | r42 |
+| Utilization, plan's definition | 46% at the start | 45.80% at the floorplan, 51.72% routed | r42, own check |
+| Spare cells | groups within about 150 um of every register | 70 groups, 910 cells, 7 used by revision 1; 99% of registers within 125 um | r42, own check |
+| Scan chains | 8 chains, every bit shifts | chain 1 grows to 1,323 cells (new cell 980); the others unchanged | r42, own check |
+| Cells (LANES = 2) | about 38,000 planned | 48,105 synthesized (patched copy), 58,052 routed | r42 |
+| Coverage, lines / branches | 90% | 97.7% / 95.8% on the patched copies | r42 |
+| Mutants | sign-off's bars | 90% all, 85% control, on the patched copies | r42 |
+| Power at tt, workload | reported | 112.9 mW (estimate) | r42 |
+| Clock network power at tt | no rise over release 1.3 (16.668 mW) beyond the new flop | 16.673 mW, +0.005 mW on the new flop's leaf | r42, `scripts/clock_power.py` |
 
-The RTL is frozen at commit 7e317c9 (plan, section 10); this release
-changes no RTL.
+The RTL of the repository is frozen at commit 7e317c9 (plan, section 10);
+release 1.4 changes it only through `eco/rtl.patch`, applied to a copy.
 
 ## Closed and open
 
-Release 1.3 makes the block a base layer for metal-only changes. 70 groups
-of spare cells (NAND2, NOR2, two inverters, a buffer, MUX2, XOR2, AOI21,
-OAI21 and two scan flops with reset, every input on a tie cell) stand on a
-170 um grid over the bands, strips and west column, counted in the
-outline, which is derived again at 46% within half a point (plan,
-sections 7.5 and 9). `flow/eco_metal.tcl` maps a netlist change onto
-them. The rehearsal on the release layout (run r40) moved one AOI and one
-scan flop onto spare cells by changing only wires and vias from mcon up:
-the XOR of every base layer against the release GDS was empty, and its
-sign-off run, which also compares every cell with the release DEF, passed
-(integration notes, section 8). The update band
-takes one met5 pitch of the datapath band's height, which cut the
-global-route overflow from 122 tracks in 92 gcells to 14 in 14. The layout
-reads the cell LEF without the diode's antenna gate area, which the router
-had counted as gate area of the net, so the repair rounds after the
-detailed route start from 0 pins (7 in r27). Each clock mux's test tap
-stays where its domain lands near the mean in shift, which brought
-shift-mode skew at ss from 0.643 ns to 0.483 ns.
+Closed in release 1.4:
+
+- The change of function on the base layer. The metal-only stage takes
+  an unused spare into the design, makes nets, connects spare pins and
+  moves a design cell's pin to another net (`flow/eco_metal.tcl`,
+  integration notes, section 8). The new register is the spare scan flop
+  with reset of group 058, on the leaf clock, reset and scan enable of
+  the other sticky bits; the read path is built from the group's NAND2,
+  AOI21, two inverters, MUX2 and OAI21. 21 nets were routed again.
+- The base identity. `runs/r39_base_digests.txt` holds the digests of the
+  final DEF of release 1.3 and of the geometry of each of its 28 layers
+  below mcon; `make signoff` rebuilds the base and stops when one
+  differs. In r42 all 29 matched; a base with one flop moved by a site
+  fails 15 of 29.
+- The XOR of every layer below mcon against the base GDS is empty, and
+  [frozen] finds 0 changes to the base layers, ports, pins, pin order and
+  outline of release 1.3.
+- Scan chain 1 grows from 1,322 to 1,323 cells, the new cell at place 980
+  from scan_in[1]; every other chain is unchanged (integration notes,
+  section 7). The hand-off includes the chain order and the spare list
+  with the used spares marked.
 
 Open, and listed in the run records:
 
+- The cell-count goals of the revision (above): open on a 'tool:' row,
+  with `make eco-cells` standing in.
 - The global route still overflows the adjusted capacity by 14 tracks in
-  14 gcells (r39; r27: 122 in 92), one track each, within 85 um of the
-  east edge of B0 near its north and south corners, where the wires out of
-  the B0-B1 channel turn west. Keep-outs at the mouth (r31, r34, r35) and
-  a wider channel (r32) moved the turn or added overflow elsewhere, so the
-  block is routed with that overflow, and the detailed route ends with no
-  marker.
-- 9 of 10,578 registers lie more than 150 um from a spare group (at most
-  279 um), 8 of them corner-turn flops that legalization put in the A0-A1
-  channel.
-- The bad input that puts a spare flop on a scan chain came with commit
-  38c564a, after the release commit; it changes no flow file and was run
-  on the release build. Every other bad input ran at the release commit.
+  14 gcells (r39, the same base in r42), one track each, within 85 um of
+  the east edge of B0 near its north and south corners. Keep-outs at the
+  mouth (r31, r34, r35) and a wider channel (r32) moved the turn or added
+  overflow elsewhere, so the block is routed with that overflow, and the
+  detailed route ends with no marker.
+- 9 of 10,578 registers of the base lie more than 150 um from a spare
+  group (at most 279 um), 8 of them corner-turn flops that legalization
+  put in the A0-A1 channel. No cell may move in a metal-only release, so
+  this stays for a later full-mask revision.
 
-Release 1.2 is commit 3cfd8c3 (run r27), release 1.1 commit a938fa2 (run
-r22) and release 1.0 commit 06d0103 (run r14). Each still builds from its
-own checkout: `git checkout <commit>` then `make signoff`; for 1.0,
-`mkdir build` first, since that release's Makefile expects the build
-folder to exist.
+## Earlier releases
+
+Release 1.3 is commit dd6abe7 (run r39), release 1.2 commit 3cfd8c3 (run
+r27), release 1.1 commit a938fa2 (run r22) and release 1.0 commit
+06d0103 (run r14). Each still builds from its own checkout: `git
+checkout <commit>` then `make signoff`; for 1.0, `mkdir build` first,
+since that release's Makefile expects the build folder to exist. At the
+commit of release 1.4, `make` without the revision's targets rebuilds
+release 1.3 too, and `make base-check` shows that it is the same layout.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's bench and mutant checks, the flow through global placement, the floorplan check, the early sign-off on the placed DEF and the equivalence proof |
-| `make sim` | the ten testbench runs in the simulator |
+| `make ci` | the test command: model tests, sign-off's bench and mutant checks, the revision's patches applied to copies and its bench (`make eco-bench`), the flow through global placement, the floorplan check, the early sign-off on the placed DEF and the equivalence proof |
+| `make sim` | the ten testbench runs in the simulator, on release 1.3's RTL |
 | `make place` | synthesis through detailed placement, with reports in `build/` |
-| `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS |
-| `make eco-metal eco-xor eco-signoff` | a metal-only change from `ECO_CHANGE` mapped onto spare cells of the final database, its base-layer XOR against the release GDS, and its sign-off with the cell comparison (`doc/integration.rst`, section 8) |
-| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF |
-| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC and a manifest in `build/handoff/`, then the hand-off check |
+| `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS of the base layer |
+| `make base-check` | the base's final DEF and layers below mcon against the digests of release 1.3 |
+| `make eco-bench` | the patches of `eco/` applied to copies of the RTL and testbench, and the revision's configuration with `--only lock,design,bench` |
+| `make eco-metal eco-xor eco-signoff` | the change file `ECO_CHANGE` (default `eco/fec_timeout.tcl`) on spare cells of the final database, the XOR of its base layers against the base GDS, and its sign-off against the patched copies with [frozen] (`doc/integration.rst`, section 8) |
+| `make eco-own-checks` | the own checks on the revision, its cell comparison (`eco-cells`), the slack through its new nets (`revision-paths`) and the clock network power of base and revision |
+| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF, with the spares of revision 1 marked |
+| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC, spare list, scan chain order and a manifest in `build/handoff/`, then the hand-off check; `HANDOFF_STAGE=eco_metal` takes them from the revision |
 | `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
-| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails eco-fails` | each own check, the hand-off check, the hole fill, the outline derivation, the floorplan check and the ECO's XOR and cell comparison on their bad inputs (`doc/checks.rst`, section 9) |
+| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails eco-fails base-check-fails eco-bench-fails revision-paths-fails` | each own check, the hand-off check, the hole fill, the outline derivation, the floorplan check, the revision's XOR, cell comparison and equivalence, the digest check, the revision's bench and its path check on their bad inputs (`doc/checks.rst`, section 9) |
 | `make balance-surplus` | the balance cells of the routed block timed on extracted arrivals, with what removing the surplus would give |
-| `make signoff` | everything from a clean checkout to GDS, the ECO judged on its own routes included, then the sign-off command with `--record` and the own checks |
+| `make signoff` | the release: the base from a clean checkout to GDS, its digest check, its sign-off with `--record` and own checks, then the revision, its XOR, its sign-off with `--record` and its own checks |
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/pampero_sic.toml`, with the specification's limits in
+`signoff/pampero_sic.toml` and, for the revision,
+`signoff/pampero_sic_eco.toml`, with the specification's limits in
 `signoff/pampero_sic.limits.toml`), the PDK in `$PDK_ROOT`, Verilator,
 Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
 `README.rst` gives their versions and the step each one runs.
