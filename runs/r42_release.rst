@@ -282,7 +282,9 @@ The first two are the patched bench on the RTL of release 1.3, the last
 on the copy in which the clear wins (``tests/cases/eco/clear_wins.patch``).
 At the release commit, ``make eco-bench-fails`` stopped at once on a
 fresh build, since its log folder is made by ``make eco-fails``; it was
-run after that target, and the next commit makes the folder itself.
+run after that target. Commit bf700cb makes the folder in the target
+itself; at that commit the target passed on a fresh, empty build folder
+with the same three messages.
 
 ``make revision-paths-fails``, with a tie net of a spare group::
 
