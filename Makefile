@@ -402,7 +402,7 @@ HANDOFF_SPEFS := $(if $(HANDOFF_ROUTED),$(foreach corner,$(CORNERS),$(HANDOFF)/$
 HANDOFF_LIBS  := $(foreach corner,$(LIB_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
                  $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
-                 $(HANDOFF)/spare_cells.csv $(HANDOFF)/scan_chains.txt
+                 $(HANDOFF)/spare_cells.csv $(HANDOFF)/register_map.txt $(HANDOFF)/scan_chains.txt
 
 # made_by: $(1) the command that wrote the target, kept for the manifest
 made_by = @mkdir -p $(HANDOFF_RECORDS); printf '%s\n' '$@' '$(1)' > $(HANDOFF_RECORDS)/$(@F)
@@ -431,9 +431,26 @@ $(HANDOFF)/spare_cells.csv: $(RESULTS)/final.def $(HANDOFF_STAMP) scripts/spare_
 	python3 scripts/spare_list.py --def $< --out $@ --source final.def $(addprefix --change ,$(HANDOFF_CHANGES))
 	$(call made_by,scripts/spare_list.py on final.def $(if $(HANDOFF_CHANGES),with $(HANDOFF_CHANGES)))
 
-# Scan cells of every chain in shift order, traced in the delivered netlist
-$(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(DESIGN).v tests/scan/scan_chains.py
-	python3 tests/scan/scan_chains.py $< --order $@ > $(BUILD)/views_handoff/scan_chains.log
+# Every RTL register against the instance that holds it. A spare flop
+# keeps its own name, so the change files name the register it holds.
+HANDOFF_REGISTERS = $(if $(filter eco_metal,$(HANDOFF_STAGE)),$(BUILD)/eco_synth/registers.txt,$(BUILD)/synth/registers.txt)
+change_files      = $(foreach change,$(1),$(lastword $(subst :, ,$(change))))
+
+$(BUILD)/synth/registers.txt: $(RESULTS)/1_synth.v ;
+
+$(HANDOFF)/register_map.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF_REGISTERS) scripts/register_map.py
+	python3 scripts/register_map.py --registers $(HANDOFF_REGISTERS) --netlist $< \
+	  $(addprefix --change ,$(HANDOFF_CHANGES)) --out $@ \
+	  --source "$(notdir $(HANDOFF_NETLIST)) and the register record of synthesis" \
+	  > $(BUILD)/views_handoff/register_map.log
+	cat $(BUILD)/views_handoff/register_map.log
+	$(call made_by,scripts/register_map.py on $(DESIGN).v $(if $(HANDOFF_CHANGES),with $(HANDOFF_CHANGES)))
+
+# Scan cells of every chain in shift order, traced in the delivered netlist,
+# with the register of each renamed cell
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/register_map.txt tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $< --order $@ --register-map $(HANDOFF)/register_map.txt \
+	  $(addprefix --change ,$(call change_files,$(HANDOFF_CHANGES))) > $(BUILD)/views_handoff/scan_chains.log
 	cat $(BUILD)/views_handoff/scan_chains.log
 	$(call made_by,tests/scan/scan_chains.py on $(DESIGN).v)
 
@@ -536,16 +553,21 @@ doc/images/spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1
 
 # Close view of the register port in metal revision 1: the nets that the
-# change made or routed again, and the cells on them
-REVISION_NETS := eco1_* _002834_ _007634_ _007635_ _007770_ _018010_ u_reg_port.sticky\\[2\\] \
+# change made or routed again bright, the cells and macros around them
+# dimmed, the used spares and sticky flops labelled. PICTURE_RUN names
+# the run that draws it, in its caption.
+REVISION_NETS := eco1_* _002834_ _007634_ _007635_ _007770_ _018010_ u_reg_port.sticky\[2\] \
 	u_sic_ctrl.cnt_timeout net6045 net6742
+PICTURE_RUN   ?= r44
 
-doc/images/revision1.png: $(RESULTS)/eco_metal.def flow/picture.tcl $(SRAM_LEFS)
+doc/images/revision1.png: $(RESULTS)/eco_metal.def scripts/revision_picture.py eco/fec_timeout.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) \
-	  PICTURE_NETS='$(REVISION_NETS)' PICTURE_AREA='320 260 500 480' VIEW_DIR=$(abspath $(BUILD)/views) \
-	  openroad -exit flow/picture.tcl > $(BUILD)/picture/revision1.log 2>&1
-	grep '^picture: 15 nets' $(BUILD)/picture/revision1.log
+	python3 scripts/revision_picture.py --def $< $(addprefix --lef ,$(KIT_LEFS) $(SRAM_LEFS)) \
+	  --change eco/fec_timeout.tcl --nets $(foreach net,$(REVISION_NETS),'$(net)') --area '320 260 500 480' \
+	  --caption "Metal revision 1, register port. Run $(PICTURE_RUN), eco_metal.def" --out $@ \
+	  > $(BUILD)/picture/revision1.log 2>&1 || { cat $(BUILD)/picture/revision1.log; exit 1; }
+	cat $(BUILD)/picture/revision1.log
+	grep '^picture: 16 nets, 7 spares, 4 sticky flops' $(BUILD)/picture/revision1.log
 
 picture-routed: doc/images/routed.png doc/images/spares.png doc/images/revision1.png
 
@@ -564,7 +586,7 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
 	$(MAKE) base-check
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
-	$(MAKE) eco-metal eco-xor
+	$(MAKE) eco-metal revision-check eco-xor
 	$(MAKE) eco-signoff
 	$(MAKE) eco-own-checks
 
@@ -673,6 +695,7 @@ versions:
 # OWN_DB or OWN_NETLIST names another, and writes to build/owncheck.
 OWN_DIR     := $(BUILD)/owncheck
 OWN_CASE    ?= design
+SCAN_CHANGES ?=
 OWN_DB      ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,5_dplace.odb 6_cts.odb 7_post_cts.odb final.odb)))
 OWN_NETLIST ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,5_dplace.v 6_cts.v 7_post_cts.v final.v)))
 HOLD_BEFORE ?= $(wildcard $(RESULTS)/6_cts.def)
@@ -738,7 +761,7 @@ scan-sim: $(OWN_NETLIST)
 	@mkdir -p $(OWN_DIR)/scan
 	@echo "netlist $(OWN_NETLIST)"
 	python3 tests/scan/scan_chains.py $(OWN_NETLIST) --plusargs $(OWN_DIR)/scan/$(OWN_CASE).args \
-	  --order $(OWN_DIR)/scan/$(OWN_CASE).order
+	  --order $(OWN_DIR)/scan/$(OWN_CASE).order $(addprefix --change ,$(SCAN_CHANGES))
 	@printf '%s\n' $(OWN_NETLIST) $(OWN_MODELS) tests/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/$(OWN_CASE).f
 	@$(call run_netlist_simulation,$(OWN_DIR)/scan/$(OWN_CASE).f,scan_shift_tb,-f $(OWN_DIR)/scan/$(OWN_CASE).args,$(OWN_DIR)/scan/$(OWN_CASE).log); \
 	  $(call own_verdict,$(OWN_DIR)/scan/$(OWN_CASE).log)
@@ -921,6 +944,36 @@ base-digests:
 	python3 scripts/base_digest.py write --def $(BASE_DEF) --gds $(BASE_GDS) --out $(BASE_DIGESTS) \
 	  --source "$(BASE_SOURCE)"
 
+# Revision 1 against its own recorded digests: the DEF and every GDS
+# layer, metal and vias included, so that a later metal revision can
+# show that it starts from the masks released here
+REVISION_DIGESTS ?= runs/r43_revision1_digests.txt
+REVISION_CHECK    = python3 scripts/base_digest.py check --layers all --digests $(REVISION_DIGESTS)
+
+.PHONY: revision-check revision-check-fails revision-digests
+
+revision-check: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
+	@mkdir -p $(BASE_DIR)
+	@$(REVISION_CHECK) --def $(RESULTS)/eco_metal.def --gds $(RESULTS)/eco_metal.gds \
+	  > $(BASE_DIR)/revision_check.rpt 2>&1; \
+	  status=$$?; cat $(BASE_DIR)/revision_check.rpt; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(BASE_DIR)/revision_check.rpt
+
+# The check must fail on a copy of the revision with one met2 wire of
+# eco1_read_3 a track off
+revision-check-fails: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
+	@mkdir -p $(BASE_DIR)
+	python3 tests/cases/eco/moved_wire.py $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds \
+	  $(BASE_DIR)/moved_wire.def $(BASE_DIR)/moved_wire.gds eco1_read_3
+	! $(REVISION_CHECK) --def $(BASE_DIR)/moved_wire.def --gds $(BASE_DIR)/moved_wire.gds \
+	  > $(BASE_DIR)/moved_wire.rpt 2>&1
+	grep -E '^(FAIL|CHECK FAIL [0-9]+ of [0-9]+ digests differ)' $(BASE_DIR)/moved_wire.rpt
+
+revision-digests: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
+	@test -n "$(REVISION_SOURCE)" || { echo "ERROR: REVISION_SOURCE must name the build and commit"; exit 1; }
+	python3 scripts/base_digest.py write --layers all --def $(RESULTS)/eco_metal.def \
+	  --gds $(RESULTS)/eco_metal.gds --out $(REVISION_DIGESTS) --source "$(REVISION_SOURCE)"
+
 # ==================================================================
 # Patched sources of the metal revision
 # ==================================================================
@@ -967,6 +1020,7 @@ $(ECO_REFERENCE): $(BUILD)/eco_synth/inputs.sha256
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_REFERENCE)
+$(BUILD)/eco_synth/registers.txt: $(ECO_REFERENCE) ;
 
 # Landing check of the revision: the patches apply and the patched bench
 # passes on the patched RTL
@@ -1062,16 +1116,6 @@ eco-xor: $(ECO_RESULT).gds
 eco-signoff: $(ECO_RESULT).gds $(ECO_RESULT).def $(ECO_DIR)/reports.done $(ECO_DESIGN) $(ECO_REFERENCE)
 	$(ECO_SIGNOFF) -D layout=$(ECO_RESULT) -D release=$(RESULTS)/$(ECO_BASE) $(ECO_SIGNOFF_ARGS) --out $(ECO_OUT)
 
-# Cells of the revision against the base by master, place and
-# orientation, whatever their names. The sign-off's cell counts go by
-# name and count a spare that takes a register's name as one cell added
-# and one removed, so this check stands in for them.
-.PHONY: eco-cells
-
-eco-cells: $(ECO_RESULT).def
-	python3 scripts/eco_cells.py --base $(RESULTS)/$(ECO_BASE).def --revision $(ECO_RESULT).def \
-	  --change $(ECO_CHANGE)
-
 # Worst setup at ss and hold at ff through each net that the revision
 # made, in both modes, on the stage's extracted parasitics. A net that no
 # constrained path crosses fails; a tie net of a spare group is the bad
@@ -1100,14 +1144,14 @@ revision-paths-fails:
 # Own checks on the revision's database and netlist, with the patched
 # RTL in the four-state run and the spares that it uses held to their
 # use, then its clock network power against the base layer's
-ECO_OWN := OWN_DB=$(ECO_RESULT).odb OWN_NETLIST=$(ECO_RESULT).v OWN_CASE=$(ECO_STAGE) \
+ECO_OWN := OWN_DB=$(ECO_RESULT).odb OWN_NETLIST=$(ECO_RESULT).v OWN_CASE=$(ECO_STAGE) SCAN_CHANGES=$(ECO_CHANGE) \
 	SPARE_REVISION=1 XCHECK_RTL="$(ECO_RTL)"
 
 .PHONY: eco-own-checks
 
 eco-own-checks: $(ECO_RESULT).odb $(ECO_DESIGN)
 	$(MAKE) own-checks $(ECO_OWN)
-	$(MAKE) eco-cells revision-paths
+	$(MAKE) revision-paths
 	python3 scripts/clock_power.py --signoff $(SIGNOFF_OUT) --label "base layer"
 	python3 scripts/clock_power.py --signoff $(ECO_OUT) --label "metal revision 1"
 
@@ -1133,9 +1177,12 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 	  > $(ECO_FAIL_DIR)/moved_cells_frozen.log
 	grep -E '^SIGNOFF' $(ECO_FAIL_DIR)/moved_cells_frozen.log
 	grep -E '^ +fail base_layers' $(ECO_FAIL_DIR)/moved_cells_frozen.log
-	! python3 scripts/eco_cells.py --base $(RESULTS)/$(ECO_BASE).def --revision $(ECO_FAIL_DIR)/moved_cells.def \
-	  --change $(ECO_CHANGE) > $(ECO_FAIL_DIR)/moved_cells_cells.log
-	grep -E '^CHECK FAIL' $(ECO_FAIL_DIR)/moved_cells_cells.log
+	python3 tests/cases/eco/renamed_register.py $(ECO_RESULT).v $(ECO_FAIL_DIR)/renamed_register.v
+	! python3 scripts/register_map.py --registers $(BUILD)/eco_synth/registers.txt \
+	  --netlist $(ECO_FAIL_DIR)/renamed_register.v --change 1:$(ECO_CHANGE) \
+	  --out $(ECO_FAIL_DIR)/renamed_register_map.txt --source renamed_register.v \
+	  > $(ECO_FAIL_DIR)/renamed_register_map.log
+	grep -E '^FAIL u_reg_port.sticky\[2\]: instance' $(ECO_FAIL_DIR)/renamed_register_map.log
 	python3 tests/cases/eco/wrong_connection.py $(ECO_CHANGE) $(ECO_FAIL_DIR)/wrong_connection.tcl
 	$(MAKE) $(RESULTS)/eco_wrong.def ECO_STAGE=eco_wrong ECO_CHANGE=$(ECO_FAIL_DIR)/wrong_connection.tcl
 	! $(ECO_SIGNOFF) -D layout=$(RESULTS)/eco_wrong --only equiv --out $(BUILD)/signoff/eco_wrong \

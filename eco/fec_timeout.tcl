@@ -20,16 +20,19 @@
 # FEC_TIMEOUT register
 # ==================================================================
 
-# The flop takes the RTL register's name, the leaf clock, reset and
-# scan enable of sticky[2], and the place after sticky[2] in its chain
-eco_use spare_g058_flop0 {u_reg_port.sticky\[3\]$_DFF_PP0_}
+# The flop keeps its instance name, as every spare of the change does,
+# and holds the RTL register u_reg_port.sticky[3], which the hand-off's
+# register map lists. It takes the leaf clock, reset and scan enable of
+# sticky[2], and the place after sticky[2] in its chain.
+eco_use spare_g058_flop0
+eco_register spare_g058_flop0 {u_reg_port.sticky[3]}
 eco_net eco1_fec_timeout
 
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} CLK     clk_leaf_57_out
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} RESET_B net4981
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} SCE     net600
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} SCD     {u_reg_port.sticky\[2\]}
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} Q       eco1_fec_timeout
+eco_connect spare_g058_flop0 CLK     clk_leaf_57_out
+eco_connect spare_g058_flop0 RESET_B net4981
+eco_connect spare_g058_flop0 SCE     net600
+eco_connect spare_g058_flop0 SCD     {u_reg_port.sticky\[2\]}
+eco_connect spare_g058_flop0 Q       eco1_fec_timeout
 eco_repin   {u_reg_port.count_win_ok\[0\]$_DFF_PP0_} SCD eco1_fec_timeout
 
 # ==================================================================
@@ -54,7 +57,7 @@ eco_net eco1_next
 eco_use spare_g058_inv0
 eco_connect spare_g058_inv0 A eco1_next_n
 eco_connect spare_g058_inv0 Y eco1_next
-eco_connect {u_reg_port.sticky\[3\]$_DFF_PP0_} D eco1_next
+eco_connect spare_g058_flop0 D eco1_next
 
 # ==================================================================
 # Read data

@@ -23,9 +23,12 @@ set block [ord::get_db_block]
 #       the spare takes over the cell's function, with every signal pin
 #       of both cells in the map
 #   eco_use SPARE ?NAME?
-#       an unused spare joins the design, renamed to NAME if given (a
-#       register takes the name of the RTL register, so that equivalence
-#       matches it)
+#       an unused spare joins the design, renamed to NAME if given. A
+#       rename changes the netlist that chip integration, chip-level LVS
+#       and the scan files read, so a spare normally keeps its name.
+#   eco_register SPARE REGISTER
+#       a used spare flop holds the RTL register REGISTER; the instance
+#       keeps its name and the hand-off's register map pairs the two
 #   eco_net NET
 #       a new net
 #   eco_connect SPARE PIN NET
@@ -37,7 +40,7 @@ set edits {}
 proc eco_move {cell spare pins} {
   lappend ::moves [list $cell $spare $pins]
 }
-foreach command {eco_use eco_net eco_connect eco_repin} {
+foreach command {eco_use eco_register eco_net eco_connect eco_repin} {
   proc $command {args} "lappend ::edits \[linsert \$args 0 $command\]"
 }
 source $::env(ECO_CHANGE)
@@ -410,6 +413,7 @@ proc edit_pin {inst pin} {
 }
 
 set taken [dict create]
+set registers [dict create]
 set new_nets {}
 foreach edit $edits {
   set arguments [lassign $edit command]
@@ -433,6 +437,28 @@ foreach edit $edits {
       }
       dict set taken [$spare getName] $spare_name
       puts "eco_metal: $spare_name ([[$spare getMaster] getName]) at [$spare getLocation] used as [$spare getName]"
+    }
+    eco_register {
+      lassign $arguments name register
+      if {![dict exists $taken $name]} {
+        stage_error "$name is not a spare that eco_use has taken"
+      }
+      set master [[$block findInst $name] getMaster]
+      set clocked 0
+      foreach mterm [$master getMTerms] {
+        set lpin [lib_pin [$master getName] [$mterm getName]]
+        if {$lpin ne "" && [get_property $lpin is_register_clock]} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        stage_error "$name is not a flop and holds no register"
+      }
+      if {$register eq "" || [dict exists $registers $name]} {
+        stage_error "eco_register $name needs one RTL register name"
+      }
+      dict set registers $name $register
+      puts "eco_metal: $name holds the RTL register $register"
     }
     eco_net {
       lassign $arguments name

@@ -12,8 +12,9 @@ import sys
 from check_floorplan import read_def
 
 NAME = re.compile(r"^spare_g(\d{3})_(\w+)$")
-COLUMNS = ["group", "kind", "instance", "master", "x_um", "y_um", "orient", "revision", "used_as"]
+COLUMNS = ["group", "kind", "instance", "master", "x_um", "y_um", "orient", "revision", "used_as", "register"]
 USE = re.compile(r"^\s*eco_use\s+(\S+)(?:\s+\{?([^}\s]+)\}?)?\s*$")
+REGISTER = re.compile(r"^\s*eco_register\s+(\S+)\s+\{?([^}\s]+)\}?\s*$")
 
 
 def spare_rows(design):
@@ -37,6 +38,7 @@ def spare_rows(design):
             "orient": orient,
             "revision": "",
             "used_as": "",
+            "register": "",
         })
     return sorted(rows, key=lambda row: (row["group"], row["kind"]))
 
@@ -62,6 +64,12 @@ def main():
             raise SystemExit("--change takes REVISION:FILE, not %s" % change)
         with open(path) as text:
             for line in text:
+                held = REGISTER.match(line)
+                if held:
+                    row = by_name.get(held.group(1))
+                    if row is None or row["revision"] != revision:
+                        raise SystemExit("%s: %s holds a register but is not used" % (path, held.group(1)))
+                    row["register"] = held.group(2)
                 match = USE.match(line)
                 if not match:
                     continue

@@ -24,6 +24,27 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 # ==================================================================
 
 SPARE = re.compile(r"spare_g\d+_flop\d+$")
+USE = re.compile(r"^\s*eco_use\s+(\S+)")
+
+
+# Spare flops that a change file takes into the design
+def used_spares(paths):
+    used = set()
+    for path in paths:
+        with open(path) as text:
+            used.update(match.group(1) for match in map(USE.match, text) if match)
+    return used
+
+
+# Register held by each renamed instance, from the register map
+def held_registers(path):
+    held = {}
+    with open(path) as text:
+        for line in text:
+            fields = line.split()
+            if len(fields) >= 3 and not line.startswith("#") and fields[1] == "renamed":
+                held[fields[2]] = fields[0]
+    return held
 
 
 def clean(name):
@@ -125,13 +146,17 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", help="write the chain lengths as simulator plusargs")
     parser.add_argument("--order", help="write every chain's cells in shift order")
+    parser.add_argument("--change", action="append", default=[],
+                        help="change file whose eco_use lines take spares into the design")
+    parser.add_argument("--register-map", help="name the register of each renamed instance in the order")
     args = parser.parse_args()
 
     cells, loads, alias = read_netlist(args.netlist)
     # Spare flops stay off the chains until an ECO takes one
     scan_cells = {name for name, (master, _) in cells.items() if SCAN_CELL.fullmatch(master)}
-    spares = {name for name in scan_cells if SPARE.match(name)}
+    spares = {name for name in scan_cells if SPARE.match(name)} - used_spares(args.change)
     scan_cells -= spares
+    held = held_registers(args.register_map) if args.register_map else {}
 
     failed = False
     chained = set()
@@ -148,7 +173,7 @@ def main():
             ("  BROKEN: " + problem) if problem else ""))
         failed |= problem is not None
         listing.append("chain %d" % chain)
-        listing += ["  " + name for name in order]
+        listing += ["  " + name + ("  (%s)" % held[name] if name in held else "") for name in order]
 
     unchained = len(scan_cells - chained)
     spares_chained = sorted(spares & chained)

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# register_map.py
+# RTL registers against their netlist instances
+# ------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+FATES = ("kept", "removed")
+SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+REGISTER = re.compile(r"^\s*eco_register\s+(\S+)\s+\{?([^}\s]+)\}?\s*$")
+FLOP = re.compile(r"^sky130_fd_sc_hd__(s?dfx|s?dfr|s?dfs|s?dfb|sedf|edf)")
+
+
+# ==================================================================
+# Inputs
+# ==================================================================
+
+# Register record of synthesis: source, fate, instance, pin, polarity,
+# detail, tab separated
+def read_record(path):
+    registers = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit("ERROR: cannot read %s: %s" % (path, error))
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[1] not in FATES or fields[0] in registers:
+            sys.exit("ERROR: %s:%d: cannot parse: %s" % (path, number, line))
+        registers[fields[0]] = {"fate": fields[1], "instance": fields[2], "detail": fields[5]}
+    if not registers:
+        sys.exit("ERROR: %s lists no register" % path)
+    return registers
+
+
+def read_netlist(path):
+    instances = {}
+    try:
+        text = open(path)
+    except OSError as error:
+        sys.exit("ERROR: cannot read %s: %s" % (path, error))
+    with text:
+        for line in text:
+            match = INSTANCE.match(line)
+            if match:
+                name = match.group(2)
+                if name.startswith("\\"):
+                    name = name[1:]
+                instances[name] = match.group(1)
+    if not instances:
+        sys.exit("ERROR: %s holds no cell instance" % path)
+    return instances
+
+
+# Spare flops that hold RTL registers, from eco_register lines
+def read_changes(paths):
+    held = {}
+    for path in paths:
+        revision, _, file_name = path.partition(":")
+        try:
+            lines = open(file_name).read().splitlines()
+        except OSError as error:
+            sys.exit("ERROR: cannot read %s: %s" % (file_name, error))
+        for line in lines:
+            if line.lstrip().startswith("eco_register"):
+                match = REGISTER.match(line)
+                if not match:
+                    sys.exit("ERROR: %s: cannot parse: %s" % (file_name, line))
+                held[match.group(2)] = (match.group(1), revision)
+    return held
+
+
+# ==================================================================
+# Map
+# ==================================================================
+
+def build_map(registers, instances, held):
+    rows = []
+    problems = []
+    for register, entry in sorted(registers.items()):
+        if register in held:
+            spare, revision = held.pop(register)
+            master = instances.get(spare)
+            if master is None or not FLOP.match(master):
+                problems.append("%s: spare %s is not a flop in the netlist" % (register, spare))
+            if entry["instance"] in instances:
+                problems.append("%s: both %s and %s are in the netlist" % (register, spare, entry["instance"]))
+            rows.append((register, spare, master or "-", "renamed",
+                         "spare flop, metal revision %s" % revision))
+        elif entry["fate"] == "removed":
+            if entry["instance"] != "-":
+                problems.append("%s: removed but given instance %s" % (register, entry["instance"]))
+            rows.append((register, "-", "-", "removed", "removed by synthesis: %s" % entry["detail"]))
+        else:
+            instance = entry["instance"]
+            master = instances.get(instance)
+            match = SUFFIX.match(instance)
+            if master is None:
+                problems.append("%s: instance %s is not in the netlist" % (register, instance))
+            elif not FLOP.match(master):
+                problems.append("%s: instance %s is a %s, not a flop" % (register, instance, master))
+            kind = "name" if match and match.group(1) == register else "renamed"
+            rows.append((register, instance, master or "-", kind, "-"))
+    for register, (spare, _) in sorted(held.items()):
+        problems.append("%s: held by %s but not a register of the RTL" % (register, spare))
+    return rows, problems
+
+
+def write_map(path, rows, source):
+    order = {"renamed": 0, "removed": 1, "name": 2}
+    counts = {kind: sum(1 for row in rows if row[3] == kind) for kind in order}
+    width = max(len(row[0]) for row in rows)
+    with open(path, "w") as out:
+        out.write("# Register map: generated by scripts/register_map.py from %s\n" % source)
+        out.write("# %d registers of the RTL: %d held by an instance of another name (renamed),\n"
+                  % (len(rows), counts["renamed"]))
+        out.write("# %d removed by synthesis, %d held by the instance REGISTER$_TYPE_ (name)\n"
+                  % (counts["removed"], counts["name"]))
+        out.write("# %-*s  %-8s %s  %s  %s\n" % (width - 2, "register", "kind", "instance", "cell", "note"))
+        for row in sorted(rows, key=lambda row: (order[row[3]], row[0])):
+            out.write("%-*s  %-8s %s  %s  %s\n" % (width, row[0], row[3], row[1], row[2], row[4]))
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Map of RTL registers to netlist instances")
+    parser.add_argument("--registers", required=True, help="register record of synthesis")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--change", action="append", default=[],
+                        help="REVISION:FILE, a change file whose eco_register lines name held registers")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--source", required=True, help="netlist and record named in the header")
+    args = parser.parse_args()
+
+    registers = read_record(args.registers)
+    instances = read_netlist(args.netlist)
+    held = read_changes(args.change)
+    rows, problems = build_map(registers, instances, held)
+    counts = write_map(args.out, rows, args.source)
+
+    for row in rows:
+        if row[3] == "renamed":
+            print("renamed  %s  %s" % (row[0], row[1]))
+    for problem in problems:
+        print("FAIL %s" % problem)
+    print("registers: %d, renamed %d, removed %d, by name %d"
+          % (len(rows), counts["renamed"], counts["removed"], counts["name"]))
+    if problems:
+        print("CHECK FAIL %d problems" % len(problems))
+        return 1
+    print("CHECK PASS every register of the RTL has its instance or is removed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
