@@ -202,13 +202,13 @@ orientation, no other ``spare_`` cell may be present, every input of a
 spare must be on a net driven by the LO output of a tie cell, that LO
 net may reach spare cells alone, and every other output must be open.
 The scan flush counts the spare flops apart and fails if one lies on a
-chain. The check also gives the distance from every register to the
+chain, unless a change file of a metal revision takes it into the design. The check also gives the distance from every register to the
 middle of the nearest group, as figures.
 
 8.2 Metal revision
 ------------------
 
-A metal revision of release 1.3 has four checks of its own beside the
+A metal revision of release 1.3 has five checks of its own beside the
 sign-off of its configuration ``signoff/pampero_sic_eco.toml``:
 
 - ``make base-check`` compares the rebuilt base with the digests in
@@ -219,12 +219,15 @@ sign-off of its configuration ``signoff/pampero_sic_eco.toml``:
   ``CHECK PASS`` with every digest matched.
 - ``make eco-xor`` compares every layer below mcon of the revision's GDS
   with the base GDS, and passes only with no difference on all 28.
-- ``make eco-cells`` compares the cells of the revision's DEF with the
-  base DEF by master, place and orientation, whatever their names, and
-  fails on any cell added, removed or moved. It stands in for the
-  sign-off's cell counts, which go by instance name, so that the spare
-  flop renamed to its register (integration notes, section 8) counts as
-  one cell added and one removed.
+- ``make revision-check`` compares the rebuilt revision with the digests
+  in ``runs/r43_revision1_digests.txt``: the SHA-256 of its final DEF and
+  the geometry digest of each of its 52 GDS layers, metal and vias
+  included. ``make signoff`` runs it once the revision is built and stops
+  on any difference.
+- The register map of the hand-off (``scripts/register_map.py``) pairs
+  every register of the patched RTL with its instance and fails when a
+  register that synthesis kept has no flop of its name, or when a spare
+  named by ``eco_register`` is not a flop of the netlist.
 - ``make revision-paths`` gives the worst setup path at ss and hold path
   at ff through each net that the change file made (``eco1_*``), in both
   modes, on the stage's extracted parasitics, and fails when a net has no
@@ -302,8 +305,6 @@ Target                  Bad input                                       Result
                                                                         FAIL
 (frozen)                decap removed and a tie cell flipped in a copy
                         of the ECO's database
-``eco-cells``           the same copy of the revision's DEF             CHECK FAIL, 6 problems (a conb_1 added in
-                                                                        its flipped place, the decap removed)
 ``eco-signoff``         ``eco/wrong_connection.py``: the change file    fail registers, 1 of 10579 next states
 (equiv)                 with the mux's select on ``_007631_``, staged   differ from the synthesised netlist
                         as ``eco_wrong``                                (u_reg_port.reg_rdata[3]), SIGNOFF FAIL
@@ -316,6 +317,12 @@ Target                  Bad input                                       Result
                         (``eco/clear_wins.patch``)                      after W1C at the time-out edge reads 0
 ``revision-paths``      a tie net of a spare group named beside the     CHECK FAIL, 2 net and check pairs with no
                         new net ``eco1_fec_timeout``                    timed path
+``revision-check``      ``eco/moved_wire.py``: the longest upright      CHECK FAIL, 2 of 53 digests differ (the DEF
+                        met2 segment of eco1_read_3 moved by a track    and met2)
+                        in copies of the revision's DEF and GDS
+register map            ``eco/renamed_register.py``: the instance of    ``FAIL u_reg_port.sticky[2]: instance
+                        ``u_reg_port.sticky[2]`` renamed in a copy of   u_reg_port.sticky[2]$_DFF_PP0_ is not in the
+                        the revision's netlist                          netlist``, CHECK FAIL 1 problems
 ======================  ==============================================  ================================================
 
 10 Results
@@ -361,7 +368,7 @@ spare cells           910 listed in 70 groups, all in place and tied;      pass
 10.1 Metal revision 1
 ---------------------
 
-Release run r42 rebuilt release 1.3, whose own checks gave every figure
+Release run r44 rebuilt release 1.3, whose own checks gave every figure
 above again, and ran the own checks on metal revision 1. Its clock
 figures are those of the table above; the func skew is taken over 9,843
 registers (9,842 in release 1.3) and shift S1 at ss ranges from +0.156 ns.
@@ -371,9 +378,10 @@ The other results of the revision are given in the next table.
 Check                 Result                                               Status
 ====================  ===================================================  ======
 base digests          29 of 29 match ``runs/r39_base_digests.txt``         pass
+revision digests      53 of 53 match ``runs/r43_revision1_digests.txt``    pass
 XOR below mcon        0 differences on 28 layers                           pass
-cells                 225,655 in base and revision, 0 added, 0 removed     pass
-                      by master and place, 1 spare renamed
+register map          10,603 registers: 1 held by a spare flop of another  pass
+                      name, 24 removed by synthesis, 10,578 by name
 revision paths        every new net timed; worst setup ss +5.843 ns        pass
                       (eco1_read_3), worst hold ff +0.361 ns
                       (eco1_fec_timeout)
@@ -383,7 +391,7 @@ scan shift            chain 1 of 1,323 cells, the other 7 unchanged, all   pass
 four-state            patched RTL and the revision's netlist: no output    pass
                       unknown after reset
 spare cells           910 listed, 7 used by revision 1 and held to their   pass
-                      use, 0 problems
+                      use, all 910 names in the layout, 0 problems
 clock network power   16.673 mW at tt against 16.668 mW for the base       pass
                       (+0.005 mW on clk_leaf_57, the new flop's load)
 ====================  ===================================================  ======

@@ -363,3 +363,35 @@ K3     A write of 1 cannot be aimed at the set     medium    The interface gives
        the clear wins passes a sweep.                        high) and the edge at which a time-out is       which the clear wins it fails at
                                                              counted (8,002 edges after the last LLR beat).  T
 =====  ==========================================  ========  ==============================================  ====================================
+
+8 Review of release 1.4
+=======================
+
+Release 1.4 (commit eacc1c4, run r42) was read against the requirements:
+the README, the records of r41 and r42, plan section 15, the change file,
+the patches in ``eco/``, the revision's sign-off configuration and pending
+list, the base digests and the close view. J3 stays listed. The findings
+L1 to L3 and their disposition are given below. Release 1.4.1, the same
+revision signed off, is run r44.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+L1     The revision's two pending rows start       medium    The spare flop keeps its instance name          r43 (development): SIGNOFF PASS,
+       with 'tool:', but sign-off counts cells by            ``spare_g058_flop0``, as the other six spares   cells added 0, removed 0; r44:
+       instance name, which is the netlist that              do, and ``eco_register`` names the register it  SIGNOFF PASS with an empty pending
+       chip integration, chip-level LVS and the              holds. The hand-off's ``register_map.txt``      list, gate simulation of the
+       scan files read. The rename of the spare              pairs every RTL register with its instance,     patched bench on the revision's
+       flop is the project's own change to that              and ``scan_chains.txt`` names the register of   netlist passed
+       netlist.                                              the renamed cell. The rows are removed.
+L2     The close view draws only the changed       low       ``scripts/revision_picture.py`` draws the       r44: ``doc/images/revision1.png``
+       cells and wires on black, with no                     window with the neighbouring cells and macros
+       neighbouring cells, labels or scale.                  dimmed, the seven used spares and the sticky
+                                                             flops labelled, a scale bar and the run in
+                                                             its caption.
+L3     Nothing records the masks of revision 1,    low       ``runs/r43_revision1_digests.txt`` holds the    r44: ``make revision-check``, 53 of
+       so a metal revision 2 could not show that             digests of the revision's final DEF and of all  53 digests match; a revision with
+       it starts from them.                                  52 GDS layers, metal and vias included.         one met2 wire moved by a track
+                                                             ``make signoff`` checks the rebuilt revision    fails (2 of 53 differ)
+                                                             against them and stops on a difference.
+=====  ==========================================  ========  ==============================================  ====================================

@@ -47,7 +47,7 @@ the block's neighbours.
 
 ``make views-handoff`` writes the hand-off views into ``build/handoff/``
 from the final database, and ``make views-handoff HANDOFF_STAGE=eco_metal``
-from that of metal revision 1 (release 1.4). They are listed below.
+from that of metal revision 1 (release 1.4.1). They are listed below.
 
 ====================================  ==============================================
 View                                  Content
@@ -60,10 +60,15 @@ View                                  Content
 ``pampero_sic.<ss|tt|ff>.spef``       extracted parasitics per corner
 ``func.sdc``, ``shift.sdc``           constraints of both modes, resolved
 ``spare_cells.csv``                   every spare cell with its group, kind, master,
-                                      place and orientation, and the revision that
-                                      uses it with the name it takes (section 8)
+                                      place and orientation, the revision that uses
+                                      it and the RTL register that a used flop
+                                      holds (section 8)
+``register_map.txt``                  every RTL register with the instance that holds
+                                      it, renamed and removed registers first
+                                      (section 8)
 ``scan_chains.txt``                   every scan chain's cells in shift order, traced
-                                      in the delivered netlist (section 7)
+                                      in the delivered netlist, with the register of
+                                      a renamed cell (section 7)
 ``MANIFEST.txt``                      size of each view and the rule that wrote it
 ====================================  ==============================================
 
@@ -291,13 +296,16 @@ grid, so the parent may use 3% less the larger of the two drops above.
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
 1,323 cells in the netlist of run r39. The chains are ordered by
-placement. Metal revision 1 (release 1.4) adds one cell to chain 1, which
-grows from 1,322 to 1,323 cells: the FEC_TIMEOUT register
-``u_reg_port.sticky[3]`` is cell 980 counted from scan_in[1], between
-``u_reg_port.sticky[2]`` (979) and ``u_reg_port.count_win_ok[0]`` (981).
-Every other chain is unchanged. The hand-off gives each chain's cells in
-shift order (``scan_chains.txt``), and patterns or shift checks of
-release 1.4 must be built from that list, not from that of release 1.3. Where a chain passes from one clock domain to another, a lockup
+placement. Metal revision 1 (release 1.4.1) adds one cell to chain 1,
+which grows from 1,322 to 1,323 cells. The new cell is the spare flop
+``spare_g058_flop0``, which keeps its instance name and holds the
+FEC_TIMEOUT register ``u_reg_port.sticky[3]``. It is cell 980 counted
+from scan_in[1], between ``u_reg_port.sticky[2]`` (979) and
+``u_reg_port.count_win_ok[0]`` (981), and ``scan_chains.txt`` gives it
+as ``spare_g058_flop0  (u_reg_port.sticky[3])``. Every other chain is
+unchanged. The hand-off gives each chain's cells in shift order, and
+patterns or shift checks of metal revision 1 must be built from that
+list, not from that of release 1.3. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on
 clk_core, which then clocks every scan cell (section 3). The values of the
@@ -343,8 +351,9 @@ Command                                 Effect
 ======================================  ========================================================
 ``eco_move CELL SPARE {PIN PIN ...}``   the spare takes over the cell's function through the
                                         pin map, and the two swap names
-``eco_use SPARE ?NAME?``                an unused spare joins the design, renamed to NAME, the
-                                        RTL register's name for a flop
+``eco_use SPARE ?NAME?``                an unused spare joins the design, under its own name
+                                        unless NAME is given
+``eco_register SPARE REGISTER``         a used spare flop holds the RTL register REGISTER
 ``eco_net NET``                         a new net
 ``eco_connect SPARE PIN NET``           a pin of a used spare leaves its tie net for NET
 ``eco_repin CELL PIN NET``              an input of a design cell moves to NET
@@ -378,8 +387,22 @@ Three checks judge the result:
   the netlist equal to the RTL.
 
 ``make eco-fails`` shows the XOR failing on a GDS with one flop moved by a
-site and on a missing file, and the cell comparison failing on a DEF with
-a fill cell moved, a decap removed and a cell flipped.
+site and on a missing file, the cell comparison failing on a DEF with
+a fill cell moved, a decap removed and a cell flipped, and the register
+map failing on a netlist with one register's instance renamed.
+
+A used spare keeps its instance name, because chip integration,
+chip-level LVS and the scan files read the netlist by those names, and a
+rename would change the netlist beyond the wiring. Metal revision 1
+renames nothing. ``register_map.txt`` in the hand-off pairs every RTL
+register with its instance. The netlist names the instance of a register
+after it, with the kind of flop that synthesis mapped it to appended
+(``u_reg_port.sticky[2]$_DFF_PP0_``). The map lists first the registers
+held by an instance of another name, which are the spare flops named by
+``eco_register`` (``u_reg_port.sticky[3]`` in ``spare_g058_flop0``), and
+then the 24 registers that synthesis removed as unused, which have no
+instance. ``scripts/register_map.py`` writes it and fails when a register
+that synthesis kept has no flop of its name in the netlist.
 
 A change of function comes with patches in ``eco/`` to the RTL and the
 testbench, which the build applies to copies, so that the repository
@@ -389,4 +412,9 @@ and the patched bench is its sign-off bench. Before the change is made,
 ``make base-check`` holds the rebuilt base to the digests of release 1.3
 (``runs/r39_base_digests.txt``: the final DEF and every layer below
 mcon), so that the change lands on the released masks. Metal revision 1
-is the first such change (plan, section 15).
+is the first such change (plan, section 15). Its own masks are recorded
+in the same way in ``runs/r43_revision1_digests.txt``, which holds the
+digests of its final DEF and of all 52 GDS layers, metal and vias
+included. ``make signoff`` checks the rebuilt revision against them
+(``make revision-check``) and stops on any difference, so that a metal
+revision 2 can show that it starts from the layers released here.

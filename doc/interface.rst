@@ -273,9 +273,12 @@ not a multiple of 4 is unmapped. reg_rdata is loaded on every access, writes
 included.
 
 REVISION gives the metal revision of the layout. It reads 0 on the base
-layer, release 1.3, and 1 on metal revision 1, release 1.4, which adds
-FEC_TIMEOUT. Each later metal-only change steps it by one. On the base
-layer, bit 3 of STATUS reads 0, and CONFIG reads LANES.
+layer, release 1.3, and 1 on metal revision 1, which adds FEC_TIMEOUT
+and is released as 1.4.1. Each later metal-only change steps it by one.
+On the base layer, bit 3 of STATUS reads 0, and CONFIG reads LANES. In
+the netlist of metal revision 1, FEC_TIMEOUT is held by the spare flop
+``spare_g058_flop0``, which keeps its instance name (integration notes,
+section 8).
 
 7.2 Access timing
 -----------------

@@ -63,6 +63,8 @@ r39     dd6abe7   release 1.3          +0.554      0         +0.098  14        0
 r40     dd6abe7   metal-only ECO       +0.554      0         +0.098  n/a       0      684,971     ``r40_eco_rehearsal.rst``
 r41     wc        metal revision 1     +0.554      0         +0.098  n/a       0      684,971     ``r41_revision1_trials.rst``
 r42     eacc1c4   release 1.4          +0.554      0         +0.098  n/a       0      684,971     ``r42_release.rst``
+r43     5543590   metal revision 1     +0.554      0         +0.098  n/a       0      684,971     ``r43_revision1_name.rst``
+r44     4fd7cc0   release 1.4.1        +0.554      0         +0.098  n/a       0      684,971     ``r44_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -88,3 +90,7 @@ r41 ran on working copies of the metal revision (commits 9e4dcd6 to
 241582d) on a copy of the build of r39, and its folder was lost with the
 machine's cache. The figures of r41 and r42 are those of metal revision 1,
 whose base layer r42 rebuilt identically to r39 (14 tracks of overflow).
+r43 ran on a working copy with the content of commit 5543590 on a copy of
+the build of r42, and remade only the metal-only stage and what follows
+it. r43 and r44 are metal revision 1 with the spare flop under its own
+name, on the same base.
