@@ -552,24 +552,7 @@ doc/images/spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	  VIEW_DIR=$(abspath $(BUILD)/views) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1
 
-# Close view of the register port in metal revision 1: the nets that the
-# change made or routed again bright, the cells and macros around them
-# dimmed, the used spares and sticky flops labelled. PICTURE_RUN names
-# the run that draws it, in its caption.
-REVISION_NETS := eco1_* _002834_ _007634_ _007635_ _007770_ _018010_ u_reg_port.sticky\[2\] \
-	u_sic_ctrl.cnt_timeout net6045 net6742
-PICTURE_RUN   ?= r44
-
-doc/images/revision1.png: $(RESULTS)/eco_metal.def scripts/revision_picture.py eco/fec_timeout.tcl $(SRAM_LEFS)
-	@mkdir -p $(@D) $(BUILD)/picture
-	python3 scripts/revision_picture.py --def $< $(addprefix --lef ,$(KIT_LEFS) $(SRAM_LEFS)) \
-	  --change eco/fec_timeout.tcl --nets $(foreach net,$(REVISION_NETS),'$(net)') --area '320 260 500 480' \
-	  --caption "Metal revision 1, register port. Run $(PICTURE_RUN), eco_metal.def" --out $@ \
-	  > $(BUILD)/picture/revision1.log 2>&1 || { cat $(BUILD)/picture/revision1.log; exit 1; }
-	cat $(BUILD)/picture/revision1.log
-	grep '^picture: 16 nets, 7 spares, 4 sticky flops' $(BUILD)/picture/revision1.log
-
-picture-routed: doc/images/routed.png doc/images/spares.png doc/images/revision1.png
+picture-routed: doc/images/routed.png doc/images/spares.png
 
 EARLY_DEF ?= $(RESULTS)/3_gplace.def
 
@@ -580,15 +563,10 @@ early: $(EARLY_DEF)
 # SIGNOFF_OUT keeps a full run apart from the quick ones.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
-# The base layer is held to the digests of release 1.3 and signed off,
-# then metal revision 1 is made on it and signed off in its own run
+# The routed block signed off with --record, then the project's own checks
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
-	$(MAKE) base-check
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
-	$(MAKE) eco-metal revision-check eco-xor
-	$(MAKE) eco-signoff
-	$(MAKE) eco-own-checks
 
 # Timing and electrical groups only, a few minutes, between layouts
 signoff-timing: $(RESULTS)/final.def
@@ -677,7 +655,6 @@ bench-signoff:
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
-	$(MAKE) eco-bench
 	$(MAKE) gplace
 	$(MAKE) check-floorplan check-floorplan-fails outline-fails
 	$(MAKE) early
@@ -861,8 +838,8 @@ spares-fails: $(SPARE_DEF)
 	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/floating_input.def OWN_CASE=floating_input
 
 # The committed list, written again from the final layout, with the
-# spares that each metal revision uses
-SPARE_CHANGES := 1:eco/fec_timeout.tcl
+# spares that each metal revision uses, given as revision:change file
+SPARE_CHANGES ?=
 
 spare-list: $(RESULTS)/final.def scripts/spare_list.py
 	python3 scripts/spare_list.py --def $(RESULTS)/final.def --out $(SPARE_LIST) \
@@ -900,91 +877,17 @@ holes-fails: $(HOLE_DB) $(SRAM_LIBS) $(SRAM_LEFS)
 	grep "^ERROR: .* hold another net's metal" $(HOLE_DIR)/island.log
 
 # ==================================================================
-# Base of a metal-only change
-# ==================================================================
-
-# A metal-only change must start from the masks of release 1.3, so the
-# base that the build made is held against the digests of the release
-# build (run r39): the DEF and every layer that xor_base.py compares.
-# The base is never made here. A missing file fails the check instead
-# of starting the flow again.
-BASE_DEF     ?= $(RESULTS)/final.def
-BASE_GDS     ?= $(RESULTS)/final.gds
-BASE_DIGESTS ?= runs/r39_base_digests.txt
-BASE_DIR     := $(BUILD)/base_digest
-BASE_CHECK    = python3 scripts/base_digest.py check --digests $(BASE_DIGESTS)
-
-STAGE_DIRS += base_digest
-
-.PHONY: base-check base-check-fails base-digests
-
-# Base DEF and GDS against the recorded digests
-base-check:
-	@mkdir -p $(BASE_DIR)
-	@$(BASE_CHECK) --def $(BASE_DEF) --gds $(BASE_GDS) > $(BASE_DIR)/base_check.rpt 2>&1; \
-	  status=$$?; cat $(BASE_DIR)/base_check.rpt; \
-	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(BASE_DIR)/base_check.rpt
-
-# The check must fail on a copy of the base with one flop a site off,
-# and on a missing file
-base-check-fails:
-	@mkdir -p $(BASE_DIR)
-	python3 tests/cases/eco/shifted_base.py $(BASE_DEF) $(BASE_GDS) \
-	  $(BASE_DIR)/shifted_base.def $(BASE_DIR)/shifted_base.gds
-	! $(BASE_CHECK) --def $(BASE_DIR)/shifted_base.def --gds $(BASE_DIR)/shifted_base.gds \
-	  > $(BASE_DIR)/shifted_base.rpt 2>&1
-	grep -E '^(FAIL|CHECK FAIL [0-9]+ of [0-9]+ digests differ)' $(BASE_DIR)/shifted_base.rpt
-	! $(BASE_CHECK) --def $(BASE_DIR)/missing.def --gds $(BASE_GDS) > $(BASE_DIR)/missing.rpt 2>&1
-	grep '^ERROR: cannot read' $(BASE_DIR)/missing.rpt
-
-# Digest file of a given base, for the record. BASE_SOURCE names the
-# build and commit in its header and must be given.
-base-digests:
-	@test -n "$(BASE_SOURCE)" || { echo "ERROR: BASE_SOURCE must name the build and commit"; exit 1; }
-	python3 scripts/base_digest.py write --def $(BASE_DEF) --gds $(BASE_GDS) --out $(BASE_DIGESTS) \
-	  --source "$(BASE_SOURCE)"
-
-# Revision 1 against its own recorded digests: the DEF and every GDS
-# layer, metal and vias included, so that a later metal revision can
-# show that it starts from the masks released here
-REVISION_DIGESTS ?= runs/r43_revision1_digests.txt
-REVISION_CHECK    = python3 scripts/base_digest.py check --layers all --digests $(REVISION_DIGESTS)
-
-.PHONY: revision-check revision-check-fails revision-digests
-
-revision-check: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
-	@mkdir -p $(BASE_DIR)
-	@$(REVISION_CHECK) --def $(RESULTS)/eco_metal.def --gds $(RESULTS)/eco_metal.gds \
-	  > $(BASE_DIR)/revision_check.rpt 2>&1; \
-	  status=$$?; cat $(BASE_DIR)/revision_check.rpt; \
-	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(BASE_DIR)/revision_check.rpt
-
-# The check must fail on a copy of the revision with one met2 wire of
-# eco1_read_3 a track off
-revision-check-fails: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
-	@mkdir -p $(BASE_DIR)
-	python3 tests/cases/eco/moved_wire.py $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds \
-	  $(BASE_DIR)/moved_wire.def $(BASE_DIR)/moved_wire.gds eco1_read_3
-	! $(REVISION_CHECK) --def $(BASE_DIR)/moved_wire.def --gds $(BASE_DIR)/moved_wire.gds \
-	  > $(BASE_DIR)/moved_wire.rpt 2>&1
-	grep -E '^(FAIL|CHECK FAIL [0-9]+ of [0-9]+ digests differ)' $(BASE_DIR)/moved_wire.rpt
-
-revision-digests: $(RESULTS)/eco_metal.def $(RESULTS)/eco_metal.gds
-	@test -n "$(REVISION_SOURCE)" || { echo "ERROR: REVISION_SOURCE must name the build and commit"; exit 1; }
-	python3 scripts/base_digest.py write --layers all --def $(RESULTS)/eco_metal.def \
-	  --gds $(RESULTS)/eco_metal.gds --out $(REVISION_DIGESTS) --source "$(REVISION_SOURCE)"
-
-# ==================================================================
 # Patched sources of the metal revision
 # ==================================================================
 
-# The repository's RTL, testbench and model stay those of the base
-# layer, so that the flow above rebuilds it. The revision's patches
-# apply to copies in the build folder, and a patch that does not apply
-# exactly stops the build. The copy of the RTL is synthesized with the
-# block's own script, and that netlist is the reference of the
-# revision's equivalence proof.
-ECO_PATCHES   ?= eco/rtl.patch eco/tb.patch
+# A metal revision's change of function stands as patches to rtl/, tb/
+# and model/ (ECO_PATCHES), applied to copies in the build folder, while
+# the repository keeps the base layer's sources. A patch that does not
+# apply exactly stops the build. The copy of the RTL is synthesized with
+# the block's own script, and that netlist is the reference of the
+# revision's equivalence proof. Release 2.0 has no metal revision, so the
+# list is empty and the copies equal the sources.
+ECO_PATCHES   ?=
 ECO_SOURCE    ?= $(BUILD)/eco_source
 ECO_DESIGN    := $(ECO_SOURCE)/design.json
 ECO_RTL       := $(addprefix $(ECO_SOURCE)/,$(RTL))
@@ -992,7 +895,7 @@ ECO_SYNTH_DIR := $(BUILD_DIR)/eco_synth
 ECO_REFERENCE := $(BUILD)/eco_synth/1_synth.v
 ECO_SIGNOFF   := signoff run signoff/$(DESIGN)_eco.toml -D design=$(ECO_DESIGN) -D synth=$(ECO_REFERENCE)
 
-.PHONY: eco-source eco-synth eco-bench
+.PHONY: eco-source eco-synth
 
 $(ECO_SOURCE)/inputs.sha256: FORCE
 	$(call content_stamp,design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/models/*.v model/*.py) \
@@ -1022,45 +925,6 @@ eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_REFERENCE)
 $(BUILD)/eco_synth/registers.txt: $(ECO_REFERENCE) ;
 
-# Landing check of the revision: the patches apply and the patched bench
-# passes on the patched RTL
-ECO_BENCH_OUT ?= $(BUILD)/signoff/eco_bench
-
-eco-bench: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BENCH_OUT)
-
-# ==================================================================
-# Bad inputs of the revision's bench
-# ==================================================================
-
-# The patched bench must fail on the base layer's RTL, in the checks of
-# FEC_TIMEOUT and REVISION, and on a copy of the revision's RTL in which
-# a W1C at the edge of a time-out clears FEC_TIMEOUT. Each case runs in
-# its own folders, emptied first so that no earlier log can answer.
-ECO_BENCH_FAILS := $(BUILD)/eco_fails
-ECO_BASE_RUNS   := $(ECO_BENCH_FAILS)/base_bench/bench
-ECO_CLEAR_RUNS  := $(ECO_BENCH_FAILS)/clear_wins_bench/bench
-
-.PHONY: eco-bench-fails
-
-eco-bench-fails:
-	@mkdir -p $(ECO_BENCH_FAILS)
-	rm -rf $(ECO_BENCH_FAILS)/base_source $(ECO_BENCH_FAILS)/base_bench
-	rm -rf $(ECO_BENCH_FAILS)/clear_wins_source $(ECO_BENCH_FAILS)/clear_wins_bench
-	! $(MAKE) --no-print-directory eco-bench ECO_PATCHES=eco/tb.patch \
-	  ECO_SOURCE=$(ECO_BENCH_FAILS)/base_source ECO_BENCH_OUT=$(ECO_BENCH_FAILS)/base_bench \
-	  > $(ECO_BENCH_FAILS)/base_bench.log 2>&1
-	grep '^SIGNOFF FAIL' $(ECO_BENCH_FAILS)/base_bench.log
-	grep '^BENCH FAIL: STATUS.FEC_TIMEOUT after a time-out ' $(ECO_BASE_RUNS)/run.test=fec_timeout.log
-	grep '^BENCH FAIL: CONFIG.REVISION reads 0, expected 1 ' $(ECO_BASE_RUNS)/run.test=regport.log
-	grep '^BENCH FAIL: CONFIG.REVISION reads 0, expected 1 ' $(ECO_BASE_RUNS)/run.test=workload.log
-	! $(MAKE) --no-print-directory eco-bench \
-	  ECO_PATCHES="eco/rtl.patch eco/tb.patch tests/cases/eco/clear_wins.patch" \
-	  ECO_SOURCE=$(ECO_BENCH_FAILS)/clear_wins_source ECO_BENCH_OUT=$(ECO_BENCH_FAILS)/clear_wins_bench \
-	  > $(ECO_BENCH_FAILS)/clear_wins_bench.log 2>&1
-	grep '^SIGNOFF FAIL' $(ECO_BENCH_FAILS)/clear_wins_bench.log
-	grep '^BENCH FAIL: STATUS.FEC_TIMEOUT after W1C at the time-out edge ' $(ECO_CLEAR_RUNS)/run.test=fec_timeout.log
-
 # ==================================================================
 # Metal-only ECO on spare cells
 # ==================================================================
@@ -1069,8 +933,13 @@ eco-bench-fails:
 # released database, and only wires and vias from mcon up are redone.
 # The release is hashed into the stamp but never made here: an ECO
 # starts from what was signed off, and remaking it would throw the
-# spares' places away.
-ECO_CHANGE ?= eco/fec_timeout.tcl
+# spares' places away. ECO_CHANGE must name the change file.
+ECO_CHANGE ?=
+ifneq ($(filter eco-metal eco-xor eco-signoff eco-fails eco-own-checks revision-paths%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_CHANGE),)
+$(error ECO_CHANGE must name the change file of the metal revision)
+endif
+endif
 ECO_BASE   ?= final
 ECO_STAGE  ?= eco_metal
 ECO_RESULT := $(RESULTS)/$(ECO_STAGE)
@@ -1189,6 +1058,50 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 	  > $(ECO_FAIL_DIR)/wrong_connection_equiv.log
 	grep -E '^SIGNOFF FAIL' $(ECO_FAIL_DIR)/wrong_connection_equiv.log
 	grep -E '^ +fail registers' $(ECO_FAIL_DIR)/wrong_connection_equiv.log
+
+# ==================================================================
+# Earlier releases, the 75 MHz product among them
+# ==================================================================
+
+# A release is exported from the repository's history into the build
+# folder and built there with its own Makefile, bench and configuration.
+# No ../shared stands beside the export, so sign-off's lock check reads
+# N/A there: the masks are held by the recorded digests below, and the
+# bench is the commit's own. An export beside the checkout would compare
+# that release's bench with the present one and stop.
+RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0
+RELEASE         ?= 1.4.1
+RELEASE_COMMIT   = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
+RELEASE_DIR      = $(BUILD_DIR)/release_$(RELEASE)
+RELEASE_SOURCE   = $(RELEASE_DIR)/source
+RELEASE_RESULTS  = $(RELEASE_SOURCE)/build/pampero_sic
+
+.PHONY: release-export release-build release-1.4.1
+
+release-export:
+	@test -n "$(RELEASE_COMMIT)" || { echo "ERROR: release $(RELEASE) is not one of $(RELEASE_COMMITS)"; exit 1; }
+	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null || { \
+	  echo "ERROR: commit $(RELEASE_COMMIT) of release $(RELEASE) is not in this checkout;" \
+	    "a shallow clone lacks it (git fetch --unshallow)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_SOURCE)/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SOURCE)
+	@echo "release $(RELEASE): commit $$(git rev-parse $(RELEASE_COMMIT)) exported to $(RELEASE_SOURCE)"
+
+# The release's own make signoff, which for 1.3 and 1.4.1 also checks
+# the base against its digests, then the recorded digests checked again
+# from this checkout: 29 of the base for 1.3 and 1.4.1, and 53 of metal
+# revision 1 for 1.4.1
+release-build: release-export
+	$(MAKE) -C $(RELEASE_SOURCE) signoff
+	$(if $(filter 1.3 1.4.1,$(RELEASE)),python3 scripts/base_digest.py check --digests runs/r39_base_digests.txt \
+	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
+	$(if $(filter 1.4.1,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
+	  --digests runs/r43_revision1_digests.txt \
+	  --def $(RELEASE_RESULTS)/eco_metal.def --gds $(RELEASE_RESULTS)/eco_metal.gds)
+
+release-1.4.1:
+	$(MAKE) release-build RELEASE=1.4.1
 
 # ==================================================================
 # Clean

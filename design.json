@@ -85,7 +85,8 @@
       "+test=reset_mac",
       "+test=regport",
       "+test=deadline",
-      "+test=crc_timeout"
+      "+test=crc_timeout",
+      "+test=fec_timeout"
     ]
   },
   "spec": "doc/plan.rst",

@@ -248,7 +248,7 @@ Addr    Name             Access  Reset        Fields
 0x0008  STATUS           RO/W1C  0x00000001   0 CORE_RESET, 1 FE_RESET, 2 MAC_RESET, 3 FEC_TIMEOUT
                                               (sticky, W1C); 4 CANCELLING, 5 WINDOW (0 A, 1 B) (RO)
 0x000C  CONFIG           RO      see text     3:0 LANES, the number of correlator lanes;
-                                              7:4 REVISION, the metal revision
+                                              7:4 REVISION, the revision of the register map
 0x0010  FMT_MOD          RW      0x00000002   1:0 MOD (0 BPSK, 1 QPSK, 2 and 3 16-QAM); 5:4 RV
 0x0014  FMT_K            RW      0x00000800   11:0 K
 0x001C  FMT_CINIT        RW      0x00000000   30:0 CINIT
@@ -272,13 +272,16 @@ write of 1. The address is decoded on all 16 bits, so an address that is
 not a multiple of 4 is unmapped. reg_rdata is loaded on every access, writes
 included.
 
-REVISION gives the metal revision of the layout. It reads 0 on the base
-layer, release 1.3, and 1 on metal revision 1, which adds FEC_TIMEOUT
-and is released as 1.4.1. Each later metal-only change steps it by one.
-On the base layer, bit 3 of STATUS reads 0, and CONFIG reads LANES. In
-the netlist of metal revision 1, FEC_TIMEOUT is held by the spare flop
-``spare_g058_flop0``, which keeps its instance name (integration notes,
-section 8).
+REVISION gives the revision of the register map, not of the metal. 0 is
+the map without FEC_TIMEOUT (release 1.3); 1 is the map with it, first
+made as metal revision 1 of release 1.3 and released as 1.4.1, and now
+held in the RTL. Release 2.0, the 90 MHz speed grade, reads 1, since its
+register map is that of revision 1. A later change of the map, in metal
+or in RTL, steps it by one, so software tests one field on every grade.
+With REVISION 0, bit 3 of STATUS reads 0. In the netlist of release
+1.4.1, FEC_TIMEOUT is held by the spare flop ``spare_g058_flop0``, which
+keeps its instance name; in release 2.0 it is the register
+``u_reg_port.sticky[3]`` of the RTL.
 
 7.2 Access timing
 -----------------
