@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "clk_fe",

@@ -9,7 +9,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ==================================================================
 
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_core -period 11.111 [get_ports clk_core]
 create_clock -name clk_fe   -period 36.169 [get_ports clk_fe]
 create_clock -name clk_mac  -period 20.000 [get_ports clk_mac]
 
@@ -81,14 +81,19 @@ set_output_delay {*}$outside -min 0.0 [get_ports {mac_rpt_valid mac_rpt_data[*] 
 # Scan ports, clk_core
 # ==================================================================
 
-# Scan data carry no function in func. scan_in is given a 2 ns budget
-# because the first flop of a chain may sit in the clk_fe domain, where the
-# path is a crossing bounded by one clk_core period.
+# Scan data carry no function in func, and these budgets are not a
+# neighbour's figures: they are derived from the 11.111 ns period.
+# scan_in keeps 2 ns, leaving 8.71 ns after the setup uncertainty, since
+# the first flop of a chain may sit in the clk_fe domain, where the path
+# is a crossing bounded by one clk_core period. scan_out is given the FEC
+# outputs' 6 ns, leaving 4.71 ns: a 10 ns budget would leave 0.71 ns,
+# less than a scan flop's clock-to-output and a port buffer at ss, and
+# the longest chain end to its pin took 2.78 ns at 75 MHz.
 set outside [at_mean_arrival clk_core]
-set_input_delay  {*}$outside -max 2.0  [get_ports scan_in[*]]
-set_input_delay  {*}$outside -min 0.0  [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0  [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max 2.0 [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 6.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
 # ==================================================================
 # Register port, asynchronous
@@ -99,12 +104,12 @@ set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # The requester runs on no clock of the block. reg_req is synchronized,
 # and address, data and reg_rdata hold while the handshake is in a phase,
-# so these paths are bounded by one clk_core period and have no hold check.
-# The zero input delay only gives the bound a start.
+# so these paths are bounded by one clk_core period, 11.1 ns, and have no
+# hold check. The zero input delay only gives the bound a start.
 set_input_delay 0.0 -clock clk_core $reg_inputs
-set_max_delay 13.3 -ignore_clock_latency -from $reg_inputs
+set_max_delay 11.1 -ignore_clock_latency -from $reg_inputs
 set_false_path -hold -from $reg_inputs
-set_max_delay 13.3 -ignore_clock_latency -to $reg_outputs
+set_max_delay 11.1 -ignore_clock_latency -to $reg_outputs
 set_false_path -hold -to $reg_outputs
 
 # ==================================================================
@@ -112,9 +117,10 @@ set_false_path -hold -to $reg_outputs
 # ==================================================================
 
 # Each reset is asserted asynchronously and released through its own
-# synchronizer, so the raw reset is bounded and has no hold check.
+# synchronizer, so the raw reset is bounded by one clk_core period, the
+# shortest of the three, and has no hold check.
 set reset_ports [get_ports {rst_core_n rst_fe_n rst_mac_n}]
-set_max_delay 13.3 -ignore_clock_latency -from $reset_ports
+set_max_delay 11.1 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ==================================================================
@@ -123,15 +129,17 @@ set_false_path -hold -from $reset_ports
 
 # clk_fe to clk_core and back: Gray pointers of the ingress FIFO through
 # two-flop synchronizers, the FIFO words read only behind them, and the
-# reset status of each end. Bounded by the clk_core period so that the
-# pointer bits arrive within one destination cycle of each other.
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+# reset status of each end. Each bound is the shorter period of the two
+# clocks, clk_core's 11.111 ns, rounded down to 11.1 ns, so that the
+# pointer bits arrive within one cycle of either end of each other.
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
-# clk_core to clk_mac and back: the same scheme for the report FIFO
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mac]
+# clk_core to clk_mac and back: the same scheme for the report FIFO, with
+# the same bound, clk_core being the shorter period against clk_mac's 20 ns
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_core]
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]

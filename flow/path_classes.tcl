@@ -41,6 +41,13 @@ if {$mode eq "func"} {
                                                -to [get_cells {u_det_corr.g_lane*.u_lane.acc_*}]] \
     "smoother accumulator"           max ss [list -from [get_cells {u_chest.acc_*}] \
                                                -to [get_cells {u_chest.acc_*}]] \
+    "fill to residual port 0"        max ss [list -from [get_cells {u_fe_ingress.*}] -to $port0] \
+    "FEC inputs"                     max ss [list -from [get_ports {fec_llr_ready fec_pl_valid fec_pl_data[*] fec_pl_last fec_pl_crc_ok}]] \
+    "FEC outputs"                    max ss [list -to [get_ports {fec_llr_valid fec_llr_data[*] fec_llr_last fec_pl_ready}]] \
+    "crossings into clk_core"        max ss [list -from [get_clocks {clk_fe clk_mac}] -to [get_clocks clk_core]] \
+    "crossings out of clk_core"      max ss [list -from [get_clocks clk_core] -to [get_clocks {clk_fe clk_mac}]] \
+    "scan outputs"                   max ss [list -to [get_ports {scan_out[*]}]] \
+    "all endpoints"                  max ss [list] \
     "macro inputs, hold"             min ff [list -to $inputs]]
   set class_file [open $out.classes w]
   foreach {name kind corner arguments} $classes {

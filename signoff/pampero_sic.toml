@@ -38,8 +38,10 @@ sdc = ["constraints/shift.sdc"]
 
 # The scan ports carry no function in func, and the functional ports no
 # scan data in shift. Each is still given a budget so that no port is left
-# without a delay in either mode; scan_in has 2 ns in func because a chain
-# may start in the clk_fe domain.
+# without a delay in either mode. In func the scan budgets are derived
+# from the 11.111 ns period: scan_in has 2 ns because a chain may start in
+# the clk_fe domain, and scan_out the FEC outputs' 6 ns, since 10 ns would
+# leave 0.71 ns, less than a scan flop and a port buffer take at ss.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -48,7 +50,7 @@ input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "fe_*"
@@ -99,6 +101,13 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 # ==================================================================
 # Goals beyond the specification's
 # ==================================================================
+
+# Release 2.0 is the 90 MHz speed grade of clk_core. The specification's
+# limit is the longest period allowed, 13.333 ns; the grade holds itself
+# to 11.111 ns.
+[[goal]]
+figure = "period_ns"
+max = 11.111
 
 # The iteration budget holds for every payload size, not only the
 # workload's, so the short-payload run is held to it too.
