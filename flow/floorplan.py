@@ -276,7 +276,24 @@ def spare_sites(plan):
                        and b[1] < y < b[3] for b in boxes)
 
     thin = (south_y, north_y)
-    return [(x, y) for x, y in sites if (strip_clear(x, y) if y in thin else clear(x, y))]
+    sites = [(x, y) for x, y in sites if (strip_clear(x, y) if y in thin else clear(x, y))]
+
+    # Legalization puts some registers into the channels between the
+    # macros of rows A and B and into the east strip beside A2 and B2,
+    # which the grid above leaves more than 150 um from a group (review
+    # J3: 9 registers in release 1.3, 16 on the first 90 MHz placement,
+    # corner-turn and bit-supply flops). Two groups stand in each of those
+    # channels, a quarter of the row's height in from either end, where
+    # they take 135 um2 of a channel's 62,000.
+    for row in (("A0", "A1", "A2"), ("B0", "B1", "B2")):
+        boxes_of_row = [macro_box(role, places[role]) for role in row]
+        gaps = [((left[2] + right[0]) / 2) for left, right in zip(boxes_of_row, boxes_of_row[1:])]
+        gaps.append((boxes_of_row[-1][2] + width) / 2)
+        low, high = boxes_of_row[0][1], boxes_of_row[0][3]
+        for x in gaps:
+            for y in (low + (high - low) / 4, low + 3 * (high - low) / 4):
+                sites.append((x, y))
+    return sites
 
 
 def spare_group_area(areas):

@@ -79,7 +79,7 @@ proc row_free {y x0 x1} {
 # The nearest free slot on the nearest row for each cell, largest cell
 # first. A tie cell keeps one empty site on either side, since conb_1
 # beside some cells breaks npc.2.
-proc place_in_group {inst center_x center_y} {
+proc place_in_group {inst center_x center_y in_channel_group} {
   global rows occupied site_width row_height
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -101,7 +101,7 @@ proc place_in_group {inst center_x center_y} {
         set x [expr {$first + $sign * $offset * $site_width}]
         set x0 [expr {$x - $pad}]
         set x1 [expr {$x + $width + $pad}]
-        if {[row_free $y $x0 $x1] && ![in_channel $x0 $x1 $y]} {
+        if {[row_free $y $x0 $x1] && ($in_channel_group || ![in_channel $x0 $x1 $y])} {
           $inst setOrient $orient
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED
@@ -156,8 +156,11 @@ foreach point $spare_groups {
   set by_width [lsort -command {apply {{a b} {
     expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
   }}} $cells]
+  # A group whose point lies in a channel is meant to stand there, for
+  # the registers that legalization puts into the channel
+  set in_channel_group [in_channel $center_x $center_x $center_y]
   foreach inst $by_width {
-    place_in_group $inst $center_x $center_y
+    place_in_group $inst $center_x $center_y $in_channel_group
   }
   foreach inst $cells {
     $inst setPlacementStatus FIRM
