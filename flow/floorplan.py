@@ -111,15 +111,18 @@ def netlist_area(netlist, areas):
 
 FACE = 30.0
 EAST_STRIP = 30.0
-# Row B sits 24 met5 pitches above the store row and row A 24 above row B,
-# which leaves both bands 236.26 um. The update band held every
-# overflowing gcell of the global route (runs r22 to r28), all horizontal,
-# where the wires out of the B0-B1 channel turn west along it to the
-# res_rmw and res_store hub. Few of them could take another path, so the
-# datapath band, which had no overflow at 25 pitches, gives the update
-# band one pitch of height for horizontal tracks (runs r30 to r32).
-DATAPATH_RISE = 24
-UPDATE_RISE = 24
+# Row B sits 23 met5 pitches above the store row and row A 25 above row B,
+# which leaves the datapath band 209.06 um and the update band 263.46 um.
+# The update band held every overflowing gcell of the global route (runs
+# r22 to r28 and r39), where the wires out of the A0-A1 and B0-B1 channel
+# turn west along it to the res_rmw and res_store hub. At 90 MHz, with
+# 24 pitches for each band, 786 routed wires crossed the band at the east
+# end of A0 and B0 (x = 830 um), about 23 a gcell over its whole height,
+# against 489 across the datapath band there, and the global route
+# overflowed by 163 tracks (run r45). One pitch more for the update band,
+# taken from the datapath band, left 38 (run r45, trial b).
+DATAPATH_RISE = 23
+UPDATE_RISE = 25
 # The cells of the two edge strips share what height the rows and bands
 # leave. The north strip takes the larger part, since the write port of
 # row A faces it and the store row's faces the south strip.
