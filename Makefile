@@ -709,6 +709,9 @@ rmw-latency-fails:
 	@mkdir -p $(OWN_DIR)/rmw
 	python3 tests/cases/rmw_latency/late_write_back.py rtl/res_rmw.sv $(OWN_DIR)/rmw/late_write_back.sv
 	! $(MAKE) --no-print-directory rmw-latency RMW_RTL=$(OWN_DIR)/rmw/late_write_back.sv OWN_CASE=late_write_back
+	python3 tests/cases/rmw_latency/no_old_forward.py rtl/res_rmw.sv $(OWN_DIR)/rmw/no_old_forward.sv
+	! $(MAKE) --no-print-directory rmw-latency RMW_RTL=$(OWN_DIR)/rmw/no_old_forward.sv OWN_CASE=no_old_forward
+	grep '^CHECK FAIL: no detection read was forwarded from a write-back 0 edges after it' $(OWN_DIR)/rmw/no_old_forward.log
 
 # Four-state run from reset, on the RTL and on the netlist
 xcheck: xcheck-rtl xcheck-netlist

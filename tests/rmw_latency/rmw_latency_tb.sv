@@ -194,6 +194,12 @@ module rmw_latency_tb;
   int          det_latency_max = 0;
   int          det_reads = 0;
   int          forward_hits = 0;
+  // Forward hits by the distance from the detection read's edge to the
+  // edge at which the RE's write-back landed: 0, 1 or 2 edges, the three
+  // write-backs that the macro's word misses
+  int          hits_at [3] = '{0, 0, 0};
+  int          write_edge [RES];
+  initial foreach (write_edge[n]) write_edge[n] = -1000;
 
   task automatic check_write(input logic [10:0] index, input logic [31:0] data, input logic [31:0] read_word);
     int latency;
@@ -211,6 +217,7 @@ module rmw_latency_tb;
       fail($sformatf("RE %0d written %h is not the word of the cycle before minus yhat", index, data));
     end
     written[index] = 1'b1;
+    write_edge[index] = edge_count;
     read_edge[index] = -1;
     writes++;
   endtask
@@ -250,7 +257,15 @@ module rmw_latency_tb;
                        index, det_fwd_data, update(residual[index], estimate[index])));
       end
       if (det_fwd_data !== previous_raw) begin
+        int distance;
         forward_hits++;
+        distance = write_edge[index] - (edge_count - latency);
+        if (distance >= 0 && distance <= 2) begin
+          hits_at[distance]++;
+        end else begin
+          fail($sformatf("detection read of RE %0d forwarded, but its write-back landed %0d edges from the read",
+                         index, distance));
+        end
       end
     end
 
@@ -264,12 +279,23 @@ module rmw_latency_tb;
   // ==============================================================
 
   int det_pending [$];
+  int det_hold = 0;
+  // Cycles for which the pass stalls once detection opens, which leaves
+  // every bank free for the first detection read
+  bit det_stall = 1'b0;
+  int stall_left = 0;
 
   // Detection reads go to the first STF RE, highest first, whose bank
   // the pass leaves free in this cycle.
   task automatic drive_detection();
     det_rd_valid = 1'b0;
     if (!detection_open) begin
+      return;
+    end
+    // Held off for det_hold cycles after detection opens, which moves the
+    // first read against the write-back of its RE
+    if (det_hold > 0) begin
+      det_hold--;
       return;
     end
     foreach (det_pending[slot]) begin
@@ -307,7 +333,14 @@ module rmw_latency_tb;
 
     pair = 0;
     while (pair < PAIRS || det_pending.size() > 0) begin
-      yh_valid = (pair < PAIRS) && (($urandom % 100) >= gap_percent);
+      if (det_stall && detection_open && stall_left == 0 && pair <= 56) begin
+        stall_left = 3;
+        det_stall = 1'b0;
+      end
+      yh_valid = (pair < PAIRS) && (($urandom % 100) >= gap_percent) && (stall_left == 0);
+      if (stall_left > 0) begin
+        stall_left--;
+      end
       yh_data0 = estimate[2 * (pair % PAIRS)];
       yh_data1 = estimate[2 * (pair % PAIRS) + 1];
       #1;
@@ -366,9 +399,27 @@ module rmw_latency_tb;
     run_pass(1'b0, 0);
     $display("pass 2: %0d write-backs, latency %0d to %0d cycles", writes, latency_min, latency_max);
 
+    // Three passes at full rate that stall for three cycles once detection
+    // opens, with the first detection read held off by 0, 1 and 2 cycles,
+    // so that the write-back of RE 108 lands 2, 1 and 0 edges after its
+    // read
+    for (int hold = 0; hold < 3; hold++) begin
+      for (int n = 0; n < RES; n++) begin
+        estimate[n] = {random_part(n + 11 + hold), random_part(n + 13 + hold)};
+      end
+      det_hold = hold;
+      det_stall = 1'b1;
+      run_pass(1'b1, 0);
+      $display("pass %0d: read of RE 108 held off %0d cycles, forward hits at 0, 1 and 2 edges: %0d %0d %0d",
+               3 + hold, hold, hits_at[0], hits_at[1], hits_at[2]);
+    end
+
     $display("FIGURE rmw_latency_cycles %0d", latency_max);
     $display("FIGURE rmw_forward_hits %0d", forward_hits);
     $display("FIGURE det_read_latency_cycles %0d", det_latency_max);
+    for (int d = 0; d < 3; d++) begin
+      $display("FIGURE rmw_forward_hits_at_%0d %0d", d, hits_at[d]);
+    end
 
     if (latency_max > LATENCY_LIMIT) begin
       errors++;
@@ -377,6 +428,12 @@ module rmw_latency_tb;
     if (forward_hits == 0) begin
       errors++;
       $display("CHECK FAIL: no detection read was forwarded");
+    end
+    for (int d = 0; d < 3; d++) begin
+      if (hits_at[d] == 0) begin
+        errors++;
+        $display("CHECK FAIL: no detection read was forwarded from a write-back %0d edges after it", d);
+      end
     end
     if (errors > 0) begin
       $error("CHECK FAIL: %0d errors", errors);
