@@ -399,6 +399,15 @@ proc build_rib {band hubs} {
   return $drivers
 }
 
+# A root whose load lies more than long_root um from the pin gets wires
+# of double width as well as double spacing. The root of the north
+# strip's second rib reaches 3.09 mm; routed on met2, met3 and met4, with
+# 0.44 mm of met2 where the west column's met4 was taken by the other
+# roots, its wire resistance gave 1.544 ns of slew at the rib driver at
+# ss, over the 1.5 ns limit (run r48). The update band's second root
+# reaches 2.55 mm.
+set long_root 2500.0
+
 # Each root adds 13 fF to the port, and nine roots took 0.29 ns from the
 # port to their inputs against 0.07 ns for one (run r16). Shared roots
 # cost more: one for every load within 1.4 mm of the pin made its
@@ -419,10 +428,19 @@ dict for {region hubs} $hubs_by_band {
 }
 set root_loads [linsert $root_loads 0 $near_loads]
 set root_index 0
+set long_roots {}
 foreach loads $root_loads {
   set root [clock_driver clk_root_$root_index $trunk_master $start_x $start_y $loads]
   lappend designed_nets [lindex $root 3]
   [lindex $root 0] connect $root_net
+  set reach 0.0
+  foreach load $loads {
+    set reach [expr {max($reach, abs([lindex $load 1] - $start_x) + abs([lindex $load 2] - $start_y))}]
+  }
+  if {$reach > $long_root} {
+    lappend long_roots [lindex $root 3]
+    puts [format "clock tree: clk_root_%d reaches %.0f um, wide wires" $root_index $reach]
+  }
   incr root_index
 }
 puts "clock tree: $tap_index taps, $hub_index hubs, $root_index roots, [llength $designed_nets] designed nets"
@@ -528,8 +546,13 @@ foreach iterm $mux_pins {
 # would add capacitance, which the drivers' output resistance turns into
 # delay, while the wire's own resistance is small on met4 and met5.
 create_ndr -name clock_trunk -spacing *2
+create_ndr -name clock_root -spacing *2 -width *2
 foreach net $designed_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {$net in $long_roots} {
+    assign_ndr -ndr clock_root -net [$net getName]
+  } else {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # ==================================================================
