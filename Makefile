@@ -622,6 +622,8 @@ eq: $(RESULTS)/$(EQ_STAGE).odb $(RESULTS)/1_synth.v
 
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_RUNS  := $(patsubst +test=%,%,$(shell cat tb/runs.txt))
+# clk_core's period from design.json, as the sign-off command passes it
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_DIR     := $(BUILD)/sim
 
 model-test:
@@ -637,7 +639,7 @@ $(SIM_DIR)/files.f: FORCE
 # simulator's own notes may follow the last bench line.
 sim: $(SIM_DIR)/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(call run_simulation,$(SIM_DIR)/files.f,+test=$$run,$(SIM_DIR)/$$run.log); \
+	  $(call run_simulation,$(SIM_DIR)/files.f,+test=$$run +period_ns=$(CORE_PERIOD),$(SIM_DIR)/$$run.log); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1); \
 	  grep -q '^BENCH FAIL' $(SIM_DIR)/$$run.log && verdict="BENCH FAIL"; \
 	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
