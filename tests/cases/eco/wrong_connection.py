@@ -1,27 +1,30 @@
+#!/usr/bin/env python3
 # ------------------------------------------------------------------
 # wrong_connection.py
-# Bad change file: one wrong select on the read mux
+# Bad change file: one input of a moved gate tied low
 # ------------------------------------------------------------------
 #
-# Copies the change file of metal revision 1 with the select of the
-# STATUS read mux moved from the STATUS decode (_007635_) to that of
-# CTRL (_007631_). Equivalence must fail on the layout that this copy
-# gives (make eco-fails).
+# Copies a change file and appends one edit that moves the B1 input of
+# the gate of its first eco_move (an a21oi, now on its spare) to the tie
+# net of the spare's group, which holds it low. The function changes, so
+# equivalence must fail on the layout that this copy gives
+# (make eco-fails).
 
 import re
 import sys
 
-RIGHT = re.compile(r"^(eco_connect\s+spare_g058_mux2\s+S\s+)_007635_(\s*)$")
+MOVE = re.compile(r"^eco_move\s+(\S+)\s+(spare_g(\d{3})_aoi)\s")
 
 source, target = sys.argv[1:3]
-changed = 0
-with open(source) as text, open(target, "w") as out:
-    for line in text:
-        match = RIGHT.match(line)
-        if match:
-            line = "%s_007631_%s" % (match.group(1), match.group(2))
-            changed += 1
-        out.write(line)
-if changed != 1:
-    sys.exit("ERROR: %s has %d selects of the STATUS read mux, expected 1" % (source, changed))
-print("wrong_connection: spare_g058_mux2/S on _007631_ (CTRL) in %s" % target)
+with open(source) as handle:
+    text = handle.read()
+moves = [MOVE.match(line) for line in text.splitlines()]
+moves = [match for match in moves if match]
+if not moves:
+    sys.exit("ERROR: %s moves no gate onto an AOI spare" % source)
+cell, spare, group = moves[0].group(1), moves[0].group(2), moves[0].group(3)
+tie = "spare_g%s_lo0" % group
+with open(target, "w") as handle:
+    handle.write(text)
+    handle.write("\n# Bad input: B1 of the moved gate held low\neco_repin %s B1 %s\n" % (cell, tie))
+print("wrong_connection: %s/B1 on %s in %s" % (cell, tie, target))
