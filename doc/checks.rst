@@ -205,42 +205,34 @@ The scan flush counts the spare flops apart and fails if one lies on a
 chain, unless a change file of a metal revision takes it into the design. The check also gives the distance from every register to the
 middle of the nearest group, as figures.
 
-8.2 Metal revision
-------------------
+8.2 Metal-only changes
+----------------------
 
-A metal revision of release 1.3 has five checks of its own beside the
-sign-off of its configuration ``signoff/pampero_sic_eco.toml``:
+A metal-only change of release 2.0 has three checks of its own beside the
+sign-off of ``signoff/pampero_sic_eco.toml``, each run with
+``ECO_CHANGE`` naming the change file:
 
-- ``make base-check`` compares the rebuilt base with the digests in
-  ``runs/r39_base_digests.txt`` (plan, section 15.1): the SHA-256 of the
-  final DEF and a geometry digest of each of the 28 GDS layers below
-  mcon, taken over each cell's merged shapes and its placed children, so
-  that dates and record order do not enter it. It passes only on
-  ``CHECK PASS`` with every digest matched.
-- ``make eco-xor`` compares every layer below mcon of the revision's GDS
+- ``make eco-xor`` compares every layer below mcon of the change's GDS
   with the base GDS, and passes only with no difference on all 28.
-- ``make revision-check`` compares the rebuilt revision with the digests
-  in ``runs/r43_revision1_digests.txt``: the SHA-256 of its final DEF and
-  the geometry digest of each of its 52 GDS layers, metal and vias
-  included. ``make signoff`` runs it once the revision is built and stops
-  on any difference.
 - The register map of the hand-off (``scripts/register_map.py``) pairs
-  every register of the patched RTL with its instance and fails when a
-  register that synthesis kept has no flop of its name, or when a spare
-  named by ``eco_register`` is not a flop of the netlist.
+  every register of the RTL with its instance and fails when a register
+  that synthesis kept has no flop of its name, or when a spare named by
+  ``eco_register`` is not a flop of the netlist.
 - ``make revision-paths`` gives the worst setup path at ss and hold path
-  at ff through each net that the change file made (``eco1_*``), in both
-  modes, on the stage's extracted parasitics, and fails when a net has no
-  constrained path through it. Its slacks are figures; the sign-off
-  command judges slack.
+  at ff through each net that the change file made (``PATHS_NETS``), in
+  both modes, on the stage's extracted parasitics, and fails when a net
+  has no constrained path through it.
 
-``make eco-own-checks`` runs the own checks of section 1 on the
-revision's database and netlist, with the patched RTL in the four-state
-run and the spares of revision 1 held to their use, then these checks and
-the clock network power at tt of the base and of the revision
-(``scripts/clock_power.py``). ``make eco-bench`` applies the patches to
-copies and runs the revision's configuration with ``--only
-lock,design,bench``; ``make ci`` runs it.
+``tests/cases/eco/rehearsal.tcl``, written for the 2.0 base by
+``tests/cases/eco/make_rehearsal.py``, moves one gate and one scan flop
+onto spares with no change of function; it was run in r45 (section 10).
+Metal revision 1 and the digest checks that hold release 1.3 and its
+revision to their masks (``scripts/base_digest.py`` with
+``runs/r39_base_digests.txt`` and ``runs/r43_revision1_digests.txt``)
+belong to release 1.4.1: ``make release-1.4.1`` exports commit 4fd7cc0
+into the build folder, builds it with its own Makefile, whose ``make
+signoff`` runs those checks, and checks both digest files again (run
+r46).
 
 9 Bad inputs
 ============
@@ -248,30 +240,32 @@ lock,design,bench``; ``make ci`` runs it.
 Each check was seen to fail on the bad input given in the next table. Each
 bad input is made by its script in ``tests/cases/`` and checked by
 ``make <target>-fails``. The results are from the build of release run
-r39, made at its own commit dd6abe7: the final database and netlist, the
-hand-off views, for the clock report the database after the tree
+r49, made at its own commit 2153315, with the final database and netlist
+and the hand-off views, for the clock report the database after the tree
 (``7_post_cts``), since the new cells of the copy have no wires for
-extraction, and for the floorplan check the placed DEF. The XOR and the
-cell comparison of the metal-only ECO were run on the ECO of run r40. The
-spare-on-chain input of the scan flush came with commit 38c564a, after the
-release commit, and was run on the same build; it changes no flow file.
-The rows of metal revision 1 (XOR and [frozen] again, the revision's cell
-comparison and equivalence, the digest check, the revision's bench and
-its path check) are from the build of release run r42, made at its own
-commit eacc1c4, with the revision's database ``eco_metal``.
+extraction, and for the floorplan check the placed DEF. The rows of the
+metal-only checks (XOR, [frozen], register map and equivalence) are from
+``make eco-fails`` with the rehearsal's change file on the build of run
+r45's trial b with the clock roots of commit 2153315, whose final
+database is that of r49 (run r45, section 5). The bad inputs of release
+1.4.1's own checks (the digest checks, its bench and its path check) are
+given in that release's record (run r44) and its checks, at commit
+4fd7cc0.
 
 ======================  ==============================================  ================================================
 Target                  Bad input                                       Result
 ======================  ==============================================  ================================================
-``clock-report``        ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.971 ns at ss against +0.25, insertion
-                        before each SRAM clock pin                      3.922 ns, both reported as misses
-``hold-buffers``        ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.50%)
+``clock-report``        ``clock/moved_group.tcl``: a clkdlybuf4s50_1    S1 at +0.945 ns at ss against +0.25, insertion
+                        before each SRAM clock pin                      3.994 ns, both reported as misses
+``hold-buffers``        ``hold/extra_hold_buffers.tcl``: a delay cell   hold buffers over the limit (13.22%)
                         named as a hold buffer before every flop but
                         the spare flops
-``utilization``         ``utilization/no_channels.tcl``: the channel    free area 60.6% above the floorplan's, no
-                        blockages removed                               channels found
+``utilization``         ``utilization/no_channels.tcl``: the channel    free area 58.7% above the floorplan's, 1.02%
+                        blockages removed                               of the cell area in the channels
 ``rmw-latency``         ``rmw_latency/late_write_back.py``: res_rmw     5 cycles, over the limit, and every write-back
-                        with the write-back two edges later             off the word of the cycle before
+                        with the write-back two edges later; and        off the word of the cycle before; no forward
+                        ``rmw_latency/no_old_forward.py``: res_rmw      hit from a write-back 0 edges after the read
+                        without the forward of the oldest write-back
 ``scan-sim``            ``scan/broken_chain.py``: SCE of one scan cell  chain 5 gave 0 of 96 pattern bits (unknown
                         tied low                                        after the chain length), while the netlist
                                                                         walk still found it whole
@@ -290,7 +284,7 @@ Target                  Bad input                                       Result
                         VDD), and one holding VSS metal
 ``outline``             ``floorplan/unreadable_area.v``: a cell with    the derivation stops on both
                         no area; a target of 90%
-``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid on    pin side failure; start utilization 43.09%
+``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid on    pin side failure; start utilization 43.90%
                         the east edge; and                              against 46% +- 0.5
                         ``floorplan/low_utilization.py``: the free
                         area of release 1.1
@@ -305,30 +299,19 @@ Target                  Bad input                                       Result
                                                                         FAIL
 (frozen)                decap removed and a tie cell flipped in a copy
                         of the ECO's database
-``eco-signoff``         ``eco/wrong_connection.py``: the change file    fail registers, 1 of 10579 next states
-(equiv)                 with the mux's select on ``_007631_``, staged   differ from the synthesised netlist
-                        as ``eco_wrong``                                (u_reg_port.reg_rdata[3]), SIGNOFF FAIL
-``base-check``          ``eco/shifted_base.py``: one flop of the base   CHECK FAIL, 15 of 29 digests differ (the
-                        moved by a site in copies of the final DEF      DEF, poly, li1 and 12 more); the missing
-                        and GDS; and a missing DEF                      file reported unread
-``eco-bench``           the patched bench on the RTL of release 1.3;    STATUS.FEC_TIMEOUT after a time-out reads 0,
-                        and on a copy of the revision's RTL in which    expected 0x8, and CONFIG.REVISION reads 0,
-                        a W1C wins over the set                         expected 1; on the copy, STATUS.FEC_TIMEOUT
-                        (``eco/clear_wins.patch``)                      after W1C at the time-out edge reads 0
-``revision-paths``      a tie net of a spare group named beside the     CHECK FAIL, 2 net and check pairs with no
-                        new net ``eco1_fec_timeout``                    timed path
-``revision-check``      ``eco/moved_wire.py``: the longest upright      CHECK FAIL, 2 of 53 digests differ (the DEF
-                        met2 segment of eco1_read_3 moved by a track    and met2)
-                        in copies of the revision's DEF and GDS
+``eco-signoff``         ``eco/wrong_connection.py``: the rehearsal      fail registers, 7 of 10579 next states
+(equiv)                 with B1 of the moved gate _059228_ on           differ from the synthesised netlist
+                        ``spare_g018_lo0``, staged as ``eco_wrong``     (u_eq_demap...u_product.re_im[25] and 6
+                                                                        more), SIGNOFF FAIL
 register map            ``eco/renamed_register.py``: the instance of    ``FAIL u_reg_port.sticky[2]: instance
                         ``u_reg_port.sticky[2]`` renamed in a copy of   u_reg_port.sticky[2]$_DFF_PP0_ is not in the
-                        the revision's netlist                          netlist``, CHECK FAIL 1 problems
+                        the rehearsal's netlist                         netlist``, CHECK FAIL 1 problems
 ======================  ==============================================  ================================================
 
 10 Results
 ==========
 
-The results below are from the release run r39, on the final database
+The results below are from the release run r49, on the final database
 with extracted parasitics. Every figure that rests on the SRAM clock pins
 is an estimate.
 
@@ -337,14 +320,14 @@ The clock figures are given in the next table.
 =====  ======  =========  ==========  =========  ==============  ============================
 Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
 =====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   3.321 ns    0.483 ns   +0.246 ns       +0.163 to +0.317 ns
-func   ss      clk_fe     1.767 ns    0.022 ns
-func   ss      clk_mac    1.480 ns    0.018 ns
-func   ff      clk_core   1.199 ns    0.162 ns   +0.091 ns       +0.061 to +0.119 ns
-func   ff      clk_fe     0.644 ns    0.012 ns
-func   ff      clk_mac    0.540 ns    0.009 ns
-shift  ss      clk_core   3.321 ns    0.483 ns   +0.240 ns       +0.157 to +0.311 ns
-shift  ff      clk_core   1.199 ns    0.162 ns   +0.087 ns       +0.057 to +0.115 ns
+func   ss      clk_core   3.537 ns    0.497 ns   +0.239 ns       +0.062 to +0.386 ns
+func   ss      clk_fe     1.920 ns    0.040 ns
+func   ss      clk_mac    1.368 ns    0.009 ns
+func   ff      clk_core   1.247 ns    0.169 ns   +0.090 ns       +0.039 to +0.126 ns
+func   ff      clk_fe     0.706 ns    0.021 ns
+func   ff      clk_mac    0.506 ns    0.005 ns
+shift  ss      clk_core   3.537 ns    0.497 ns   +0.235 ns       +0.058 to +0.382 ns
+shift  ff      clk_core   1.247 ns    0.169 ns   +0.086 ns       +0.035 to +0.122 ns
 =====  ======  =========  ==========  =========  ==============  ============================
 
 Every clock meets its insertion limit, skew limit and S1 tolerance in both
@@ -353,45 +336,33 @@ modes. The other results are given in the next table.
 ====================  ===================================================  ======
 Check                 Result                                               Status
 ====================  ===================================================  ======
-hold buffers          199 cells, 893.4 um2, 0.13% of 684,971 um2           pass
-utilization           51.72% of 1,324,112 um2 free area, start 45.80%      pass
-rmw latency           3 cycles, 1 forward hit                              pass
+hold buffers          167 cells, 730.7 um2, 0.10% of 701,001 um2           pass
+utilization           52.36% of 1,338,494 um2 free area, start 46.16%      pass
+rmw latency           3 cycles; forward hits 1, 2 and 1 from write-backs   pass
+                      0, 1 and 2 edges after the read
 scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits;   pass
-                      140 spare flops on no chain
+                      164 spare flops on no chain
 four-state, RTL       no output unknown after reset                        pass
 four-state, netlist   no output unknown after reset                        pass
-spare cells           910 listed in 70 groups, all in place and tied;      pass
-                      99% of registers within 125.1 um of a group, 9
-                      further (at most 278.8 um)
+spare cells           1,066 listed in 82 groups, all in place and tied;    pass
+                      every register within 139.3 um of a group, 99%
+                      within 124.8 um
 ====================  ===================================================  ======
 
-10.1 Metal revision 1
----------------------
+10.1 Metal-only rehearsal
+-------------------------
 
-Release run r44 rebuilt release 1.3, whose own checks gave every figure
-above again, and ran the own checks on metal revision 1. Its clock
-figures are those of the table above; the func skew is taken over 9,843
-registers (9,842 in release 1.3) and shift S1 at ss ranges from +0.156 ns.
-The other results of the revision are given in the next table.
+The rehearsal's change file (``tests/cases/eco/rehearsal.tcl``) was run
+on the build of run r45's trial b with the clock roots of commit 2153315,
+whose final database is that of r49: ``make eco-metal eco-xor`` and
+``make eco-signoff`` without ``--record`` (run r45, section 5). The stage
+moved _059228_ onto spare_g018_aoi and u_reg_port.count_timeout[0] onto
+spare_g058_flop0 and routed 14 nets again with no marker and no antenna
+violation; the XOR found no difference on 28 base layers; the sign-off of
+``signoff/pampero_sic_eco.toml`` passed 29 checks, [frozen], equivalence,
+DRC and LVS among them, and failed ``record`` only, whose file holds the
+figures of release 1.4.1's revision.
 
-====================  ===================================================  ======
-Check                 Result                                               Status
-====================  ===================================================  ======
-base digests          29 of 29 match ``runs/r39_base_digests.txt``         pass
-revision digests      53 of 53 match ``runs/r43_revision1_digests.txt``    pass
-XOR below mcon        0 differences on 28 layers                           pass
-register map          10,603 registers: 1 held by a spare flop of another  pass
-                      name, 24 removed by synthesis, 10,578 by name
-revision paths        every new net timed; worst setup ss +5.843 ns        pass
-                      (eco1_read_3), worst hold ff +0.361 ns
-                      (eco1_fec_timeout)
-hold buffers          199 cells, 893.4 um2, 0.13%                          pass
-scan shift            chain 1 of 1,323 cells, the other 7 unchanged, all   pass
-                      bits; 139 spare flops on no chain
-four-state            patched RTL and the revision's netlist: no output    pass
-                      unknown after reset
-spare cells           910 listed, 7 used by revision 1 and held to their   pass
-                      use, all 910 names in the layout, 0 problems
-clock network power   16.673 mW at tt against 16.668 mW for the base       pass
-                      (+0.005 mW on clk_leaf_57, the new flop's load)
-====================  ===================================================  ======
+The results for metal revision 1 of release 1.3 (release 1.4.1) are
+those of its own record, run r44, which run r46 rebuilt at commit
+4fd7cc0.

@@ -384,7 +384,7 @@ L1     The revision's two pending rows start       medium    The spare flop keep
        scan files read. The rename of the spare              pairs every RTL register with its instance,     patched bench on the revision's
        flop is the project's own change to that              and ``scan_chains.txt`` names the register of   netlist passed
        netlist.                                              the renamed cell. The rows are removed.
-L2     The close view draws only the changed       low       ``scripts/revision_picture.py`` draws the       r44: ``doc/images/revision1.png``
+L2     The close view draws only the changed       low       ``scripts/revision_picture.py`` draws the       r44: ``revision1.png`` at 4fd7cc0
        cells and wires on black, with no                     window with the neighbouring cells and macros
        neighbouring cells, labels or scale.                  dimmed, the seven used spares and the sticky
                                                              flops labelled, a scale bar and the run in
@@ -394,4 +394,135 @@ L3     Nothing records the masks of revision 1,    low       ``runs/r43_revision
        it starts from them.                                  52 GDS layers, metal and vias included.         one met2 wire moved by a track
                                                              ``make signoff`` checks the rebuilt revision    fails (2 of 53 differ)
                                                              against them and stops on a difference.
+=====  ==========================================  ========  ==============================================  ====================================
+
+9 Review of release 1.4.1
+=========================
+
+Release 1.4.1 (commit 4fd7cc0, run r44, records at c824082) was read
+against the requirements: the README, the records of r43 and r44, the
+revision's sign-off configuration, the empty pending list, the register
+map notes, the revision digests and their bad input, and the close view.
+L1 to L3 are closed by r44; I1 and J3 stay listed for the next full-mask
+base (section 10). The finding N1 and its disposition are given below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+N1     The patched copy synthesizes to 48,105      low       Counted per unit with the unit hierarchy kept   r47: per-unit counts below; the
+       cells and the base's frozen RTL to                    (``make synth-units``), the same script, SDC    1.3 RTL copied to another folder
+       48,432, although the patch only adds                  and Liberty as the flat netlist. Only           and with an internal signal
+       function. No record explains the 327                  reg_port's RTL differs, and it gains 9 cells;   renamed gives 49,389 cells again,
+       fewer cells, so a reader cannot tell                  every other unit's RTL is the same, yet their   unit for unit
+       whether the equivalence reference was                 counts move by -180 to +30. The 1.3 RTL from
+       synthesized as the block was.                         another folder, and with one internal signal
+                                                             renamed, gives the same counts unit for unit,
+                                                             so synthesis is deterministic for a design;
+                                                             the other units move because its design-wide
+                                                             timing-driven optimization makes other choices
+                                                             once the design changes, not because of other
+                                                             inputs. At 90 MHz the arithmetic units grow
+                                                             most (table below).
+=====  ==========================================  ========  ==============================================  ====================================
+
+Cells by unit, with the unit hierarchy kept (run r47). The flat netlists,
+which the layout and the equivalence proof read, have 48,432, 48,105 and
+50,662 cells.
+
+==========  ==================  ===================  ====================
+Unit        1.3 RTL, 75 MHz     1.3 with revision 1  Release 2.0, 90 MHz
+==========  ==================  ===================  ====================
+fe_ingress  1,270               1,300                1,287
+res_store   2,245               2,065                2,055
+res_rmw     1,655               1,622                1,738
+det_corr    3,877               3,852                4,225
+chest       9,059               9,042                9,922
+eq_demap    13,401              13,273               14,332
+fec_link    675                 684                  688
+recon       14,158              14,089               14,383
+sic_ctrl    560                 534                  572
+rpt_egress  1,225               1,228                1,237
+reg_port    1,173               1,182                1,196
+top level   91                  45                   79
+Total       49,389              48,916               51,714
+==========  ==================  ===================  ====================
+
+10 Review of the 90 MHz speed grade
+===================================
+
+Plan section 14, the 90 MHz speed grade of clk_core on a new full-mask
+base, was reviewed before the first change, with the requirements, the
+whole plan and the released design's documents. Five faults were shown;
+M1 to M5 and their disposition are given below. Each path class was first
+measured at placement with the 90 MHz constraints, on the RTL with
+revision 1 folded in (run r45), and the RTL changes only where a class's
+placed slack at ss is under 0.56 ns, 5% of the period.
+
+Path classes at ss, func, 11.111 ns: at placement before any RTL change
+(run r45, ``build/dplace/5_dplace_func.classes``) and routed in the
+release run, on the flow's extracted parasitics (run r49,
+``build/final/final_func.classes``; sign-off's worst setup is
++0.404 ns):
+
+==============================  ============  ==============================  ============
+Class                           Placed, r45   Expected by the plan            Routed, r49
+==============================  ============  ==============================  ============
+write-back to residual port 0   +0.700 ns     about -1.7 ns                   +0.618 ns
+macro inputs, all               +0.685 ns     about -1.7 ns                   +0.502 ns
+fill to residual port 0         +1.937 ns                                     +1.133 ns
+macro reads to capture flops    +2.297 ns     about +1.8 ns                   +1.564 ns
+(falling-edge reads)
+subtract, saturate, forward     +0.963 ns     -1.21 ns                        +0.563 ns
+detection forward loop          +2.733 ns                                     +1.797 ns
+correlator accumulators         +0.906 ns     -1.05 ns                        +0.540 ns
+smoother accumulator            +1.140 ns     -1.84 ns                        +0.521 ns
+FEC inputs                      +0.974 ns     within 3.71 ns less derate      +0.390 ns
+FEC outputs                     +3.401 ns                                     +2.973 ns
+crossings into clk_core         +3.995 ns                                     +3.428 ns
+crossings out of clk_core       +6.413 ns                                     +3.981 ns
+scan outputs                    +1.987 ns                                     +0.580 ns
+all endpoints                   +0.651 ns                                     +0.302 ns
+macro inputs, hold at ff        +0.341 ns                                     +0.112 ns
+==============================  ============  ==============================  ============
+
+No class is under 0.56 ns, so the RTL is not changed: the grade's RTL
+freeze is commit fb3c041, the RTL of release 1.3 with revision 1 folded
+in. The plan's figures scaled the routed slack of release 1.3 at
+13.333 ns down by 2.222 ns, but synthesis maps for the clock in the SDC:
+at 11.111 ns it builds faster adders and selects, 50,662 cells against
+48,105 at 13.333 ns for the same RTL (section 9), and the placement's
+repair keeps the paths that the plan counted as failing above 0.68 ns.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+M1     A register stage beside the port-0 faces    high      No stage is added: the write-backs and macro    r45 placed: write-back +0.700 ns,
+       does not split the write-back path, and               inputs show +0.700 and +0.685 ns placed at      macro inputs +0.685 ns; r49
+       loses the S1 credit on its first cycle.               ss, over the 0.56 ns bar, so the read-modify-   routed: +0.618 and +0.502 ns;
+                                                             write stays 3 cycles and the forward compares   rmw-latency: 3 cycles, forward
+                                                             with the write-backs at three edges. The        hit seen
+                                                             rmw-latency check holds the limit of 4 cycles.
+M2     The one-cycle loops fail at 11.111 ns by    medium    Measured, not assumed: subtract, saturate and   r45 placed: +0.963, +0.906 and
+       the plan's scaling (-1.0 to -1.8 ns).                 forward +0.963 ns, correlator accumulators      +1.140 ns; r49 routed: +0.563,
+                                                                                                             +0.540 and +0.521 ns
+                                                             +0.906 ns, smoother +1.140 ns placed at ss.
+                                                             None is restructured.
+M3     A 10 ns scan_out budget in func leaves      medium    scan_out takes the FEC outputs' 6 ns in func    r45 placed: scan outputs
+       0.71 ns, under a scan flop and a port                 (4.71 ns after the uncertainty), scan_in keeps  +1.987 ns; r49 routed: +0.580 ns
+       buffer at ss.                                         2 ns, each with its reason in func.sdc and
+                                                             the sign-off configuration. The shift budgets
+                                                             are the locked ones.
+M4     An export of 4fd7cc0 beside the checkout    medium    ``make release-1.4.1`` exports the commit into  r46: base and revision SIGNOFF
+       sees the new testbench lock and stops.                the build folder, where no ../shared stands     PASS, lock N/A, 29 of 29 base and
+                                                             beside it, builds it with its own Makefile and  53 of 53 revision digests match
+                                                             checks both digest files again. ``make
+                                                             release-build RELEASE=1.0`` to ``1.3`` serve
+                                                             the earlier releases.
+M5     Registering the FEC inputs first loses a    low       The inputs keep driving the enables of the      r45 placed: FEC inputs +0.974 ns;
+       beat; 4.71 and 3.71 ns are after the                  link's output and skid registers. The placed    r49 routed: +0.390 ns
+       uncertainty, not before.                              class "FEC inputs" (input buffer, stall gates,
+                                                             enable tree and setup, with the 7.0 ns budget,
+                                                             the uncertainty and the 5% derate) shows
+                                                             +0.974 ns at ss. The figures in the plan and
+                                                             the integration notes are the corrected ones.
 =====  ==========================================  ========  ==============================================  ====================================

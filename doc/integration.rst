@@ -10,8 +10,10 @@ Pampero-SIC integration notes
 1 Block
 =======
 
-``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells that runs
-at 75 MHz and contains nine SRAM macros (eight
+``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
+notes are those of release 2.0, the 90 MHz grade of clk_core; release
+1.4.1, the 75 MHz product, keeps its own notes at its release commit
+4fd7cc0. The block contains nine SRAM macros (eight
 sky130_sram_2kbyte_1rw1r_32x512_8 and one sky130_sram_1kbyte_1rw1r_32x256_8).
 Its outline and macro places are derived in plan sections 7 and 9, and its
 ports are those of the interface description, section 1. Signals are routed
@@ -46,8 +48,9 @@ the block's neighbours.
 =======
 
 ``make views-handoff`` writes the hand-off views into ``build/handoff/``
-from the final database, and ``make views-handoff HANDOFF_STAGE=eco_metal``
-from that of metal revision 1 (release 1.4.1). They are listed below.
+from the final database of release 2.0, and ``make views-handoff
+HANDOFF_STAGE=eco_metal`` from that of a metal revision. They are listed
+below.
 
 ====================================  ==============================================
 View                                  Content
@@ -108,23 +111,24 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r39).
+The insertion delay of each clock in func is given below (run r49).
 
 =========  ==========  ===================  ===================
 Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
 =========  ==========  ===================  ===================
-clk_core   75 MHz      3.321                1.199
-clk_fe     27.648 MHz  1.767                0.644
-clk_mac    50 MHz      1.480                0.540
+clk_core   90 MHz      3.537                1.247
+clk_fe     27.648 MHz  1.920                0.706
+clk_mac    50 MHz      1.368                0.506
 =========  ==========  ===================  ===================
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
 the SRAMs' typical view, so the insertion delays are estimates. The latest
-clk_core pin at ss is the clk0 pin of A1, which carries the S1 offset. In
+clk_core pin at ss is the clk0 pin of the bank-2 residual SRAM of window 0,
+which carries the S1 offset. In
 shift the clk_fe and clk_mac registers take clk_core through their clock
 muxes and arrive within the clk_core registers' range, so the clk_core
-insertion delay is the same 3.321 ns at ss and 1.199 ns at ff.
+insertion delay is the same 3.537 ns at ss and 1.247 ns at ff.
 
 3.1 Port budgets
 ----------------
@@ -147,7 +151,7 @@ fec_llr_valid, fec_llr_data, fec_llr_last, fec_pl_ready         out  clk_core   
 mac_rpt_ready                                                   in   clk_mac    8.0
 mac_rpt_valid, mac_rpt_data, mac_rpt_last                       out  clk_mac    8.0
 scan_in                                                         in   clk_core   2.0
-scan_out                                                        out  clk_core  10.0
+scan_out                                                        out  clk_core   6.0
 ==============================================================  ===  ========  ===========
 
 The minimum budget of every port is 0 ns, so the block meets hold for data
@@ -156,8 +160,12 @@ budgets assume a sky130_fd_sc_hd__buf_2 driving every data input, a
 sky130_fd_sc_hd__clkbuf_8 driving every clock pin and a load of 10 fF on
 every pin (20 fF on the LLR link outputs and fec_pl_ready). The register
 port and the three resets are asynchronous. Their paths inside the block
-are bounded at 13.3 ns and have no hold check, and the parent owes them no
-budget.
+are bounded at 11.1 ns, one clk_core period, and have no hold check, and
+the parent owes them no budget. At 11.111 ns the FEC output budget leaves
+5.11 ns inside the block (4.71 ns after the setup uncertainty) and the
+FEC input budget 4.11 ns (3.71 ns). The scan ports carry no function in
+func: scan_out has the FEC outputs' 6 ns there, since 10 ns would leave
+0.71 ns, and scan_in 2 ns, since a chain may start in the clk_fe domain.
 
 3.2 Skew schedule
 -----------------
@@ -173,29 +181,30 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               reads, which have it to spare, to the SRAM inputs
                                                               and the write-backs, which bind. The SRAM input
                                                               hold at ff keeps the offset small, and no scan
-                                                              chain passes through an SRAM. Plan section 7.4
-                                                              gives the slacks.
+                                                              chain passes through an SRAM. At 11.111 ns the
+                                                              macro inputs had +0.685 ns and the reads +2.297 ns
+                                                              at placement (plan, sections 7.4 and 16.4).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r39). These figures
+The achieved arrival of S1 is given below (run r49). These figures
 rest on the SRAM clock pins and are estimates.
 
 =====  ===================  ===================
 Mode   S1 at ss (ns)        S1 at ff (ns)
 =====  ===================  ===================
-func   +0.246               +0.091
-shift  +0.240               +0.087
+func   +0.239               +0.090
+shift  +0.235               +0.086
 =====  ===================  ===================
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r39). The limit is 0.7 ns.
+registers of clk_core is given below (run r49). The limit is 0.7 ns.
 
 ==========================================  ===============  ===============
 Figure                                      ss (ns)          ff (ns)
 ==========================================  ===============  ===============
-Skew, unscheduled registers, func           0.483            0.162
-Skew, unscheduled registers, shift          0.483            0.162
+Skew, unscheduled registers, func           0.497            0.169
+Skew, unscheduled registers, shift          0.497            0.169
 ==========================================  ===============  ===============
 
 4 Register port
@@ -274,18 +283,18 @@ feed points of the IR analysis. The met4 straps reach the north and
 south edges but carry no pin there, in the DEF as in the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r39). The sign-off command counts each SRAM
+supply are given below (run r49). The sign-off command counts each SRAM
 from its Liberty power and the specification's 5 mW, so the SRAM share and
 the total are estimates.
 
 ============================================  ==========  ==============
 Figure                                        Value       Unit
 ============================================  ==========  ==============
-Total power, VDD to VSS                       112.9       mW
-SRAMs, as the sign-off command counts them    81.2        mW
-Clock network                                 16.7        mW
-Static drop on VDD                            0.27        % of supply
-Static drop on VSS                            0.25        % of supply
+Total power, VDD to VSS                       126.5       mW
+SRAMs, as the sign-off command counts them    88.4        mW
+Clock network                                 20.0        mW
+Static drop on VDD                            0.31        % of supply
+Static drop on VSS                            0.28        % of supply
 ============================================  ==========  ==============
 
 The specification's limit of 3% of the supply is shared with the parent's
@@ -295,17 +304,12 @@ grid, so the parent may use 3% less the larger of the two drops above.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
-1,323 cells in the netlist of run r39. The chains are ordered by
-placement. Metal revision 1 (release 1.4.1) adds one cell to chain 1,
-which grows from 1,322 to 1,323 cells. The new cell is the spare flop
-``spare_g058_flop0``, which keeps its instance name and holds the
-FEC_TIMEOUT register ``u_reg_port.sticky[3]``. It is cell 980 counted
-from scan_in[1], between ``u_reg_port.sticky[2]`` (979) and
-``u_reg_port.count_win_ok[0]`` (981), and ``scan_chains.txt`` gives it
-as ``spare_g058_flop0  (u_reg_port.sticky[3])``. Every other chain is
-unchanged. The hand-off gives each chain's cells in shift order, and
-patterns or shift checks of metal revision 1 must be built from that
-list, not from that of release 1.3. Where a chain passes from one clock domain to another, a lockup
+1,323 cells in the netlist of run r48. The chains are ordered by
+placement, so their order differs from that of release 1.4.1; the
+hand-off's ``scan_chains.txt`` gives each chain's cells in shift order,
+and patterns and shift checks of release 2.0 must be built from that
+list. In release 2.0 the FEC_TIMEOUT register ``u_reg_port.sticky[3]`` is
+an RTL register and lies on a chain like the others. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on
 clk_core, which then clocks every scan cell (section 3). The values of the
@@ -317,34 +321,38 @@ Pin                               func             shift
 scan_en                           0                1
 test_mode                         0                1
 rst_core_n, rst_fe_n, rst_mac_n   functional       1 (held inactive)
-clk_core                          75 MHz           20 MHz from the tester
+clk_core                          90 MHz           20 MHz from the tester
 clk_fe, clk_mac                   27.648, 50 MHz   not used
 ================================  ===============  ======================
 
 In shift, every clock gate is open and the reset synchronizers are
 bypassed. The budget of every scan and functional port in shift is 10.0 ns
 in and out against the 50 ns period, from the mean arrival of clk_core at
-the port registers, with a minimum of 0 ns. The register port keeps its
-13.3 ns bound.
+the port registers, with a minimum of 0 ns. The register port keeps a
+13.3 ns bound in shift, where it has no function.
 
 8 Spare cells and metal-only changes
 ====================================
 
-The block carries 70 groups of spare cells for functional fixes after
+The block carries 82 groups of spare cells for functional fixes after
 tape-out that change metal and vias only. Each group holds two-input NAND
 and NOR, two inverters, a buffer, a two-to-one mux, an XOR, an AOI21, an
 OAI21, two scan flops with reset and two tie cells (plan, section 7.5).
 The groups stand in columns 170 um apart, along the middle of each band
-and strip, in two rows in the south-west block and in a column of the
-west column. ``spare_cells.csv`` in the hand-off lists every spare cell
+and strip, in two rows in the south-west block, in a column of the west
+column, and two in each channel of rows A and B and in the east strip
+beside A2 and B2, so that every register lies within 150 um of a group
+(139.3 um at most, run r48). ``spare_cells.csv`` in the hand-off lists every spare cell
 with its group, kind, master, place and orientation. Every input of a
 spare cell is held low by a tie cell of its group and every output is
 open. The flops have their clock and reset held low, lie on no scan chain
 and draw no clock power.
 
 A change is written as a change file, a list of the commands below.
-``tests/cases/eco/rehearsal.tcl`` moves two cells onto spares of their
-kind, and ``eco/fec_timeout.tcl`` is metal revision 1.
+``tests/cases/eco/rehearsal.tcl``, written for the 2.0 base by
+``tests/cases/eco/make_rehearsal.py``, moves two cells onto spares of
+their kind. Metal revision 1 of release 1.3 (release 1.4.1) is the change
+file ``eco/fec_timeout.tcl`` at commit 4fd7cc0.
 
 ======================================  ========================================================
 Command                                 Effect
@@ -388,33 +396,31 @@ Three checks judge the result:
 
 ``make eco-fails`` shows the XOR failing on a GDS with one flop moved by a
 site and on a missing file, the cell comparison failing on a DEF with
-a fill cell moved, a decap removed and a cell flipped, and the register
-map failing on a netlist with one register's instance renamed.
+a fill cell moved, a decap removed and a cell flipped, the register map
+failing on a netlist with one register's instance renamed, and
+equivalence failing on a change file that ties one input of a moved gate
+low.
 
 A used spare keeps its instance name, because chip integration,
 chip-level LVS and the scan files read the netlist by those names, and a
-rename would change the netlist beyond the wiring. Metal revision 1
-renames nothing. ``register_map.txt`` in the hand-off pairs every RTL
+rename would change the netlist beyond the wiring. ``register_map.txt`` in the hand-off pairs every RTL
 register with its instance. The netlist names the instance of a register
 after it, with the kind of flop that synthesis mapped it to appended
 (``u_reg_port.sticky[2]$_DFF_PP0_``). The map lists first the registers
 held by an instance of another name, which are the spare flops named by
-``eco_register`` (``u_reg_port.sticky[3]`` in ``spare_g058_flop0``), and
+``eco_register`` (none in release 2.0; ``u_reg_port.sticky[3]`` in
+``spare_g058_flop0`` in release 1.4.1), and
 then the 24 registers that synthesis removed as unused, which have no
 instance. ``scripts/register_map.py`` writes it and fails when a register
 that synthesis kept has no flop of its name in the netlist.
 
-A change of function comes with patches in ``eco/`` to the RTL and the
-testbench, which the build applies to copies, so that the repository
-still builds the base layer. The patched RTL is synthesized with the
-block's script and is the reference of the revision's equivalence proof,
-and the patched bench is its sign-off bench. Before the change is made,
-``make base-check`` holds the rebuilt base to the digests of release 1.3
-(``runs/r39_base_digests.txt``: the final DEF and every layer below
-mcon), so that the change lands on the released masks. Metal revision 1
-is the first such change (plan, section 15). Its own masks are recorded
-in the same way in ``runs/r43_revision1_digests.txt``, which holds the
-digests of its final DEF and of all 52 GDS layers, metal and vias
-included. ``make signoff`` checks the rebuilt revision against them
-(``make revision-check``) and stops on any difference, so that a metal
-revision 2 can show that it starts from the layers released here.
+A change of function comes with patches to the RTL and the testbench,
+named by ``ECO_PATCHES``, which the build applies to copies, so that the
+repository still builds the base layer. The patched RTL is synthesized
+with the block's script and is the reference of the revision's
+equivalence proof, and the patched bench is its sign-off bench. Release
+2.0 has no metal revision, so the list is empty. Release 1.3 and its
+revision 1 are held to their masks by the digests in
+``runs/r39_base_digests.txt`` and ``runs/r43_revision1_digests.txt``,
+which ``make release-1.4.1`` checks on the export of commit 4fd7cc0
+(run r46).

@@ -18,7 +18,7 @@ both high. The ports are given in the next table.
 =================  ===  =====  ==========  ==========================================
 Port               Dir  Width  Clock       Description
 =================  ===  =====  ==========  ==========================================
-clk_core           in   1                  main clock, 75 MHz
+clk_core           in   1                  main clock, 90 MHz (75 MHz up to release 1.4.1)
 clk_fe             in   1                  front-end clock, 27.648 MHz
 clk_mac            in   1                  MAC clock, 50 MHz
 rst_core_n         in   1      async       clk_core domain reset, active low

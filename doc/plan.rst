@@ -19,8 +19,9 @@ user's signal and subtracts it from the stored residual. It then repeats on
 the residual, strongest user first, until no user is left, a limit is
 reached, or the next window is full.
 
-The block is one flat level, ``pampero_sic``, in sky130hd at 75 MHz, with
-nine SRAM macros. A hierarchy is not used, because the whole block fits one
+The block is one flat level, ``pampero_sic``, in sky130hd, with nine SRAM
+macros. Release 2.0 runs clk_core at 90 MHz (section 16); release 1.4.1,
+the 75 MHz product, and every earlier release run it at 75 MHz. A hierarchy is not used, because the whole block fits one
 flat sign-off run and flat timing then needs no extra views.
 
 The data flow of one window is as follows.
@@ -323,7 +324,9 @@ payload (K = 40) with 16-QAM takes 1,214 cycles per iteration at the ports.
 
 The first user of a window adds the 236 cycles of its detection, which gives
 1,556 cycles. Four users then take about 4 (1,320 + 2,000) + 236 = 13,516
-cycles, inside one subslot of 15,625.
+cycles, inside one subslot of 15,625. The limits stay in cycles at
+90 MHz, where a subslot holds 18,750 clk_core cycles; the gateway spends
+the difference outside the block.
 
 4.2 Re-encoder and bit supply
 -----------------------------
@@ -477,11 +480,14 @@ of 0.4 ns and a hold uncertainty of 0.05 ns.
 =================  ==========  ===========  ===============================  ==============================
 Clock              Frequency   Period (ns)  Source                           Domain
 =================  ==========  ===========  ===============================  ==============================
-clk_core           75 MHz      13.333       chip clock generator, SW corner  all but the FIFO ends below
+clk_core           90 MHz      11.111       chip clock generator, SW corner  all but the FIFO ends below
 clk_fe             27.648 MHz  36.169       front-end block                  write side of the ingress FIFO
 clk_mac            50 MHz      20.000       MAC processor                    read side of the report FIFO
 clk_core in shift  20 MHz      50.000       tester, on the clk_core pin      every scan flop
 =================  ==========  ===========  ===============================  ==============================
+
+Up to release 1.4.1 clk_core ran at 75 MHz (13.333 ns), the longest
+period that the specification allows; release 2.0 is the 90 MHz grade.
 
 The modes are ``func`` and ``shift``. In ``shift``, test_mode = 1 and
 scan_en = 1, the two ``clk_mux`` cells put the clk_fe and clk_mac domains on
@@ -1041,3 +1047,75 @@ vias and timing are those of release 1.4. The hand-off maps the register
 to the instance, and ``runs/r43_revision1_digests.txt`` records the
 revision's DEF and all its GDS layers, which ``make signoff`` checks on
 rebuild. The record is ``runs/r44_release.rst``.
+
+16 Release 2.0: the 90 MHz speed grade
+======================================
+
+Release 2.0 is a derivative of release 1.4.1 with clk_core at 90 MHz
+(11.111 ns), laid out afresh on a new full-mask base. Release 1.4.1 stays
+the 75 MHz product and builds from its release commit (``make
+release-1.4.1``, run r46).
+
+16.1 Function
+-------------
+
+Revision 1 is folded into ``rtl/`` and ``tb/`` exactly as its patches gave
+it (commit fb3c041), so STATUS.FEC_TIMEOUT and CONFIG.REVISION stand in
+the RTL. REVISION is the revision of the register map and reads 1
+(interface, section 7). The model predicts no register reads and is
+unchanged. The bench runs at the grade's period, which the sign-off
+command passes as ``+period_ns=11.111`` from ``design.json``, with every
+run of ``tb/runs.txt``, ``fec_timeout`` included. Cycle counts at the
+ports are those of release 1.4.1: 1,314 cycles an iteration in the
+workload, 1,215 at K = 40 and 13,509 for four users in a subslot.
+
+16.2 Constraints
+----------------
+
+Only the clk_core period changes in the specification's terms; the port
+delays are the neighbours' figures in ns and stay. The FEC output budget
+of 6.0 ns leaves 5.11 ns inside the block and 4.71 ns after the setup
+uncertainty, and the input budget of 7.0 ns 4.11 and 3.71 ns. The scan
+ports' func budgets are derived again: scan_out takes 6 ns, since 10 ns
+would leave 0.71 ns, less than a scan flop and a port buffer at ss, and
+scan_in keeps 2 ns. The register port, reset and crossing bounds are one
+period of the fastest clock of each pair, clk_core, written 11.1 ns. The
+shift mode is unchanged. The project's sign-off configuration holds the
+grade to a period of at most 11.111 ns.
+
+16.3 Path classes and the RTL
+-----------------------------
+
+Each path class was measured at placement at 11.111 ns before any RTL
+change (run r45; design review, section 10). The least were the macro
+inputs (+0.685 ns) and the write-backs (+0.700 ns), then the correlator
+accumulators (+0.906 ns), the subtract, saturate and forward step
+(+0.963 ns) and the FEC inputs (+0.974 ns). No class was under 0.56 ns,
+5% of the period, so the RTL was not changed and its freeze for the grade
+is commit fb3c041. The read-modify-write keeps 3 cycles, within the limit
+of 4, and the forward compares with the write-backs at three edges.
+Synthesis at 11.111 ns gives 50,662 cells against 48,105 at 13.333 ns for
+the same RTL, most of the growth in the arithmetic units (run r47).
+
+16.4 Floorplan and clock
+------------------------
+
+The outline is derived again from the scan-inserted netlist at 46%: a
+core of 2,538.28 x 1,808.80 um and a die of 2,547.48 x 1,819.68 um
+(1.4000:1, 4,635,598 um2), 46.16% at the start. Row B stands 23 met5
+pitches above the store row and row A 25 above row B, which gives the
+update band 263.46 um and the datapath band 209.06 um: with 24 each, the
+cut through the update band at the east end of A0 and B0 carried 786
+routed wires, about its capacity, and the global route overflowed by 163
+tracks there (run r45). Twelve more spare groups stand in the channels of
+rows A and B and in the east strip, where legalization puts corner-turn
+and bit-supply flops, so that every register lies within 150 um of a
+group (82 groups, 1,066 cells).
+
+The clock tree keeps the structure of section 7. S1 keeps +0.25 ns: at
+placement the macro inputs had +0.685 ns and the falling-edge reads
++2.297 ns, so the credit still goes from the reads to the inputs, and
+the achieved offset at ff (about 0.4 of that at ss) bounds it, since an
+offset of +0.4 ns would leave about +0.15 ns at ff, at the edge of the
+tolerance. Clock power rises with the frequency; the release record
+gives it.

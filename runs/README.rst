@@ -65,6 +65,12 @@ r41     wc        metal revision 1     +0.554      0         +0.098  n/a       0
 r42     eacc1c4   release 1.4          +0.554      0         +0.098  n/a       0      684,971     ``r42_release.rst``
 r43     5543590   metal revision 1     +0.554      0         +0.098  n/a       0      684,971     ``r43_revision1_name.rst``
 r44     4fd7cc0   release 1.4.1        +0.554      0         +0.098  n/a       0      684,971     ``r44_release.rst``
+r45     wc        90 MHz, full pass    +0.288      0         +0.109  163       0      707,657     ``r45_speed_grade_trials.rst``
+r45b    wc        90 MHz, bands 23/25  +0.384      0         +0.103  38        0      703,518     ``r45_speed_grade_trials.rst``
+r46     fb3c041   release 1.4.1 again  +0.554      0         +0.098  14        0      684,971     ``r46_release_1_4_1_rebuild.rst``
+r47     fb3c041   synthesis by unit    n/a         n/a       n/a     n/a       n/a    n/a         ``r47_cell_counts.rst``
+r48     e1e769d   full sign-off        +0.600      0         +0.102  38        0      703,518     ``r48_release_candidate.rst``
+r49     2153315   release 2.0          +0.404      0         +0.099  27        0      701,001     ``r49_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -94,3 +100,13 @@ r43 ran on a working copy with the content of commit 5543590 on a copy of
 the build of r42, and remade only the metal-only stage and what follows
 it. r43 and r44 are metal revision 1 with the spare flop under its own
 name, on the same base.
+r45 ran on working copies whose content is that of commits be0adbc to
+e0cd513 (the record gives each part), in one build folder and three trial
+folders that took its synthesized netlist; its first full pass was signed
+off without ``--record`` (sign-off's slack and hold), and trial b (r45b)
+was taken to GDS with the flow's own final timing. From r45 on the
+period is 11.111 ns. r46 exported commit 4fd7cc0 and rebuilt release
+1.4.1 with that commit's own flow; its figures equal those of r44, its
+overflow that of r39.
+r48 failed sign-off on one clock pin's slew and stopped before the own
+checks; r49, with the clock roots' wider wires, is release 2.0.

@@ -5,176 +5,153 @@ gateway radio chip. It stores the resource elements of a DECT-2020 NR
 packet window, finds the strongest random-access user, estimates its
 channel, sends its LLRs to the chip's shared FEC block, rebuilds the user
 from the decoded payload and subtracts it from the stored residual, then
-repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd at
-75 MHz, with nine SRAM macros, three clocks and two modes (`func`, `shift`).
+repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd,
+with nine SRAM macros, three clocks and two modes (`func`, `shift`).
+
+The main line carries **release 2.0, the 90 MHz speed grade** of
+clk_core. The 75 MHz product is release 1.4.1, which is built from its
+release commit (below).
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-Release 1.4.1 is **metal revision 1 of release 1.3, signed off**: commit
-4fd7cc0, run r44 (`runs/r44_release.rst`). It adds two register fields,
-STATUS bit 3 FEC_TIMEOUT and CONFIG bits 7:4 REVISION, which reads 1
-(interface, section 7), in wires and vias from mcon up on the routed
-database of release 1.3, with seven spare cells of group 058 and no cell
-added, removed or moved (plan, section 15). Every spare keeps its
-instance name. The spare flop `spare_g058_flop0` holds the RTL register
-`u_reg_port.sticky[3]`, and the hand-off's register map and scan chain
-order say so (integration notes, sections 7 and 8). The repository's RTL,
-testbench and model stay those of release 1.3; the change stands as the
-patches `eco/rtl.patch` and `eco/tb.patch`, which the build applies to
-copies, and the change file `eco/fec_timeout.tcl`. Run r44 is `make
-signoff` from a clean checkout with an empty build folder: it rebuilt
-release 1.3, matched its 29 base digests, signed it off, made the change,
-matched the revision's 53 digests and signed off the result with its own
-configuration `signoff/pampero_sic_eco.toml`. The commits after 4fd7cc0
-add the run records, the documents and the close view that r44 drew.
+## Release 2.0: clk_core at 90 MHz
 
-- Release 1.3, rebuilt in r44: **SIGNOFF PASS**, 29 checks passed, and
-  every own check passed.
-- Metal revision 1: **SIGNOFF PASS**, 30 checks passed, with an empty
-  pending list, the cell-count goals at 0 added and 0 removed, and
-  [frozen] at 0 changes. Every own check passed.
+Release 2.0 is commit 2153315, run r49 (`runs/r49_release.rst`): `make
+signoff` from a clean checkout with an empty build folder, **SIGNOFF
+PASS**, 29 checks passed, with an empty pending list, and every own
+check passed. It has the function of release 1.4.1 (STATUS.FEC_TIMEOUT,
+CONFIG.REVISION = 1), folded into the RTL, on a new full-mask base laid
+out afresh at 11.111 ns (plan, section 16). The RTL is that of release
+1.3 with revision 1 folded in, frozen for the grade at commit fb3c041:
+every path class had at least 0.685 ns at placement at 11.111 ns, over
+the bar of 0.56 ns, so none was changed (design review, section 10). The
+commits after 2153315 change no file that `make signoff` reads: they add
+the run records, the documents, the pictures that r49 drew, the metal-only
+rehearsal's change file and its wrong connection, and the bench period of
+`make sim`.
 
 Figures that pass through the SRAMs rest on their typical-only views and
-are estimates. Every figure below comes from run r44 on metal revision 1
-unless another run is named. The routed layout above is drawn from the
-final DEF of the base layer, from which the revision differs only in 21
-rerouted nets. A close view shows the register port with the seven used
-spares, the sticky flops and the new wires over the dimmed neighbouring
-cells (`doc/images/revision1.png`, drawn in r44), and a second picture
-the 70 spare cell groups over the macros (`doc/images/spares.png`).
-
-<img src="doc/images/revision1.png" alt="Register port of revision 1: used spares, sticky flops and new wires" width="420">
+are estimates. Every figure below comes from run r49 unless another run is
+named. Run r48, the first clean-checkout sign-off, failed on the slew at
+one clock rib driver (1.544 ns against 1.5 ns); commit 2153315 widens the
+wires of the two longest clock roots (`runs/r48_release_candidate.rst`).
+The pictures show the routed layout and the 82 spare cell groups
+over the macros (`doc/images/spares.png`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,214 (K = 40) | r44, bench |
-| Four users in one subslot | 15,625 cycles | 13,508 cycles | r44, bench |
-| Setup, func, routed | >= 0 ns | ss +0.554 ns (TNS 0), tt +1.623, ff +2.084 | r44 |
-| Setup, shift, routed | >= 0 ns | ss +5.236 ns, tt +9.388, ff +10.906 | r44 |
-| Hold, func | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r44 |
-| Hold, shift | >= 0 ns | ff +0.098 ns, ss +0.417, tt +0.186 | r44 |
-| New paths of the revision, setup ss / hold ff | >= 0 ns | worst +5.843 ns (eco1_read_3) / +0.361 ns (eco1_fec_timeout) | r44, own check |
-| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.321 ns at the clk0 pin of A1; ff 1.199 ns | r44, own check |
-| Insertion delay, clk_fe / clk_mac, ss / ff | <= 3.8 ns | 1.767 / 0.644 ns, 1.480 / 0.540 ns | r44, own check |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.483 / 0.162 ns, shift 0.483 / 0.162 ns | r44, own check |
-| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.246 / +0.091 ns, shift +0.240 / +0.087 ns | r44, own check |
-| Hold buffers | < 8% of cell area | 199 cells, 0.13% | r44, own check |
-| Residual read-modify-write | <= 4 cycles | 3 cycles, forward hit seen | r44, own check |
-| Static IR drop | <= 3% per rail | 0.27% VDD (4.94 mV), 0.25% VSS (4.55 mV) | r44 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean | r44 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r44 |
-| Base layers below mcon | unchanged from release 1.3 | XOR 0 differences on 28 layers; [frozen] 0 changes; 29 of 29 base digests match | r44 |
-| Revision layers, all 52 | as recorded for revision 1 | 53 of 53 digests match (DEF and every GDS layer) | r44 |
-| Cells added / removed | 0 / 0 | 0 / 0, every spare under its own name | r44 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,543.34 x 1,816.96 um (1.3998:1), 4,621,147 um2, unchanged | r44 |
-| Utilization, plan's definition | 46% at the start | 45.80% at the floorplan, 51.72% routed | r44, own check |
-| Spare cells | groups within about 150 um of every register | 70 groups, 910 cells, 7 used by revision 1; 99% of registers within 125 um | r44, own check |
-| Scan chains | 8 chains, every bit shifts | chain 1 grows to 1,323 cells (new cell 980, `spare_g058_flop0`); the others unchanged; 96 of 96 bits on every chain | r44, own check |
-| Cells (LANES = 2) | about 38,000 planned | 48,105 synthesized (patched copy), 58,052 routed | r44 |
-| Coverage, lines / branches | 90% | 97.7% / 95.8% on the patched copies | r44 |
-| Mutants | sign-off's bars | 90% all, 85% control, on the patched copies | r44 |
-| Power at tt, workload | reported | 112.9 mW (estimate) | r44 |
-| Clock network power at tt | no rise over release 1.3 (16.668 mW) beyond the new flop | 16.673 mW, +0.005 mW on the new flop's leaf | r44, `scripts/clock_power.py` |
+| clk_core period | 13.333 ns in the specification; 11.111 ns for the grade | 11.111 ns in func (shift 50 ns) | r49, goal |
+| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,215 (K = 40) | r49, bench at 11.111 ns |
+| Four users in one subslot | 15,625 cycles | 13,509 cycles | r49, bench |
+| Setup, func, routed | >= 0 ns | ss +0.404 ns (TNS 0), tt +2.114, ff +2.723 | r49 |
+| Setup, shift, routed | >= 0 ns | ss +5.655 ns, tt +9.580, ff +11.011 | r49 |
+| Hold, func | >= 0 ns | ff +0.099 ns, ss +0.345, tt +0.179 | r49 |
+| Hold, shift | >= 0 ns | ff +0.099 ns, ss +0.345, tt +0.179 | r49 |
+| Path classes at placement, ss | RTL changed under 0.56 ns | least +0.685 ns (macro inputs), write-backs +0.700 ns; none changed | r45, `flow/path_classes.tcl` |
+| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.537 ns at a residual SRAM's clk0; ff 1.247 ns | r49, own check |
+| Insertion delay, clk_fe / clk_mac, ss / ff, late derate | <= 3.8 ns | 1.920 / 0.706 ns, 1.368 / 0.506 ns | r49, own check |
+| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.497 / 0.169 ns, shift 0.497 / 0.169 ns | r49, own check |
+| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.239 / +0.090 ns, shift +0.235 / +0.086 ns | r49, own check |
+| Hold buffers | < 8% of cell area | 167 cells, 730.7 um2, 0.10% | r49, own check |
+| Residual read-modify-write | <= 4 cycles | 3 cycles; forward hits 1, 2 and 1 at 0, 1 and 2 edges | r49, own check |
+| Static IR drop | <= 3% per rail | 0.31% VDD (5.55 mV), 0.28% VSS (5.04 mV) | r49 |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean (worst clock slew 144.7 ps) | r49 |
+| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r49 |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,547.48 x 1,819.68 um (1.4000:1), 4,635,598 um2 | r49 |
+| Utilization, plan's definition | 46% at the start | 46.16% at the floorplan, 52.36% routed | r49, own check |
+| Spare cells | every register within 150 um of a group | 82 groups, 1,066 cells; 0 registers over 150 um, at most 139.3 um | r49, own check |
+| Global route overflow | none | 27 tracks, at most 1 a gcell (open, below) | r49 |
+| Scan chains | 8 chains, every bit shifts | 6 of 1,322 cells and 2 of 1,323, 96 of 96 bits on each | r49, own check |
+| Cells (LANES = 2) | 76,000 at most; about 38,000 planned | 50,662 synthesized (50,653 and 9 SRAMs), 61,062 routed | r49, r47 |
+| Coverage, lines / branches | 90% | 97.7% / 95.8% | r49 |
+| Mutants | sign-off's bars | 90% all, 85% control | r49 |
+| Power at tt, workload | reported | 126.5 mW (estimate) | r49 |
+| Clock network power at tt | reported | 19.99 mW, against 16.67 mW at 75 MHz (release 1.4.1) | r49, `scripts/clock_power.py` |
 
-The RTL of the repository is frozen at commit 7e317c9 (plan, section 10);
-releases 1.4 and 1.4.1 change it only through `eco/rtl.patch`, applied
-to a copy.
+
+## The 75 MHz product: release 1.4.1
+
+Release 1.4.1 (commit 4fd7cc0, run r44) stays the 75 MHz product: release
+1.3's base layer with metal revision 1, SIGNOFF PASS for both. `make
+release-1.4.1` exports that commit from the repository's history into
+`build/release_1.4.1/source`, builds it there with its own Makefile, bench
+and configuration (`make signoff`), and checks the 29 digests of the base
+(`runs/r39_base_digests.txt`) and the 53 of the revision
+(`runs/r43_revision1_digests.txt`) again. Run r46 did so: both sign-offs
+SIGNOFF PASS, 29 of 29 and 53 of 53 digests matched
+(`runs/r46_release_1_4_1_rebuild.rst`). No ../shared stands beside the
+export, so sign-off's lock check reads N/A there: the masks are held by
+the digests, and the bench is the commit's own. An export beside the
+checkout would compare release 1.3's bench with the present one and stop.
+The target needs the full history and stops with a plain message in a
+shallow clone.
+
+Releases 1.3 (dd6abe7, r39), 1.2 (3cfd8c3, r27), 1.1 (a938fa2, r22) and
+1.0 (06d0103, r14) build the same way with `make release-build
+RELEASE=1.3` (or 1.2, 1.1, 1.0); this was not run for them in release
+2.0. Release 1.4 (eacc1c4, r42) ended SIGNOFF OPEN and is not signed off.
 
 ## Closed and open
 
-Closed in release 1.4.1:
+Closed in release 2.0:
 
-- Sign-off of the revision. The spare flop keeps its instance name, as
-  the other six spares do, so sign-off counts 0 cells added and 0
-  removed, and the pending list is empty. The register map of the
-  hand-off (`register_map.txt`) pairs every RTL register with its
-  instance, and the scan chain order names the register of the spare
-  flop. Gate simulation ran the patched bench, with its FEC_TIMEOUT and
-  CONFIG.REVISION checks, on the revision's netlist and passed.
-- The revision's identity. `runs/r43_revision1_digests.txt` holds the
-  digests of its final DEF and of all 52 of its GDS layers, metal and
-  vias included; `make signoff` checks the rebuilt revision against them
-  and stops on a difference. In r44 all 53 matched; a revision with one
-  met2 wire moved by a track fails 2 of 53.
-- The close view of the change names its spares and sticky flops, dims
-  the neighbouring cells and has a scale bar.
-
-Closed in release 1.4 and held in 1.4.1:
-
-- The change of function on the base layer. The metal-only stage takes
-  an unused spare into the design, makes nets, connects spare pins and
-  moves a design cell's pin to another net (`flow/eco_metal.tcl`,
-  integration notes, section 8). The new register is the spare scan flop
-  with reset of group 058, on the leaf clock, reset and scan enable of
-  the other sticky bits; the read path is built from the group's NAND2,
-  AOI21, two inverters, MUX2 and OAI21. 21 nets were routed again.
-- The base identity. `runs/r39_base_digests.txt` holds the digests of the
-  final DEF of release 1.3 and of the geometry of each of its 28 layers
-  below mcon; `make signoff` rebuilds the base and stops when one
-  differs. In r44 all 29 matched; a base with one flop moved by a site
-  fails 15 of 29.
-- The XOR of every layer below mcon against the base GDS is empty, and
-  [frozen] finds 0 changes to the base layers, ports, pins, pin order and
-  outline of release 1.3.
-- Scan chain 1 grows from 1,322 to 1,323 cells, the new cell at place 980
-  from scan_in[1]; every other chain is unchanged (integration notes,
-  section 7). The hand-off includes the chain order, the register map
-  and the spare list with the used spares marked.
+- Revision 1 in the RTL: `rtl/` and `tb/` are those of revision 1's
+  patches, the bench is the locked one and runs every run of
+  `tb/runs.txt` at 11.111 ns, and CONFIG.REVISION reads 1 as the revision
+  of the register map (interface, section 7).
+- The grade's timing at 11.111 ns in both modes at ss, tt and ff, with the
+  port budgets of the specification, the scan budgets derived again and
+  the crossing bounds at 11.1 ns (plan, section 16).
+- Every path class measured at placement before any RTL change; none
+  under 0.56 ns, so no RTL change (design review, section 10, M1 to M5).
+- The read-modify-write check sees a forward hit at each of the three
+  distances from a detection read to its RE's write-back.
+- Spare reach (J3): every register within 150 um of a group (139.3 um
+  at most), with 12 groups added in the channels and the east strip.
+- The synthesized count per unit against release 1.3 and revision 1
+  (design review, section 9, N1; `runs/r47_cell_counts.rst`).
+- The slew at the far clock roots: roots that reach over 2.5 mm take
+  double-width wires (run r48 failed on 1.544 ns at one rib driver).
 
 Open, and listed in the run records:
 
-- The RTL check of the revision proves 9,443 of 10,585 next states and
-  leaves the rest to its random runs (0 differences), two fewer proofs
-  than in r42, where the flop carried its register's name. The list of
-  points left to random runs changed in 24 entries, none in the register
-  port (`runs/r43_revision1_name.rst`).
-- The global route still overflows the adjusted capacity by 14 tracks in
-  14 gcells (r39, the same base in r44), one track each, within 85 um of
-  the east edge of B0 near its north and south corners. Keep-outs at the
-  mouth (r31, r34, r35) and a wider channel (r32) moved the turn or added
-  overflow elsewhere, so the block is routed with that overflow, and the
-  detailed route ends with no marker.
-- 9 of 10,578 registers of the base lie more than 150 um from a spare
-  group (at most 279 um), 8 of them corner-turn flops that legalization
-  put in the A0-A1 channel. No cell may move in a metal-only release, so
-  this stays for a later full-mask revision.
-
-## Earlier releases
-
-Release 1.4 is commit eacc1c4 (run r42): the same revision with the
-spare flop renamed to its RTL register, which sign-off counted as one
-cell added and one removed, so it ended SIGNOFF OPEN on two pending rows
-and is not signed off. Release 1.3 is commit dd6abe7 (run r39), release 1.2 commit 3cfd8c3 (run
-r27), release 1.1 commit a938fa2 (run r22) and release 1.0 commit
-06d0103 (run r14). Each still builds from its own checkout: `git
-checkout <commit>` then `make signoff`; for 1.0, `mkdir build` first,
-since that release's Makefile expects the build folder to exist. At the
-commit of release 1.4.1, `make` without the revision's targets rebuilds
-release 1.3 too, and `make base-check` shows that it is the same layout.
+- The global route still overflows, by 27 tracks at most 1 a gcell
+  (163 with the bands of release 1.3, run r45), at the top of the
+  datapath band beside B0's port-0 face and in the south strip beside
+  H0. The cut through the bands at the east end of A0 and B0 carries
+  about as many wires as it has tracks. Three attempts were made: one
+  met5 pitch moved from the datapath band to the update band (163 to 38,
+  kept), routability-driven global placement (the placer gave the same
+  placement) and a fence for res_rmw and res_store east of the cut (469
+  after 20 repair iterations, dropped). The detailed route ends with no
+  marker.
+- The RTL check proves 9,449 of 10,585 next states and leaves the rest to its
+  random runs (0 differences).
+- The metal-only stage was rehearsed on the 2.0 base by r45 (two cells
+  moved onto spares, XOR clean, its sign-off configuration run without
+  `--record`); no metal revision of release 2.0 exists.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's bench and mutant checks, the revision's patches applied to copies and its bench (`make eco-bench`), the flow through global placement, the floorplan check, the early sign-off on the placed DEF and the equivalence proof |
-| `make sim` | the ten testbench runs in the simulator, on release 1.3's RTL |
-| `make place` | synthesis through detailed placement, with reports in `build/` |
-| `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS of the base layer |
-| `make base-check` | the base's final DEF and layers below mcon against the digests of release 1.3 |
-| `make eco-bench` | the patches of `eco/` applied to copies of the RTL and testbench, and the revision's configuration with `--only lock,design,bench` |
-| `make eco-metal eco-xor eco-signoff` | the change file `ECO_CHANGE` (default `eco/fec_timeout.tcl`) on spare cells of the final database, the XOR of its base layers against the base GDS, and its sign-off against the patched copies with [frozen] (`doc/integration.rst`, section 8) |
-| `make revision-check` | the revision's final DEF and all its GDS layers against `runs/r43_revision1_digests.txt` |
-| `make eco-own-checks` | the own checks on the revision, the slack through its new nets (`revision-paths`) and the clock network power of base and revision |
-| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF, with the spares of revision 1 marked |
-| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC, spare list, register map, scan chain order and a manifest in `build/handoff/`, then the hand-off check; `HANDOFF_STAGE=eco_metal` takes them from the revision |
+| `make ci` | the test command: model tests, sign-off's bench, coverage and mutant checks, the flow through global placement, the floorplan check, the early sign-off on the placed DEF and the equivalence proof |
+| `make sim` | the eleven testbench runs in the simulator |
+| `make place` | synthesis through detailed placement, with reports and path classes in `build/` |
+| `make synth-units` | synthesis with the unit hierarchy kept, for the count by unit |
+| `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS |
+| `make signoff` | the release: the block from a clean checkout to GDS, its sign-off with `--record` and the own checks |
+| `make release-1.4.1` | the 75 MHz product exported from commit 4fd7cc0 into the build folder, built with its own flow and held to its 29 base and 53 revision digests; `make release-build RELEASE=1.0` to `1.3` for the earlier releases |
+| `make eco-metal eco-xor eco-signoff ECO_CHANGE=FILE` | a metal-only change file on spare cells of the final database, the XOR of its base layers against the base GDS, and its sign-off with [frozen] (`doc/integration.rst`, section 8); `tests/cases/eco/rehearsal.tcl` is the rehearsal on the 2.0 base |
+| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF |
+| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC, spare list, register map, scan chain order and a manifest in `build/handoff/`, then the hand-off check |
 | `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
-| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails eco-fails base-check-fails revision-check-fails eco-bench-fails revision-paths-fails` | each own check, the hand-off check, the hole fill, the outline derivation, the floorplan check, the revision's XOR, cell comparison, register map and equivalence, both digest checks, the revision's bench and its path check on their bad inputs (`doc/checks.rst`, section 9) |
+| `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails` | each own check, the hand-off check, the hole fill, the outline derivation and the floorplan check on their bad inputs (`doc/checks.rst`, section 9); `make eco-fails ECO_CHANGE=FILE` does the same for the metal-only checks |
 | `make balance-surplus` | the balance cells of the routed block timed on extracted arrivals, with what removing the surplus would give |
-| `make signoff` | the release: the base from a clean checkout to GDS, its digest check, its sign-off with `--record` and own checks, then the revision, its digest check and XOR, its sign-off with `--record` and its own checks |
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/pampero_sic.toml` and, for the revision,
+`signoff/pampero_sic.toml` and, for a metal revision,
 `signoff/pampero_sic_eco.toml`, with the specification's limits in
 `signoff/pampero_sic.limits.toml`), the PDK in `$PDK_ROOT`, Verilator,
 Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
@@ -184,7 +161,7 @@ Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: data flow, arithmetic, units, memories, clocks, floorplan |
+| `doc/plan.rst` | specification: data flow, arithmetic, units, memories, clocks, floorplan; section 16 for the 90 MHz grade |
 | `doc/interface.rst` | ports, links, reports, resets, registers and the outcome of colliding requests |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | pins, hand-off views, skew schedule, register port, resets, power and test for the parent |
@@ -193,5 +170,3 @@ Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
 | `tb/README.rst` | testbench runs and checks |
 | `tests/cases/README.rst` | case files written by the reference model |
 | `runs/README.rst` | table of runs and their records |
-
-
