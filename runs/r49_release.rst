@@ -100,3 +100,18 @@ every hand-off view and passed all hand-off checks (the register map:
 check-floorplan-fails`` exited 0, every bad input failing as
 ``doc/checks.rst``, section 9, gives; ``make picture-routed`` drew
 ``doc/images/routed.png`` and ``doc/images/spares.png``.
+
+4 Floorplan check
+=================
+
+The floorplan check of ``make ci`` (``scripts/check_floorplan.py`` on the
+placed DEF) is not part of ``make signoff``. Run by CI on a clean clone of
+97b7d57, whose flow files are those of the release commit, it failed::
+
+  FAIL  channel use            1.02% of cell area inside channels (limit 1%)
+
+since it counted the twelve spare groups that the floorplan stands in the
+channels of rows A and B and in the east strip (1,622 um2) as cells that
+placement put there. The next commit counts those groups apart; the
+placed cells in the channels are 0.79% of the cell area. No flow file
+changed, so r49's layout and sign-off stand.

@@ -220,10 +220,13 @@ def check_channels(report, design, outline, boxes, sizes):
     report.result("keep-outs", expected == found,
                   "%d soft blockages over the macro channels" % len(found))
 
-    # Cells that placement put into a channel, as a share of cell area
+    # Cells that placement put into a channel, as a share of cell area. The
+    # spare groups that the floorplan stands in the channels of rows A and
+    # B are fixed there before placement and are counted apart.
     inside = 0.0
+    spares_inside = 0.0
     total = 0.0
-    for master, x, y, _ in design["components"].values():
+    for name, (master, x, y, _) in design["components"].items():
         if x is None or master.startswith("sky130_sram") or "tapvpwrvgnd" in master:
             continue
         width, height = sizes.get(master, (0.0, 0.0))
@@ -232,11 +235,15 @@ def check_channels(report, design, outline, boxes, sizes):
         cy = y / dbu + height / 2
         for box in outline["channels"].values():
             if box[0] < cx < box[2] and box[1] < cy < box[3]:
-                inside += width * height
+                if name.startswith("spare_g"):
+                    spares_inside += width * height
+                else:
+                    inside += width * height
                 break
     share = inside / total if total else 0.0
     report.result("channel use", share <= CHANNEL_AREA_LIMIT,
-                  "%.2f%% of cell area inside channels (limit %.0f%%)" % (100 * share, 100 * CHANNEL_AREA_LIMIT))
+                  "%.2f%% of cell area inside channels (limit %.0f%%), spare groups apart (%.0f um2)"
+                  % (100 * share, 100 * CHANNEL_AREA_LIMIT, spares_inside))
 
 
 def pin_side(x, y, die, dbu):
