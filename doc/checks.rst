@@ -119,7 +119,9 @@ it with the derivation of the floorplan in ``outline.json``. It fails when
 the two differ by more than 0.1% or when the database has no channel
 blockages, because the figure then no longer follows the plan's
 definition. The final figure has no limit of its own. The floorplan check
-in CI holds the first placement to the starting 46%.
+in CI holds the first placement to the starting 46%, and the cells that
+placement put into the macro channels to 1% of the cell area; the spare
+groups that the floorplan stands in the channels are counted apart.
 
 6 Residual update latency
 =========================

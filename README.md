@@ -27,8 +27,8 @@ every path class had at least 0.685 ns at placement at 11.111 ns, over
 the bar of 0.56 ns, so none was changed (design review, section 10). The
 commits after 2153315 change no file that `make signoff` reads: they add
 the run records, the documents, the pictures that r49 drew, the metal-only
-rehearsal's change file and its wrong connection, and the bench period of
-`make sim`.
+rehearsal's change file and its wrong connection, the bench period of
+`make sim` and the floorplan check's count of the channel spares.
 
 Figures that pass through the SRAMs rest on their typical-only views and
 are estimates. Every figure below comes from run r49 unless another run is
@@ -127,6 +127,11 @@ Open, and listed in the run records:
   marker.
 - The RTL check proves 9,449 of 10,585 next states and leaves the rest to its
   random runs (0 differences).
+- At the release commit, CI's floorplan check (not part of `make
+  signoff`) failed the channel use at 1.02% of the cell area, since it
+  counted the twelve channel spare groups as placed cells. Commit 412860a
+  counts them apart (0.79%); no flow file changed (`runs/r49_release.rst`,
+  section 4).
 - The metal-only stage was rehearsed on the 2.0 base by r45 (two cells
   moved onto spares, XOR clean, its sign-off configuration run without
   `--record`); no metal revision of release 2.0 exists.
