@@ -9,6 +9,8 @@ module chest
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        h_p0_clock_next,
+  input  logic        h_p1_clock_next,
 
   input  logic        est_start,
   input  logic        work_abort,
@@ -382,8 +384,26 @@ module chest
   assign h1_p1_csb  = ~(h_rd_any & (h_rd_sc0[0] | h_rd_sc1[0]));
   assign h1_p1_addr = h_rd_sc0[0] ? word0 : word1;
 
+  // port clock enables, shared by H0 and H1
+  logic h_p0_clock_en;
+  logic h_p1_clock_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_p0_clock_en <= 1'b0;
+      h_p1_clock_en <= 1'b0;
+    end else begin
+      h_p0_clock_en <= h_p0_clock_next;
+      h_p1_clock_en <= h_p1_clock_next;
+    end
+  end
+
   sram_512x32 u_h0 (
-    .clk      (clk),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_mode),
+    .p0_clock_en (h_p0_clock_en),
+    .p1_clock_en (h_p1_clock_en),
     .p0_csb   (h0_p0_csb),
     .p0_web   (h0_p0_web),
     .p0_wmask (4'hf),
@@ -396,7 +416,11 @@ module chest
   );
 
   sram_512x32 u_h1 (
-    .clk      (clk),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_mode),
+    .p0_clock_en (h_p0_clock_en),
+    .p1_clock_en (h_p1_clock_en),
     .p0_csb   (h1_p0_csb),
     .p0_web   (h1_p0_web),
     .p0_wmask (4'hf),

@@ -15,6 +15,7 @@ module fe_ingress (
   output logic        fe_ready,
 
   output logic        fill_valid,
+  output logic [1:0]  fill_clock_next,
   output logic        fill_window,
   output logic [10:0] fill_index,
   output logic [31:0] fill_data,
@@ -282,6 +283,19 @@ module fe_ingress (
   end
 
   assign win_accepted_id = fill_window;
+
+  // Port 0 clock of the filling window's banks: open for a word popped
+  // now, written at the next edge, and for one edge after each write
+  logic fill_window_next;
+
+  assign fill_window_next = win_accepted ? !fill_window : fill_window;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      fill_clock_next[w] = (pop & !discard & (fill_window_next == 1'(w)))
+                         | (fill_valid & (fill_window == 1'(w)));
+    end
+  end
 
   // ==================================================================
   // Front-end reset report

@@ -6,6 +6,9 @@
 module fec_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        p_p0_clock_next,
+  input  logic        p_p1_clock_next,
 
   input  logic        stream_start,
   input  logic        stream_abort,
@@ -333,8 +336,26 @@ module fec_link (
   assign p0_web  = ~data_beat;
   assign p0_addr = data_beat ? write_addr : rc_p_rd_addr0;
 
+  // port clock enables
+  logic p0_clock_en;
+  logic p1_clock_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_clock_en <= 1'b0;
+      p1_clock_en <= 1'b0;
+    end else begin
+      p0_clock_en <= p_p0_clock_next;
+      p1_clock_en <= p_p1_clock_next;
+    end
+  end
+
   sram_256x32 u_payload_store (
-    .clk      (clk),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_mode),
+    .p0_clock_en (p0_clock_en),
+    .p1_clock_en (p1_clock_en),
     .p0_csb   (p0_csb),
     .p0_web   (p0_web),
     .p0_wmask (4'hF),

@@ -244,6 +244,15 @@ module pampero_sic #(
   logic        cnt_crc_fail;
   logic        cnt_timeout;
 
+  // macro port clock enables, next values
+  logic [1:0]  fill_clock_next;
+  logic [1:0]  res_p0_clock_next;
+  logic [1:0]  res_p1_clock_next;
+  logic        h_p0_clock_next;
+  logic        h_p1_clock_next;
+  logic        p_p0_clock_next;
+  logic        p_p1_clock_next;
+
   // ==================================================================
   // Front-end ingress
   // ==================================================================
@@ -258,6 +267,7 @@ module pampero_sic #(
     .fe_last         (fe_last),
     .fe_ready        (fe_ready),
     .fill_valid      (fill_valid),
+    .fill_clock_next (fill_clock_next),
     .fill_window     (fill_window),
     .fill_index      (fill_index),
     .fill_data       (fill_data),
@@ -272,8 +282,12 @@ module pampero_sic #(
   // ==================================================================
 
   res_store u_res_store (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .fill_clock_next   (fill_clock_next),
+    .res_p0_clock_next (res_p0_clock_next),
+    .res_p1_clock_next (res_p1_clock_next),
     .fill_valid     (fill_valid),
     .fill_window    (fill_window),
     .fill_index     (fill_index),
@@ -367,9 +381,11 @@ module pampero_sic #(
   // ==================================================================
 
   chest u_chest (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .h_p0_clock_next (h_p0_clock_next),
+    .h_p1_clock_next (h_p1_clock_next),
     .est_start     (est_start),
     .work_abort    (work_abort),
     .user_slot     (user_slot),
@@ -424,8 +440,11 @@ module pampero_sic #(
   // ==================================================================
 
   fec_link u_fec_link (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .p_p0_clock_next (p_p0_clock_next),
+    .p_p1_clock_next (p_p1_clock_next),
     .stream_start   (stream_start),
     .stream_abort   (stream_abort),
     .user_slot      (user_slot),
@@ -560,7 +579,13 @@ module pampero_sic #(
     .stat_cancelling  (stat_cancelling),
     .cnt_users        (cnt_users),
     .cnt_crc_fail     (cnt_crc_fail),
-    .cnt_timeout      (cnt_timeout)
+    .cnt_timeout      (cnt_timeout),
+    .res_p0_clock_next (res_p0_clock_next),
+    .res_p1_clock_next (res_p1_clock_next),
+    .h_p0_clock_next  (h_p0_clock_next),
+    .h_p1_clock_next  (h_p1_clock_next),
+    .p_p0_clock_next  (p_p0_clock_next),
+    .p_p1_clock_next  (p_p1_clock_next)
   );
 
   // ==================================================================

@@ -6,6 +6,11 @@
 module res_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic [1:0]  fill_clock_next,
+  input  logic [1:0]  res_p0_clock_next,
+  input  logic [1:0]  res_p1_clock_next,
 
   input  logic        fill_valid,
   input  logic        fill_window,
@@ -214,8 +219,26 @@ module res_store (
       assign port0_write  = fill_owner ? fill_hit[b] : (cancel_owner && cancel_write0[b]);
       assign port1_enable = (cancel_window == 1'(w)) && read_enable1[b];
 
+      // port clock enables, one register each beside its macro
+      logic port0_clock_en;
+      logic port1_clock_en;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port0_clock_en <= 1'b0;
+          port1_clock_en <= 1'b0;
+        end else begin
+          port0_clock_en <= fill_clock_next[w] | res_p0_clock_next[w];
+          port1_clock_en <= res_p1_clock_next[w];
+        end
+      end
+
       sram_512x32 u_ram (
-        .clk      (clk),
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_en     (test_mode),
+        .p0_clock_en (port0_clock_en),
+        .p1_clock_en (port1_clock_en),
         .p0_csb   (!port0_enable),
         .p0_web   (!port0_write),
         .p0_wmask (4'hf),

@@ -61,7 +61,14 @@ module sic_ctrl (
   output logic        stat_cancelling,
   output logic        cnt_users,
   output logic        cnt_crc_fail,
-  output logic        cnt_timeout
+  output logic        cnt_timeout,
+
+  output logic [1:0]  res_p0_clock_next,
+  output logic [1:0]  res_p1_clock_next,
+  output logic        h_p0_clock_next,
+  output logic        h_p1_clock_next,
+  output logic        p_p0_clock_next,
+  output logic        p_p1_clock_next
 );
 
   typedef enum logic [3:0] {
@@ -294,6 +301,77 @@ module sic_ctrl (
   // ==================================================================
 
   logic [1:0]  word;
+  state_t      state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = DETECT;
+        end
+      end
+
+      DETECT: begin
+        if (deadline | no_user) begin
+          state_next = WINDOW_REPORT;
+        end else if (take_user) begin
+          state_next = ESTIMATE;
+        end
+      end
+
+      ESTIMATE: begin
+        if (deadline) begin
+          state_next = USER_REPORT;
+        end else if (est_done) begin
+          state_next = STREAM;
+        end
+      end
+
+      // A stream_done in the deadline cycle leaves the exchange in flight
+      STREAM: begin
+        if (stream_done) begin
+          state_next = EXCHANGE;
+        end else if (deadline) begin
+          state_next = USER_REPORT;
+        end
+      end
+
+      EXCHANGE: begin
+        if (pl_done & pl_crc_ok & ~stop) begin
+          state_next = PREPASS;
+        end else if (pl_done | pl_timeout) begin
+          state_next = USER_REPORT;
+        end
+      end
+
+      PREPASS: begin
+        if (deadline) begin
+          state_next = USER_REPORT;
+        end else if (prepass_done) begin
+          state_next = PASS;
+        end
+      end
+
+      PASS: begin
+        if (deadline | pass_done) begin
+          state_next = USER_REPORT;
+        end
+      end
+
+      USER_REPORT: begin
+        if (rpt_ready & rpt_last) begin
+          state_next = stop ? WINDOW_REPORT : DETECT;
+        end
+      end
+
+      default: begin
+        if (rpt_ready & rpt_last) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,92 +387,86 @@ module sic_ctrl (
       cnt_crc_fail  <= 1'b0;
       cnt_timeout   <= 1'b0;
     end else begin
+      state         <= state_next;
       work_abort    <= deadline;
       det_start     <= start | overlap_start;
       est_start     <= take_user;
-      stream_start  <= 1'b0;
-      stream_abort  <= 1'b0;
-      prepass_start <= 1'b0;
-      pass_start    <= 1'b0;
-      cnt_users     <= 1'b0;
+      stream_start  <= (state == ESTIMATE) & ~deadline & est_done;
+      stream_abort  <= (state == STREAM) & ~stream_done & deadline;
+      prepass_start <= (state == EXCHANGE) & pl_done & pl_crc_ok & ~stop;
+      pass_start    <= (state == PREPASS) & ~deadline & prepass_done;
+      cnt_users     <= (state == PASS) & ~deadline & pass_done;
       cnt_crc_fail  <= crc_failed;
       cnt_timeout   <= timed_out;
-
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= DETECT;
-          end
-        end
-
-        DETECT: begin
-          if (deadline | no_user) begin
-            state <= WINDOW_REPORT;
-          end else if (take_user) begin
-            state <= ESTIMATE;
-          end
-        end
-
-        ESTIMATE: begin
-          if (deadline) begin
-            state <= USER_REPORT;
-          end else if (est_done) begin
-            state        <= STREAM;
-            stream_start <= 1'b1;
-          end
-        end
-
-        // A stream_done in the deadline cycle leaves the exchange in flight
-        STREAM: begin
-          if (stream_done) begin
-            state <= EXCHANGE;
-          end else if (deadline) begin
-            state        <= USER_REPORT;
-            stream_abort <= 1'b1;
-          end
-        end
-
-        EXCHANGE: begin
-          if (pl_done & pl_crc_ok & ~stop) begin
-            state         <= PREPASS;
-            prepass_start <= 1'b1;
-          end else if (pl_done | pl_timeout) begin
-            state <= USER_REPORT;
-          end
-        end
-
-        PREPASS: begin
-          if (deadline) begin
-            state <= USER_REPORT;
-          end else if (prepass_done) begin
-            state      <= PASS;
-            pass_start <= 1'b1;
-          end
-        end
-
-        PASS: begin
-          if (deadline) begin
-            state <= USER_REPORT;
-          end else if (pass_done) begin
-            state     <= USER_REPORT;
-            cnt_users <= 1'b1;
-          end
-        end
-
-        USER_REPORT: begin
-          if (rpt_ready & rpt_last) begin
-            state <= stop ? WINDOW_REPORT : DETECT;
-          end
-        end
-
-        default: begin
-          if (rpt_ready & rpt_last) begin
-            state <= IDLE;
-          end
-        end
-      endcase
     end
   end
+
+  // ==================================================================
+  // Macro clock phases
+  // ==================================================================
+
+  // Each macro port's clock runs through the phases whose units use that
+  // port and TAIL edges longer. The tail covers accesses that a unit's
+  // pipeline issues after the controller has moved on, and gives each
+  // port at least one edge with its select high before its clock stops.
+  // The outputs are the next values, registered beside the macros.
+  localparam logic [2:0] TAIL = 3'd4;
+
+  logic       det_busy;
+  logic       det_busy_next;
+  logic       cancel_next;
+  logic [5:0] phase_next;
+  logic [2:0] phase_tail [6];
+
+  assign det_busy_next = start | overlap_start | (det_busy & ~det_done & ~work_abort);
+  assign cancel_next   = start ? pending_window : cancel_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_busy <= 1'b0;
+    end else begin
+      det_busy <= det_busy_next;
+    end
+  end
+
+  // residual port 1, residual port 0, H port 0, H port 1, P port 0, P port 1
+  assign phase_next[0] = det_busy_next | (state_next inside {ESTIMATE, STREAM, PASS});
+  assign phase_next[1] = state_next inside {PREPASS, PASS};
+  assign phase_next[2] = state_next inside {ESTIMATE, STREAM};
+  assign phase_next[3] = state_next inside {STREAM, PASS};
+  assign phase_next[4] = state_next inside {EXCHANGE, PREPASS};
+  assign phase_next[5] = state_next inside {PREPASS, PASS};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int phase = 0; phase < 6; phase++) begin
+        phase_tail[phase] <= 3'd0;
+      end
+    end else begin
+      for (int phase = 0; phase < 6; phase++) begin
+        if (phase_next[phase]) begin
+          phase_tail[phase] <= TAIL;
+        end else if (phase_tail[phase] != 3'd0) begin
+          phase_tail[phase] <= phase_tail[phase] - 3'd1;
+        end
+      end
+    end
+  end
+
+  logic [5:0] clock_next;
+
+  always_comb begin
+    for (int phase = 0; phase < 6; phase++) begin
+      clock_next[phase] = phase_next[phase] | (phase_tail[phase] > 3'd1);
+    end
+  end
+
+  assign res_p1_clock_next = {cancel_next, ~cancel_next} & {2{clock_next[0]}};
+  assign res_p0_clock_next = {cancel_next, ~cancel_next} & {2{clock_next[1]}};
+  assign h_p0_clock_next   = clock_next[2];
+  assign h_p1_clock_next   = clock_next[3];
+  assign p_p0_clock_next   = clock_next[4];
+  assign p_p1_clock_next   = clock_next[5];
 
   assign eq_start        = stream_start;
   assign stat_cancelling = (state != IDLE);
