@@ -336,7 +336,13 @@ module fec_link (
   assign p0_web  = ~data_beat;
   assign p0_addr = data_beat ? write_addr : rc_p_rd_addr0;
 
-  // port clock enables
+  // Port 0 runs for the re-encoder's phase and while a payload packet is
+  // taken, one edge longer than either
+  logic take_next;
+
+  assign take_next = (pl_state == PL_HEADER) ? header_take :
+                     (pl_state == PL_TAKE)   ? ~(data_beat & beat_last) : 1'b0;
+
   logic p0_clock_en;
   logic p1_clock_en;
 
@@ -345,7 +351,7 @@ module fec_link (
       p0_clock_en <= 1'b0;
       p1_clock_en <= 1'b0;
     end else begin
-      p0_clock_en <= p_p0_clock_next;
+      p0_clock_en <= p_p0_clock_next | take_next | (pl_state == PL_TAKE);
       p1_clock_en <= p_p1_clock_next;
     end
   end

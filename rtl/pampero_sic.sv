@@ -252,6 +252,7 @@ module pampero_sic #(
   logic        h_p1_clock_next;
   logic        p_p0_clock_next;
   logic        p_p1_clock_next;
+  logic        update_clock_next;
 
   // ==================================================================
   // Front-end ingress
@@ -324,8 +325,10 @@ module pampero_sic #(
   );
 
   res_rmw u_res_rmw (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .update_clock_next (update_clock_next),
     .pass_start       (pass_start),
     .work_abort       (work_abort),
     .pass_sym0_issued (pass_sym0_issued),
@@ -585,7 +588,8 @@ module pampero_sic #(
     .h_p0_clock_next  (h_p0_clock_next),
     .h_p1_clock_next  (h_p1_clock_next),
     .p_p0_clock_next  (p_p0_clock_next),
-    .p_p1_clock_next  (p_p1_clock_next)
+    .p_p1_clock_next  (p_p1_clock_next),
+    .update_clock_next (update_clock_next)
   );
 
   // ==================================================================

@@ -6,6 +6,8 @@
 module res_rmw (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        update_clock_next,
 
   input  logic        pass_start,
   input  logic        work_abort,
@@ -79,6 +81,30 @@ module res_rmw (
   end
 
   // ==================================================================
+  // Datapath clock
+  // ==================================================================
+
+  // The datapath registers run in the pass and while detection reads,
+  // and stop through the FEC turnaround and between windows
+  logic update_clock_en;
+  logic update_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_clock_en <= 1'b0;
+    end else begin
+      update_clock_en <= update_clock_next;
+    end
+  end
+
+  clk_gate u_update_gate (
+    .clk     (clk),
+    .en      (update_clock_en),
+    .test_en (test_mode),
+    .gclk    (update_clk)
+  );
+
+  // ==================================================================
   // Update pipeline control
   // ==================================================================
 
@@ -102,7 +128,7 @@ module res_rmw (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     read_pair[0] <= issue_pair;
     read_pair[1] <= read_pair[0];
     wb_pair      <= read_pair[1];
@@ -129,7 +155,7 @@ module res_rmw (
   logic [31:0] estimate0 [2];
   logic [31:0] estimate1 [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     estimate0[0] <= yh_data0;
     estimate1[0] <= yh_data1;
     estimate0[1] <= estimate0[0];
@@ -149,7 +175,7 @@ module res_rmw (
   logic [18:0] square [4];
   logic [20:0] square_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     square[0]  <= scaled_square(wb_data0[31:22]);
     square[1]  <= scaled_square(wb_data0[15:6]);
     square[2]  <= scaled_square(wb_data1[31:22]);
@@ -157,7 +183,7 @@ module res_rmw (
     square_sum <= 21'(square[0]) + 21'(square[1]) + 21'(square[2]) + 21'(square[3]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (pass_start) begin
       pass_energy <= '0;
     end else if (stage_valid[5]) begin
@@ -209,7 +235,7 @@ module res_rmw (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     det_pair[0]    <= det_rd_index[10:1];
     det_pair[1]    <= det_pair[0];
     landed_pair[0] <= wb_pair;
@@ -226,7 +252,7 @@ module res_rmw (
   assign forward_mid = landed_valid[0] && (landed_pair[0] == det_pair[1]);
   assign forward_old = landed_valid[1] && (landed_pair[1] == det_pair[1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (forward_new) begin
       det_fwd_data <= wb_data0;
     end else if (forward_mid) begin

@@ -257,13 +257,47 @@ module res_store (
   // ==================================================================
 
   // Only the static window select sits in front of the capture flops,
-  // because the macro data arrive late in the cycle.
+  // because the macro data arrive late in the cycle. Each port's capture
+  // runs only at the edge after one of its reads.
+  logic        port0_capture_en;
+  logic        port1_capture_en;
+  logic        port0_capture_clk;
+  logic        port1_capture_clk;
   logic [31:0] port0_word [3];
   logic [31:0] port1_word [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_capture_en <= 1'b0;
+      port1_capture_en <= 1'b0;
+    end else begin
+      port0_capture_en <= |spare_read_hit;
+      port1_capture_en <= |(pair_hit0 | pair_hit1 | det_hit);
+    end
+  end
+
+  clk_gate u_port0_capture_gate (
+    .clk     (clk),
+    .en      (port0_capture_en),
+    .test_en (test_mode),
+    .gclk    (port0_capture_clk)
+  );
+
+  clk_gate u_port1_capture_gate (
+    .clk     (clk),
+    .en      (port1_capture_en),
+    .test_en (test_mode),
+    .gclk    (port1_capture_clk)
+  );
+
+  always_ff @(posedge port0_capture_clk) begin
     for (int b = 0; b < 3; b++) begin
       port0_word[b] <= cancel_window ? port0_dout[1][b] : port0_dout[0][b];
+    end
+  end
+
+  always_ff @(posedge port1_capture_clk) begin
+    for (int b = 0; b < 3; b++) begin
       port1_word[b] <= cancel_window ? port1_dout[1][b] : port1_dout[0][b];
     end
   end

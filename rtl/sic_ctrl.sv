@@ -68,7 +68,8 @@ module sic_ctrl (
   output logic        h_p0_clock_next,
   output logic        h_p1_clock_next,
   output logic        p_p0_clock_next,
-  output logic        p_p1_clock_next
+  output logic        p_p1_clock_next,
+  output logic        update_clock_next
 );
 
   typedef enum logic [3:0] {
@@ -411,12 +412,13 @@ module sic_ctrl (
   // port at least one edge with its select high before its clock stops.
   // The outputs are the next values, registered beside the macros.
   localparam logic [2:0] TAIL = 3'd4;
+  localparam int         PHASES = 7;
 
   logic       det_busy;
   logic       det_busy_next;
   logic       cancel_next;
-  logic [5:0] phase_next;
-  logic [2:0] phase_tail [6];
+  logic [PHASES-1:0] phase_next;
+  logic [2:0]        phase_tail [PHASES];
 
   assign det_busy_next = start | overlap_start | (det_busy & ~det_done & ~work_abort);
   assign cancel_next   = start ? pending_window : cancel_window;
@@ -429,21 +431,24 @@ module sic_ctrl (
     end
   end
 
-  // residual port 1, residual port 0, H port 0, H port 1, P port 0, P port 1
+  // residual port 1, residual port 0, H port 0, H port 1, P port 0 for
+  // the re-encoder (the payload link opens it for its own writes), P
+  // port 1, and the residual update stage
   assign phase_next[0] = det_busy_next | (state_next inside {ESTIMATE, STREAM, PASS});
   assign phase_next[1] = state_next inside {PREPASS, PASS};
   assign phase_next[2] = state_next inside {ESTIMATE, STREAM};
   assign phase_next[3] = state_next inside {STREAM, PASS};
-  assign phase_next[4] = state_next inside {EXCHANGE, PREPASS};
+  assign phase_next[4] = state_next == PREPASS;
   assign phase_next[5] = state_next inside {PREPASS, PASS};
+  assign phase_next[6] = det_busy_next | (state_next == PASS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int phase = 0; phase < 6; phase++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
         phase_tail[phase] <= 3'd0;
       end
     end else begin
-      for (int phase = 0; phase < 6; phase++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
         if (phase_next[phase]) begin
           phase_tail[phase] <= TAIL;
         end else if (phase_tail[phase] != 3'd0) begin
@@ -453,10 +458,10 @@ module sic_ctrl (
     end
   end
 
-  logic [5:0] clock_next;
+  logic [PHASES-1:0] clock_next;
 
   always_comb begin
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < PHASES; phase++) begin
       clock_next[phase] = phase_next[phase] | (phase_tail[phase] > 3'd1);
     end
   end
@@ -467,6 +472,7 @@ module sic_ctrl (
   assign h_p1_clock_next   = clock_next[3];
   assign p_p0_clock_next   = clock_next[4];
   assign p_p1_clock_next   = clock_next[5];
+  assign update_clock_next = clock_next[6];
 
   assign eq_start        = stream_start;
   assign stat_cancelling = (state != IDLE);
