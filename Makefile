@@ -702,8 +702,9 @@ own-checks-fails: $(addsuffix -fails,$(OWN_CHECKS))
 # Residual read-modify-write latency, unit bench
 rmw-latency:
 	@mkdir -p $(OWN_DIR)/rmw
-	@printf '%s\n' rtl/pampero_tables_pkg.sv $(RMW_RTL) rtl/res_store.sv rtl/sram_512x32.sv \
-	  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/rmw_latency/rmw_latency_tb.sv > $(OWN_DIR)/rmw/$(OWN_CASE).f
+	@printf '%s\n' rtl/pampero_tables_pkg.sv $(RMW_RTL) rtl/res_store.sv rtl/sram_512x32.sv rtl/clk_gate.sv \
+	  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tests/rmw_latency/rmw_latency_tb.sv > $(OWN_DIR)/rmw/$(OWN_CASE).f
 	@$(call run_unit_simulation,$(OWN_DIR)/rmw/$(OWN_CASE).f,rmw_latency_tb,,$(OWN_DIR)/rmw/$(OWN_CASE).log); \
 	  $(call own_verdict,$(OWN_DIR)/rmw/$(OWN_CASE).log)
 
@@ -1074,7 +1075,7 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 # N/A there: the masks are held by the recorded digests below, and the
 # bench is the commit's own. An export beside the checkout would compare
 # that release's bench with the present one and stop.
-RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0
+RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315
 RELEASE         ?= 1.4.1
 RELEASE_COMMIT   = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
 RELEASE_DIR      = $(BUILD_DIR)/release_$(RELEASE)

@@ -65,9 +65,15 @@ module rmw_latency_tb;
   logic [2:0]  p0_busy;
   logic [2:0]  p1_busy;
 
+  // Every port clock and the update datapath run free here, since no
+  // controller drives their enables. The block testbench runs the gates.
   res_store u_store (
-    .clk            (clk),
-    .rst_n          (rst_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
+    .fill_clock_next   (2'b11),
+    .res_p0_clock_next (2'b11),
+    .res_p1_clock_next (2'b11),
     .fill_valid     (fill_valid),
     .fill_window    (fill_window),
     .fill_index     (fill_index),
@@ -104,8 +110,10 @@ module rmw_latency_tb;
   );
 
   res_rmw u_rmw (
-    .clk              (clk),
-    .rst_n            (rst_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
+    .update_clock_next (1'b1),
     .pass_start       (pass_start),
     .work_abort       (1'b0),
     .pass_sym0_issued (pass_sym0_issued),
