@@ -30,11 +30,18 @@ if {$mode eq "func"} {
     set pin
   }]
   set inputs     [get_pins -of_objects $macros -filter "direction == input"]
+  set gates      [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+  set macro_gate_enables [get_pins -of_objects [get_cells -hierarchical {*.u_clk0_gate.u_cell* *.u_clk1_gate.u_cell*}] \
+    -filter "lib_pin_name == GATE"]
+  set unit_gate_enables  [lmap pin [get_pins -of_objects $gates -filter "lib_pin_name == GATE"] {
+    if {[string match "*u_clk?_gate*" [get_full_name $pin]]} continue
+    set pin
+  }]
   set classes [list \
-    "write-back to residual port 0"  max ss [list -from [get_cells {u_res_rmw.wb_*}] -to $port0] \
+    "write-back to residual port 0"  max ss [list -from [get_cells {u_res_rmw.wb_* u_res_store.carried_*}] -to $port0] \
     "macro inputs, all"              max ss [list -to $inputs] \
     "macro reads to capture flops"   max ss [list -from $macros] \
-    "subtract, saturate, forward"    max ss [list -from [get_cells {u_res_store.port1_word*}] \
+    "subtract, saturate, forward"    max ss [list -from [get_cells {u_res_store.prd_data*}] \
                                                -to [get_cells {u_res_rmw.wb_data*}]] \
     "detection forward loop"         max ss [list -to [get_cells {u_res_rmw.det_fwd_data*}]] \
     "correlator accumulators"        max ss [list -from [get_cells {u_det_corr.g_lane*.u_lane.acc_*}] \
@@ -47,6 +54,8 @@ if {$mode eq "func"} {
     "crossings into clk_core"        max ss [list -from [get_clocks {clk_fe clk_mac}] -to [get_clocks clk_core]] \
     "crossings out of clk_core"      max ss [list -from [get_clocks clk_core] -to [get_clocks {clk_fe clk_mac}]] \
     "scan outputs"                   max ss [list -to [get_ports {scan_out[*]}]] \
+    "macro clock gate enables"       max ss [list -to $macro_gate_enables] \
+    "unit clock gate enables"        max ss [list -to $unit_gate_enables] \
     "all endpoints"                  max ss [list] \
     "macro inputs, hold"             min ff [list -to $inputs]]
   set class_file [open $out.classes w]

@@ -268,6 +268,15 @@ module det_corr
     acc_base  <= select_base;
   end
 
+  logic acc_clk;
+
+  clk_gate u_acc_gate (
+    .clk     (clk),
+    .en      (acc_valid),
+    .test_en (test_mode),
+    .gclk    (acc_clk)
+  );
+
   logic [15:0] lane_sum_re [LANES];
   logic [15:0] lane_sum_im [LANES];
 
@@ -276,6 +285,7 @@ module det_corr
       .LANE (lane)
     ) u_lane (
       .clk         (lane_clk),
+      .acc_clk     (acc_clk),
       .rotated_re  (lane_rot_re),
       .rotated_im  (lane_rot_im),
       .k_low       (rot_k_low),

@@ -7,6 +7,7 @@ module det_lane #(
   parameter int LANE = 0
 ) (
   input  logic               clk,
+  input  logic               acc_clk,
 
   // rotated STF RE, y T16[v] for v = 0 to 3
   input  logic [3:0][22:0]   rotated_re,
@@ -66,11 +67,14 @@ module det_lane #(
   assign next_re = (acc_first ? 30'd0 : acc_re) + {{7{operand_re[22]}}, operand_re} + 30'(negate_re);
   assign next_im = (acc_first ? 30'd0 : acc_im) + {{7{operand_im[22]}}, operand_im} + 30'(negate_im);
 
+  // acc_clk runs only at the edges where acc_valid is set, so the
+  // accumulators take no load enable in front of their flops
+  always_ff @(posedge acc_clk) begin
+    acc_re <= next_re;
+    acc_im <= next_im;
+  end
+
   always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      acc_re <= next_re;
-      acc_im <= next_im;
-    end
     if (acc_valid && acc_last) begin
       sum_re <= next_re[29:14];
       sum_im <= next_im[29:14];

@@ -111,22 +111,20 @@ module res_store (
   logic [8:0]  det_word;
   logic [1:0]  det_bank;
   logic [8:0]  wb_word0;
-  logic [1:0]  wb_bank0;
   logic [8:0]  wb_word1;
-  logic [1:0]  wb_bank1;
 
   assign {fill_word, fill_bank} = split_index(fill_index);
 
   // pair clients, one at a time
+  // The pass's valid arrives late from the modulator, so it only enables
+  // the selects and never steers an address
   assign pair_valid  = est_rd_valid | eq_rd_valid | pass_rd_valid;
-  assign pair_index0 = ({11{est_rd_valid}} & est_rd_index0) | ({11{eq_rd_valid}} & eq_rd_index0) | ({11{pass_rd_valid}} & pass_rd_index0);
-  assign pair_index1 = ({11{est_rd_valid}} & est_rd_index1) | ({11{eq_rd_valid}} & eq_rd_index1) | ({11{pass_rd_valid}} & pass_rd_index1);
+  assign pair_index0 = est_rd_valid ? est_rd_index0 : (eq_rd_valid ? eq_rd_index0 : pass_rd_index0);
+  assign pair_index1 = est_rd_valid ? est_rd_index1 : (eq_rd_valid ? eq_rd_index1 : pass_rd_index1);
 
   assign {pair_word0, pair_bank0} = split_index(pair_index0);
   assign {pair_word1, pair_bank1} = split_index(pair_index1);
   assign {det_word, det_bank}     = split_index(det_rd_index);
-  assign {wb_word0, wb_bank0}     = split_index(wb_index0);
-  assign {wb_word1, wb_bank1}     = split_index(wb_index1);
 
   // one-hot bank selects
   logic [2:0] pair_hit0;
@@ -142,12 +140,36 @@ module res_store (
       pair_hit0[b]      = pair_valid && (pair_bank0 == 2'(b));
       pair_hit1[b]      = pair_valid && (pair_bank1 == 2'(b));
       det_hit[b]        = det_rd_valid && (det_bank == 2'(b));
-      wb_hit0[b]        = wb_valid && (wb_bank0 == 2'(b));
-      wb_hit1[b]        = wb_valid && (wb_bank1 == 2'(b));
       spare_read_hit[b] = sp_rd_valid && (sp_rd_bank == 2'(b));
       fill_hit[b]       = fill_valid && (fill_bank == 2'(b));
     end
   end
+
+  // A pass pair is written back three edges after its read, so its bank
+  // and word are carried down from the read and the divide stays off the
+  // port 0 address path
+  logic [2:0] carried_hit0  [3];
+  logic [2:0] carried_hit1  [3];
+  logic [8:0] carried_word0 [3];
+  logic [8:0] carried_word1 [3];
+
+  always_ff @(posedge clk) begin
+    carried_hit0[0]  <= pair_hit0;
+    carried_hit1[0]  <= pair_hit1;
+    carried_word0[0] <= pair_word0;
+    carried_word1[0] <= pair_word1;
+    for (int stage = 1; stage < 3; stage++) begin
+      carried_hit0[stage]  <= carried_hit0[stage - 1];
+      carried_hit1[stage]  <= carried_hit1[stage - 1];
+      carried_word0[stage] <= carried_word0[stage - 1];
+      carried_word1[stage] <= carried_word1[stage - 1];
+    end
+  end
+
+  assign wb_hit0  = {3{wb_valid}} & carried_hit0[2];
+  assign wb_hit1  = {3{wb_valid}} & carried_hit1[2];
+  assign wb_word0 = carried_word0[2];
+  assign wb_word1 = carried_word1[2];
 
   // banks taken by the pass
   assign p1_busy = pass_rd_valid ? (pair_hit0 | pair_hit1) : 3'b000;
@@ -185,12 +207,12 @@ module res_store (
 
       read_enable1[b] = pair_hit0[b] | pair_hit1[b] | det_hit[b];
 
-      if (pair_hit0[b]) begin
-        read_addr1[b] = pair_word0;
-      end else if (pair_hit1[b]) begin
-        read_addr1[b] = pair_word1;
-      end else begin
+      if (det_hit[b]) begin
         read_addr1[b] = det_word;
+      end else if (pair_bank0 == 2'(b)) begin
+        read_addr1[b] = pair_word0;
+      end else begin
+        read_addr1[b] = pair_word1;
       end
     end
   end
@@ -256,25 +278,46 @@ module res_store (
   // Read capture
   // ==================================================================
 
-  // Only the static window select sits in front of the capture flops,
-  // because the macro data arrive late in the cycle. Each port's capture
-  // runs only at the edge after one of its reads.
+  // Each reader's word is selected by the bank registered with its read
+  // and the static window select, and captured at the next edge. Each
+  // port's capture runs only at the edge after one of its reads.
+  logic [2:0]  pair_select0;
+  logic [2:0]  pair_select1;
+  logic [2:0]  det_select;
+  logic [2:0]  spare_select;
   logic        port0_capture_en;
   logic        port1_capture_en;
-  logic        port0_capture_clk;
-  logic        port1_capture_clk;
-  logic [31:0] port0_word [3];
-  logic [31:0] port1_word [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pair_select0     <= 3'b000;
+      pair_select1     <= 3'b000;
+      det_select       <= 3'b000;
+      spare_select     <= 3'b000;
       port0_capture_en <= 1'b0;
       port1_capture_en <= 1'b0;
     end else begin
+      pair_select0     <= pair_hit0;
+      pair_select1     <= pair_hit1;
+      det_select       <= det_hit;
+      spare_select     <= spare_read_hit;
       port0_capture_en <= |spare_read_hit;
       port1_capture_en <= |(pair_hit0 | pair_hit1 | det_hit);
     end
   end
+
+  logic [31:0] port0_bank_word [3];
+  logic [31:0] port1_bank_word [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      port0_bank_word[b] = cancel_window ? port0_dout[1][b] : port0_dout[0][b];
+      port1_bank_word[b] = cancel_window ? port1_dout[1][b] : port1_dout[0][b];
+    end
+  end
+
+  logic port0_capture_clk;
+  logic port1_capture_clk;
 
   clk_gate u_port0_capture_gate (
     .clk     (clk),
@@ -290,54 +333,29 @@ module res_store (
     .gclk    (port1_capture_clk)
   );
 
-  always_ff @(posedge port0_capture_clk) begin
-    for (int b = 0; b < 3; b++) begin
-      port0_word[b] <= cancel_window ? port0_dout[1][b] : port0_dout[0][b];
-    end
-  end
-
   always_ff @(posedge port1_capture_clk) begin
+    prd_data0    <= '0;
+    prd_data1    <= '0;
+    det_raw_data <= '0;
     for (int b = 0; b < 3; b++) begin
-      port1_word[b] <= cancel_window ? port1_dout[1][b] : port1_dout[0][b];
-    end
-  end
-
-  // bank of each reader, two cycles
-  logic [2:0] pair_select0 [2];
-  logic [2:0] pair_select1 [2];
-  logic [2:0] det_select   [2];
-  logic [2:0] spare_select [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < 2; stage++) begin
-        pair_select0[stage] <= 3'b000;
-        pair_select1[stage] <= 3'b000;
-        det_select[stage]   <= 3'b000;
-        spare_select[stage] <= 3'b000;
+      if (pair_select0[b]) begin
+        prd_data0 <= port1_bank_word[b];
       end
-    end else begin
-      pair_select0[0] <= pair_hit0;
-      pair_select1[0] <= pair_hit1;
-      det_select[0]   <= det_hit;
-      spare_select[0] <= spare_read_hit;
-      pair_select0[1] <= pair_select0[0];
-      pair_select1[1] <= pair_select1[0];
-      det_select[1]   <= det_select[0];
-      spare_select[1] <= spare_select[0];
+      if (pair_select1[b]) begin
+        prd_data1 <= port1_bank_word[b];
+      end
+      if (det_select[b]) begin
+        det_raw_data <= port1_bank_word[b];
+      end
     end
   end
 
-  always_comb begin
-    prd_data0    = '0;
-    prd_data1    = '0;
-    det_raw_data = '0;
-    sp_rd_data   = '0;
+  always_ff @(posedge port0_capture_clk) begin
+    sp_rd_data <= '0;
     for (int b = 0; b < 3; b++) begin
-      prd_data0    = prd_data0    | ({32{pair_select0[1][b]}} & port1_word[b]);
-      prd_data1    = prd_data1    | ({32{pair_select1[1][b]}} & port1_word[b]);
-      det_raw_data = det_raw_data | ({32{det_select[1][b]}}   & port1_word[b]);
-      sp_rd_data   = sp_rd_data   | ({32{spare_select[1][b]}} & port0_word[b]);
+      if (spare_select[b]) begin
+        sp_rd_data <= port0_bank_word[b];
+      end
     end
   end
 
@@ -355,6 +373,10 @@ module res_store (
 
   a_spare_read_avoids_pass : assert property (@(posedge clk) disable iff (!rst_n)
     !sp_rd_valid || ((spare_read_hit & p0_busy) == 3'b000));
+
+  a_write_back_carried : assert property (@(posedge clk) disable iff (!rst_n)
+    !wb_valid || ((split_index(wb_index0) == {wb_word0, 2'(carried_hit0[2][2] ? 2 : carried_hit0[2][1] ? 1 : 0)})
+               && (split_index(wb_index1) == {wb_word1, 2'(carried_hit1[2][2] ? 2 : carried_hit1[2][1] ? 1 : 0)})));
 
   a_spare_bank_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     !sp_rd_valid || (sp_rd_bank != 2'd3));

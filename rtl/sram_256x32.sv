@@ -64,18 +64,29 @@ module sram_256x32 (
   // ==================================================================
 
   // A stopped port 0 still holds its last write, and a port 1 read of
-  // that word returns X until port 0 sees one more edge
-  logic p0_open;
-  logic p1_open;
+  // that word returns X until port 0 sees one more edge. The held write
+  // is tracked for the checks alone.
+  logic        p0_open;
+  logic        p1_open;
+  logic        write_held;
+  logic [7:0]  write_held_addr;
 
   assign p0_open = p0_clock_en | test_en;
   assign p1_open = p1_clock_en | test_en;
 
-  property read_behind_stopped_write;
-    logic [7:0] written;
-    (p0_open && !p0_csb && !p0_web, written = p0_addr) |=>
-      !(p1_open && !p1_csb && (p1_addr == written)) until p0_open;
-  endproperty
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else if (p0_open) begin
+      write_held <= !p0_csb & !p0_web;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_open) begin
+      write_held_addr <= p0_addr;
+    end
+  end
 
   /* verilator lint_off SYNCASYNCNET */
   a_port0_access_open : assert property (@(posedge clk) disable iff (!rst_n)
@@ -85,7 +96,7 @@ module sram_256x32 (
     p1_csb || p1_open);
 
   a_read_behind_stopped_write : assert property (@(posedge clk) disable iff (!rst_n)
-    read_behind_stopped_write);
+    !(p1_open && !p1_csb && !p0_open && write_held && (p1_addr == write_held_addr)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
