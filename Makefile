@@ -680,7 +680,7 @@ OWN_NETLIST ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,5_dplace.v 6_cts.v 
 HOLD_BEFORE ?= $(wildcard $(RESULTS)/6_cts.def)
 RMW_RTL     ?= rtl/res_rmw.sv
 OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares
+OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares check-floorplan
 
 .PHONY: own-checks own-checks-fails balance-surplus $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
         xcheck-rtl xcheck-netlist spares spares-fails spare-list
@@ -1082,7 +1082,7 @@ RELEASE_DIR      = $(BUILD_DIR)/release_$(RELEASE)
 RELEASE_SOURCE   = $(RELEASE_DIR)/source
 RELEASE_RESULTS  = $(RELEASE_SOURCE)/build/pampero_sic
 
-.PHONY: release-export release-build release-1.4.1
+.PHONY: release-export release-build release-1.4.1 release-digest-fails
 
 release-export:
 	@test -n "$(RELEASE_COMMIT)" || { echo "ERROR: release $(RELEASE) is not one of $(RELEASE_COMMITS)"; exit 1; }
@@ -1096,8 +1096,10 @@ release-export:
 
 # The release's own make signoff, which for 1.3 and 1.4.1 also checks
 # the base against its digests, then the recorded digests checked again
-# from this checkout: 29 of the base for 1.3 and 1.4.1, and 53 of metal
-# revision 1 for 1.4.1
+# from this checkout: 29 of the base for 1.3 and 1.4.1, 53 of metal
+# revision 1 for 1.4.1, and 53 of release 2.0. Release 2.0's digests were
+# taken from the rebuild of run r50, which reproduced run r49's sign-off
+# figures, since r49 kept none.
 release-build: release-export
 	$(MAKE) -C $(RELEASE_SOURCE) signoff
 	$(if $(filter 1.3 1.4.1,$(RELEASE)),python3 scripts/base_digest.py check --digests runs/r39_base_digests.txt \
@@ -1105,6 +1107,23 @@ release-build: release-export
 	$(if $(filter 1.4.1,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
 	  --digests runs/r43_revision1_digests.txt \
 	  --def $(RELEASE_RESULTS)/eco_metal.def --gds $(RELEASE_RESULTS)/eco_metal.gds)
+	$(if $(filter 2.0,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
+	  --digests runs/r50_release_2_0_digests.txt \
+	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
+
+# Release 2.0 rebuilt with one setting changed (global placement density
+# 0.60 to 0.61) must fail its digests
+RELEASE_CHANGED_DIR := $(BUILD_DIR)/release_2.0_changed
+
+release-digest-fails:
+	$(MAKE) release-export RELEASE=2.0 RELEASE_DIR=$(RELEASE_CHANGED_DIR)
+	sed -i 's/-timing_driven -density 0.60$$/-timing_driven -density 0.61/' $(RELEASE_CHANGED_DIR)/source/flow/global_place.tcl
+	grep -q 'density 0.61$$' $(RELEASE_CHANGED_DIR)/source/flow/global_place.tcl
+	$(MAKE) -C $(RELEASE_CHANGED_DIR)/source gds
+	! python3 scripts/base_digest.py check --layers all --digests runs/r50_release_2_0_digests.txt \
+	  --def $(RELEASE_CHANGED_DIR)/source/build/pampero_sic/final.def \
+	  --gds $(RELEASE_CHANGED_DIR)/source/build/pampero_sic/final.gds > $(RELEASE_CHANGED_DIR)/digest_check.log
+	grep '^CHECK FAIL' $(RELEASE_CHANGED_DIR)/digest_check.log
 
 release-1.4.1:
 	$(MAKE) release-build RELEASE=1.4.1

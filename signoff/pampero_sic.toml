@@ -109,6 +109,14 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 figure = "period_ns"
 max = 11.111
 
+# Release 2.1 brings the workload power at tt to 100 mW at most. The
+# SRAM ports and the idle units are clocked only in the phases that use
+# them, since release 2.0's 126.5 mW was mostly macro clocks running
+# every cycle.
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # The iteration budget holds for every payload size, not only the
 # workload's, so the short-payload run is held to it too.
 [[goal]]
