@@ -1071,8 +1071,8 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 
 # A release is exported from the repository's history into the build
 # folder and built there with its own Makefile, bench and configuration.
-# No ../shared stands beside the export, so sign-off's lock check reads
-# N/A there: the masks are held by the recorded digests below, and the
+# No locked copy of the limits and testbench stands beside the export,
+# so sign-off's lock check reads N/A there: the masks are held by the recorded digests below, and the
 # bench is the commit's own. An export beside the checkout would compare
 # that release's bench with the present one and stop.
 RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315

@@ -513,11 +513,12 @@ M3     A 10 ns scan_out budget in func leaves      medium    scan_out takes the 
                                                              the sign-off configuration. The shift budgets
                                                              are the locked ones.
 M4     An export of 4fd7cc0 beside the checkout    medium    ``make release-1.4.1`` exports the commit into  r46: base and revision SIGNOFF
-       sees the new testbench lock and stops.                the build folder, where no ../shared stands     PASS, lock N/A, 29 of 29 base and
-                                                             beside it, builds it with its own Makefile and  53 of 53 revision digests match
-                                                             checks both digest files again. ``make
-                                                             release-build RELEASE=1.0`` to ``1.3`` serve
-                                                             the earlier releases.
+       sees the new testbench lock and stops.                the build folder, where no locked copy of the   PASS, lock N/A, 29 of 29 base and
+                                                             limits and testbench stands beside it, builds   53 of 53 revision digests match
+                                                             it with its own Makefile and checks both
+                                                             digest files again. ``make release-build
+                                                             RELEASE=1.0`` to ``1.3`` serve the earlier
+                                                             releases.
 M5     Registering the FEC inputs first loses a    low       The inputs keep driving the enables of the      r45 placed: FEC inputs +0.974 ns;
        beat; 4.71 and 3.71 ns are after the                  link's output and skid registers. The placed    r49 routed: +0.390 ns
        uncertainty, not before.                              class "FEC inputs" (input buffer, stall gates,

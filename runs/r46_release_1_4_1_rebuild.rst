@@ -18,9 +18,9 @@ signoff`` there, then checked both digest files again from the checkout.
 It ran from 16:50:04 to 17:56:50 UTC (66 min 46 s) and exited 0. SRAM
 figures rest on typical-only views and are estimates.
 
-No ../shared stands beside the export, so sign-off's lock check reads
-N/A there, with the note "there is no ../shared/lock, so nothing was
-compared". The masks are held by the digests below, and the bench is the
+No locked copy of the limits and testbench stands beside the export, so
+sign-off's lock check reads N/A there, with a note that nothing was
+compared. The masks are held by the digests below, and the bench is the
 commit's own (release 1.3's, with revision 1's patch applied to copies).
 
 2 Verdicts

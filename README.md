@@ -79,8 +79,8 @@ and configuration (`make signoff`), and checks the 29 digests of the base
 (`runs/r39_base_digests.txt`) and the 53 of the revision
 (`runs/r43_revision1_digests.txt`) again. Run r46 did so: both sign-offs
 SIGNOFF PASS, 29 of 29 and 53 of 53 digests matched
-(`runs/r46_release_1_4_1_rebuild.rst`). No ../shared stands beside the
-export, so sign-off's lock check reads N/A there: the masks are held by
+(`runs/r46_release_1_4_1_rebuild.rst`). No locked copy of the limits and
+testbench stands beside the export, so sign-off's lock check reads N/A there: the masks are held by
 the digests, and the bench is the commit's own. An export beside the
 checkout would compare release 1.3's bench with the present one and stop.
 The target needs the full history and stops with a plain message in a
