@@ -77,20 +77,33 @@ tool_versions = for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR); 
 # Simulation
 # ==================================================================
 
+# One thread a run, so that runs side by side share the machine evenly
+SIM_THREADS ?= 1
+SIM_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # $(1) file list, $(2) plusargs, $(3) log file
-run_simulation = $(SIMULATOR) sim -f $(1) -I rtl -DFUNCTIONAL -DUNIT_DELAY= \
+run_simulation = $(SIMULATOR) sim -f $(1) -I rtl -DFUNCTIONAL -DUNIT_DELAY= $(SIM_OPTIONS) \
 	--timescale 1ns/1ps --top $(DESIGN)_tb $(2) > $(3) 2>&1
+
+# Lines of a log that the simulator writes itself, left out where two
+# runs are compared
+SIMULATOR_NOTES := ^($(SIMULATOR): |[^ ]+:[0-9]+: warning: )
+
+# $(1) log file, $(2) end of the assertion's scope. Prints the report and
+# succeeds only if that concurrent assertion failed.
+assertion_failed = grep -A1 -F '[ProcAssertFail] concurrent assertion failed' $(1) \
+	| grep -B1 -E 'Scope: .*$(2)$$'
 
 # ==================================================================
 # Own check simulations
 # ==================================================================
 
 # $(1) file list, $(2) top, $(3) plusargs, $(4) log file
-run_unit_simulation = $(SIMULATOR) sim -f $(1) -I rtl -DFUNCTIONAL -DUNIT_DELAY= \
+run_unit_simulation = $(SIMULATOR) sim -f $(1) -I rtl -DFUNCTIONAL -DUNIT_DELAY= $(SIM_OPTIONS) \
 	--timescale 1ns/1ps --top $(2) $(3) > $(4) 2>&1
 
 # Netlists start from X on the kit's cell models. Only the flops and
 # latches take the unit delay and the clock buffers none, so no register
 # sees its neighbour's new value at the edge that made it.
-run_netlist_simulation = $(SIMULATOR) sim -f $(1) -DFUNCTIONAL '-DUNIT_DELAY=\#1' -nospecify \
+run_netlist_simulation = $(SIMULATOR) sim -f $(1) -DFUNCTIONAL '-DUNIT_DELAY=\#1' -nospecify $(SIM_OPTIONS) \
 	--timescale 1ns/1ps --top $(2) $(3) > $(4) 2>&1
