@@ -646,6 +646,37 @@ sim: $(SIM_DIR)/files.f
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+# ==================================================================
+# Turnaround bench
+# ==================================================================
+
+# An extra bench of the top, run as sim runs the bench of design.json,
+# with the runs that signoff/$(DESIGN).toml lists for it. TURNAROUND_RTL
+# and TURNAROUND_CASE name an RTL copy and its log folder.
+TURNAROUND_RUNS := $(shell python3 -c 'import tomllib; \
+  benches = tomllib.load(open("signoff/$(DESIGN).toml", "rb")).get("extra_bench", []); \
+  print(" ".join(arg.removeprefix("+test=") for bench in benches if bench["top"] == "turnaround_tb" \
+                 for arg in bench["plusargs"]))')
+TURNAROUND_DIR  := $(BUILD)/turnaround
+TURNAROUND_RTL  ?= $(RTL)
+TURNAROUND_CASE ?= design
+
+.PHONY: turnaround
+
+turnaround:
+	@mkdir -p $(TURNAROUND_DIR)/$(TURNAROUND_CASE)
+	@printf '%s\n' $(TURNAROUND_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tests/bench/turnaround_tb.sv > $(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f
+	@[ -n "$(TURNAROUND_RUNS)" ] || { echo "no runs of turnaround_tb in signoff/$(DESIGN).toml"; exit 1; }
+	@failed=0; for run in $(TURNAROUND_RUNS); do \
+	  log=$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/$$run.log; \
+	  $(call run_unit_simulation,$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f,turnaround_tb,+test=$$run +period_ns=$(CORE_PERIOD),$$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
+	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
 # Sign-off's own bench, mutant and coverage checks
 bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci

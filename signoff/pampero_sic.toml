@@ -117,6 +117,17 @@ value = "bench_short_iteration_cycles - (1400 + 448 / bench_lanes)"
 max = 0
 
 # ==================================================================
+# Extra benches
+# ==================================================================
+
+# Payload link and time-out through the FEC turnaround, at the ports. The
+# runs count for coverage and mutants beside the bench of design.json.
+[[extra_bench]]
+top = "turnaround_tb"
+files = ["tests/bench/turnaround_tb.sv"]
+plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge"]
+
+# ==================================================================
 # Layout
 # ==================================================================
 
