@@ -677,6 +677,41 @@ turnaround:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+# patched_rtl: $(1) folder, $(2) patch. A copy of rtl/ with the patch
+# applied, whose files rtl_copy lists in the order of RTL.
+define patched_rtl
+	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+	patch -s -p1 -d $(1) < $(2)
+endef
+
+rtl_copy = $(addprefix $(1)/,$(RTL))
+
+# The extra bench fails on a payload skid buffer whose clock misses the
+# first edge of the turnaround, which every run of the bench of
+# design.json passes. The acceptance of a window in a turnaround and the
+# time-out are covered by the deadline and fec_timeout runs, which fail
+# on bad inputs of their own.
+TURNAROUND_BAD := $(TURNAROUND_DIR)/bad
+
+.PHONY: turnaround-fails
+
+turnaround-fails:
+	@echo "== skid_late_open, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/skid_late_open,tests/cases/turnaround/skid_late_open.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=skid_late_open \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/skid_late_open)"
+	grep -m1 '^BENCH FAIL: report 1001a801 ' $(TURNAROUND_DIR)/skid_late_open/prompt.log
+	@echo "== accept_lost_in_exchange, deadline run"
+	$(call patched_rtl,$(TURNAROUND_BAD)/accept_lost_in_exchange,tests/cases/turnaround/accept_lost_in_exchange.patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=deadline SIM_DIR=$(TURNAROUND_DIR)/accept_lost_in_exchange \
+	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/accept_lost_in_exchange)"
+	grep '^BENCH FAIL: window 2 stream: 1 LLR streams' $(TURNAROUND_DIR)/accept_lost_in_exchange/deadline.log
+	@echo "== timer_late_start, fec_timeout run"
+	$(call patched_rtl,$(TURNAROUND_BAD)/timer_late_start,tests/cases/turnaround/timer_late_start.patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=fec_timeout SIM_DIR=$(TURNAROUND_DIR)/timer_late_start \
+	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)"
+	grep -E '^BENCH FAIL: CNT_TIMEOUT read at edge [0-9]+ reads 1, expected 2' $(TURNAROUND_DIR)/timer_late_start/fec_timeout.log
+
 # Sign-off's own bench, mutant and coverage checks
 bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
