@@ -652,7 +652,8 @@ sim: $(SIM_DIR)/files.f
 
 # An extra bench of the top, run as sim runs the bench of design.json,
 # with the runs that signoff/$(DESIGN).toml lists for it. TURNAROUND_RTL
-# and TURNAROUND_CASE name an RTL copy and its log folder.
+# and TURNAROUND_CASE name an RTL copy and its log folder, and
+# TURNAROUND_MONITORS more files to compile with the bench.
 TURNAROUND_RUNS := $(shell python3 -c 'import tomllib; \
   benches = tomllib.load(open("signoff/$(DESIGN).toml", "rb")).get("extra_bench", []); \
   print(" ".join(arg.removeprefix("+test=") for bench in benches if bench["top"] == "turnaround_tb" \
@@ -660,13 +661,14 @@ TURNAROUND_RUNS := $(shell python3 -c 'import tomllib; \
 TURNAROUND_DIR  := $(BUILD)/turnaround
 TURNAROUND_RTL  ?= $(RTL)
 TURNAROUND_CASE ?= design
+TURNAROUND_MONITORS ?=
 
 .PHONY: turnaround
 
 turnaround:
 	@mkdir -p $(TURNAROUND_DIR)/$(TURNAROUND_CASE)
 	@printf '%s\n' $(TURNAROUND_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
-	  tests/bench/turnaround_tb.sv > $(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f
+	  tests/bench/turnaround_tb.sv $(TURNAROUND_MONITORS) > $(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f
 	@[ -n "$(TURNAROUND_RUNS)" ] || { echo "no runs of turnaround_tb in signoff/$(DESIGN).toml"; exit 1; }
 	@failed=0; for run in $(TURNAROUND_RUNS); do \
 	  log=$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/$$run.log; \
@@ -711,6 +713,53 @@ turnaround-fails:
 	@! $(MAKE) --no-print-directory sim BENCH_RUNS=fec_timeout SIM_DIR=$(TURNAROUND_DIR)/timer_late_start \
 	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)"
 	grep -E '^BENCH FAIL: CNT_TIMEOUT read at edge [0-9]+ reads 1, expected 2' $(TURNAROUND_DIR)/timer_late_start/fec_timeout.log
+
+# The extra bench and every run of design.json, on the RTL of release 2.0
+# (at fd2d14a) and on the present RTL. Every line printed must be the same
+# on both: the benches' events with their clk_core edges, and the port
+# values of each clock wherever one changes, which port_trace prints.
+COMPARE_COMMIT := fd2d14a
+COMPARE_DIR    := $(TURNAROUND_DIR)/compare
+COMPARE_TRACE  := tests/bench/port_trace.sv
+COMPARE_RTL    ?= $(RTL)
+
+.PHONY: turnaround-compare turnaround-compare-fails
+
+turnaround-compare:
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/release/rtl
+	for file in $(RTL); do git show $(COMPARE_COMMIT):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@$(MAKE) --no-print-directory turnaround TURNAROUND_CASE=compare/present TURNAROUND_MONITORS=$(COMPARE_TRACE) \
+	  TURNAROUND_RTL="$(COMPARE_RTL)"
+	@$(MAKE) --no-print-directory turnaround TURNAROUND_CASE=compare/release TURNAROUND_MONITORS=$(COMPARE_TRACE) \
+	  TURNAROUND_RTL="$(call rtl_copy,$(COMPARE_DIR)/release)"
+	@printf '%s\n' $(COMPARE_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tb/$(DESIGN)_tb.sv $(COMPARE_TRACE) > $(COMPARE_DIR)/present/locked.f
+	@printf '%s\n' $(call rtl_copy,$(COMPARE_DIR)/release) tb/models/*.v $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/$(DESIGN)_tb.sv $(COMPARE_TRACE) > $(COMPARE_DIR)/release/locked.f
+	@for side in present release; do for run in $(BENCH_RUNS); do \
+	  $(call run_simulation,$(COMPARE_DIR)/$$side/locked.f,+test=$$run +period_ns=$(CORE_PERIOD) +verbose,$(COMPARE_DIR)/$$side/locked_$$run.log); \
+	done; done
+	@differ=0; for run in $(TURNAROUND_RUNS) $(addprefix locked_,$(BENCH_RUNS)); do \
+	  for side in present release; do \
+	    grep -Ev '$(SIMULATOR_NOTES)' $(COMPARE_DIR)/$$side/$$run.log > $(COMPARE_DIR)/$$side/$$run.trace; \
+	  done; \
+	  lines=$$(wc -l < $(COMPARE_DIR)/present/$$run.trace); \
+	  if diff $(COMPARE_DIR)/release/$$run.trace $(COMPARE_DIR)/present/$$run.trace > $(COMPARE_DIR)/$$run.diff; then \
+	    printf '%-20s same, %6s lines, %s\n' $$run $$lines "$$(tail -1 $(COMPARE_DIR)/present/$$run.trace)"; \
+	  else \
+	    printf '%-20s differs, see %s\n' $$run $(COMPARE_DIR)/$$run.diff; differ=1; \
+	  fi; \
+	done; exit $$differ
+
+# The comparison fails on a time-out timer that misses the first edge of
+# the exchange, which the extra bench passes. Each time-out then comes one
+# edge later, which the fec_timeout run shows at the ports.
+turnaround-compare-fails:
+	$(call patched_rtl,$(TURNAROUND_BAD)/timer_late_start,tests/cases/turnaround/timer_late_start.patch)
+	@! $(MAKE) --no-print-directory turnaround-compare \
+	  COMPARE_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)" > $(TURNAROUND_DIR)/compare_fails.log 2>&1
+	grep -E '^(prompt|gaps|stray|timeout_edge|locked_[a-z_0-9]+) +(same|differs)' $(TURNAROUND_DIR)/compare_fails.log
+	grep -Eq '^locked_fec_timeout +differs' $(TURNAROUND_DIR)/compare_fails.log
 
 # Sign-off's own bench, mutant and coverage checks
 bench-signoff:
