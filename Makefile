@@ -761,6 +761,49 @@ turnaround-compare-fails:
 	grep -E '^(prompt|gaps|stray|timeout_edge|locked_[a-z_0-9]+) +(same|differs)' $(TURNAROUND_DIR)/compare_fails.log
 	grep -Eq '^locked_fec_timeout +differs' $(TURNAROUND_DIR)/compare_fails.log
 
+# ==================================================================
+# Clock gate checks of the SRAM wrappers
+# ==================================================================
+
+# A read of a word behind a stopped port 0 write, on both wrappers
+GATE_DIR := $(BUILD)/gate_checks
+
+.PHONY: sram-gate gate-checks-fails
+
+sram-gate:
+	@mkdir -p $(GATE_DIR)/unit
+	@printf '%s\n' rtl/clk_gate.sv rtl/sram_512x32.sv rtl/sram_256x32.sv tb/models/*.v $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v tests/bench/sram_gate_tb.sv > $(GATE_DIR)/unit/files.f
+	@$(call run_unit_simulation,$(GATE_DIR)/unit/files.f,sram_gate_tb,$(GATE_ARGS),$(GATE_DIR)/unit/$(or $(GATE_CASE),open_port).log); \
+	  $(call own_verdict,$(GATE_DIR)/unit/$(or $(GATE_CASE),open_port).log)
+
+# gate_case: $(1) patch in tests/cases/clock_gates, $(2) assertion. The
+# short_qam16 run on a copy of rtl/ with the patch must fail that check.
+define gate_case
+	@echo "== $(1)"
+	$(call patched_rtl,$(GATE_DIR)/$(1),tests/cases/clock_gates/$(1).patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=short_qam16 SIM_DIR=$(GATE_DIR)/$(1) \
+	  RTL="$(call rtl_copy,$(GATE_DIR)/$(1))"
+	$(call assertion_failed,$(GATE_DIR)/$(1)/short_qam16.log,$(2))
+endef
+
+# Each patch closes one port's gate for one edge with an access, or, for
+# the read behind a held write, takes away the edge after a window's last
+# fill write. No run reads the payload store's word behind its last
+# write, so the unit bench stops port 0 right after a write on both
+# wrappers, and passes when the port sees one more edge.
+gate-checks-fails:
+	$(call gate_case,payload_port0_closed,u_payload_store.a_port0_access_open)
+	$(call gate_case,payload_port1_closed,u_payload_store.a_port1_access_open)
+	$(call gate_case,channel_port0_closed,u_h0.a_port0_access_open)
+	$(call gate_case,channel_port1_closed,u_h0.a_port1_access_open)
+	$(call gate_case,fill_last_write_held,u_ram.a_read_behind_stopped_write)
+	@echo "== sram_gate_tb"
+	$(MAKE) --no-print-directory sram-gate
+	! $(MAKE) --no-print-directory sram-gate GATE_ARGS=+hold_write GATE_CASE=held_write
+	$(call assertion_failed,$(GATE_DIR)/unit/held_write.log,u_large.a_read_behind_stopped_write)
+	$(call assertion_failed,$(GATE_DIR)/unit/held_write.log,u_small.a_read_behind_stopped_write)
+
 # Sign-off's own bench, mutant and coverage checks
 bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
