@@ -434,6 +434,7 @@ module turnaround_tb;
       expected_discards++;
   endfunction
 
+  // Idle cycles before a beat, the header being beat 0. A burst ends in two.
   function automatic int idle_before(packet_t p, int beat, int beats);
     int count;
     count = 0;
