@@ -646,6 +646,164 @@ sim: $(SIM_DIR)/files.f
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+# ==================================================================
+# Turnaround bench
+# ==================================================================
+
+# An extra bench of the top, run as sim runs the bench of design.json,
+# with the runs that signoff/$(DESIGN).toml lists for it. TURNAROUND_RTL
+# and TURNAROUND_CASE name an RTL copy and its log folder, and
+# TURNAROUND_MONITORS more files to compile with the bench.
+TURNAROUND_RUNS := $(shell python3 -c 'import tomllib; \
+  benches = tomllib.load(open("signoff/$(DESIGN).toml", "rb")).get("extra_bench", []); \
+  print(" ".join(arg.removeprefix("+test=") for bench in benches if bench["top"] == "turnaround_tb" \
+                 for arg in bench["plusargs"]))')
+TURNAROUND_DIR  := $(BUILD)/turnaround
+TURNAROUND_RTL  ?= $(RTL)
+TURNAROUND_CASE ?= design
+TURNAROUND_MONITORS ?=
+
+.PHONY: turnaround
+
+turnaround:
+	@mkdir -p $(TURNAROUND_DIR)/$(TURNAROUND_CASE)
+	@printf '%s\n' $(TURNAROUND_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tests/bench/turnaround_tb.sv $(TURNAROUND_MONITORS) > $(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f
+	@[ -n "$(TURNAROUND_RUNS)" ] || { echo "no runs of turnaround_tb in signoff/$(DESIGN).toml"; exit 1; }
+	@failed=0; for run in $(TURNAROUND_RUNS); do \
+	  log=$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/$$run.log; \
+	  $(call run_unit_simulation,$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f,turnaround_tb,+test=$$run +period_ns=$(CORE_PERIOD),$$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
+	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# patched_rtl: $(1) folder, $(2) patch. A copy of rtl/ with the patch
+# applied, whose files rtl_copy lists in the order of RTL.
+define patched_rtl
+	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+	patch -s -p1 -d $(1) < $(2)
+endef
+
+rtl_copy = $(addprefix $(1)/,$(RTL))
+
+# The extra bench fails on a payload skid buffer whose clock misses the
+# first edge of the turnaround, which every run of the bench of
+# design.json passes. The acceptance of a window in a turnaround and the
+# time-out are covered by the deadline and fec_timeout runs, which fail
+# on bad inputs of their own.
+TURNAROUND_BAD := $(TURNAROUND_DIR)/bad
+
+.PHONY: turnaround-fails
+
+turnaround-fails:
+	@echo "== skid_late_open, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/skid_late_open,tests/cases/turnaround/skid_late_open.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=skid_late_open \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/skid_late_open)"
+	grep -m1 '^BENCH FAIL: report 1001a801 ' $(TURNAROUND_DIR)/skid_late_open/prompt.log
+	@echo "== accept_lost_in_exchange, deadline run"
+	$(call patched_rtl,$(TURNAROUND_BAD)/accept_lost_in_exchange,tests/cases/turnaround/accept_lost_in_exchange.patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=deadline SIM_DIR=$(TURNAROUND_DIR)/accept_lost_in_exchange \
+	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/accept_lost_in_exchange)"
+	grep '^BENCH FAIL: window 2 stream: 1 LLR streams' $(TURNAROUND_DIR)/accept_lost_in_exchange/deadline.log
+	@echo "== timer_late_start, fec_timeout run"
+	$(call patched_rtl,$(TURNAROUND_BAD)/timer_late_start,tests/cases/turnaround/timer_late_start.patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=fec_timeout SIM_DIR=$(TURNAROUND_DIR)/timer_late_start \
+	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)"
+	grep -E '^BENCH FAIL: CNT_TIMEOUT read at edge [0-9]+ reads 1, expected 2' $(TURNAROUND_DIR)/timer_late_start/fec_timeout.log
+
+# The extra bench and every run of design.json, on the RTL of release 2.0
+# (at fd2d14a) and on the present RTL. Every line printed must be the same
+# on both: the benches' events with their clk_core edges, and the port
+# values of each clock wherever one changes, which port_trace prints.
+COMPARE_COMMIT := fd2d14a
+COMPARE_DIR    := $(TURNAROUND_DIR)/compare
+COMPARE_TRACE  := tests/bench/port_trace.sv
+COMPARE_RTL    ?= $(RTL)
+
+.PHONY: turnaround-compare turnaround-compare-fails
+
+turnaround-compare:
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/release/rtl
+	for file in $(RTL); do git show $(COMPARE_COMMIT):$$file > $(COMPARE_DIR)/release/$$file || exit 1; done
+	@$(MAKE) --no-print-directory turnaround TURNAROUND_CASE=compare/present TURNAROUND_MONITORS=$(COMPARE_TRACE) \
+	  TURNAROUND_RTL="$(COMPARE_RTL)"
+	@$(MAKE) --no-print-directory turnaround TURNAROUND_CASE=compare/release TURNAROUND_MONITORS=$(COMPARE_TRACE) \
+	  TURNAROUND_RTL="$(call rtl_copy,$(COMPARE_DIR)/release)"
+	@printf '%s\n' $(COMPARE_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tb/$(DESIGN)_tb.sv $(COMPARE_TRACE) > $(COMPARE_DIR)/present/locked.f
+	@printf '%s\n' $(call rtl_copy,$(COMPARE_DIR)/release) tb/models/*.v $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/$(DESIGN)_tb.sv $(COMPARE_TRACE) > $(COMPARE_DIR)/release/locked.f
+	@for side in present release; do for run in $(BENCH_RUNS); do \
+	  $(call run_simulation,$(COMPARE_DIR)/$$side/locked.f,+test=$$run +period_ns=$(CORE_PERIOD) +verbose,$(COMPARE_DIR)/$$side/locked_$$run.log); \
+	done; done
+	@differ=0; for run in $(TURNAROUND_RUNS) $(addprefix locked_,$(BENCH_RUNS)); do \
+	  for side in present release; do \
+	    grep -Ev '$(SIMULATOR_NOTES)' $(COMPARE_DIR)/$$side/$$run.log > $(COMPARE_DIR)/$$side/$$run.trace; \
+	  done; \
+	  lines=$$(wc -l < $(COMPARE_DIR)/present/$$run.trace); \
+	  if diff $(COMPARE_DIR)/release/$$run.trace $(COMPARE_DIR)/present/$$run.trace > $(COMPARE_DIR)/$$run.diff; then \
+	    printf '%-20s same, %6s lines, %s\n' $$run $$lines "$$(tail -1 $(COMPARE_DIR)/present/$$run.trace)"; \
+	  else \
+	    printf '%-20s differs, see %s\n' $$run $(COMPARE_DIR)/$$run.diff; differ=1; \
+	  fi; \
+	done; exit $$differ
+
+# The comparison fails on a time-out timer that misses the first edge of
+# the exchange, which the extra bench passes. Each time-out then comes one
+# edge later, which the fec_timeout run shows at the ports.
+turnaround-compare-fails:
+	$(call patched_rtl,$(TURNAROUND_BAD)/timer_late_start,tests/cases/turnaround/timer_late_start.patch)
+	@! $(MAKE) --no-print-directory turnaround-compare \
+	  COMPARE_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)" > $(TURNAROUND_DIR)/compare_fails.log 2>&1
+	grep -E '^(prompt|gaps|stray|timeout_edge|locked_[a-z_0-9]+) +(same|differs)' $(TURNAROUND_DIR)/compare_fails.log
+	grep -Eq '^locked_fec_timeout +differs' $(TURNAROUND_DIR)/compare_fails.log
+
+# ==================================================================
+# Clock gate checks of the SRAM wrappers
+# ==================================================================
+
+# A read of a word behind a stopped port 0 write, on both wrappers
+GATE_DIR := $(BUILD)/gate_checks
+
+.PHONY: sram-gate gate-checks-fails
+
+sram-gate:
+	@mkdir -p $(GATE_DIR)/unit
+	@printf '%s\n' rtl/clk_gate.sv rtl/sram_512x32.sv rtl/sram_256x32.sv tb/models/*.v $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v tests/bench/sram_gate_tb.sv > $(GATE_DIR)/unit/files.f
+	@$(call run_unit_simulation,$(GATE_DIR)/unit/files.f,sram_gate_tb,$(GATE_ARGS),$(GATE_DIR)/unit/$(or $(GATE_CASE),open_port).log); \
+	  $(call own_verdict,$(GATE_DIR)/unit/$(or $(GATE_CASE),open_port).log)
+
+# gate_case: $(1) patch in tests/cases/clock_gates, $(2) assertion. The
+# short_qam16 run on a copy of rtl/ with the patch must fail that check.
+define gate_case
+	@echo "== $(1)"
+	$(call patched_rtl,$(GATE_DIR)/$(1),tests/cases/clock_gates/$(1).patch)
+	@! $(MAKE) --no-print-directory sim BENCH_RUNS=short_qam16 SIM_DIR=$(GATE_DIR)/$(1) \
+	  RTL="$(call rtl_copy,$(GATE_DIR)/$(1))"
+	$(call assertion_failed,$(GATE_DIR)/$(1)/short_qam16.log,$(2))
+endef
+
+# Each patch closes one port's gate for one edge with an access, or, for
+# the read behind a held write, takes away the edge after a window's last
+# fill write. No run reads the payload store's word behind its last
+# write, so the unit bench stops port 0 right after a write on both
+# wrappers, and passes when the port sees one more edge.
+gate-checks-fails:
+	$(call gate_case,payload_port0_closed,u_payload_store.a_port0_access_open)
+	$(call gate_case,payload_port1_closed,u_payload_store.a_port1_access_open)
+	$(call gate_case,channel_port0_closed,u_h0.a_port0_access_open)
+	$(call gate_case,channel_port1_closed,u_h0.a_port1_access_open)
+	$(call gate_case,fill_last_write_held,u_ram.a_read_behind_stopped_write)
+	@echo "== sram_gate_tb"
+	$(MAKE) --no-print-directory sram-gate
+	! $(MAKE) --no-print-directory sram-gate GATE_ARGS=+hold_write GATE_CASE=held_write
+	$(call assertion_failed,$(GATE_DIR)/unit/held_write.log,u_large.a_read_behind_stopped_write)
+	$(call assertion_failed,$(GATE_DIR)/unit/held_write.log,u_small.a_read_behind_stopped_write)
+
 # Sign-off's own bench, mutant and coverage checks
 bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
