@@ -252,9 +252,45 @@ proc trim_domains {domains master step prefix {tolerance 0.35}} {
   end_edit
 }
 
+# Clock gates whose gated net has a macro clock pin as its only load
+proc macro_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Pin that the tree moves or delays for a macro clock pin: the clock
+# input of its gate where one drives it alone, else the pin itself
+proc macro_clock_input {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 2
+      && [string match "*sdlclkp*" [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $iterm
+}
+
 # Macro clock pins move one level up the tree where they arrive late
 # against the flop mean, and behind a delay cell where they arrive early,
-# until each lies within the window of its aim
+# until each lies within the window of its aim. A gated pin stays on its
+# gate, which moves or takes the delay cell instead, and a delay cell
+# that a move leaves without a load is removed.
 proc trim_macros {aim window master prefix rounds} {
   global block
   set macro_pins {}
@@ -269,16 +305,23 @@ proc trim_macros {aim window master prefix rounds} {
     begin_edit
     foreach iterm $macro_pins {
       set offset [expr {[pin_arrival [pin_name $iterm]] - $flop_mean}]
+      set input [macro_clock_input $iterm]
       if {$offset > $aim + $window} {
-        set upper [driver_input [$iterm getNet]]
+        set lower [$input getNet]
+        set upper [driver_input $lower]
         if {$upper eq "" || [regexp {^clk_(root|hub)_} [$upper getName]]} {
           continue
         }
-        $iterm disconnect
-        $iterm connect $upper
+        $input disconnect
+        $input connect $upper
+        set left [[$lower getFirstOutput] getInst]
+        if {[llength [$lower getITerms]] == 1 && [regexp {macro_delay_[0-9]+$} [$left getName]]} {
+          odb::dbInst_destroy $left
+          odb::dbNet_destroy $lower
+        }
         incr changed
       } elseif {$offset < $aim - $window} {
-        delay_pin $iterm $master $prefix
+        delay_pin $input $master $prefix
         incr changed
       }
     }
@@ -422,9 +465,13 @@ proc place_test_tap {mux reach tolerance} {
 # Clock cells placed by the flow rather than the tree builder, which later
 # repairs must keep as they are
 proc hand_placed_cells {} {
-  get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
+  set cells [get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
-    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}
+    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}]
+  foreach gate [macro_gates] {
+    lappend cells [get_cells [$gate getName]]
+  }
+  return $cells
 }
 
 # One delay cell more or less ahead of each clock mux, where its domain

@@ -141,6 +141,7 @@ proc sink_entry {iterm} {
 # ==================================================================
 
 set root_net [[$block findBTerm clk_core] getNet]
+set macro_gates [macro_gates]
 set gates {}
 set macro_pins {}
 set mux_pins {}
@@ -148,7 +149,9 @@ set plain_sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[string match "*sdlclkp*" [$master getName]]} {
+  if {$inst in $macro_gates} {
+    continue
+  } elseif {[string match "*sdlclkp*" [$master getName]]} {
     lappend gates $inst
   } elseif {[$master isBlock]} {
     lappend macro_pins $iterm
@@ -158,17 +161,17 @@ foreach iterm [$root_net getITerms] {
     lappend plain_sinks [sink_entry $iterm]
   }
 }
-puts [format "clock tree: %d registers, %d clock gates, %d macro pins, %d clock muxes on the root" \
-  [llength $plain_sinks] [llength $gates] [llength $macro_pins] [llength $mux_pins]]
+puts [format "clock tree: %d registers, %d clock gates, %d macro gates, %d macro pins, %d clock muxes on the root" \
+  [llength $plain_sinks] [llength $gates] [llength $macro_gates] [llength $macro_pins] [llength $mux_pins]]
 
 # ==================================================================
 # Leaf groups
 # ==================================================================
 
 # Every leaf driver is listed with its region: plain buffers for the
-# ungated registers, gate clones for the gated ones, and one small
-# buffer for each macro clock pin, which the balance stage moves to the
-# offset of group S1.
+# ungated registers, gate clones for the gated ones, and for each macro
+# clock pin its own gate, or a small buffer where it has none. The
+# balance stage moves these to the offset of group S1.
 set leaves {}
 set leaf_index 0
 
@@ -262,6 +265,22 @@ foreach gate $gates {
   puts [format "clock tree: %-36s %5d registers in %3d groups" [$gate getName] [llength $members] [llength $groups]]
 }
 puts "clock tree: $clone_count gate clones"
+
+# A macro gate is an sdlclkp_4 at its macro pin, where a buf_4 leaf
+# would stand, and is never cloned
+foreach gate $macro_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set pin [lindex [lmap iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  lassign [location $pin] x y
+  $gate swapMaster [$db findMaster $gate_master]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  $gated setSigType CLOCK
+  add_leaf $gate
+}
 
 set macro_index 0
 foreach iterm $macro_pins {
