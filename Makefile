@@ -341,7 +341,7 @@ tree_report = $(call run_layout,flow/timing_report.tcl,$(BUILD)/$(1)/timing_$(4)
 	  $(if $(filter extracted,$(3)),$(SPEF_ENV)))
 
 SPEF_ENV = REPORT_SPEF_SS=$(abspath $(RESULTS)/final.ss.spef) REPORT_SPEF_FF=$(abspath $(RESULTS)/final.ff.spef)
-TREE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/parasitics.tcl flow/path_classes.tcl $(SDC_SHIFT)
+TREE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/clock_procs.tcl flow/parasitics.tcl flow/path_classes.tcl $(SDC_SHIFT)
 
 $(BUILD)/balance/reports.done: $(RESULTS)/6_cts.odb $(TREE_REPORTS)
 	$(call tree_reports,balance,6_cts,placement)

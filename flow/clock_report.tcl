@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_procs.tcl
 
 set stage $::env(REPORT_STAGE)
 set mode  $::env(REPORT_MODE)
@@ -158,6 +159,44 @@ foreach pin [all_registers -clock_pins -rise_clock clk_core] {
 puts $summary [format "%-6s ss  insertion with the late derate %.3f ns at %s" $mode $late_time $late_pin]
 foreach line $stages {
   puts $summary "$mode $line"
+}
+
+# ==================================================================
+# Macro gates
+# ==================================================================
+
+# Each macro gate is the leaf of its macro pin. Its delay runs from the
+# gate's clock input to the macro pin, so it holds the gated net's wire.
+set gate_names [lsort [lmap gate [macro_gates] {$gate getName}]]
+foreach corner {ss ff} {
+  set delays {}
+  set slowest {-1.0 none}
+  foreach name $gate_names {
+    set gate [[ord::get_db_block] findInst $name]
+    set pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [pin_name $iterm]
+      }
+    }
+    set input_time [clock_arrival $name/CLK $corner]
+    set pin_time [clock_arrival $pin $corner]
+    if {$input_time eq "" || $pin_time eq ""} {
+      continue
+    }
+    set delay [expr {$pin_time - $input_time}]
+    lappend delays $delay
+    if {$delay > [lindex $slowest 0]} {
+      set slowest [list $delay $name]
+    }
+    puts [format "%-6s %-3s macro gate %-60s clock in %6.3f ns  macro pin %6.3f ns  delay %6.3f ns" \
+      $mode $corner $name $input_time $pin_time $delay]
+  }
+  if {[llength $delays]} {
+    lassign [stats $delays] count low high mean
+    puts $summary [format "%-6s %-3s macro gates %3d  delay %6.3f to %6.3f ns  mean %6.3f ns  slowest %s" \
+      $mode $corner $count $low $high $mean [lindex $slowest 1]]
+  }
 }
 
 # ==================================================================

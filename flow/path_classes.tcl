@@ -30,10 +30,12 @@ if {$mode eq "func"} {
     set pin
   }]
   set inputs     [get_pins -of_objects $macros -filter "direction == input"]
+  set enables    [get_pins {*u_clk0_gate.u_cell/GATE *u_clk1_gate.u_cell/GATE}]
   set classes [list \
     "write-back to residual port 0"  max ss [list -from [get_cells {u_res_rmw.wb_*}] -to $port0] \
     "macro inputs, all"              max ss [list -to $inputs] \
     "macro reads to capture flops"   max ss [list -from $macros] \
+    "macro clock gate enables"       max ss [list -to $enables] \
     "subtract, saturate, forward"    max ss [list -from [get_cells {u_res_store.port1_word*}] \
                                                -to [get_cells {u_res_rmw.wb_data*}]] \
     "detection forward loop"         max ss [list -to [get_cells {u_res_rmw.det_fwd_data*}]] \

@@ -14,6 +14,9 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky
 SLOW = os.path.join(KIT, "sky130_fd_sc_hd__ss_100C_1v60.lib")
 FAST = os.path.join(KIT, "sky130_fd_sc_hd__ff_n40C_1v95.lib")
 PREFIX = "sky130_fd_sc_hd__"
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                        f"sky130A/libs.ref/sky130_sram_macros/lib/{SRAM}_TT_1p8V_25C.lib")
 
 # Wire values per um (kohm, pF) of the flow's estimate, which came within
 # about 0.15 ns of extraction on the routed trunk of release 1.0
@@ -126,7 +129,28 @@ def leaf(design, cell, pin_in, pin_out, sinks, sink_cell, span):
     return "\n".join(verilog) + "\n", "\n".join(spef)
 
 
-def measure(folder, design, verilog, spef, points, library=SLOW):
+def macro_leaf(design, cell, span):
+    """One leaf driver into the clk0 pin of an SRAM over span um of met2, behind two buf_16"""
+    pin_in = "CLK" if cell.startswith("sdlclkp") else "A"
+    verilog = [f"module {design} (input clk_in, output clk_out);",
+               "  wire n1, n2, n3;",
+               f"  {PREFIX}buf_16 d0 (.A(clk_in), .X(n1));",
+               f"  {PREFIX}buf_16 d1 (.A(n1), .X(n2));"]
+    if cell.startswith("sdlclkp"):
+        verilog.append(f"  {PREFIX}{cell} d2 (.CLK(n2), .GATE(1'b1), .SCE(1'b0), .GCLK(n3));")
+        out = "d2:GCLK"
+    else:
+        verilog.append(f"  {PREFIX}{cell} d2 (.A(n2), .X(n3));")
+        out = "d2:X"
+    verilog += [f"  {SRAM} m (.clk0(n3));", "  assign clk_out = n3;", "endmodule"]
+    spef = [spef_header(design), "*PORTS", "clk_in I", "clk_out O", ""]
+    spef.append(wire("n1", "d0:X", ["d1:A"], 1000.0, "met5"))
+    spef.append(wire("n2", "d1:X", [f"d2:{pin_in}"], 400.0, "met4"))
+    spef.append(wire("n3", out, ["m:clk0"], span, "met2"))
+    return "\n".join(verilog) + "\n", "\n".join(spef), [f"d2/{pin_in}", "m/clk0"]
+
+
+def measure(folder, design, verilog, spef, points, library=SLOW, extra=()):
     """Late arrivals with the 5% derate at the given pins, from sta"""
     vfile = os.path.join(folder, design + ".v")
     sfile = os.path.join(folder, design + ".spef")
@@ -137,6 +161,7 @@ def measure(folder, design, verilog, spef, points, library=SLOW):
         handle.write(spef)
     script = [
         f"read_liberty {library}",
+        *[f"read_liberty {path}" for path in extra],
         f"read_verilog {vfile}",
         f"link_design {design}",
         "create_clock -name clk -period 10 [get_ports clk_in]",
@@ -170,10 +195,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--delay-only", action="store_true")
+    parser.add_argument("--macro-only", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     if args.delay_only:
         delay_cells(args.out)
+        return
+    if args.macro_only:
+        macro_leaves(args.out)
         return
 
     print("Repeated stages at ss_100C_1v60, late derate 1.05 on cells and nets")
@@ -208,7 +237,27 @@ def main():
         print(f"{cell:12} {sinks:5d} {span:8d} {arrivals[points[1]] - arrivals[points[0]]:8.3f} "
               f"{arrivals[points[1]]:8.3f}")
 
+    macro_leaves(args.out)
     delay_cells(args.out)
+
+
+def macro_leaves(folder):
+    """Leaf stage of one macro clock pin, a buffer or the pin's own clock gate"""
+    print()
+    print("Macro leaves into one SRAM clk0 pin, behind two buf_16 stages, with the delay over buf_4")
+    print(f"{'leaf':12} {'span um':>8} {'ss ns':>7} {'ff ns':>7} {'ss over':>8} {'ff over':>8}")
+    for span in (5, 50):
+        base = None
+        for cell in ("buf_4", "sdlclkp_4", "sdlclkp_2", "sdlclkp_1"):
+            design = f"macro_{cell}_{span}"
+            verilog, spef, points = macro_leaf(design, cell, float(span))
+            times = []
+            for library in (SLOW, FAST):
+                arrivals = measure(folder, design, verilog, spef, points, library, [SRAM_LIB])
+                times.append(arrivals[points[1]] - arrivals[points[0]])
+            base = base or times
+            print(f"{cell:12} {span:8d} {times[0]:7.3f} {times[1]:7.3f} {times[0] - base[0]:8.3f} "
+                  f"{times[1] - base[1]:8.3f}")
 
 
 def delay_cells(folder):

@@ -21,7 +21,8 @@ VDD = 1.8
 CLASSES = [
     ("balance delay cells", r"^(clock_step|route_step|tap_step|test_delay|macro_delay|route_macro_delay)_|^clk_tap_\d+_delay_"),
     ("distribution (root to tap)", r"^clk_(root|rib|hub|level|tap)_"),
-    ("leaf buffers", r"^clk_(leaf|macro)_"),
+    ("leaf buffers", r"^clk_leaf_"),
+    ("macro leaves", r"^clk_macro_|\.u_clk[01]_gate\.u_cell$"),
     ("clk_fe and clk_mac trees", r"^(u_fe_clk_mux|u_mac_clk_mux)|^clkbuf_"),
 ]
 GATE = re.compile(r"__sdlclkp_")
@@ -63,7 +64,7 @@ def main():
 
     cells = {}
     totals = {name: [0, 0.0] for name, _ in CLASSES}
-    totals["clock gates"] = [0, 0.0]
+    totals["register gates"] = [0, 0.0]
     with open(instances_file) as handle:
         header = handle.readline().split()
         if header[:2] != ["instance", "cell"] or "total_w" not in header:
@@ -73,15 +74,12 @@ def main():
             fields = line.split()
             name, cell, total = fields[0], fields[1], float(fields[column])
             cells[name] = cell
-            if GATE.search(cell):
-                totals["clock gates"][0] += 1
-                totals["clock gates"][1] += total
-                continue
-            for label, pattern in CLASSES:
-                if re.search(pattern, name):
-                    totals[label][0] += 1
-                    totals[label][1] += total
-                    break
+            label = next((label for label, pattern in CLASSES if re.search(pattern, name)), None)
+            if label is None and GATE.search(cell):
+                label = "register gates"
+            if label:
+                totals[label][0] += 1
+                totals[label][1] += total
 
     # Clock pins take their share of the net switching that the sign-off
     # power report gives to the cells that drive them
@@ -108,7 +106,7 @@ def main():
     pin_total = sum(total for _, total in pins.values())
     print(f"Clock network power at tt on the workload, {args.label} (mW)")
     print(f"{'part':34} {'cells':>7} {'mW':>8}")
-    for label in [name for name, _ in CLASSES] + ["clock gates"]:
+    for label in [name for name, _ in CLASSES] + ["register gates"]:
         count, total = totals[label]
         print(f"{label:34} {count:7d} {total * 1e3:8.3f}")
     print(f"{'tree cells with their nets':34} {'':7} {(tree - pin_total) * 1e3:8.3f}")
