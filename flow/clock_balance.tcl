@@ -101,8 +101,9 @@ trim_test_taps $step_master $step test_delay
 # Each macro clock pin aims within 0.08 ns of +0.18 ns at ss, 0.07 ns
 # earlier than the written +0.25 ns, because extraction put the macro
 # pins about 0.07 ns later against the flops than the global-route
-# estimate (runs r14, r21).
-trim_macros 0.18 0.08 sky130_fd_sc_hd__clkbuf_2 macro_delay 3
+# estimate (runs r14, r21). The gated pins start on the hubs, a tap
+# stage early, so they take their delay from the same mix as the taps.
+trim_macros 0.18 0.08 $tap_cells macro_delay 3
 
 # ==================================================================
 # Result

@@ -115,20 +115,6 @@ proc flop_pins {pins} {
   }
 }
 
-proc driver_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        return ""
-      }
-      return [$input getNet]
-    }
-  }
-  return ""
-}
-
 # In shift the mux output domains must land on the clk_core mean. Each
 # test tap buffer moves to the designed net that brings its domain
 # closest to the mean without passing it, and delay cells make up the
@@ -286,12 +272,15 @@ proc macro_clock_input {iterm} {
   return $iterm
 }
 
-# Macro clock pins move one level up the tree where they arrive late
-# against the flop mean, and behind a delay cell where they arrive early,
-# until each lies within the window of its aim. A gated pin stays on its
-# gate, which moves or takes the delay cell instead, and a delay cell
-# that a move leaves without a load is removed.
-proc trim_macros {aim window master prefix rounds} {
+# Macro clock pins give back a delay cell, or their leaf buffer, where
+# they arrive late against the flop mean, and take delay cells from the
+# mix, the longest first, where they arrive early, until each lies within
+# the window of its aim. A gated pin stays on its gate, whose clock input
+# moves or takes the cells instead. A longer cell is taken only where it
+# overshoots by less than the window, the shortest wherever it brings the
+# pin nearer its aim, and a cell is given back on the same rule. A delay
+# cell left without a load is removed.
+proc trim_macros {aim window cells prefix rounds} {
   global block
   set macro_pins {}
   foreach inst [$block getInsts] {
@@ -308,21 +297,34 @@ proc trim_macros {aim window master prefix rounds} {
       set input [macro_clock_input $iterm]
       if {$offset > $aim + $window} {
         set lower [$input getNet]
-        set upper [driver_input $lower]
-        if {$upper eq "" || [regexp {^clk_(root|hub)_} [$upper getName]]} {
+        set driver [$lower getFirstOutput]
+        set cell [$driver getInst]
+        if {![regexp {^(clk_macro|macro_delay|route_macro_delay)_} [$cell getName]]} {
+          continue
+        }
+        set upper [[$cell findITerm A] getNet]
+        set delay [expr {[pin_arrival [pin_name $driver]] - [net_arrival $upper]}]
+        if {$delay >= 2 * ($offset - $aim)} {
           continue
         }
         $input disconnect
         $input connect $upper
-        set left [[$lower getFirstOutput] getInst]
-        if {[llength [$lower getITerms]] == 1 && [regexp {macro_delay_[0-9]+$} [$left getName]]} {
-          odb::dbInst_destroy $left
+        if {[llength [$lower getITerms]] == 1 && ![string match "clk_macro_*" [$cell getName]]} {
+          odb::dbInst_destroy $cell
           odb::dbNet_destroy $lower
         }
         incr changed
       } elseif {$offset < $aim - $window} {
-        delay_pin $input $master $prefix
-        incr changed
+        set gap [expr {$aim - $offset}]
+        foreach entry $cells {
+          lassign $entry master step
+          set least [expr {$entry eq [lindex $cells end] ? $step / 2 : $step - $window}]
+          while {$gap > $least} {
+            delay_pin $input $master $prefix
+            set gap [expr {$gap - $step}]
+            incr changed
+          }
+        }
       }
     }
     end_edit

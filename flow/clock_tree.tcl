@@ -169,9 +169,9 @@ puts [format "clock tree: %d registers, %d clock gates, %d macro gates, %d macro
 # ==================================================================
 
 # Every leaf driver is listed with its region: plain buffers for the
-# ungated registers, gate clones for the gated ones, and for each macro
-# clock pin its own gate, or a small buffer where it has none. The
-# balance stage moves these to the offset of group S1.
+# ungated registers, gate clones for the gated ones, and one small
+# buffer for each macro clock pin without a gate of its own, which the
+# balance stage moves to the offset of group S1.
 set leaves {}
 set leaf_index 0
 
@@ -266,8 +266,8 @@ foreach gate $gates {
 }
 puts "clock tree: $clone_count gate clones"
 
-# A macro gate is an sdlclkp_4 at its macro pin, where a buf_4 leaf
-# would stand, and is never cloned
+# A macro gate is an sdlclkp_4 at its macro pin, never cloned, and takes
+# its clock from the hubs beside the taps
 foreach gate $macro_gates {
   set gated [[$gate findITerm GCLK] getNet]
   set pin [lindex [lmap iterm [$gated getITerms] {
@@ -279,7 +279,6 @@ foreach gate $macro_gates {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
   $gated setSigType CLOCK
-  add_leaf $gate
 }
 
 set macro_index 0
@@ -350,6 +349,16 @@ dict for {region members} $by_region {
       incr tap_index
     }
   }
+}
+
+# The macro gates stand one stage earlier than a leaf, on the hubs, since
+# an sdlclkp_4 at the pin took 0.12 ns more at ss than the buf_4 leaf it
+# replaced, over the 0.11 ns that the insertion budget leaves it. The
+# balance stage delays each one to the offset of S1.
+foreach gate $macro_gates {
+  set clock [$gate findITerm CLK]
+  lassign [location $clock] x y
+  dict lappend taps_by_band [lindex [region_of $x $y] 0] [list $clock $x $y]
 }
 
 # ==================================================================

@@ -41,7 +41,7 @@ report_domains before $domains
 trim_domains $domains sky130_fd_sc_hd__clkbuf_2 0.25 route_step 0.35
 report_domains after $domains
 trim_test_taps sky130_fd_sc_hd__clkbuf_4 0.30 route_step
-trim_macros 0.22 0.08 sky130_fd_sc_hd__clkbuf_2 route_macro_delay 2
+trim_macros 0.22 0.08 {{sky130_fd_sc_hd__clkbuf_2 0.25}} route_macro_delay 2
 set_dont_touch [hand_placed_cells]
 
 # ==================================================================
