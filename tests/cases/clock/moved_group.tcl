@@ -4,11 +4,13 @@
 # ------------------------------------------------------------------
 #
 # Copies a database with a clkdlybuf4s50_1 in front of every SRAM clock
-# pin, which moves group S1 about 0.9 ns later at ss. The clock report
-# must fail on the copy (make clock-report-fails). The flow holds the
-# macro clock nets against repair, so the copy releases them first.
+# pin, or of its clock gate, which moves group S1 about 0.9 ns later at
+# ss. The clock report must fail on the copy (make clock-report-fails).
+# The flow holds the macro clock nets and gates against repair, so the
+# copy releases them first.
 
 source [file dirname [info script]]/../../../flow/setup.tcl
+source [file dirname [info script]]/../../../flow/clock_procs.tcl
 
 read_db $::env(CLOCK_SOURCE_DB)
 set block [ord::get_db_block]
@@ -20,9 +22,10 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
+    set iterm [macro_clock_input [$inst findITerm $pin]]
     set net [$iterm getNet]
     $net setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
     set name [format "moved_group_delay_%d" $added]
     set delay [odb::dbInst_create $block $delay_master $name]
     set output [odb::dbNet_create $block ${name}_net]
