@@ -115,20 +115,6 @@ proc flop_pins {pins} {
   }
 }
 
-proc driver_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        return ""
-      }
-      return [$input getNet]
-    }
-  }
-  return ""
-}
-
 # In shift the mux output domains must land on the clk_core mean. Each
 # test tap buffer moves to the designed net that brings its domain
 # closest to the mean without passing it, and delay cells make up the
@@ -252,10 +238,49 @@ proc trim_domains {domains master step prefix {tolerance 0.35}} {
   end_edit
 }
 
-# Macro clock pins move one level up the tree where they arrive late
-# against the flop mean, and behind a delay cell where they arrive early,
-# until each lies within the window of its aim
-proc trim_macros {aim window master prefix rounds} {
+# Clock gates whose gated net has a macro clock pin as its only load
+proc macro_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Pin that the tree moves or delays for a macro clock pin: the clock
+# input of its gate where one drives it alone, else the pin itself
+proc macro_clock_input {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 2
+      && [string match "*sdlclkp*" [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $iterm
+}
+
+# Macro clock pins give back a delay cell, or their leaf buffer, where
+# they arrive late against the flop mean, and take delay cells from the
+# mix, the longest first, where they arrive early, until each lies within
+# the window of its aim. A gated pin stays on its gate, whose clock input
+# moves or takes the cells instead. A longer cell is taken only where it
+# overshoots by less than the window, the shortest wherever it brings the
+# pin nearer its aim, and a cell is given back on the same rule. A delay
+# cell left without a load is removed.
+proc trim_macros {aim window cells prefix rounds} {
   global block
   set macro_pins {}
   foreach inst [$block getInsts] {
@@ -269,17 +294,37 @@ proc trim_macros {aim window master prefix rounds} {
     begin_edit
     foreach iterm $macro_pins {
       set offset [expr {[pin_arrival [pin_name $iterm]] - $flop_mean}]
+      set input [macro_clock_input $iterm]
       if {$offset > $aim + $window} {
-        set upper [driver_input [$iterm getNet]]
-        if {$upper eq "" || [regexp {^clk_(root|hub)_} [$upper getName]]} {
+        set lower [$input getNet]
+        set driver [$lower getFirstOutput]
+        set cell [$driver getInst]
+        if {![regexp {^(clk_macro|macro_delay|route_macro_delay)_} [$cell getName]]} {
           continue
         }
-        $iterm disconnect
-        $iterm connect $upper
+        set upper [[$cell findITerm A] getNet]
+        set delay [expr {[pin_arrival [pin_name $driver]] - [net_arrival $upper]}]
+        if {$delay >= 2 * ($offset - $aim)} {
+          continue
+        }
+        $input disconnect
+        $input connect $upper
+        if {[llength [$lower getITerms]] == 1 && ![string match "clk_macro_*" [$cell getName]]} {
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $lower
+        }
         incr changed
       } elseif {$offset < $aim - $window} {
-        delay_pin $iterm $master $prefix
-        incr changed
+        set gap [expr {$aim - $offset}]
+        foreach entry $cells {
+          lassign $entry master step
+          set least [expr {$entry eq [lindex $cells end] ? $step / 2 : $step - $window}]
+          while {$gap > $least} {
+            delay_pin $input $master $prefix
+            set gap [expr {$gap - $step}]
+            incr changed
+          }
+        }
       }
     }
     end_edit
@@ -422,9 +467,13 @@ proc place_test_tap {mux reach tolerance} {
 # Clock cells placed by the flow rather than the tree builder, which later
 # repairs must keep as they are
 proc hand_placed_cells {} {
-  get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
+  set cells [get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
-    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}
+    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}]
+  foreach gate [macro_gates] {
+    lappend cells [get_cells [$gate getName]]
+  }
+  return $cells
 }
 
 # One delay cell more or less ahead of each clock mux, where its domain

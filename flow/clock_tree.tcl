@@ -141,6 +141,7 @@ proc sink_entry {iterm} {
 # ==================================================================
 
 set root_net [[$block findBTerm clk_core] getNet]
+set macro_gates [macro_gates]
 set gates {}
 set macro_pins {}
 set mux_pins {}
@@ -148,7 +149,9 @@ set plain_sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[string match "*sdlclkp*" [$master getName]]} {
+  if {$inst in $macro_gates} {
+    continue
+  } elseif {[string match "*sdlclkp*" [$master getName]]} {
     lappend gates $inst
   } elseif {[$master isBlock]} {
     lappend macro_pins $iterm
@@ -158,8 +161,8 @@ foreach iterm [$root_net getITerms] {
     lappend plain_sinks [sink_entry $iterm]
   }
 }
-puts [format "clock tree: %d registers, %d clock gates, %d macro pins, %d clock muxes on the root" \
-  [llength $plain_sinks] [llength $gates] [llength $macro_pins] [llength $mux_pins]]
+puts [format "clock tree: %d registers, %d clock gates, %d macro gates, %d macro pins, %d clock muxes on the root" \
+  [llength $plain_sinks] [llength $gates] [llength $macro_gates] [llength $macro_pins] [llength $mux_pins]]
 
 # ==================================================================
 # Leaf groups
@@ -167,8 +170,8 @@ puts [format "clock tree: %d registers, %d clock gates, %d macro pins, %d clock 
 
 # Every leaf driver is listed with its region: plain buffers for the
 # ungated registers, gate clones for the gated ones, and one small
-# buffer for each macro clock pin, which the balance stage moves to the
-# offset of group S1.
+# buffer for each macro clock pin without a gate of its own, which the
+# balance stage moves to the offset of group S1.
 set leaves {}
 set leaf_index 0
 
@@ -263,6 +266,21 @@ foreach gate $gates {
 }
 puts "clock tree: $clone_count gate clones"
 
+# A macro gate is an sdlclkp_4 at its macro pin, never cloned, and takes
+# its clock from the hubs beside the taps
+foreach gate $macro_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set pin [lindex [lmap iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  lassign [location $pin] x y
+  $gate swapMaster [$db findMaster $gate_master]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  $gated setSigType CLOCK
+}
+
 set macro_index 0
 foreach iterm $macro_pins {
   lassign [location $iterm] x y
@@ -331,6 +349,16 @@ dict for {region members} $by_region {
       incr tap_index
     }
   }
+}
+
+# The macro gates stand one stage earlier than a leaf, on the hubs, since
+# an sdlclkp_4 at the pin took 0.12 ns more at ss than the buf_4 leaf it
+# replaced, over the 0.11 ns that the insertion budget leaves it. The
+# balance stage delays each one to the offset of S1.
+foreach gate $macro_gates {
+  set clock [$gate findITerm CLK]
+  lassign [location $clock] x y
+  dict lappend taps_by_band [lindex [region_of $x $y] 0] [list $clock $x $y]
 }
 
 # ==================================================================
