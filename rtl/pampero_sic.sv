@@ -253,6 +253,7 @@ module pampero_sic #(
   logic        p_p0_clock_next;
   logic        p_p1_clock_next;
   logic        update_clock_next;
+  logic        report_clock_next;
 
   // ==================================================================
   // Front-end ingress
@@ -589,7 +590,8 @@ module pampero_sic #(
     .h_p1_clock_next  (h_p1_clock_next),
     .p_p0_clock_next  (p_p0_clock_next),
     .p_p1_clock_next  (p_p1_clock_next),
-    .update_clock_next (update_clock_next)
+    .update_clock_next (update_clock_next),
+    .report_clock_next (report_clock_next)
   );
 
   // ==================================================================
@@ -597,8 +599,10 @@ module pampero_sic #(
   // ==================================================================
 
   rpt_egress u_rpt_egress (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .report_clock_next (report_clock_next),
     .mac_clk        (mac_clk),
     .mac_rst_n      (mac_rst_n),
     .rpt_valid      (rpt_valid),

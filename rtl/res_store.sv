@@ -102,8 +102,6 @@ module res_store (
   logic [8:0]  fill_word;
   logic [1:0]  fill_bank;
   logic        pair_valid;
-  logic [10:0] pair_index0;
-  logic [10:0] pair_index1;
   logic [8:0]  pair_word0;
   logic [1:0]  pair_bank0;
   logic [8:0]  pair_word1;
@@ -116,14 +114,36 @@ module res_store (
   assign {fill_word, fill_bank} = split_index(fill_index);
 
   // pair clients, one at a time
+  // Each pair client's index is split on its own and the results are
+  // selected after, so the valids reach the addresses through one select.
   // The pass's valid arrives late from the modulator, so it only enables
-  // the selects and never steers an address
-  assign pair_valid  = est_rd_valid | eq_rd_valid | pass_rd_valid;
-  assign pair_index0 = est_rd_valid ? est_rd_index0 : (eq_rd_valid ? eq_rd_index0 : pass_rd_index0);
-  assign pair_index1 = est_rd_valid ? est_rd_index1 : (eq_rd_valid ? eq_rd_index1 : pass_rd_index1);
+  // the selects and never steers an address.
+  logic [8:0] est_word0;
+  logic [1:0] est_bank0;
+  logic [8:0] est_word1;
+  logic [1:0] est_bank1;
+  logic [8:0] eq_word0;
+  logic [1:0] eq_bank0;
+  logic [8:0] eq_word1;
+  logic [1:0] eq_bank1;
+  logic [8:0] pass_word0;
+  logic [1:0] pass_bank0;
+  logic [8:0] pass_word1;
+  logic [1:0] pass_bank1;
 
-  assign {pair_word0, pair_bank0} = split_index(pair_index0);
-  assign {pair_word1, pair_bank1} = split_index(pair_index1);
+  assign {est_word0, est_bank0}   = split_index(est_rd_index0);
+  assign {est_word1, est_bank1}   = split_index(est_rd_index1);
+  assign {eq_word0, eq_bank0}     = split_index(eq_rd_index0);
+  assign {eq_word1, eq_bank1}     = split_index(eq_rd_index1);
+  assign {pass_word0, pass_bank0} = split_index(pass_rd_index0);
+  assign {pass_word1, pass_bank1} = split_index(pass_rd_index1);
+
+  assign pair_valid = est_rd_valid | eq_rd_valid | pass_rd_valid;
+  assign {pair_word0, pair_bank0} = est_rd_valid ? {est_word0, est_bank0} :
+                                    eq_rd_valid  ? {eq_word0, eq_bank0} : {pass_word0, pass_bank0};
+  assign {pair_word1, pair_bank1} = est_rd_valid ? {est_word1, est_bank1} :
+                                    eq_rd_valid  ? {eq_word1, eq_bank1} : {pass_word1, pass_bank1};
+
   assign {det_word, det_bank}     = split_index(det_rd_index);
 
   // one-hot bank selects

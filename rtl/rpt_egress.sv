@@ -6,6 +6,8 @@
 module rpt_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        report_clock_next,
   input  logic        mac_clk,
   input  logic        mac_rst_n,
 
@@ -160,7 +162,26 @@ module rpt_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The FIFO words are clocked only while the controller reports
+  logic report_clock_en;
+  logic mem_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_clock_en <= 1'b0;
+    end else begin
+      report_clock_en <= report_clock_next;
+    end
+  end
+
+  clk_gate u_mem_gate (
+    .clk     (clk),
+    .en      (report_clock_en),
+    .test_en (test_mode),
+    .gclk    (mem_clk)
+  );
+
+  always_ff @(posedge mem_clk) begin
     if (fifo_write) begin
       fifo_mem[wr_bin[3:0]] <= {rpt_last, rpt_data};
     end
@@ -314,5 +335,14 @@ module rpt_egress (
   // from reset on
   assign mac_rpt_last = skid_out[32] & mac_rpt_valid;
   assign mac_rpt_data = skid_out[31:0];
+
+  // ==================================================================
+  // Checks
+  // ==================================================================
+
+  /* verilator lint_off SYNCASYNCNET */
+  a_write_clocked : assert property (@(posedge clk) disable iff (!rst_n)
+    !fifo_write || report_clock_en || test_mode);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

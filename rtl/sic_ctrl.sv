@@ -69,7 +69,8 @@ module sic_ctrl (
   output logic        h_p1_clock_next,
   output logic        p_p0_clock_next,
   output logic        p_p1_clock_next,
-  output logic        update_clock_next
+  output logic        update_clock_next,
+  output logic        report_clock_next
 );
 
   typedef enum logic [3:0] {
@@ -412,7 +413,7 @@ module sic_ctrl (
   // port at least one edge with its select high before its clock stops.
   // The outputs are the next values, registered beside the macros.
   localparam logic [2:0] TAIL = 3'd4;
-  localparam int         PHASES = 7;
+  localparam int         PHASES = 8;
 
   logic       det_busy;
   logic       det_busy_next;
@@ -433,7 +434,7 @@ module sic_ctrl (
 
   // residual port 1, residual port 0, H port 0, H port 1, P port 0 for
   // the re-encoder (the payload link opens it for its own writes), P
-  // port 1, and the residual update stage
+  // port 1, the residual update stage, and the report FIFO's words
   assign phase_next[0] = det_busy_next | (state_next inside {ESTIMATE, STREAM, PASS});
   assign phase_next[1] = state_next inside {PREPASS, PASS};
   assign phase_next[2] = state_next inside {ESTIMATE, STREAM};
@@ -441,6 +442,7 @@ module sic_ctrl (
   assign phase_next[4] = state_next == PREPASS;
   assign phase_next[5] = state_next inside {PREPASS, PASS};
   assign phase_next[6] = det_busy_next | (state_next == PASS);
+  assign phase_next[7] = state_next inside {USER_REPORT, WINDOW_REPORT};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,6 +475,7 @@ module sic_ctrl (
   assign p_p0_clock_next   = clock_next[4];
   assign p_p1_clock_next   = clock_next[5];
   assign update_clock_next = clock_next[6];
+  assign report_clock_next = clock_next[7];
 
   assign eq_start        = stream_start;
   assign stat_cancelling = (state != IDLE);
