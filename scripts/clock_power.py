@@ -25,6 +25,38 @@ CLASSES = [
     ("clk_fe and clk_mac trees", r"^(u_fe_clk_mux|u_mac_clk_mux)|^clkbuf_"),
 ]
 GATE = re.compile(r"__sdlclkp_")
+ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+
+
+def tree_class(name, cell):
+    """Clock network class of an instance, or None for a cell off the tree"""
+    if GATE.search(cell):
+        return "clock gates"
+    for label, pattern in CLASSES:
+        if re.search(pattern, name):
+            return label
+    return None
+
+
+def read_activity(path, wanted):
+    """Transitions a second and share of time high of each pin or port that wanted() takes"""
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("set "):
+                continue
+            match = ACTIVITY.fullmatch(line.rstrip("\n"))
+            if match:
+                try:
+                    rate, high = float(match.group(2)), float(match.group(3))
+                except ValueError:
+                    match = None
+            if not match:
+                raise ValueError(f"{path} line {number} cannot be read: {line.strip()[:80]}")
+            name = re.sub(r"\\(.)", r"\1", match.group(1))
+            if wanted(name):
+                found[name] = (rate, high)
+    return found
 
 
 def pin_caps(paths):
@@ -73,36 +105,29 @@ def main():
             fields = line.split()
             name, cell, total = fields[0], fields[1], float(fields[column])
             cells[name] = cell
-            if GATE.search(cell):
-                totals["clock gates"][0] += 1
-                totals["clock gates"][1] += total
-                continue
-            for label, pattern in CLASSES:
-                if re.search(pattern, name):
-                    totals[label][0] += 1
-                    totals[label][1] += total
-                    break
+            label = tree_class(name, cell)
+            if label:
+                totals[label][0] += 1
+                totals[label][1] += total
 
     # Clock pins take their share of the net switching that the sign-off
     # power report gives to the cells that drive them
     caps = pin_caps(TYPICAL)
     pins = {"register clock pins": [0, 0.0], "macro clock pins": [0, 0.0]}
-    pattern = re.compile(r'set "::so::activity\((.+)\.(CLK|clk0|clk1)\)" \{(\S+) (\S+)\}')
-    with open(activity_file) as handle:
-        for line in handle:
-            found = pattern.match(line)
-            if not found:
-                continue
-            instance = re.sub(r"\\(.)", r"\1", found.group(1))
-            pin, rate = found.group(2), float(found.group(3))
-            cell = cells.get(instance)
-            if cell is None or GATE.search(cell) or (cell, pin) not in caps:
-                continue
-            kind = "macro clock pins" if pin != "CLK" else "register clock pins"
-            if pin == "CLK" and not re.search(r"__(s?df|s?edf|dl)", cell):
-                continue
-            pins[kind][0] += 1
-            pins[kind][1] += 0.5 * caps[(cell, pin)] * 1e-12 * VDD * VDD * rate
+    try:
+        rates = read_activity(activity_file, lambda name: name.rsplit(".", 1)[-1] in ("CLK", "clk0", "clk1"))
+    except ValueError as error:
+        sys.exit(f"clock_power: {error}")
+    for name, (rate, _) in rates.items():
+        instance, pin = name.rsplit(".", 1)
+        cell = cells.get(instance)
+        if cell is None or GATE.search(cell) or (cell, pin) not in caps:
+            continue
+        kind = "macro clock pins" if pin != "CLK" else "register clock pins"
+        if pin == "CLK" and not re.search(r"__(s?df|s?edf|dl)", cell):
+            continue
+        pins[kind][0] += 1
+        pins[kind][1] += 0.5 * caps[(cell, pin)] * 1e-12 * VDD * VDD * rate
 
     tree = sum(total for _, total in totals.values())
     pin_total = sum(total for _, total in pins.values())
