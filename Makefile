@@ -851,6 +851,31 @@ spare-list: $(RESULTS)/final.def scripts/spare_list.py
 	  --source "the final DEF of the flow (make spare-list)" $(addprefix --change ,$(SPARE_CHANGES))
 
 # ==================================================================
+# Power split
+# ==================================================================
+
+# Sign-off's power at tt split into the SRAMs' adder and own power, the
+# clock network and each unit's registers and logic, from a full
+# sign-off folder and the netlist that it measured. The idle cycles come
+# from the probe's log of the same workload, where one is given.
+SIGNOFF_DIR   ?= $(SIGNOFF_OUT)
+SPLIT_NETLIST ?= $(RESULTS)/final.v
+SPLIT_LABEL   ?= $(SIGNOFF_DIR)
+POWER_DIR     := $(BUILD)/power
+PROBE_DIR     ?= $(POWER_DIR)/probe
+POWER_PROBE   ?= $(wildcard $(PROBE_DIR)/workload.log)
+SPLIT_OUT     ?= $(POWER_DIR)/split.rst
+SPLIT         := python3 scripts/power_split.py
+
+.PHONY: power-split
+
+power-split:
+	@mkdir -p $(dir $(SPLIT_OUT))
+	$(SPLIT) --signoff $(SIGNOFF_DIR) --netlist $(SPLIT_NETLIST) $(addprefix --probe ,$(POWER_PROBE)) \
+	  --label "$(SPLIT_LABEL)" --out $(SPLIT_OUT)
+	cat $(SPLIT_OUT)
+
+# ==================================================================
 # Hole fill
 # ==================================================================
 
@@ -1116,6 +1141,7 @@ release-1.4.1:
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
 STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
 STAGE_DIRS += eco_metal eco_wrong eco_fails eco_source eco_synth
+STAGE_DIRS += power
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)
