@@ -867,13 +867,33 @@ POWER_PROBE   ?= $(wildcard $(PROBE_DIR)/workload.log)
 SPLIT_OUT     ?= $(POWER_DIR)/split.rst
 SPLIT         := python3 scripts/power_split.py
 
-.PHONY: power-split
+.PHONY: power-split power-probe
 
 power-split:
 	@mkdir -p $(dir $(SPLIT_OUT))
 	$(SPLIT) --signoff $(SIGNOFF_DIR) --netlist $(SPLIT_NETLIST) $(addprefix --probe ,$(POWER_PROBE)) \
 	  --label "$(SPLIT_LABEL)" --out $(SPLIT_OUT)
 	cat $(SPLIT_OUT)
+
+# The bench's workload with a probe bound into the controller, which
+# counts each unit's idle cycles by phase and the macro clock edges.
+# PROBE_SOURCE names another tree, such as a release export, whose RTL,
+# bench, cases and period are run with its own register record.
+PROBE_SOURCE    ?= .
+PROBE_REGISTERS ?= $(PROBE_SOURCE)/build/synth/registers.txt
+PROBE_RTL        = $(PROBE_SOURCE)/rtl/pampero_tables_pkg.sv \
+	$(filter-out %/pampero_tables_pkg.sv,$(sort $(wildcard $(PROBE_SOURCE)/rtl/*.sv)))
+PROBE_PERIOD     = $(shell python3 -c 'import json; print(json.load(open("$(PROBE_SOURCE)/design.json"))["clocks"][0]["period_ns"])')
+
+power-probe: $(PROBE_REGISTERS) scripts/power_probe.py
+	@mkdir -p $(PROBE_DIR)
+	python3 scripts/power_probe.py --registers $(PROBE_REGISTERS) --out $(PROBE_DIR)/power_probe.sv
+	@printf '%s\n' $(PROBE_RTL) $(wildcard $(PROBE_SOURCE)/tb/models/*.v) $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v $(PROBE_SOURCE)/tb/$(DESIGN)_tb.sv $(PROBE_DIR)/power_probe.sv > $(PROBE_DIR)/files.f
+	@$(call run_simulation,$(PROBE_DIR)/files.f,+test=workload +period_ns=$(PROBE_PERIOD) \
+	  +cases=$(PROBE_SOURCE)/tests/cases,$(PROBE_DIR)/workload.log); \
+	  status=$$?; grep -E '^(BENCH|PROBE (cycles|users|windows|phase))' $(PROBE_DIR)/workload.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PROBE_DIR)/workload.log | tail -1)" = "BENCH PASS" ]
 
 # ==================================================================
 # Hole fill
