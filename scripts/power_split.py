@@ -124,11 +124,11 @@ def read_liberty(paths):
 
 
 def read_netlist(path):
-    """Instances as {name: (cell, {pin: [nets]})}, output ports, and net aliases from assign statements"""
+    """Instances as {name: (cell, {pin: [nets]})}, and net aliases from assign statements"""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(need(path)).read(), flags=re.S)
     token = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBdDhHoO][\w]+|\d+|\S")
     words = [match.group(0) for match in token.finditer(text)]
-    instances, outputs, aliases = {}, set(), {}
+    instances, aliases = {}, {}
     position = 0
 
     def fail(reason):
@@ -157,17 +157,7 @@ def read_netlist(path):
         if word == "endmodule":
             break
         if word in ("input", "output", "inout", "wire", "supply0", "supply1"):
-            end = words.index(";", position)
-            if word == "output":
-                bits = [None]
-                if words[position + 1] == "[":
-                    high, low = int(words[position + 2]), int(words[position + 4])
-                    bits = range(min(high, low), max(high, low) + 1)
-                for index in range(position + 1, end):
-                    if re.match(r"\\|[A-Za-z_]", words[index]):
-                        port = name_at(index)
-                        outputs.update(port if bit is None else f"{port}[{bit}]" for bit in bits)
-            position = end + 1
+            position = words.index(";", position) + 1
         elif word == "assign":
             left, after = reference(position + 1)
             if words[after] != "=":
@@ -208,7 +198,7 @@ def read_netlist(path):
             position += 2
     else:
         fail("no endmodule")
-    return instances, outputs, aliases
+    return instances, aliases
 
 
 def read_probe(path):
@@ -238,34 +228,39 @@ def read_probe(path):
 # Units of the anonymous cells
 # ==================================================================
 
-def attribute(anonymous, instances, outputs, aliases, library, home):
+def attribute(anonymous, instances, aliases, library, home):
     """Unit of each cell whose name gives none: the unit of most of its loads
 
     Synthesis keeps the unit only in the names of registers and macros, and
     the layout's buffers have none. An anonymous load counts with the unit
-    that it is given in turn, and a top-level output counts as top.
+    that it is given in turn. A cell whose loads give no unit (an output
+    buffer, or a load that the router added) takes the unit of its drivers.
     """
     def net(name):
         while name in aliases:
             name = aliases[name]
         return name
 
-    sinks = defaultdict(list)
+    sinks, drivers = defaultdict(list), defaultdict(list)
     for name, (cell, pins) in instances.items():
         driven = library.get(cell, {}).get("outputs", set())
         for pin, nets in pins.items():
-            if pin not in driven:
-                for each in nets:
-                    sinks[net(each)].append(name)
-    for port in outputs:
-        sinks[net(port)].append(None)
+            for each in nets:
+                (drivers if pin in driven else sinks)[net(each)].append(name)
 
-    loads = {}
+    loads, sources = {}, {}
     for name in anonymous:
         cell, pins = instances[name]
         driven = library.get(cell, {}).get("outputs", set())
         loads[name] = [load for pin, nets in pins.items() if pin in driven
                        for each in nets for load in sinks[net(each)] if load != name]
+        sources[name] = [source for pin, nets in pins.items() if pin not in driven
+                         for each in nets for source in drivers[net(each)] if source != name]
+
+    def vote(others):
+        votes = Counter(home.get(other) or unit.get(other) for other in others)
+        votes.pop(None, None)
+        return max(sorted(votes), key=votes.get) if votes else None
 
     unit, open_now = {}, set()
     for start in anonymous:
@@ -283,10 +278,17 @@ def attribute(anonymous, instances, outputs, aliases, library, home):
                 continue
             stack.pop()
             open_now.discard(name)
-            votes = Counter("top" if load is None else home.get(load) or unit.get(load) for load in loads[name])
-            votes.pop(None, None)
-            unit[name] = max(sorted(votes), key=votes.get) if votes else "top"
-    return unit
+            unit[name] = vote(loads[name])
+
+    left = [name for name in anonymous if unit[name] is None]
+    while left:
+        for name in left:
+            unit[name] = vote(sources[name])
+        still = [name for name in left if unit[name] is None]
+        if len(still) == len(left):
+            break
+        left = still
+    return {name: found or "top" for name, found in unit.items()}
 
 
 # ==================================================================
@@ -310,7 +312,7 @@ def split(args):
 
     rows = read_instances(instances_file)
     library = read_liberty(TYPICAL)
-    instances, outputs, aliases = read_netlist(args.netlist)
+    instances, aliases = read_netlist(args.netlist)
     measured = {row[0] for row in rows}
     if stray := sorted(set(instances) - measured):
         raise Failure(f"{len(stray)} instances of the netlist are not in {instances_file}, such as {stray[0]}: "
@@ -336,8 +338,11 @@ def split(args):
             group[name] = ("spare", None)
         elif prefix in UNITS:
             group[name] = ("unit", prefix)
+        elif "." in name or name.startswith("scan_lockup_"):
+            group[name] = ("unit", "top")
+            home[name] = "top"
     anonymous = [name for name, *_ in rows if name not in group and name in instances]
-    given = attribute(anonymous, instances, outputs, aliases, library, home)
+    given = attribute(anonymous, instances, aliases, library, home)
     for name, *_ in rows:
         if name not in group:
             group[name] = ("unit", given.get(name, "top"))
@@ -487,10 +492,11 @@ def write(result, probe, args):
                      ["All", f"{sum(result['clock_cells'].values()):,}", milliwatts(sum(result["clock"].values()))]))
 
     out.append(section(4, "Units"))
-    out.append(f"A cell belongs to the unit that its name begins with. The {result['anonymous']:,} cells "
-               "without one (combinational cells of synthesis and the buffers of the layout) are given the "
-               "unit of most of their loads, through other such cells. Registers are the flip-flops and "
-               "latches of the Liberty views; clock gates are in the clock network.\n")
+    out.append(f"A cell belongs to the unit that its name begins with, and to top where its name is of "
+               f"another instance or a scan lockup latch. The {result['anonymous']:,} cells without a unit in "
+               "their names (combinational cells of synthesis and the layout's buffers) are given the unit of "
+               "most of their loads, through other such cells, or else the unit of their drivers. Registers "
+               "are the flip-flops and latches of the Liberty views. Clock gates are in the clock network.\n")
     order = UNITS + ["top"]
     units = result["units"]
     body = [[unit, f"{units[unit][0]:,}", milliwatts(units[unit][1]), milliwatts(units[unit][2]),
