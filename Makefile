@@ -867,7 +867,7 @@ POWER_PROBE   ?= $(wildcard $(PROBE_DIR)/workload.log)
 SPLIT_OUT     ?= $(POWER_DIR)/split.rst
 SPLIT         := python3 scripts/power_split.py
 
-.PHONY: power-split power-probe
+.PHONY: power-split power-split-fails power-probe
 
 power-split:
 	@mkdir -p $(dir $(SPLIT_OUT))
@@ -894,6 +894,30 @@ power-probe: $(PROBE_REGISTERS) scripts/power_probe.py
 	  +cases=$(PROBE_SOURCE)/tests/cases,$(PROBE_DIR)/workload.log); \
 	  status=$$?; grep -E '^(BENCH|PROBE (cycles|users|windows|phase))' $(PROBE_DIR)/workload.log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PROBE_DIR)/workload.log | tail -1)" = "BENCH PASS" ]
+
+# The split must stop with its message on a power table cut off inside
+# a row (the committed excerpt), on a table whose total no longer matches
+# power_mw, and on a sign-off folder without its activity
+SPLIT_CASES := tests/cases/power_split
+SPLIT_FAILS := $(POWER_DIR)/fails
+
+# split_case: $(1) case name, $(2) power table, $(3) copy the activity (yes or empty)
+split_case = rm -rf $(SPLIT_FAILS)/$(1) && mkdir -p $(SPLIT_FAILS)/$(1)/power $(SPLIT_FAILS)/$(1)/activity && \
+	cp $(SIGNOFF_DIR)/report.json $(SPLIT_FAILS)/$(1)/ && cp $(2) $(SPLIT_FAILS)/$(1)/power/instances.tsv && \
+	$(if $(3),cp $(SIGNOFF_DIR)/activity/activity.tcl $(SPLIT_FAILS)/$(1)/activity/,true) && \
+	! $(SPLIT) --signoff $(SPLIT_FAILS)/$(1) --netlist $(SPLIT_NETLIST) > $(SPLIT_FAILS)/$(1).log 2>&1 && \
+	cat $(SPLIT_FAILS)/$(1).log
+
+power-split-fails:
+	@mkdir -p $(SPLIT_FAILS)
+	$(call split_case,cut_off,$(SPLIT_CASES)/cut_off.tsv,yes)
+	grep -E '^power_split: .*instances.tsv line 22: 3 fields where 6 belong, and the line is cut off$$' $(SPLIT_FAILS)/cut_off.log
+	python3 $(SPLIT_CASES)/make_cases.py edited $(SIGNOFF_DIR)/power/instances.tsv $(SPLIT_FAILS)/edited.tsv
+	$(call split_case,edited,$(SPLIT_FAILS)/edited.tsv,yes)
+	grep -E "^power_split: the rows add up to .* mW, and sign-off's power_mw is .* mW$$" $(SPLIT_FAILS)/edited.log
+	$(call split_case,no_activity,$(SIGNOFF_DIR)/power/instances.tsv,)
+	grep -E '^power_split: .*activity.tcl is missing$$' $(SPLIT_FAILS)/no_activity.log
+	@echo "power split failed on all three bad inputs"
 
 # ==================================================================
 # Hole fill
