@@ -1010,6 +1010,75 @@ spare-list: $(RESULTS)/final.def scripts/spare_list.py
 	  --source "the final DEF of the flow (make spare-list)" $(addprefix --change ,$(SPARE_CHANGES))
 
 # ==================================================================
+# Power split
+# ==================================================================
+
+# Sign-off's power at tt split into the SRAMs' adder and own power, the
+# clock network and each unit's registers and logic, from a full
+# sign-off folder and the netlist that it measured. The idle cycles come
+# from the probe's log of the same workload, where one is given.
+SIGNOFF_DIR   ?= $(SIGNOFF_OUT)
+SPLIT_NETLIST ?= $(RESULTS)/final.v
+SPLIT_LABEL   ?= $(SIGNOFF_DIR)
+POWER_DIR     := $(BUILD)/power
+PROBE_DIR     ?= $(POWER_DIR)/probe
+POWER_PROBE   ?= $(wildcard $(PROBE_DIR)/workload.log)
+SPLIT_OUT     ?= $(POWER_DIR)/split.rst
+SPLIT         := python3 scripts/power_split.py
+
+.PHONY: power-split power-split-fails power-probe
+
+power-split:
+	@mkdir -p $(dir $(SPLIT_OUT))
+	$(SPLIT) --signoff $(SIGNOFF_DIR) --netlist $(SPLIT_NETLIST) $(addprefix --probe ,$(POWER_PROBE)) \
+	  --label "$(SPLIT_LABEL)" --out $(SPLIT_OUT)
+	cat $(SPLIT_OUT)
+
+# The bench's workload with a probe bound into the controller, which
+# counts each unit's idle cycles by phase and the macro clock edges.
+# PROBE_SOURCE names another tree, such as a release export, whose RTL,
+# bench, cases and period are run with its own register record.
+PROBE_SOURCE    ?= .
+PROBE_REGISTERS ?= $(PROBE_SOURCE)/build/synth/registers.txt
+PROBE_RTL        = $(PROBE_SOURCE)/rtl/pampero_tables_pkg.sv \
+	$(filter-out %/pampero_tables_pkg.sv,$(sort $(wildcard $(PROBE_SOURCE)/rtl/*.sv)))
+PROBE_PERIOD     = $(shell python3 -c 'import json; print(json.load(open("$(PROBE_SOURCE)/design.json"))["clocks"][0]["period_ns"])')
+
+power-probe: $(PROBE_REGISTERS) scripts/power_probe.py
+	@mkdir -p $(PROBE_DIR)
+	python3 scripts/power_probe.py --registers $(PROBE_REGISTERS) --out $(PROBE_DIR)/power_probe.sv
+	@printf '%s\n' $(PROBE_RTL) $(wildcard $(PROBE_SOURCE)/tb/models/*.v) $(KIT_VERILOG)/primitives.v \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd.v $(PROBE_SOURCE)/tb/$(DESIGN)_tb.sv $(PROBE_DIR)/power_probe.sv > $(PROBE_DIR)/files.f
+	@$(call run_simulation,$(PROBE_DIR)/files.f,+test=workload +period_ns=$(PROBE_PERIOD) \
+	  +cases=$(PROBE_SOURCE)/tests/cases,$(PROBE_DIR)/workload.log); \
+	  status=$$?; grep -E '^(BENCH|PROBE (cycles|users|windows|phase))' $(PROBE_DIR)/workload.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PROBE_DIR)/workload.log | tail -1)" = "BENCH PASS" ]
+
+# The split must stop with its message on a power table cut off inside
+# a row (the committed excerpt), on a table whose total no longer matches
+# power_mw, and on a sign-off folder without its activity
+SPLIT_CASES := tests/cases/power_split
+SPLIT_FAILS := $(POWER_DIR)/fails
+
+# split_case: $(1) case name, $(2) power table, $(3) copy the activity (yes or empty)
+split_case = rm -rf $(SPLIT_FAILS)/$(1) && mkdir -p $(SPLIT_FAILS)/$(1)/power $(SPLIT_FAILS)/$(1)/activity && \
+	cp $(SIGNOFF_DIR)/report.json $(SPLIT_FAILS)/$(1)/ && cp $(2) $(SPLIT_FAILS)/$(1)/power/instances.tsv && \
+	$(if $(3),cp $(SIGNOFF_DIR)/activity/activity.tcl $(SPLIT_FAILS)/$(1)/activity/,true) && \
+	! $(SPLIT) --signoff $(SPLIT_FAILS)/$(1) --netlist $(SPLIT_NETLIST) > $(SPLIT_FAILS)/$(1).log 2>&1 && \
+	cat $(SPLIT_FAILS)/$(1).log
+
+power-split-fails:
+	@mkdir -p $(SPLIT_FAILS)
+	$(call split_case,cut_off,$(SPLIT_CASES)/cut_off.tsv,yes)
+	grep -E '^power_split: .*instances.tsv line 22: 3 fields where 6 belong, and the line is cut off$$' $(SPLIT_FAILS)/cut_off.log
+	python3 $(SPLIT_CASES)/make_cases.py edited $(SIGNOFF_DIR)/power/instances.tsv $(SPLIT_FAILS)/edited.tsv
+	$(call split_case,edited,$(SPLIT_FAILS)/edited.tsv,yes)
+	grep -E "^power_split: the rows add up to .* mW, and sign-off's power_mw is .* mW$$" $(SPLIT_FAILS)/edited.log
+	$(call split_case,no_activity,$(SIGNOFF_DIR)/power/instances.tsv,)
+	grep -E '^power_split: .*activity.tcl is missing$$' $(SPLIT_FAILS)/no_activity.log
+	@echo "power split failed on all three bad inputs"
+
+# ==================================================================
 # Hole fill
 # ==================================================================
 
@@ -1294,6 +1363,7 @@ release-1.4.1:
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
 STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
 STAGE_DIRS += eco_metal eco_wrong eco_fails eco_source eco_synth
+STAGE_DIRS += power
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)
