@@ -792,6 +792,8 @@ endef
 # fill write. No run reads the payload store's word behind its last
 # write, so the unit bench stops port 0 right after a write on both
 # wrappers, and passes when the port sees one more edge.
+sram-gate-fails: gate-checks-fails
+
 gate-checks-fails:
 	$(call gate_case,payload_port0_closed,u_payload_store.a_port0_access_open)
 	$(call gate_case,payload_port1_closed,u_payload_store.a_port1_access_open)
@@ -815,6 +817,7 @@ bench-signoff:
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
+	$(MAKE) turnaround sram-gate gate-checks-fails
 	$(MAKE) gplace
 	$(MAKE) check-floorplan check-floorplan-fails outline-fails
 	$(MAKE) early
@@ -838,7 +841,8 @@ OWN_NETLIST ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,5_dplace.v 6_cts.v 
 HOLD_BEFORE ?= $(wildcard $(RESULTS)/6_cts.def)
 RMW_RTL     ?= rtl/res_rmw.sv
 OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares check-floorplan
+OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares check-floorplan \
+               turnaround sram-gate
 
 .PHONY: own-checks own-checks-fails balance-surplus $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
         xcheck-rtl xcheck-netlist spares spares-fails spare-list
