@@ -341,7 +341,9 @@ dict for {region members} $by_region {
   foreach part [split_count $points $count] {
     foreach group [split_groups $part $tap_size $tap_span] {
       lassign [centroid $group] x y
-      set master [expr {[llength $group] > 8 ? $trunk_master : $mid_master}]
+      # A buf_8 tap over 200 um drove its loads at 0.14 to 0.26 ns at tt,
+      # and a gate clone behind one reached 0.164 ns at its flops (run r53)
+      set master [expr {[llength $group] > 8 || [span $group] > 200.0 ? $trunk_master : $mid_master}]
       set tap [clock_driver clk_tap_$tap_index $master $x $y $group]
       dict lappend taps_by_band $region [lrange $tap 0 2]
       puts [format "clock tree: tap %-3d %-14s %3d leaves at %7.1f %7.1f" $tap_index \
