@@ -143,10 +143,12 @@ while {1} {
 }
 puts $summary [format "%-6s ss  latest clk_core register %s at %.3f ns" $mode $latest $latest_time]
 
-# Insertion delay with the late derate, flops and macro clock pins
+# Insertion delay with the late derate, flops and macro clock pins. The
+# timer's register list for a clock edge leaves the macros out, so every
+# clock pin is read and kept where clk_core reaches it.
 set late_pin ""
 set late_time -1.0
-foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+foreach pin [all_registers -clock_pins] {
   if {[string match "*sdlclkp*" [get_property [$pin instance] ref_name]]} {
     continue
   }
