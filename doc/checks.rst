@@ -13,18 +13,22 @@ Pampero-SIC own checks
 The sign-off command judges most targets of Pampero-SIC. The project's own
 scripts measure the targets that it does not: the clock tree figures, the
 hold buffer share, the utilization by the plan's definition, the residual
-update latency, a scan shift flush, a four-state run from reset and the
-spare cells against their committed list. None of
-them repeats a check of the sign-off command. The block is one flat level,
-so flat timing across a hierarchy does not apply and has no script.
+update latency, a scan shift flush, a four-state run from reset, the
+spare cells against their committed list, the placed floorplan against its
+derivation, the payload link through the FEC turnaround and the clock gate
+checks of the SRAM wrappers. The turnaround bench is also listed in the
+sign-off configuration, where its runs count for coverage and mutants
+(``tb/README.rst``, section 7). None of the other checks repeats a check of
+the sign-off command. The block is one flat level, so flat timing across a
+hierarchy does not apply and has no script.
 
 The checks, their limits and their make targets are given in the next
 table. A limit is stated here once and is also set in the script that
 checks it.
 
-===================  ========================================  ========================  =============================
+===================  ========================================  ========================  =================================
 Target               Measure                                   Limit                     Script
-===================  ========================================  ========================  =============================
+===================  ========================================  ========================  =================================
 ``clock-report``     insertion delay, clock pin to register    at most 3.8 ns            ``scripts/clock_report.tcl``
                      skew among unscheduled registers          at most 0.7 ns
                      group S1 against its written offset       within 0.25 ns
@@ -38,22 +42,48 @@ Target               Measure                                   Limit            
                      ``doc/spare_cells.csv``                   place, every input on a
                                                                tie cell, every output
                                                                open
-===================  ========================================  ========================  =============================
+``check-floorplan``  placed DEF against the floorplan:         start utilization 46%     ``scripts/check_floorplan.py``
+                     outline, macro places and                 +- 0.5, channels at
+                     orientations, channels, keep-outs,        least 60 um, cells in
+                     pin sides, scan chains, routing layers    the channels at most 1%
+                                                               of the cell area
+``turnaround``       payload link and time-out through the     BENCH PASS in all four    ``tests/bench/turnaround_tb.sv``
+                     FEC turnaround, at the ports              runs
+``sram-gate``        port 1 read one edge after a port 0       the written word on both  ``tests/bench/sram_gate_tb.sv``
+                     write, on both SRAM wrappers              wrappers, no failed
+                                                               assertion
+===================  ========================================  ========================  =================================
 
 2 Running
 =========
 
 ``make own-checks`` runs every check, prints each report and fails if any
-check fails. Each check also has its own target. The layout checks read the
-latest database of the flow (``final.odb`` once it exists, else the last
-stage written) and the netlist checks the matching netlist. ``OWN_DB`` and
-``OWN_NETLIST`` name others. Reports and logs go to ``build/owncheck/``.
+check fails, and ``make signoff`` runs it after the sign-off command. Each
+check also has its own target. The layout checks read the latest database
+of the flow (``final.odb`` once it exists, else the last stage written) and
+the netlist checks the matching netlist. ``OWN_DB`` and ``OWN_NETLIST`` name
+others. The floorplan check always reads the placed DEF (``3_gplace.def``)
+and the floorplan's ``outline.json``. The turnaround bench and the gate
+checks simulate the RTL and need no layout. Reports and logs go to
+``build/owncheck/``, those of the turnaround bench to ``build/turnaround/``
+and those of the gate checks to ``build/gate_checks/``.
 
 ``make own-checks-fails`` builds each bad input of section 9 and requires
 its check to fail on it. The bad inputs are made from the current database
 or netlist by the scripts in ``tests/cases/``, so they follow the design.
 ``make check-handoff-fails`` does the same for the check of the hand-off
 views (integration notes, section 2) on the views in ``build/handoff/``.
+The bad inputs of the simulated checks are patches in ``tests/cases/``,
+each applied to a copy of ``rtl/`` in the build folder, and a patch that no
+longer applies stops the target.
+
+``make turnaround-compare`` (``tb/README.rst``, section 7) and the targets
+``turnaround-compare-fails``, ``power-split-fails`` and
+``release-digest-fails`` are not part of ``make own-checks`` or ``make
+own-checks-fails`` and are run on their own. The power split's bad inputs
+need the folder of a full sign-off run (``SIGNOFF_DIR``, by default
+``build/signoff/full``), and the digests' bad input builds release 2.0 to
+its GDS.
 
 The simulator and the router commands behind these targets are set in
 ``tools/tools.mk``.
@@ -236,6 +266,58 @@ into the build folder, builds it with its own Makefile, whose ``make
 signoff`` runs those checks, and checks both digest files again (run
 r46).
 
+8.3 Clock gate assertions
+-------------------------
+
+Release 2.1 gates the clock of every SRAM port and of some idle units. The
+RTL holds the concurrent assertions given in the next table for the hazards
+that the gates bring. Each is disabled while its unit's rst_n is asserted.
+
+===============================  ================  ===========================================
+Assertion                        Module            Fails at an edge where
+===============================  ================  ===========================================
+``a_port0_access_open``          ``sram_512x32``,  port 0 is selected (p0_csb low) while its
+                                 ``sram_256x32``   clock gate is closed (p0_clock_en and
+                                                   test_en low)
+``a_port1_access_open``          ``sram_512x32``,  port 1 is selected while its clock gate is
+                                 ``sram_256x32``   closed
+``a_read_behind_stopped_write``  ``sram_512x32``,  port 1 reads the word that port 0 last
+                                 ``sram_256x32``   wrote, and port 0 has been stopped since
+                                                   that write
+``a_write_clocked``              ``rpt_egress``    a report word is written to the report FIFO
+                                                   while the FIFO's gate (report_clock_en) is
+                                                   closed, outside test mode
+``a_write_back_carried``         ``res_store``     the word and bank carried from a pass
+                                                   pair's read differ from those of its
+                                                   write-back index
+===============================  ================  ===========================================
+
+The macro model holds a port 0 write until port 0 sees one more edge, and
+a port 1 read of that word before then returns unknown data. Each wrapper
+therefore keeps a flag for a write at the last open port 0 edge and the
+address of that edge (write_held, write_held_addr), both updated only while
+port 0 is open. Nothing but the check reads them.
+
+Every simulation that includes these modules evaluates the assertions: the
+runs of ``make sim`` and ``make turnaround``, the unit benches of ``make
+rmw-latency``, ``make sram-gate`` and ``make xcheck`` (on the RTL), and the
+sign-off command's bench check. The simulator reports a failed concurrent
+assertion with an ``ERROR`` line that names its scope, carries on with the
+run and exits with status 1. The unit benches fail the run on that status,
+and the sign-off command's help (topic ``function``) counts a failed
+assertion as a failed run of its bench check. ``make sim`` and ``make
+turnaround`` judge a run by its bench lines alone, so there an assertion
+that fails while the data stay right shows only in the log. No run of
+either target failed an assertion at commit 2be93ca.
+
+The bad inputs of section 9 show the wrapper assertions failing.
+``a_port0_access_open`` and ``a_port1_access_open`` fail in the payload
+store and in H0 on the four ``*_closed`` patches, and
+``a_read_behind_stopped_write`` fails in a residual bank on
+``fill_last_write_held`` and in both wrappers of the unit bench with
+``+hold_write``. No bad input is kept for ``a_write_clocked`` or
+``a_write_back_carried``, so neither has been seen to fail.
+
 9 Bad inputs
 ============
 
@@ -253,6 +335,17 @@ database is that of r49 (run r45, section 5). The bad inputs of release
 1.4.1's own checks (the digest checks, its bench and its path check) are
 given in that release's record (run r44) and its checks, at commit
 4fd7cc0.
+
+The rows of release 2.1's checks come from other sources. The turnaround
+bench, the gate checks and the comparison were run with ``make
+turnaround-fails gate-checks-fails turnaround-compare-fails`` at commit
+2be93ca, on patched copies of the RTL, and their results are quoted from
+the logs. The power split's messages were seen in run r51 and are given as
+the target matches them, with paths and figures left out (``...``). The
+release digests' row is from run r50. Neither of these two targets was run
+again for this table. Every simulated bad input below also ends its run
+with ``BENCH FAIL`` or ``CHECK FAIL``, except on ``turnaround-compare``,
+where every run passes and only a log differs.
 
 ======================  ==============================================  ================================================
 Target                  Bad input                                       Result
@@ -308,6 +401,40 @@ Target                  Bad input                                       Result
 register map            ``eco/renamed_register.py``: the instance of    ``FAIL u_reg_port.sticky[2]: instance
                         ``u_reg_port.sticky[2]`` renamed in a copy of   u_reg_port.sticky[2]$_DFF_PP0_ is not in the
                         the rehearsal's netlist                         netlist``, CHECK FAIL 1 problems
+``turnaround``          ``turnaround/skid_late_open.patch``: the        all four runs fail, prompt first with ``report
+                        payload skid buffer's clock stopped during an   1001a801 0023d6f4 00000000 (3 words), expected
+                        LLR stream and opened one edge after it; and    1001b401 0023d6f4 00ab97bd (3 words) with tag
+                                                                        1``, while the eleven runs of the locked bench
+                                                                        pass on the same copy;
+                        ``turnaround/accept_lost_in_exchange.patch``:   the deadline run with ``window 2 stream: 1 LLR
+                        an acceptance of a window lost while an         streams after 12000 cycles, expected 2``;
+                        exchange is in flight; and
+                        ``turnaround/timer_late_start.patch``: the      the fec_timeout run with ``CNT_TIMEOUT read at
+                        time-out timer misses the first edge of the     edge 25159 reads 1, expected 2 counted at edge
+                        exchange                                        25158``, while the four turnaround runs pass
+``gate-checks``         ``clock_gates/payload_port0_closed.patch``:     the short_qam16 run with an assertion failed in
+                        the payload store's port 0 gate closed at the   ``u_fec_link.u_payload_store.a_port0_access_open``;
+                        edge of its first access after reset;
+                        ``payload_port1_closed.patch``: the same for    ``u_fec_link.u_payload_store.a_port1_access_open``;
+                        port 1;
+                        ``channel_port0_closed.patch``: the same for    ``u_chest.u_h0.a_port0_access_open``;
+                        port 0 of H0;
+                        ``channel_port1_closed.patch``: the same for    ``u_chest.u_h0.a_port1_access_open``;
+                        port 1 of H0;
+                        ``fill_last_write_held.patch``: no edge after   ``u_res_store.g_window[0].g_bank[0].u_ram.a_read_behind_stopped_write``;
+                        the last fill write of a window; and
+                        ``sram_gate_tb`` with ``+hold_write``: port 0   ``u_large.a_read_behind_stopped_write`` and
+                        stopped at the edge after the write (the bench  ``u_small.a_read_behind_stopped_write``, both
+                        passes with port 0 open for that edge)          reading ``0xxxxxxxxx``
+``turnaround-compare``  ``turnaround/timer_late_start.patch`` as the    ``locked_fec_timeout differs``, the other 14
+                        present RTL                                     logs the same
+``power-split``         ``power_split/cut_off.tsv``: release 2.0's      ``power_split: ... instances.tsv line 22: 3
+                        power table cut off inside a row;               fields where 6 belong, and the line is cut off``;
+                        ``power_split/make_cases.py edited``: one SRAM  ``power_split: the rows add up to ... mW, and
+                        row a milliwatt higher, its own sum kept; and   sign-off's power_mw is ... mW``;
+                        a sign-off folder without its activity          ``power_split: ... activity.tcl is missing``
+``release-digest``      release 2.0 built from its export with the      ``CHECK FAIL 28 of 53 digests differ``
+                        global placement density 0.60 changed to 0.61
 ======================  ==============================================  ================================================
 
 10 Results
