@@ -91,6 +91,9 @@ SIMULATOR_NOTES := ^($(SIMULATOR): |[^ ]+:[0-9]+: warning: )
 
 # $(1) log file, $(2) end of the assertion's scope. Prints the report and
 # succeeds only if that concurrent assertion failed.
+# Any failed assertion in a log
+assertion_any = grep -q -F '[ProcAssertFail]' $(1)
+
 assertion_failed = grep -A1 -F '[ProcAssertFail] concurrent assertion failed' $(1) \
 	| grep -B1 -E 'Scope: .*$(2)$$'
 
