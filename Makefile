@@ -635,13 +635,15 @@ $(SIM_DIR)/files.f: FORCE
 	  $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/$(DESIGN)_tb.sv > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# A run passes when it ends with BENCH PASS and has no BENCH FAIL; the
-# simulator's own notes may follow the last bench line.
+# A run passes when it ends with BENCH PASS and has no BENCH FAIL and no
+# failed assertion; the simulator's own notes may follow the last bench
+# line.
 sim: $(SIM_DIR)/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  $(call run_simulation,$(SIM_DIR)/files.f,+test=$$run +period_ns=$(CORE_PERIOD),$(SIM_DIR)/$$run.log); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1); \
 	  grep -q '^BENCH FAIL' $(SIM_DIR)/$$run.log && verdict="BENCH FAIL"; \
+	  $(call assertion_any,$(SIM_DIR)/$$run.log) && verdict="ASSERTION FAIL"; \
 	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
@@ -675,6 +677,7 @@ turnaround:
 	  $(call run_unit_simulation,$(TURNAROUND_DIR)/$(TURNAROUND_CASE)/files.f,turnaround_tb,+test=$$run +period_ns=$(CORE_PERIOD),$$log); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
+	  $(call assertion_any,$$log) && verdict="ASSERTION FAIL"; \
 	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
@@ -800,6 +803,8 @@ gate-checks-fails:
 	$(call gate_case,channel_port0_closed,u_h0.a_port0_access_open)
 	$(call gate_case,channel_port1_closed,u_h0.a_port1_access_open)
 	$(call gate_case,fill_last_write_held,u_ram.a_read_behind_stopped_write)
+	$(call gate_case,report_clock_off,u_rpt_egress.a_write_clocked)
+	$(call gate_case,write_back_early_word,u_res_store.a_write_back_carried)
 	@echo "== sram_gate_tb"
 	$(MAKE) --no-print-directory sram-gate
 	! $(MAKE) --no-print-directory sram-gate GATE_ARGS=+hold_write GATE_CASE=held_write
