@@ -306,17 +306,19 @@ assertion with an ``ERROR`` line that names its scope, carries on with the
 run and exits with status 1. The unit benches fail the run on that status,
 and the sign-off command's help (topic ``function``) counts a failed
 assertion as a failed run of its bench check. ``make sim`` and ``make
-turnaround`` judge a run by its bench lines alone, so there an assertion
-that fails while the data stay right shows only in the log. No run of
-either target failed an assertion at commit 2be93ca.
+turnaround`` fail a run that reports a failed assertion even when its
+bench lines pass (from commit 6c4001e; the release commit 2be93ca judged
+them by their bench lines, and no run of either target failed an
+assertion there).
 
-The bad inputs of section 9 show the wrapper assertions failing.
+The bad inputs of section 9 show every assertion failing.
 ``a_port0_access_open`` and ``a_port1_access_open`` fail in the payload
-store and in H0 on the four ``*_closed`` patches, and
+store and in H0 on the four ``*_closed`` patches,
 ``a_read_behind_stopped_write`` fails in a residual bank on
 ``fill_last_write_held`` and in both wrappers of the unit bench with
-``+hold_write``. No bad input is kept for ``a_write_clocked`` or
-``a_write_back_carried``, so neither has been seen to fail.
+``+hold_write``, ``a_write_clocked`` on ``report_clock_off`` (the report
+FIFO's gate enable held off) and ``a_write_back_carried`` on
+``write_back_early_word`` (the write-back word taken one stage early).
 
 9 Bad inputs
 ============
@@ -422,7 +424,11 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
                         ``channel_port1_closed.patch``: the same for    ``u_chest.u_h0.a_port1_access_open``;
                         port 1 of H0;
                         ``fill_last_write_held.patch``: no edge after   ``u_res_store.g_window[0].g_bank[0].u_ram.a_read_behind_stopped_write``;
-                        the last fill write of a window; and
+                        the last fill write of a window;
+                        ``report_clock_off.patch``: the report FIFO's   ``u_rpt_egress.a_write_clocked``;
+                        gate enable held off;
+                        ``write_back_early_word.patch``: the            ``u_res_store.a_write_back_carried``;
+                        write-back word taken one stage early; and
                         ``sram_gate_tb`` with ``+hold_write``: port 0   ``u_large.a_read_behind_stopped_write`` and
                         stopped at the edge after the write (the bench  ``u_small.a_read_behind_stopped_write``, both
                         passes with port 0 open for that edge)          reading ``0xxxxxxxxx``
