@@ -28,10 +28,12 @@ set dbu [$block getDbUnitsPerMicron]
 # buf_8 leaves of 23 sinks and 200 um ran over the 150 ps clock slew limit
 # at tt (run r11). A gate clone of 4 registers or fewer within 75 um is
 # an sdlclkp_2, as fast as an sdlclkp_4 at that load, and slower beyond
-# it (run r18).
+# it (run r18). A gate clone spans at most 100 um, since an sdlclkp_4 of
+# 8 flops over 121 and 134 um reached 151 and 159 ps at tt (run r54).
 # Roots at the pin, spine and ribs to the hubs, hubs of at most 6 taps,
-# taps of at most 16 leaves, and leaves of at most 24 sinks (8 behind a
-# clock gate) and 150 um of half perimeter in regions of about 560 um.
+# taps of at most 16 leaves, and leaves of at most 24 sinks and 150 um
+# of half perimeter (8 sinks and 100 um behind a clock gate) in regions
+# of about 560 um.
 set trunk_master  sky130_fd_sc_hd__buf_16
 set leaf_master   sky130_fd_sc_hd__buf_16
 set mid_master    sky130_fd_sc_hd__buf_8
@@ -40,6 +42,7 @@ set gate_master   sky130_fd_sc_hd__sdlclkp_4
 set small_gate    sky130_fd_sc_hd__sdlclkp_2
 set leaf_size     24
 set gate_size     8
+set gate_span     100.0
 set leaf_span     150.0
 set tap_size      16
 set tap_span      400.0
@@ -229,7 +232,7 @@ foreach gate $gates {
   }
   set groups {}
   dict for {region region_members} $by_region {
-    set groups [concat $groups [split_groups $region_members $gate_size $leaf_span]]
+    set groups [concat $groups [split_groups $region_members $gate_size $gate_span]]
   }
   set enable [[$gate findITerm GATE] getNet]
   set test_enable [[$gate findITerm SCE] getNet]
