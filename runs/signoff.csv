@@ -3,21 +3,21 @@ pampero_sic,bench_iteration_cycles,1314
 pampero_sic,bench_lanes,2
 pampero_sic,bench_short_iteration_cycles,1215
 pampero_sic,bench_subslot_cycles,13509
-pampero_sic,cell_area_um2,701001
+pampero_sic,cell_area_um2,715364
 pampero_sic,core_area_um2,4.59124e+06
 pampero_sic,die_area_um2,4.6356e+06
 pampero_sic,excepted_endpoints,952
 pampero_sic,exceptions,23
-pampero_sic,hold_slack_ns,0.099095
+pampero_sic,hold_slack_ns,0.093334
 pampero_sic,iteration_budget_cycles,-310
 pampero_sic,max_delays_ns,24.4
 pampero_sic,period_ns,11.111
-pampero_sic,power_mw,126.465
-pampero_sic,setup_slack_ns,0.403805
+pampero_sic,power_mw,83.4657
+pampero_sic,setup_slack_ns,0.396041
 pampero_sic,short_iteration_budget_cycles,-409
-pampero_sic,synth_cells,50653
-pampero_sic,timed_endpoints,52540
-pampero_sic,wire_length_um,4.04964e+06
+pampero_sic,synth_cells,51108
+pampero_sic,timed_endpoints,53169
+pampero_sic,wire_length_um,4.12425e+06
 pampero_sic_eco,bench_iteration_cycles,1314
 pampero_sic_eco,bench_lanes,2
 pampero_sic_eco,bench_short_iteration_cycles,1214
