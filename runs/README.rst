@@ -71,6 +71,12 @@ r46     fb3c041   release 1.4.1 again  +0.554      0         +0.098  14        0
 r47     fb3c041   synthesis by unit    n/a         n/a       n/a     n/a       n/a    n/a         ``r47_cell_counts.rst``
 r48     e1e769d   full sign-off        +0.600      0         +0.102  38        0      703,518     ``r48_release_candidate.rst``
 r49     2153315   release 2.0          +0.404      0         +0.099  27        0      701,001     ``r49_release.rst``
+r50     61566c6   releases 2.0, 1.3    +0.404      0         +0.099  27        0      701,001     ``r50_release_rebuilds.rst``
+r51     2153315   power split          n/a         n/a       n/a     n/a       n/a    n/a         ``r51_power_split.rst``
+r52     wc        placed trials, pass  +0.186      0         +0.098  18        0      712,463     ``r52_gated_rtl_trials.rst``
+r53     fc3560d   full sign-off        +0.114      0         +0.077  10        0      712,517     ``r53_release_candidate.rst``
+r54     2be93ca   full sign-off        +0.391      0         +0.068  6         0      713,661     ``r54_release_candidate.rst``
+r55     9b30563   release 2.1          +0.396      0         +0.093  5         0      715,364     ``r55_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -110,3 +116,30 @@ period is 11.111 ns. r46 exported commit 4fd7cc0 and rebuilt release
 overflow that of r39.
 r48 failed sign-off on one clock pin's slew and stopped before the own
 checks; r49, with the clock roots' wider wires, is release 2.0.
+r50 exported 2153315 and dd6abe7 and rebuilt releases 2.0 and 1.3 with
+their own flows; its figures are release 2.0's, equal to r49's. r51 split
+the power of r50's sign-off. r52 ran on working copies of commits a9f312b
+to cc5c34a for the placed trials and of fd46198 with the partial blockage
+for its global route and full pass (signed off without ``--record``); its
+overflow is that of the blockage copy, against 4 tracks without it. r53
+and r54 failed sign-off on the clock slew at tt of one and two gate
+clones and stopped before the own checks; r55 is release 2.1.
+
+2 Power
+=======
+
+The workload power at tt of the runs that changed it is split below in
+mW, as ``make power-split`` gives it from sign-off's tables: the SRAM
+adder of the specification, the SRAMs' own Liberty power, the clock
+network and the other cells.
+
+======  ==========  =============  =======  ======  =======
+Run     SRAM adder  SRAM Liberty   Clock    Other   Total
+======  ==========  =============  =======  ======  =======
+r51     45.000      43.380         19.992   18.093  126.465
+r52     45.000       4.928         19.700   16.197   85.826
+r53     45.000       4.930         20.006   13.768  83.704
+r54     45.000       4.928         19.718   13.815  83.461
+r55     45.000       4.928         19.720   13.817  83.466
+======  ==========  =============  =======  ======  =======
+

@@ -51,7 +51,7 @@ of the leaves' 150 um. On the same placed database the tree then builds
 4 Figures
 =========
 
-Every other check passed up to LVS: setup and hold, power (84.46 mW at
+Every other check passed up to LVS: setup and hold, power (83.46 mW at
 tt), IR drop, routing, gate simulation, the RTL check and LVS. The
 global route overflowed by 6 tracks on 6 edges. Mutants: 86.7% over all
 modules and 90.0% in control logic, with two mutants set aside by the
