@@ -307,9 +307,7 @@ run and exits with status 1. The unit benches fail the run on that status,
 and the sign-off command's help (topic ``function``) counts a failed
 assertion as a failed run of its bench check. ``make sim`` and ``make
 turnaround`` fail a run that reports a failed assertion even when its
-bench lines pass (from commit 6c4001e; the release commit 2be93ca judged
-them by their bench lines, and no run of either target failed an
-assertion there).
+bench lines pass.
 
 The bad inputs of section 9 show every assertion failing.
 ``a_port0_access_open`` and ``a_port1_access_open`` fail in the payload
@@ -446,23 +444,23 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
 10 Results
 ==========
 
-The results below are from the release run r49, on the final database
-with extracted parasitics. Every figure that rests on the SRAM clock pins
-is an estimate.
+The results below are from the release run r55 of release 2.1, on the
+final database with extracted parasitics. Every figure that rests on the
+SRAM clock pins is an estimate.
 
 The clock figures are given in the next table.
 
 =====  ======  =========  ==========  =========  ==============  ============================
 Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
 =====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   3.537 ns    0.497 ns   +0.239 ns       +0.062 to +0.386 ns
-func   ss      clk_fe     1.920 ns    0.040 ns
-func   ss      clk_mac    1.368 ns    0.009 ns
-func   ff      clk_core   1.247 ns    0.169 ns   +0.090 ns       +0.039 to +0.126 ns
-func   ff      clk_fe     0.706 ns    0.021 ns
-func   ff      clk_mac    0.506 ns    0.005 ns
-shift  ss      clk_core   3.537 ns    0.497 ns   +0.235 ns       +0.058 to +0.382 ns
-shift  ff      clk_core   1.247 ns    0.169 ns   +0.086 ns       +0.035 to +0.122 ns
+func   ss      clk_core   3.529 ns    0.568 ns   +0.174 ns       +0.048 to +0.264 ns
+func   ss      clk_fe     1.734 ns    0.028 ns
+func   ss      clk_mac    1.449 ns    0.010 ns
+func   ff      clk_core   1.275 ns    0.192 ns   +0.067 ns       +0.029 to +0.110 ns
+func   ff      clk_fe     0.629 ns    0.010 ns
+func   ff      clk_mac    0.536 ns    0.007 ns
+shift  ss      clk_core   3.529 ns    0.568 ns   +0.173 ns       +0.047 to +0.264 ns
+shift  ff      clk_core   1.275 ns    0.192 ns   +0.065 ns       +0.028 to +0.109 ns
 =====  ======  =========  ==========  =========  ==============  ============================
 
 Every clock meets its insertion limit, skew limit and S1 tolerance in both
@@ -471,18 +469,25 @@ modes. The other results are given in the next table.
 ====================  ===================================================  ======
 Check                 Result                                               Status
 ====================  ===================================================  ======
-hold buffers          167 cells, 730.7 um2, 0.10% of 701,001 um2           pass
-utilization           52.36% of 1,338,494 um2 free area, start 46.16%      pass
+hold buffers          194 cells, 980.9 um2, 0.14% of 715,234 um2           pass
+utilization           53.44% of 1,338,494 um2 free area, start 46.18%      pass
 rmw latency           3 cycles; forward hits 1, 2 and 1 from write-backs   pass
                       0, 1 and 2 edges after the read
-scan shift            8 chains (6 of 1,322 cells, 2 of 1,323), all bits;   pass
+scan shift            8 chains (4 of 1,326 cells, 4 of 1,327), all bits;   pass
                       164 spare flops on no chain
 four-state, RTL       no output unknown after reset                        pass
 four-state, netlist   no output unknown after reset                        pass
 spare cells           1,066 listed in 82 groups, all in place and tied;    pass
-                      every register within 139.3 um of a group, 99%
-                      within 124.8 um
+                      2 registers over 150 um of a group (160.5 and
+                      205.6 um), 99% within 125.7 um
+floorplan             every floorplan check, channel use 0.76%             pass
+turnaround bench      four runs pass                                       pass
+wrapper gate bench    passes                                               pass
 ====================  ===================================================  ======
+
+The spare check reports the distance to the nearest group and does not
+fail on it. The two registers over 150 um are capture flops of the
+channel store in the channel between H0 and H1 (run r55).
 
 10.1 Metal-only rehearsal
 -------------------------

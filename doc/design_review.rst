@@ -527,3 +527,94 @@ M5     Registering the FEC inputs first loses a    low       The inputs keep dri
                                                              +0.974 ns at ss. The figures in the plan and
                                                              the integration notes are the corrected ones.
 =====  ==========================================  ========  ==============================================  ====================================
+
+11 Review of release 2.0
+========================
+
+Release 2.0 (commit 2153315, run r49, records at fd2d14a) was read
+against the requirements, with its records, constraints, sign-off
+configuration and pictures, before release 2.1 began. M1 to M5 and N1
+were found closed. The findings P1 to P3 and their disposition are given
+below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+P1     The overflow is listed after three          low       The attempt aimed at the cut is a partial       r52: 18 tracks with the blockage, 4
+       attempts, but routability-driven placement            placement blockage of 50% over the datapath     without it, none in the cut; r55: 5
+       wrote the same placement, so it was no                band's 135 x 70 um below B0's port-0 face and   tracks on 5 edges, one of them at
+       attempt at the cause. Failing case: 27                its keep-out, which keeps half of the sites     the cut (x 835 um), the rest in the
+       tracks at the top of the datapath band                free so that cells that do not cross the cut    update band and beside B1
+       beside B0's port-0 face, where the cut                move out, removed after global placement. On
+       east of the res_rmw and res_store hub                 release 2.1's RTL the cut carries at most one
+       carries about its track count.                        track over (none in r52's trials, one in r55),
+                                                             since the write-back address is carried from
+                                                             the read and no longer crosses from res_rmw to
+                                                             the macros. With the blockage the cells it
+                                                             moved out crowded the update band beside A1
+                                                             and B1 (18 tracks, against 4 without), so it
+                                                             was dropped. The overflow that is left stays
+                                                             listed.
+P2     The release commit fails the project's own  medium    ``make signoff`` runs the floorplan check on    r55: the floorplan check passed
+       CI: its floorplan check, which ``make                 the release's placed database among its own     inside make signoff; .ci/run on a
+       signoff`` did not run, failed channel use             checks, and the release commit is one on which  clean clone of the release commit
+       at 1.02% on a clean clone of 2153315.                 .ci/run passes.                                 9b30563 with an empty HOME passed in
+                                                                                                             9 min 5 s
+P3     Nothing records the masks of release        low       ``make release-build RELEASE=2.0`` exports      r50: SIGNOFF PASS, every figure of
+       2.0, and ``make release-build`` was not               2153315 and builds it. The rebuild's sign-off   r49 reproduced; 53 digests taken;
+       run for releases 1.0 to 1.3. Failing                  figures equal r49's, so its final DEF and all   a rebuild at placement density 0.61
+       case: a rebuild of 2153315 cannot show                52 GDS layers were hashed into                  fails them (28 of 53 differ);
+       that it gives the layout r49 signed                   ``runs/r50_release_2_0_digests.txt``, which     release 1.3 rebuilt: SIGNOFF PASS,
+       off.                                                  later rebuilds must match. Release 1.3 was      29 of 29 digests
+                                                             rebuilt as well. Releases 1.0 to 1.2 were not
+                                                             rebuilt.
+=====  ==========================================  ========  ==============================================  ====================================
+
+12 Review of the power recovery
+===============================
+
+Plan section 15, power recovery on the 90 MHz grade with the workload
+power at tt at most 100 mW, was reviewed before the first change, with
+the requirements, the whole plan and the released design's documents.
+Four faults were shown; the plan was fixed for each. Q1 to Q4 and their
+disposition in release 2.1 are given below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+Q1     The FEC link and the controller were        high      The payload side of fec_link with its skid      locked runs fec_timeout (a) and
+       counted idle in the turnaround. Failing               buffer and time-out counter, the window         deadline (b); turnaround bench,
+       cases: a stopped time-out counter never               manager and exchange state of sic_ctrl, and     four runs (c); turnaround-fails,
+       fires, so STATUS.FEC_TIMEOUT is never                 reg_port stay on the free-running clock. Case   three bad inputs; turnaround-
+       set; a stopped payload skid buffer                    (a) is covered by the locked run fec_timeout,   compare: 15 logs identical to
+       holds fec_pl_ready high and loses every               case (b) by the locked run deadline (window 2   release 2.0's RTL
+       beat; a window's last RE in a turnaround              is accepted at cycle 11,103 in the exchange
+       loses its one-cycle win_accepted pulse.               state), and case (c), which no locked run
+                                                             covers, by the project's turnaround bench
+                                                             (payload headers on the first edges after the
+                                                             last LLR beat, gaps, stray packets, a header
+                                                             on the last in-flight edge). Each case fails
+                                                             on a copy that breaks it. All fifteen runs
+                                                             give port logs identical, line for line, to
+                                                             those of release 2.0's RTL.
+Q2     The gate's delay was not budgeted. Failing  medium    An sdlclkp_4 at the macro pin took 0.106 to     placed trial on the gated RTL: gate
+       case: an sdlclkp_1 or _2 at the pin adds              0.126 ns more than the buf_4 leaf at ss (mean   at the pin +0.118 ns mean, 15 of 18
+       0.23 or 0.155 ns at ss, puts the latest               0.118 ns, 15 of 18 over 0.11 ns), so the gate   over 0.11 ns; one stage earlier: the
+       macro pin over the tree's 3.65 ns budget              stands one stage earlier, on the hub beside     latest macro pin at balance 3.223 ns
+       and moves S1 at ss to about +0.455 ns, and            the taps, still placed at its pin. The latest   (3.337 at the pin); r55 routed:
+       costs macro-input hold at ff.                         macro pin then arrives earlier than with the    insertion 3.529 ns at ss, S1 +0.174
+                                                             buf_4 leaf. Insertion, S1 and macro-input hold  / +0.067 ns at ss / ff, macro-input
+                                                             at ff were checked at placement before the RTL  hold at ff +0.181 ns (flow)
+                                                             landed and again routed.
+Q3     Macro clock edges were to be counted by     medium    The edges come from sign-off's activity of the  r51: 6,072 edges per user and port
+       the locked bench, which cannot see inside             workload, through ``scripts/power_split.py``    on release 2.0; r55: 264 to 1,110
+       the design, and a count of edges was taken            (and a probe bound into the controller for      edges per user and port (P port 0 to
+       as the answer to mutants that hold a gate             each unit's idle cycles). The mutant check set  H0 and H1 port 1)
+       open.                                                 aside, by its own rule, mutants that change
+                                                             only a RAM's idle pins; the survivors are
+                                                             listed with the release.
+Q4     A rebuild of 2153315 has no digests to      medium    As P3: the digests were taken from the r50      r50: digests taken, a changed base
+       match, so a metal revision of 2.0 meets               rebuild once its sign-off figures equalled      fails them
+       J1's case.                                            r49's, the record says so, and ``make
+                                                             release-build RELEASE=2.0`` checks them.
+=====  ==========================================  ========  ==============================================  ====================================

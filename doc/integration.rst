@@ -11,9 +11,9 @@ Pampero-SIC integration notes
 =======
 
 ``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
-notes are those of release 2.0, the 90 MHz grade of clk_core; release
-1.4.1, the 75 MHz product, keeps its own notes at its release commit
-4fd7cc0. The block contains nine SRAM macros (eight
+notes are those of release 2.1, the power recovery of the 90 MHz grade of
+clk_core; release 2.0 keeps its own notes at its release commit 2153315,
+and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block contains nine SRAM macros (eight
 sky130_sram_2kbyte_1rw1r_32x512_8 and one sky130_sram_1kbyte_1rw1r_32x256_8).
 Its outline and macro places are derived in plan sections 7 and 9, and its
 ports are those of the interface description, section 1. Signals are routed
@@ -111,24 +111,24 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r49).
+The insertion delay of each clock in func is given below (run r55).
 
 =========  ==========  ===================  ===================
 Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
 =========  ==========  ===================  ===================
-clk_core   90 MHz      3.537                1.247
-clk_fe     27.648 MHz  1.920                0.706
-clk_mac    50 MHz      1.368                0.506
+clk_core   90 MHz      3.529                1.275
+clk_fe     27.648 MHz  1.734                0.629
+clk_mac    50 MHz      1.449                0.536
 =========  ==========  ===================  ===================
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
 the SRAMs' typical view, so the insertion delays are estimates. The latest
-clk_core pin at ss is the clk0 pin of the bank-2 residual SRAM of window 0,
-which carries the S1 offset. In
+clk_core pin at ss is the clk1 pin of the bank-1 residual SRAM of window 1,
+which carries the S1 offset behind its clock gate. In
 shift the clk_fe and clk_mac registers take clk_core through their clock
 muxes and arrive within the clk_core registers' range, so the clk_core
-insertion delay is the same 3.537 ns at ss and 1.247 ns at ff.
+insertion delay is the same 3.529 ns at ss and 1.275 ns at ff.
 
 3.1 Port budgets
 ----------------
@@ -183,28 +183,31 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               hold at ff keeps the offset small, and no scan
                                                               chain passes through an SRAM. At 11.111 ns the
                                                               macro inputs had +0.685 ns and the reads +2.297 ns
-                                                              at placement (plan, sections 7.4 and 16.4).
+                                                              at placement in release 2.0; in release 2.1 the
+                                                              macro inputs keep +0.755 ns without the credit,
+                                                              and the offset stays where the gated tree puts
+                                                              the pins (plan, sections 7.4 and 17.6).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r49). These figures
+The achieved arrival of S1 is given below (run r55). These figures
 rest on the SRAM clock pins and are estimates.
 
 =====  ===================  ===================
 Mode   S1 at ss (ns)        S1 at ff (ns)
 =====  ===================  ===================
-func   +0.239               +0.090
-shift  +0.235               +0.086
+func   +0.174               +0.067
+shift  +0.173               +0.065
 =====  ===================  ===================
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r49). The limit is 0.7 ns.
+registers of clk_core is given below (run r55). The limit is 0.7 ns.
 
 ==========================================  ===============  ===============
 Figure                                      ss (ns)          ff (ns)
 ==========================================  ===============  ===============
-Skew, unscheduled registers, func           0.497            0.169
-Skew, unscheduled registers, shift          0.497            0.169
+Skew, unscheduled registers, func           0.568            0.192
+Skew, unscheduled registers, shift          0.568            0.192
 ==========================================  ===============  ===============
 
 4 Register port
@@ -283,19 +286,30 @@ feed points of the IR analysis. The met4 straps reach the north and
 south edges but carry no pin there, in the DEF as in the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r49). The sign-off command counts each SRAM
+supply are given below (run r55). The sign-off command counts each SRAM
 from its Liberty power and the specification's 5 mW, so the SRAM share and
 the total are estimates.
 
 ============================================  ==========  ==============
 Figure                                        Value       Unit
 ============================================  ==========  ==============
-Total power, VDD to VSS                       126.5       mW
-SRAMs, as the sign-off command counts them    88.4        mW
-Clock network                                 20.0        mW
-Static drop on VDD                            0.31        % of supply
-Static drop on VSS                            0.28        % of supply
+Total power, VDD to VSS                       83.5        mW
+SRAMs, as the sign-off command counts them    49.9        mW
+Clock network                                 19.7        mW
+Static drop on VDD                            0.20        % of supply
+Static drop on VSS                            0.18        % of supply
 ============================================  ==========  ==============
+
+The SRAM figure is 45.0 mW that the specification adds for the nine
+macros and 4.9 mW of their own Liberty power, which follows the macro
+clock edges alone. Each SRAM port's clock runs behind a clock gate only
+in the phases that use it: over the workload each residual bank's ports
+see 635.5 and 621.1 rising edges per user, H0 and H1 604 and 1,110, and
+P 264 and 711, against 6,072 per user and port in release 2.0 (126.5 mW).
+The other cells draw 10.0 mW in registers and 3.8 mW in logic. Every
+figure that rests on the SRAMs is an estimate, since their views are
+typical only. ``make power-split`` gives the whole split from sign-off's
+tables (run r55).
 
 The specification's limit of 3% of the supply is shared with the parent's
 grid, so the parent may use 3% less the larger of the two drops above.
@@ -303,12 +317,13 @@ grid, so the parent may use 3% less the larger of the two drops above.
 7 Test
 ======
 
-The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,322 or
-1,323 cells in the netlist of run r48. The chains are ordered by
-placement, so their order differs from that of release 1.4.1; the
+The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,326 or
+1,327 cells in the netlist of run r55. The chains are ordered by
+placement, so their order differs from that of release 2.0; the
 hand-off's ``scan_chains.txt`` gives each chain's cells in shift order,
-and patterns and shift checks of release 2.0 must be built from that
-list. In release 2.0 the FEC_TIMEOUT register ``u_reg_port.sticky[3]`` is
+and patterns and shift checks of release 2.1 must be built from that
+list. Every clock gate, the macro gates among them, is open in shift
+through its test enable. In release 2.0 the FEC_TIMEOUT register ``u_reg_port.sticky[3]`` is
 an RTL register and lies on a chain like the others. Where a chain passes from one clock domain to another, a lockup
 latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
 next to the last cell of that domain. The chains shift at 20 MHz on
@@ -342,7 +357,9 @@ The groups stand in columns 170 um apart, along the middle of each band
 and strip, in two rows in the south-west block, in a column of the west
 column, and two in each channel of rows A and B and in the east strip
 beside A2 and B2, so that every register lies within 150 um of a group
-(139.3 um at most, run r48). ``spare_cells.csv`` in the hand-off lists every spare cell
+(139.3 um at most in release 2.0; in release 2.1 two channel-store
+capture flops in the channel between H0 and H1 lie 160.5 and 205.6 um
+from one, run r55). ``spare_cells.csv`` in the hand-off lists every spare cell
 with its group, kind, master, place and orientation. Every input of a
 spare cell is held low by a tie cell of its group and every output is
 open. The flops have their clock and reset held low, lie on no scan chain

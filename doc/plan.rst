@@ -651,7 +651,11 @@ r20).
   within 75 um is an sdlclkp_2, within 0.03 ns of an sdlclkp_4 at that
   load, with less input capacitance and internal power. Over 144 um an
   sdlclkp_2 took 0.61 ns (run r18), and over 150 um its slew at tt
-  reaches the 150 ps limit.
+  reaches the 150 ps limit. From release 2.1 a clone spans at most
+  100 um, since an sdlclkp_4 of 8 flops over 121 and 134 um reached 151
+  and 159 ps at tt (run r54), and a tap of 8 leaves or fewer over 200 um
+  is a buf_16, since buf_8 taps over 200 um drove their loads at 0.14 to
+  0.26 ns (run r53).
 * The near sinks are balanced by delay cells next to them. After the tree
   is placed, each tap that lands more than 0.2 ns before the latest gets
   clkdlybuf4s50_1 (0.97 ns at ss), clkdlybuf4s25_1 (0.63 ns),
@@ -706,10 +710,13 @@ branches holds more wire than that. The budget leaves 0.1 ns under the
 3.65 ns that the limit of 3.8 ns allows with 0.15 ns of margin. Balance
 cells are placed only ahead of taps and leaves that arrive early, so they
 fill time that an early path has to spare and add nothing to the latest
-one. The macro clock pins take a buf_4 leaf (0.35 ns) in place of stage
-5, and their S1 offset of +0.25 ns counts from the mean of the
-unscheduled registers, which lies 0.2 to 0.3 ns before the latest one,
-so they stay within the same total.
+one. Up to release 2.0 the macro clock pins took a buf_4 leaf (0.35 ns)
+in place of stage 5. From release 2.1 each macro clock pin has its own
+clock gate, an sdlclkp_4 that hangs on the hub beside the taps in place
+of stages 4 and 5 and stands at its pin, with delay cells in front of
+it that bring the pin to S1 (section 17.6). Their S1 offset of +0.25 ns
+counts from the mean of the unscheduled registers, which lies 0.2 to
+0.3 ns before the latest one, so they stay within the same total.
 
 7.4 Skew schedule
 -----------------
@@ -1119,3 +1126,149 @@ the achieved offset at ff (about 0.4 of that at ss) bounds it, since an
 offset of +0.4 ns would leave about +0.15 ns at ff, at the edge of the
 tolerance. Clock power rises with the frequency; the release record
 gives it.
+
+17 Release 2.1: power recovery
+==============================
+
+Release 2.1 is a full-mask respin of the 90 MHz grade that brings the
+workload power at tt from 126.5 mW (release 2.0, run r49) to at most
+100 mW, with the function, ports, registers, cycle counts and every
+target of release 2.0. Release 2.0 builds from its release commit and is
+held to the digests of its rebuild (``make release-build RELEASE=2.0``,
+run r50), and release 1.4.1 stays the 75 MHz product.
+
+17.1 Where the power goes
+-------------------------
+
+The split of release 2.0's 126.5 mW (run r51) is 45.0 mW that the
+specification adds for the nine macros, 43.4 mW of the macros' own
+Liberty power, 20.0 mW in the clock network and 18.1 mW in the other
+cells, of which 14.1 mW are registers. The macros' Liberty charges every
+edge of clk0 and clk1 whether the port is selected or not, and each of
+the 18 macro clock pins saw all 6,072 cycles per user of the workload,
+while the controller spent 2,001 cycles of each user in the FEC
+turnaround and 17,732 cycles between the two windows. Every unit but
+fec_link (whose time-out counter runs) and fe_ingress (which takes the
+next window) idles through the turnaround.
+
+17.2 Macro clock gates
+----------------------
+
+Each SRAM port's clock passes a clock gate (the clk_gate wrapper) inside
+the SRAM wrapper, so that the gate drives only its macro pin. The gate
+is open at every edge at which the port's select is low and for at least
+one edge with the select high after its last access, so that a stopped
+port 0 never holds a write that a port 1 read of the same word would
+meet. Its enable is a register beside the macro, loaded from the next
+phase of the controller, never from the address decode that drives the
+select, since the gate's clock pin leads the macro's by the gate's own
+delay. The ports run in the phases given in the next table, and four
+edges longer, which covers what each unit's pipeline issues after the
+controller has moved on.
+
+==================  ============================================  ==============================================
+Macros and port     Open in                                       Enable
+==================  ============================================  ==============================================
+residual, port 0    the filling window: one edge for each fill    fe_ingress's pop of the next fill word, by
+                    word and one after it; the cancel window:     window; the controller's prepass and pass
+                    prepass and pass (write-backs, column words,  phases, by window
+                    bit supply reads)
+residual, port 1    the cancel window: detection, estimation,     the controller's phases and its detection-
+                    equalization and pass                         running flag, by window
+H0 and H1, port 0   estimation and equalization                   the controller's phases
+H0 and H1, port 1   equalization and pass                         the controller's phases
+P, port 0           each payload packet that the link takes, and  the payload link's next packet state; the
+                    the prepass                                   controller's prepass phase
+P, port 1           prepass and pass                              the controller's phases
+==================  ============================================  ==============================================
+
+17.3 Unit gates
+---------------
+
+Units whose registers idle through the turnaround and between the
+windows are gated where the table of section 17.1 shows them worth it.
+Each enable is a register, or a single gate after registers. The
+payload side of fec_link with its skid buffer and time-out counter, the
+window manager and exchange state of sic_ctrl, and reg_port stay on the
+free-running clock, since each works in the turnaround: the time-out
+counts 7,999 cycles while the block waits, a stopped skid buffer would
+hold fec_pl_ready high and lose the beats, and win_accepted is a pulse
+of one cycle that a window's last RE can raise in any turnaround.
+
+==================================  ================================  ===================================
+Registers                           Clocked                           Enable
+==================================  ================================  ===================================
+res_rmw update datapath             pass, and while detection reads   the controller's phases
+res_store read captures             the edge after a read of the      a register of the read's selects
+                                    port
+det_corr accumulators               each accumulate edge              acc_valid
+rpt_egress FIFO words               the controller's report states    the controller's phases
+==================================  ================================  ===================================
+
+The correlator accumulators' gate also takes the load enable out of
+their flops, which gives the one-cycle loop the setup of a plain scan
+flop (section 17.5).
+
+17.4 Checks
+-----------
+
+Each SRAM wrapper carries checks, which every bench run exercises: an
+access at an edge where the port's gate is closed
+(``a_port0_access_open``, ``a_port1_access_open``), and a port 1 read of
+the word that a stopped port 0 last wrote (``a_read_behind_stopped_write``).
+The report FIFO checks that every write falls on an open edge, and the
+residual store that every carried write-back address equals the divide
+of its index. Each check was seen to fail on a bad input that ties a gate
+enable off for one edge (own checks, section 9). The three turnaround
+cases of section 17.3 are covered by the locked runs fec_timeout and
+deadline and by the project's turnaround bench, and the port logs of all
+fifteen runs are identical to those of release 2.0's RTL.
+
+The cycle counts at the ports are unchanged: 1,314 cycles an iteration
+in the workload, 1,215 at K = 40 and 13,509 for four users.
+
+17.5 Path classes and the RTL
+-----------------------------
+
+Every path class of release 2.0 and the clock gates' enables were
+measured at placement at 11.111 ns. The first gated RTL (commit a9f312b)
+left four classes under 0.56 ns, so the RTL was changed where those
+reports pointed (run r52):
+
+* Write-backs (+0.386 ns): the bank and word of a pass pair are carried
+  three edges down from its read, so the divide by three leaves the
+  port 0 address path (+1.455 ns after the change).
+* Macro inputs (+0.386 ns, then +0.605 ns): the pair clients' indices
+  are each divided before the select, and the pass's late valid only
+  enables the selects, so the valids reach the addresses through one
+  select (+0.755 ns).
+* Subtract, saturate and forward (+0.459 ns): each reader's word is
+  selected by its registered bank before capture, which takes the select
+  out of the one-cycle path (+1.047 ns).
+* Correlator accumulators (+0.559 ns): the accumulators run on their
+  own gate, opened by acc_valid, in place of a load enable in front of
+  each flop (+1.330 ns).
+
+The placed classes of the RTL freeze are given in the design review,
+section 12, with the routed ones. The read-modify-write keeps 3 cycles.
+
+17.6 Floorplan and clock
+------------------------
+
+The floorplan, outline and spare groups are those of release 2.0. Each
+macro gate stands one stage earlier than the buf_4 leaf it replaces, on
+the hub beside the taps and placed at its macro pin, because an
+sdlclkp_4 at the pin took 0.106 to 0.126 ns more than the buf_4 at ss,
+over the 0.11 ns that the tree's budget leaves. The balance stage brings
+each gated macro pin to the aim of S1 with delay cells in front of its
+gate. A clock tap of 8 leaves or fewer that spans over 200 um takes a
+buf_16, since a buf_8 tap over 300 um left a gate clone behind it at
+0.164 ns of clock slew at tt (run r53). S1 keeps +0.25 ns, derived again. The macro inputs no longer need the
+credit (+0.755 ns at placement without it), and the falling-edge reads
+keep +1.1 ns. The balance stage aims each gated macro pin at +0.18 ns at
+ss before routing, and extraction brings the mean to +0.174 ns (run
+r55), 0.076 ns from +0.25. At ff the gate and its delay cells shrink to
+about 0.4 of their slow delay, and the mean falls to +0.067 ns, 0.183 ns
+from +0.25, so the fast corner binds the tolerance. A smaller written
+offset would centre the two corners but moves no pin, so the written
+value stays that of section 7.4.
