@@ -16,6 +16,11 @@ KIT_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
+# The floorplan: its edge map gives the pin edges, the clock entry, the
+# supply edges and the order of the macro rows
+FLOORPLAN ?= east
+EDGE_MAP  := flow/edge_maps/$(FLOORPLAN).map
+
 SDC_FUNC  ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 RTL       := rtl/pampero_tables_pkg.sv $(filter-out rtl/pampero_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -117,8 +122,8 @@ synth-units: $(BUILD)/synth/cells_by_unit.rpt
 LAYOUT_ENV = LIB_DIR=$(abspath $(BUILD)/lib) VIEW_DIR=$(abspath $(BUILD)/views) \
 	DESIGN_DIR=$(abspath $(RESULTS)) STAGE_DIR=$(abspath $(BUILD)/$(1)) \
 	NETLIST=$(abspath $(RESULTS)/1_synth.v) OUTLINE=$(abspath $(BUILD)/floorplan/outline.tcl) \
-	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT))
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
+	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) EDGE_MAP=$(abspath $(EDGE_MAP))
+FLOW_COMMON := flow/setup.tcl $(EDGE_MAP) flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
 TREE_COMMON := flow/parasitics.tcl tools/hooks/estimates.tcl $(FLOW_COMMON)
 
 # layout_stage: $(1) stage folder, $(2) script, $(3) further environment
@@ -134,7 +139,7 @@ $(BUILD)/floorplan/inputs.sha256: $(RESULTS)/1_synth.v $(SRAM_LEFS) $(CELL_LEF) 
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	@mkdir -p $(BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v \
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --edge-map $(EDGE_MAP) \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/floorplan/outline.tcl --json $(BUILD)/floorplan/outline.json \
 	  | tee $(BUILD)/floorplan/outline.txt
@@ -576,10 +581,10 @@ signoff-timing: $(RESULTS)/final.def
 # cannot read and on a utilization that no outline reaches
 outline-fails:
 	@mkdir -p $(BUILD)/check
-	! python3 flow/floorplan.py --netlist tests/cases/floorplan/unreadable_area.v \
+	! python3 flow/floorplan.py --netlist tests/cases/floorplan/unreadable_area.v --edge-map $(EDGE_MAP) \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
-	! python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --utilization 0.9 \
+	! python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --edge-map $(EDGE_MAP) --utilization 0.9 \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
 

@@ -7,6 +7,7 @@
 import argparse
 import json
 import math
+import os
 import re
 
 # ==================================================================
@@ -110,30 +111,32 @@ def netlist_area(netlist, areas):
 # ==================================================================
 
 FACE = 30.0
-EAST_STRIP = 30.0
-# Row B sits 23 met5 pitches above the store row and row A 25 above row B,
-# which leaves the datapath band 209.06 um and the update band 263.46 um.
-# The update band held every overflowing gcell of the global route (runs
-# r22 to r28 and r39), where the wires out of the A0-A1 and B0-B1 channel
-# turn west along it to the res_rmw and res_store hub. At 90 MHz, with
-# 24 pitches for each band, 786 routed wires crossed the band at the east
-# end of A0 and B0 (x = 830 um), about 23 a gcell over its whole height,
-# against 489 across the datapath band there, and the global route
-# overflowed by 163 tracks (run r45). One pitch more for the update band,
-# taken from the datapath band, left 38 (run r45, trial b).
-DATAPATH_RISE = 23
-UPDATE_RISE = 25
+FAR_STRIP = 30.0
+# The residual rows stand 23 met5 pitches apart across the datapath band
+# and 25 across the update band, which leaves the datapath band 209.06 um
+# and the update band 263.46 um. The update band held every overflowing
+# gcell of the global route (runs r22 to r28 and r39), where the wires out
+# of the channels of rows A and B turn along it to the res_rmw and
+# res_store hub. At 90 MHz, with 24 pitches for each band, 786 routed
+# wires crossed the update band at the end of A0 and B0, about 23 a gcell
+# over its whole height, against 489 across the datapath band there, and
+# the global route overflowed by 163 tracks (run r45). One pitch more for
+# the update band, taken from the datapath band, left 38 (run r45, trial b).
+RISE = {
+    ("store", "B"): (23, "datapath band"),
+    ("B", "A"): (25, "update band"),
+}
 # The cells of the two edge strips share what height the rows and bands
-# leave. The north strip takes the larger part, since the write port of
-# row A faces it and the store row's faces the south strip.
-NORTH_SHARE = 0.55
-# Every wire between the update band and the datapath band or the north
-# strip crosses a residual row, so those rows leave wide channels between
-# their macros. With 60 um the channels in row B ran at 143% and the long
-# nets detoured by up to 3 mm (run r09).
+# leave. The strip that row A's write port faces takes the larger part.
+PORT0_SHARE = 0.55
+# Every wire between the update band and the datapath band or the strip
+# beyond row A crosses a residual row, so those rows leave wide channels
+# between their macros. With 60 um the channels in row B ran at 143% and
+# the long nets detoured by up to 3 mm (run r09).
 ROW_GAP = 150.0
 ROWS_SEARCHED = range(600, 700)
 TOLERANCE = 0.005
+PLACEMENT_DENSITY = 0.60
 
 # Spare cells for metal-only changes, one group on each point of the grid.
 # The mix follows what late fixes in this design need: the two-input
@@ -156,27 +159,87 @@ SPARE_MIX = [
 ]
 SPARE_TIES = ("sky130_fd_sc_hd__conb_1", 2)
 # Columns 170 um apart over the core, one row of groups along the middle
-# of each band and strip, two rows in the south-west block and a column
-# at 150 um in the west column. On the placed registers of r27 this left
-# 99% of them within 129 um of a group (run r29 records the figures).
+# of each band and strip, two rows in the block beside the store row and
+# a line at 150 um in the column. On the placed registers of r27 this
+# left 99% of them within 129 um of a group (run r29 records the figures).
 SPARE_PITCH = 170.0
-SPARE_WEST_PITCH = 150.0
-SPARE_SOUTH_WEST_ROWS = 2
+SPARE_COLUMN_PITCH = 150.0
+SPARE_BLOCK_ROWS = 2
 # A group spreads over a few rows and about 30 um either side of its
 # point, so points nearer a keep-out than this are dropped.
 SPARE_CLEARANCE = 8.0
 
 
-def layout(rows, aspect=ASPECT):
-    """Places the macros in three rows with a band of cells between each
-    pair and a strip of cells along the north and south edges.
+# ==================================================================
+# Edge map
+# ==================================================================
 
-    From south to north: the channel store and payload row (H0, H1, P,
-    pins of port 1 up), the datapath band, the residual row B (port 1 up),
-    the update band, the residual row A (mirrored, port 1 down) and the
-    north strip. Both ports of every macro face cells, the port-1 faces of
-    A and B face each other across the update band, and the residual rows
-    end at the east strip, leaving a west column of cells.
+EDGES = ("west", "east", "south", "north")
+CORNERS = ("southwest", "southeast", "northwest", "northeast")
+PLACE_EDGE = {"west": "left", "east": "right", "south": "bottom", "north": "top"}
+
+
+def read_edge_map(path):
+    """Rows of the floorplan's table, by kind. Every row must parse."""
+    table = {"interface": [], "clock": [], "supply": [], "layout": {}, "unit": {}}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) < 3 or fields[0] not in table:
+                raise SystemExit("%s:%d: unknown row: %s" % (path, number, line))
+            fields += [""] * (5 - len(fields))
+            kind, name, value, edge, span = fields[:5]
+            if kind == "interface":
+                if edge not in EDGES or ".." not in span:
+                    raise SystemExit("%s:%d: interface %s needs an edge and a span" % (path, number, name))
+                table[kind].append({"name": name, "ports": value.split(), "edge": edge, "span": span})
+            elif kind == "clock":
+                if edge not in CORNERS:
+                    raise SystemExit("%s:%d: clock %s enters at no corner" % (path, number, name))
+                table[kind].append({"name": name, "ports": value.split(), "corner": edge, "span": span})
+            elif kind == "supply":
+                sides = edge.split()
+                if not sides or any(side not in EDGES for side in sides):
+                    raise SystemExit("%s:%d: supply %s has no edges" % (path, number, name))
+                table[kind].append({"name": name, "nets": value.split(), "edges": sides})
+            elif kind == "layout":
+                table[kind][name] = value.split()
+            else:
+                table[kind][name] = value
+    stack = table["layout"].get("stack")
+    column = table["layout"].get("column", [""])[0]
+    if sorted(stack or []) != ["A", "B", "store"] or stack[1] != "B":
+        raise SystemExit("%s: the stack must hold the store row, B and A with B in the middle" % path)
+    if column not in ("west", "east"):
+        raise SystemExit("%s: the column stands on the west or the east edge" % path)
+    if len(table["clock"]) != 1 or not table["supply"]:
+        raise SystemExit("%s: one clock entry and the supply edges are needed" % path)
+    fec = [row["edge"] for row in table["interface"] if any(p.startswith("fec_") for p in row["ports"])]
+    if len(set(fec)) != 1:
+        raise SystemExit("%s: the FEC links need one edge" % path)
+    table["fec_edge"] = fec[0]
+    return table
+
+
+# ==================================================================
+# Rows of macros, bands and strips
+# ==================================================================
+
+def layout(rows, table, aspect=ASPECT):
+    """Places the macros in three rows with a band of cells between each
+    pair, a strip of cells along the north and south edges and a column
+    of cells along one side.
+
+    Rows are stacked in the table's order. Port 1 of rows A and B faces
+    the update band between them and port 1 of the store row faces the
+    datapath band, so that both ports of every macro face cells. Port 1
+    is on the top edge of an unmirrored macro. The residual rows start at
+    the column with bank 0 and end at the far strip. The store row ends
+    at the far strip too, with P at the end nearer the FEC pins, and
+    leaves a block of cells between its other end and the column.
 
     Row heights are multiples of the met5 pitch counted from the south row,
     so that the straps cross every SRAM at the same heights.
@@ -184,130 +247,133 @@ def layout(rows, aspect=ASPECT):
     residual_width, residual_height = MACRO_SIZE[RESIDUAL]
     payload_width = MACRO_SIZE[PAYLOAD][0]
     pitch = MET5_PITCH_NOMINAL
+    stack = table["layout"]["stack"]
+    column = table["layout"]["column"][0]
 
     core_height = rows * ROW_HEIGHT
     die_height = core_height + 2 * MARGIN_Y
     core_width = snap_down(aspect * die_height - 2 * MARGIN_X, SITE_WIDTH)
     die_width = core_width + 2 * MARGIN_X
 
-    stack = (DATAPATH_RISE + UPDATE_RISE) * pitch + residual_height
-    strips = core_height - stack - 2 * FACE
+    rises = []
+    for lower, upper in zip(stack, stack[1:]):
+        rise, band = RISE.get((lower, upper)) or RISE[(upper, lower)]
+        rises.append((rise, band))
+    stack_height = sum(rise for rise, _ in rises) * pitch + residual_height
+    strips = core_height - stack_height - 2 * FACE
     if strips < 0:
         return None
-    south_y = FACE + snap_down((1 - NORTH_SHARE) * strips, GRID_STEP)
-    b_y = south_y + DATAPATH_RISE * pitch
-    a_y = b_y + UPDATE_RISE * pitch
+    south_share = PORT0_SHARE if stack[0] == "A" else 1 - PORT0_SHARE
+    row_y = {stack[0]: FACE + snap_down(south_share * strips, GRID_STEP)}
+    for (lower, upper), (rise, _) in zip(zip(stack, stack[1:]), rises):
+        row_y[upper] = row_y[lower] + rise * pitch
+
+    # Port 1 of A and B faces the other across the update band, and the
+    # store row's faces B across the datapath band
+    def faces_north(row, other):
+        return "R0" if stack.index(other) > stack.index(row) else "MX"
+
+    orientation = {"A": faces_north("A", "B"), "B": faces_north("B", "A"), "store": faces_north("store", "B")}
+
+    # Distances from the column's edge of the core, turned into x below
+    def x_of(distance, width):
+        return distance if column == "west" else snap_down(core_width - distance - width, SITE_WIDTH)
 
     step = snap_up(residual_width + ROW_GAP, SITE_WIDTH)
-    east_x = snap_down(core_width - EAST_STRIP - residual_width, SITE_WIDTH)
+    far = snap_down(core_width - FAR_STRIP - residual_width, SITE_WIDTH)
     places = {}
     for bank in range(3):
-        x = east_x - (2 - bank) * step
-        places["A%d" % bank] = (x, a_y, "MX")
-        places["B%d" % bank] = (x, b_y, "R0")
-
-    payload_x = snap_down(core_width - EAST_STRIP - payload_width, SITE_WIDTH)
-    h1_x = payload_x - snap_up(residual_width + CHANNEL, SITE_WIDTH)
-    h0_x = h1_x - snap_up(residual_width + CHANNEL, SITE_WIDTH)
-    places["P"] = (payload_x, south_y, "R0")
-    places["H1"] = (h1_x, south_y, "R0")
-    places["H0"] = (h0_x, south_y, "R0")
-    if places["A0"][0] < FACE:
+        distance = far - (2 - bank) * step
+        for row in ("A", "B"):
+            places["%s%d" % (row, bank)] = (x_of(distance, residual_width), row_y[row], orientation[row])
+    if far - 2 * step < FACE:
         return None
 
-    return {
+    # The store row from the far strip, in the order H0, H1, P from west
+    # to east. P stands at the east end in both floorplans: at the far
+    # strip beside the FEC pins of the east edge, or at the block beside
+    # the column under the FEC pins of the north edge.
+    channel = snap_up(residual_width + CHANNEL, SITE_WIDTH)
+    store_y = row_y["store"]
+    if column == "west":
+        payload_x = snap_down(core_width - FAR_STRIP - payload_width, SITE_WIDTH)
+        places["P"] = (payload_x, store_y, orientation["store"])
+        places["H1"] = (payload_x - channel, store_y, orientation["store"])
+        places["H0"] = (payload_x - 2 * channel, store_y, orientation["store"])
+    else:
+        places["H0"] = (FAR_STRIP, store_y, orientation["store"])
+        places["H1"] = (FAR_STRIP + channel, store_y, orientation["store"])
+        places["P"] = (FAR_STRIP + 2 * channel, store_y, orientation["store"])
+
+    bands = {}
+    bands["south strip"] = (0.0, row_y[stack[0]])
+    for (lower, upper), (_, band) in zip(zip(stack, stack[1:]), rises):
+        bands[band] = (row_y[lower] + residual_height, row_y[upper])
+    bands["north strip"] = (row_y[stack[2]] + residual_height, core_height)
+
+    plan = {
         "rows": rows,
         "core_width": core_width,
         "core_height": core_height,
         "die_width": die_width,
         "die_height": die_height,
         "met5_pitch": pitch,
-        "met5_offset": (south_y % pitch) + pitch / 2,
+        "met5_offset": (row_y[stack[0]] % pitch) + pitch / 2,
         "places": places,
-        "bands": {
-            "south strip": (0.0, south_y),
-            "datapath band": (south_y + residual_height, b_y),
-            "update band": (b_y + residual_height, a_y),
-            "north strip": (a_y + residual_height, core_height),
-        },
+        "bands": dict(sorted(bands.items(), key=lambda item: item[1][0])),
+        "stack": stack,
+        "column_side": column,
     }
-
-
-def spare_sites(plan):
-    """Points of the spare cell grid, in core coordinates."""
-    width = plan["core_width"]
-    height = plan["core_height"]
-    places = plan["places"]
-    residual_height = MACRO_SIZE[RESIDUAL][1]
-    boxes = list(channel_boxes(plan).values())
-    store_west = places["H0"][0] - FACE
-    west_end = min(place[0] for place in places.values()) - FACE
-    datapath_low, datapath_high = plan["bands"]["datapath band"]
-    update_low, update_high = plan["bands"]["update band"]
-    datapath_y = (datapath_low + datapath_high) / 2
-    south_y = (places["H0"][1] - FACE) / 2
-    north_y = (places["A0"][1] + residual_height + FACE + height) / 2
-
-    rows = [
-        (south_y, store_west, width),
-        (datapath_y, 0.0, width),
-        ((update_low + update_high) / 2, west_end, width),
-        (north_y, 0.0, width),
-    ]
-    step = datapath_y / (SPARE_SOUTH_WEST_ROWS + 0.5)
-    for index in range(1, SPARE_SOUTH_WEST_ROWS + 1):
-        rows.append((datapath_y - index * step, 0.0, store_west))
-
-    sites = []
-    for y, low, high in rows:
-        x = SPARE_PITCH / 2
-        while x < width - SPARE_CLEARANCE:
-            if low + SPARE_CLEARANCE <= x <= high - SPARE_CLEARANCE:
-                sites.append((x, y))
-            x += SPARE_PITCH
-    y = datapath_high - FACE + SPARE_WEST_PITCH / 2
-    while y < height - SPARE_CLEARANCE:
-        sites.append((west_end / 2, y))
-        y += SPARE_WEST_PITCH
-
-    def clear(x, y):
-        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
-                       and b[1] - SPARE_CLEARANCE <= y <= b[3] + SPARE_CLEARANCE for b in boxes)
-
-    def strip_clear(x, y):
-        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
-                       and b[1] < y < b[3] for b in boxes)
-
-    thin = (south_y, north_y)
-    sites = [(x, y) for x, y in sites if (strip_clear(x, y) if y in thin else clear(x, y))]
-
-    # Legalization puts some registers into the channels between the
-    # macros of rows A and B and into the east strip beside A2 and B2,
-    # which the grid above leaves more than 150 um from a group (review
-    # J3: 9 registers in release 1.3, 16 on the first 90 MHz placement,
-    # corner-turn and bit-supply flops). Two groups stand in each of those
-    # channels, a quarter of the row's height in from either end, where
-    # they take 135 um2 of a channel's 62,000.
-    for row in (("A0", "A1", "A2"), ("B0", "B1", "B2")):
-        boxes_of_row = [macro_box(role, places[role]) for role in row]
-        gaps = [((left[2] + right[0]) / 2) for left, right in zip(boxes_of_row, boxes_of_row[1:])]
-        gaps.append((boxes_of_row[-1][2] + width) / 2)
-        low, high = boxes_of_row[0][1], boxes_of_row[0][3]
-        for x in gaps:
-            for y in (low + (high - low) / 4, low + 3 * (high - low) / 4):
-                sites.append((x, y))
-    return sites
-
-
-def spare_group_area(areas):
-    tie_master, tie_count = SPARE_TIES
-    return sum(areas[master] for _, master, _ in SPARE_MIX) + tie_count * areas[tie_master]
+    plan["regions"] = cell_regions(plan)
+    return plan
 
 
 def macro_box(role, place):
     width, height = MACRO_SIZE[MACROS[role][0]]
     x, y, _ = place
     return (x, y, x + width, y + height)
+
+
+def row_roles(plan, row):
+    """Roles of one macro row from west to east"""
+    names = {"A": ("A0", "A1", "A2"), "B": ("B0", "B1", "B2"), "store": ("H0", "H1", "P")}[row]
+    return sorted(names, key=lambda role: plan["places"][role][0])
+
+
+def cell_regions(plan):
+    """Boxes of the cell regions that do not overlap: the column at full
+    height, the block between the store row's near end and the column,
+    and each band and strip beside the column."""
+    width = plan["core_width"]
+    height = plan["core_height"]
+    residual = [macro_box(role, place) for role, place in plan["places"].items() if role[0] in "AB"]
+    store = [macro_box(role, plan["places"][role]) for role in ("H0", "H1", "P")]
+    bands = plan["bands"]
+    store_on_south = plan["stack"][0] == "store"
+    if plan["column_side"] == "west":
+        column = (0.0, 0.0, min(b[0] for b in residual) - FACE, height)
+        block_x = (column[2], min(b[0] for b in store) - FACE)
+        rest_x = (column[2], width)
+    else:
+        column = (max(b[2] for b in residual) + FACE, 0.0, width, height)
+        block_x = (max(b[2] for b in store) + FACE, column[0])
+        rest_x = (0.0, column[0])
+    if store_on_south:
+        block = (block_x[0], 0.0, block_x[1], bands["datapath band"][0])
+        outer = "south strip"
+    else:
+        block = (block_x[0], bands["datapath band"][1], block_x[1], height)
+        outer = "north strip"
+    regions = {"column": column, "store_gap": block}
+    for name, (low, high) in bands.items():
+        x0, x1 = rest_x
+        if name == outer:
+            if plan["column_side"] == "west":
+                x0 = block[2]
+            else:
+                x1 = block[0]
+        regions[name.replace(" ", "_")] = (x0, low, x1, high)
+    return regions
 
 
 def channel_boxes(plan):
@@ -328,13 +394,120 @@ def channel_boxes(plan):
             width if width - x1 <= reach else x1 + FACE,
             height if height - y1 <= reach else y1 + FACE,
         )
-    for row in (("A0", "A1", "A2"), ("B0", "B1", "B2"), ("H0", "H1", "P")):
-        for left, right in zip(row, row[1:]):
+    for row in ("A", "B", "store"):
+        roles = row_roles(plan, row)
+        for left, right in zip(roles, roles[1:]):
             _, low, gap_x0, high = boxes[left]
             gap_x1 = boxes[right][0]
             if gap_x1 > gap_x0 + 1.0:
-                boxes[left + "-" + right] = (gap_x0, low, gap_x1, min(high, boxes[right][3]))
+                boxes[left + "-" + right] = (gap_x0, max(low, boxes[right][1]), gap_x1, min(high, boxes[right][3]))
     return boxes
+
+
+def spare_sites(plan):
+    """Points of the spare cell grid, in core coordinates."""
+    width = plan["core_width"]
+    height = plan["core_height"]
+    places = plan["places"]
+    regions = plan["regions"]
+    boxes = list(channel_boxes(plan).values())
+    column = regions["column"]
+    block = regions["store_gap"]
+    west = plan["column_side"] == "west"
+    store_on_south = plan["stack"][0] == "store"
+    datapath_low, datapath_high = plan["bands"]["datapath band"]
+    update_low, update_high = plan["bands"]["update band"]
+    datapath_y = (datapath_low + datapath_high) / 2
+    store_strip = "south strip" if store_on_south else "north strip"
+    far_strip = "north strip" if store_on_south else "south strip"
+    store_row = regions[store_strip.replace(" ", "_")]
+    far_row = regions[far_strip.replace(" ", "_")]
+    residual_height = MACRO_SIZE[RESIDUAL][1]
+    store_y = places["H0"][1]
+    a_y = places["A0"][1]
+    if store_on_south:
+        store_strip_y = (store_y - FACE) / 2
+        far_strip_y = (a_y + residual_height + FACE + height) / 2
+    else:
+        store_strip_y = (store_y + residual_height + FACE + height) / 2
+        far_strip_y = (a_y - FACE) / 2
+
+    # One row along each band and strip. The datapath band and the strip
+    # beyond row A run across the column too, the update band starts at
+    # the column and the store's strip at the block.
+    rows = [
+        (store_strip_y, store_row[0], store_row[2]),
+        (datapath_y, 0.0, width),
+        ((update_low + update_high) / 2, regions["update_band"][0], regions["update_band"][2]),
+        (far_strip_y, 0.0, width),
+    ]
+
+    # Rows across the block beside the store row and the column there
+    block_x = (0.0, block[2]) if west else (block[0], width)
+    if store_on_south:
+        step = datapath_y / (SPARE_BLOCK_ROWS + 0.5)
+        block_ys = [datapath_y - index * step for index in range(1, SPARE_BLOCK_ROWS + 1)]
+    else:
+        step = (height - datapath_y) / (SPARE_BLOCK_ROWS + 0.5)
+        block_ys = [datapath_y + index * step for index in range(1, SPARE_BLOCK_ROWS + 1)]
+    for y in block_ys:
+        rows.append((y, block_x[0], block_x[1]))
+
+    sites = []
+    for y, low, high in rows:
+        x = SPARE_PITCH / 2
+        while x < width - SPARE_CLEARANCE:
+            if low + SPARE_CLEARANCE <= x <= high - SPARE_CLEARANCE:
+                sites.append((x, y))
+            x += SPARE_PITCH
+
+    # A line along the column, from the datapath band away from the store row
+    column_x = (column[0] + column[2]) / 2
+    if store_on_south:
+        y = datapath_high - FACE + SPARE_COLUMN_PITCH / 2
+        while y < height - SPARE_CLEARANCE:
+            sites.append((column_x, y))
+            y += SPARE_COLUMN_PITCH
+    else:
+        y = datapath_low + FACE - SPARE_COLUMN_PITCH / 2
+        while y > SPARE_CLEARANCE:
+            sites.append((column_x, y))
+            y -= SPARE_COLUMN_PITCH
+
+    def clear(x, y):
+        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
+                       and b[1] - SPARE_CLEARANCE <= y <= b[3] + SPARE_CLEARANCE for b in boxes)
+
+    def strip_clear(x, y):
+        return not any(b[0] - SPARE_CLEARANCE <= x <= b[2] + SPARE_CLEARANCE
+                       and b[1] < y < b[3] for b in boxes)
+
+    thin = (store_strip_y, far_strip_y)
+    sites = [(x, y) for x, y in sites if (strip_clear(x, y) if y in thin else clear(x, y))]
+
+    # Legalization puts some registers into the channels between the
+    # macros of each row and into the far strip beside A2 and B2, which the
+    # grid above leaves more than 150 um from a group (9 registers in
+    # release 1.3, 16 on the first 90 MHz placement, two capture flops of
+    # the channel store in the H0-H1 channel in release 2.1). Two groups
+    # stand in each of those channels, a quarter of the row's height in
+    # from either end, where they take 135 um2 of a channel's 25,000.
+    for row in ("A", "B", "store"):
+        boxes_of_row = [macro_box(role, places[role]) for role in row_roles(plan, row)]
+        gaps = [((left[2] + right[0]) / 2) for left, right in zip(boxes_of_row, boxes_of_row[1:])]
+        if row != "store":
+            gaps.append((boxes_of_row[-1][2] + width) / 2 if west else boxes_of_row[0][0] / 2)
+        low = max(box[1] for box in boxes_of_row)
+        high = min(box[3] for box in boxes_of_row)
+        for x in gaps:
+            for y in (low + (high - low) / 4, low + 3 * (high - low) / 4):
+                sites.append((x, y))
+    return sites
+
+
+def spare_group_area(areas):
+    tie_master, tie_count = SPARE_TIES
+    return sum(areas[master] for _, master, _ in SPARE_MIX) + tie_count * areas[tie_master]
 
 
 def union_area(boxes):
@@ -355,14 +528,23 @@ def free_area(plan):
     return core - union_area(list(channel_boxes(plan).values()))
 
 
-def solve(std_area, utilization, group_area=0.0):
+def region_free_area(box, taken):
+    inside = []
+    for t in taken:
+        clipped = (max(box[0], t[0]), max(box[1], t[1]), min(box[2], t[2]), min(box[3], t[3]))
+        if clipped[2] > clipped[0] and clipped[3] > clipped[1]:
+            inside.append(clipped)
+    return (box[2] - box[0]) * (box[3] - box[1]) - (union_area(inside) if inside else 0.0)
+
+
+def solve(std_area, utilization, table, group_area=0.0):
     """The outline whose utilization comes nearest the target, from the
-    rows that leave room for the macro rows and the west column. Within
-    half a point of the target it is taken as it is; otherwise the nearest
-    one above the lower bound."""
+    rows that leave room for the macro rows and the column. Within half a
+    point of the target it is taken as it is; otherwise the nearest one
+    above the lower bound."""
     candidates = []
     for rows in ROWS_SEARCHED:
-        plan = layout(rows)
+        plan = layout(rows, table)
         if plan:
             total = std_area + group_area * len(spare_sites(plan))
             candidates.append((total / free_area(plan), plan))
@@ -382,22 +564,83 @@ def solve(std_area, utilization, group_area=0.0):
 # Pin regions (die coordinates)
 # ==================================================================
 
-def pin_regions(plan):
-    residual_height = MACRO_SIZE[RESIDUAL][1]
-    datapath_low, datapath_high = plan["bands"]["datapath band"]
-    update_low, update_high = plan["bands"]["update band"]
-    south_end = MARGIN_X + plan["places"]["H0"][0]
-    datapath_middle = MARGIN_Y + (datapath_low + datapath_high) / 2
-    return {
-        # fill writes reach port 0 of row B in the datapath band and of
-        # row A round the west end of the update band
-        "front_end": ("left", MARGIN_Y + datapath_low, MARGIN_Y + update_high),
-        # both FEC links in the datapath band, next to fec_link and P
-        "llr_link": ("right", datapath_middle, MARGIN_Y + datapath_high - FACE),
-        "payload_link": ("right", MARGIN_Y + datapath_low + FACE, datapath_middle),
-        "south": ("bottom", MARGIN_X + 40.0, south_end),
-        "corner": ("bottom", MARGIN_X, MARGIN_X + 30.0),
-    }
+def anchors(plan):
+    """Named boxes that a span may refer to, in core coordinates"""
+    named = {"core": (0.0, 0.0, plan["core_width"], plan["core_height"])}
+    named.update(plan["regions"])
+    for name, (low, high) in plan["bands"].items():
+        named[name.replace(" ", "_")] = (0.0, low, plan["core_width"], high)
+    for role, place in plan["places"].items():
+        named[role] = macro_box(role, place)
+    return named
+
+
+def span_point(text, edge, named):
+    match = re.fullmatch(r"(\w+)\.(low|middle|high)\s*(?:([+-])\s*(face|[\d.]+))?", text.strip())
+    if not match or match.group(1) not in named:
+        raise SystemExit("unreadable span point: %s" % text)
+    box = named[match.group(1)]
+    low, high = (box[1], box[3]) if edge in ("west", "east") else (box[0], box[2])
+    value = {"low": low, "middle": (low + high) / 2, "high": high}[match.group(2)]
+    if match.group(3):
+        offset = FACE if match.group(4) == "face" else float(match.group(4))
+        value += offset if match.group(3) == "+" else -offset
+    return value
+
+
+def pin_regions(plan, table):
+    named = anchors(plan)
+    regions = {}
+    for row in table["interface"]:
+        begin, end = (span_point(part, row["edge"], named) for part in row["span"].split(".."))
+        margin = MARGIN_Y if row["edge"] in ("west", "east") else MARGIN_X
+        if not begin < end:
+            raise SystemExit("interface %s: empty span %s" % (row["name"], row["span"]))
+        regions[row["name"]] = (PLACE_EDGE[row["edge"]], margin + begin, margin + end)
+    return regions
+
+
+# ==================================================================
+# Region areas
+# ==================================================================
+
+def unit_areas(netlist, areas, units):
+    """Scan-inserted cell area of each unit, by instance name prefix"""
+    totals = {unit: 0.0 for unit in units}
+    with open(netlist) as text:
+        for line in text:
+            match = re.match(r"\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\(", line)
+            if not match:
+                continue
+            master, name = match.groups()
+            for unit in units:
+                if name.startswith(unit + "."):
+                    twin = scan_twin(master)
+                    totals[unit] += areas[twin] if twin else areas[master]
+    return totals
+
+
+def region_table(plan, table, netlist, areas):
+    taken = list(channel_boxes(plan).values())
+    assigned = unit_areas(netlist, areas, list(table["unit"]))
+    lines = []
+    failed = []
+    for name, box in plan["regions"].items():
+        free = region_free_area(box, taken)
+        units = [unit for unit, region in table["unit"].items() if region == name]
+        need = sum(assigned[unit] for unit in units)
+        room = free * PLACEMENT_DENSITY
+        lines.append("  %-14s %8.1f x %7.1f um  free %9.0f um2  at %.2f %9.0f um2  units %9.0f um2  %s"
+                     % (name, box[2] - box[0], box[3] - box[1], free, PLACEMENT_DENSITY, room, need,
+                        " ".join("%s %.0f" % (unit, assigned[unit]) for unit in units)))
+        if need > room:
+            failed.append(name)
+    for unit, region in table["unit"].items():
+        if region not in plan["regions"]:
+            raise SystemExit("unit %s: no region %s" % (unit, region))
+        if assigned[unit] == 0.0:
+            raise SystemExit("unit %s: no cells in the netlist" % unit)
+    return lines, failed
 
 
 # ==================================================================
@@ -440,8 +683,19 @@ def tcl_output(plan, regions, sites, path):
     for name, (low, high) in plan["bands"].items():
         lines.append("  {%-14s %9.3f %9.3f}" % ("{%s}" % name, low + MARGIN_Y, high + MARGIN_Y))
     lines.append("}")
-    west_end = min(place[0] for place in plan["places"].values()) + MARGIN_X - FACE
-    lines.append("set west_end %.3f" % west_end)
+    column = plan["regions"]["column"]
+    lines.append("set floorplan     %s" % plan["floorplan"])
+    lines.append("set column_side   %s" % plan["column_side"])
+    lines.append("set column_low    %.3f" % (column[0] + MARGIN_X))
+    lines.append("set column_high   %.3f" % (column[2] + MARGIN_X))
+    lines.append("set clock_corner  %s" % plan["clock_corner"])
+    lines.append("set clock_start   {%.3f %.3f}" % tuple(plan["clock_start"]))
+    lines.append("")
+    lines.append("set regions {")
+    for name, box in plan["regions"].items():
+        lines.append("  {%-14s %9.3f %9.3f %9.3f %9.3f}"
+                     % (name, box[0] + MARGIN_X, box[1] + MARGIN_Y, box[2] + MARGIN_X, box[3] + MARGIN_Y))
+    lines.append("}")
     lines.append("")
     lines.append("set pin_regions {")
     for name, (edge, begin, end) in regions.items():
@@ -467,8 +721,11 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--edge-map", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     args = parser.parse_args()
+
+    table = read_edge_map(args.edge_map)
 
     areas = liberty_areas(args.liberty)
     cell_area, scan_added, flops, cells = netlist_area(args.netlist, areas)
@@ -478,11 +735,19 @@ def main():
             raise SystemExit("no cell area for spare cell %s" % master)
     group_area = spare_group_area(areas)
 
-    plan = solve(scan_area, args.utilization, group_area)
+    plan = solve(scan_area, args.utilization, table, group_area)
+    plan["floorplan"] = os.path.splitext(os.path.basename(args.edge_map))[0]
+    corner = table["clock"][0]["corner"]
+    plan["clock_corner"] = corner
+    plan["clock_start"] = (
+        MARGIN_X + (5.0 if corner.endswith("west") else plan["core_width"] - 5.0),
+        MARGIN_Y + (5.0 if corner.startswith("south") else plan["core_height"] - 5.0),
+    )
     sites = spare_sites(plan)
     spare_area = group_area * len(sites)
     std_area = scan_area + spare_area
-    regions = pin_regions(plan)
+    regions = pin_regions(plan, table)
+    region_lines, crowded = region_table(plan, table, args.netlist, areas)
     core = plan["core_width"] * plan["core_height"]
     macro_area = sum(
         (b[2] - b[0]) * (b[3] - b[1])
@@ -491,7 +756,7 @@ def main():
     free = free_area(plan)
     channels = core - macro_area - free
 
-    print("Outline derivation")
+    print("Outline derivation, %s floorplan (%s)" % (plan["floorplan"], args.edge_map))
     print("  cells in netlist            %10d" % cells)
     print("  flops swapped for scan      %10d" % flops)
     print("  cell area, synthesized      %10.0f um2" % cell_area)
@@ -513,6 +778,15 @@ def main():
         print("  %-3s %-34s %9.3f %9.3f %s"
               % (role, MACROS[role][0], place[0] + MARGIN_X, place[1] + MARGIN_Y, place[2]))
 
+    print("Cell regions (units by the edge map, scan-inserted area)")
+    for line in region_lines:
+        print(line)
+    for name, (edge, begin, end) in regions.items():
+        print("  pins %-14s %-6s %9.3f %9.3f" % (name, edge, begin, end))
+    if crowded:
+        raise SystemExit("units over the room of region %s at density %.2f"
+                         % (", ".join(crowded), PLACEMENT_DENSITY))
+
     tcl_output(plan, regions, sites, args.tcl)
     record = {
         "cell_area": cell_area,
@@ -528,9 +802,26 @@ def main():
         "free_area": free,
         "core_x": MARGIN_X,
         "core_y": MARGIN_Y,
-        "strip": EAST_STRIP,
-        "south_strip": plan["places"]["H0"][1],
-        "north_strip": plan["core_height"] - plan["places"]["A0"][1] - MACRO_SIZE[RESIDUAL][1],
+        "floorplan": plan["floorplan"],
+        "edge_map": args.edge_map,
+        "stack": plan["stack"],
+        "column_side": plan["column_side"],
+        "column": [plan["regions"]["column"][0] + MARGIN_X, plan["regions"]["column"][1] + MARGIN_Y,
+                   plan["regions"]["column"][2] + MARGIN_X, plan["regions"]["column"][3] + MARGIN_Y],
+        "clock_corner": plan["clock_corner"],
+        "clock_start": list(plan["clock_start"]),
+        "regions": {
+            name: [box[0] + MARGIN_X, box[1] + MARGIN_Y, box[2] + MARGIN_X, box[3] + MARGIN_Y]
+            for name, box in plan["regions"].items()
+        },
+        "interfaces": {
+            row["name"]: {"ports": row["ports"], "edge": row["edge"], "span": list(regions[row["name"]][1:])}
+            for row in table["interface"]
+        },
+        "units": table["unit"],
+        "strip": FAR_STRIP,
+        "south_strip": min(place[1] for place in plan["places"].values()),
+        "north_strip": plan["core_height"] - max(macro_box(role, place)[3] for role, place in plan["places"].items()),
         "face": FACE,
         "bands": plan["bands"],
         "channel": CHANNEL,

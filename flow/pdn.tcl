@@ -49,11 +49,17 @@ pdngen
 # have, so they are removed. Ending the met4 straps at the core instead
 # moved the placement and put 1.03% of the cell area into the channels.
 set pin_length 4.0
+lassign [lindex [edge_map supply] 0] name supply_nets supply_edges
+foreach side $supply_edges {
+  if {$side ni {west east}} {
+    stage_error "supply pins on the $side edge: the met5 straps run east to west"
+  }
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set met5 [[[ord::get_db] getTech] findLayer met5]
 set reach [ord::microns_to_dbu $pin_length]
-foreach net_name {VDD VSS} {
+foreach net_name $supply_nets {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -76,7 +82,7 @@ foreach net_name {VDD VSS} {
       if {[$box isVia] || [$box getTechLayer] ne $met5} {
         continue
       }
-      foreach side {west east} {
+      foreach side $supply_edges {
         if {$side eq "west" && [$box xMin] == [$die xMin]} {
           set x0 [$box xMin]
           set x1 [expr {[$box xMin] + $reach}]

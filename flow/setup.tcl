@@ -53,3 +53,25 @@ proc write_stage {name} {
   write_db  $design_dir/$name.odb
   write_def $design_dir/$name.def
 }
+
+# Rows of one kind from the floorplan's edge map, each a list of its
+# fields after the kind
+proc edge_map {kind} {
+  set channel [open $::env(EDGE_MAP)]
+  set rows {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    set fields [lmap field [split $line |] {string trim $field}]
+    if {[lindex $fields 0] eq $kind} {
+      lappend rows [lrange $fields 1 end]
+    }
+  }
+  close $channel
+  if {![llength $rows]} {
+    stage_error "the edge map $::env(EDGE_MAP) has no $kind row"
+  }
+  return $rows
+}
