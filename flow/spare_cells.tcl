@@ -157,8 +157,10 @@ foreach point $spare_groups {
     expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
   }}} $cells]
   # A group whose point lies in a channel is meant to stand there, for
-  # the registers that legalization puts into the channel
-  set in_channel_group [in_channel $center_x $center_x $center_y]
+  # the registers that legalization puts into the channel. The point of a
+  # 60 um channel falls between the keep-outs of its two macros, which
+  # meet there, so a site either side of it counts.
+  set in_channel_group [in_channel [expr {$center_x - $site_width}] [expr {$center_x + $site_width}] $center_y]
   foreach inst $by_width {
     place_in_group $inst $center_x $center_y $in_channel_group
   }
