@@ -4,8 +4,29 @@
 # ------------------------------------------------------------------
 
 DESIGN    := pampero_sic
-BUILD     := build
-RESULTS   := $(BUILD)/$(DESIGN)
+
+# The floorplan: its edge map gives the pin edges, the clock entry, the
+# supply edges and the order of the macro rows. East lays out in the top
+# build folder, beside synthesis and the run-time views. Any other
+# floorplan lays out in a folder of its own under it and reads the same
+# netlist and views, which it never writes.
+FLOORPLAN_GIVEN := $(filter-out undefined default file,$(origin FLOORPLAN))
+FLOORPLAN ?= east
+FLOORPLANS  := east north
+EDGE_MAP    := flow/edge_maps/$(FLOORPLAN).map
+TOP_BUILD   ?= build
+BUILD       := $(TOP_BUILD)$(addprefix /,$(filter-out east,$(FLOORPLAN)))
+RESULTS     := $(BUILD)/$(DESIGN)
+SYNTH_BUILD := $(if $(filter east,$(FLOORPLAN)),$(BUILD),$(TOP_BUILD))
+SYNTH_NETLIST := $(SYNTH_BUILD)/$(DESIGN)/1_synth.v
+ifeq ($(wildcard $(EDGE_MAP)),)
+$(error FLOORPLAN=$(FLOORPLAN) has no edge map $(EDGE_MAP))
+endif
+
+# Names of the floorplan's committed files: east keeps the names it had
+FLOORPLAN_PREFIX := $(addsuffix _,$(filter-out east,$(FLOORPLAN)))
+FLOORPLAN_SUFFIX := $(addprefix _,$(filter-out east,$(FLOORPLAN)))
+
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -15,11 +36,6 @@ include tools/tools.mk
 KIT_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-
-# The floorplan: its edge map gives the pin edges, the clock entry, the
-# supply edges and the order of the macro rows
-FLOORPLAN ?= east
-EDGE_MAP  := flow/edge_maps/$(FLOORPLAN).map
 
 SDC_FUNC  ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
@@ -37,7 +53,8 @@ endef
 .PHONY: all views synth synth-units floorplan gplace place picture early eq \
         check-floorplan check-floorplan-fails outline-fails model-test sim bench-signoff ci \
         versions clean FORCE cts route final gds views-handoff picture-routed \
-        signoff signoff-timing eco check-handoff check-handoff-fails pin-table
+        signoff signoff-timing eco check-handoff check-handoff-fails pin-table \
+        layout-digests $(addprefix signoff-,$(FLOORPLANS)) $(addprefix ci-,$(FLOORPLANS))
 
 all: place
 
@@ -45,38 +62,63 @@ all: place
 .SECONDARY:
 
 # ==================================================================
+# Held layout
+# ==================================================================
+
+# Goals that read a finished layout hold it: the kept database, its GDS
+# and parasitics and the synthesized netlist are taken as they stand,
+# and a missing one stops make. Without this, every target after the
+# final database reaches both routed candidates through the route
+# choice, and .SECONDARY makes each of them an intermediate file that is
+# brought up to date on the way, so a make for the hand-off views re-ran
+# the dropped ECO branch in r55. LAYOUT_HELD=yes holds any other goal.
+HELD_CHECKS := rmw-latency xcheck xcheck-rtl xcheck-netlist scan-sim clock-report hold-buffers utilization \
+               spares check-floorplan turnaround sram-gate
+HELD_GOALS  := views-handoff check-handoff check-handoff-fails own-checks own-checks-fails \
+               $(HELD_CHECKS) $(addsuffix -fails,$(HELD_CHECKS)) picture-routed pin-table spare-list layout-digests
+LAYOUT_HELD ?= $(if $(MAKECMDGOALS),$(if $(filter-out $(HELD_GOALS),$(MAKECMDGOALS)),,yes))
+
+# ==================================================================
 # Run-time views of the SRAMs and cells
 # ==================================================================
 
 # Liberty without the 0.04 ns pin slew limit that no cell meets, one copy
 # a corner (both typical). LEF with an antenna gate area on each input.
-SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).ss.lib $(BUILD)/lib/$(sram).ff.lib)
-SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
-
-$(BUILD)/lib/%.ss.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
-
-$(BUILD)/lib/%.ff.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *library *( *[A-Za-z0-9_]*\)/\1_ff/' $< > $@
-
-$(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
-	@mkdir -p $(@D)
-	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{input=pin} \
-	     /^ *PORT/{if (input) print "      ANTENNAGATEAREA 0.06 ;"; input=0; pin=0} {print}' $< > $@
+# They are made with synthesis and shared by the floorplans.
+SHARED_LIB   := $(SYNTH_BUILD)/lib
+SHARED_VIEWS := $(SYNTH_BUILD)/views
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(SHARED_LIB)/$(sram).ss.lib $(SHARED_LIB)/$(sram).ff.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SHARED_VIEWS)/$(sram).lef)
 
 # The layout reads the kit's cell LEF without the gate area of 0.4347 um2
 # on the DIODE pin of diode_2, since the router adds that area to the gate
 # area of the net. One diode then cut an antenna ratio up to eight times,
 # and the router's repairs left the seven pins of r27 that OpenROAD's
 # check fails.
-CELL_LEF := $(BUILD)/lib/sky130_fd_sc_hd.lef
+CELL_LEF := $(SHARED_LIB)/sky130_fd_sc_hd.lef
+
+ifeq ($(SYNTH_BUILD),$(BUILD))
+$(SHARED_LIB)/%.ss.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SHARED_LIB)/%.ff.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *library *( *[A-Za-z0-9_]*\)/\1_ff/' $< > $@
+
+$(SHARED_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{input=pin} \
+	     /^ *PORT/{if (input) print "      ANTENNAGATEAREA 0.06 ;"; input=0; pin=0} {print}' $< > $@
 
 $(CELL_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 	@mkdir -p $(@D)
 	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/{diode=1} /^END sky130_fd_sc_hd__diode_2$$/{diode=0} \
 	     !(diode && /ANTENNAGATEAREA/)' $< > $@
+else
+$(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) $(SYNTH_NETLIST):
+	@echo "$@ is missing: the $(FLOORPLAN) floorplan reads it from $(SYNTH_BUILD), so run make synth first"; exit 1
+endif
 
 views: $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF)
 
@@ -91,12 +133,13 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 ifeq ($(BUILD_DIR),)
 $(error the build folder $(BUILD) cannot be made)
 endif
-SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_DIR := $(shell cd $(SYNTH_BUILD) && pwd -P)/synth
 
-$(BUILD)/synth/inputs.sha256: $(SRAM_LIBS) FORCE
+ifeq ($(SYNTH_BUILD)$(LAYOUT_HELD),$(BUILD))
+$(SYNTH_BUILD)/synth/inputs.sha256: $(SRAM_LIBS) FORCE
 	$(call content_stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SRAM_LIBS))
 
-$(RESULTS)/1_synth.v: $(BUILD)/synth/inputs.sha256
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/synth/inputs.sha256
 	@mkdir -p $(SYNTH_DIR) $(@D)
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(abspath $(RTL)) > $(SYNTH_DIR)/files.f
@@ -104,24 +147,27 @@ $(RESULTS)/1_synth.v: $(BUILD)/synth/inputs.sha256
 	cp $(SYNTH_DIR)/$(DESIGN).v $@
 	grep -E '^(cells|registers|area|worst|total)' $(SYNTH_DIR)/results.rpt
 
-synth: $(RESULTS)/1_synth.v
-
 # Cell counts by unit from a second run that keeps the unit hierarchy
-$(BUILD)/synth/cells_by_unit.rpt: $(BUILD)/synth/inputs.sha256
+$(SYNTH_BUILD)/synth/cells_by_unit.rpt: $(SYNTH_BUILD)/synth/inputs.sha256
 	@mkdir -p $(SYNTH_DIR)/units
 	printf '%s\n' $(abspath $(RTL)) > $(SYNTH_DIR)/units/files.f
 	$(call run_synthesis,$(SYNTH_DIR)/units,$(abspath $(SDC_FUNC)),$(SYNTH_DIR)/units/files.f,$(abspath $(filter %.ss.lib,$(SRAM_LIBS))),units)
 	cp $(SYNTH_DIR)/units/cells_by_unit.rpt $@
+endif
 
-synth-units: $(BUILD)/synth/cells_by_unit.rpt
+# The run-time views come along, since sign-off reads them from the top
+# build folder for every floorplan
+synth: $(SYNTH_NETLIST) views
+
+synth-units: $(SYNTH_BUILD)/synth/cells_by_unit.rpt
 
 # ==================================================================
 # Layout stages
 # ==================================================================
 
-LAYOUT_ENV = LIB_DIR=$(abspath $(BUILD)/lib) VIEW_DIR=$(abspath $(BUILD)/views) \
+LAYOUT_ENV = LIB_DIR=$(abspath $(SHARED_LIB)) VIEW_DIR=$(abspath $(SHARED_VIEWS)) \
 	DESIGN_DIR=$(abspath $(RESULTS)) STAGE_DIR=$(abspath $(BUILD)/$(1)) \
-	NETLIST=$(abspath $(RESULTS)/1_synth.v) OUTLINE=$(abspath $(BUILD)/floorplan/outline.tcl) \
+	NETLIST=$(abspath $(SYNTH_NETLIST)) OUTLINE=$(abspath $(BUILD)/floorplan/outline.tcl) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) EDGE_MAP=$(abspath $(EDGE_MAP))
 FLOW_COMMON := flow/setup.tcl $(EDGE_MAP) flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
 TREE_COMMON := flow/parasitics.tcl tools/hooks/estimates.tcl $(FLOW_COMMON)
@@ -132,14 +178,15 @@ define layout_stage
 	$(call run_layout,$(2),$(BUILD)/$(1)/log,$(call LAYOUT_ENV,$(1)) $(3))
 endef
 
+ifeq ($(LAYOUT_HELD),)
 # Floorplan: outline from the synthesized area, then macros, grid, pins, scan cells
-$(BUILD)/floorplan/inputs.sha256: $(RESULTS)/1_synth.v $(SRAM_LEFS) $(CELL_LEF) FORCE
-	$(call content_stamp,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(SRAM_LEFS) $(CELL_LEF) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
 	  flow/pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(FLOW_COMMON))
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	@mkdir -p $(BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --edge-map $(EDGE_MAP) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --edge-map $(EDGE_MAP) \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/floorplan/outline.tcl --json $(BUILD)/floorplan/outline.json \
 	  | tee $(BUILD)/floorplan/outline.txt
@@ -216,7 +263,7 @@ $(RESULTS)/9_route.odb: $(BUILD)/route/inputs.sha256
 # antenna_round: $(1) database in, $(2) database out, $(3) report
 define antenna_round
 	@mkdir -p $(BUILD)/antenna
-	CHECK_DEF=$(abspath $(RESULTS)/$(1).def) CHECK_REPORT=$(abspath $(3)) VIEW_DIR=$(abspath $(BUILD)/views) \
+	CHECK_DEF=$(abspath $(RESULTS)/$(1).def) CHECK_REPORT=$(abspath $(3)) VIEW_DIR=$(abspath $(SHARED_VIEWS)) \
 	  openroad -exit flow/antenna_check.tcl > $(3:.rpt=.log) 2>&1
 	grep -E 'ANT-000[12]' $(3:.rpt=.log)
 	$(call run_layout,flow/antenna_fix.tcl,$(BUILD)/antenna/$(2).log,$(call LAYOUT_ENV,antenna) \
@@ -274,7 +321,7 @@ $(BUILD)/judge/%.figures: $(RESULTS)/%.odb $(RESULTS)/%.ss.spef $(RESULTS)/%.ff.
                           flow/judge.tcl flow/antenna_check.tcl $(SDC_SHIFT) $(FLOW_COMMON)
 	@mkdir -p $(BUILD)/judge
 	CHECK_DEF=$(abspath $(RESULTS)/$*.def) CHECK_REPORT=$(abspath $(BUILD)/judge/$*.antenna.rpt) \
-	  VIEW_DIR=$(abspath $(BUILD)/views) openroad -exit flow/antenna_check.tcl > $(BUILD)/judge/$*.antenna.log 2>&1
+	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) openroad -exit flow/antenna_check.tcl > $(BUILD)/judge/$*.antenna.log 2>&1
 	$(call run_layout,flow/judge.tcl,$(BUILD)/judge/$*.log,$(call LAYOUT_ENV,judge) \
 	  JUDGE_STAGE=$* JUDGE_OUT=$(abspath $@) JUDGE_ANTENNA=$(abspath $(BUILD)/judge/$*.antenna.rpt))
 
@@ -297,10 +344,20 @@ $(RESULTS)/final.%.spef: $(RESULTS)/final.odb flow/extract.tcl
 	$(call run_layout,flow/extract.tcl,$(BUILD)/final/extract_$*.log,$(call LAYOUT_ENV,final) \
 	  EXTRACT_STAGE=final EXTRACT_CORNER=$*)
 
+else
+$(RESULTS)/%.odb $(RESULTS)/%.def $(RESULTS)/%.v $(RESULTS)/%.gds $(RESULTS)/%.spef:
+	@echo "$@ is missing, and a held layout is not remade: run the flow first (make final)"; exit 1
+endif
+
+# The kept database of the flow, which the hand-off views, the own
+# checks and the digests read
+FINAL_SPEFS := $(foreach corner,ss tt ff,$(RESULTS)/final.$(corner).spef)
+KEPT        := $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.gds $(FINAL_SPEFS)
+
 cts: $(RESULTS)/6_cts.odb $(BUILD)/balance/reports.done
 route: $(RESULTS)/9_antenna.odb
 eco: $(RESULTS)/10_antenna.odb
-final: $(RESULTS)/final.def $(BUILD)/final/reports.done
+final: $(KEPT) $(BUILD)/final/reports.done
 
 # ==================================================================
 # Reports
@@ -372,6 +429,7 @@ KIT_LEFS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_h
 # The technology file is a run-time copy in build/gds with absolute LEF
 # paths. Any stage with a DEF can be merged, so that the hand-off views
 # can be tried before the final database exists.
+ifeq ($(LAYOUT_HELD),)
 $(RESULTS)/%.gds: $(RESULTS)/%.def flow/gds_merge.py $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/gds
 	klayout -zz -r flow/gds_merge.py -rd def=$(abspath $<) -rd out=$(abspath $@) \
@@ -380,6 +438,7 @@ $(RESULTS)/%.gds: $(RESULTS)/%.def flow/gds_merge.py $(SRAM_LEFS)
 	  -rd lefs="$(KIT_LEFS) $(abspath $(SRAM_LEFS))" -rd gds="$(KIT_GDS) $(SRAM_GDS)" \
 	  > $(BUILD)/gds/$*.log 2>&1 || { tail -20 $(BUILD)/gds/$*.log; exit 1; }
 	tail -2 $(BUILD)/gds/$*.log
+endif
 
 gds: $(RESULTS)/final.gds
 
@@ -396,7 +455,7 @@ HANDOFF_STAGE   ?= final
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_DB      := $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_ROUTED  := $(filter final eco_metal,$(HANDOFF_STAGE))
-HANDOFF_NETLIST ?= $(if $(HANDOFF_ROUTED),$(RESULTS)/$(HANDOFF_STAGE).v,$(firstword $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v) $(RESULTS)/1_synth.v))
+HANDOFF_NETLIST ?= $(if $(HANDOFF_ROUTED),$(RESULTS)/$(HANDOFF_STAGE).v,$(firstword $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v) $(SYNTH_NETLIST)))
 HANDOFF_CHANGES  = $(if $(filter eco_metal,$(HANDOFF_STAGE)),$(SPARE_CHANGES))
 HANDOFF_STAMP   := $(BUILD)/views_handoff/stage.sha256
 HANDOFF_RECORDS := $(BUILD)/views_handoff/made_by
@@ -438,10 +497,10 @@ $(HANDOFF)/spare_cells.csv: $(RESULTS)/final.def $(HANDOFF_STAMP) scripts/spare_
 
 # Every RTL register against the instance that holds it. A spare flop
 # keeps its own name, so the change files name the register it holds.
-HANDOFF_REGISTERS = $(if $(filter eco_metal,$(HANDOFF_STAGE)),$(BUILD)/eco_synth/registers.txt,$(BUILD)/synth/registers.txt)
+HANDOFF_REGISTERS = $(if $(filter eco_metal,$(HANDOFF_STAGE)),$(BUILD)/eco_synth/registers.txt,$(SYNTH_BUILD)/synth/registers.txt)
 change_files      = $(foreach change,$(1),$(lastword $(subst :, ,$(change))))
 
-$(BUILD)/synth/registers.txt: $(RESULTS)/1_synth.v ;
+$(SYNTH_BUILD)/synth/registers.txt: $(SYNTH_NETLIST) ;
 
 $(HANDOFF)/register_map.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF_REGISTERS) scripts/register_map.py
 	python3 scripts/register_map.py --registers $(HANDOFF_REGISTERS) --netlist $< \
@@ -535,47 +594,81 @@ pin-table: $(PIN_DEF) scripts/pin_table.py
 # ==================================================================
 
 PICTURE_DEF ?= $(RESULTS)/5_dplace.def
+IMAGES      := doc/images/$(FLOORPLAN_PREFIX)
 
-doc/images/placed.png: $(PICTURE_DEF) flow/picture.tcl $(SRAM_LEFS)
+$(IMAGES)placed.png: $(PICTURE_DEF) flow/picture.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE=$(abspath $@) \
-	  VIEW_DIR=$(abspath $(BUILD)/views) \
+	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/log 2>&1
 
-picture: doc/images/placed.png
+picture: $(IMAGES)placed.png
 
-doc/images/routed.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
+$(IMAGES)routed.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) \
-	  VIEW_DIR=$(abspath $(BUILD)/views) \
+	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/routed.log 2>&1
 
 # The spare groups alone over the macros
-doc/images/spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
+$(IMAGES)spares.png: $(RESULTS)/final.def flow/picture.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_KEEP='spare_*' \
-	  VIEW_DIR=$(abspath $(BUILD)/views) \
+	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture/spares.log 2>&1
 
-picture-routed: doc/images/routed.png doc/images/spares.png
+picture-routed: $(IMAGES)routed.png $(IMAGES)spares.png
+
+# Each floorplan has a configuration of its own, which keeps its figures
+# under its own name in runs/signoff.csv. The block's configuration,
+# east's, names build/pampero_sic/final as the layout, so any other
+# floorplan names its own on the command line.
+SIGNOFF_CONFIG  := signoff/$(DESIGN)$(FLOORPLAN_SUFFIX).toml
+SIGNOFF_LAYOUT  := $(if $(filter east,$(FLOORPLAN)),,-D layout=$(RESULTS)/final)
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j $(SIGNOFF_THREADS)
 
 EARLY_DEF ?= $(RESULTS)/3_gplace.def
 
 early: $(EARLY_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+	$(SIGNOFF_RUN) --early $(EARLY_DEF) --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
 # Full sign-off on the routed block, then the project's own checks.
 # SIGNOFF_OUT keeps a full run apart from the quick ones.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
-# The routed block signed off with --record, then the project's own checks
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(BUILD)/final/reports.done
-	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)
+# The routed block signed off with --record, then the project's own
+# checks and the layout's digests. Without FLOORPLAN, every floorplan:
+# synthesis and the run-time views first, then each floorplan in a make
+# of its own, side by side in their own build folders.
+ifneq ($(FLOORPLAN_GIVEN),)
+signoff: $(KEPT) $(BUILD)/final/reports.done
+	$(SIGNOFF_RUN) --record --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+	$(MAKE) layout-digests
+else
+signoff:
+	$(MAKE) synth
+	$(MAKE) -j2 --output-sync=line $(addprefix signoff-,$(FLOORPLANS))
+endif
+
+$(addprefix signoff-,$(FLOORPLANS)): signoff-%:
+	$(MAKE) signoff FLOORPLAN=$*
 
 # Timing and electrical groups only, a few minutes, between layouts
 signoff-timing: $(RESULTS)/final.def
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+	$(SIGNOFF_RUN) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+
+# SHA-256 of the final files, and the digests of the final DEF and every
+# GDS layer, beside the layout that they describe
+DIGESTS := $(BUILD)/digests
+
+layout-digests: $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/final.v
+	@mkdir -p $(DIGESTS)
+	sha256sum $^ > $(DIGESTS)/final.sha256
+	python3 scripts/base_digest.py write --layers all --def $(RESULTS)/final.def --gds $(RESULTS)/final.gds \
+	  --out $(DIGESTS)/layout_digests.txt \
+	  --source "the final layout of the $(FLOORPLAN) floorplan at commit $$(git rev-parse --short HEAD)"
 
 # The outline derivation must stop on a netlist whose cell area it
 # cannot read and on a utilization that no outline reaches
@@ -584,13 +677,13 @@ outline-fails:
 	! python3 flow/floorplan.py --netlist tests/cases/floorplan/unreadable_area.v --edge-map $(EDGE_MAP) \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
-	! python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --edge-map $(EDGE_MAP) --utilization 0.9 \
+	! python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --edge-map $(EDGE_MAP) --utilization 0.9 \
 	  --liberty $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --tcl $(BUILD)/check/outline.tcl --json $(BUILD)/check/outline.json
 
 check-floorplan: $(RESULTS)/3_gplace.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_gplace.def \
-	  --outline $(BUILD)/floorplan/outline.json --flow flow
+	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow
 
 # The same check on a copy with fe_valid moved to the east edge must fail,
 # and its start utilization on an outline with release 1.1's free area
@@ -598,11 +691,11 @@ check-floorplan-fails: $(RESULTS)/3_gplace.def
 	@mkdir -p $(BUILD)/check
 	python3 tests/cases/floorplan/wrong_pin_edge.py $< $(BUILD)/check/wrong_pin_edge.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check/wrong_pin_edge.def \
-	  --outline $(BUILD)/floorplan/outline.json --flow flow
+	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow
 	python3 tests/cases/floorplan/low_utilization.py $(BUILD)/floorplan/outline.json \
 	  $(BUILD)/check/low_utilization.json
 	! python3 scripts/check_floorplan.py --def $< --outline $(BUILD)/check/low_utilization.json \
-	  --flow flow > $(BUILD)/check/low_utilization.txt
+	  --edge-map $(EDGE_MAP) --flow flow > $(BUILD)/check/low_utilization.txt
 	grep -E '^FAIL +start utilization' $(BUILD)/check/low_utilization.txt
 
 # The equivalence checker refuses paths through links, so it works in
@@ -611,7 +704,7 @@ EQ_STAGE ?= 5_dplace
 EQ_DIR   := $(BUILD_DIR)/eq
 EQ_LIBS  := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(filter %.ss.lib,$(SRAM_LIBS)))
 
-eq: $(RESULTS)/$(EQ_STAGE).odb $(RESULTS)/1_synth.v
+eq: $(RESULTS)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(RESULTS)/$(EQ_STAGE).v $(EQ_DIR)/in/candidate_full.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -824,14 +917,21 @@ bench-signoff:
 # Continuous integration
 # ==================================================================
 
+# Each floorplan through global placement, its floorplan check and the
+# check's bad inputs, the early sign-off and the equivalence of the placed
+# netlist. East goes first, since it synthesizes.
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
 	$(MAKE) turnaround sram-gate gate-checks-fails
-	$(MAKE) gplace
-	$(MAKE) check-floorplan check-floorplan-fails outline-fails
-	$(MAKE) early
-	$(MAKE) eq EQ_STAGE=3_gplace
+	$(MAKE) ci-east
+	$(MAKE) ci-north
+
+$(addprefix ci-,$(FLOORPLANS)): ci-%:
+	$(MAKE) gplace FLOORPLAN=$*
+	$(MAKE) check-floorplan check-floorplan-fails outline-fails FLOORPLAN=$*
+	$(MAKE) early FLOORPLAN=$*
+	$(MAKE) eq EQ_STAGE=3_gplace FLOORPLAN=$*
 
 versions:
 	@$(tool_versions)
@@ -995,7 +1095,7 @@ utilization-fails: $(OWN_DB)
 
 # Spare cells of the layout against the committed list: each in its
 # place, every input held by a tie cell, every output open
-SPARE_LIST ?= doc/spare_cells.csv
+SPARE_LIST ?= doc/spare_cells$(FLOORPLAN_SUFFIX).csv
 SPARE_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SPARE_DEF  ?= $(OWN_DB:.odb=.def)
 SPARE_REVISION ?= 0
@@ -1206,7 +1306,7 @@ $(ECO_RESULT).odb $(ECO_RESULT).def $(ECO_RESULT).v &: $(ECO_DIR)/inputs.sha256
 	$(call layout_stage,$(ECO_STAGE),flow/eco_metal.tcl,ECO_BASE=$(ECO_BASE) ECO_STAGE=$(ECO_STAGE) \
 	  ECO_CHANGE=$(abspath $(ECO_CHANGE)))
 	CHECK_DEF=$(abspath $(ECO_RESULT).def) CHECK_REPORT=$(abspath $(ECO_DIR)/antenna.rpt) \
-	  VIEW_DIR=$(abspath $(BUILD)/views) openroad -exit flow/antenna_check.tcl > $(ECO_DIR)/antenna.log 2>&1
+	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) openroad -exit flow/antenna_check.tcl > $(ECO_DIR)/antenna.log 2>&1
 	grep -E 'ANT-000[12]' $(ECO_DIR)/antenna.log
 	! grep -E 'ANT-000[12]\] Found [1-9]' $(ECO_DIR)/antenna.log
 
@@ -1377,7 +1477,7 @@ release-1.4.1:
 STAGE_DIRS := synth floorplan gplace repair dplace picture eq check lib views sim
 STAGE_DIRS += cts balance post_cts groute route antenna eco final gds views_handoff handoff holes
 STAGE_DIRS += eco_metal eco_wrong eco_fails eco_source eco_synth
-STAGE_DIRS += power
+STAGE_DIRS += power digests
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGE_DIRS)) $(RESULTS)
