@@ -1416,14 +1416,14 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 # so sign-off's lock check reads N/A there: the masks are held by the recorded digests below, and the
 # bench is the commit's own. An export beside the checkout would compare
 # that release's bench with the present one and stop.
-RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315
+RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315 2.1:9b30563
 RELEASE         ?= 1.4.1
 RELEASE_COMMIT   = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
 RELEASE_DIR      = $(BUILD_DIR)/release_$(RELEASE)
 RELEASE_SOURCE   = $(RELEASE_DIR)/source
 RELEASE_RESULTS  = $(RELEASE_SOURCE)/build/pampero_sic
 
-.PHONY: release-export release-build release-1.4.1 release-digest-fails
+.PHONY: release-export release-build release-1.4.1 release-digest-fails release-2.1-digest-fails
 
 release-export:
 	@test -n "$(RELEASE_COMMIT)" || { echo "ERROR: release $(RELEASE) is not one of $(RELEASE_COMMITS)"; exit 1; }
@@ -1438,9 +1438,10 @@ release-export:
 # The release's own make signoff, which for 1.3 and 1.4.1 also checks
 # the base against its digests, then the recorded digests checked again
 # from this checkout: 29 of the base for 1.3 and 1.4.1, 53 of metal
-# revision 1 for 1.4.1, and 53 of release 2.0. Release 2.0's digests were
-# taken from the rebuild of run r50, which reproduced run r49's sign-off
-# figures, since r49 kept none.
+# revision 1 for 1.4.1, 53 of release 2.0 and those of release 2.1.
+# Release 2.0's digests were taken from the rebuild of run r50, which
+# reproduced run r49's sign-off figures, since r49 kept none. Release
+# 2.1's were taken from run r55's own build.
 release-build: release-export
 	$(MAKE) -C $(RELEASE_SOURCE) signoff
 	$(if $(filter 1.3 1.4.1,$(RELEASE)),python3 scripts/base_digest.py check --digests runs/r39_base_digests.txt \
@@ -1450,6 +1451,9 @@ release-build: release-export
 	  --def $(RELEASE_RESULTS)/eco_metal.def --gds $(RELEASE_RESULTS)/eco_metal.gds)
 	$(if $(filter 2.0,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
 	  --digests runs/r50_release_2_0_digests.txt \
+	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
+	$(if $(filter 2.1,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
+	  --digests runs/r55_release_2_1_digests.txt \
 	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
 
 # Release 2.0 rebuilt with one setting changed (global placement density
@@ -1465,6 +1469,22 @@ release-digest-fails:
 	  --def $(RELEASE_CHANGED_DIR)/source/build/pampero_sic/final.def \
 	  --gds $(RELEASE_CHANGED_DIR)/source/build/pampero_sic/final.gds > $(RELEASE_CHANGED_DIR)/digest_check.log
 	grep '^CHECK FAIL' $(RELEASE_CHANGED_DIR)/digest_check.log
+
+# Release 2.1's digests must fail on its layout with one scan flop a site
+# off its place, in a copy of the DEF and of the GDS. The layout is that
+# of make release-build RELEASE=2.1 unless RELEASE_2_1_LAYOUT names
+# another build of 9b30563 (its final.def and final.gds without suffix).
+RELEASE_2_1_LAYOUT ?= $(BUILD_DIR)/release_2.1/source/build/pampero_sic/final
+RELEASE_MOVED_DIR  := $(BUILD_DIR)/release_2.1_moved
+
+release-2.1-digest-fails:
+	@mkdir -p $(RELEASE_MOVED_DIR)
+	python3 tests/cases/release/moved_flop_def.py $(RELEASE_2_1_LAYOUT).def $(RELEASE_MOVED_DIR)/final.def
+	python3 tests/cases/eco/moved_cell_gds.py $(RELEASE_2_1_LAYOUT).gds $(RELEASE_MOVED_DIR)/final.gds
+	! python3 scripts/base_digest.py check --layers all --digests runs/r55_release_2_1_digests.txt \
+	  --def $(RELEASE_MOVED_DIR)/final.def --gds $(RELEASE_MOVED_DIR)/final.gds > $(RELEASE_MOVED_DIR)/digest_check.log
+	grep -E '^FAIL +def ' $(RELEASE_MOVED_DIR)/digest_check.log
+	grep '^CHECK FAIL' $(RELEASE_MOVED_DIR)/digest_check.log
 
 release-1.4.1:
 	$(MAKE) release-build RELEASE=1.4.1
