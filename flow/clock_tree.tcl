@@ -47,11 +47,25 @@ set leaf_span     150.0
 set tap_size      16
 set tap_span      400.0
 set region_width  560.0
-set west_rows     3
+set column_rows   3
 set designed_nets {}
 
 set core_top   [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
+
+# Column side and clock corner
+# The roots run up the cell column from the pin, so the clock must enter
+# at a corner on the column's side. Otherwise every root would cross the
+# core before its first branch.
+if {$column_side ni {west east}} {
+  stage_error "column side $column_side is neither west nor east"
+}
+if {$clock_corner ni [list south$column_side north$column_side]} {
+  stage_error "clock corner $clock_corner is not on the column side $column_side"
+}
+set direction   [expr {$column_side eq "west" ? 1 : -1}]
+set column_edge [expr {$column_side eq "west" ? $column_high : $column_low}]
+
 set band_names {}
 foreach entry $bands {
   lassign $entry name low high
@@ -60,12 +74,14 @@ foreach entry $bands {
   set band_high($name) $high
 }
 
-# Region of a point: a west-column row, or a stretch of the nearest band
+# Region of a point: a row of the column, or a stretch of the nearest
+# band counted from the column
 proc region_of {x y} {
-  global west_end core_y core_height west_rows region_width bands
-  if {$x < $west_end} {
-    set row [expr {int(($y - $core_y) / ($core_height / $west_rows))}]
-    return [list west [expr {max(0, min($west_rows - 1, $row))}]]
+  global direction column_edge core_y core_height column_rows region_width bands
+  set inward [expr {$direction * ($x - $column_edge)}]
+  if {$inward < 0} {
+    set row [expr {int(($y - $core_y) / ($core_height / $column_rows))}]
+    return [list column [expr {max(0, min($column_rows - 1, $row))}]]
   }
   set best ""
   set best_distance 1e9
@@ -77,7 +93,7 @@ proc region_of {x y} {
       set best_distance $distance
     }
   }
-  list $best [expr {int(($x - $west_end) / $region_width)}]
+  list $best [expr {int($inward / $region_width)}]
 }
 
 # Groups of at most size sinks and at most span um across, by halving the
@@ -304,7 +320,7 @@ foreach iterm $macro_pins {
 # Taps
 # ==================================================================
 
-# Each band and the west column get taps of at most 16 leaves and 400 um
+# Each band and the column get taps of at most 16 leaves and 400 um
 # across, each at the centroid of its leaves
 proc clock_input {inst} {
   $inst findITerm [expr {[string match "*sdlclkp*" [[$inst getMaster] getName]] ? "CLK" : "A"}]
@@ -371,14 +387,14 @@ foreach gate $macro_gates {
 # ==================================================================
 
 # Each band gets hubs of at most 6 taps and 600 um across, at the
-# centroid of their taps. The west column's taps hang on the spine.
+# centroid of their taps. The column's taps hang on the spine.
 set hub_size 6
 set hub_span 600.0
 set hub_index 0
 set hubs_by_band [dict create]
 dict for {region taps} $taps_by_band {
-  if {$region eq "west"} {
-    dict set hubs_by_band west $taps
+  if {$region eq "column"} {
+    dict set hubs_by_band column $taps
     continue
   }
   set count [expr {([llength $taps] + $hub_size - 1) / $hub_size}]
@@ -398,33 +414,33 @@ dict for {region taps} $taps_by_band {
 # Roots and ribs
 # ==================================================================
 
-# The far sinks lie up to 4.3 mm from the southwest pin, so every path
-# runs the shortest way: up the west column to its band, then east along
-# the band's rib. A buf_16 stage over met5 costs about 0.34 ns a
+# The far sinks lie up to 4.3 mm from the pin, so every path runs the
+# shortest way: along the column to its band, then away from the column
+# along the band's rib. A buf_16 stage over met5 costs about 0.34 ns a
 # millimetre at ss with spans of 2 mm, against 0.44 at 1 mm, and wire
 # resistance counts little on met4 and met5, so each rib driver takes
 # the hubs of 1,250 um of its band and gets a root of its own at the
 # pin, rather than a stage of the rib before it (run r15).
 set rib_span 1250.0
-set spine_x [expr {($core_x + $west_end) / 2}]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set start_x [expr {max($core_x + 5.0, double([$pin_box xMin]) / $dbu)}]
-set start_y [expr {$core_y + 5.0}]
+set spine_x [expr {($column_low + $column_high) / 2}]
+lassign $clock_start start_x start_y
+set start_x [expr {max($core_x + 5.0, min($core_right - 5.0, $start_x))}]
+set start_y [expr {max($core_y + 5.0, min($core_top - 5.0, $start_y))}]
 
-# Rib drivers of one band, one for each stretch of rib_span um east of
-# the west column, each at the west end of its stretch
+# Rib drivers of one band, one for each stretch of rib_span um out from
+# the spine, each at the stretch's end nearest the column
 proc build_rib {band hubs} {
-  global spine_x rib_span trunk_master designed_nets bands
+  global spine_x rib_span direction trunk_master designed_nets bands
   lassign [lsearch -inline -index 0 $bands $band] name low high
   set rib_y [expr {max($low + 5.0, min($high - 5.0, [lindex [centroid $hubs] 1]))}]
   set name [string map {" " _} $band]
   set drivers {}
   set stretches [dict create]
   foreach hub $hubs {
-    dict lappend stretches [expr {max(0, int(([lindex $hub 1] - $spine_x) / $rib_span))}] $hub
+    dict lappend stretches [expr {max(0, int($direction * ([lindex $hub 1] - $spine_x) / $rib_span))}] $hub
   }
   foreach index [lsort -integer [dict keys $stretches]] {
-    set x [expr {$spine_x + $index * $rib_span}]
+    set x [expr {$spine_x + $direction * $index * $rib_span}]
     set driver [clock_driver clk_rib_${name}_$index $trunk_master $x $rib_y [dict get $stretches $index]]
     lappend designed_nets [lindex $driver 3]
     lappend drivers [lrange $driver 0 2]
@@ -444,14 +460,14 @@ set long_root 2500.0
 # Each root adds 13 fF to the port, and nine roots took 0.29 ns from the
 # port to their inputs against 0.07 ns for one (run r16). Shared roots
 # cost more: one for every load within 1.4 mm of the pin made its
-# datapath registers the latest (run r17), and one for the west column
-# and the south strip drove 3.6 mm of routed wire in 0.91 ns, which made
-# its registers the latest of the routed block at 3.69 ns (run r20). Only
-# the taps of the west column share a root.
+# datapath registers the latest (run r17), and one for the column and
+# the south strip drove 3.6 mm of routed wire in 0.91 ns, which made its
+# registers the latest of the routed block at 3.69 ns (run r20). Only the
+# taps of the column share a root.
 set near_loads {}
 set root_loads {}
 dict for {region hubs} $hubs_by_band {
-  if {$region eq "west"} {
+  if {$region eq "column"} {
     set near_loads [concat $near_loads $hubs]
     continue
   }
