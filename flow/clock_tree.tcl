@@ -423,8 +423,18 @@ dict for {region taps} $taps_by_band {
 # pin, rather than a stage of the rib before it (run r15).
 set rib_span 1250.0
 set spine_x [expr {($column_low + $column_high) / 2}]
+
+# Root place
+# The outline gives the clock start at the corner, but the pin stands
+# anywhere in its span of 30 um along the edge. The roots go above the
+# pin's inner edge, as in release 2.1, so that the port net stays short.
 lassign $clock_start start_x start_y
-set start_x [expr {max($core_x + 5.0, min($core_right - 5.0, $start_x))}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {double($direction > 0 ? [$pin_box xMin] : [$pin_box xMax]) / $dbu}]
+if {abs($pin_x - $start_x) > 100.0} {
+  stage_error [format "clk_core pin at x %.1f um lies over 100 um from the clock start at %.1f um" $pin_x $start_x]
+}
+set start_x [expr {max($core_x + 5.0, min($core_right - 5.0, $pin_x))}]
 set start_y [expr {max($core_y + 5.0, min($core_top - 5.0, $start_y))}]
 
 # Rib drivers of one band, one for each stretch of rib_span um out from

@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -150,7 +151,7 @@ def macro_leaf(design, cell, span):
     return "\n".join(verilog) + "\n", "\n".join(spef), [f"d2/{pin_in}", "m/clk0"]
 
 
-def measure(folder, design, verilog, spef, points, library=SLOW, extra=()):
+def measure(folder, design, verilog, spef, points, library=SLOW, extra=(), drive="set_input_transition 0.10 [get_ports clk_in]"):
     """Late arrivals with the 5% derate at the given pins, from sta"""
     vfile = os.path.join(folder, design + ".v")
     sfile = os.path.join(folder, design + ".spef")
@@ -166,7 +167,7 @@ def measure(folder, design, verilog, spef, points, library=SLOW, extra=()):
         f"link_design {design}",
         "create_clock -name clk -period 10 [get_ports clk_in]",
         "set_propagated_clock [all_clocks]",
-        "set_input_transition 0.10 [get_ports clk_in]",
+        drive,
         "set_timing_derate -late 1.05 -cell_delay",
         "set_timing_derate -late 1.05 -net_delay",
         f"read_spef {sfile}",
@@ -196,8 +197,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--delay-only", action="store_true")
     parser.add_argument("--macro-only", action="store_true")
+    parser.add_argument("--budget", metavar="OUTLINE_JSON")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    if args.budget:
+        budget(args.out, args.budget)
+        return
     if args.delay_only:
         delay_cells(args.out)
         return
@@ -285,6 +290,128 @@ def delay_cells(folder):
             arrivals = measure(folder, design, verilog, spef, ["d1/A", "d2/A"], library)
             times.append(arrivals["d2/A"] - arrivals["d1/A"])
         print(f"{cell:18} {times[0]:7.3f} {times[1]:7.3f} {times[1] / times[0]:6.2f}")
+
+
+# ==================================================================
+# Stage budget of a floorplan
+# ==================================================================
+
+# Tree shape of flow/clock_tree.tcl
+RIB_SPAN = 1250.0
+HUB_SPAN = 600.0
+TAP_SPAN = 400.0
+GATE_SPAN = 100.0
+HUB_TAPS = 6
+TAP_LEAVES = 16
+GATE_FLOPS = 8
+MACRO_SPAN = 50.0
+
+
+def tree_roots(outline):
+    """Rib drivers of the tree in an outline, each with its root and rib reach in um"""
+    for key in ("column", "column_side", "clock_start", "regions", "core_x", "core_y", "core_width", "core_height"):
+        if key not in outline:
+            sys.exit(f"clock_bound: the outline has no {key}")
+    core_x0, core_y0 = outline["core_x"], outline["core_y"]
+    core_x1, core_y1 = core_x0 + outline["core_width"], core_y0 + outline["core_height"]
+    side = outline["column_side"]
+    if side not in ("west", "east"):
+        sys.exit(f"clock_bound: column side {side} is neither west nor east")
+    direction = 1 if side == "west" else -1
+    column_low, column_high = outline["column"][0], outline["column"][2]
+    spine = (column_low + column_high) / 2
+    start_x = max(core_x0 + 5.0, min(core_x1 - 5.0, outline["clock_start"][0]))
+    start_y = max(core_y0 + 5.0, min(core_y1 - 5.0, outline["clock_start"][1]))
+    far_edge = core_x1 if side == "west" else core_x0
+    bands = sorted(((name, box) for name, box in outline["regions"].items()
+                    if name.endswith("_band") or name.endswith("_strip")), key=lambda item: item[1][1])
+    if not bands:
+        sys.exit("clock_bound: the outline has no bands")
+    roots = []
+    for name, box in bands:
+        rib_y = max(box[1] + 5.0, min(box[3] - 5.0, (box[1] + box[3]) / 2))
+        length = direction * (far_edge - spine)
+        for index in range(int(length // RIB_SPAN) + (1 if length % RIB_SPAN else 0)):
+            driver_x = spine + direction * index * RIB_SPAN
+            reach = min(RIB_SPAN, length - index * RIB_SPAN)
+            root = abs(driver_x - start_x) + abs(rib_y - start_y)
+            roots.append((name.replace("_", " "), index, driver_x, rib_y, root, reach))
+    return (start_x, start_y), roots
+
+
+def budget_path(design, root_count, root, reach):
+    """Verilog and SPEF of one path from the port to a register and a macro pin"""
+    cell = lambda master, name, pin_in, net_in, pin_out, net_out: \
+        f"  {PREFIX}{master} {name} (.{pin_in}({net_in}), .{pin_out}({net_out}));"
+    gate = lambda name, net_in, net_out: \
+        f"  {PREFIX}sdlclkp_4 {name} (.CLK({net_in}), .GATE(1'b1), .SCE(1'b0), .GCLK({net_out}));"
+    verilog = [f"module {design} (input clk_in, output clk_out);",
+               "  wire n_root, n_rib, n_hub, n_tap, n_leaf, n_macro;"]
+    verilog.append(cell("buf_16", "root", "A", "clk_in", "X", "n_root"))
+    verilog += [cell("buf_16", f"other_root{index}", "A", "clk_in", "X", "") for index in range(root_count - 1)]
+    verilog.append(cell("buf_16", "rib", "A", "n_root", "X", "n_rib"))
+    verilog.append(cell("buf_16", "hub", "A", "n_rib", "X", "n_hub"))
+    verilog += [cell("buf_16", f"other_hub{index}", "A", "n_rib", "X", "") for index in range(3)]
+    verilog.append(cell("buf_16", "tap", "A", "n_hub", "X", "n_tap"))
+    verilog += [cell("buf_16", f"other_tap{index}", "A", "n_hub", "X", "") for index in range(HUB_TAPS - 2)]
+    verilog.append(gate("macro_gate", "n_hub", "n_macro"))
+    verilog.append(gate("leaf", "n_tap", "n_leaf"))
+    verilog += [gate(f"other_leaf{index}", "n_tap", "") for index in range(TAP_LEAVES - 1)]
+    verilog += [f"  {PREFIX}dfxtp_1 flop{index} (.CLK(n_leaf), .D(1'b0), .Q());" for index in range(GATE_FLOPS)]
+    verilog += [f"  {SRAM} macro (.clk0(n_macro));", "  assign clk_out = n_leaf;", "endmodule"]
+    spef = [spef_header(design), "*PORTS", "clk_in I", "clk_out O", ""]
+    spef.append(wire("n_root", "root:X", ["rib:A"], root, "met4"))
+    spef.append(wire("n_rib", "rib:X", ["hub:A"] + [f"other_hub{index}:A" for index in range(3)], reach, "met5"))
+    spef.append(wire("n_hub", "hub:X", ["tap:A", "macro_gate:CLK"] + [f"other_tap{index}:A" for index in range(HUB_TAPS - 2)],
+                     HUB_SPAN, "met4"))
+    spef.append(wire("n_tap", "tap:X", ["leaf:CLK"] + [f"other_leaf{index}:CLK" for index in range(TAP_LEAVES - 1)],
+                     TAP_SPAN, "met4"))
+    spef.append(wire("n_leaf", "leaf:GCLK", [f"flop{index}:CLK" for index in range(GATE_FLOPS)], GATE_SPAN, "met2"))
+    spef.append(wire("n_macro", "macro_gate:GCLK", ["macro:clk0"], MACRO_SPAN, "met2"))
+    points = ["root/A", "rib/A", "hub/A", "tap/A", "leaf/CLK", f"flop{GATE_FLOPS - 1}/CLK", "macro_gate/CLK", "macro/clk0"]
+    return "\n".join(verilog) + "\n", "\n".join(spef), points
+
+
+def budget(folder, path):
+    """Insertion delay at ss with the late derate through every rib driver of a floorplan"""
+    with open(path) as handle:
+        outline = json.load(handle)
+    start, roots = tree_roots(outline)
+    root_count = len(roots) + 1
+    drive = "set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 [get_ports clk_in]"
+    print(f"Stage budget of {outline.get('floorplan', path)}, {outline['column_side']} column, "
+          f"clock at ({start[0]:.0f}, {start[1]:.0f}) um, {root_count} roots")
+    print("Arrivals at ss_100C_1v60, late derate 1.05, hub 0.6 mm, tap 0.4 mm, gate clone of 8 flops over 0.1 mm")
+    print(f"{'band':14} {'stretch':>7} {'driver x':>8} {'root um':>8} {'rib um':>7} "
+          f"{'rib in':>7} {'register':>9} {'macro pin':>9}")
+    results = []
+    for band, index, driver_x, rib_y, root, reach in roots:
+        design = f"budget_{band.replace(' ', '_')}_{index}"
+        verilog, spef, points = budget_path(design, root_count, root, reach)
+        arrivals = measure(folder, design, verilog, spef, points, SLOW, [SRAM_LIB], drive)
+        results.append((arrivals[points[5]], band, index, root, reach, arrivals, points))
+        print(f"{band:14} {index:7d} {driver_x:8.0f} {root:8.0f} {reach:7.0f} "
+              f"{arrivals['rib/A']:7.3f} {arrivals[points[5]]:9.3f} {arrivals['macro/clk0']:9.3f}")
+
+    latest, band, index, root, reach, arrivals, points = max(results)
+    stages = [
+        ("port into the roots", "", "root/A"),
+        ("root, buf_16 at the pin", f"{root / 1000:.2f} mm met4", "rib/A"),
+        ("rib driver, buf_16", f"{reach / 1000:.2f} mm met5", "hub/A"),
+        ("hub, buf_16", f"{HUB_SPAN / 1000:.2f} mm met4", "tap/A"),
+        ("tap, buf_16", f"{TAP_SPAN / 1000:.2f} mm met4", "leaf/CLK"),
+        ("leaf, sdlclkp_4", f"{GATE_SPAN / 1000:.2f} mm met2", points[5]),
+    ]
+    print()
+    print(f"Latest register behind the {band} rib driver {index}")
+    print(f"{'stage':26} {'span':>14} {'delay ns':>9} {'at ns':>7}")
+    before = 0.0
+    for label, span, point in stages:
+        print(f"{label:26} {span:>14} {arrivals[point] - before:9.3f} {arrivals[point]:7.3f}")
+        before = arrivals[point]
+    gate = arrivals["macro/clk0"] - arrivals["macro_gate/CLK"]
+    print(f"{'macro gate on the hub':26} {f'{MACRO_SPAN / 1000:.2f} mm met2':>14} {gate:9.3f} "
+          f"{arrivals['macro/clk0']:7.3f}")
 
 
 if __name__ == "__main__":
