@@ -301,6 +301,7 @@ RIB_SPAN = 1250.0
 HUB_SPAN = 600.0
 TAP_SPAN = 400.0
 GATE_SPAN = 100.0
+RIB_HUBS = 8
 HUB_TAPS = 6
 TAP_LEAVES = 16
 GATE_FLOPS = 8
@@ -351,17 +352,18 @@ def budget_path(design, root_count, root, reach):
     verilog += [cell("buf_16", f"other_root{index}", "A", "clk_in", "X", "") for index in range(root_count - 1)]
     verilog.append(cell("buf_16", "rib", "A", "n_root", "X", "n_rib"))
     verilog.append(cell("buf_16", "hub", "A", "n_rib", "X", "n_hub"))
-    verilog += [cell("buf_16", f"other_hub{index}", "A", "n_rib", "X", "") for index in range(3)]
+    verilog += [cell("buf_16", f"other_hub{index}", "A", "n_rib", "X", "") for index in range(RIB_HUBS - 1)]
     verilog.append(cell("buf_16", "tap", "A", "n_hub", "X", "n_tap"))
     verilog += [cell("buf_16", f"other_tap{index}", "A", "n_hub", "X", "") for index in range(HUB_TAPS - 2)]
     verilog.append(gate("macro_gate", "n_hub", "n_macro"))
     verilog.append(gate("leaf", "n_tap", "n_leaf"))
     verilog += [gate(f"other_leaf{index}", "n_tap", "") for index in range(TAP_LEAVES - 1)]
-    verilog += [f"  {PREFIX}dfxtp_1 flop{index} (.CLK(n_leaf), .D(1'b0), .Q());" for index in range(GATE_FLOPS)]
+    verilog += [f"  {PREFIX}sdfxtp_1 flop{index} (.CLK(n_leaf), .D(1'b0), .SCD(1'b0), .SCE(1'b0), .Q());"
+                for index in range(GATE_FLOPS)]
     verilog += [f"  {SRAM} macro (.clk0(n_macro));", "  assign clk_out = n_leaf;", "endmodule"]
     spef = [spef_header(design), "*PORTS", "clk_in I", "clk_out O", ""]
     spef.append(wire("n_root", "root:X", ["rib:A"], root, "met4"))
-    spef.append(wire("n_rib", "rib:X", ["hub:A"] + [f"other_hub{index}:A" for index in range(3)], reach, "met5"))
+    spef.append(wire("n_rib", "rib:X", ["hub:A"] + [f"other_hub{index}:A" for index in range(RIB_HUBS - 1)], reach, "met5"))
     spef.append(wire("n_hub", "hub:X", ["tap:A", "macro_gate:CLK"] + [f"other_tap{index}:A" for index in range(HUB_TAPS - 2)],
                      HUB_SPAN, "met4"))
     spef.append(wire("n_tap", "tap:X", ["leaf:CLK"] + [f"other_leaf{index}:CLK" for index in range(TAP_LEAVES - 1)],
@@ -381,7 +383,9 @@ def budget(folder, path):
     drive = "set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 [get_ports clk_in]"
     print(f"Stage budget of {outline.get('floorplan', path)}, {outline['column_side']} column, "
           f"clock at ({start[0]:.0f}, {start[1]:.0f}) um, {root_count} roots")
-    print("Arrivals at ss_100C_1v60, late derate 1.05, hub 0.6 mm, tap 0.4 mm, gate clone of 8 flops over 0.1 mm")
+    print(f"Arrivals at ss_100C_1v60, late derate 1.05, rib of {RIB_HUBS} hubs, hub of {HUB_TAPS} taps over "
+          f"{HUB_SPAN / 1000:.1f} mm, tap of {TAP_LEAVES} clones over {TAP_SPAN / 1000:.1f} mm, "
+          f"clone of {GATE_FLOPS} scan flops over {GATE_SPAN / 1000:.1f} mm")
     print(f"{'band':14} {'stretch':>7} {'driver x':>8} {'root um':>8} {'rib um':>7} "
           f"{'rib in':>7} {'register':>9} {'macro pin':>9}")
     results = []
