@@ -386,36 +386,27 @@ def budget(folder, path):
     print(f"Arrivals at ss_100C_1v60, late derate 1.05, rib of {RIB_HUBS} hubs, hub of {HUB_TAPS} taps over "
           f"{HUB_SPAN / 1000:.1f} mm, tap of {TAP_LEAVES} clones over {TAP_SPAN / 1000:.1f} mm, "
           f"clone of {GATE_FLOPS} scan flops over {GATE_SPAN / 1000:.1f} mm")
+    steps = ["root/A", "rib/A", "hub/A", "tap/A", "leaf/CLK", f"flop{GATE_FLOPS - 1}/CLK"]
     print(f"{'band':14} {'stretch':>7} {'driver x':>8} {'root um':>8} {'rib um':>7} "
-          f"{'rib in':>7} {'register':>9} {'macro pin':>9}")
+          f"{'port':>6} {'root':>6} {'rib':>6} {'hub':>6} {'tap':>6} {'leaf':>6} {'register':>9} {'macro pin':>9}")
     results = []
     for band, index, driver_x, rib_y, root, reach in roots:
         design = f"budget_{band.replace(' ', '_')}_{index}"
         verilog, spef, points = budget_path(design, root_count, root, reach)
         arrivals = measure(folder, design, verilog, spef, points, SLOW, [SRAM_LIB], drive)
-        results.append((arrivals[points[5]], band, index, root, reach, arrivals, points))
+        results.append((arrivals[steps[-1]], band, index, root, reach, arrivals))
+        delays = [arrivals[step] - (arrivals[steps[number - 1]] if number else 0.0) for number, step in enumerate(steps)]
         print(f"{band:14} {index:7d} {driver_x:8.0f} {root:8.0f} {reach:7.0f} "
-              f"{arrivals['rib/A']:7.3f} {arrivals[points[5]]:9.3f} {arrivals['macro/clk0']:9.3f}")
+              + " ".join(f"{delay:6.3f}" for delay in delays)
+              + f" {arrivals[steps[-1]]:9.3f} {arrivals['macro/clk0']:9.3f}")
 
-    latest, band, index, root, reach, arrivals, points = max(results)
-    stages = [
-        ("port into the roots", "", "root/A"),
-        ("root, buf_16 at the pin", f"{root / 1000:.2f} mm met4", "rib/A"),
-        ("rib driver, buf_16", f"{reach / 1000:.2f} mm met5", "hub/A"),
-        ("hub, buf_16", f"{HUB_SPAN / 1000:.2f} mm met4", "tap/A"),
-        ("tap, buf_16", f"{TAP_SPAN / 1000:.2f} mm met4", "leaf/CLK"),
-        ("leaf, sdlclkp_4", f"{GATE_SPAN / 1000:.2f} mm met2", points[5]),
-    ]
+    latest, band, index, root, reach, arrivals = max(results)
     print()
-    print(f"Latest register behind the {band} rib driver {index}")
-    print(f"{'stage':26} {'span':>14} {'delay ns':>9} {'at ns':>7}")
-    before = 0.0
-    for label, span, point in stages:
-        print(f"{label:26} {span:>14} {arrivals[point] - before:9.3f} {arrivals[point]:7.3f}")
-        before = arrivals[point]
+    print(f"Latest register {latest:.3f} ns, behind the {band} rib driver {index} "
+          f"({root / 1000:.2f} mm root on met4, {reach / 1000:.2f} mm rib on met5)")
     gate = arrivals["macro/clk0"] - arrivals["macro_gate/CLK"]
-    print(f"{'macro gate on the hub':26} {f'{MACRO_SPAN / 1000:.2f} mm met2':>14} {gate:9.3f} "
-          f"{arrivals['macro/clk0']:7.3f}")
+    print(f"Macro gate on the hub, sdlclkp_4 over {MACRO_SPAN / 1000:.2f} mm of met2: {gate:.3f} ns, "
+          f"macro pin {arrivals['macro/clk0']:.3f} ns before the S1 offset")
 
 
 if __name__ == "__main__":
