@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import glob
 import json
 import os
@@ -29,22 +30,130 @@ CHAIN_COUNT = 8
 CHAIN_SPREAD = 0.01
 ROUTING_LAYERS = ("met1", "met5")
 
-PIN_SIDES = [
-    (r"fe_.*|clk_fe|rst_fe_n", "west"),
-    (r"fec_.*", "east"),
-    (r"mac_rpt_.*|clk_mac|rst_mac_n|reg_.*|scan_.*|test_mode", "south"),
-    (r"clk_core|rst_core_n", "southwest"),
-]
 CORNER_REACH = 100.0
 
-NORTH_ROW = ("A0", "A1", "A2")
-SOUTH_ROW = ("B0", "B1", "B2")
-STORE_ROW = ("H0", "H1", "P")
-MIRRORED = "FS"
-UNMIRRORED = "N"
+MACRO_ROWS = {"A": ("A0", "A1", "A2"), "B": ("B0", "B1", "B2"), "store": ("H0", "H1", "P")}
 
 SCAN_OUTPUTS = ("Q", "Q_N")
 FIRST_STAGE = re.compile(r"\.meta(\\?\[[0-9]+\\?\])?(\$|$)")
+
+
+# ==================================================================
+# Edge map
+# ==================================================================
+
+EDGES = ("west", "east", "south", "north")
+CORNERS = {"southwest": ("south", "west"), "southeast": ("south", "east"),
+           "northwest": ("north", "west"), "northeast": ("north", "east")}
+ROW_KINDS = ("interface", "clock", "supply", "layout", "unit")
+SPAN = re.compile(r"\S+ \.\. \S+")
+
+
+class EdgeMapError(Exception):
+    pass
+
+
+def read_edge_map(path):
+    table = {"path": path, "interfaces": {}, "clock": None, "supply": None,
+             "stack": None, "column": None, "units": {}}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            where = "%s:%d" % (path, number)
+            fields = [field.strip() for field in line.split("|")]
+            if not 4 <= len(fields) <= 5:
+                raise EdgeMapError("%s: %d fields, not 4 or 5" % (where, len(fields)))
+            kind, name, value, edge = fields[:4]
+            span = fields[4] if len(fields) == 5 else ""
+            if kind not in ROW_KINDS:
+                raise EdgeMapError("%s: unknown row kind '%s'" % (where, kind))
+            if not name or not value:
+                raise EdgeMapError("%s: %s row without a name or value" % (where, kind))
+
+            if kind == "interface":
+                if name in table["interfaces"]:
+                    raise EdgeMapError("%s: interface %s given twice" % (where, name))
+                if edge not in EDGES:
+                    raise EdgeMapError("%s: interface %s on no edge ('%s')" % (where, name, edge))
+                if not SPAN.fullmatch(span):
+                    raise EdgeMapError("%s: interface %s has no span 'A .. B'" % (where, name))
+                table["interfaces"][name] = {"name": name, "ports": value.split(), "edge": edge,
+                                             "span": span, "corner": None}
+            elif kind == "clock":
+                if table["clock"]:
+                    raise EdgeMapError("%s: a second clock row" % where)
+                if edge not in CORNERS:
+                    raise EdgeMapError("%s: clock %s enters at no corner ('%s')" % (where, name, edge))
+                table["clock"] = {"name": name, "ports": value.split(), "corner": edge}
+            elif kind == "supply":
+                sides = edge.split()
+                if table["supply"] or not sides or any(side not in EDGES for side in sides):
+                    raise EdgeMapError("%s: supply %s on '%s'" % (where, name, edge))
+                table["supply"] = {"name": name, "nets": value.split(), "edges": sides}
+            elif kind == "layout" and name == "stack":
+                rows = value.split()
+                if table["stack"] or sorted(rows) != sorted(MACRO_ROWS) or edge != "south to north":
+                    raise EdgeMapError("%s: stack '%s' is not rows %s from south to north"
+                                       % (where, value, ", ".join(MACRO_ROWS)))
+                table["stack"] = rows
+            elif kind == "layout" and name == "column":
+                if table["column"] or value not in ("west", "east"):
+                    raise EdgeMapError("%s: column on '%s'" % (where, value))
+                table["column"] = value
+            elif kind == "layout":
+                raise EdgeMapError("%s: unknown layout row '%s'" % (where, name))
+            else:
+                if name in table["units"] or len(value.split()) != 1:
+                    raise EdgeMapError("%s: unit %s given twice or in more than one region" % (where, name))
+                table["units"][name] = value
+
+    missing = [kind for kind, key in (("interface", "interfaces"), ("clock", "clock"), ("supply", "supply"),
+                                      ("layout stack", "stack"), ("layout column", "column"))
+               if not table[key]]
+    if missing:
+        raise EdgeMapError("%s: no %s row" % (path, ", ".join(missing)))
+
+    # The interface of the clock port sits at the entry corner
+    corner = table["clock"]["corner"]
+    for port in table["clock"]["ports"]:
+        found = interfaces_of(table, port)
+        if len(found) != 1 or found[0]["edge"] not in CORNERS[corner]:
+            raise EdgeMapError("%s: clock port %s is in %s, not in one interface on an edge of the %s corner"
+                               % (path, port, " ".join(i["name"] for i in found) or "no interface", corner))
+        found[0]["corner"] = corner
+    row_orientations(table)
+    return table
+
+
+def interfaces_of(table, pin):
+    base = re.sub(r"\\?\[\d+\\?\]$", "", pin)
+    return [interface for interface in table["interfaces"].values()
+            if any(fnmatch.fnmatchcase(base, pattern) for pattern in interface["ports"])]
+
+
+def corner_distance(x, y, corner, die):
+    """Distance from a point to the corner along either axis, in die units"""
+    x0, y0, x1, y1 = die
+    vertical, horizontal = CORNERS[corner]
+    dx = x - x0 if horizontal == "west" else x1 - x
+    dy = y - y0 if vertical == "south" else y1 - y
+    return max(dx, dy)
+
+
+def row_orientations(table):
+    """Port 1 is on the top edge in N. Rows A and B turn it to the update
+    band between them, and the store row to the datapath band between it
+    and its neighbour row, so a row whose port 1 looks south is FS."""
+    stack = table["stack"]
+    level = {row: index for index, row in enumerate(stack)}
+    if abs(level["A"] - level["B"]) != 1:
+        raise EdgeMapError("%s: rows A and B are not neighbours in the stack" % table["path"])
+    neighbour = stack[1] if level["store"] == 0 else stack[-2]
+    facing = {"A": level["B"] - level["A"], "B": level["A"] - level["B"],
+              "store": level[neighbour] - level["store"]}
+    return {row: "N" if facing[row] > 0 else "FS" for row in stack}
 
 
 # ==================================================================
@@ -67,7 +176,7 @@ def lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": []}
+    design = {"components": {}, "pins": {}, "supplies": set(), "nets": {}, "blockages": []}
     section = None
     pin = None
     net = None
@@ -94,6 +203,8 @@ def read_def(path):
                 match = re.match(r"\s*- (\S+) \+ NET", line)
                 if match:
                     pin = match.group(1)
+                    if re.search(r"\+ USE (POWER|GROUND)", line):
+                        design["supplies"].add(pin)
                 match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if match and pin:
                     design["pins"][pin] = (float(match.group(2)), float(match.group(3)))
@@ -173,7 +284,7 @@ def macro_boxes(design, outline, sizes):
     return boxes
 
 
-def check_macros(report, design, outline, boxes):
+def check_macros(report, design, outline, boxes, table):
     for role, macro in outline["macros"].items():
         box = boxes[role]
         if box is None:
@@ -182,12 +293,20 @@ def check_macros(report, design, outline, boxes):
         name, x0, y0, x1, y1, orient = box
         placed = abs(x0 - macro["x"]) < 0.001 and abs(y0 - macro["y"]) < 0.001
         report.result("macro " + role, placed, "%s at (%.2f, %.2f) %s" % (name, x0, y0, orient))
-    north = [boxes[r][5] for r in NORTH_ROW if boxes[r]]
-    south = [boxes[r][5] for r in SOUTH_ROW if boxes[r]]
-    report.result("orientation north", north == [MIRRORED] * 3, "A0..A2 " + " ".join(north))
-    report.result("orientation south", south == [UNMIRRORED] * 3, "B0..B2 " + " ".join(south))
-    store = [boxes[r][5] for r in STORE_ROW if boxes[r]]
-    report.result("orientation store", store == [UNMIRRORED] * 3, "H0, H1, P " + " ".join(store))
+
+    # Rows from south to north as the stack gives them
+    heights = {row: [boxes[role][2] for role in roles if boxes.get(role)] for row, roles in MACRO_ROWS.items()}
+    order = sorted(heights, key=lambda row: sum(heights[row]) / max(1, len(heights[row])))
+    report.result("macro rows", order == table["stack"] and all(heights.values()),
+                  "%s from south to north (edge map %s)" % (" ".join(order), " ".join(table["stack"])))
+
+    expected = row_orientations(table)
+    for row in table["stack"]:
+        found = [boxes[role][5] if boxes.get(role) else "-" for role in MACRO_ROWS[row]]
+        report.result("orientation " + row, found == [expected[row]] * len(found),
+                      "%s %s (port 1 to the %s band wants %s)"
+                      % (", ".join(MACRO_ROWS[row]), " ".join(found),
+                         "datapath" if row == "store" else "update", expected[row]))
 
 
 def check_channels(report, design, outline, boxes, sizes):
@@ -252,28 +371,33 @@ def pin_side(x, y, die, dbu):
     return min(distances, key=distances.get)
 
 
-def check_pins(report, design):
+def check_pins(report, design, table):
     dbu = design["dbu"]
     die = design["die"]
     wrong = []
     counted = 0
-    for pin, (x, y) in design["pins"].items():
-        base = re.sub(r"\[\d+\]$", "", pin)
-        for pattern, side in PIN_SIDES:
-            if not re.fullmatch(pattern, base):
-                continue
-            found = pin_side(x, y, die, dbu)
-            if side == "southwest":
-                ok = found in ("south", "west") and (x - die[0]) / dbu <= CORNER_REACH \
-                    and (y - die[1]) / dbu <= CORNER_REACH
-            else:
-                ok = found == side
-            counted += 1
-            if not ok:
-                wrong.append("%s on %s" % (pin, found))
-            break
+    for pin, (x, y) in sorted(design["pins"].items()):
+        if pin in design["supplies"]:
+            continue
+        counted += 1
+        found = pin_side(x, y, die, dbu)
+        interfaces = interfaces_of(table, pin)
+        if len(interfaces) != 1:
+            wrong.append("%s in %s interfaces" % (pin, len(interfaces) or "no"))
+            continue
+        interface = interfaces[0]
+        corner = interface["corner"]
+        if corner:
+            reach = corner_distance(x, y, corner, die) / dbu
+            if found not in CORNERS[corner] or reach > CORNER_REACH:
+                wrong.append("%s on %s, %.0f um from the %s corner" % (pin, found, reach, corner))
+        elif found != interface["edge"]:
+            wrong.append("%s on %s, not %s" % (pin, found, interface["edge"]))
+    corner = table["clock"]["corner"]
     report.result("pin sides", not wrong and counted > 0,
-                  "%d signal pins checked%s" % (counted, (", wrong: " + ", ".join(wrong[:5])) if wrong else ""))
+                  "%d signal pins on the edges of %s, core clock within %.0f um of the %s corner%s"
+                  % (counted, os.path.basename(table["path"]), CORNER_REACH, corner,
+                     ("; %d wrong: %s" % (len(wrong), ", ".join(wrong[:5]))) if wrong else ""))
 
 
 def check_chains(report, design):
@@ -352,8 +476,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--edge-map", required=True)
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
+
+    try:
+        table = read_edge_map(args.edge_map)
+    except (EdgeMapError, OSError) as error:
+        print("FAIL  %-22s %s" % ("edge map", error))
+        sys.exit(1)
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
     lefs = args.lef or [os.path.join(kit, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")] + \
@@ -367,9 +498,9 @@ def main():
     check_outline(report, design, outline)
     check_utilization(report, design, outline, sizes)
     boxes = macro_boxes(design, outline, sizes)
-    check_macros(report, design, outline, boxes)
+    check_macros(report, design, outline, boxes, table)
     check_channels(report, design, outline, boxes, sizes)
-    check_pins(report, design)
+    check_pins(report, design, table)
     check_chains(report, design)
     check_layers(report, args.flow)
 

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from check_floorplan import CORNER_REACH, PIN_SIDES
+from check_floorplan import CORNER_REACH, CORNERS, EdgeMapError, interfaces_of, read_edge_map
 
 DESIGN = "pampero_sic"
 LIB_CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
@@ -221,7 +221,16 @@ def check_sdc(report, path):
                                                           "no " + ", ".join(missing)))
 
 
-def check_lef(report, path, ports):
+def corner_reach(boxes, corner, size):
+    """Furthest shape edge from the corner along either axis"""
+    width, height = size
+    vertical, horizontal = CORNERS[corner]
+    along_x = [box[2] if horizontal == "west" else width - box[0] for box in boxes]
+    along_y = [box[3] if vertical == "south" else height - box[1] for box in boxes]
+    return max(max(along_x), max(along_y))
+
+
+def check_lef(report, path, ports, table):
     macro = read_lef(path)
     size = macro["size"]
     if size is None:
@@ -242,21 +251,22 @@ def check_lef(report, path, ports):
     # Interface edges
     wrong = []
     for name in sorted(signal_pins):
-        base = re.sub(r"\[\d+\]$", "", name)
-        side = next((side for pattern, side in PIN_SIDES if re.fullmatch(pattern, base)), None)
+        interfaces = interfaces_of(table, name)
         shapes = [box for _, box in pins[name]["shapes"]]
         found = set().union(*(shape_edges(box, size) for box in shapes)) if shapes else set()
-        if side is None:
-            wrong.append("%s has no interface edge" % name)
-        elif side == "southwest":
-            # The corner pins are placed on the south edge by pins.tcl
-            if found != {"south"} or max(box[2] for box in shapes) > CORNER_REACH:
-                wrong.append("%s on %s" % (name, "/".join(sorted(found)) or "no edge"))
-        elif found != {side}:
-            wrong.append("%s on %s, not %s" % (name, "/".join(sorted(found)) or "no edge", side))
+        if len(interfaces) != 1:
+            wrong.append("%s in %s interfaces" % (name, len(interfaces) or "no"))
+            continue
+        edge = interfaces[0]["edge"]
+        corner = interfaces[0]["corner"]
+        if found != {edge}:
+            wrong.append("%s on %s, not %s" % (name, "/".join(sorted(found)) or "no edge", edge))
+        elif corner and corner_reach(shapes, corner, size) > CORNER_REACH:
+            wrong.append("%s %.0f um from the %s corner" % (name, corner_reach(shapes, corner, size), corner))
     report.result("lef-edges", bool(signal_pins) and not wrong,
-                  "%d signal pins on their interface edges%s"
-                  % (len(signal_pins) - len(wrong), ("; " + ", ".join(wrong[:5])) if wrong else ""))
+                  "%d signal pins on their interface edges of %s%s"
+                  % (len(signal_pins) - len(wrong), os.path.basename(table["path"]),
+                     ("; " + ", ".join(wrong[:5])) if wrong else ""))
 
     # Obstructions
     missing = [layer for layer in OBS_LAYERS if layer not in macro["obs"]]
@@ -264,6 +274,7 @@ def check_lef(report, path, ports):
                   + ("; none on " + ", ".join(missing) if missing else ""))
 
     # Supply pins at the met5 strap ends
+    strap_edges = set(table["supply"]["edges"])
     for name, use in SUPPLY_PINS.items():
         pin = pins.get(name)
         if pin is None:
@@ -271,13 +282,14 @@ def check_lef(report, path, ports):
             continue
         straps = [box for layer, box in pin["shapes"] if layer == SUPPLY_LAYER]
         edges = [shape_edges(box, size) for box in straps]
-        off_edge = sum(1 for found in edges if not found & {"west", "east"})
-        sides = set().union(*edges) & {"west", "east"} if edges else set()
-        ok = pin["use"] == use and straps and not off_edge and sides == {"west", "east"}
+        off_edge = sum(1 for found in edges if not found & strap_edges)
+        sides = set().union(*edges) & strap_edges if edges else set()
+        ok = pin["use"] == use and straps and not off_edge and sides == strap_edges
         others = len(pin["shapes"]) - len(straps)
         report.result("lef-supply", ok, "%s: USE %s, %d %s shapes on the %s edges%s%s"
                       % (name, pin["use"], len(straps), SUPPLY_LAYER, " and ".join(sorted(sides)) or "no",
-                         ", %d off the west and east edges" % off_edge if off_edge else "",
+                         ", %d off the %s edges" % (off_edge, " and ".join(sorted(strap_edges)))
+                         if off_edge else "",
                          ", %d shapes on other layers" % others if others else ""))
 
 
@@ -302,10 +314,16 @@ def check_liberty(report, path):
 def main():
     parser = argparse.ArgumentParser(description="Checks of the hand-off views")
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--edge-map", required=True)
     parser.add_argument("--no-spef", action="store_true", help="a trial on a stage before routing")
     args = parser.parse_args()
 
     report = Report()
+    try:
+        table = read_edge_map(args.edge_map)
+    except (EdgeMapError, OSError) as error:
+        report.result("edge-map", False, str(error))
+        sys.exit(1)
     present = check_views(report, args.dir, not args.no_spef)
 
     def view(name):
@@ -325,7 +343,7 @@ def main():
         ports = netlist_ports(view("%s.v" % DESIGN))
         report.result("netlist", bool(ports), "%d top port bits in %s.v" % (len(ports), DESIGN))
     if view("%s.lef" % DESIGN):
-        check_lef(report, view("%s.lef" % DESIGN), ports)
+        check_lef(report, view("%s.lef" % DESIGN), ports, table)
     for corner in LIB_CORNERS:
         if view("%s.%s.lib" % (DESIGN, corner)):
             check_liberty(report, view("%s.%s.lib" % (DESIGN, corner)))

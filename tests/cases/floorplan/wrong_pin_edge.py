@@ -1,38 +1,72 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
 # wrong_pin_edge.py
-# Bad floorplan input: a front-end pin moved east
+# Bad floorplan input: pins moved to the opposite edge
 # ------------------------------------------------------------------
 #
-# Copies a placed DEF and puts fe_valid on the east edge at the same
-# height. The floorplan check must fail on the copy with a pin side error
-# (make check-floorplan-fails).
+# Copies a placed DEF and puts each named pin (fe_valid and fec_llr_valid
+# unless others are given) on the edge opposite the one that the edge map
+# gives its interface, at the same place along the edge. The floorplan
+# check must fail on the copy with a pin side error for every moved pin
+# (make check-floorplan-fails), in either floorplan.
 
+import argparse
+import os
 import re
 import sys
 
-PIN = "fe_valid"
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+from check_floorplan import EdgeMapError, interfaces_of, read_edge_map
+
+OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
+
+
+def moved(point, edge, die):
+    x, y = point
+    x0, y0, x1, y1 = die
+    return {"west": (x0, y), "east": (x1, y), "south": (x, y0), "north": (x, y1)}[edge]
 
 
 def main():
-    source, target = sys.argv[1], sys.argv[2]
-    die_right = None
-    in_pin = False
-    moved = False
-    with open(source) as text, open(target, "w") as out:
+    parser = argparse.ArgumentParser(description="Moves pins to the wrong edge of a DEF")
+    parser.add_argument("--edge-map", required=True)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("pins", nargs="*", default=["fe_valid", "fec_llr_valid"])
+    args = parser.parse_args()
+
+    try:
+        table = read_edge_map(args.edge_map)
+    except EdgeMapError as error:
+        sys.exit("wrong_pin_edge: %s" % error)
+    targets = {}
+    for pin in args.pins:
+        found = interfaces_of(table, pin)
+        if len(found) != 1:
+            sys.exit("wrong_pin_edge: %s is in no single interface of %s" % (pin, args.edge_map))
+        targets[pin] = OPPOSITE[found[0]["edge"]]
+
+    die = None
+    current = None
+    done = []
+    with open(args.source) as text, open(args.target, "w") as out:
         for line in text:
             if line.startswith("DIEAREA"):
-                die_right = int(re.findall(r"-?\d+", line)[2])
-            if re.match(r"\s*- %s \+ NET" % re.escape(PIN), line):
-                in_pin = True
-            if in_pin and "PLACED" in line:
-                line = re.sub(r"PLACED \( -?\d+ (-?\d+) \) \w+",
-                              lambda m: "PLACED ( %d %s ) W" % (die_right, m.group(1)), line)
-                in_pin = False
-                moved = True
+                die = [int(n) for n in re.findall(r"-?\d+", line)[:4]]
+            match = re.match(r"\s*- (\S+) \+ NET", line)
+            if match:
+                current = match.group(1) if match.group(1) in targets else None
+            if current and re.search(r"\+ PLACED \(", line):
+                point = [int(n) for n in re.search(r"PLACED \( (-?\d+) (-?\d+) \)", line).groups()]
+                x, y = moved(point, targets[current], die)
+                line = re.sub(r"PLACED \( -?\d+ -?\d+ \)", "PLACED ( %d %d )" % (x, y), line)
+                done.append("%s to the %s edge" % (current, targets[current]))
+                current = None
             out.write(line)
-    if not moved:
-        sys.exit("wrong_pin_edge: pin %s not found in %s" % (PIN, source))
+    if len(done) != len(targets):
+        sys.exit("wrong_pin_edge: moved %d of the pins %s in %s"
+                 % (len(done), " ".join(args.pins), args.source))
+    print("wrong_pin_edge: " + ", ".join(done))
 
 
 if __name__ == "__main__":
