@@ -17,6 +17,10 @@ TIE_MASTER = "sky130_fd_sc_hd__conb_1"
 TIE_LOW = "LO"
 REGISTER = re.compile(r"__(s?e?df|dlx)")
 
+# A metal-only fix must find a spare within this reach of any register
+REACH_LIMIT = 150.0
+WORST_SHOWN = 10
+
 
 def lef_directions(paths):
     """Signal pin directions of every macro in the LEF files."""
@@ -131,16 +135,29 @@ def main():
     centres = {}
     for row in listed:
         centres.setdefault(row["group"], []).append((float(row["x_um"]), float(row["y_um"])))
-    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for points in centres.values()]
-    distances = sorted(
-        min(math.hypot(x / dbu - cx, y / dbu - cy) for cx, cy in centres)
-        for name, (master, x, y, _) in design["components"].items()
-        if REGISTER.search(master) and not NAME.match(name) and x is not None)
-    if distances:
-        print("FIGURE spare_distance_max_um %.1f" % distances[-1])
-        print("FIGURE spare_distance_p99_um %.1f" % distances[int(0.99 * (len(distances) - 1))])
-        print("FIGURE registers_over_150_um %d" % sum(1 for d in distances if d > 150.0))
+    centres = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for group, points in centres.items()}
+    distances = []
+    for name, (master, x, y, _) in design["components"].items():
+        if not REGISTER.search(master) or NAME.match(name) or x is None:
+            continue
+        distance, group = min((math.hypot(x / dbu - cx, y / dbu - cy), group)
+                              for group, (cx, cy) in centres.items())
+        distances.append((distance, name.replace("\\", ""), group))
+    distances.sort()
+    if not distances:
+        problems.append("no placed registers to measure the spare reach")
+    else:
+        over = [entry for entry in distances if entry[0] > REACH_LIMIT]
+        print("FIGURE spare_distance_max_um %.1f" % distances[-1][0])
+        print("FIGURE spare_distance_p99_um %.1f" % distances[int(0.99 * (len(distances) - 1))][0])
+        print("FIGURE registers_over_150_um %d" % len(over))
+        for distance, name, group in reversed(over[-WORST_SHOWN:]):
+            problems.append("%s is %.1f um from the nearest spare group (g%s), over %.0f um"
+                            % (name, distance, group, REACH_LIMIT))
+        if len(over) > WORST_SHOWN:
+            problems.append("%d more registers over %.0f um from a spare group"
+                            % (len(over) - WORST_SHOWN, REACH_LIMIT))
 
     groups = len({row["group"] for row in listed})
     for problem in problems:
