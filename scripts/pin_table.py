@@ -10,6 +10,8 @@ import re
 import sys
 import textwrap
 
+from check_floorplan import CORNER_REACH, CORNERS, EdgeMapError, corner_distance, interfaces_of, read_edge_map
+
 EDGES = ("west", "south", "east", "north")
 ALONG = {"west": "south to north", "east": "south to north",
          "south": "west to east", "north": "west to east"}
@@ -111,6 +113,32 @@ def shapes(pin, dbu, die):
     return found
 
 
+def misplaced(pins, dbu, die, edge_map):
+    """Signal pins off their interface's edge, or too far from the clock corner"""
+    wrong = []
+    for pin in pins:
+        if pin["use"] in SUPPLY_USES:
+            continue
+        interfaces = interfaces_of(edge_map, pin["name"])
+        if len(interfaces) != 1:
+            wrong.append("%s in %s interfaces" % (pin["name"], len(interfaces) or "no"))
+            continue
+        edge = interfaces[0]["edge"]
+        corner = interfaces[0]["corner"]
+        for port in pin["ports"]:
+            if port["point"] is None:
+                continue
+            for _, box in port["shapes"]:
+                x0, y0, x1, y1 = place(port["point"], port["orient"], box)
+                found = edge_of((x0, y0, x1, y1), die)
+                reach = corner_distance((x0 + x1) / 2, (y0 + y1) / 2, corner, die) / dbu if corner else 0.0
+                if found != edge:
+                    wrong.append("%s on %s, not %s" % (pin["name"], found, edge))
+                elif reach > CORNER_REACH:
+                    wrong.append("%s %.0f um from the %s corner" % (pin["name"], reach, corner))
+    return wrong
+
+
 # ==================================================================
 # Writing
 # ==================================================================
@@ -137,8 +165,13 @@ def main():
     parser = argparse.ArgumentParser(description="Pin table by edge from a DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--edge-map", required=True)
     args = parser.parse_args()
 
+    try:
+        edge_map = read_edge_map(args.edge_map)
+    except (EdgeMapError, OSError) as error:
+        sys.exit("pin_table: %s" % error)
     dbu, die, pins = read_pins(args.def_file)
     by_edge = {edge: [] for edge in EDGES}
     supplies = []
@@ -156,6 +189,10 @@ def main():
             continue
         for layer, edge, position in found:
             by_edge[edge].append((pin["name"], pin["direction"].lower(), layer, edge, "%.3f" % position))
+    wrong = misplaced(pins, dbu, die, edge_map)
+    if wrong:
+        sys.exit("pin_table: %d pins off the edges of %s: %s"
+                 % (len(wrong), os.path.basename(args.edge_map), ", ".join(wrong[:5])))
 
     source = "the final DEF" if os.path.basename(args.def_file) == "final.def" else \
         "the DEF %s" % os.path.basename(args.def_file)
