@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
 # wrong_pin_edge.py
-# Bad floorplan input: pins moved to the opposite edge
+# Bad floorplan input: pins moved to the wrong edge or corner
 # ------------------------------------------------------------------
 #
-# Copies a placed DEF and puts each named pin (fe_valid and fec_llr_valid
-# unless others are given) on the edge opposite the one that the edge map
-# gives its interface, at the same place along the edge. The floorplan
-# check must fail on the copy with a pin side error for every moved pin
-# (make check-floorplan-fails), in either floorplan.
+# Copies a placed DEF and puts each named pin (fe_valid, fec_llr_valid and
+# clk_core unless others are given) on the edge opposite the one that the
+# edge map gives its interface, at the same place along the edge. A pin of
+# the clock corner's interface stays on its edge and goes to the far end
+# instead. The floorplan check must fail on the copy with a pin side error
+# for every moved pin (make check-floorplan-fails), in either floorplan.
 
 import argparse
 import os
@@ -27,12 +28,18 @@ def moved(point, edge, die):
     return {"west": (x0, y), "east": (x1, y), "south": (x, y0), "north": (x, y1)}[edge]
 
 
+def far_end(point, edge, die):
+    x, y = point
+    x0, y0, x1, y1 = die
+    return (x0 + x1 - x, y) if edge in ("south", "north") else (x, y0 + y1 - y)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Moves pins to the wrong edge of a DEF")
     parser.add_argument("--edge-map", required=True)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("pins", nargs="*", default=["fe_valid", "fec_llr_valid"])
+    parser.add_argument("pins", nargs="*", default=["fe_valid", "fec_llr_valid", "clk_core"])
     args = parser.parse_args()
 
     try:
@@ -44,7 +51,7 @@ def main():
         found = interfaces_of(table, pin)
         if len(found) != 1:
             sys.exit("wrong_pin_edge: %s is in no single interface of %s" % (pin, args.edge_map))
-        targets[pin] = OPPOSITE[found[0]["edge"]]
+        targets[pin] = found[0]
 
     die = None
     current = None
@@ -58,9 +65,14 @@ def main():
                 current = match.group(1) if match.group(1) in targets else None
             if current and re.search(r"\+ PLACED \(", line):
                 point = [int(n) for n in re.search(r"PLACED \( (-?\d+) (-?\d+) \)", line).groups()]
-                x, y = moved(point, targets[current], die)
+                interface = targets[current]
+                if interface["corner"]:
+                    x, y = far_end(point, interface["edge"], die)
+                    done.append("%s to the far end of the %s edge" % (current, interface["edge"]))
+                else:
+                    x, y = moved(point, OPPOSITE[interface["edge"]], die)
+                    done.append("%s to the %s edge" % (current, OPPOSITE[interface["edge"]]))
                 line = re.sub(r"PLACED \( -?\d+ -?\d+ \)", "PLACED ( %d %d )" % (x, y), line)
-                done.append("%s to the %s edge" % (current, targets[current]))
                 current = None
             out.write(line)
     if len(done) != len(targets):
