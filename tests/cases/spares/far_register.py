@@ -7,7 +7,8 @@
 # Copies a placed DEF with its first flop moved to the point of the
 # die furthest from the middle of every spare group of the list, which
 # lies over a macro, well over 150 um from a group in either floorplan.
-# The spare check must fail on the copy with that flop's reach.
+# The spare check must fail on the copy with that flop's reach. The
+# flop's name is printed alone, for the failure to be looked up.
 
 import csv
 import math
@@ -65,8 +66,10 @@ def main():
             lines[index] = "%s%d %d%s" % (match.group(1), round(far[1] * dbu), round(far[2] * dbu), match.group(4))
             with open(target, "w") as out:
                 out.writelines(lines)
-            print("far_register: %s moved to (%.1f, %.1f), %.1f um from the nearest group"
-                  % (match.group(2), far[1], far[2], far[0]))
+            name = match.group(2).replace("\\", "")
+            sys.stderr.write("far_register: %s moved to (%.1f, %.1f), %.1f um from the nearest group\n"
+                             % (name, far[1], far[2], far[0]))
+            print(name)
             return
     sys.exit("far_register: no placed register in %s" % source)
 
