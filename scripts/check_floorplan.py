@@ -340,8 +340,8 @@ def check_channels(report, design, outline, boxes, sizes):
                   "%d soft blockages over the macro channels" % len(found))
 
     # Cells that placement put into a channel, as a share of cell area. The
-    # spare groups that the floorplan stands in the channels of rows A and
-    # B are fixed there before placement and are counted apart.
+    # spare groups that the floorplan stands in the channels between the
+    # macros of a row are fixed there before placement and are counted apart.
     inside = 0.0
     spares_inside = 0.0
     total = 0.0
