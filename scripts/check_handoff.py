@@ -17,7 +17,7 @@ SPEF_CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 OBS_LAYERS = ("met1", "met2", "met3", "met4", "met5")
 SUPPLY_LAYER = "met5"
-SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_USES = ("POWER", "GROUND")
 EDGE_TOLERANCE = 0.001
 
 # The SDC writer keeps each of these groups, and every mode has them
@@ -237,7 +237,8 @@ def check_lef(report, path, ports, table):
         report.result("lef-ports", False, "no MACRO %s with a SIZE" % DESIGN)
         return
     pins = macro["pins"]
-    signal_pins = {name for name, pin in pins.items() if name not in SUPPLY_PINS}
+    supplies = table["supply"]["nets"]
+    signal_pins = {name for name in pins if name not in supplies}
 
     # Netlist ports
     missing = [port for port in ports if port not in pins]
@@ -275,7 +276,10 @@ def check_lef(report, path, ports, table):
 
     # Supply pins at the met5 strap ends
     strap_edges = set(table["supply"]["edges"])
-    for name, use in SUPPLY_PINS.items():
+    uses = {pins[name]["use"] for name in supplies if name in pins}
+    report.result("lef-supply", uses == set(SUPPLY_USES),
+                  "supply pins %s of the edge map with USE %s" % (" ".join(supplies), " ".join(sorted(uses))))
+    for name in supplies:
         pin = pins.get(name)
         if pin is None:
             report.result("lef-supply", False, "no pin %s" % name)
@@ -284,7 +288,7 @@ def check_lef(report, path, ports, table):
         edges = [shape_edges(box, size) for box in straps]
         off_edge = sum(1 for found in edges if not found & strap_edges)
         sides = set().union(*edges) & strap_edges if edges else set()
-        ok = pin["use"] == use and straps and not off_edge and sides == strap_edges
+        ok = pin["use"] in SUPPLY_USES and straps and not off_edge and sides == strap_edges
         others = len(pin["shapes"]) - len(straps)
         report.result("lef-supply", ok, "%s: USE %s, %d %s shapes on the %s edges%s%s"
                       % (name, pin["use"], len(straps), SUPPLY_LAYER, " and ".join(sorted(sides)) or "no",
