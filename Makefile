@@ -555,7 +555,7 @@ $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) flo
 	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE_SDC=$(abspath $(call mode_sdc,$*)) VIEW_OUT=$(abspath $@))
 	$(call made_by,flow/views_sdc.tcl on $(HANDOFF_STAGE).odb with $(call mode_sdc,$*) (write_sdc))
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py $(if $(HANDOFF_ROUTED),,--no-spef) --dir
+HANDOFF_CHECK = python3 scripts/check_handoff.py --edge-map $(EDGE_MAP) $(if $(HANDOFF_ROUTED),,--no-spef) --dir
 
 views-handoff: $(HANDOFF_VIEWS)
 	python3 scripts/views_manifest.py --records $(HANDOFF_RECORDS) --database $(HANDOFF_DB) \
@@ -583,11 +583,11 @@ check-handoff-fails: views-handoff
 
 # Pin table of the final DEF for the documents
 PIN_DEF   ?= $(RESULTS)/final.def
-PIN_TABLE ?= doc/pins_table.rst
+PIN_TABLE ?= doc/pins_table$(FLOORPLAN_SUFFIX).rst
 
-pin-table: $(PIN_DEF) scripts/pin_table.py
+pin-table: $(PIN_DEF) scripts/pin_table.py $(EDGE_MAP)
 	@mkdir -p $(dir $(PIN_TABLE))
-	python3 scripts/pin_table.py --def $(PIN_DEF) --out $(PIN_TABLE)
+	python3 scripts/pin_table.py --def $(PIN_DEF) --edge-map $(EDGE_MAP) --out $(PIN_TABLE)
 
 # ==================================================================
 # Picture, early sign-off, floorplan check, equivalence
@@ -685,18 +685,37 @@ check-floorplan: $(RESULTS)/3_gplace.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_gplace.def \
 	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow
 
-# The same check on a copy with fe_valid moved to the east edge must fail,
+# The same check must fail on a copy with fe_valid and fec_llr_valid on
+# the edges opposite their own and clk_core at the far end of its edge, on
+# a copy with macro A0 mirrored and on an edge map with an unknown row,
 # and its start utilization on an outline with release 1.1's free area
 check-floorplan-fails: $(RESULTS)/3_gplace.def
 	@mkdir -p $(BUILD)/check
-	python3 tests/cases/floorplan/wrong_pin_edge.py $< $(BUILD)/check/wrong_pin_edge.def
+	python3 tests/cases/floorplan/wrong_pin_edge.py --edge-map $(EDGE_MAP) $< $(BUILD)/check/wrong_pin_edge.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check/wrong_pin_edge.def \
-	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow
+	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow > $(BUILD)/check/wrong_pin_edge.txt
+	grep -E '^FAIL +pin sides .*clk_core .*fe_valid on .*fec_llr_valid on' $(BUILD)/check/wrong_pin_edge.txt
+	python3 tests/cases/floorplan/wrong_orientation.py $(BUILD)/floorplan/outline.json $< \
+	  $(BUILD)/check/wrong_orientation.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/check/wrong_orientation.def \
+	  --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) --flow flow > $(BUILD)/check/wrong_orientation.txt
+	grep -E '^FAIL +orientation A ' $(BUILD)/check/wrong_orientation.txt
+	python3 tests/cases/floorplan/unknown_row.py $(EDGE_MAP) $(BUILD)/check/unknown_row.map
+	! python3 scripts/check_floorplan.py --def $< --outline $(BUILD)/floorplan/outline.json \
+	  --edge-map $(BUILD)/check/unknown_row.map --flow flow > $(BUILD)/check/unknown_row.txt
+	grep -E '^FAIL +edge map .*unknown row kind' $(BUILD)/check/unknown_row.txt
 	python3 tests/cases/floorplan/low_utilization.py $(BUILD)/floorplan/outline.json \
 	  $(BUILD)/check/low_utilization.json
 	! python3 scripts/check_floorplan.py --def $< --outline $(BUILD)/check/low_utilization.json \
 	  --edge-map $(EDGE_MAP) --flow flow > $(BUILD)/check/low_utilization.txt
 	grep -E '^FAIL +start utilization' $(BUILD)/check/low_utilization.txt
+
+# Cell area by floorplan region and by unit of the edge map
+REGION_DEF ?= $(RESULTS)/3_gplace.def
+
+region-report: $(REGION_DEF)
+	python3 scripts/region_report.py --outline $(BUILD)/floorplan/outline.json --edge-map $(EDGE_MAP) \
+	  --def $(REGION_DEF) --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
 # The equivalence checker refuses paths through links, so it works in
 # the real folder behind build.
@@ -1114,6 +1133,9 @@ spares-fails: $(SPARE_DEF)
 	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/removed_spare.def OWN_CASE=removed_spare
 	python3 tests/cases/spares/floating_input.py $(SPARE_DEF) $(OWN_DIR)/spares/floating_input.def
 	! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/floating_input.def OWN_CASE=floating_input
+	moved=$$(python3 tests/cases/spares/far_register.py $(SPARE_DEF) $(SPARE_LIST) $(OWN_DIR)/spares/far_register.def) && \
+	  ! $(MAKE) --no-print-directory spares SPARE_DEF=$(OWN_DIR)/spares/far_register.def OWN_CASE=far_register && \
+	  grep -F "FAIL $$moved is" $(OWN_DIR)/spares/far_register.log
 
 # The committed list, written again from the final layout, with the
 # spares that each metal revision uses, given as revision:change file
