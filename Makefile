@@ -169,7 +169,7 @@ LAYOUT_ENV = LIB_DIR=$(abspath $(SHARED_LIB)) VIEW_DIR=$(abspath $(SHARED_VIEWS)
 	DESIGN_DIR=$(abspath $(RESULTS)) STAGE_DIR=$(abspath $(BUILD)/$(1)) \
 	NETLIST=$(abspath $(SYNTH_NETLIST)) OUTLINE=$(abspath $(BUILD)/floorplan/outline.tcl) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) EDGE_MAP=$(abspath $(EDGE_MAP))
-FLOW_COMMON := flow/setup.tcl $(EDGE_MAP) flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF) tools/tools.mk
 TREE_COMMON := flow/parasitics.tcl tools/hooks/estimates.tcl $(FLOW_COMMON)
 
 # layout_stage: $(1) stage folder, $(2) script, $(3) further environment
@@ -182,7 +182,7 @@ ifeq ($(LAYOUT_HELD),)
 # Floorplan: outline from the synthesized area, then macros, grid, pins, scan cells
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(SRAM_LEFS) $(CELL_LEF) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
-	  flow/pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(FLOW_COMMON))
+	  flow/pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(EDGE_MAP) $(FLOW_COMMON))
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	@mkdir -p $(BUILD)/floorplan
