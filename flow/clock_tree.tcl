@@ -427,7 +427,8 @@ set spine_x [expr {($column_low + $column_high) / 2}]
 # Root place
 # The outline gives the clock start at the corner, but the pin stands
 # anywhere in its span of 30 um along the edge. The roots go above the
-# pin's inner edge, as in release 2.1, so that the port net stays short.
+# pin's edge on the column's side, as in release 2.1, so that the port
+# net stays short.
 lassign $clock_start start_x start_y
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {double($direction > 0 ? [$pin_box xMin] : [$pin_box xMax]) / $dbu}]
