@@ -513,33 +513,40 @@ standard-cell area of the scan-inserted netlist over the core area less
 the macros and their keep-outs, which are kept free of cells by soft
 blockages. Section 9 gives the derivation and the figures.
 
+This section describes the east floorplan, which keeps the pin edges of
+the requirements. The north floorplan of release 2.2 follows the same
+rules for its own edge map and is derived in section 18.
+
 Every macro has port 0 on its south edge (din0, dout0, and addr0 on the
 west edge) and port 1 on its north edge (dout1, and addr1 on the east
 edge), so both faces of every macro carry traffic. The macros stand in
 three rows across the core, with a band of cells between each pair of rows
 and a strip of cells along the north and south edges, so that every port
-faces cells. The rows and bands, from south to north, are given below.
+faces cells. The rows and bands of the east floorplan, from south to
+north, are given below.
 
 ======================  =============================  ==================================================
 Region                  Contents                       Reason
 ======================  =============================  ==================================================
-South strip (41 um)     capture flops and buffers of   port 0 of H0, H1 and P faces the die edge
+South strip (42 um)     capture flops and buffers of   port 0 of H0, H1 and P faces the die edge
                         the port-0 faces of H0, H1, P
 Store row               H0, H1, P, unmirrored, P at    the channel and payload stores serve only the
                         the east end                   datapath band, and P sits beside the FEC pins
-Datapath band (236 um)  chest, eq_demap, recon,        three quarters of the cells, nearest the clock
+Datapath band (209 um)  chest, eq_demap, recon,        three quarters of the cells, nearest the clock
                         fec_link, port 0 of row B      pin, between the stores they read and the
                                                        residual port 0 they feed (bit supply, pre-pass)
 Row B                   B0, B1, B2, unmirrored         port 1 faces the update band, port 0 the
                                                        datapath band
-Update band (236 um)    res_store, res_rmw, det_corr,  the read-modify-write loop, the falling-edge reads
+Update band (263 um)    res_store, res_rmw, det_corr,  the read-modify-write loop, the falling-edge reads
                         sic_ctrl                       into their capture flops and the detection reads
                                                        all meet here, between the port-1 faces of A and B
 Row A                   A0, A1, A2, mirrored           port 1 faces the update band
-North strip (43 um)     port-0 logic of row A          port 0 of row A faces the die edge
-West column (146 um)    fe_ingress, reg_port,          the front-end pins are on the west edge and the
-                        rpt_egress, and spill of the   register and report pins on the south edge
+North strip (45 um)     port-0 logic of row A          port 0 of row A faces the die edge
+West column (128 um)    fe_ingress, and spill of the   the front-end pins are on the west edge
                         datapath band
+South-west block        rpt_egress, reg_port, in the   the register, report and test pins are on the
+                        384 x 459 um between the       south edge west of H0
+                        column and H0
 ======================  =============================  ==================================================
 
 No path of a one-cycle loop crosses a macro row. The write-backs from
@@ -561,7 +568,8 @@ to met5, and clocks met4 and met5, whose resistance per um is the lowest.
 7.1 Clock bound
 ---------------
 
-clk_core enters at the southwest corner, at (34, 0) um. The farthest
+In the east floorplan clk_core enters at the southwest corner, at
+(34, 0) um. The farthest
 register lies in the north strip at (2,099, 1,822) um and the farthest
 macro clock pin is clk1 of A2 at (2,503, 1,344) um, 3.90 mm and 3.81 mm
 from the pin along the rows and columns of the grid. The delay of one
@@ -610,8 +618,8 @@ seven stages over 6.9 mm of wire.
 7.2 Clock tree
 --------------
 
-The far sinks are reached the shortest way, up the west column to their
-band and then east along it. Each band has a rib, and the rib has a
+In the east floorplan the far sinks are reached the shortest way, up the
+west column to their band and then east along it. Each band has a rib, and the rib has a
 driver at the west end of every stretch of 1,250 um. Each rib driver has
 a root of its own at the pin, so the wire from the pin to the driver is
 one stage of up to 3.1 mm (the second driver of the north strip). The
@@ -718,6 +726,90 @@ it that bring the pin to S1 (section 17.6). Their S1 offset of +0.25 ns
 counts from the mean of the unscheduled registers, which lies 0.2 to
 0.3 ns before the latest one, so they stay within the same total.
 
+7.3.1 North floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+In the north floorplan clk_core enters at the southeast corner and the
+cell column stands at the east edge (x 2,415.1 to 2,542.9 um), so the
+tree of section 7.2 is turned round by the outline's data. The roots
+stand above the pin at (2,538, 10) um and run up the column, whose
+spine lies at x 2,479 um, and the ribs run west from the spine with
+their drivers at x 2,479 and 1,229 um. The farthest register lies at
+the west end of the north strip, 4.34 mm from the pin along the grid.
+The datapath band, which holds three quarters of the registers, now
+lies below the store row at the north side, so its second root grows
+from 1.84 to 2.55 mm, while that of the update band shrinks from 2.50
+to 1.90 mm. The north strip's second root stays the longest, at 3.09 mm
+against 3.07 mm in the east floorplan.
+
+The estimate was made before placement from the floorplan's outline
+with the following command.
+
+.. code-block:: text
+
+   python3 scripts/clock_bound.py --out build/north/clock_bound \
+     --budget build/north/floorplan/outline.json
+
+It times the path from the port through each rib driver to a register
+and to a macro clock pin, at ss_100C_1v60 with the late derate of 1.05
+and the wire values of the flow's estimate. The port has the clkbuf_8
+drive of the constraints and nine buf_16 roots. Each root is a buf_16
+on met4 over its length along the grid from the pin to its rib driver,
+and each rib a buf_16 on met5 with eight hubs at its far end. The hub,
+tap and leaf stages take the largest spans and loads of section 7.2,
+and the leaf is a gate clone of 8 scan flops over 100 um. The arrivals
+through the eight rib drivers are given below.
+
+==============  =======  ========  ========  ========  =========  ===========
+Band            Stretch  Driver x  Root      Rib       Register   Macro pin
+==============  =======  ========  ========  ========  =========  ===========
+South strip     0        2,479 um  0.08 mm   1.25 mm   2.423 ns   1.991 ns
+South strip     1        1,229 um  1.33 mm   1.22 mm   2.747 ns   2.315 ns
+Update band     0        2,479 um  0.65 mm   1.25 mm   2.579 ns   2.147 ns
+Update band     1        1,229 um  1.90 mm   1.22 mm   2.893 ns   2.461 ns
+Datapath band   0        2,479 um  1.30 mm   1.25 mm   2.746 ns   2.314 ns
+Datapath band   1        1,229 um  2.55 mm   1.22 mm   3.065 ns   2.633 ns
+North strip     0        2,479 um  1.84 mm   1.25 mm   2.885 ns   2.453 ns
+North strip     1        1,229 um  3.09 mm   1.22 mm   3.197 ns   2.765 ns
+==============  =======  ========  ========  ========  =========  ===========
+
+The macro pin is given before the S1 offset. Its gate hangs on the hub
+and takes 0.417 ns, 0.43 ns less than the tap and leaf that it replaces,
+so the balance stage has room to bring each macro pin to S1.
+
+On release 2.1's outline the same command puts the update band's second
+stretch at 3.051 ns, while the placed tree of run r55 reached the
+registers of that stretch at 3.254 ns on placement estimates. The model
+is therefore 0.20 ns early, mostly in the leaf, the rib and the port,
+where the placed nets branch and hold more wire than their reach. The
+latest north path is given below stage by stage, beside that comparison
+and the budget of section 7.3.
+
+=====  =======================  =======  ========  ========  ==========  =======
+Stage  Cell                     Span     North     East      r55 placed  Budget
+=====  =======================  =======  ========  ========  ==========  =======
+0      port into the roots               0.267 ns  0.267 ns  0.303 ns    0.30 ns
+1      root, buf_16 at the pin  3.09 mm  0.847 ns  0.735 ns  0.761 ns    0.95 ns
+2      rib driver, buf_16       1.22 mm  0.730 ns  0.697 ns  0.756 ns    0.75 ns
+3      hub, buf_16              0.6 mm   0.503 ns  0.503 ns  0.497 ns    0.50 ns
+4      tap, buf_16              0.4 mm   0.395 ns  0.395 ns  0.424 ns    0.50 ns
+5      leaf, sdlclkp_4          0.1 mm   0.455 ns  0.455 ns  0.513 ns    0.55 ns
+Total  to the latest register            3.197 ns  3.051 ns  3.254 ns    3.55 ns
+=====  =======================  =======  ========  ========  ==========  =======
+
+The north figures are those of the north strip's second stretch
+(3.09 mm root), and the east and r55 figures those of the update band's
+second stretch in the east floorplan (2.50 mm root), which was the
+latest unbalanced path of r55's placed tree.
+
+With the model's 0.20 ns added, the latest north register comes to
+3.40 ns. No root is longer than the 3.1 mm and no rib longer than the
+1.25 mm of section 7.3, so its stage budgets hold unchanged and total
+3.55 ns, 0.10 ns under the 3.65 ns that the limit of 3.8 ns allows with
+0.15 ns of margin. In r55 routing and extraction put the latest register
+0.15 ns after its placement estimate, which the 0.10 ns and the margin
+cover together.
+
 7.4 Skew schedule
 -----------------
 
@@ -789,6 +881,19 @@ area, and on the release layout 99% of the registers lie within 125 um of
 a group (``make spares``). ``doc/spare_cells.csv``, written by ``make
 spare-list`` from the final DEF, lists every spare cell with its group,
 kind and place, and ``make spares`` checks the layout against it.
+
+Legalization puts some registers into the channels between the macros of
+a row, which the grid leaves out. Two groups therefore stand in each
+channel, a quarter of the row's height in from either end. Release 2.0
+placed them in the channels of rows A and B and in the east strip beside
+A2 and B2 (82 groups). In release 2.1 two capture flops of the channel
+store, u_chest.h1_p0_data[0] and h0_p0_data[0], were legalized into the
+60 um channel between H0 and H1, 205.6 and 160.5 um from the nearest
+group (run r55), so release 2.2 adds two groups in each channel of the
+store row, between H0 and H1 and between H1 and P. The east floorplan
+then has 86 groups, 11,621 um2. The spare check fails a register over 150
+um from the middle of its nearest group (own checks, section 8.1). The
+north floorplan's groups are given in section 18.7.
 
 8 Verification
 ==============
