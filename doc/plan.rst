@@ -1377,3 +1377,346 @@ about 0.4 of their slow delay, and the mean falls to +0.067 ns, 0.183 ns
 from +0.25, so the fast corner binds the tolerance. A smaller written
 offset would centre the two corners but moves no pin, so the written
 value stays that of section 7.4.
+
+18 Release 2.2: a second floorplan
+==================================
+
+A second gateway chip places the block with the FEC block to its north,
+the front-end block to its south and the MAC processor to its east, and
+brings clk_core from a clock generator at the block's southeast corner.
+Release 2.2 gives the block a second floorplan for that chip, named north
+after its FEC edge, beside the floorplan of release 2.1, now named east.
+Both are built from the same RTL (release 2.1's, unchanged), netlist,
+constraints, limits, testbench and flow stages. Only the edge map and what
+follows from it differ: the pin places, the macro places and orientations,
+the bands and keep-outs, the spare groups and the roots and ribs of the
+clock tree. Release 2.1 builds from its commit and is held to the digests
+that run r56 took from r55's build (``make release-build RELEASE=2.1``).
+
+The east floorplan keeps the pin edges of the requirements and stays their
+product. The north floorplan is a derivative whose edge map is given
+below. Its neighbours stand across channels of the same width as the east
+floorplan's, so the port budgets of the integration notes, section 3.1,
+hold for it as written, and the modes, periods and limits are the same.
+Each floorplan has its own sign-off configuration, which includes the
+block's and changes only the layout that it reads and the name under which
+its figures are recorded.
+
+18.1 Edge maps
+--------------
+
+The pin edges of the two floorplans are given below.
+
+============================  ====================  ================================
+Interface                     East                  North
+============================  ====================  ================================
+fe_*, clk_fe, rst_fe_n        west edge             south edge, east end
+fec_llr_*, fec_pl_*           east edge             north edge, above the store gap
+mac_rpt_*, clk_mac,           south edge            east edge
+rst_mac_n, reg_*, scan_*,
+test_mode
+clk_core, rst_core_n          southwest corner      southeast corner
+VDD, VSS                      west and east edges   west and east edges
+============================  ====================  ================================
+
+Each floorplan is one table, its edge map (``flow/edge_maps/east.map`` and
+``flow/edge_maps/north.map``). Every script that depends on the floorplan
+reads the map as data, so no script has a copy for each floorplan. A row
+holds five fields separated by ``|``: kind, name, value, edge and span. A
+span runs between two anchors along the edge, each a band, strip, macro,
+the column or the store gap at its low or high end or its middle, with an
+offset in um or the keep-out. The kinds of row are given below.
+
+=========  ==============================  ========================  ======================================
+Kind       Value                           Edge and span             Read by
+=========  ==============================  ========================  ======================================
+interface  port patterns of one interface  west, east, south or      ``flow/floorplan.py`` (pin regions),
+                                           north, and the span       ``flow/pins.tcl``, the floorplan and
+                                           along it                  hand-off checks,
+                                                                     ``scripts/pin_table.py``
+clock      the core clock pin              entry corner, southwest   ``flow/floorplan.py`` (clock start),
+                                           or southeast              ``flow/clock_tree.tcl`` through the
+                                                                     outline, the same checks
+supply     VDD and VSS                     edges of the met5 strap   ``flow/pdn.tcl``, the hand-off check
+                                           ends
+layout     stack, the macro rows from      a note (south to north,   ``flow/floorplan.py``,
+           south to north; column, the     full height)              ``flow/clock_tree.tcl`` (column side),
+           side of the full-height cell                              the floorplan check (row order,
+           column                                                    orientations)
+unit       the region that the unit's      empty, with a note in     ``flow/floorplan.py`` (region table),
+           cells stand in                  the span                  ``scripts/region_report.py``
+=========  ==============================  ========================  ======================================
+
+``FLOORPLAN`` chooses the edge map in the Makefile, east by default. The
+east floorplan keeps the build paths of release 2.1. The north floorplan
+lays out in ``build/north/``, and reads the synthesized netlist and the
+run-time views of the top build folder, which it never writes. ``make
+signoff`` synthesizes once and then signs off both floorplans side by
+side, each with its own configuration (``signoff/pampero_sic.toml`` and
+``signoff/pampero_sic_north.toml``), record, own checks and layout
+digests. ``make <target> FLOORPLAN=north`` makes one target of the north
+floorplan, and CI takes both floorplans through global placement and the
+floorplan check.
+
+18.2 North floorplan
+--------------------
+
+The north floorplan is derived from the data flow for its edge map, by the
+same derivation as the east one. It is no mirror or rotation of the east
+layout. Every macro keeps an orientation of N or FS, since a quarter turn
+would cross the fixed routing directions of the macro, and the rules of
+section 7 hold: every port faces cells, no one-cycle loop crosses a macro
+row, the write-backs reach their macros in a full cycle, and the update
+band lies between the port-1 faces of rows A and B.
+
+The stack row gives the macro rows as A, B and store from south to north,
+the reverse of the east floorplan. Port 1 is on the top edge of an
+unmirrored (N) macro. Port 1 of rows A and B faces the update band and
+port 1 of the store row faces the datapath band, so row A is N and rows B
+and store are FS in the north floorplan, while in the east floorplan the
+store row and row B are N and row A is FS. From south to north the north
+floorplan holds a south strip with the port-0 logic of row A, row A, the
+update band, row B, the datapath band, the store row and a north strip
+with the port-0 logic of the store row. The column of cells, 127.8 um
+wide, stands at the east edge at full height.
+
+The residual rows start at the column with bank 0 and end 30 um from the
+west edge of the core, with channels of 150 um. The store row starts 30 um
+from the west edge with H0, followed by H1 and P at channels of 60 um, so
+P stands at the east end, nearest the FEC pins. Between P and the column
+the row leaves a block of 384 x 458.5 um, the store gap, which reaches
+from the datapath band to the north edge. The rows stand 25 met5 pitches
+apart across the update band and 23 across the datapath band, as in the
+east floorplan, so the bands keep 263.46 and 209.06 um. The strips share
+the height that is left, 55% of it to the strip that row A's port 0 faces.
+The macro places of both floorplans are given below, as the lower left
+corner in die coordinates.
+
+=====  ======================  ======  ======================  ======
+Macro  East x, y (um)          Orient  North x, y (um)         Orient
+=====  ======================  ======  ======================  ======
+A0     162.38, 1,353.03        FS      1,702.00, 50.10         N
+A1     995.90, 1,353.03        FS      868.48, 50.10           N
+A2     1,829.42, 1,353.03      FS      34.96, 50.10            N
+B0     162.38, 673.03          N       1,702.00, 730.10        FS
+B1     995.90, 673.03          N       868.48, 730.10          FS
+B2     1,829.42, 673.03        N       34.96, 730.10           FS
+H0     546.02, 47.43           N       34.60, 1,355.70         FS
+H1     1,289.38, 47.43         N       777.96, 1,355.70        FS
+P      2,032.74, 47.43         N       1,521.32, 1,355.70      FS
+=====  ======================  ======  ======================  ======
+
+The outline of each floorplan is derived as in section 9, from the same
+netlist at 46% starting utilization. The rows, bands, strips and column
+have the same heights and widths in both, so both have the same core and
+die, and their free areas differ only where the keep-outs meet the core
+edge at the two ends of the store row. The figures are given below.
+
+==========================================  ========================  ========================
+Figure                                      East                      North
+==========================================  ========================  ========================
+Cell area, synthesized (51,108 cells)       540,571 um2               540,571 um2
+Area added by the scan swap (10,612 flops)  66,406 um2                66,406 um2
+Spare cells (86 groups)                     11,621 um2                11,621 um2
+Cell area at the start                      618,598 um2               618,598 um2
+Core (665 rows)                             2,538.28 x 1,808.80 um    2,538.28 x 1,808.80 um
+Die (goal at most 4.740 mm2)                2,547.48 x 1,819.68 um    2,547.48 x 1,819.68 um
+Aspect ratio                                1.4000:1                  1.4000:1
+Keep-outs under soft blockages              785,727 um2               785,562 um2
+Area left for cells                         1,338,494 um2             1,338,658 um2
+Utilization at the floorplan                46.22%                    46.21%
+==========================================  ========================  ========================
+
+Release 2.1 had 82 spare groups and started at 46.18%. The four groups of
+the store row's channels (section 7.5) add 540 um2.
+
+The edge map gives a region to each unit that stands behind pins. The
+south strip keeps about 15 um of cell rows beyond the keep-out of row A,
+too little for fe_ingress, which takes 25,532 um2 with scan (design
+review, section 14, T3). fe_ingress is therefore given the column at the
+southeast corner, with the ``fe_`` pins at the east end of the south edge, and
+rpt_egress and reg_port the column above it, beside the report and
+register pins on the east edge. The port registers of fec_link (the output
+flops that fec_llr_ready enables, and the payload skid buffer with the
+flops that fec_pl_valid enables) stand at the north edge under the FEC
+pins, in the store gap and the north strip above P, and the rest of
+fec_link stays beside P (T4).
+
+18.3 Regions
+------------
+
+The derivation gives each region of the outline with its free area, the
+cell area that it holds at the placement density of 0.60 and the cell area
+of the units that the edge map puts in it, so that a unit that cannot fit
+shows before placement. The regions of the north floorplan are given
+below.
+
+==============  ==================  ==========  =============  ====================================
+Region          Size (um)           Free (um2)  At 0.60 (um2)  Units of the edge map (um2)
+==============  ==================  ==========  =============  ====================================
+column          127.8 x 1,808.8     231,128     138,677        60,921 in all: fe_ingress 25,532,
+                                                               rpt_egress 24,490, reg_port 10,899
+store gap       384.0 x 458.5       176,079     105,648        none; the FEC port registers
+south strip     2,410.5 x 44.7      35,338      21,203         none
+update band     2,410.5 x 263.5     490,440     294,264        none
+datapath band   2,410.5 x 209.1     370,845     222,507        none
+north strip     2,026.5 x 42.0      34,611      20,767         none
+==============  ==================  ==========  =============  ====================================
+
+The bands hold the units that no pin ties to a place, as in the east
+floorplan. There the column holds fe_ingress (25,532 um2 against 138,677
+um2 at 0.60), and the south-west block, which the store row leaves beside
+the column, holds rpt_egress and reg_port (35,389 um2 against 105,546
+um2).
+
+``make region-report`` gives the cell area of each region of a placed
+layout and each unit's share of it by region (own checks, section 8.4). On
+the placed north layout of run r57, 54% of rpt_egress and 73% of reg_port
+stand in the column. fe_ingress has 15% of its area in the column and 79%
+at the east end of the update band beside it, the band nearest its pins,
+and its fill path to residual port 0 keeps +1.512 ns at placement. The FEC
+port registers (``u_fec_link.u_llr_skid.out_data`` and the others) stand
+at the north edge, at y 1,773 to 1,812 um and x 1,773 to 2,262 um, under
+and beside the FEC pins at x 2,031 to 2,415 um.
+
+18.4 Pins
+---------
+
+The pins of each interface are grouped on the span of their edge that the
+edge map gives, over the registers behind them. Horizontal pins on the
+west and east edges are on met3 and vertical pins on the south and north
+edges on met2, as in the east floorplan. The spans of the north floorplan
+are given below in die coordinates.
+
+=============  ====================================  ======  ======================  ==============================
+Interface      Pins                                  Edge    Span (um)               Beside
+=============  ====================================  ======  ======================  ==============================
+front_end      fe_*, clk_fe, rst_fe_n                south   x 2,415.1 to 2,502.9    the column's south end
+payload_link   fec_pl_*                              north   x 2,031.1 to 2,223.1    the west half of the store gap
+llr_link       fec_llr_*                             north   x 2,223.1 to 2,415.1    the east half of the store gap
+report         mac_rpt_*, clk_mac, rst_mac_n,        east    y 466.6 to 1,355.7      the update band, row B and the
+               reg_*, scan_*, test_mode                                              datapath band
+core_clock     clk_core, rst_core_n                  south   x 2,512.9 to 2,542.9    the last 30 um of the core's
+                                                                                     east end
+=============  ====================================  ======  ======================  ==============================
+
+clk_fe therefore enters on the south edge beside fe_ingress, and clk_mac
+on the east edge beside rpt_egress. The pin table of the north floorplan,
+``doc/pins_table_north.rst``, is written from its final DEF by ``make
+pin-table FLOORPLAN=north``. The script stops on a signal pin off its
+interface's edge and on a core clock pin over 100 um from the clock
+corner.
+
+18.5 Power grid
+---------------
+
+Both floorplans have the grid of release 2.1: met4 and met5 straps over
+met1 rails, with met5 crossing the macros to their met4 rings. The met5
+strap ends on the west and east edges are the supply pins and the feed
+points, and ``flow/pdn.tcl`` takes those edges from the supply row of the
+edge map. The macro rows stand at multiples of the met5 pitch from the
+south row, so the straps cross every SRAM of a floorplan at the same
+heights. Each SRAM counts 5 mW in the IR analysis.
+
+18.6 Clock tree and S1
+----------------------
+
+In the north floorplan clk_core enters at the southeast corner, at (2,538,
+10) um. The tree is that of section 7.2, turned to that corner by the
+outline, which gives ``flow/clock_tree.tcl`` the column side and the clock
+start. Each rib driver has its own root from the pin up the east column,
+and the ribs run west. No single trunk runs to the middle of the core,
+since that is release 1.0's tree, which missed insertion at 4.021 ns, and
+the middle of the core falls inside B1 (T2). The stage budget was written
+before placement and is given in section 7.3.1.
+
+S1 keeps its members, the clk0 and clk1 pins of the nine macros behind
+their gates, and its written offset of +0.25 ns with a tolerance of 0.25
+ns. It is derived again for the north tree in the steps below.
+
+1. The placed classes, timed with ideal clocks, show what the offset has
+   to move. On the north placement of run r57 the macro inputs have
+   +0.716 ns without a credit, the falling-edge reads +0.916 ns and the
+   macro-input hold at ff +0.224 ns, against +0.660, +1.061 and +0.348 ns
+   on the east one. The inputs need no credit, so the reads at ss and the
+   hold at ff bound the offset.
+2. The balance stage aims each gated macro pin at +0.18 ns at ss before
+   routing, as in the east floorplan. Near that offset the reads keep
+   about +0.74 ns at ss, over 0.56 ns, and the macro-input hold at ff
+   loses the offset at ff, about 0.4 of that at ss.
+3. The routed block is extracted, and the clock report gives the mean
+   arrival of the 18 pins against the mean of the unscheduled registers,
+   with its range, at ss and ff in both modes. At ff the gate and its
+   delay cells shrink to about 0.4 of their slow delay, so the fast corner
+   binds the tolerance, as in section 17.6.
+
+The achieved offsets of each floorplan are given in the integration notes,
+section 3.2.
+
+18.7 Spare groups
+-----------------
+
+Each floorplan has spare groups of its own, placed by the derivation on
+the grid of section 7.5 for its own rows: one row along the middle of each
+band and strip, two rows across the store gap, a line at a pitch of 150 um
+along the column from the datapath band away from the store row, and two
+groups in each channel of every macro row and in the far strip beside A2
+and B2, which lies at the west edge in the north floorplan. Both
+floorplans have 86 groups, 11,621 um2, counted in the outline. The spare
+check fails a register over 150 um from the middle of its nearest group in
+either floorplan. The spare list of each floorplan
+(``doc/spare_cells.csv`` and ``doc/spare_cells_north.csv``) is written
+from its final DEF by ``make spare-list``, and the metal-only stage and
+its sign-off take the final database of the floorplan that ``FLOORPLAN``
+names.
+
+18.8 Path classes at placement
+------------------------------
+
+Both floorplans were placed at 11.111 ns with scan, the clock gates, the
+5% derate and the setup uncertainty (run r57). Their path classes in func,
+after repair and detailed placement, are given below.
+
+==============================  ========  ==========  ==========
+Class                           Corner    East        North
+==============================  ========  ==========  ==========
+write-back to residual port 0   ss        +1.483 ns   +2.231 ns
+macro inputs, all               ss        +0.660 ns   +0.716 ns
+macro reads to capture flops    ss        +1.061 ns   +0.916 ns
+subtract, saturate, forward     ss        +1.060 ns   +1.325 ns
+detection forward loop          ss        +3.702 ns   +3.512 ns
+correlator accumulators         ss        +1.167 ns   +1.315 ns
+smoother accumulator            ss        +0.666 ns   +1.004 ns
+fill to residual port 0         ss        +1.062 ns   +1.512 ns
+FEC inputs                      ss        +0.755 ns   +1.034 ns
+FEC outputs                     ss        +2.155 ns   +3.435 ns
+crossings into clk_core         ss        +3.331 ns   +3.201 ns
+crossings out of clk_core       ss        +6.555 ns   +6.558 ns
+scan outputs                    ss        +0.953 ns   +1.865 ns
+macro clock gate enables        ss        +9.055 ns   +8.530 ns
+unit clock gate enables         ss        +6.595 ns   +6.152 ns
+all endpoints                   ss        +0.340 ns   +0.469 ns
+macro inputs, hold              ff        +0.348 ns   +0.224 ns
+==============================  ========  ==========  ==========
+
+Every class has at least 0.56 ns in both floorplans, the least being the
+macro inputs, so no RTL change is needed. The row of all endpoints is the
+worst endpoint of any path and not a class of its own. Release 2.1's RTL
+had +0.580 ns there (run r52). The north floorplan gains most on the FEC
+ports, whose registers stand under their pins, and on the scan outputs and
+the smoother. It gives up 0.145 ns on the falling-edge reads and 0.124 ns
+of macro-input hold at ff, which bound S1 (section 18.6).
+
+18.9 Targets and release
+------------------------
+
+The targets of release 2.1 apply to each floorplan at 11.111 ns, with the
+cycle counts of release 2.1, since the RTL is the same. The east
+floorplan's global-route overflow (5 tracks in release 2.1) stays listed,
+and the north floorplan aims at none. A path of the north floorplan that
+misses its class is met by a change of the floorplan first, since an RTL
+change moves both floorplans and needs the report that calls for it, the
+bench passing and both rebuilt. Each floorplan has its own sign-off run
+with ``--record``, its own records, hand-off views, pin table, spare list
+and scan chain order (integration notes, section 2). The release is one
+``make signoff`` from a clean checkout that signs off both floorplans.
