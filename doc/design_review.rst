@@ -618,3 +618,121 @@ Q4     A rebuild of 2153315 has no digests to      medium    As P3: the digests 
        J1's case.                                            r49's, the record says so, and ``make
                                                              release-build RELEASE=2.0`` checks them.
 =====  ==========================================  ========  ==============================================  ====================================
+
+13 Review of release 2.1
+========================
+
+Release 2.1 (commit 9b30563, run r55, records at 4629f80) was read
+against the requirements, with the README, the records of r50 to r55,
+plan section 17, the clock gates and checks of the SRAM wrappers,
+fe_ingress's fill clock enable, the spare check, the Makefile's sign-off
+and hand-off targets, the project's sign-off configuration and the routed
+picture. The testbench lock passes on 4629f80 (127 locked files), and no
+flow was run. Q1 to Q4, P2 and P3 were found closed by the runs that the
+records name. P1's aimed attempt, a partial blockage at the cut, made the
+overflow worse and was dropped, so I1 stays listed after three attempts,
+at 5 tracks with at most 1 a gcell. The findings S1 to S4 and their
+disposition are given below.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+S1     The release run was changed by hand. While  medium    The goals that read a finished layout hold it:  r56: ``make -n`` on r55's build,
+       r55's sign-off ran, a second make for the             the hand-off views, the own checks, the         views-handoff 176 commands with
+       hand-off views in the same build folder               pictures of the routed block, the pin table,    every stage before and 45 with none
+       ran the routed-block ECO branch again,                the spare list and the layout digests. The      after, own-checks 749 and 77; run
+       which the judgement had dropped, and that             Makefile defines no layout stage for them, and  r58, the release run
+       branch's parasitics and judgement files               a missing database, GDS, parasitics file or
+       were then marked up to date by hand.                  netlist stops make with its name. A release
+       Failing case: the own checks of release               run that was touched by hand or shared its
+       2.1 judged a build folder that another                build folder with another make is run again,
+       make and hand-set file states had changed,            and ``make signoff`` builds each floorplan in
+       and a make for the views after ``make                 a build folder of its own. The README notes
+       signoff`` runs a layout branch again.                 r55's case.
+S2     Release 2.1 kept no digests of its masks,   low       ``runs/r55_release_2_1_digests.txt`` holds the  r56: 53 of 53 digests match on r55's
+       P3's case again. Failing case: a later                SHA-256 of r55's final DEF and the geometry     build; ``make
+       rebuild of 9b30563, or a metal revision of            digest of each of its 52 GDS layers, taken      release-2.1-digest-fails``, one scan
+       release 2.1, cannot show that it starts               from r55's own build, which was only read,      flop a site off in the DEF and the
+       from the layout that r55 signed off.                  after its DEF was found equal to the hash       GDS, 18 of 53 differ; the export was
+                                                             recorded in r55. ``make release-build           not built
+                                                             RELEASE=2.1`` exports 9b30563, builds it and
+                                                             checks them. From release 2.2 ``make signoff``
+                                                             writes the digests of each floorplan's final
+                                                             layout beside it (``make layout-digests``).
+S3     The spare check cannot fail on reach. It    medium    The spare check fails a register over 150 um    r55's final DEF fails on both
+       gives the distance from each register to              from the middle of its nearest group and names  capture flops; ``make spares-fails``
+       the nearest group as a figure, so reach               the ten furthest (own checks, section 8.1).     with ``spares/far_register.py``; run
+       fell from 139.3 um (r49) to 205.6 um while            Two groups stand in each 60 um channel of the   r58, the release run, on both
+       every own check passed. Failing case: r55,            store row, between H0 and H1 and between H1     floorplans
+       where u_chest.h1_p0_data[0] (205.6 um) and            and P, a quarter of the row's height in from
+       h0_p0_data[0] (160.5 um) were legalized               either end, in both floorplans (plan, sections
+       into the channel between H0 and H1, which             7.5 and 18.7). Each floorplan has 86 groups.
+       no group reached.
+S4     The README's open item on the global-route  low       One sentence that gives the five overflowing    r55 (congestion report of the global
+       overflow names its places twice in one                gcells of r55's congestion report, with their   route)
+       garbled sentence.                                     places against the macros.
+=====  ==========================================  ========  ==============================================  ====================================
+
+The review's S1 to S4 are not the skew group S1 or the findings of
+section 2.
+
+14 Review of the north floorplan
+================================
+
+Section 16 of the architecture plan, a second floorplan with the FEC
+links on the north edge, the front end on the south, the report, register
+and test ports on the east and clk_core at the southeast corner, was
+reviewed before the first change, with the requirements, the whole plan,
+the released design's documents and the layout scripts. Four faults were
+shown, and the plan was fixed for each or gives its reason. T1 to T4 and
+their disposition in release 2.2 are given below. Run r57 holds the
+development runs of release 2.2, the placed trials and full flows of both
+floorplans, and run r58 is its release run.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Disposition                                     Run
+=====  ==========================================  ========  ==============================================  ====================================
+T1     The north edge map is not that of the       medium    The east floorplan stays the product of the     ``make check-floorplan-fails`` in
+       requirements, which put the front end                 requirements, on their edges. The north         each floorplan
+       west, the FEC links east, the report,                 floorplan is a derivative for the second        (``floorplan/wrong_pin_edge.py``,
+       register and test ports south and clk_core            gateway chip, with the edge map of plan         ``wrong_orientation.py``,
+       at the southwest corner, and CI's                     section 18.1. Its neighbours stand across       ``unknown_row.py``); CI takes both
+       floorplan check holds the pins to those               channels of the same width, so the port         floorplans through global placement
+       sides. Failing case: a north layout fails             budgets hold as written. The floorplan check,   and the floorplan check (r57); run
+       the check, or the check is loosened for               the hand-off check and the pin table read the   r58, the release run
+       both floorplans. Reported as high, kept as            pin sides and the clock corner from the
+       medium.                                               floorplan's own edge map, and the east map
+                                                             gives the sides that were checked before.
+T2     A single trunk from the southeast pin to    high      The tree of release 2.1 turned to the           bound script's budget on the north
+       the middle of the core is release 1.0's               southeast corner (plan, section 7.3.1). Each    outline (r57); insertion, skew and
+       tree, which missed insertion at 4.021 ns.             rib driver has its own root from the pin, up    S1 at ss and ff in both modes in run
+       Failing case: 2.17 mm of trunk (about 0.79            the east column, and the ribs run west, with    r58, the release run
+       ns with a buf_16 and several loads), a                drivers at x 2,479 and 1,229 um. The stage
+       2.16 mm branch (about 0.72 ns), the port              budget was written before placement from the
+       and the rib, hub, tap and leaf stages give            north outline: 3.197 ns to the latest register
+       about 3.88 ns at ss, 0.33 ns over the 3.55            by the bound script's model, 3.40 ns with the
+       ns budget and over 3.8 ns. The middle of              model's 0.20 ns gap to the placed tree of r55,
+       the core also falls inside B1.                        within the unchanged 3.55 ns budget and 0.15
+                                                             ns margin.
+T3     The south strip cannot hold fe_ingress.     medium    The edge map gives fe_ingress the east column   r57: outline derivation and region
+       Failing case: at release 2.1's outline the            at the southeast corner, with the ``fe_`` pins  report of the placed north layout;
+       edge strips have about 12 to 15 um of cell            at the east end of the south edge (x 2,415 to   fill to residual port 0 +1.512 ns at
+       rows beyond their keep-outs, at most                  2,503 um). The derivation gives each region's   placement (east +1.062 ns)
+       37,200 um2 (22,300 um2 at the placement               area against the units that the edge map puts
+       density of 0.60), while fe_ingress alone              there: the north column holds 138,677 um2 at
+       takes about 26,800 um2 before row A's                 0.60 against 60,921 um2 of fe_ingress,
+       port-0 logic and the spare groups.                    rpt_egress and reg_port. Placement put 15% of
+                                                             fe_ingress in the column and 79% at the east
+                                                             end of the update band beside it, the band
+                                                             nearest its pins (plan, section 18.3).
+T4     In the first sketch fec_link's port         low       The store row ends at P and leaves a block of   r57 placed: FEC inputs +1.034 ns
+       registers stand in the datapath band, 461             384 x 458.5 um between P and the column (the    (east +0.755 ns), FEC outputs +3.435
+       to 566 um from the FEC pins on the north              store gap), from the datapath band to the       ns (east +2.155 ns); routed in run
+       edge, across the store row. Failing case:             north edge. The FEC pins are grouped on the     r58, the release run
+       the FEC inputs were the tightest routed               north edge above it, and fec_link's port
+       port class (+0.390 ns, r49), and about 0.3            registers stand at the edge, under and beside
+       ns of added wire and buffering leaves                 them (y 1,773 to 1,812 um, x 1,773 to 2,262
+       about +0.1 ns, against review M5's rule               um, pins at x 2,031 to 2,415 um). The rest of
+       that these registers stand at the FEC                 fec_link stays beside P.
+       edge.
+=====  ==========================================  ========  ==============================================  ====================================
