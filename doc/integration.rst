@@ -11,19 +11,57 @@ Pampero-SIC integration notes
 =======
 
 ``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
-notes are those of release 2.1, the power recovery of the 90 MHz grade of
-clk_core; release 2.0 keeps its own notes at its release commit 2153315,
-and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block contains nine SRAM macros (eight
-sky130_sram_2kbyte_1rw1r_32x512_8 and one sky130_sram_1kbyte_1rw1r_32x256_8).
-Its outline and macro places are derived in plan sections 7 and 9, and its
-ports are those of the interface description, section 1. Signals are routed
-on met1 to met5 and clocks on met4 and met5, and the abstract blocks every
-layer in use over the whole die, so the parent routes nothing across the
-block.
+notes are those of release 2.2, which lays out the block of release 2.1,
+the power recovery of the 90 MHz grade of clk_core, in two floorplans for
+two gateway chips. Release 2.0 keeps its own notes at its release commit
+2153315, and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block
+contains nine SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
+sky130_sram_1kbyte_1rw1r_32x256_8). Its outlines and macro places are
+derived in plan sections 7, 9 and 18, and its ports are those of the
+interface description, section 1. Signals are routed on met1 to met5 and
+clocks on met4 and met5, and the abstract blocks every layer in use over
+the whole die, so the parent routes nothing across the block.
 
-The pins are placed by interface on the edges given below. Horizontal pins
-on the west and east edges are on met3, and vertical pins on the south edge
-on met2. The north edge has no signal pin.
+Both floorplans have the same netlist, ports, constraints, outline and port
+budgets, and differ in where their pins lie. The east floorplan is the
+block of the requirements, for the chip that places the FEC block to its
+east, the front-end block to its west and the MAC processor to its south,
+with clk_core entering at the southwest corner. The north floorplan is for
+the second gateway chip, which places the FEC block to its north, the
+front-end block to its south and the MAC processor to its east, and brings
+clk_core from the chip's clock generator at the block's southeast corner.
+Each floorplan has an edge map (``flow/edge_maps/east.map`` and
+``flow/edge_maps/north.map``), which the layout and the checks read. The
+edges of the two maps are given below.
+
+============================  ======================  ================================
+Interface                     East                    North
+============================  ======================  ================================
+fe_*, clk_fe, rst_fe_n        west edge               south edge, east end
+fec_llr_*, fec_pl_*           east edge               north edge, east end
+mac_rpt_*, clk_mac,           south edge              east edge
+rst_mac_n, reg_*, scan_*,
+test_mode
+clk_core, rst_core_n          southwest corner        southeast corner
+VDD, VSS                      west and east edges     west and east edges
+============================  ======================  ================================
+
+The timing, power and test figures of sections 3, 6 and 7 are those of
+release 2.1's layout, the east floorplan of run r55.
+
+``make pin-table`` writes the layer and position of every pin of the east
+floorplan's final DEF into ``doc/pins_table.rst`` with
+``scripts/pin_table.py``, and ``make pin-table FLOORPLAN=north`` those of
+the north floorplan into ``doc/pins_table_north.rst``. The generated table
+of the chip's floorplan, and not the summaries below, is the reference for
+placing the block's neighbours.
+
+1.1 East floorplan
+------------------
+
+In the east floorplan the pins are placed by interface on the edges given
+below. Horizontal pins on the west and east edges are on met3, and vertical
+pins on the south edge on met2. The north edge has no signal pin.
 
 =====  =====  ==============================================  ===============================================
 Edge   Layer  Pins                                            Place along the edge
@@ -39,18 +77,43 @@ west   met5   VDD, VSS                                        every met5 strap e
 east   met5   VDD, VSS                                        every met5 strap end (section 6)
 =====  =====  ==============================================  ===============================================
 
-``make pin-table`` writes the layer and position of every pin of the final
-DEF into ``doc/pins_table.rst`` with ``scripts/pin_table.py``. That
-generated table, and not the summary above, is the reference for placing
-the block's neighbours.
+1.2 North floorplan
+-------------------
+
+In the north floorplan the pins are placed by interface on the edges given
+below, on met3 on the east edge and on met2 on the south and north edges.
+The west edge has no signal pin. The FEC pins stand above the store gap,
+the block of cells between P and the east column that holds the FEC link's
+port registers (plan, section 18.2).
+
+=====  =====  ==============================================  ===============================================
+Edge   Layer  Pins                                            Place along the edge
+=====  =====  ==============================================  ===============================================
+south  met2   fe_valid, fe_data, fe_last, fe_ready, clk_fe,   under the east column, from its west side to 40
+              rst_fe_n                                        um from the core's east end (x 2,415 to 2,503
+                                                              um)
+north  met2   fec_pl_*                                        above the west half of the store gap (x 2,031
+                                                              to 2,223 um)
+north  met2   fec_llr_*                                       above the east half of the store gap (x 2,223
+                                                              to 2,415 um)
+east   met3   mac_rpt_*, clk_mac, rst_mac_n, reg_*, scan_in,  beside the update band, row B and the datapath
+              scan_out, scan_en, test_mode                    band (y 467 to 1,356 um)
+south  met2   clk_core, rst_core_n                            the last 30 um of the core's east end (x 2,513
+                                                              to 2,543 um)
+west   met5   VDD, VSS                                        every met5 strap end (section 6)
+east   met5   VDD, VSS                                        every met5 strap end (section 6)
+=====  =====  ==============================================  ===============================================
 
 2 Views
 =======
 
-``make views-handoff`` writes the hand-off views into ``build/handoff/``
-from the final database of release 2.0, and ``make views-handoff
-HANDOFF_STAGE=eco_metal`` from that of a metal revision. They are listed
-below.
+Each floorplan has its own hand-off views, made from its own final
+database. ``make views-handoff`` writes those of the east floorplan into
+``build/handoff/``, and ``make views-handoff FLOORPLAN=north`` those of the
+north floorplan into ``build/north/handoff/``. Both folders hold files of
+the same names, listed below, so the parent takes the folder of its chip's
+floorplan. ``make views-handoff HANDOFF_STAGE=eco_metal`` writes them from
+the database of a metal revision.
 
 ====================================  ==============================================
 View                                  Content
@@ -92,18 +155,22 @@ sky130_fd_sc_hd__clkbuf_8 on clock pins) are named without a library, so
 the parent's timer takes each from the library of the corner that it
 times, and the same files serve ss, tt and ff.
 
-``make views-handoff`` ends with ``scripts/check_handoff.py``, which fails
-when a view is missing or empty, when an SDC file holds ``source`` or an
-absolute path or names a library in ``set_driving_cell``, when the abstract lacks a port of the netlist, puts a signal
-pin off its edge in section 1, lacks obstructions on any of met1 to met5 or
-lacks VDD and VSS on met5 at the west and east edges, and when a Liberty
-file lacks the cell or its timing arcs.
+``make views-handoff`` ends with ``scripts/check_handoff.py``, which reads
+the floorplan's edge map. It fails when a view is missing or empty, when an
+SDC file holds ``source`` or an absolute path or names a library in
+``set_driving_cell``, and when a Liberty file lacks the cell or its timing
+arcs. It also fails when the abstract lacks a port of the netlist, puts a
+signal pin off the edge that the edge map gives its interface, lacks
+obstructions on any of met1 to met5, or lacks VDD or VSS with USE POWER or
+GROUND and met5 shapes on the edges of the edge map's supply row.
 
 3 Clocks and the skew schedule
 ==============================
 
-The three clocks of plan section 6 enter on separate pins. In shift the
-tester drives clk_core only, and the two clock muxes put the clk_fe and
+The three clocks of plan section 6 enter on separate pins. clk_core enters
+at the southwest corner of the east floorplan and at the southeast corner
+of the north one, where the second chip's clock generator stands. In shift
+the tester drives clk_core only, and the two clock muxes put the clk_fe and
 clk_mac domains on the clk_core tree.
 
 The insertion delay is the latest arrival, with the late derate, at any
@@ -135,10 +202,13 @@ insertion delay is the same 3.529 ns at ss and 1.275 ns at ff.
 
 A port budget is the time that the parent may take outside the block, from
 the launching edge to an input pin, or from an output pin to the capturing
-edge. Every budget counts from the mean arrival of its clock at the block's
-port registers, as the sign-off procedure sets it, and not from the edge
-at the clock pin. The delivered SDC files give that reference as a register
-clock pin (section 2). The maximum budgets in func are given below.
+edge. The budgets are the same in both floorplans, since the neighbours of
+the north floorplan stand across channels of the same width as those of the
+east one. Every budget counts from the mean arrival of its clock at the
+block's port registers, as the sign-off procedure sets it, and not from the
+edge at the clock pin. The delivered SDC files give that reference as a
+register clock pin (section 2). The maximum budgets in func are given
+below.
 
 ==============================================================  ===  ========  ===========
 Ports                                                           Dir  Clock     Budget (ns)
@@ -277,13 +347,14 @@ In shift, test_mode bypasses the reset synchronizers (section 7).
 6 Power
 =======
 
-The block has one supply pair, VDD and VSS. The cells' VPWR and VPB and
-the SRAMs' vccd1 join VDD, and VGND, VNB and vssd1 join VSS. Each SRAM's
+The block has one supply pair, VDD and VSS. The cells' VPWR and VPB and the
+SRAMs' vccd1 join VDD, and VGND, VNB and vssd1 join VSS. Each SRAM's
 supplies reach the grid through its met4 ring and the met5 straps that
-cross it. The block pins are 4 um ends of the met5 straps at the west and
-east edges, and the parent's grid must connect there, because they are the
-feed points of the IR analysis. The met4 straps reach the north and
-south edges but carry no pin there, in the DEF as in the LEF.
+cross it. In both floorplans the block pins are 4 um ends of the met5
+straps at the west and east edges, and the parent's grid must connect
+there, because they are the feed points of the IR analysis. The met4 straps
+reach the north and south edges but carry no pin there, in the DEF as in
+the LEF.
 
 The power at the workload at tt_025C_1v80 and the worst static drop of each
 supply are given below (run r55). The sign-off command counts each SRAM
@@ -318,15 +389,16 @@ grid, so the parent may use 3% less the larger of the two drops above.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,326 or
-1,327 cells in the netlist of run r55. The chains are ordered by
-placement, so their order differs from that of release 2.0; the
-hand-off's ``scan_chains.txt`` gives each chain's cells in shift order,
-and patterns and shift checks of release 2.1 must be built from that
-list. Every clock gate, the macro gates among them, is open in shift
-through its test enable. In release 2.0 the FEC_TIMEOUT register ``u_reg_port.sticky[3]`` is
-an RTL register and lies on a chain like the others. Where a chain passes from one clock domain to another, a lockup
-latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is placed
-next to the last cell of that domain. The chains shift at 20 MHz on
+1,327 cells in the netlist of run r55. The chains are ordered by placement,
+so each floorplan has an order of its own. The ``scan_chains.txt`` of each
+floorplan's hand-off gives each chain's cells in shift order, and the
+patterns and shift checks of a chip must be built from the list of the
+floorplan that it carries. Every clock gate, the macro gates among them, is
+open in shift through its test enable. In release 2.0 the FEC_TIMEOUT
+register ``u_reg_port.sticky[3]`` is an RTL register and lies on a chain
+like the others. Where a chain passes from one clock domain to another, a
+lockup latch (sky130_fd_sc_hd__dlxtn_1) clocked by the domain it leaves is
+placed next to the last cell of that domain. The chains shift at 20 MHz on
 clk_core, which then clocks every scan cell (section 3). The values of the
 test pins in each mode are given below.
 
@@ -349,21 +421,23 @@ the port registers, with a minimum of 0 ns. The register port keeps a
 8 Spare cells and metal-only changes
 ====================================
 
-The block carries 82 groups of spare cells for functional fixes after
+Each floorplan carries 86 groups of spare cells for functional fixes after
 tape-out that change metal and vias only. Each group holds two-input NAND
 and NOR, two inverters, a buffer, a two-to-one mux, an XOR, an AOI21, an
-OAI21, two scan flops with reset and two tie cells (plan, section 7.5).
-The groups stand in columns 170 um apart, along the middle of each band
-and strip, in two rows in the south-west block, in a column of the west
-column, and two in each channel of rows A and B and in the east strip
-beside A2 and B2, so that every register lies within 150 um of a group
-(139.3 um at most in release 2.0; in release 2.1 two channel-store
-capture flops in the channel between H0 and H1 lie 160.5 and 205.6 um
-from one, run r55). ``spare_cells.csv`` in the hand-off lists every spare cell
-with its group, kind, master, place and orientation. Every input of a
-spare cell is held low by a tie cell of its group and every output is
-open. The flops have their clock and reset held low, lie on no scan chain
-and draw no clock power.
+OAI21, two scan flops with reset and two tie cells (plan, section 7.5). The
+groups stand in columns 170 um apart, along the middle of each band and
+strip, in two rows in the block at the open end of the store row (the
+south-west block of the east floorplan, the store gap of the north one), in
+a line along the column, and two in each channel of every macro row and in
+the far strip beside A2 and B2, so that every register lies within 150 um
+of a group. Release 2.1 had no group in the channels of the store row, and
+two capture flops of the channel store in the channel between H0 and H1 lay
+160.5 and 205.6 um from one (run r55). The spare check now fails a register
+over 150 um from a group. ``spare_cells.csv`` in the hand-off of each
+floorplan lists every spare cell with its group, kind, master, place and
+orientation. Every input of a spare cell is held low by a tie cell of its
+group and every output is open. The flops have their clock and reset held
+low, lie on no scan chain and draw no clock power.
 
 A change is written as a change file, a list of the commands below.
 ``tests/cases/eco/rehearsal.tcl``, written for the 2.0 base by
