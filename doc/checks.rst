@@ -13,14 +13,14 @@ Pampero-SIC own checks
 The sign-off command judges most targets of Pampero-SIC. The project's own
 scripts measure the targets that it does not: the clock tree figures, the
 hold buffer share, the utilization by the plan's definition, the residual
-update latency, a scan shift flush, a four-state run from reset, the
-spare cells against their committed list, the placed floorplan against its
-derivation, the payload link through the FEC turnaround and the clock gate
-checks of the SRAM wrappers. The turnaround bench is also listed in the
-sign-off configuration, where its runs count for coverage and mutants
-(``tb/README.rst``, section 7). None of the other checks repeats a check of
-the sign-off command. The block is one flat level, so flat timing across a
-hierarchy does not apply and has no script.
+update latency, a scan shift flush, a four-state run from reset, the spare
+cells against their committed list and their reach, the placed floorplan
+against its derivation and edge map, the payload link through the FEC
+turnaround and the clock gate checks of the SRAM wrappers. The turnaround
+bench is also listed in the sign-off configuration, where its runs count
+for coverage and mutants (``tb/README.rst``, section 7). None of the other
+checks repeats a check of the sign-off command. The block is one flat
+level, so flat timing across a hierarchy does not apply and has no script.
 
 The checks, their limits and their make targets are given in the next
 table. A limit is stated here once and is also set in the script that
@@ -38,15 +38,18 @@ Target               Measure                                   Limit            
 ``scan-sim``         pattern flush through each of 8 chains    every bit, after exactly  ``tests/scan/``
                                                                the chain's length
 ``xcheck``           control outputs after reset               never unknown             ``tests/xcheck/``
-``spares``           spare cells of the layout against         every listed cell in      ``scripts/check_spares.py``
-                     ``doc/spare_cells.csv``                   place, every input on a
-                                                               tie cell, every output
-                                                               open
-``check-floorplan``  placed DEF against the floorplan:         start utilization 46%     ``scripts/check_floorplan.py``
-                     outline, macro places and                 +- 0.5, channels at
-                     orientations, channels, keep-outs,        least 60 um, cells in
-                     pin sides, scan chains, routing layers    the channels at most 1%
-                                                               of the cell area
+``spares``           spare cells of the layout against the     every listed cell in      ``scripts/check_spares.py``
+                     floorplan's committed list, and the       place, every input on a
+                     distance from each register to the        tie cell, every output
+                     middle of the nearest group               open; every register
+                                                               within 150 um of a group
+``check-floorplan``  placed DEF against the floorplan and its  start utilization 46%     ``scripts/check_floorplan.py``
+                     edge map: outline, macro places, row      +- 0.5, channels at
+                     order and orientations, channels,         least 60 um, cells in
+                     keep-outs, pin sides and clock corner,    the channels at most 1%
+                     scan chains, routing layers               of the cell area; core
+                                                               clock pins within 100 um
+                                                               of the clock corner
 ``turnaround``       payload link and time-out through the     BENCH PASS in all four    ``tests/bench/turnaround_tb.sv``
                      FEC turnaround, at the ports              runs
 ``sram-gate``        port 1 read one edge after a port 0       the written word on both  ``tests/bench/sram_gate_tb.sv``
@@ -61,29 +64,59 @@ Target               Measure                                   Limit            
 check fails, and ``make signoff`` runs it after the sign-off command. Each
 check also has its own target. The layout checks read the latest database
 of the flow (``final.odb`` once it exists, else the last stage written) and
-the netlist checks the matching netlist. ``OWN_DB`` and ``OWN_NETLIST`` name
-others. The floorplan check always reads the placed DEF (``3_gplace.def``)
-and the floorplan's ``outline.json``. The turnaround bench and the gate
-checks simulate the RTL and need no layout. Reports and logs go to
-``build/owncheck/``, those of the turnaround bench to ``build/turnaround/``
-and those of the gate checks to ``build/gate_checks/``.
+the netlist checks the matching netlist. ``OWN_DB`` and ``OWN_NETLIST``
+name others. The floorplan check always reads the placed DEF
+(``3_gplace.def``), the floorplan's ``outline.json`` and its edge map. The
+turnaround bench and the gate checks simulate the RTL and need no layout.
+Reports and logs go to ``build/owncheck/``, those of the turnaround bench
+to ``build/turnaround/`` and those of the gate checks to
+``build/gate_checks/``, each under ``build/north/`` for the north
+floorplan.
+
+Every own check runs on one floorplan, the one that ``FLOORPLAN`` names
+(east by default), and reads that floorplan's build folder (``build/`` or
+``build/north/``), edge map and committed spare list
+(``doc/spare_cells.csv`` or ``doc/spare_cells_north.csv``). The targets
+that take both floorplans, and the others, are given below.
+
+==================  ==========================================================================
+Target              Floorplans
+==================  ==========================================================================
+``make ci``         the model tests, sign-off's bench, coverage and mutant checks, the
+                    turnaround bench and the gate checks with their bad inputs once; then, for
+                    east and then north, global placement, ``check-floorplan``,
+                    ``check-floorplan-fails``, ``outline-fails``, the early sign-off and the
+                    equivalence of the placed netlist
+``make signoff``    synthesis once; then east and north side by side, each with its layout,
+                    its sign-off with ``--record``, ``make own-checks`` and ``make
+                    layout-digests``
+own checks          each own check and its ``-fails`` target, ``check-handoff-fails``,
+                    ``region-report``, ``pin-table`` and ``spare-list``, on the floorplan that
+                    ``FLOORPLAN`` names, east by default
+release digests     ``release-digest-fails`` and ``release-2.1-digest-fails``, on the layouts
+                    of releases 2.0 and 2.1, which have the east floorplan
+==================  ==========================================================================
 
 ``make own-checks-fails`` builds each bad input of section 9 and requires
 its check to fail on it. The bad inputs are made from the current database
 or netlist by the scripts in ``tests/cases/``, so they follow the design.
 ``make check-handoff-fails`` does the same for the check of the hand-off
-views (integration notes, section 2) on the views in ``build/handoff/``.
-The bad inputs of the simulated checks are patches in ``tests/cases/``,
-each applied to a copy of ``rtl/`` in the build folder, and a patch that no
-longer applies stops the target.
+views (integration notes, section 2) on the floorplan's views in
+``build/handoff/`` or ``build/north/handoff/``. The bad inputs of the
+simulated checks are patches in ``tests/cases/``, each applied to a copy of
+``rtl/`` in the build folder, and a patch that no longer applies stops the
+target.
 
 ``make turnaround-compare`` (``tb/README.rst``, section 7) and the targets
-``turnaround-compare-fails``, ``power-split-fails`` and
-``release-digest-fails`` are not part of ``make own-checks`` or ``make
-own-checks-fails`` and are run on their own. The power split's bad inputs
-need the folder of a full sign-off run (``SIGNOFF_DIR``, by default
-``build/signoff/full``), and the digests' bad input builds release 2.0 to
-its GDS.
+``turnaround-compare-fails``, ``power-split-fails``,
+``release-digest-fails`` and ``release-2.1-digest-fails`` are not part of
+``make own-checks`` or ``make own-checks-fails`` and are run on their own.
+The power split's bad inputs need the folder of a full sign-off run
+(``SIGNOFF_DIR``, by default ``build/signoff/full``). The bad input of
+release 2.0's digests builds release 2.0 to its GDS, and that of release
+2.1's digests reads the final DEF and GDS of ``make release-build
+RELEASE=2.1``, or of another build of 9b30563 that ``RELEASE_2_1_LAYOUT``
+names.
 
 The simulator and the router commands behind these targets are set in
 ``tools/tools.mk``.
@@ -234,8 +267,18 @@ orientation, no other ``spare_`` cell may be present, every input of a
 spare must be on a net driven by the LO output of a tie cell, that LO
 net may reach spare cells alone, and every other output must be open.
 The scan flush counts the spare flops apart and fails if one lies on a
-chain, unless a change file of a metal revision takes it into the design. The check also gives the distance from every register to the
-middle of the nearest group, as figures.
+chain, unless a change file of a metal revision takes it into the design.
+
+The check also gives the distance from every register to the middle of
+the nearest group, as the figures ``spare_distance_max_um``,
+``spare_distance_p99_um`` and ``registers_over_150_um``, and fails a
+register over 150 um from it, naming the ten furthest. A metal-only fix
+must find its spare within that reach. On the final DEF of release 2.1
+(run r55) the check fails u_chest.h1_p0_data[0] at 205.6 um and
+h0_p0_data[0] at 160.5 um, the two capture flops that release 2.2's
+groups in the store row's channels now reach (plan, section 7.5). Each
+floorplan is checked against its own list, ``doc/spare_cells.csv`` for
+the east floorplan and ``doc/spare_cells_north.csv`` for the north one.
 
 8.2 Metal-only changes
 ----------------------
@@ -317,6 +360,79 @@ store and in H0 on the four ``*_closed`` patches,
 ``+hold_write``, ``a_write_clocked`` on ``report_clock_off`` (the report
 FIFO's gate enable held off) and ``a_write_back_carried`` on
 ``write_back_early_word`` (the write-back word taken one stage early).
+
+8.4 Floorplan check
+-------------------
+
+``make check-floorplan`` reads the placed DEF, the floorplan's
+``outline.json`` and its edge map, and fails on any of the items below. It
+reads the edge map first and stops with an ``edge map`` failure on a row of
+unknown kind, a row without its fields, an interface on no edge, or a clock
+port outside an interface on an edge of the clock corner.
+
+====================  ========================================================================
+Item                  Passes when
+====================  ========================================================================
+outline               the die is 1.4:1 within 0.5% and has the size that the derivation gives
+start utilization     the scan-inserted cell area over the free area lies within 46% +- 0.5
+placed utilization    the placed cell area over the free area lies between the start figure
+                      and 6% above it
+macro places          each macro has one instance, at the place of ``outline.json``
+macro rows            rows A, B and store stand from south to north in the order of the stack
+                      row
+orientations          port 1 of rows A and B faces the update band and port 1 of the store row
+                      the datapath band (N or FS by the stack)
+channels              facing macros stand at least 60 um apart and every macro at least 30 um
+                      from the die edge
+keep-outs             the soft blockages equal the channel boxes of ``outline.json``
+channel use           cells that placement put into the channels take at most 1% of the cell
+                      area, the spare groups counted apart
+pin sides             every signal pin lies on the edge of its interface, and each pin of the
+                      clock row's interface within 100 um of the clock corner
+scan chains           8 chains from scan_in to scan_out, each scan cell on one and no spare
+                      flop on any, lengths within 1% of their mean or 2 cells
+routing layers        every ``set_routing_layers`` of the flow gives met1 to met5 for signals
+====================  ========================================================================
+
+The check runs in CI on both floorplans after global placement, and in
+``make signoff`` among the own checks on the release's placed database.
+``make check-floorplan-fails`` builds four bad inputs from the floorplan's
+own placed DEF and edge map, so the same cases serve east and north
+(section 9).
+
+8.5 Region report
+-----------------
+
+``make region-report`` gives the cell area of each region of a placed
+layout, taking the regions from ``outline.json`` (the column, the block at
+the open end of the store row, the bands and the strips) and the macro rows
+with their channels as what the regions leave of the core. For each region
+it prints the area, the free area, the cell area and the density, and, with
+a congestion report of the global route, the overflowing gcells and tracks.
+It then gives each unit of the edge map by region, as a share of the unit's
+cell area, with the region that the edge map gives it marked.
+``REGION_DEF`` names the DEF, by default ``3_gplace.def``.
+
+The report has no limit and judges nothing, so it is not among the own
+checks. It stops on an outline without regions, on regions that overlap or
+leave the core, on units that differ from those of the edge map or lie in
+no region, on a unit with no cells in the DEF, and on a master without a
+size.
+
+8.6 Release digests
+-------------------
+
+``runs/r55_release_2_1_digests.txt`` holds the SHA-256 of release 2.1's
+final DEF and the geometry digest of each of its 52 GDS layers, taken from
+run r55's own build (run r56). ``make release-build RELEASE=2.1`` exports
+commit 9b30563, runs its own ``make signoff`` and checks the result against
+them with ``scripts/base_digest.py``, which fails on any digest that
+differs. ``make release-2.1-digest-fails`` copies the DEF and GDS of that
+build with one scan flop moved a site (0.46 um) east, spare_g000_flop0 in
+the DEF and the first sdfrtp instance in the GDS, and requires the check to
+fail with the DEF among the differences. From release 2.2 ``make signoff``
+writes the digests of each floorplan's final layout into its build folder
+(``make layout-digests``).
 
 9 Bad inputs
 ============
@@ -441,6 +557,35 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
                         global placement density 0.60 changed to 0.61
 ======================  ==============================================  ================================================
 
+The bad inputs that release 2.2 adds or changes are given in the next
+table, with the failure that each target requires of its check. They are
+built from the layout and edge map of the floorplan that ``FLOORPLAN``
+names, so each serves east and north. The rows of the table above for
+the same targets give the results of release run r49 with the bad inputs
+of that time. The row of release 2.1's digests gives the result of run
+r56, on a copy of r55's final DEF and GDS.
+
+======================  ==============================================  ================================================
+Target                  Bad input                                       Failure required
+======================  ==============================================  ================================================
+``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid and   ``pin sides`` naming clk_core, fe_valid and
+                        fec_llr_valid on the edges opposite their own,  fec_llr_valid
+                        clk_core at the far end of its edge
+                        ``floorplan/wrong_orientation.py``: A0          ``orientation A``
+                        mirrored in its place
+                        ``floorplan/unknown_row.py``: the edge map      ``edge map`` with an unknown row kind
+                        with its stack row given a misspelt kind
+``spares``              ``spares/far_register.py``: the first flop      the moved flop named over 150 um from its
+                        moved to the point of the die furthest from     nearest group
+                        every group
+``check-handoff``       ``handoff/broken_views.py``, ``pin-edge``:      ``lef-edges``, fe_valid off the edge of its
+                        fe_valid moved to the east edge of the          interface in the edge map
+                        abstract
+``release-2.1-digest``  ``release/moved_flop_def.py`` and               a ``FAIL def`` line for final.def and ``CHECK
+                        ``eco/moved_cell_gds.py``: one scan flop a      FAIL 18 of 53 digests differ`` (run r56)
+                        site east in the DEF and the GDS
+======================  ==============================================  ================================================
+
 10 Results
 ==========
 
@@ -485,9 +630,9 @@ turnaround bench      four runs pass                                       pass
 wrapper gate bench    passes                                               pass
 ====================  ===================================================  ======
 
-The spare check reports the distance to the nearest group and does not
-fail on it. The two registers over 150 um are capture flops of the
-channel store in the channel between H0 and H1 (run r55).
+In release 2.1 the spare check reported the distance to the nearest group
+and did not fail on it. The two registers over 150 um are capture flops
+of the channel store in the channel between H0 and H1 (run r55).
 
 10.1 Metal-only rehearsal
 -------------------------
