@@ -32,19 +32,19 @@ front-end block to its south and the MAC processor to its east, and brings
 clk_core from the chip's clock generator at the block's southeast corner.
 Each floorplan has an edge map (``flow/edge_maps/east.map`` and
 ``flow/edge_maps/north.map``), which the layout and the checks read. The
-edges of the two maps are given below.
+edges of the two maps are given below, by interface.
 
-============================  ======================  ================================
-Interface                     East                    North
-============================  ======================  ================================
-fe_*, clk_fe, rst_fe_n        west edge               south edge, east end
-fec_llr_*, fec_pl_*           east edge               north edge, east end
-mac_rpt_*, clk_mac,           south edge              east edge
-rst_mac_n, reg_*, scan_*,
-test_mode
-clk_core, rst_core_n          southwest corner        southeast corner
-VDD, VSS                      west and east edges     west and east edges
-============================  ======================  ================================
+============  ====================  ==========================  ==================================
+Interface     East                  North                       Ports
+============  ====================  ==========================  ==================================
+front_end     west edge             south edge, east end        fe_*, clk_fe, rst_fe_n
+llr_link      east edge             north edge, east end        fec_llr_*
+payload_link  east edge             north edge, east end        fec_pl_*
+report        south edge            east edge                   mac_rpt_*, clk_mac, rst_mac_n,
+                                                                reg_*, scan_*, test_mode
+core_clock    southwest corner      southeast corner            clk_core, rst_core_n
+straps        west and east edges   west and east edges         VDD, VSS (met5 strap ends)
+============  ====================  ==========================  ==================================
 
 The timing, power and test figures of sections 3, 6 and 7 are those of
 release 2.1's layout, the east floorplan of run r55.

@@ -1405,19 +1405,20 @@ its figures are recorded.
 18.1 Edge maps
 --------------
 
-The pin edges of the two floorplans are given below.
+The pin edges of the two floorplans are given below, by the interface names
+of the edge maps.
 
-============================  ====================  ================================
-Interface                     East                  North
-============================  ====================  ================================
-fe_*, clk_fe, rst_fe_n        west edge             south edge, east end
-fec_llr_*, fec_pl_*           east edge             north edge, above the store gap
-mac_rpt_*, clk_mac,           south edge            east edge
-rst_mac_n, reg_*, scan_*,
-test_mode
-clk_core, rst_core_n          southwest corner      southeast corner
-VDD, VSS                      west and east edges   west and east edges
-============================  ====================  ================================
+============  ====================  ==========================  ==================================
+Interface     East                  North                       Ports
+============  ====================  ==========================  ==================================
+front_end     west edge             south edge, east end        fe_*, clk_fe, rst_fe_n
+llr_link      east edge             north edge, east end        fec_llr_*
+payload_link  east edge             north edge, east end        fec_pl_*
+report        south edge            east edge                   mac_rpt_*, clk_mac, rst_mac_n,
+                                                                reg_*, scan_*, test_mode
+core_clock    southwest corner      southeast corner            clk_core, rst_core_n
+straps        west and east edges   west and east edges         VDD, VSS (met5 strap ends)
+============  ====================  ==========================  ==================================
 
 Each floorplan is one table, its edge map (``flow/edge_maps/east.map`` and
 ``flow/edge_maps/north.map``). Every script that depends on the floorplan
