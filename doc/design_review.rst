@@ -714,17 +714,18 @@ T2     A single trunk from the southeast pin to    high      The tree of release
        ns budget and over 3.8 ns. The middle of              model's 0.20 ns gap to the placed tree of r55,
        the core also falls inside B1.                        within the unchanged 3.55 ns budget and 0.15
                                                              ns margin.
-T3     The south strip cannot hold fe_ingress.     medium    The edge map gives fe_ingress the east column   r57: outline derivation and region
-       Failing case: at release 2.1's outline the            at the southeast corner, with the ``fe_`` pins  report of the placed north layout;
-       edge strips have about 12 to 15 um of cell            at the east end of the south edge (x 2,415 to   fill to residual port 0 +1.512 ns at
-       rows beyond their keep-outs, at most                  2,503 um). The derivation gives each region's   placement (east +1.062 ns)
-       37,200 um2 (22,300 um2 at the placement               area against the units that the edge map puts
-       density of 0.60), while fe_ingress alone              there: the north column holds 138,677 um2 at
-       takes about 26,800 um2 before row A's                 0.60 against 60,921 um2 of fe_ingress,
-       port-0 logic and the spare groups.                    rpt_egress and reg_port. Placement put 15% of
-                                                             fe_ingress in the column and 79% at the east
-                                                             end of the update band beside it, the band
-                                                             nearest its pins (plan, section 18.3).
+T3     The south strip cannot hold fe_ingress.     medium    fe_ingress stands at the column end of the      r57: outline derivation and region
+       Failing case: at release 2.1's outline the            update band, the band nearest the southeast     report of the placed north layout;
+       edge strips have about 12 to 15 um of cell            corner and the ``fe_`` pins at the east end of  fill to residual port 0 +1.512 ns at
+       rows beyond their keep-outs, at most                  the south edge (x 2,415 to 2,503 um), and       placement (east +1.062 ns)
+       37,200 um2 (22,300 um2 at the placement               rpt_egress and reg_port in the east column.
+       density of 0.60), while fe_ingress alone              The derivation gives each region's area
+       takes about 26,800 um2 before row A's                 against the units that the edge map puts there
+       port-0 logic and the spare groups.                    (plan, section 18.3): the column holds 138,677
+                                                             um2 at 0.60 against 35,389 um2 of rpt_egress
+                                                             and reg_port. Placement put 77% of fe_ingress
+                                                             in the update band at the column end and 15%
+                                                             in the column.
 T4     In the first sketch fec_link's port         low       The store row ends at P and leaves a block of   r57 placed: FEC inputs +1.034 ns
        registers stand in the datapath band, 461             384 x 458.5 um between P and the column (the    (east +0.755 ns), FEC outputs +3.435
        to 566 um from the FEC pins on the north              store gap), from the datapath band to the       ns (east +2.155 ns); routed in run

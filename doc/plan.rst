@@ -538,12 +538,13 @@ Datapath band (209 um)  chest, eq_demap, recon,        three quarters of the cel
 Row B                   B0, B1, B2, unmirrored         port 1 faces the update band, port 0 the
                                                        datapath band
 Update band (263 um)    res_store, res_rmw, det_corr,  the read-modify-write loop, the falling-edge reads
-                        sic_ctrl                       into their capture flops and the detection reads
-                                                       all meet here, between the port-1 faces of A and B
+                        sic_ctrl, and fe_ingress at    into their capture flops and the detection reads
+                        the column end                 all meet here, between the port-1 faces of A and
+                                                       B, and the front-end pins face its west end
 Row A                   A0, A1, A2, mirrored           port 1 faces the update band
 North strip (45 um)     port-0 logic of row A          port 0 of row A faces the die edge
-West column (128 um)    fe_ingress, and spill of the   the front-end pins are on the west edge
-                        datapath band
+West column (128 um)    part of fe_ingress, and spill  cells at full height beside the front-end pins
+                        of the bands                   and the clock corner
 South-west block        rpt_egress, reg_port, in the   the register, report and test pins are on the
                         384 x 459 um between the       south edge west of H0
                         column and H0
@@ -1534,14 +1535,15 @@ the store row's channels (section 7.5) add 540 um2.
 The edge map gives a region to each unit that stands behind pins. The
 south strip keeps about 15 um of cell rows beyond the keep-out of row A,
 too little for fe_ingress, which takes 25,532 um2 with scan (design
-review, section 14, T3). fe_ingress is therefore given the column at the
-southeast corner, with the ``fe_`` pins at the east end of the south edge, and
-rpt_egress and reg_port the column above it, beside the report and
-register pins on the east edge. The port registers of fec_link (the output
-flops that fec_llr_ready enables, and the payload skid buffer with the
-flops that fec_pl_valid enables) stand at the north edge under the FEC
-pins, in the store gap and the north strip above P, and the rest of
-fec_link stays beside P (T4).
+review, section 14, T3). fe_ingress is therefore given the update band at
+its column end, the band nearest the southeast corner and the ``fe_`` pins
+at the east end of the south edge, where placement puts most of its cells
+in both floorplans. rpt_egress and reg_port are given the column, beside
+the report and register pins on the east edge. The port registers of
+fec_link (the output flops that fec_llr_ready enables, and the payload
+skid buffer with the flops that fec_pl_valid enables) stand at the north
+edge under the FEC pins, in the store gap and the north strip above P, and
+the rest of fec_link stays beside P (T4).
 
 18.3 Regions
 ------------
@@ -1555,30 +1557,30 @@ below.
 ==============  ==================  ==========  =============  ====================================
 Region          Size (um)           Free (um2)  At 0.60 (um2)  Units of the edge map (um2)
 ==============  ==================  ==========  =============  ====================================
-column          127.8 x 1,808.8     231,128     138,677        60,921 in all: fe_ingress 25,532,
-                                                               rpt_egress 24,490, reg_port 10,899
+column          127.8 x 1,808.8     231,128     138,677        35,389 in all: rpt_egress 24,490,
+                                                               reg_port 10,899
 store gap       384.0 x 458.5       176,079     105,648        none; the FEC port registers
 south strip     2,410.5 x 44.7      35,338      21,203         none
-update band     2,410.5 x 263.5     490,440     294,264        none
+update band     2,410.5 x 263.5     490,440     294,264        fe_ingress 25,532, at the column end
 datapath band   2,410.5 x 209.1     370,845     222,507        none
 north strip     2,026.5 x 42.0      34,611      20,767         none
 ==============  ==================  ==========  =============  ====================================
 
-The bands hold the units that no pin ties to a place, as in the east
-floorplan. There the column holds fe_ingress (25,532 um2 against 138,677
-um2 at 0.60), and the south-west block, which the store row leaves beside
-the column, holds rpt_egress and reg_port (35,389 um2 against 105,546
-um2).
+The bands also hold the units that no pin ties to a place, which the table
+leaves out. The east floorplan gives fe_ingress the update band at its
+column end as well, and the south-west block, which the store row leaves
+beside the column there, holds rpt_egress and reg_port (35,389 um2 against
+105,546 um2 at 0.60).
 
 ``make region-report`` gives the cell area of each region of a placed
 layout and each unit's share of it by region (own checks, section 8.4). On
-the placed north layout of run r57, 54% of rpt_egress and 73% of reg_port
-stand in the column. fe_ingress has 15% of its area in the column and 79%
-at the east end of the update band beside it, the band nearest its pins,
-and its fill path to residual port 0 keeps +1.512 ns at placement. The FEC
-port registers (``u_fec_link.u_llr_skid.out_data`` and the others) stand
-at the north edge, at y 1,773 to 1,812 um and x 1,773 to 2,262 um, under
-and beside the FEC pins at x 2,031 to 2,415 um.
+the placed north layout, 54% of rpt_egress and 73% of reg_port stand in
+the column, and 77% of fe_ingress stands in the update band at the column
+end with 15% in the column, against 71% and 29% in the east floorplan (run
+r57). Its fill path to residual port 0 keeps +1.512 ns at placement. The
+FEC port registers (``u_fec_link.u_llr_skid.out_data`` and the others)
+stand at the north edge, at y 1,773 to 1,812 um and x 1,773 to 2,262 um,
+under and beside the FEC pins at x 2,031 to 2,415 um.
 
 18.4 Pins
 ---------
