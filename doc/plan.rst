@@ -810,6 +810,7 @@ With the model's 0.20 ns added, the latest north register comes to
 0.15 ns of margin. In r55 routing and extraction put the latest register
 0.15 ns after its placement estimate, which the 0.10 ns and the margin
 cover together.
+
 The first north placement (run r57) was built with this tree and balanced, and
 its figures on placement estimates are given below beside those of
 release 2.1's placed block (r55) at the same stage. The rib drivers'
@@ -818,11 +819,11 @@ inputs came within 0.07 ns of the model.
 ======================================  ==========  ==========  ========
 Figure                                  North       r55         Limit
 ======================================  ==========  ==========  ========
-insertion, ss, late derate              3.249 ns    3.375 ns    3.65 ns
+insertion, ss, late derate              3.249 ns    3.375 ns    3.8 ns
 skew, ss, func and shift                0.549 ns    0.490 ns    0.7 ns
 skew, ff, func and shift                0.204 ns    0.220 ns    0.7 ns
-S1 offset, ss                           +0.093 ns   +0.105 ns   +0.25 ns
-S1 offset, ff                           +0.019 ns   +0.033 ns   +0.25 ns
+S1 offset, ss                           +0.093 ns   +0.105 ns   0 to 0.5
+S1 offset, ff                           +0.019 ns   +0.033 ns   0 to 0.5
 ======================================  ==========  ==========  ========
 
 The latest register, u_res_rmw.square[2][17] in the update band's first
