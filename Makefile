@@ -345,8 +345,25 @@ $(RESULTS)/final.%.spef: $(RESULTS)/final.odb flow/extract.tcl
 	  EXTRACT_STAGE=final EXTRACT_CORNER=$*)
 
 else
-$(RESULTS)/%.odb $(RESULTS)/%.def $(RESULTS)/%.v $(RESULTS)/%.gds $(RESULTS)/%.spef:
-	@echo "$@ is missing, and a held layout is not remade: run the flow first (make final)"; exit 1
+# One rule a suffix, since a pattern rule with several targets makes
+# them one group, and a missing member of the group (final.spef) then
+# marks the others as out of date
+held_missing = @echo "$@ is missing, and a held layout is not remade: run the flow first (make final)"; exit 1
+
+$(RESULTS)/%.odb:
+	$(held_missing)
+
+$(RESULTS)/%.def:
+	$(held_missing)
+
+$(RESULTS)/%.v:
+	$(held_missing)
+
+$(RESULTS)/%.gds:
+	$(held_missing)
+
+$(RESULTS)/%.spef:
+	$(held_missing)
 endif
 
 # The kept database of the flow, which the hand-off views, the own
