@@ -3,21 +3,21 @@ pampero_sic,bench_iteration_cycles,1314
 pampero_sic,bench_lanes,2
 pampero_sic,bench_short_iteration_cycles,1215
 pampero_sic,bench_subslot_cycles,13509
-pampero_sic,cell_area_um2,715364
+pampero_sic,cell_area_um2,720521
 pampero_sic,core_area_um2,4.59124e+06
 pampero_sic,die_area_um2,4.6356e+06
 pampero_sic,excepted_endpoints,952
 pampero_sic,exceptions,23
-pampero_sic,hold_slack_ns,0.093334
+pampero_sic,hold_slack_ns,0.102321
 pampero_sic,iteration_budget_cycles,-310
 pampero_sic,max_delays_ns,24.4
 pampero_sic,period_ns,11.111
-pampero_sic,power_mw,83.4657
-pampero_sic,setup_slack_ns,0.396041
+pampero_sic,power_mw,84.056
+pampero_sic,setup_slack_ns,0.634562
 pampero_sic,short_iteration_budget_cycles,-409
 pampero_sic,synth_cells,51108
-pampero_sic,timed_endpoints,53169
-pampero_sic,wire_length_um,4.12425e+06
+pampero_sic,timed_endpoints,53123
+pampero_sic,wire_length_um,4.02776e+06
 pampero_sic_eco,bench_iteration_cycles,1314
 pampero_sic_eco,bench_lanes,2
 pampero_sic_eco,bench_short_iteration_cycles,1214
@@ -37,3 +37,22 @@ pampero_sic_eco,short_iteration_budget_cycles,-410
 pampero_sic_eco,synth_cells,48105
 pampero_sic_eco,timed_endpoints,52598
 pampero_sic_eco,wire_length_um,3.99159e+06
+pampero_sic_north,bench_iteration_cycles,1314
+pampero_sic_north,bench_lanes,2
+pampero_sic_north,bench_short_iteration_cycles,1215
+pampero_sic_north,bench_subslot_cycles,13509
+pampero_sic_north,cell_area_um2,718440
+pampero_sic_north,core_area_um2,4.59124e+06
+pampero_sic_north,die_area_um2,4.6356e+06
+pampero_sic_north,excepted_endpoints,952
+pampero_sic_north,exceptions,23
+pampero_sic_north,hold_slack_ns,0.086605
+pampero_sic_north,iteration_budget_cycles,-310
+pampero_sic_north,max_delays_ns,24.4
+pampero_sic_north,period_ns,11.111
+pampero_sic_north,power_mw,82.4981
+pampero_sic_north,setup_slack_ns,0.412935
+pampero_sic_north,short_iteration_budget_cycles,-409
+pampero_sic_north,synth_cells,51108
+pampero_sic_north,timed_endpoints,53043
+pampero_sic_north,wire_length_um,3.94788e+06
