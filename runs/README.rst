@@ -77,6 +77,11 @@ r52     wc        placed trials, pass  +0.186      0         +0.098  18        0
 r53     fc3560d   full sign-off        +0.114      0         +0.077  10        0      712,517     ``r53_release_candidate.rst``
 r54     2be93ca   full sign-off        +0.391      0         +0.068  6         0      713,661     ``r54_release_candidate.rst``
 r55     9b30563   release 2.1          +0.396      0         +0.093  5         0      715,364     ``r55_release.rst``
+r56     9b30563   digests of r55       n/a         n/a       n/a     n/a       n/a    n/a         ``r56_release_2_1_digests.rst``
+r57     wc        trials, both plans   +0.681      0         +0.092  3         0      720,521     ``r57_floorplan_trials.rst``
+r57n    wc        north floorplan      +0.645      0         +0.098  6         0      718,440     ``r57_floorplan_trials.rst``
+r58     12519e9   release 2.2, east    +0.635      0         +0.102  3         0      720,521     ``r58_release.rst``
+r58n    12519e9   release 2.2, north   +0.413      0         +0.087  6         0      718,440     ``r58_release.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -124,6 +129,11 @@ for its global route and full pass (signed off without ``--record``); its
 overflow is that of the blockage copy, against 4 tracks without it. r53
 and r54 failed sign-off on the clock slew at tt of one and two gate
 clones and stopped before the own checks; r55 is release 2.1.
+r56 took release 2.1's digests from r55's own build. r57 ran in a
+working copy whose layout inputs equal those of 12519e9, and its rows
+give the flow's own reports (no sign-off was run); r57n is its north
+floorplan. r58 is release 2.2, whose rows give each floorplan's
+sign-off.
 
 2 Power
 =======
@@ -141,5 +151,7 @@ r52     45.000       4.928         19.700   16.197   85.826
 r53     45.000       4.930         20.006   13.768  83.704
 r54     45.000       4.928         19.718   13.815  83.461
 r55     45.000       4.928         19.720   13.817  83.466
+r58     45.000       4.928         20.280   13.848  84.056
+r58n    45.000       4.929         18.862   13.706  82.498
 ======  ==========  =============  =======  ======  =======
 
