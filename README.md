@@ -8,87 +8,109 @@ from the decoded payload and subtracts it from the stored residual, then
 repeats on the residual. It is one flat block, `pampero_sic`, in sky130hd,
 with nine SRAM macros, three clocks and two modes (`func`, `shift`).
 
-The main line carries **release 2.1, the power recovery of the 90 MHz
-grade** of clk_core. Release 2.0, the first 90 MHz release, and release
-1.4.1, the 75 MHz product, are built from their release commits (below).
+The main line carries **release 2.2, the 90 MHz grade of release 2.1
+in two floorplans**: **east**, the block on the edges of the
+specification (front end west, FEC links east, report, register and test
+ports south, clk_core at the southwest corner), and **north**, for a
+second gateway chip that puts the FEC block to the north, the front end
+to the south and the MAC processor to the east and feeds clk_core from
+the southeast corner. Both are built from the same RTL, netlist,
+constraints, limits, bench and flow stages; each floorplan's edge map
+(`flow/edge_maps/east.map`, `north.map`) gives its pin edges, clock
+corner, supply edges, macro row order and cell column, and the same
+scripts derive the rest from it (plan, section 18). Releases 2.1, 2.0
+and 1.4.1 are built from their release commits (below).
 
-<img src="doc/images/routed.png" alt="Routed layout" width="480">
+<img src="doc/images/routed.png" alt="Routed layout, east floorplan" width="480">
 
-## Release 2.1: the 90 MHz grade at 83.5 mW
+The routed north floorplan is `doc/images/north_routed.png`.
 
-Release 2.1 is commit 9b30563, run r55 (`runs/r55_release.rst`): `make
-signoff` from a clean checkout with an empty build folder, **SIGNOFF
-PASS**, 29 checks passed, with an empty pending list, and every own
-check passed. It has the function, ports, registers and cycle counts of
-release 2.0 and brings the workload power at tt from 126.5 mW to
-83.5 mW. Each SRAM port's clock runs behind a clock gate only in the
-phases that use the port, and the idle units' registers (the residual
-update datapath, the residual read captures, the correlator accumulators
-and the report FIFO's words) stop through the FEC turnaround and between
-windows (plan, section 17). The RTL freeze is commit cc5c34a. The
-commits after 9b30563 change no file that `make signoff` reads: they
-add the run records, the documents and the pictures of r55.
+## Release 2.2: two floorplans at 90 MHz
+
+Release 2.2 is commit 12519e9, run r58 (`runs/r58_release.rst`): `make
+signoff` from a clean checkout with an empty build folder, which signed
+off both floorplans side by side, **SIGNOFF PASS** for each with 29
+checks passed, an empty pending list and every own check passed, and
+wrote the digests of both layouts (`runs/r58_east_digests.txt`,
+`runs/r58_north_digests.txt`). CI passed on 12519e9 from a clean clone
+with an empty HOME in 16 min 32 s. The RTL is release 2.1's (freeze
+cc5c34a). Commit ff668f3 changes the Makefile rule that stops make on a
+missing file of a held layout, without which `make views-handoff` stopped
+after `make signoff` at 12519e9; the hand-off views of both floorplans
+were made with it on r58's build, and every hand-off check passed. The
+other commits after 12519e9 add records, documents and pictures.
 
 Figures that pass through the SRAMs rest on their typical-only views and
-are estimates. Every figure below comes from run r55 unless another run
-is named. The first two release candidates (runs r53 and r54) failed the
-clock slew limit at tt on one and two gate clones; the clock taps and the
-gate clones were then sized for it (`runs/r53_release_candidate.rst`,
-`runs/r54_release_candidate.rst`).
+are estimates. Every figure comes from run r58 unless another run is
+named; the placed classes come from run r57, whose final DEFs are
+byte-identical to r58's.
 
-| Target | Limit | Measured | Run |
+The targets of both floorplans are given below.
+
+| Target | Limit | East | North |
 |---|---|---|---|
-| Workload power at tt | 100 mW at most (goal) | 83.5 mW (estimate), against 126.5 mW in release 2.0 | r55, goal |
-| clk_core period | 13.333 ns in the specification; 11.111 ns for the grade | 11.111 ns in func (shift 50 ns) | r55, goal |
-| Iteration, FEC turnaround excluded | 1,400 + 448/LANES = 1,624 cycles | 1,314 (workload), 1,215 (K = 40) | r55, bench at 11.111 ns |
-| Four users in one subslot | 15,625 cycles | 13,509 cycles | r55, bench |
-| Setup, func, routed | >= 0 ns | ss +0.396 ns (TNS 0), tt +1.871, ff +2.615 | r55 |
-| Setup, shift, routed | >= 0 ns | ss +6.705 ns, tt +9.949, ff +11.201 | r55 |
-| Hold, func | >= 0 ns | ff +0.093 ns, ss +0.356, tt +0.160 | r55 |
-| Hold, shift | >= 0 ns | ff +0.093 ns, ss +0.393, tt +0.160 | r55 |
-| Path classes at placement, ss | RTL changed under 0.56 ns | least +0.755 ns (macro inputs), gate enables +9.047 (macros) and +6.178 ns (units) | r52, `flow/path_classes.tcl` |
-| Insertion delay, clk_core, ss, late derate | <= 3.8 ns | func and shift 3.529 ns at a residual SRAM's clk1; ff 1.275 ns | r55, own check |
-| Insertion delay, clk_fe / clk_mac, ss / ff, late derate | <= 3.8 ns | 1.734 / 0.629 ns, 1.449 / 0.536 ns | r55, own check |
-| Skew, unscheduled flops, ss / ff | <= 0.7 ns | func 0.568 / 0.192 ns, shift 0.568 / 0.192 ns | r55, own check |
-| Group S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.174 / +0.067 ns, shift +0.173 / +0.065 ns | r55, own check |
-| Clock slew at tt | <= 150 ps | 127.3 ps | r55 |
-| Hold buffers | < 8% of cell area | 194 cells, 980.9 um2, 0.14% | r55, own check |
-| Residual read-modify-write | <= 4 cycles | 3 cycles; forward hits 1, 2 and 1 at 0, 1 and 2 edges | r55, own check |
-| Static IR drop | <= 3% per rail | 0.20% VDD (3.51 mV), 0.18% VSS (3.20 mV) | r55 |
-| DRC, LVS, antenna | clean | DRC 0, LVS clean, antenna 0 | r55 |
-| Outline | 1.4:1, at most 4,740,000 um2 | 2,547.48 x 1,819.68 um (1.4000:1), 4,635,598 um2 | r55 |
-| Utilization, plan's definition | 46% at the start | 46.18% at the floorplan, 53.44% routed | r55, own check |
-| Spare cells | every register within 150 um of a group | 82 groups, 1,066 cells; 2 registers over 150 um (160.5 and 205.6 um, open) | r55, own check |
-| Global route overflow | none | 5 tracks, at most 1 a gcell (open, below) | r55 |
-| Scan chains | 8 chains, every bit shifts | 4 of 1,326 cells and 4 of 1,327, 96 of 96 bits on each | r55, own check |
-| Cells (LANES = 2) | 76,000 at most; about 38,000 planned | 51,108 synthesized (51,099 and 9 SRAMs), 61,415 routed | r55 |
-| Coverage, lines / branches | 90% | 97.9% / 96.0% | r55 |
-| Mutants | sign-off's bars | 86.7% all, 90% control | r55 |
-| Macro clock edges per user | reported | 264 to 1,110 a port, against 6,072 in release 2.0 | r55, `make power-split` |
+| Workload power at tt | 100 mW at most (goal) | 84.1 mW | 82.5 mW |
+| clk_core period | 13.333 ns in the specification; 11.111 ns for the grade | 11.111 ns in func (shift 50 ns) | 11.111 ns |
+| Iteration / four users | 1,624 / 15,625 cycles | 1,314 (K = 40: 1,215) / 13,509 | the same RTL and bench |
+| Setup, func, ss / tt / ff | >= 0 ns | +0.635 / +1.918 / +2.677 ns | +0.413 / +2.232 / +2.849 ns |
+| Setup, shift, ss / tt / ff | >= 0 ns | +6.602 / +9.915 / +11.203 ns | +6.628 / +9.911 / +11.170 ns |
+| Hold, func and shift, ff / ss / tt | >= 0 ns | +0.102 / +0.375 (shift +0.448) / +0.184 ns | +0.087 / +0.345 (shift +0.415) / +0.162 ns |
+| Path classes at placement, ss | at least 0.56 ns each | least +0.660 ns (macro inputs) | least +0.716 ns (macro inputs) |
+| clk_core insertion, ss late derate / ff | <= 3.8 ns | 3.637 / 1.301 ns | 3.451 / 1.199 ns |
+| clk_fe, clk_mac insertion, ss / ff | <= 3.8 ns | 1.724 / 0.640, 1.425 / 0.527 ns | 2.085 / 0.763, 1.476 / 0.538 ns |
+| Skew, ss / ff, func and shift | <= 0.7 ns | 0.603 / 0.198 ns | 0.684 / 0.207 ns |
+| S1 against +0.25 ns, ss / ff | within 0.25 ns | func +0.203 / +0.078, shift +0.208 / +0.076 ns | func +0.234 / +0.070, shift +0.226 / +0.065 ns |
+| Clock slew at tt | <= 150 ps | 124.6 ps | 118.6 ps |
+| Hold buffers | < 8% of cell area | 214 cells, 0.14% | 220 cells, 0.13% |
+| Static IR drop, worst rail | <= 3% | 0.20% (3.54 mV) | 0.19% (3.34 mV) |
+| DRC, LVS, antenna | clean | clean | clean |
+| Outline | 1.4:1, at most 4,740,000 um2 | 2,547.48 x 1,819.68 um, 4,635,598 um2 | the same |
+| Utilization, floorplan / routed | 46% at the start | 46.22% / 53.82% | 46.21% / 53.66% |
+| Spare cells | every register within 150 um of a group | 86 groups, worst 143.6 um | 86 groups, worst 138.9 um |
+| Global route overflow | none | 3 tracks, at most 1 a gcell (open) | 6 tracks, at most 1 a gcell (open) |
+| Scan chains | 8 chains, every bit shifts | 1,326 and 1,327 cells, 96 of 96 bits | the same |
+| Cells, synthesized / routed | 76,000 at most | 51,108 / 61,591 | 51,108 / 62,215 |
+| Coverage, lines / branches | 90% | 97.9% / 96.0% | the same bench |
+| Mutants | sign-off's bars | 86.7% all, 90% control | the same |
 
-The workload power is split below (sign-off's power at tt, `make
-power-split`, runs r51 and r55).
+The workload power splits as below (`make power-split`, mW).
 
-| Part | Release 2.0 (r51) | Release 2.1 (r55) |
+| Part | East | North |
 |---|---|---|
 | SRAM adder of the specification | 45.0 | 45.0 |
-| SRAMs' own Liberty power | 43.4 | 4.9 |
-| Clock network | 20.0 | 19.7 |
-| Registers of the units | 14.1 | 10.0 |
-| Logic of the units | 4.0 | 3.8 |
-| Total | 126.5 | 83.5 |
+| SRAMs' own Liberty power | 4.9 | 4.9 |
+| Clock network | 20.3 | 18.9 |
+| Registers of the units | 10.0 | 10.0 |
+| Logic of the units | 3.8 | 3.7 |
+| Total | 84.1 | 82.5 |
 
-## Earlier releases: 2.0 and the 75 MHz product, 1.4.1
+## Earlier releases: 2.1, 2.0 and the 75 MHz product, 1.4.1
+
+Release 2.1 (commit 9b30563, run r55) is the east floorplan of 2.2 with
+82 spare groups instead of 86, at 83.5 mW. `make release-build
+RELEASE=2.1` exports that commit into `build/release_2.1/source`, builds
+it with its own Makefile (`make signoff`) and checks its final DEF and
+all 52 GDS layers against `runs/r55_release_2_1_digests.txt`. These
+digests were taken from r55's own build folder, whose final DEF matched
+the SHA-256 recorded at the end of r55 (run r56); a layout with one scan
+flop moved a site fails them (18 of 53 differ, `make
+release-2.1-digest-fails`). Release 2.1 was not rebuilt. Run r55 was
+touched by hand: while its sign-off ran, a second make for the hand-off
+views in the same build folder ran the routed-block ECO branch that the
+judgement had dropped, and that branch's parasitics and judgement files
+were then marked up to date by hand before the own checks. The final DEF,
+GDS and netlist were not changed by it (their SHA-256 equal those taken
+before), but the run's own checks came from that folder. The hand-off
+views and own checks now use only the kept database, so that a make
+after `make signoff` runs no layout stage (run r56), and a release run
+that is touched by hand or shares its build folder is run again.
 
 Release 2.0 (commit 2153315, run r49) is the first 90 MHz release, at
-126.5 mW. `make release-build RELEASE=2.0` exports that commit from the
-repository's history into `build/release_2.0/source`, builds it there
-with its own Makefile, bench and configuration (`make signoff`), and
+126.5 mW. `make release-build RELEASE=2.0` builds it the same way and
 checks its final DEF and all 52 GDS layers against
-`runs/r50_release_2_0_digests.txt`. Run r49 kept no digests, so these
-were taken from run r50's rebuild, whose sign-off figures equal r49's to
-the digits recorded; a rebuild at another placement density fails them
-(28 of 53 differ, `make release-digest-fails`).
+`runs/r50_release_2_0_digests.txt`, taken from run r50's rebuild, whose
+sign-off figures equal r49's; a rebuild at another placement density
+fails them (28 of 53 differ, `make release-digest-fails`).
 
 Release 1.4.1 (commit 4fd7cc0, run r44) stays the 75 MHz product: release
 1.3's base layer with metal revision 1, SIGNOFF PASS for both. `make
@@ -108,72 +130,82 @@ r42) ended SIGNOFF OPEN and is not signed off.
 
 ## Closed and open
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- Workload power at tt at most 100 mW (a goal in the project's sign-off
-  configuration): 83.5 mW, against 126.5 mW for release 2.0.
-- Macro clock gates on every SRAM port, with enables from registers, one
-  stage earlier than the buf_4 leaf they replace since an sdlclkp_4 at
-  the pin took 0.118 ns more at ss (design review, section 12, Q2).
-- Unit gates chosen from the power split, with the payload link, the
-  window manager and exchange state and the register port left on the
-  free-running clock; the three turnaround cases are shown unchanged by
-  the locked runs fec_timeout and deadline and by the project's
-  turnaround bench, and all fifteen port logs equal release 2.0's (Q1).
-- RTL checks of an access on a stopped port and of a read behind a held
-  write, each failing on its bad input.
-- Every path class at least 0.755 ns at placement on the release's RTL
-  (run r52), after four RTL changes that the placed trial of the first
-  gated RTL called for (plan, section 17.5).
-- Release 2.0 rebuilt and held to digests (P3, Q4); release 1.3 rebuilt.
-- `make signoff` runs the floorplan check on the release's placed
-  database, and CI passes on the release commit (P2).
-- One more attempt at the global-route overflow aimed at the cut east of
-  the hub (P1, run r52): the cut no longer overflows on release 2.1's
-  RTL, with or without the partial blockage, which was dropped.
+- The north floorplan, derived by the same scripts from its own edge
+  map: rows A, B and the store row from south to north, the cell column
+  at the east edge, the FEC port registers under their pins at the north
+  edge, every path class at least 0.716 ns at placement (run r57), and
+  SIGNOFF PASS with every own check (r58).
+- clk_core's tree turned to the southeast corner, each rib driver on its
+  own root up the east column, with its stage budget written before
+  placement (3.40 ns estimated against 3.65 ns) and S1 derived again at
+  +0.25 ns (plan, section 7.3.1).
+- The floorplan, hand-off and pin table checks take each floorplan's pin
+  sides from its own edge map, the east one those of the specification,
+  and fail on pins moved to a wrong edge, a mirrored macro and an
+  unknown row in either floorplan.
+- The spare check fails on a register over 150 um from a group, and
+  release 2.1's two channel-store capture flops are reached by two
+  groups in each channel of the store row (worst 143.6 um east,
+  138.9 um north).
+- Release 2.1's digests and `make release-build RELEASE=2.1`; the held
+  layout after `make signoff`; each release run writes its digests.
+- The metal-only stage and its rehearsal on the north base: two cells
+  moved onto spares, 14 nets routed with no marker and no difference on
+  the 28 base layers (run r57).
 
 Open, and listed in the run records:
 
-- The global route still overflows, by 5 tracks, at most 1 a gcell (one at the cut east of the hub, the rest in the update band and beside B1), beside the west edge
-  of A1 and B1 in the update band. The detailed route ends with no
-  marker.
-- Spare reach: two capture flops of the channel store,
-  u_chest.h1_p0_data[0] and h0_p0_data[0], were legalized into the
-  channel between H0 and H1, 205.6 and 160.5 um from the nearest group
-  (every other register within 150 um, 99% within 125.7 um).
-- One mutant survives in the new fill clock enable (fe_ingress's next
-  fill window at an acceptance): it needs a fill word popped in the
-  cycle of an acceptance, which the front end's clock, 3.25 times slower
-  than clk_core, never gives. The mutant bars are met (86.7% of all and 90% in control logic).
-- The RTL check proves 9,489 of 10,635 next states and leaves the rest to its
-  random runs (0 differences).
-- No metal revision of release 2.1 exists; its metal-only stage and
-  spare groups are those of release 2.0.
+- Global-route overflow. In the east floorplan it is 3 tracks, at most 1
+  a gcell, in the update band beside B1's west edge and above the east
+  end of B0 (release 2.1 had 5, after three attempts). For
+  r55's 5 tracks: they lay at the top of the datapath band under the
+  east end of B0 (x 835 um, the cut east of the hub) and under the west
+  end of B1 (x 1,001 um), where the B0-B1 and A0-A1 channels open into
+  the update band beside the west edges of B1 and A1 (x 987 um), and in
+  the update band above B0 (x 621 um). In the north floorplan it is 6
+  tracks, at most 1 a gcell on met1, at both mouths of the channel
+  between B1 and B0. Three attempts (rows A and B turned so that their
+  address pins face the column, met1's full capacity, a wider channel
+  next to the column) gave 14, 4 (with edges short of tracks) and 9
+  tracks, and showed that the overflow follows the residual macros'
+  address pins (run r57). Both detailed routes end with no marker.
+- The north floorplan's skew at ss is 0.684 ns, 16 ps under the limit.
+- The sign-off of the north rehearsal with [frozen] was not run.
+- One mutant survives in fe_ingress's fill clock enable; it needs a
+  fill word popped in the cycle of an acceptance, which clk_fe, 3.25
+  times slower than clk_core, never gives. The mutant bars are met.
+- The RTL check proves 9,489 of 10,635 next states and leaves the rest
+  to its random runs (0 differences).
+- No metal revision of release 2.2 exists.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's bench, coverage and mutant checks, the turnaround and gate benches and the gate checks' bad inputs, the flow through global placement, the floorplan check, the early sign-off on the placed DEF and the equivalence proof |
+| `make ci` | the test command: model tests, sign-off's bench, coverage and mutant checks, the turnaround and gate benches and the gate checks' bad inputs, then for each floorplan the flow through global placement, the floorplan check and its bad inputs, the early sign-off on the placed DEF and the equivalence proof |
 | `make sim` | the eleven testbench runs in the simulator |
 | `make turnaround` | the project's turnaround bench (four runs); `make turnaround-compare` runs it and the eleven runs on release 2.0's RTL and on the present RTL and requires identical port logs |
 | `make power-split` | sign-off's workload power split into the SRAM adder, each macro's ports, the clock network and each unit's registers and logic, with the macro clock edges per user |
 | `make place` | synthesis through detailed placement, with reports and path classes in `build/` |
 | `make synth-units` | synthesis with the unit hierarchy kept, for the count by unit |
 | `make final gds` | clock tree, repair, routing, diodes, the routed-block ECO and its judgement, fill and the merged GDS |
-| `make signoff` | the release: the block from a clean checkout to GDS, its sign-off with `--record` and the own checks |
-| `make release-build RELEASE=2.0` | release 2.0 exported from commit 2153315 into the build folder, built with its own flow and held to its 53 digests; `make release-1.4.1` does the same for the 75 MHz product (29 base and 53 revision digests), and `RELEASE=1.0` to `1.3` for the earlier releases |
-| `make release-digest-fails` | release 2.0 rebuilt at another placement density, which must fail its digests |
-| `make eco-metal eco-xor eco-signoff ECO_CHANGE=FILE` | a metal-only change file on spare cells of the final database, the XOR of its base layers against the base GDS, and its sign-off with [frozen] (`doc/integration.rst`, section 8); `tests/cases/eco/rehearsal.tcl` is the rehearsal on the 2.0 base |
-| `make spare-list` | the spare cell list `doc/spare_cells.csv` from the final DEF |
-| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC, spare list, register map, scan chain order and a manifest in `build/handoff/`, then the hand-off check |
-| `make pin-table` | the pin table `doc/pins_table.rst` from the final DEF |
+| `make signoff` | the release: synthesis, then both floorplans side by side to GDS, each with its sign-off with `--record`, its own checks and its layout digests; `FLOORPLAN=east` or `FLOORPLAN=north` for one |
+| `FLOORPLAN=north` | with any flow, check or view target, the north floorplan in `build/north` (east, the default, in `build`) |
+| `make region-report` | cell area by floorplan region and by the edge map's units on the placed DEF |
+| `make release-build RELEASE=2.1` | release 2.1 exported from commit 9b30563 into the build folder, built with its own flow and held to its 53 digests; `RELEASE=2.0` does the same for release 2.0 (2153315); `make release-1.4.1` does the same for the 75 MHz product (29 base and 53 revision digests), and `RELEASE=1.0` to `1.3` for the earlier releases |
+| `make release-digest-fails` | release 2.0 rebuilt at another placement density, which must fail its digests; `make release-2.1-digest-fails` checks a 2.1 layout with one flop moved a site against 2.1's digests |
+| `make eco-metal eco-xor eco-signoff ECO_CHANGE=FILE` | a metal-only change file on spare cells of the final database, the XOR of its base layers against the base GDS, and its sign-off with [frozen] (`doc/integration.rst`, section 8); `tests/cases/eco/rehearsal.tcl` is the rehearsal on the east base and `rehearsal_north.tcl` on the north one |
+| `make spare-list` | the spare cell list `doc/spare_cells.csv` (north: `doc/spare_cells_north.csv`) from the final DEF |
+| `make views-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC, spare list, register map, scan chain order and a manifest in `build/handoff/` (north: `build/north/handoff/`) from the kept database alone, then the hand-off check |
+| `make pin-table` | the pin table `doc/pins_table.rst` (north: `doc/pins_table_north.rst`) from the final DEF |
 | `make own-checks` | the project's own checks (`doc/checks.rst`) |
 | `make own-checks-fails check-handoff-fails holes-fails outline-fails check-floorplan-fails gate-checks-fails turnaround-fails` | each own check, the hand-off check, the hole fill, the outline derivation and the floorplan check on their bad inputs (`doc/checks.rst`, section 9); `make eco-fails ECO_CHANGE=FILE` does the same for the metal-only checks |
 | `make balance-surplus` | the balance cells of the routed block timed on extracted arrivals, with what removing the surplus would give |
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/pampero_sic.toml` and, for a metal revision,
+`signoff/pampero_sic.toml`, for the north floorplan `signoff/pampero_sic_north.toml`, and, for a metal revision,
 `signoff/pampero_sic_eco.toml`, with the specification's limits in
 `signoff/pampero_sic.limits.toml`), the PDK in `$PDK_ROOT`, Verilator,
 Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
@@ -183,11 +215,11 @@ Yosys, OpenROAD and KLayout, and the four tools named in `tools/`, whose
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: data flow, arithmetic, units, memories, clocks, floorplan; section 16 for the 90 MHz grade and section 17 for its power recovery |
+| `doc/plan.rst` | specification: data flow, arithmetic, units, memories, clocks, floorplan; section 16 for the 90 MHz grade, section 17 for its power recovery and section 18 for the two floorplans |
 | `doc/interface.rst` | ports, links, reports, resets, registers and the outcome of colliding requests |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | pins, hand-off views, skew schedule, register port, resets, power and test for the parent |
-| `doc/pins_table.rst` | every pin with its layer and place, generated from the final DEF by `scripts/pin_table.py` |
+| `doc/pins_table.rst`, `doc/pins_table_north.rst` | every pin of each floorplan with its layer and place, generated from the final DEF by `scripts/pin_table.py` |
 | `doc/checks.rst` | the project's own checks beside the sign-off command |
 | `tb/README.rst` | testbench runs and checks |
 | `tests/cases/README.rst` | case files written by the reference model |
