@@ -1763,3 +1763,12 @@ bench passing and both rebuilt. Each floorplan has its own sign-off run
 with ``--record``, its own records, hand-off views, pin table, spare list
 and scan chain order (integration notes, section 2). The release is one
 ``make signoff`` from a clean checkout that signs off both floorplans.
+Run r58 made release 2.2 from commit 12519e9: both floorplans passed
+sign-off with every own check, the east one at +0.635 ns of setup and
+84.1 mW, the north one at +0.413 ns and 82.5 mW (estimates through the
+SRAMs). The north floorplan's global route overflows by 6 tracks, at
+most 1 a gcell on met1, at the mouths of the channel between B1 and B0.
+Three attempts in run r57 (rows A and B turned about the vertical axis,
+met1's full capacity, a wider channel next to the column) gave 14, 4 and
+9 tracks and showed that the overflow follows the address pins of the
+residual macros, so it stays listed with the east floorplan's 3 tracks.
