@@ -101,11 +101,11 @@ own-checks, check scripts           3                     3
 From the old listing of ``views-handoff``, shortened::
 
   { sha256sum .../pampero_sic/9_antenna.odb ... } > .../eco/inputs.sha256.new
-  ... ECO_SPEF_SS=.../9_antenna.ss.spef ... laypnr -exit flow/eco.tcl > .../eco/log
-  ... ANTENNA_IN=10_eco ANTENNA_OUT=10_antenna_1 laypnr -exit flow/antenna_fix.tcl
-  ... JUDGE_STAGE=10_antenna ... laypnr -exit flow/judge.tcl
+  ... ECO_SPEF_SS=.../9_antenna.ss.spef ... $(LAYOUT) -exit flow/eco.tcl > .../eco/log
+  ... ANTENNA_IN=10_eco ANTENNA_OUT=10_antenna_1 $(LAYOUT) -exit flow/antenna_fix.tcl
+  ... JUDGE_STAGE=10_antenna ... $(LAYOUT) -exit flow/judge.tcl
   python3 flow/eco_choice.py --base .../judge/9_antenna.figures --eco .../judge/10_antenna.figures
-  ... FINAL_SOURCE=$(cat .../route_choice) laypnr -exit flow/finish.tcl
+  ... FINAL_SOURCE=$(cat .../route_choice) $(LAYOUT) -exit flow/finish.tcl
 
 The new listing of ``views-handoff`` opens with the views' stamp and
 copies, and no stage::
@@ -113,7 +113,7 @@ copies, and no stage::
   { sha256sum .../pampero_sic/final.odb; echo 'final'; } > .../views_handoff/stage.sha256.new
   cp .../pampero_sic/final.gds .../handoff/pampero_sic.gds
   cp .../pampero_sic/final.v .../handoff/pampero_sic.v
-  ... VIEW_STAGE=final VIEW_OUT=.../handoff/pampero_sic.lef laypnr -exit flow/abstract.tcl
+  ... VIEW_STAGE=final VIEW_OUT=.../handoff/pampero_sic.lef $(LAYOUT) -exit flow/abstract.tcl
 
 The new listing of ``own-checks`` runs each of the ten checks in turn
 and only their own scripts (``scripts/clock_report.tcl``,
