@@ -558,81 +558,120 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
 ======================  ==============================================  ================================================
 
 The bad inputs that release 2.2 adds or changes are given in the next
-table, with the failure that each target requires of its check. They are
-built from the layout and edge map of the floorplan that ``FLOORPLAN``
-names, so each serves east and north. The rows of the table above for
+table, with the failure that each target requires of its check and the
+failure seen. They are built from the layout and edge map of the floorplan
+that ``FLOORPLAN`` names, so each serves east and north. The failures were
+seen with ``make own-checks-fails`` and ``make own-checks-fails
+FLOORPLAN=north`` on the builds of run r57, whose final DEFs are
+byte-identical to those of the release run r58, and both exited 0. The
+floorplan check's bad inputs also passed in CI on commit 12519e9, from a
+clean clone with an empty home folder (16 min 32 s). Where the north line
+differs from the east one, both are given. The row of release 2.1's
+digests gives the result of run r56, on a copy of r55's final DEF and GDS.
+The hand-off check's bad input is not part of ``make own-checks-fails``
+and was not run on the views of run r58. The rows of the table above for
 the same targets give the results of release run r49 with the bad inputs
-of that time. The row of release 2.1's digests gives the result of run
-r56, on a copy of r55's final DEF and GDS.
+of that time.
 
-======================  ==============================================  ================================================
-Target                  Bad input                                       Failure required
-======================  ==============================================  ================================================
-``check-floorplan``     ``floorplan/wrong_pin_edge.py``: fe_valid and   ``pin sides`` naming clk_core, fe_valid and
-                        fec_llr_valid on the edges opposite their own,  fec_llr_valid
-                        clk_core at the far end of its edge
-                        ``floorplan/wrong_orientation.py``: A0          ``orientation A``
-                        mirrored in its place
-                        ``floorplan/unknown_row.py``: the edge map      ``edge map`` with an unknown row kind
-                        with its stack row given a misspelt kind
-``spares``              ``spares/far_register.py``: the first flop      the moved flop named over 150 um from its
-                        moved to the point of the die furthest from     nearest group
-                        every group
-``check-handoff``       ``handoff/broken_views.py``, ``pin-edge``:      ``lef-edges``, fe_valid off the edge of its
-                        fe_valid moved to the east edge of the          interface in the edge map
-                        abstract
-``release-2.1-digest``  ``release/moved_flop_def.py`` and               a ``FAIL def`` line for final.def and ``CHECK
-                        ``eco/moved_cell_gds.py``: one scan flop a      FAIL 18 of 53 digests differ`` (run r56)
-                        site east in the DEF and the GDS
-======================  ==============================================  ================================================
+======================  ====================================  ==========================  ==================================================
+Target                  Bad input                             Failure required            Failure seen
+======================  ====================================  ==========================  ==================================================
+``check-floorplan``     ``floorplan/wrong_pin_edge.py``:      ``pin sides`` naming        east: ``3 wrong: clk_core on south, 2513 um from
+                        fe_valid and fec_llr_valid on the     clk_core, fe_valid and      the southwest corner, fe_valid on east, not west,
+                        edges opposite their own, clk_core    fec_llr_valid               fec_llr_valid on west, not east``
+                        at the far end of its edge
+                                                                                          north: ``3 wrong: clk_core on south, 2514 um from
+                                                                                          the southeast corner, fe_valid on north, not
+                                                                                          south, fec_llr_valid on south, not north``
+                        ``floorplan/wrong_orientation.py``:   ``orientation A``           east: ``A0, A1, A2 N FS FS (port 1 to the update
+                        A0 mirrored in its place                                          band wants FS)``
+
+                                                                                          north: ``A0, A1, A2 FS N N (port 1 to the update
+                                                                                          band wants N)``
+                        ``floorplan/unknown_row.py``: the     ``edge map`` with an        ``unknown_row.map:33: unknown row kind 'layuot'``
+                        edge map with its stack row given a   unknown row kind            in both
+                        misspelt kind
+                        ``floorplan/low_utilization.py``:     ``start utilization``       ``43.95% of 1407385 um2 free area`` in both
+                        the free area of release 1.1
+``spares``              ``spares/far_register.py``: the       the moved flop named over   east: ``u_chest.acc_first$_DFF_P_ is 336.2 um from
+                        first flop moved to the point of the  150 um from its nearest     the nearest spare group (g034), over 150 um``
+                        die furthest from every group         group
+                                                                                          north: the same flop at 334.6 um, from g014
+``check-handoff``       ``handoff/broken_views.py``,          ``lef-edges``, fe_valid     not run on the views of run r58
+                        ``pin-edge``: fe_valid moved to the   off the edge of its
+                        east edge of the abstract             interface in the edge map
+``release-2.1-digest``  ``release/moved_flop_def.py`` and     a ``FAIL def`` line for     ``FAIL def final.def differs`` and ``CHECK FAIL 18
+                        ``eco/moved_cell_gds.py``: one scan   final.def and ``CHECK       of 53 digests differ`` (run r56)
+                        flop a site east in the DEF and the   FAIL`` on the digests
+                        GDS
+======================  ====================================  ==========================  ==================================================
 
 10 Results
 ==========
 
-The results below are from the release run r55 of release 2.1, on the
-final database with extracted parasitics. Every figure that rests on the
-SRAM clock pins is an estimate.
+The results below are from the release run r58 of release 2.2 at commit
+12519e9, where ``make signoff`` ran the own checks on each floorplan's
+final database with extracted parasitics and the floorplan check on its
+placed DEF. Every check passed in both floorplans. Every figure that rests
+on the SRAM clock pins is an estimate, since the SRAM views are typical
+only.
 
-The clock figures are given in the next table.
+The clock figures of both floorplans are given in the next table. The S1
+range is that of its earliest and latest pin.
 
-=====  ======  =========  ==========  =========  ==============  ============================
-Mode   Corner  Clock      Insertion   Skew       S1 offset       S1 range
-=====  ======  =========  ==========  =========  ==============  ============================
-func   ss      clk_core   3.529 ns    0.568 ns   +0.174 ns       +0.048 to +0.264 ns
-func   ss      clk_fe     1.734 ns    0.028 ns
-func   ss      clk_mac    1.449 ns    0.010 ns
-func   ff      clk_core   1.275 ns    0.192 ns   +0.067 ns       +0.029 to +0.110 ns
-func   ff      clk_fe     0.629 ns    0.010 ns
-func   ff      clk_mac    0.536 ns    0.007 ns
-shift  ss      clk_core   3.529 ns    0.568 ns   +0.173 ns       +0.047 to +0.264 ns
-shift  ff      clk_core   1.275 ns    0.192 ns   +0.065 ns       +0.028 to +0.109 ns
-=====  ======  =========  ==========  =========  ==============  ============================
+=====  ======  ==================  ==========================  ==========================
+Mode   Corner  Figure              East (ns)                   North (ns)
+=====  ======  ==================  ==========================  ==========================
+func   ss      clk_core insertion  3.637                       3.451
+func   ss      clk_core skew       0.603                       0.684
+func   ss      S1 offset (range)   +0.203 (+0.078 to +0.361)   +0.234 (+0.076 to +0.391)
+func   ss      clk_fe insertion    1.724                       2.085
+func   ss      clk_fe skew         0.035                       0.049
+func   ss      clk_mac insertion   1.425                       1.476
+func   ss      clk_mac skew        0.010                       0.018
+func   ff      clk_core insertion  1.301                       1.199
+func   ff      clk_core skew       0.198                       0.207
+func   ff      S1 offset (range)   +0.078 (+0.041 to +0.133)   +0.070 (+0.006 to +0.111)
+func   ff      clk_fe insertion    0.640                       0.763
+func   ff      clk_fe skew         0.013                       0.021
+func   ff      clk_mac insertion   0.527                       0.538
+func   ff      clk_mac skew        0.005                       0.008
+shift  ss      clk_core insertion  3.637                       3.451
+shift  ss      clk_core skew       0.603                       0.684
+shift  ss      S1 offset (range)   +0.208 (+0.082 to +0.365)   +0.226 (+0.069 to +0.383)
+shift  ff      clk_core insertion  1.301                       1.199
+shift  ff      clk_core skew       0.198                       0.207
+shift  ff      S1 offset (range)   +0.076 (+0.040 to +0.131)   +0.065 (+0.001 to +0.106)
+=====  ======  ==================  ==========================  ==========================
 
 Every clock meets its insertion limit, skew limit and S1 tolerance in both
-modes. The other results are given in the next table.
+modes. The north floorplan's clk_core skew at ss is 0.016 ns inside its
+limit. The other results are given in the next table.
 
-====================  ===================================================  ======
-Check                 Result                                               Status
-====================  ===================================================  ======
-hold buffers          194 cells, 980.9 um2, 0.14% of 715,234 um2           pass
-utilization           53.44% of 1,338,494 um2 free area, start 46.18%      pass
-rmw latency           3 cycles; forward hits 1, 2 and 1 from write-backs   pass
-                      0, 1 and 2 edges after the read
-scan shift            8 chains (4 of 1,326 cells, 4 of 1,327), all bits;   pass
-                      164 spare flops on no chain
-four-state, RTL       no output unknown after reset                        pass
-four-state, netlist   no output unknown after reset                        pass
-spare cells           1,066 listed in 82 groups, all in place and tied;    pass
-                      2 registers over 150 um of a group (160.5 and
-                      205.6 um), 99% within 125.7 um
-floorplan             every floorplan check, channel use 0.76%             pass
-turnaround bench      four runs pass                                       pass
-wrapper gate bench    passes                                               pass
-====================  ===================================================  ======
+====================  ===========================================  ===========================================
+Check                 East                                         North
+====================  ===========================================  ===========================================
+hold buffers          214 cells, 985.9 um2, 0.14% of 720,368 um2   220 cells, 912.1 um2, 0.13% of 718,303 um2
+utilization           53.82% of 1,338,494 um2 free area, start     53.66% of 1,338,658 um2 free area, start
+                      46.22%                                       46.21%
+rmw latency           3 cycles, forward hits 1, 2 and 1 from       the same
+                      write-backs 0, 1 and 2 edges after the read
+scan shift            8 chains (4 of 1,326 cells, 4 of 1,327),     the same
+                      96 of 96 bits each, 172 spare flops on no
+                      chain
+four-state, RTL       no output unknown after reset                the same
+four-state, netlist   no output unknown after reset                no output unknown after reset
+spare cells           1,118 listed in 86 groups, all in place and  1,118 listed in 86 groups, all in place and
+                      tied, furthest register 143.6 um from a      tied, furthest register 138.9 um from a
+                      group, 99% within 125.1 um                   group, 99% within 124.0 um
+floorplan             every item, channel use 0.82%                every item, channel use 0.77%
+turnaround bench      four runs pass                               four runs pass
+wrapper gate bench    passes                                       passes
+====================  ===========================================  ===========================================
 
-In release 2.1 the spare check reported the distance to the nearest group
-and did not fail on it. The two registers over 150 um are capture flops
-of the channel store in the channel between H0 and H1 (run r55).
+No register lies over 150 um from a spare group in either floorplan. In
+release 2.1 two capture flops of the channel store lay 160.5 and 205.6 um
+from one (run r55).
 
 10.1 Metal-only rehearsal
 -------------------------

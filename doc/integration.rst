@@ -47,7 +47,8 @@ straps        west and east edges   west and east edges         VDD, VSS (met5 s
 ============  ====================  ==========================  ==================================
 
 The timing, power and test figures of sections 3, 6 and 7 are those of
-release 2.1's layout, the east floorplan of run r55.
+the release run r58, which signed off both floorplans at commit 12519e9,
+and are given for each floorplan.
 
 ``make pin-table`` writes the layer and position of every pin of the east
 floorplan's final DEF into ``doc/pins_table.rst`` with
@@ -178,24 +179,32 @@ register or SRAM clock pin of the clock. The parent should balance its own
 tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
-The insertion delay of each clock in func is given below (run r55).
+The insertion delay of each clock is given below for both floorplans
+(run r58).
 
-=========  ==========  ===================  ===================
-Clock      Frequency   Insertion, ss (ns)   Insertion, ff (ns)
-=========  ==========  ===================  ===================
-clk_core   90 MHz      3.529                1.275
-clk_fe     27.648 MHz  1.734                0.629
-clk_mac    50 MHz      1.449                0.536
-=========  ==========  ===================  ===================
+=====  =========  ==========  ======  ==============  ===============
+Mode   Clock      Frequency   Corner  East (ns)       North (ns)
+=====  =========  ==========  ======  ==============  ===============
+func   clk_core   90 MHz      ss      3.637           3.451
+func   clk_core   90 MHz      ff      1.301           1.199
+func   clk_fe     27.648 MHz  ss      1.724           2.085
+func   clk_fe     27.648 MHz  ff      0.640           0.763
+func   clk_mac    50 MHz      ss      1.425           1.476
+func   clk_mac    50 MHz      ff      0.527           0.538
+shift  clk_core   20 MHz      ss      3.637           3.451
+shift  clk_core   20 MHz      ff      1.301           1.199
+=====  =========  ==========  ======  ==============  ===============
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
-as in ``doc/checks.rst``, section 3, and those at the SRAM clock pins rest on
-the SRAMs' typical view, so the insertion delays are estimates. The latest
-clk_core pin at ss is the clk1 pin of the bank-1 residual SRAM of window 1,
-which carries the S1 offset behind its clock gate. In
-shift the clk_fe and clk_mac registers take clk_core through their clock
-muxes and arrive within the clk_core registers' range, so the clk_core
-insertion delay is the same 3.529 ns at ss and 1.275 ns at ff.
+as in ``doc/checks.rst``, section 3. Those at the SRAM clock pins rest on
+the SRAMs' typical view, so every figure that passes through an SRAM is an
+estimate. In the east floorplan the latest clk_core pin at both corners is
+the clk0 pin of the bank-2 residual SRAM of window 0, which carries the S1
+offset behind its clock gate. In the north floorplan it is the clock pin of
+the register ``u_eq_demap.g_equalize[0].u_product.im_re[7]``. In shift the
+clk_fe and clk_mac registers take clk_core through their clock muxes and
+arrive within the clk_core registers' range, so the clk_core insertion
+delay is the same in both modes.
 
 3.1 Port budgets
 ----------------
@@ -259,26 +268,31 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               the pins (plan, sections 7.4 and 17.6).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 is given below (run r55). These figures
-rest on the SRAM clock pins and are estimates.
+The achieved arrival of S1 in each floorplan is given below (run r58).
+These figures rest on the SRAM clock pins and are estimates.
 
-=====  ===================  ===================
-Mode   S1 at ss (ns)        S1 at ff (ns)
-=====  ===================  ===================
-func   +0.174               +0.067
-shift  +0.173               +0.065
-=====  ===================  ===================
+=====  ======  ==============  ===============
+Mode   Corner  East (ns)       North (ns)
+=====  ======  ==============  ===============
+func   ss      +0.203          +0.234
+func   ff      +0.078          +0.070
+shift  ss      +0.208          +0.226
+shift  ff      +0.076          +0.065
+=====  ======  ==============  ===============
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r55). The limit is 0.7 ns.
+registers of clk_core is given below (run r58). It is the same in func and
+shift, and the limit is 0.7 ns.
 
-==========================================  ===============  ===============
-Figure                                      ss (ns)          ff (ns)
-==========================================  ===============  ===============
-Skew, unscheduled registers, func           0.568            0.192
-Skew, unscheduled registers, shift          0.568            0.192
-==========================================  ===============  ===============
+=====  ======  ==============  ===============
+Mode   Corner  East (ns)       North (ns)
+=====  ======  ==============  ===============
+func   ss      0.603           0.684
+func   ff      0.198           0.207
+shift  ss      0.603           0.684
+shift  ff      0.198           0.207
+=====  ======  ==============  ===============
 
 4 Register port
 ===============
@@ -356,41 +370,48 @@ there, because they are the feed points of the IR analysis. The met4 straps
 reach the north and south edges but carry no pin there, in the DEF as in
 the LEF.
 
-The power at the workload at tt_025C_1v80 and the worst static drop of each
-supply are given below (run r55). The sign-off command counts each SRAM
-from its Liberty power and the specification's 5 mW, so the SRAM share and
-the total are estimates.
+The power of each floorplan at the workload at tt_025C_1v80 is given
+below in mW, split as ``make power-split`` splits sign-off's tables (run
+r58). The sign-off command counts each SRAM from its Liberty power and the
+specification's 5 mW. The SRAM views are typical only, so the SRAM rows
+and the totals are estimates.
 
-============================================  ==========  ==============
-Figure                                        Value       Unit
-============================================  ==========  ==============
-Total power, VDD to VSS                       83.5        mW
-SRAMs, as the sign-off command counts them    49.9        mW
-Clock network                                 19.7        mW
-Static drop on VDD                            0.20        % of supply
-Static drop on VSS                            0.18        % of supply
-============================================  ==========  ==============
+===============================  ==========  ==========
+Part                             East (mW)   North (mW)
+===============================  ==========  ==========
+SRAM adder of the specification  45.000      45.000
+SRAM Liberty power               4.928       4.929
+Clock network                    20.280      18.862
+Unit registers                   10.025      10.004
+Unit logic                       3.822       3.702
+Fill, tap, decap and diodes      0.000       0.000
+Spare cells                      0.000       0.000
+-------------------------------  ----------  ----------
+Total, VDD to VSS                84.056      82.498
+===============================  ==========  ==========
 
-The SRAM figure is 45.0 mW that the specification adds for the nine
-macros and 4.9 mW of their own Liberty power, which follows the macro
-clock edges alone. Each SRAM port's clock runs behind a clock gate only
-in the phases that use it: over the workload each residual bank's ports
-see 635.5 and 621.1 rising edges per user, H0 and H1 604 and 1,110, and
-P 264 and 711, against 6,072 per user and port in release 2.0 (126.5 mW).
-The other cells draw 10.0 mW in registers and 3.8 mW in logic. Every
-figure that rests on the SRAMs is an estimate, since their views are
-typical only. ``make power-split`` gives the whole split from sign-off's
-tables (run r55).
+The SRAM Liberty power follows the macro clock edges alone. Each SRAM
+port's clock runs behind a clock gate only in the phases that use it: over
+the workload each residual bank's ports see 635.5 and 621.1 rising edges
+per user, H0 and H1 604 and 1,110, and P 264 and 711, against 6,072 per
+user and port in release 2.0 (126.5 mW). The two floorplans differ mainly
+in the clock network, whose north tree has fewer balance delay cells (168
+against 354). The spare cells draw nothing, because their inputs are tied
+and their flops take no clock (section 8).
 
-The specification's limit of 3% of the supply is shared with the parent's
-grid, so the parent may use 3% less the larger of the two drops above.
+The worst static drop of the supply is 0.20% (3.54 mV) in the east
+floorplan and 0.19% (3.34 mV) in the north one (run r58). The
+specification's limit of 3% of the supply is shared with the parent's grid,
+so the parent may use 3% less the drop of its chip's floorplan.
 
 7 Test
 ======
 
-The block has 8 scan chains from scan_in[7:0] to scan_out[7:0], of 1,326 or
-1,327 cells in the netlist of run r55. The chains are ordered by placement,
-so each floorplan has an order of its own. The ``scan_chains.txt`` of each
+The block has 8 scan chains from scan_in[7:0] to scan_out[7:0]. In both
+floorplans of run r58, chains 0, 2, 4 and 6 hold 1,326 cells and chains 1,
+3, 5 and 7 hold 1,327, and the shift simulation saw 96 of 96 pattern bits
+leave every chain after exactly its length. The chains are ordered by
+placement, so each floorplan has an order of its own. The ``scan_chains.txt`` of each
 floorplan's hand-off gives each chain's cells in shift order, and the
 patterns and shift checks of a chip must be built from the list of the
 floorplan that it carries. Every clock gate, the macro gates among them, is
