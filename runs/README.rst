@@ -151,7 +151,7 @@ r52     45.000       4.928         19.700   16.197   85.826
 r53     45.000       4.930         20.006   13.768  83.704
 r54     45.000       4.928         19.718   13.815  83.461
 r55     45.000       4.928         19.720   13.817  83.466
-r58     45.000       4.928         20.280   13.848  84.056
+r58     45.000       4.928         20.280   13.847  84.056
 r58n    45.000       4.929         18.862   13.706  82.498
 ======  ==========  =============  =======  ======  =======
 

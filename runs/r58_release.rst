@@ -79,7 +79,7 @@ SRAM adder of the specification  45.000  45.000
 SRAM Liberty power               4.928   4.929
 Clock network                    20.280  18.862
 Unit registers                   10.025  10.004
-Unit logic                       3.823   3.702
+Unit logic                       3.822   3.702
 Total                            84.056  82.498
 ===============================  ======  ======
 
