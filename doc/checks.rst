@@ -568,8 +568,10 @@ floorplan check's bad inputs also passed in CI on commit 12519e9, from a
 clean clone with an empty home folder (16 min 32 s). Where the north line
 differs from the east one, both are given. The row of release 2.1's
 digests gives the result of run r56, on a copy of r55's final DEF and GDS.
-The hand-off check's bad input is not part of ``make own-checks-fails``
-and was not run on the views of run r58. The rows of the table above for
+The hand-off check's bad inputs, which ``make own-checks-fails`` leaves
+out, were run with ``make check-handoff-fails`` on the views of run r58
+of each floorplan after the run, and the check failed on all ten broken
+copies in both. The rows of the table above for
 the same targets give the results of release run r49 with the bad inputs
 of that time.
 
@@ -597,9 +599,10 @@ Target                  Bad input                             Failure required  
                         first flop moved to the point of the  150 um from its nearest     the nearest spare group (g034), over 150 um``
                         die furthest from every group         group
                                                                                           north: the same flop at 334.6 um, from g014
-``check-handoff``       ``handoff/broken_views.py``,          ``lef-edges``, fe_valid     not run on the views of run r58
-                        ``pin-edge``: fe_valid moved to the   off the edge of its
+``check-handoff``       ``handoff/broken_views.py``,          ``lef-edges``, fe_valid     east: ``263 signal pins on their interface edges
+                        ``pin-edge``: fe_valid moved to the   off the edge of its         of east.map; fe_valid on east, not west``
                         east edge of the abstract             interface in the edge map
+                                                                                          north: ``fe_valid on east/south, not south``
 ``release-2.1-digest``  ``release/moved_flop_def.py`` and     a ``FAIL def`` line for     ``FAIL def final.def differs`` and ``CHECK FAIL 18
                         ``eco/moved_cell_gds.py``: one scan   final.def and ``CHECK       of 53 digests differ`` (run r56)
                         flop a site east in the DEF and the   FAIL`` on the digests
