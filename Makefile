@@ -75,7 +75,8 @@ all: place
 HELD_CHECKS := rmw-latency xcheck xcheck-rtl xcheck-netlist scan-sim clock-report hold-buffers utilization \
                spares check-floorplan turnaround sram-gate
 HELD_GOALS  := views-handoff check-handoff check-handoff-fails own-checks own-checks-fails \
-               $(HELD_CHECKS) $(addsuffix -fails,$(HELD_CHECKS)) picture-routed pin-table spare-list layout-digests
+               $(HELD_CHECKS) $(addsuffix -fails,$(HELD_CHECKS)) picture-routed pin-table spare-list layout-digests \
+               clock-spread skew-schedule-fails
 LAYOUT_HELD ?= $(if $(MAKECMDGOALS),$(if $(filter-out $(HELD_GOALS),$(MAKECMDGOALS)),,yes))
 
 # ==================================================================
@@ -318,7 +319,7 @@ $(RESULTS)/10_antenna.%.spef: $(RESULTS)/10_antenna.odb flow/extract.tcl
 # fresh antenna check of its DEF. The ECO is kept only where no class is
 # worse and one is better.
 $(BUILD)/judge/%.figures: $(RESULTS)/%.odb $(RESULTS)/%.ss.spef $(RESULTS)/%.ff.spef \
-                          flow/judge.tcl flow/antenna_check.tcl $(SDC_SHIFT) $(FLOW_COMMON)
+                          flow/judge.tcl flow/clock_procs.tcl flow/antenna_check.tcl $(SDC_SHIFT) $(FLOW_COMMON)
 	@mkdir -p $(BUILD)/judge
 	CHECK_DEF=$(abspath $(RESULTS)/$*.def) CHECK_REPORT=$(abspath $(BUILD)/judge/$*.antenna.rpt) \
 	  VIEW_DIR=$(abspath $(SHARED_VIEWS)) openroad -exit flow/antenna_check.tcl > $(BUILD)/judge/$*.antenna.log 2>&1
@@ -483,7 +484,8 @@ HANDOFF_SPEFS := $(if $(HANDOFF_ROUTED),$(foreach corner,$(CORNERS),$(HANDOFF)/$
 HANDOFF_LIBS  := $(foreach corner,$(LIB_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
                  $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
-                 $(HANDOFF)/spare_cells.csv $(HANDOFF)/register_map.txt $(HANDOFF)/scan_chains.txt
+                 $(HANDOFF)/spare_cells.csv $(HANDOFF)/register_map.txt $(HANDOFF)/scan_chains.txt \
+                 $(HANDOFF)/pin_table.rst $(HANDOFF)/skew_schedule.txt
 
 # made_by: $(1) the command that wrote the target, kept for the manifest
 made_by = @mkdir -p $(HANDOFF_RECORDS); printf '%s\n' '$@' '$(1)' > $(HANDOFF_RECORDS)/$(@F)
@@ -575,6 +577,7 @@ $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) flo
 HANDOFF_CHECK = python3 scripts/check_handoff.py --edge-map $(EDGE_MAP) $(if $(HANDOFF_ROUTED),,--no-spef) --dir
 
 views-handoff: $(HANDOFF_VIEWS)
+	@echo "views-handoff: $(FLOORPLAN) floorplan, layout held: $(or $(LAYOUT_HELD),no)"
 	python3 scripts/views_manifest.py --records $(HANDOFF_RECORDS) --database $(HANDOFF_DB) \
 	  --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) $(HANDOFF)
@@ -655,14 +658,17 @@ early: $(EARLY_DEF)
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
 # The routed block signed off with --record, then the project's own
-# checks and the layout's digests. Without FLOORPLAN, every floorplan:
-# synthesis and the run-time views first, then each floorplan in a make
-# of its own, side by side in their own build folders.
+# checks, the layout's digests and the hand-off views with their check,
+# each in a make that holds the layout, so that no layout stage can run
+# after sign-off. Without FLOORPLAN, every floorplan: synthesis and the
+# run-time views first, then each floorplan in a make of its own, side
+# by side in their own build folders.
 ifneq ($(FLOORPLAN_GIVEN),)
 signoff: $(KEPT) $(BUILD)/final/reports.done
 	$(SIGNOFF_RUN) --record --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 	$(MAKE) layout-digests
+	$(MAKE) views-handoff
 else
 signoff:
 	$(MAKE) synth
@@ -990,7 +996,7 @@ OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_f
 OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares check-floorplan \
                turnaround sram-gate
 
-.PHONY: own-checks own-checks-fails balance-surplus $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
+.PHONY: own-checks own-checks-fails balance-surplus clock-spread skew-schedule-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
         xcheck-rtl xcheck-netlist spares spares-fails spare-list
 
 # A bench passes on a zero exit and a last verdict of CHECK PASS
@@ -1100,6 +1106,42 @@ balance-surplus: $(RESULTS)/final.odb $(RESULTS)/final.ss.spef $(RESULTS)/final.
 	  SURPLUS_REPORT=$(abspath $(OWN_DIR)/surplus/surplus.rpt))
 	tail -28 $(OWN_DIR)/surplus/surplus.rpt
 
+# Where the clk_core arrivals spread at ss on the routed block: arrivals
+# by bin, each leaf domain against the balance stage's estimate, and the
+# clock paths of the earliest and latest registers. An analysis, not a
+# check.
+clock-spread: $(RESULTS)/final.odb $(RESULTS)/final.ss.spef $(RESULTS)/final.ff.spef
+	@mkdir -p $(OWN_DIR)/spread
+	$(call run_layout,scripts/clock_spread.tcl,$(OWN_DIR)/spread/log,$(call LAYOUT_ENV,owncheck) \
+	  SPREAD_DB=$(abspath $(RESULTS)/final.odb) SPREAD_SPEF_SS=$(abspath $(RESULTS)/final.ss.spef) \
+	  SPREAD_SPEF_FF=$(abspath $(RESULTS)/final.ff.spef) SPREAD_BALANCE_LOG=$(abspath $(BUILD)/balance/log) \
+	  SPREAD_REPORT=$(abspath $(OWN_DIR)/spread/spread.rpt))
+
+# Pin table and skew schedule for hand-off, from the kept layout and
+# the own clock check of its database, which runs here only if its
+# reports are missing or older than the database
+HANDOFF_CLOCK_REPORTS := $(foreach mode,func shift,$(OWN_DIR)/clock/$(OWN_CASE)_$(mode).rpt)
+
+$(HANDOFF_CLOCK_REPORTS) &: $(HANDOFF_DB)
+	$(MAKE) clock-report OWN_DB=$(HANDOFF_DB)
+
+$(HANDOFF)/skew_schedule.txt: $(RESULTS)/final.def $(HANDOFF_STAMP) $(HANDOFF_CLOCK_REPORTS) scripts/skew_schedule.py
+	@mkdir -p $(@D)
+	python3 scripts/skew_schedule.py --def $< $(foreach mode,func shift,--report $(mode)=$(OWN_DIR)/clock/$(OWN_CASE)_$(mode).rpt) \
+	  --source "the SRAM clock pins of final.def and the own clock check of $(HANDOFF_STAGE).odb" --out $@
+	$(call made_by,scripts/skew_schedule.py on final.def and the own clock check of $(HANDOFF_STAGE).odb)
+
+$(HANDOFF)/pin_table.rst: $(RESULTS)/final.def $(HANDOFF_STAMP) scripts/pin_table.py $(EDGE_MAP)
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --edge-map $(EDGE_MAP) --out $@
+	$(call made_by,scripts/pin_table.py on final.def)
+
+# The schedule must not be written from a clock report without its group
+skew-schedule-fails: $(RESULTS)/final.def
+	@mkdir -p $(BUILD)/check
+	! python3 scripts/skew_schedule.py --def $< --report func=tests/cases/handoff/clock_report_no_group.rpt \
+	  --source "a report without its group" --out $(BUILD)/check/skew_schedule_bad.txt
+
 # Hold buffer area, by name and against the layout before hold repair
 hold-buffers: $(OWN_DB)
 	@mkdir -p $(OWN_DIR)/hold
@@ -1186,6 +1228,43 @@ power-split:
 	$(SPLIT) --signoff $(SIGNOFF_DIR) --netlist $(SPLIT_NETLIST) $(addprefix --probe ,$(POWER_PROBE)) \
 	  --label "$(SPLIT_LABEL)" --out $(SPLIT_OUT)
 	cat $(SPLIT_OUT)
+
+# Clock network power of SIGNOFF_DIR against the sign-off in COMPARE_BASE,
+# by class, by clock net with its routed length and by register master.
+COMPARE_BASE   ?=
+COMPARE_LABELS ?= base run
+COMPARE_OUT    ?= $(POWER_DIR)/clock_compare.txt
+COMPARE_CASES  := tests/cases/power
+COMPARE_FAILS  ?= $(POWER_DIR)/compare_fails
+COMPARE        := python3 scripts/clock_power_compare.py
+
+.PHONY: clock-power-compare clock-power-compare-fails
+
+clock-power-compare:
+	@test -n "$(COMPARE_BASE)" || { echo "clock-power-compare: COMPARE_BASE names no sign-off folder"; exit 1; }
+	@mkdir -p $(dir $(COMPARE_OUT))
+	$(COMPARE) --base $(COMPARE_BASE) --run $(SIGNOFF_DIR) --labels $(COMPARE_LABELS) --out $(COMPARE_OUT)
+	cat $(COMPARE_OUT)
+
+# compare_case: $(1) case name, $(2) power table, $(3) copy the activity (yes or empty)
+compare_case = rm -rf $(COMPARE_FAILS)/$(1) && mkdir -p $(COMPARE_FAILS)/$(1)/power $(COMPARE_FAILS)/$(1)/activity && \
+	cp $(2) $(COMPARE_FAILS)/$(1)/power/instances.tsv && \
+	$(if $(3),cp $(SIGNOFF_DIR)/activity/activity.tcl $(COMPARE_FAILS)/$(1)/activity/,true) && \
+	! $(COMPARE) --base $(COMPARE_FAILS)/$(1) --base-def $(SIGNOFF_DIR)/layout/final.def --run $(SIGNOFF_DIR) \
+	  > $(COMPARE_FAILS)/$(1).log 2>&1 && cat $(COMPARE_FAILS)/$(1).log
+
+clock-power-compare-fails:
+	@mkdir -p $(COMPARE_FAILS)
+	$(call compare_case,cut_off,$(COMPARE_CASES)/cut_off_instances.tsv,yes)
+	grep -E '^clock_power_compare: .*instances.tsv line 22: 3 fields where 6 belong, and the line is cut off$$' \
+	  $(COMPARE_FAILS)/cut_off.log
+	head -n 1000 $(SIGNOFF_DIR)/power/instances.tsv > $(COMPARE_FAILS)/rows_dropped.tsv
+	$(call compare_case,rows_dropped,$(COMPARE_FAILS)/rows_dropped.tsv,yes)
+	grep -E '^clock_power_compare: .*final.def places [0-9]+ instances that the power table of .* lacks' \
+	  $(COMPARE_FAILS)/rows_dropped.log
+	$(call compare_case,no_activity,$(SIGNOFF_DIR)/power/instances.tsv,)
+	grep -E '^clock_power_compare: .*activity.tcl is missing$$' $(COMPARE_FAILS)/no_activity.log
+	@echo "clock power comparison failed on all three bad inputs"
 
 # The bench's workload with a probe bound into the controller, which
 # counts each unit's idle cycles by phase and the macro clock edges.

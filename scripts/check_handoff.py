@@ -165,7 +165,8 @@ def expected_views(with_spef):
     if with_spef:
         views += ["%s.%s.spef" % (DESIGN, corner) for corner in SPEF_CORNERS]
     views += ["%s.sdc" % mode for mode in MODES]
-    views += ["spare_cells.csv", "register_map.txt", "scan_chains.txt", "MANIFEST.txt"]
+    views += ["spare_cells.csv", "register_map.txt", "scan_chains.txt", "pin_table.rst", "skew_schedule.txt",
+              "MANIFEST.txt"]
     return views
 
 
