@@ -21,6 +21,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 proc report_eco {label} {
   puts [format "eco %-6s setup ss %8.3f ns  total %8.3f ns  hold ff %8.3f ns" $label \
@@ -80,6 +81,143 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # ==================================================================
+# Trunk trim on extracted arrivals
+# ==================================================================
+
+# The balance stages decide on global-route estimates, which put the
+# clock roots that the trunk rule widens up to 0.12 ns early: in the
+# north floorplan of r58, clk_root_4 drove 0.544 pF extracted against
+# 0.450 pF estimated, and the datapath band's second stretch, all of whose
+# 714 registers came after every other register, reached them 0.19 ns
+# later than the balance had estimated, for a skew of 0.684 ns at ss.
+# Here the arrivals are extracted. Ribs, then hubs, then taps: each whose
+# earliest register lies further than the aim before the latest register
+# takes a delay cell at its input, the largest of the mix that keeps its
+# latest register the guard before the latest at ss and within 0.1 ns of
+# the latest at ff. A node is left to the level below where the registers
+# it launches from lack the step and 0.15 ns of setup at ss, or those it
+# captures lack the fast step and 0.02 ns of hold at ff in either mode;
+# the hold repair below restores the margin. Arrivals are read again
+# after each level.
+set trim_aim   0.56
+set trim_guard 0.05
+set trim_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.48 0.20}
+  {sky130_fd_sc_hd__clkbuf_2        0.25 0.10}
+}
+
+proc edge_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text all early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+proc path_slack {args} {
+  with_output_to_variable text [list report_checks {*}$args -format end -digits 4 -group_path_count 1]
+  set worst ""
+  foreach {all slack} [regexp -all -line -inline {(-?[0-9]+\.[0-9]+)\s*(?:\(MET\)|\(VIOLATED\))?\s*$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? 1e9 : $worst}
+}
+
+# Earliest and latest register below a trunk cell at ss, and latest at ff
+proc node_span {inst} {
+  set ss {}
+  set ff {}
+  set pins [flop_pins [all_sinks_below [[$inst findITerm X] getNet]]]
+  foreach pin $pins {
+    set time [edge_arrival $pin ss]
+    if {$time ne ""} {
+      lappend ss $time
+      lappend ff [edge_arrival $pin ff]
+    }
+  }
+  if {[llength $ss] == 0} {
+    return {}
+  }
+  list $pins [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::max {*}$ff]
+}
+
+proc latest_register {} {
+  set latest {-1e9 -1e9}
+  foreach pin [all_flops] {
+    set time [edge_arrival $pin ss]
+    if {$time ne ""} {
+      set latest [list [expr {max([lindex $latest 0], $time)}] \
+        [expr {max([lindex $latest 1], [edge_arrival $pin ff])}]]
+    }
+  }
+  return $latest
+}
+
+set trimmed 0
+foreach level {{^clk_rib_} {^clk_hub_} {^clk_tap_[0-9]+$}} {
+  lassign [latest_register] latest_ss latest_ff
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp $level [$inst getName]]} {
+      continue
+    }
+    set span [node_span $inst]
+    if {$span eq ""} {
+      continue
+    }
+    lassign $span pins low high high_ff
+    if {$low >= $latest_ss - $trim_aim} {
+      continue
+    }
+    set cells [get_cells [lmap pin $pins {join [lrange [split $pin /] 0 end-1] /}]]
+    lappend candidates [list $inst $cells $low $high $high_ff \
+      [path_slack -from $cells -path_delay max -corner ss] [path_slack -to $cells -path_delay min -corner ff]]
+  }
+  read_sdc $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  set checked {}
+  foreach candidate $candidates {
+    lappend checked [linsert $candidate end [path_slack -to [lindex $candidate 1] -path_delay min -corner ff]]
+  }
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  puts [format "eco: trunk trim %s, latest register at ss %.3f ns, at ff %.3f ns, %d nodes before %.3f ns" \
+    $level $latest_ss $latest_ff [llength $checked] [expr {$latest_ss - $trim_aim}]]
+
+  foreach candidate $checked {
+    lassign $candidate inst cells low high high_ff setup hold hold_shift
+    set chosen ""
+    foreach entry $trim_cells {
+      lassign $entry master step step_ff
+      if {$high + $step <= $latest_ss - $trim_guard && $high_ff + $step_ff <= $latest_ff + 0.10
+          && $setup >= $step + 0.15 && min($hold, $hold_shift) >= $step_ff + 0.02} {
+        set chosen $master
+        break
+      }
+    }
+    set line [format "eco: trunk trim %-26s %5d registers %6.3f to %6.3f ns  setup from %.3f, hold into %.3f / %.3f ns" \
+      [$inst getName] [llength $cells] $low $high $setup $hold $hold_shift]
+    if {$chosen eq ""} {
+      puts "$line  left"
+      continue
+    }
+    set node_cell [get_cells [$inst getName]]
+    set input_net [get_nets [[[$inst findITerm A] getNet] getName]]
+    unset_dont_touch $node_cell
+    unset_dont_touch $input_net
+    delay_pin [$inst findITerm A] $chosen eco_trunk_step
+    set_dont_touch $node_cell
+    set_dont_touch $input_net
+    incr trimmed
+    puts "$line  [string map {sky130_fd_sc_hd__ {}} $chosen]"
+  }
+}
+puts "eco: trunk trim, $trimmed delay cells"
+set_dont_touch [get_cells -quiet eco_trunk_step_*]
+
+# ==================================================================
 # Repair
 # ==================================================================
 
@@ -103,14 +241,15 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_pin_swap -skip_buff
   {*}$::env(ECO_TIMING_ARGS)
 report_eco repair
 
-# Hold is repaired only where the ECO broke it, in either mode
-if {[worst_slack -min -corner ff] < 0} {
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+# Hold is repaired only where the ECO or the trunk trim took it under the
+# 0.05 ns that the fast corner keeps, in either mode
+if {[worst_slack -min -corner ff] < 0.05} {
+  repair_timing -hold -hold_margin 0.07 -max_buffer_percent 1
 }
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
-if {[worst_slack -min -corner ff] < 0} {
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+if {[worst_slack -min -corner ff] < 0.05} {
+  repair_timing -hold -hold_margin 0.07 -max_buffer_percent 1
 }
 puts [format "eco shift  hold ff %8.3f ns" [worst_slack -min -corner ff]]
 

@@ -35,7 +35,30 @@ proc worst_excess {kind} {
   return $worst
 }
 
+# clk_core skew over the release's 0.62 ns at either corner, from the
+# nominal arrivals of the unscheduled registers as the own clock check
+# takes them (the macro pins and clock gates left out)
+source [file dirname [info script]]/clock_procs.tcl
+set block [ord::get_db_block]
+proc skew_at {scene} {
+  set times {}
+  foreach pin [all_flops] {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text all early late]} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $times] == 0} {
+    stage_error "judge: no clk_core arrival at $scene"
+  }
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+set skew_ss [skew_at ss]
+set skew_ff [skew_at ff]
+puts [format "judge: clk_core skew %.4f ns at ss, %.4f ns at ff" $skew_ss $skew_ff]
+
 set figures {}
+lappend figures skew_excess    [expr {max(0.0, max($skew_ss, $skew_ff) - 0.62)}]
 lappend figures setup_func_wns [expr {-min(0.0, [worst_slack -max -corner ss])}]
 lappend figures setup_func_tns [expr {-[total_negative_slack -max -corner ss]}]
 lappend figures hold_func_wns  [expr {-min(0.0, [worst_slack -min -corner ff])}]
