@@ -737,3 +737,47 @@ T4     In the first sketch fec_link's port         low       The store row ends 
        that these registers stand at the FEC                 fec_link stays beside P.
        edge.
 =====  ==========================================  ========  ==============================================  ====================================
+
+15 Review of release 2.2
+========================
+
+Release 2.2 (commit 12519e9, run r58) was read against the requirements:
+the README, the records of r56 to r58, plan sections 7.3.1 and 18, both
+edge maps, both sign-off configurations, the spare check, CI's targets
+and the pictures of the north floorplan. Five findings, U1 to U5, are
+given below with their disposition. Run r59 holds the analysis of the
+north tree on r58's database and the work on them.
+
+=====  ==========================================  ========  ==============================================  ====================================
+ID     Finding                                     Severity  Fix                                             Test or run
+=====  ==========================================  ========  ==============================================  ====================================
+U1     The north tree's skew at ss is 0.684 ns     medium    Cause found on r58's database: the datapath     r59 (cause, stage by stage; trim
+       against 0.7 ns, 16 ps of margin. Failing              band's second stretch (714 registers) lies      read 0.552 ns on estimates). Open:
+       case: any later change that adds 16 ps to             after every other register; its root, laid by   the routed trial and a release run
+       one stretch breaks the target in the chip             global routing on met3 along the die's south    with the trim.
+       that carries the north floorplan.                     edge under the trunk rule, drove 0.544 pF
+                                                             extracted against 0.450 pF estimated, and the
+                                                             stretch came 0.19 ns after the balance's
+                                                             estimate. The routed-block ECO now trims ribs,
+                                                             hubs and taps on extracted arrivals, and the
+                                                             route judge counts skew over 0.62 ns.
+U2     At the release commit, make views-handoff   medium    make signoff ends each floorplan with a held    views-handoff on the copy of r58's
+       after make signoff stopped on a grouped               make of views-handoff, which writes every view  north build, all hand-off checks
+       pattern rule, so the shipped views came               from the kept database and runs the hand-off    passed (r59); skew-schedule-fails.
+       from a later commit. Failing case: a                  check; the views gain the pin table and the     Open: a release run.
+       reader who runs the release gets no views.            skew schedule, which the check expects.
+U3     The north metal-only rehearsal was never    low       The rehearsal's sign-off runs on the release's  Open: not run.
+       signed off with [frozen]. Failing case:               north base.
+       the first metal revision of the north chip
+       meets a failure that the east rehearsal
+       never met.
+U4     The east clock network takes 20.28 mW in    low       Sign-off's power of both runs compared by       See the run record r59, section 7.
+       r58 against 19.72 mW in r55, unexplained.             clock cell class and net
+       Failing case: a clock power regression                (scripts/clock_power_compare.py).
+       passes unnoticed.
+U5     The README is about 220 lines of history    low       The README keeps the design, one picture, the   README of about 120 lines
+       and commands. Failing case: a reader                  release, the target table of each floorplan,
+       looking for the release has to pass three             what is open and how to run the release;
+       screens of history.                                   history, rebuild routes and the command table
+                                                             moved to doc/releases.rst.
+=====  ==========================================  ========  ==============================================  ====================================

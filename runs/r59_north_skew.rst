@@ -1,0 +1,142 @@
+.. ------------------------------------------------------------------
+.. r59_north_skew.rst
+.. Cause of the north floorplan's clk_core skew, and the trunk trim
+.. ------------------------------------------------------------------
+
+=============================================================
+r59: cause of the north floorplan's skew, and the trunk trim
+=============================================================
+
+1 Run
+=====
+
+Analysis of release 2.2's north database (run r58, commit 12519e9), in a
+copy of r58's build folder, then a development run of the north
+floorplan from the routed-block ECO onwards with the trunk trim of commit
+5d65f34. The analysis reads ``final.odb`` with its extracted SPEF at ss
+and ff (``make clock-spread FLOORPLAN=north``, ``scripts/clock_spread.tcl``)
+and the databases of the balance stage (``6_cts.odb``) and the post-tree
+repair (``7_post_cts.odb``) on a fresh global route with the flow's
+estimate settings, the basis on which the balance stages decide. No
+``signoff run`` was made. Figures at ss are nominal arrivals (mean of
+early and late, no derate), as the own clock check takes them; they rest
+on typical-only SRAM views where they reach the macro pins, and are
+estimates there.
+
+2 Where the registers lie
+=========================
+
+clk_core at ss in func on the routed block: 9,876 unscheduled registers
+from 2.603 to 3.287 ns, mean 2.815 ns, skew 0.684 ns. By stretch of the
+trunk (rib driver), from the same run:
+
+==========================  =========  ===============  ===============  =============
+Rib                         Registers  ss (ns)          ff (ns)          Rib input, ss
+==========================  =========  ===============  ===============  =============
+clk_rib_update_band_0       1,997      2.616 to 3.066   0.955 to 1.102   0.673
+clk_rib_update_band_1       1,763      2.636 to 2.978   0.945 to 1.076   0.913
+clk_rib_datapath_band_0     2,038      2.603 to 2.930   0.940 to 1.043   0.784
+clk_rib_datapath_band_1     714        3.035 to 3.287   1.062 to 1.142   1.198
+clk_rib_north_strip_0       1,094      2.694 to 3.055   0.972 to 1.107   0.897
+clk_rib_north_strip_1       56         2.944 to 2.956   1.033 to 1.038   1.240
+clk_rib_south_strip_0       1          2.844            1.023            0.605
+==========================  =========  ===============  ===============  =============
+
+Every register of the datapath band's second stretch (taps 44 to 52,
+mostly leaves of the u_eq_demap clock gate clones) lies after every
+register outside it but 31 (3.035 to 3.066 ns). 244 registers lie within
+0.10 ns of the latest, 2,129 within 0.10 ns of the earliest.
+
+3 Earliest and latest registers
+===============================
+
+Earliest, u_sic_ctrl.user_energy[21], at 2.603 ns (extracted)::
+
+  clk_root_3               buf_16     1299.0 um  cell 0.463  wire 0.036  at 0.784
+  clk_rib_datapath_band_0  buf_16     1636.5 um  cell 0.638  wire 0.037  at 1.460
+  clk_hub_17               buf_16      331.3 um  cell 0.486  wire 0.003  at 1.949
+  clk_tap_76               buf_16      316.0 um  cell 0.352  wire 0.005  at 2.306
+  clk_leaf_67              buf_8       144.8 um  cell 0.295  wire 0.001  at 2.603
+
+Every cell on it is the tree stage's; no balance cell. Its domain
+(clk_leaf_67, 11 registers) stood at 2.647 ns in the balance stage's
+estimate and at 2.598 ns (earliest register) on the post-tree database.
+
+Latest, u_eq_demap.g_equalize[0].u_product.im_re[7], at 3.287 ns
+(extracted), against the same path on the post-tree database's global
+route (latest there u_eq_demap.g_equalize[0].u_product.im_im[14],
+3.100 ns):
+
+=========================  ==========  ============================  ============================
+Stage                      Cell        Post-tree estimate            Routed, extracted
+=========================  ==========  ============================  ============================
+clk_root_4                 buf_16      2,555 um, 0.711 + 0.081 ns    2,667.5 um, 0.762 + 0.151 ns
+clk_rib_datapath_band_1    buf_16      1,198 um, 0.632 + 0.029 ns    1,239.7 um, 0.674 + 0.032 ns
+clk_hub_11                 buf_16      526 um, 0.464 + 0.004 ns      617.0 um, 0.476 + 0.004 ns
+clk_tap_52                 buf_16      263 um, 0.421 + 0.010 ns      536.9 um, 0.423 + 0.015 ns
+u_eq_gate clone r148       sdlclkp_4   82 um, 0.459 ns               103.0 um, 0.464 ns
+Register                               3.100 ns                      3.287 ns
+=========================  ==========  ============================  ============================
+
+Of the 0.187 ns, 0.118 ns lies in clk_root_4's stage: its net drives
+0.544 pF extracted against 0.450 pF on the global-route estimate
+(+21%; clk_root_3 0.182 against 0.194, clk_root_5 0.277 against 0.271,
+clk_root_6 0.557 against 0.502), and its wire delay doubles. Global
+routing laid the root's westward leg in the die's lowest gcell row on
+met3 (862 um of guide from x 2,498 to 1,635 um, and 221 um of met1
+guides at its bends), although clocks are given met4 and met5; the
+detailed route follows (1,200 um met3, 1,374 um met4, 87 um met1). The
+root carries the trunk rule for roots over 2.5 mm (double width and
+spacing), which the estimate does not see. No balance cell lies on the
+path: the stretch is the latest, so no stage delays it, and the balance
+stages pad every other domain up to it on their estimates.
+
+4 Which stage set the spread
+============================
+
+On the balance stage's own estimates the domain means ran from 2.608
+to 3.106 ns, and on a fresh global route of its database the registers
+from 2.609 to 3.121 ns (skew 0.512 ns); after the post-tree repair,
+2.598 to 3.100 ns (0.502 ns). The global-route stage's clock trim kept
+its domains from 2.627 to 3.100 ns. The balance stages therefore leave
+about 0.5 ns, as their tolerances give (taps within 0.20 ns of the
+latest tap, domains within 0.35 ns and half a 0.25 ns step of the
+latest domain), and routing and extraction add 0.18 ns to the one late
+stretch, through its root. At placement the latest register stood behind
+a clkdlybuf4s15_1 of the balance stage (plan, section 7.3.1); after
+routing that register is not among the latest, and the latest path has
+no balance cell.
+
+5 Fix: trunk trim on extracted arrivals
+=======================================
+
+The balance has to be taken where the arrivals are extracted: the
+routed-block ECO reads the antenna round's SPEF at ss and ff. It now puts
+a delay cell ahead of each rib, then hub, then tap whose earliest
+register lies more than 0.56 ns before the latest register, the largest
+of clkdlybuf4s15_1 and clkbuf_2 that keeps the node's latest register
+0.05 ns before the latest at ss and within 0.1 ns of the latest at ff,
+where the paths launched from the node's registers keep the step and
+0.15 ns of setup at ss and those it captures the fast step and 0.02 ns
+of hold at ff in both modes. Hold under 0.05 ns at ff is then repaired
+in both modes. The route judge gains a class for skew over 0.62 ns at ss
+or ff, so that the ECO is kept where it closes the skew and breaks no
+other class; the east floorplan, at 0.603 ns, keeps its routed block
+unless its ECO improves another class.
+
+On r58's north database, before the ECO's routing (estimates on the
+touched nets), the trim put 35 cells: clkbuf_2 ahead of
+clk_rib_datapath_band_0, of hubs 0, 2, 3, 8 and 24, and of 29 taps; four
+ribs and four hubs were left to the level below for their span or hold.
+The registers then read 2.735 to 3.287 ns at ss (0.552 ns), the latest
+at ff 1.170 ns, worst setup at ss +0.615 ns and hold at ff +0.065 ns in
+func.
+
+6 Status
+========
+
+The development run of the north floorplan from the ECO onwards was
+started on the copy of r58's build. Its routed figures are not in this
+record: the run had not ended when this record was written, and no
+release run has been made with the trim. The east floorplan has not been
+run with it.
