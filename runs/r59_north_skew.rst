@@ -132,7 +132,61 @@ The registers then read 2.735 to 3.287 ns at ss (0.552 ns), the latest
 at ff 1.170 ns, worst setup at ss +0.615 ns and hold at ff +0.065 ns in
 func.
 
-6 Status
+7 East clock power, r55 against r58
+===================================
+
+Sign-off's tt power of release 2.1 (r55, east) and of release 2.2's east
+floorplan (r58), compared by clock cell class and by net with
+``make clock-power-compare COMPARE_BASE=<r55 sign-off folder>`` on r58's
+sign-off folder (``scripts/clock_power_compare.py``, which reads
+``power/instances.tsv``, the activity and the final DEF of each run;
+r55's sign-off folder was kept). The clock network takes 19.720 mW in
+r55 and 20.280 mW in r58 (+0.560 mW).
+
+Nothing in the activity or the design moves it: both activity runs have
+the same periods (11.111, 36.17 and 20.0 ns) and port rates, the same
+10,612 toggling register clock pins with the same 1.313 mW of clock-pin
+load, no hold buffer on a clock net, and the 8 added spare flops have
+their clocks tied low (rate 0). The difference lies in the clock cells:
+
+===================================================  ===============  =========
+Class                                                Cells            mW
+===================================================  ===============  =========
+clock_step delay cells (clkbuf_2)                    90 -> 188        +0.367
+tap_step and tap delay cells                         103 -> 114       +0.057
+hubs                                                 30 -> 33         +0.086
+ribs and roots (same cells, 2,765 um more wire)      17 -> 17         +0.089
+taps                                                 119 -> 123       -0.019
+macro offset and route-stage delay cells             45 -> 52         +0.017
+clk_fe and clk_mac trees                             68 -> 53         +0.023
+register clock gate clones                           1,559 -> 1,536   -0.059
+Total                                                                 +0.560
+===================================================  ===============  =========
+
+Cause: the balance stage steps every domain more than 0.35 ns and half a
+step before the latest domain. r58's latest domain at the balance (the
+u_recon gate clones under clk_tap_81, on the update band's second
+stretch, whose root clk_root_6 is 2,808 um against 2,554 um in r55 and
+whose tap net is 637 um) stood at 3.327 ns against r55's 3.264 ns, and
+the 63 ps raised the target: the first pass added 169 steps where r55's
+target would have added 53 on the same means. The tree and balance
+scripts are the same; the placement moved (54,795 of 83,859 common
+instances, 66.5 um on average) with the added spare groups and the
+edge-map floorplan, pin and grid scripts, whose shares were not
+separated. It is the same mechanism as in the north floorplan: a long
+stretch under the trunk rule sets the target that the others are padded
+to. It is not a defect of release 2.2 (the workload power of 84.1 mW
+stands against the 100 mW goal, and the clock network has no limit of
+its own); a balance target that does not follow a single late stretch,
+as the trunk trim of section 5 gives on extracted arrivals, would lower
+it, by up to about 0.37 mW on the stage's rule (an estimate from the
+logs, not a run). The check refused a power table cut off at line 22
+(``tests/cases/power/cut_off_instances.tsv``), one with rows dropped and
+a missing activity file (``make clock-power-compare-fails``). Sign-off's
+own skew figure for r58 east (0.722 ns in its report, against 0.603 ns
+by the own clock check) was not analysed.
+
+8 Status
 ========
 
 The development run of the north floorplan from the ECO onwards was
