@@ -88,8 +88,9 @@ Target              Floorplans
                     ``check-floorplan-fails``, ``outline-fails``, the early sign-off and the
                     equivalence of the placed netlist
 ``make signoff``    synthesis once; then east and north side by side, each with its layout,
-                    its sign-off with ``--record``, ``make own-checks`` and ``make
-                    layout-digests``
+                    its sign-off with ``--record``, ``make own-checks``, ``make
+                    layout-digests`` and ``make views-handoff`` (the views and their
+                    check, from the held layout)
 own checks          each own check and its ``-fails`` target, ``check-handoff-fails``,
                     ``region-report``, ``pin-table`` and ``spare-list``, on the floorplan that
                     ``FLOORPLAN`` names, east by default
@@ -107,8 +108,21 @@ simulated checks are patches in ``tests/cases/``, each applied to a copy of
 ``rtl/`` in the build folder, and a patch that no longer applies stops the
 target.
 
+The hand-off views include the pin table and the skew schedule, which
+``scripts/skew_schedule.py`` writes from the SRAM clock pins of the final
+DEF and the own clock check's report of each mode; ``make
+skew-schedule-fails`` requires it to refuse a report without its group
+(``tests/cases/handoff/clock_report_no_group.rpt``). ``make
+clock-power-compare COMPARE_BASE=<sign-off folder>`` compares the clock
+power of two sign-off runs by cell class and net, an analysis, and ``make
+clock-power-compare-fails`` requires it to stop on a power table cut off
+at line 22 (``tests/cases/power/cut_off_instances.tsv``), on one with rows
+dropped and on a missing activity file (run r59). ``make clock-spread`` is
+an analysis of the routed block's clock arrivals (run r59).
+
 ``make turnaround-compare`` (``tb/README.rst``, section 7) and the targets
-``turnaround-compare-fails``, ``power-split-fails``,
+``turnaround-compare-fails``, ``power-split-fails``, ``skew-schedule-fails``,
+``clock-power-compare-fails``,
 ``release-digest-fails`` and ``release-2.1-digest-fails`` are not part of
 ``make own-checks`` or ``make own-checks-fails`` and are run on their own.
 The power split's bad inputs need the folder of a full sign-off run
