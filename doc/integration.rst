@@ -136,6 +136,11 @@ View                                  Content
 ``scan_chains.txt``                   every scan chain's cells in shift order, traced
                                       in the delivered netlist, with the register of
                                       a renamed cell (section 7)
+``pin_table.rst``                     every block pin by edge, from the final DEF
+``skew_schedule.txt``                 group S1, its 18 SRAM clock pins, offset and
+                                      tolerance, with the offsets and the skew of
+                                      the unscheduled registers achieved in each
+                                      mode at ss and ff (section 3.2)
 ``MANIFEST.txt``                      size of each view and the rule that wrote it
 ====================================  ==============================================
 
