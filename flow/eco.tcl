@@ -98,8 +98,12 @@ remove_fillers
 # it launches from lack the step and 0.15 ns of setup at ss, or those it
 # captures lack the fast step and 0.02 ns of hold at ff in either mode;
 # the hold repair below restores the margin. Arrivals are read again
-# after each level.
-set trim_aim   0.56
+# after each level. The aim lies 0.12 ns under the 0.62 ns target: a
+# delay cell takes load off its parent net (a clkbuf_2 input for a
+# buf_16's), so the untrimmed siblings come earlier, and the new routes
+# differ from the estimates; with an aim of 0.56 ns the routed skew came
+# to 0.626 ns, the earliest register on an untrimmed sibling hub (r59).
+set trim_aim   0.50
 set trim_guard 0.05
 set trim_cells {
   {sky130_fd_sc_hd__clkdlybuf4s15_1 0.48 0.20}
