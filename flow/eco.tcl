@@ -245,15 +245,17 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_pin_swap -skip_buff
   {*}$::env(ECO_TIMING_ARGS)
 report_eco repair
 
-# Hold is repaired only where the ECO or the trunk trim took it under the
-# 0.05 ns that the fast corner keeps, in either mode
-if {[worst_slack -min -corner ff] < 0.05} {
-  repair_timing -hold -hold_margin 0.07 -max_buffer_percent 1
+# Hold is repaired where the ECO or the trunk trim took it under 0.08 ns
+# at ff, in either mode, so that the 0.05 ns the fast corner keeps holds
+# after routing: with the trim, extraction read 0.046 ns where these
+# estimates gave 0.065 ns in func and 0.054 ns in shift (r59)
+if {[worst_slack -min -corner ff] < 0.08} {
+  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 1
 }
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
-if {[worst_slack -min -corner ff] < 0.05} {
-  repair_timing -hold -hold_margin 0.07 -max_buffer_percent 1
+if {[worst_slack -min -corner ff] < 0.08} {
+  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 1
 }
 puts [format "eco shift  hold ff %8.3f ns" [worst_slack -min -corner ff]]
 
