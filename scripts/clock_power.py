@@ -19,7 +19,7 @@ VDD = 1.8
 
 # Tree cells by name, in the order they are matched
 CLASSES = [
-    ("balance delay cells", r"^(clock_step|route_step|tap_step|test_delay|macro_delay|route_macro_delay)_|^clk_tap_\d+_delay_"),
+    ("balance delay cells", r"^(clock_step|route_step|tap_step|test_delay|macro_delay|route_macro_delay|eco_trunk_step)_|^clk_tap_\d+_delay_"),
     ("distribution (root to tap)", r"^clk_(root|rib|hub|level|tap)_"),
     ("leaf buffers", r"^clk_leaf_"),
     ("macro leaves", r"^clk_macro_|\.u_clk[01]_gate\.u_cell$"),

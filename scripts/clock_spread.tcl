@@ -49,6 +49,7 @@ proc origin {name master} {
     {^clk_leaf_}                        { return "tree, leaf" }
     {^clkbuf_}                          { return "tree, leaf builder" }
     {^tap_step_}                        { return "balance, tap mix" }
+    {^eco_trunk_step_}                  { return "routed ECO, trunk trim" }
     {^clock_step_}                      { return "balance, domain step" }
     {^macro_delay_}                     { return "balance, S1" }
     {^test_delay_}                      { return "balance, test tap" }
