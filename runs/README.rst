@@ -82,6 +82,8 @@ r57     wc        trials, both plans   +0.681      0         +0.092  3         0
 r57n    wc        north floorplan      +0.645      0         +0.098  6         0      718,440     ``r57_floorplan_trials.rst``
 r58     12519e9   release 2.2, east    +0.635      0         +0.102  3         0      720,521     ``r58_release.rst``
 r58n    12519e9   release 2.2, north   +0.413      0         +0.087  6         0      718,440     ``r58_release.rst``
+r59     1eeb899   north ECO trial 1    n/a         0         n/a     n/a       0      n/a         ``r59_north_skew.rst``
+r59b    85b00e4   north ECO trial 2    +0.393      0         +0.046  n/a       0      n/a         ``r59_north_skew.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -133,7 +135,11 @@ r56 took release 2.1's digests from r55's own build. r57 ran in a
 working copy whose layout inputs equal those of 12519e9, and its rows
 give the flow's own reports (no sign-off was run); r57n is its north
 floorplan. r58 is release 2.2, whose rows give each floorplan's
-sign-off.
+sign-off. r59 analysed the north tree on r58's database and ran the
+routed-block ECO with the trunk trim on it; its rows give the flow's
+figures on extraction (no sign-off was run), r59 with the trim's first
+aim and r59b with the aim of 85b00e4, whose commit names the ECO script
+of each trial.
 
 2 Power
 =======

@@ -125,7 +125,7 @@ other class; the east floorplan, at 0.603 ns, keeps its routed block
 unless its ECO improves another class.
 
 On r58's north database, before the ECO's routing (estimates on the
-touched nets), the trim put 35 cells: clkbuf_2 ahead of
+touched nets), the first trim (aim 0.56 ns) put 35 cells: clkbuf_2 ahead of
 clk_rib_datapath_band_0, of hubs 0, 2, 3, 8 and 24, and of 29 taps; four
 ribs and four hubs were left to the level below for their span or hold.
 The registers then read 2.735 to 3.287 ns at ss (0.552 ns), the latest
@@ -186,11 +186,52 @@ a missing activity file (``make clock-power-compare-fails``). Sign-off's
 own skew figure for r58 east (0.722 ns in its report, against 0.603 ns
 by the own clock check) was not analysed.
 
-8 Status
-========
+8 Routed trials of the trim
+===========================
 
-The development run of the north floorplan from the ECO onwards was
-started on the copy of r58's build. Its routed figures are not in this
-record: the run had not ended when this record was written, and no
-release run has been made with the trim. The east floorplan has not been
-run with it.
+Each trial ran the north floorplan's routed-block ECO on r58's
+``9_antenna`` database and its SPEF, then the three antenna rounds, the
+extraction at ss and ff and the route judge (``make FLOORPLAN=north
+build/north/pampero_sic/route_choice``), with 8 threads. Figures are
+extracted; "own clock check" is ``make clock-report`` on ``10_antenna.odb``.
+No sign-off was run on them.
+
+=======================================  ================  ================  ================
+Figure                                   r58 (routed)      Trial 1           Trial 2
+=======================================  ================  ================  ================
+trim aim, hold repair below              none              0.56, 0.05 ns     0.50, 0.05 ns
+delay cells of the trim                  0                 35                42
+cells new or resized, nets routed again  n/a               48, 86            55, 100
+routing markers after the ECO            0                 0                 0
+skew ss / ff (judge)                     0.684 / 0.207     0.626 / 0.207     0.575 / 0.207
+earliest / latest register at ss         2.603 / 3.287     2.661 / 3.287     2.712 / 3.287
+route judge                              n/a               ECO kept          ECO kept
+insertion ss late derate / ff            3.451 / 1.199     not read          3.473 / 1.267
+S1 func ss / ff                          +0.234 / +0.070   not read          +0.160 / +0.042
+S1 shift ss / ff                         +0.226 / +0.065   not read          +0.165 / +0.042
+setup func ss (flow's measure)           +0.645            not read          +0.393
+hold ff, func / shift                    +0.098 / n/a      not read          +0.046 / +0.046
+=======================================  ================  ================  ================
+
+Trial 1 left the skew at 0.626 ns: its earliest register
+(u_fec_link.u_llr_skid.out_data[22], 2.661 ns) sits on clk_hub_23, which
+was not trimmed, beside the trimmed clk_hub_24 on the north strip's rib.
+The delay cell's input takes less load off the rib than the buf_16 it
+stands before, so the untrimmed sibling came 0.033 ns earlier than
+before. Trial 2 aims 0.50 ns under the latest register (0.12 ns under the
+target) and trims every rib, hub and tap that qualifies: its earliest
+register, u_recon.g_turn[1].u_corner_turn.bits[16][20] at 2.712 ns, lies
+behind clk_tap_88's tree delay cell, a tap_step, and the trim's
+eco_trunk_step_28; the latest is unchanged (u_eq_demap, 3.287 ns, the
+path of section 3). Skew, insertion and S1 meet the targets of the
+release; hold at ff came to +0.046 ns in both modes, 4 ps under the
+0.05 ns target, where the ECO's estimates had read +0.065 ns (func) and
++0.054 ns (shift), so its hold repair (below 0.05 ns) did not start.
+Commit 86c8ffe repairs hold below 0.08 ns to 0.10 ns; trial 3 runs with
+it.
+
+The flow's setup at ss (its own measure, which read +0.645 ns where
+sign-off read +0.413 ns on r58) fell to +0.393 ns: the trim moves
+launching registers later, within the guard of 0.15 ns more than the
+step that each node's own paths kept before the trim, taken on
+estimates.
