@@ -751,16 +751,17 @@ north tree on r58's database and the work on them.
 =====  ==========================================  ========  ==============================================  ====================================
 ID     Finding                                     Severity  Fix                                             Test or run
 =====  ==========================================  ========  ==============================================  ====================================
-U1     The north tree's skew at ss is 0.684 ns     medium    Cause found on r58's database: the datapath     r59 (cause, stage by stage; trim
-       against 0.7 ns, 16 ps of margin. Failing              band's second stretch (714 registers) lies      read 0.552 ns on estimates). Open:
-       case: any later change that adds 16 ps to             after every other register; its root, laid by   the routed trial and a release run
-       one stretch breaks the target in the chip             global routing on met3 along the die's south    with the trim.
-       that carries the north floorplan.                     edge under the trunk rule, drove 0.544 pF
-                                                             extracted against 0.450 pF estimated, and the
+U1     The north tree's skew at ss is 0.684 ns     medium    Cause found on r58's database: the datapath     r59 (cause stage by stage); routed
+       against 0.7 ns, 16 ps of margin. Failing              band's second stretch (714 registers) lies      trials r59, r59b, r59c: 0.626,
+       case: any later change that adds 16 ps to             after every other register; its root, laid by   0.575, 0.578 ns at ss, the last with
+       one stretch breaks the target in the chip             global routing on met3 along the die's south    hold +0.144 ns at ff. Open: sign-
+       that carries the north floorplan.                     edge under the trunk rule, drove 0.544 pF       off, the east floorplan and a
+                                                             extracted against 0.450 pF estimated, and the   release run with the trim.
                                                              stretch came 0.19 ns after the balance's
                                                              estimate. The routed-block ECO now trims ribs,
-                                                             hubs and taps on extracted arrivals, and the
-                                                             route judge counts skew over 0.62 ns.
+                                                             hubs and taps on extracted arrivals, repairs
+                                                             hold under 0.08 ns, and the route judge counts
+                                                             skew over 0.62 ns.
 U2     At the release commit, make views-handoff   medium    make signoff ends each floorplan with a held    views-handoff on the copy of r58's
        after make signoff stopped on a grouped               make of views-handoff, which writes every view  north build, all hand-off checks
        pattern rule, so the shipped views came               from the kept database and runs the hand-off    passed (r59); skew-schedule-fails.

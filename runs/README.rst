@@ -84,6 +84,7 @@ r58     12519e9   release 2.2, east    +0.635      0         +0.102  3         0
 r58n    12519e9   release 2.2, north   +0.413      0         +0.087  6         0      718,440     ``r58_release.rst``
 r59     1eeb899   north ECO trial 1    n/a         0         n/a     n/a       0      n/a         ``r59_north_skew.rst``
 r59b    85b00e4   north ECO trial 2    +0.393      0         +0.046  n/a       0      n/a         ``r59_north_skew.rst``
+r59c    86c8ffe   north ECO trial 3    +0.372      0         +0.144  n/a       0      n/a         ``r59_north_skew.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -138,8 +139,8 @@ floorplan. r58 is release 2.2, whose rows give each floorplan's
 sign-off. r59 analysed the north tree on r58's database and ran the
 routed-block ECO with the trunk trim on it; its rows give the flow's
 figures on extraction (no sign-off was run), r59 with the trim's first
-aim and r59b with the aim of 85b00e4, whose commit names the ECO script
-of each trial.
+aim, r59b with the aim of 85b00e4 and r59c with the hold repair of
+86c8ffe; each row's commit names its ECO script.
 
 2 Power
 =======

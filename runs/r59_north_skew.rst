@@ -196,22 +196,23 @@ build/north/pampero_sic/route_choice``), with 8 threads. Figures are
 extracted; "own clock check" is ``make clock-report`` on ``10_antenna.odb``.
 No sign-off was run on them.
 
-=======================================  ================  ================  ================
-Figure                                   r58 (routed)      Trial 1           Trial 2
-=======================================  ================  ================  ================
-trim aim, hold repair below              none              0.56, 0.05 ns     0.50, 0.05 ns
-delay cells of the trim                  0                 35                42
-cells new or resized, nets routed again  n/a               48, 86            55, 100
-routing markers after the ECO            0                 0                 0
-skew ss / ff (judge)                     0.684 / 0.207     0.626 / 0.207     0.575 / 0.207
-earliest / latest register at ss         2.603 / 3.287     2.661 / 3.287     2.712 / 3.287
-route judge                              n/a               ECO kept          ECO kept
-insertion ss late derate / ff            3.451 / 1.199     not read          3.473 / 1.267
-S1 func ss / ff                          +0.234 / +0.070   not read          +0.160 / +0.042
-S1 shift ss / ff                         +0.226 / +0.065   not read          +0.165 / +0.042
-setup func ss (flow's measure)           +0.645            not read          +0.393
-hold ff, func / shift                    +0.098 / n/a      not read          +0.046 / +0.046
-=======================================  ================  ================  ================
+=======================================  ================  ================  ================  ================
+Figure                                   r58 (routed)      Trial 1           Trial 2           Trial 3
+=======================================  ================  ================  ================  ================
+trim aim, hold repair below              none              0.56, 0.05 ns     0.50, 0.05 ns     0.50, 0.08 ns
+delay cells of the trim                  0                 35                42                42
+cells new or resized, nets routed again  n/a               48, 86            55, 100           829, 1,452
+routing markers after the ECO            0                 0                 0                 0
+skew ss / ff (judge)                     0.684 / 0.207     0.626 / 0.207     0.575 / 0.207     0.578 / 0.214
+earliest / latest register at ss         2.603 / 3.287     2.661 / 3.287     2.712 / 3.287     2.711 / 3.289
+route judge                              n/a               ECO kept          ECO kept          ECO kept
+insertion ss late derate / ff            3.451 / 1.199     not read          3.473 / 1.267     3.496 / 1.271
+S1 func ss / ff                          +0.234 / +0.070   not read          +0.160 / +0.042   +0.161 / +0.042
+S1 shift ss / ff                         +0.226 / +0.065   not read          +0.165 / +0.042   +0.166 / +0.042
+setup func ss (flow's measure)           +0.645            not read          +0.393            +0.372
+hold ff, func / shift                    +0.098 / n/a      not read          +0.046 / +0.046   +0.144 / +0.144
+hold buffers                             220, 912 um2      not read          not read          948, 4,068 um2
+=======================================  ================  ================  ================  ================
 
 Trial 1 left the skew at 0.626 ns: its earliest register
 (u_fec_link.u_llr_skid.out_data[22], 2.661 ns) sits on clk_hub_23, which
@@ -227,8 +228,16 @@ path of section 3). Skew, insertion and S1 meet the targets of the
 release; hold at ff came to +0.046 ns in both modes, 4 ps under the
 0.05 ns target, where the ECO's estimates had read +0.065 ns (func) and
 +0.054 ns (shift), so its hold repair (below 0.05 ns) did not start.
-Commit 86c8ffe repairs hold below 0.08 ns to 0.10 ns; trial 3 runs with
-it.
+Commit 86c8ffe repairs hold below 0.08 ns to 0.10 ns. Trial 3 ran with
+it: the same 42 trim cells, hold at ff +0.144 ns in both modes after
+extraction, skew 0.578 ns at ss and 0.214 ns at ff, insertion 3.496 ns
+(late derate) and 1.271 ns, S1 +0.161 ns and +0.042 ns in func, the ECO
+kept by the judge with no class worse. The hold repair put 948 hold cells
+(4,068 um2, 0.57% of the cell area) against r58's 220 (912 um2); a
+repair that stops nearer 0.05 ns would use fewer. Trial 3 meets every
+target of release 2.2.1 that the flow measures; its sign-off, the own
+checks and the east floorplan with the same scripts have not been run,
+and no release has been made with it.
 
 The flow's setup at ss (its own measure, which read +0.645 ns where
 sign-off read +0.413 ns on r58) fell to +0.393 ns: the trim moves

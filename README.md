@@ -78,10 +78,11 @@ Open, and listed in the run records:
 - The north floorplan's skew at ss, 0.684 ns, is 16 ps under the limit.
   Its cause is found on r58's database (run r59): the datapath band's
   second stretch, whose root the global-route estimate put 0.115 ns early,
-  arrives after every other register. A trunk trim on extracted arrivals
-  in the routed-block ECO (commit 5d65f34) read 0.552 ns on estimates
-  before routing; its routed trial is not finished, and no release has
-  been made with it.
+  arrives after every other register. The routed-block ECO now trims the
+  clock trunk on extracted arrivals; on r58's north database its third
+  trial (r59c) gave 0.578 ns at ss and 0.214 ns at ff, hold +0.144 ns at
+  ff, with 948 hold cells. Not signed off, the east floorplan not run
+  with it, and no release made with it.
 - The sign-off of the north rehearsal with [frozen] was not run.
 - One mutant survives in fe_ingress's fill clock enable, in a case that
   the clock ratio never gives. The mutant bars are met.
