@@ -746,37 +746,38 @@ the README, the records of r56 to r58, plan sections 7.3.1 and 18, both
 edge maps, both sign-off configurations, the spare check, CI's targets
 and the pictures of the north floorplan. Five findings, U1 to U5, are
 given below with their disposition. Run r59 holds the analysis of the
-north tree on r58's database and the work on them.
+north tree on r58's database and the work on them. Release 2.2.1 (commit
+297ff33, run r60) closes U1, U2, U4 and U5, and run r61 closes U3.
 
 =====  ==========================================  ========  ==============================================  ====================================
 ID     Finding                                     Severity  Fix                                             Test or run
 =====  ==========================================  ========  ==============================================  ====================================
-U1     The north tree's skew at ss is 0.684 ns     medium    Cause found on r58's database: the datapath     r59 (cause stage by stage); routed
-       against 0.7 ns, 16 ps of margin. Failing              band's second stretch (714 registers) lies      trials r59, r59b, r59c: 0.626,
-       case: any later change that adds 16 ps to             after every other register; its root, laid by   0.575, 0.578 ns at ss, the last with
-       one stretch breaks the target in the chip             global routing on met3 along the die's south    hold +0.144 ns at ff. Open: sign-
-       that carries the north floorplan.                     edge under the trunk rule, drove 0.544 pF       off, the east floorplan and a
-                                                             extracted against 0.450 pF estimated, and the   release run with the trim.
+U1     The north tree's skew at ss is 0.684 ns     medium    Cause found on r58's database: the datapath     r59 (cause stage by stage); trials
+       against 0.7 ns, 16 ps of margin. Failing              band's second stretch (714 registers) lies      r59, r59b, r59c; release run r60:
+       case: any later change that adds 16 ps to             after every other register; its root, laid by   north 0.578 / 0.214 ns at ss / ff in
+       one stretch breaks the target in the chip             global routing on met3 along the die's south    both modes, hold +0.134 ns at ff;
+       that carries the north floorplan.                     edge under the trunk rule, drove 0.544 pF       east rebuilt, its ECO dropped by
+                                                             extracted against 0.450 pF estimated, and the   the judge, 0.603 / 0.198 ns.
                                                              stretch came 0.19 ns after the balance's
                                                              estimate. The routed-block ECO now trims ribs,
                                                              hubs and taps on extracted arrivals, repairs
                                                              hold under 0.08 ns, and the route judge counts
                                                              skew over 0.62 ns.
-U2     At the release commit, make views-handoff   medium    make signoff ends each floorplan with a held    views-handoff on the copy of r58's
-       after make signoff stopped on a grouped               make of views-handoff, which writes every view  north build, all hand-off checks
-       pattern rule, so the shipped views came               from the kept database and runs the hand-off    passed (r59); skew-schedule-fails.
-       from a later commit. Failing case: a                  check; the views gain the pin table and the     Open: a release run.
+U2     At the release commit, make views-handoff   medium    make signoff ends each floorplan with a held    release run r60: both floorplans'
+       after make signoff stopped on a grouped               make of views-handoff, which writes every view  views made from the held layout,
+       pattern rule, so the shipped views came               from the kept database and runs the hand-off    all hand-off checks passed;
+       from a later commit. Failing case: a                  check; the views gain the pin table and the     skew-schedule-fails; CI on 297ff33.
        reader who runs the release gets no views.            skew schedule, which the check expects.
-U3     The north metal-only rehearsal was never    low       The rehearsal's sign-off runs on the release's  Open: not run.
-       signed off with [frozen]. Failing case:               north base.
-       the first metal revision of the north chip
+U3     The north metal-only rehearsal was never    low       The rehearsal's sign-off runs on the release's  r61: SIGNOFF PASS with [frozen],
+       signed off with [frozen]. Failing case:               north base.                                     0 cells added or removed, XOR 0
+       the first metal revision of the north chip                                                            differences on 28 base layers.
        meets a failure that the east rehearsal
        never met.
-U4     The east clock network takes 20.28 mW in    low       Sign-off's power of both runs compared by       See the run record r59, section 7.
-       r58 against 19.72 mW in r55, unexplained.             clock cell class and net
-       Failing case: a clock power regression                (scripts/clock_power_compare.py).
+U4     The east clock network takes 20.28 mW in    low       Sign-off's power of both runs compared by       Run record r59, section 7: no
+       r58 against 19.72 mW in r55, unexplained.             clock cell class and net                        defect; r60, section 6 (north
+       Failing case: a clock power regression                (scripts/clock_power_compare.py).               +0.167 mW, the 42 trim cells).
        passes unnoticed.
-U5     The README is about 220 lines of history    low       The README keeps the design, one picture, the   README of about 120 lines
+U5     The README is about 220 lines of history    low       The README keeps the design, one picture, the   README of 122 lines (r60's figures)
        and commands. Failing case: a reader                  release, the target table of each floorplan,
        looking for the release has to pass three             what is open and how to run the release;
        screens of history.                                   history, rebuild routes and the command table

@@ -19,6 +19,9 @@ newest first.
 =======  =======  ====  ==================================================================
 Release  Commit   Run   Content
 =======  =======  ====  ==================================================================
+2.2.1    297ff33  r60   release 2.2 with the north tree's skew cut from 0.684 to 0.578 ns
+                        by the routed-block ECO's trunk trim, and the hand-off views made
+                        and checked in the release run; the east layout is release 2.2's
 2.2      12519e9  r58   the block of release 2.1 at 90 MHz in two floorplans, east and
                         north (plan, section 18)
 2.1      9b30563  r55   power recovery of the 90 MHz grade, 83.5 mW at tt, which is the
@@ -42,8 +45,8 @@ Release  Commit   Run   Content
                         delay of clk_core open (plan, section 11)
 =======  =======  ====  ==================================================================
 
-2 Release 2.2
-=============
+2 Releases 2.2 and 2.2.1
+========================
 
 2.1 Floorplans
 --------------
@@ -60,8 +63,24 @@ floorplan's edge map (``flow/edge_maps/east.map`` and ``north.map``) gives
 its pin edges, clock corner, supply edges, macro row order and cell
 column, and the same scripts derive the rest from it (plan, section 18).
 
-2.2 Release run
----------------
+2.2 Release runs
+----------------
+
+Release 2.2.1 is commit 297ff33 and run r60 (``runs/r60_release.rst``).
+Its ``make signoff`` from a clean checkout with an empty build folder
+signed off both floorplans side by side, each with SIGNOFF PASS, 29
+checks passed, an empty pending list and every own check passed, wrote
+the digests of both layouts (``runs/r60_east_digests.txt`` and
+``runs/r60_north_digests.txt``) and made and checked both floorplans'
+hand-off views from the held layout in the same run. Its inputs differ
+from release 2.2's in the routed-block ECO (the trunk trim on extracted
+arrivals and the hold repair to 0.10 ns at ff) and the route judge (skew
+over 0.62 ns counts). The judge kept the ECO in the north floorplan and
+dropped it in the east one, whose digests equal release 2.2's. CI passed
+on 297ff33 from a clean clone with an empty HOME in 14 min 39 s. The
+north metal-only rehearsal was signed off with [frozen] on its north base
+(run r61).
+
 
 Release 2.2 is commit 12519e9 and run r58 (``runs/r58_release.rst``). Its
 ``make signoff`` from a clean checkout with an empty build folder signed
@@ -86,22 +105,47 @@ release 2.1's run r55 on the same RTL, as the record of r58 gives them.
 2.3 Power split
 ---------------
 
-The workload power at tt of run r58 splits as below, in mW, as ``make
-power-split`` gives it.
+The workload power at tt of run r60 (release 2.2.1) splits as below, in
+mW, as ``make power-split`` gives it. The north clock network's 0.17 mW
+over release 2.2 is the ECO's 42 trim cells (run r60, section 6); the
+east figures are release 2.2's.
 
 =================================  =====  =====
 Part                               East   North
 =================================  =====  =====
 SRAM adder of the specification    45.0   45.0
 SRAMs' own Liberty power           4.9    4.9
-Clock network                      20.3   18.9
+Clock network                      20.3   19.0
 Registers of the units             10.0   10.0
 Logic of the units                 3.8    3.7
-Total                              84.1   82.5
+Total                              84.1   82.7
 =================================  =====  =====
 
 2.4 Closed
 ----------
+
+The items below were closed in release 2.2.1.
+
+* The north tree's skew is 0.578 ns at ss and 0.214 ns at ff in both
+  modes, against 0.684 ns in release 2.2, with insertion 3.496 ns at ss
+  with the late derate and 1.271 ns at ff, S1 +0.161 ns (shift +0.166)
+  and +0.042 ns, and hold +0.134 ns at ff. Its cause, the datapath band's
+  second stretch on the longest root, was found stage by stage (run r59);
+  the routed-block ECO delays ribs, hubs and taps more than 0.50 ns
+  before the latest register, on extracted arrivals, and the route judge
+  counts skew over 0.62 ns (run r60).
+* ``make signoff`` makes both floorplans' hand-off views, with the pin
+  table and the skew schedule, from the held layout, and checks them, in
+  the release run (run r60).
+* The north metal-only rehearsal is signed off with [frozen] on release
+  2.2.1's north base: SIGNOFF PASS, 0 cells added or removed, no
+  difference on 28 base layers (run r61).
+* The east clock network's 0.56 mW over release 2.1 is the higher
+  balance target of release 2.2's east tree, a later latest balance
+  domain and 98 more balance delay cells, no defect (run r59, section 7).
+* The README is short; this document holds the history, rebuild routes
+  and the command table.
+* Release 2.2 has its rebuild route, ``make release-build RELEASE=2.2``.
 
 The items below were closed in release 2.2.
 
@@ -149,14 +193,17 @@ The items below are open and are listed in the run records.
   14, 4 (with edges short of tracks) and 9 tracks, and showed that the
   overflow follows the residual macros' address pins (run r57). The
   detailed routes of both floorplans end with no marker.
-* The north floorplan's skew at ss is 0.684 ns, 16 ps under the limit.
-* The sign-off of the north rehearsal with [frozen] was not run.
+* The north ECO's hold repair adds 728 hold cells (948 in all, 0.56% of
+  cell area, against 220 in release 2.2): the trim delays launching
+  registers, and every hold path under 0.08 ns at ff is repaired to
+  0.10 ns.
+* No metal-only rehearsal ran on release 2.2.1's east base.
 * One mutant survives in fe_ingress's fill clock enable. It needs a fill
   word popped in the cycle of an acceptance, which clk_fe, 3.25 times
   slower than clk_core, never gives. The mutant bars are met.
 * The RTL check proves 9,489 of 10,635 next states and leaves the rest to
   its random runs (0 differences).
-* No metal revision of release 2.2 exists.
+* No metal revision of release 2.2 or 2.2.1 exists.
 
 3 Earlier releases
 ==================
@@ -165,9 +212,9 @@ The items below are open and are listed in the run records.
 ------------------
 
 Every earlier release is built from its release commit. ``make
-release-build RELEASE=2.1`` exports commit 9b30563 into
-``build/release_2.1/source`` and builds it with its own Makefile (``make
-signoff``). The same target with ``RELEASE=2.0``, ``1.3``, ``1.2``,
+release-build RELEASE=2.2`` exports commit 12519e9 into
+``build/release_2.2/source`` and builds it with its own Makefile (``make
+signoff``). The same target with ``RELEASE=2.1``, ``2.0``, ``1.3``, ``1.2``,
 ``1.1`` or ``1.0`` builds those releases the same way, and ``make
 release-1.4.1`` builds the 75 MHz product. After the build, the layout is
 checked against the digests given below.
@@ -175,6 +222,9 @@ checked against the digests given below.
 ==========  ====================================  =============================================  ===============================
 Release     Target                                Digests                                        Rebuilt
 ==========  ====================================  =============================================  ===============================
+2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        RB22_STATUS
+                                                  floorplan, ``runs/r58_east_digests.txt`` and
+                                                  ``runs/r58_north_digests.txt``
 2.1         ``make release-build RELEASE=2.1``    final DEF and all 52 GDS layers,               not rebuilt
                                                   ``runs/r55_release_2_1_digests.txt``
 2.0         ``make release-build RELEASE=2.0``    final DEF and all 52 GDS layers,               run r50
@@ -265,13 +315,14 @@ Target                                           Function
 ``make final gds``                               clock tree, repair, routing, diodes, the routed-block ECO and its
                                                  judgement, fill and the merged GDS
 ``make signoff``                                 the release: synthesis, then both floorplans side by side to GDS,
-                                                 each with its sign-off with ``--record``, its own checks and its
-                                                 layout digests, or one floorplan with ``FLOORPLAN=east`` or
-                                                 ``FLOORPLAN=north``
+                                                 each with its sign-off with ``--record``, its own checks, its
+                                                 layout digests and its hand-off views with their check, or one
+                                                 floorplan with ``FLOORPLAN=east`` or ``FLOORPLAN=north``
 ``make region-report``                           cell area by floorplan region and by the edge map's units on the
                                                  placed DEF
-``make release-build RELEASE=2.1``               release 2.1 exported from commit 9b30563 into the build folder,
-                                                 built with its own flow and held to its 53 digests
+``make release-build RELEASE=2.2``               release 2.2 exported from commit 12519e9 into the build folder,
+                                                 built with its own flow and each floorplan held to its 53 digests
+``make release-build RELEASE=2.1``               the same for release 2.1 (9b30563), held to its 53 digests
 ``make release-build RELEASE=2.0``               the same for release 2.0 (2153315)
 ``make release-build RELEASE=1.3``               the same for release 1.3, and ``RELEASE=1.0`` to ``1.2`` for the
                                                  earlier releases (section 3.1)

@@ -85,6 +85,9 @@ r58n    12519e9   release 2.2, north   +0.413      0         +0.087  6         0
 r59     1eeb899   north ECO trial 1    n/a         0         n/a     n/a       0      n/a         ``r59_north_skew.rst``
 r59b    85b00e4   north ECO trial 2    +0.393      0         +0.046  n/a       0      n/a         ``r59_north_skew.rst``
 r59c    86c8ffe   north ECO trial 3    +0.372      0         +0.144  n/a       0      n/a         ``r59_north_skew.rst``
+r60     297ff33   release 2.2.1 east   +0.635      0         +0.102  3         0      720,521     ``r60_release.rst``
+r60n    297ff33   release 2.2.1 north  +0.628      0         +0.134  6         0      721,860     ``r60_release.rst``
+r61     297ff33   north rehearsal      +0.628      0         +0.134  n/a       0      721,860     ``r61_north_rehearsal.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -140,7 +143,10 @@ sign-off. r59 analysed the north tree on r58's database and ran the
 routed-block ECO with the trunk trim on it; its rows give the flow's
 figures on extraction (no sign-off was run), r59 with the trim's first
 aim, r59b with the aim of 85b00e4 and r59c with the hold repair of
-86c8ffe; each row's commit names its ECO script.
+86c8ffe; each row's commit names its ECO script. r60 is release 2.2.1, whose rows give each
+floorplan's sign-off; its east layout equals r58's digest for digest.
+r61 signed off the north metal-only rehearsal with [frozen] on r60's
+north base, in a copy of r60's build.
 
 2 Power
 =======
@@ -160,5 +166,7 @@ r54     45.000       4.928         19.718   13.815  83.461
 r55     45.000       4.928         19.720   13.817  83.466
 r58     45.000       4.928         20.280   13.847  84.056
 r58n    45.000       4.929         18.862   13.706  82.498
+r60     45.000       4.928         20.280   13.847  84.056
+r60n    45.000       4.929         19.029   13.720  82.679
 ======  ==========  =============  =======  ======  =======
 

@@ -20,39 +20,39 @@ pampero_sic,timed_endpoints,53123
 pampero_sic,wire_length_um,4.02776e+06
 pampero_sic_eco,bench_iteration_cycles,1314
 pampero_sic_eco,bench_lanes,2
-pampero_sic_eco,bench_short_iteration_cycles,1214
-pampero_sic_eco,bench_subslot_cycles,13508
-pampero_sic_eco,cell_area_um2,684971
-pampero_sic_eco,core_area_um2,4.57686e+06
-pampero_sic_eco,die_area_um2,4.62115e+06
+pampero_sic_eco,bench_short_iteration_cycles,1215
+pampero_sic_eco,bench_subslot_cycles,13509
+pampero_sic_eco,cell_area_um2,721860
+pampero_sic_eco,core_area_um2,4.59124e+06
+pampero_sic_eco,die_area_um2,4.6356e+06
 pampero_sic_eco,excepted_endpoints,952
 pampero_sic_eco,exceptions,23
-pampero_sic_eco,hold_slack_ns,0.098495
+pampero_sic_eco,hold_slack_ns,0.134317
 pampero_sic_eco,iteration_budget_cycles,-310
-pampero_sic_eco,max_delays_ns,13.3
-pampero_sic_eco,period_ns,13.333
-pampero_sic_eco,power_mw,112.918
-pampero_sic_eco,setup_slack_ns,0.554266
-pampero_sic_eco,short_iteration_budget_cycles,-410
-pampero_sic_eco,synth_cells,48105
-pampero_sic_eco,timed_endpoints,52598
-pampero_sic_eco,wire_length_um,3.99159e+06
+pampero_sic_eco,max_delays_ns,24.4
+pampero_sic_eco,period_ns,11.111
+pampero_sic_eco,power_mw,82.6789
+pampero_sic_eco,setup_slack_ns,0.628236
+pampero_sic_eco,short_iteration_budget_cycles,-409
+pampero_sic_eco,synth_cells,51108
+pampero_sic_eco,timed_endpoints,53043
+pampero_sic_eco,wire_length_um,3.95359e+06
 pampero_sic_north,bench_iteration_cycles,1314
 pampero_sic_north,bench_lanes,2
 pampero_sic_north,bench_short_iteration_cycles,1215
 pampero_sic_north,bench_subslot_cycles,13509
-pampero_sic_north,cell_area_um2,718440
+pampero_sic_north,cell_area_um2,721860
 pampero_sic_north,core_area_um2,4.59124e+06
 pampero_sic_north,die_area_um2,4.6356e+06
 pampero_sic_north,excepted_endpoints,952
 pampero_sic_north,exceptions,23
-pampero_sic_north,hold_slack_ns,0.086605
+pampero_sic_north,hold_slack_ns,0.134317
 pampero_sic_north,iteration_budget_cycles,-310
 pampero_sic_north,max_delays_ns,24.4
 pampero_sic_north,period_ns,11.111
-pampero_sic_north,power_mw,82.4981
-pampero_sic_north,setup_slack_ns,0.412935
+pampero_sic_north,power_mw,82.6788
+pampero_sic_north,setup_slack_ns,0.628236
 pampero_sic_north,short_iteration_budget_cycles,-409
 pampero_sic_north,synth_cells,51108
 pampero_sic_north,timed_endpoints,53043
-pampero_sic_north,wire_length_um,3.94788e+06
+pampero_sic_north,wire_length_um,3.95345e+06
