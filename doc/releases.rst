@@ -222,7 +222,7 @@ checked against the digests given below.
 ==========  ====================================  =============================================  ===============================
 Release     Target                                Digests                                        Rebuilt
 ==========  ====================================  =============================================  ===============================
-2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        RB22_STATUS
+2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        not rebuilt
                                                   floorplan, ``runs/r58_east_digests.txt`` and
                                                   ``runs/r58_north_digests.txt``
 2.1         ``make release-build RELEASE=2.1``    final DEF and all 52 GDS layers,               not rebuilt
