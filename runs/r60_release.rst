@@ -24,8 +24,13 @@ views and are estimates.
 The layout inputs that changed against release 2.2 (12519e9) are the
 routed-block ECO (``flow/eco.tcl``: the trunk trim on extracted arrivals
 and the hold repair to 0.10 ns, commits 5d65f34, 85b00e4 and 86c8ffe)
-and the route judge (``flow/judge.tcl``: the class ``skew_excess``). The
-ECO runs in both floorplans, so both were rebuilt and signed off. CI
+and the route judge (``flow/judge.tcl``: the class ``skew_excess``). No
+other file under ``flow/``, ``constraints/``, ``rtl/``, ``tools/``,
+``signoff/``, ``tb/`` or ``model/`` changed. The Makefile gives each held
+view a rule of its own (ff668f3) and ends each floorplan's ``make
+signoff`` with the hand-off views and their check (ac72ed9), which now
+include the pin table and the skew schedule. The ECO runs in both
+floorplans, so both were rebuilt and signed off. CI
 (``.ci/run``) passed on 297ff33 from a clean clone with an empty HOME in
 14 min 39 s (17:47:48 to 18:02:27 UTC).
 
