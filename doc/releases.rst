@@ -145,7 +145,8 @@ The items below were closed in release 2.2.1.
   domain and 98 more balance delay cells, no defect (run r59, section 7).
 * The README is short; this document holds the history, rebuild routes
   and the command table.
-* Release 2.2 has its rebuild route, ``make release-build RELEASE=2.2``.
+* Release 2.2 has its rebuild route, ``make release-build RELEASE=2.2``,
+  which rebuilt both floorplans' layouts to r58's digests (run r62).
 
 The items below were closed in release 2.2.
 
@@ -222,7 +223,7 @@ checked against the digests given below.
 ==========  ====================================  =============================================  ===============================
 Release     Target                                Digests                                        Rebuilt
 ==========  ====================================  =============================================  ===============================
-2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        not rebuilt
+2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        run r62, 53 of 53 in each
                                                   floorplan, ``runs/r58_east_digests.txt`` and
                                                   ``runs/r58_north_digests.txt``
 2.1         ``make release-build RELEASE=2.1``    final DEF and all 52 GDS layers,               not rebuilt
