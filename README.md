@@ -80,6 +80,8 @@ Closed in release 2.2.1:
   release 2.2.1's north base (run r61).
 - The east clock network's 0.56 mW over release 2.1 is the higher
   balance target of its tree, no defect (run r59, section 7).
+- Release 2.2 rebuilt from its commit by `make release-build RELEASE=2.2`:
+  both floorplans' DEF and 52 GDS layers equal r58's digests (run r62).
 
 Open, and listed in the run records:
 
