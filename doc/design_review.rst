@@ -777,7 +777,7 @@ U4     The east clock network takes 20.28 mW in    low       Sign-off's power of
        r58 against 19.72 mW in r55, unexplained.             clock cell class and net                        defect; r60, section 6 (north
        Failing case: a clock power regression                (scripts/clock_power_compare.py).               +0.167 mW, the 42 trim cells).
        passes unnoticed.
-U5     The README is about 220 lines of history    low       The README keeps the design, one picture, the   README of 122 lines (r60's figures)
+U5     The README is about 220 lines of history    low       The README keeps the design, one picture, the   README of 124 lines (r60's figures)
        and commands. Failing case: a reader                  release, the target table of each floorplan,
        looking for the release has to pass three             what is open and how to run the release;
        screens of history.                                   history, rebuild routes and the command table
