@@ -88,7 +88,7 @@ r59c    86c8ffe   north ECO trial 3    +0.372      0         +0.144  n/a       0
 r60     297ff33   release 2.2.1 east   +0.635      0         +0.102  3         0      720,521     ``r60_release.rst``
 r60n    297ff33   release 2.2.1 north  +0.628      0         +0.134  6         0      721,860     ``r60_release.rst``
 r61     297ff33   north rehearsal      +0.628      0         +0.134  n/a       0      721,860     ``r61_north_rehearsal.rst``
-r62     acfe70e   release 2.2 rebuilt  n/a         n/a       n/a     n/a       n/a    n/a         ``r62_release_2_2_rebuild.rst``
+r62     acfe70e   release 2.2 rebuilt  +0.635      0         +0.102  3         0      720,521     ``r62_release_2_2_rebuild.rst``
 ======  ========  ===================  ==========  ========  ======  ========  =====  ==========  ==============================
 
 Runs r15 to r19 ran on the uncommitted working copy (wc) that became
@@ -149,7 +149,8 @@ floorplan's sign-off; its east layout equals r58's digest for digest.
 r61 signed off the north metal-only rehearsal with [frozen] on r60's
 north base, in a copy of r60's build. r62 rebuilt release 2.2 from
 12519e9 by ``make release-build RELEASE=2.2``; both floorplans' DEF and
-52 GDS layers equal r58's digests.
+52 GDS layers equal r58's digests, and the exported commit's sign-off
+passed in both; its row gives the east floorplan's figures, r58's.
 
 2 Power
 =======
