@@ -11,9 +11,10 @@ Pampero-SIC integration notes
 =======
 
 ``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
-notes are those of release 2.2, which lays out the block of release 2.1,
-the power recovery of the 90 MHz grade of clk_core, in two floorplans for
-two gateway chips. Release 2.0 keeps its own notes at its release commit
+notes are those of release 2.2.1, which lays out the block of release
+2.1, the power recovery of the 90 MHz grade of clk_core, in two floorplans
+for two gateway chips, and differs from release 2.2 only in the north
+floorplan's clock tree. Release 2.0 keeps its own notes at its release commit
 2153315, and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block
 contains nine SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
 sky130_sram_1kbyte_1rw1r_32x256_8). Its outlines and macro places are
@@ -47,7 +48,7 @@ straps        west and east edges   west and east edges         VDD, VSS (met5 s
 ============  ====================  ==========================  ==================================
 
 The timing, power and test figures of sections 3, 6 and 7 are those of
-the release run r58, which signed off both floorplans at commit 12519e9,
+the release run r60, which signed off both floorplans at commit 297ff33,
 and are given for each floorplan.
 
 ``make pin-table`` writes the layer and position of every pin of the east
@@ -185,19 +186,19 @@ tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
 The insertion delay of each clock is given below for both floorplans
-(run r58).
+(run r60).
 
 =====  =========  ==========  ======  ==============  ===============
 Mode   Clock      Frequency   Corner  East (ns)       North (ns)
 =====  =========  ==========  ======  ==============  ===============
-func   clk_core   90 MHz      ss      3.637           3.451
-func   clk_core   90 MHz      ff      1.301           1.199
-func   clk_fe     27.648 MHz  ss      1.724           2.085
+func   clk_core   90 MHz      ss      3.637           3.496
+func   clk_core   90 MHz      ff      1.301           1.271
+func   clk_fe     27.648 MHz  ss      1.724           2.086
 func   clk_fe     27.648 MHz  ff      0.640           0.763
 func   clk_mac    50 MHz      ss      1.425           1.476
 func   clk_mac    50 MHz      ff      0.527           0.538
-shift  clk_core   20 MHz      ss      3.637           3.451
-shift  clk_core   20 MHz      ff      1.301           1.199
+shift  clk_core   20 MHz      ss      3.637           3.496
+shift  clk_core   20 MHz      ff      1.301           1.271
 =====  =========  ==========  ======  ==============  ===============
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
@@ -273,30 +274,30 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               the pins (plan, sections 7.4 and 17.6).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 in each floorplan is given below (run r58).
+The achieved arrival of S1 in each floorplan is given below (run r60).
 These figures rest on the SRAM clock pins and are estimates.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      +0.203          +0.234
-func   ff      +0.078          +0.070
-shift  ss      +0.208          +0.226
-shift  ff      +0.076          +0.065
+func   ss      +0.203          +0.161
+func   ff      +0.078          +0.042
+shift  ss      +0.208          +0.166
+shift  ff      +0.076          +0.042
 =====  ======  ==============  ===============
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r58). It is the same in func and
+registers of clk_core is given below (run r60). It is the same in func and
 shift, and the limit is 0.7 ns.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      0.603           0.684
-func   ff      0.198           0.207
-shift  ss      0.603           0.684
-shift  ff      0.198           0.207
+func   ss      0.603           0.578
+func   ff      0.198           0.214
+shift  ss      0.603           0.578
+shift  ff      0.198           0.214
 =====  ======  ==============  ===============
 
 4 Register port
@@ -349,14 +350,19 @@ rst_mac_n   Both ends of the report FIFO are cleared.  The report on the link, t
                                                        whole and counted in ``CNT_RPT_LOST``. The
                                                        stream resumes at a report boundary. The other
                                                        ports work as usual.
-rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready and reg_ack are low.
-            to its reset value. reg_rdata is not       A report already started on the link is sent
+rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready and reg_ack are low. A
+            to its reset value. reg_rdata is not       report already started on the link is sent
             reset. ``STATUS.CORE_RESET`` is set.       whole, and so is one started in the first two
-                                                       clk_mac cycles of the reset. After the release,
-                                                       one abort beat is sent on the LLR link, no LLR
-                                                       stream starts until a whole window is filled,
-                                                       payload beats before the first new LLR header
-                                                       are discarded and REs are discarded up to and
+                                                       clk_mac cycles of the reset. The MAC end starts
+                                                       a report when it takes the report's first word
+                                                       into the port's two-word buffer, which it can do
+                                                       while the MAC still stalls the last word of the
+                                                       report before it, and that report then follows
+                                                       it on the link. After the release, one abort
+                                                       beat is sent on the LLR link, no LLR stream
+                                                       starts until a whole window is filled, payload
+                                                       beats before the first new LLR header are
+                                                       discarded and REs are discarded up to and
                                                        including the first fe_last.
 ==========  =========================================  ================================================
 
@@ -377,7 +383,7 @@ the LEF.
 
 The power of each floorplan at the workload at tt_025C_1v80 is given
 below in mW, split as ``make power-split`` splits sign-off's tables (run
-r58). The sign-off command counts each SRAM from its Liberty power and the
+r60). The sign-off command counts each SRAM from its Liberty power and the
 specification's 5 mW. The SRAM views are typical only, so the SRAM rows
 and the totals are estimates.
 
@@ -386,13 +392,13 @@ Part                             East (mW)   North (mW)
 ===============================  ==========  ==========
 SRAM adder of the specification  45.000      45.000
 SRAM Liberty power               4.928       4.929
-Clock network                    20.280      18.862
-Unit registers                   10.025      10.004
-Unit logic                       3.822       3.702
+Clock network                    20.280      19.029
+Unit registers                   10.025      10.003
+Unit logic                       3.822       3.717
 Fill, tap, decap and diodes      0.000       0.000
 Spare cells                      0.000       0.000
 -------------------------------  ----------  ----------
-Total, VDD to VSS                84.056      82.498
+Total, VDD to VSS                84.056      82.679
 ===============================  ==========  ==========
 
 The SRAM Liberty power follows the macro clock edges alone. Each SRAM
@@ -401,11 +407,11 @@ the workload each residual bank's ports see 635.5 and 621.1 rising edges
 per user, H0 and H1 604 and 1,110, and P 264 and 711, against 6,072 per
 user and port in release 2.0 (126.5 mW). The two floorplans differ mainly
 in the clock network, whose north tree has fewer balance delay cells (168
-against 354). The spare cells draw nothing, because their inputs are tied
+and 42 trim cells, against 354). The spare cells draw nothing, because their inputs are tied
 and their flops take no clock (section 8).
 
 The worst static drop of the supply is 0.20% (3.54 mV) in the east
-floorplan and 0.19% (3.34 mV) in the north one (run r58). The
+floorplan and 0.19% (3.34 mV) in the north one (run r60). The
 specification's limit of 3% of the supply is shared with the parent's grid,
 so the parent may use 3% less the drop of its chip's floorplan.
 
@@ -413,7 +419,7 @@ so the parent may use 3% less the drop of its chip's floorplan.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0]. In both
-floorplans of run r58, chains 0, 2, 4 and 6 hold 1,326 cells and chains 1,
+floorplans of run r60, chains 0, 2, 4 and 6 hold 1,326 cells and chains 1,
 3, 5 and 7 hold 1,327, and the shift simulation saw 96 of 96 pattern bits
 leave every chain after exactly its length. The chains are ordered by
 placement, so each floorplan has an order of its own. The ``scan_chains.txt`` of each

@@ -13,7 +13,8 @@ Pampero-SIC interface description
 Every valid/ready port has a two-entry skid buffer, so valid, data and ready
 are all registered and a link carries one beat per cycle. A beat is
 transferred on a rising edge of the port's clock where valid and ready are
-both high. The ports are given in the next table.
+both high. A sender holds valid, data and last from the edge at which valid
+rises until the beat is transferred. The ports are given in the next table.
 
 =================  ===  =====  ==========  ==========================================
 Port               Dir  Width  Clock       Description
@@ -106,7 +107,10 @@ The tag counts LLR streams from 1 after a core reset and wraps from 255 to 1.
 
 An abort beat has all eight LLR fields equal to -32 and fec_llr_last high.
 The block sends one abort beat after every core reset, before any other beat,
-and one when a window deadline cuts a stream that has started. Where the
+and one when a window deadline cuts a stream that has started. A stream
+starts when its tag is assigned, which can be before its header enters the
+link's buffer, and a deadline then sends a lone abort beat and the user is
+reported with that tag. Where the
 deadline comes after the last data beat has entered the link's buffer, the
 FEC block receives the whole stream and then the lone abort beat, and the
 payload it returns is discarded and counted. The FEC block
@@ -121,7 +125,8 @@ the tag in bits 31:24, the other bits are ignored, and fec_pl_crc_ok is
 sampled with the header. The first W data beats are the natural copy of the
 payload and the next W the copy in the order of the turbo code's internal
 interleaver. Bit i of a copy is bit ``i mod 32`` of its data beat
-``i div 32``.
+``i div 32``, and the bits of a copy's last word above bit K - 1 are
+ignored.
 
 An exchange is in flight from the last beat of its LLR stream until its
 payload header is accepted or 8,000 clk_core cycles have passed. The time-out
@@ -129,7 +134,10 @@ counter holds while a packet with the right tag arrives, and goes on if that
 packet has the wrong length. With no payload packet, the time-out is counted
 at the 8,002nd rising edge of clk_core after the edge at which the last LLR
 beat is taken (fec_llr_valid, fec_llr_ready and fec_llr_last high): at that
-edge ``CNT_TIMEOUT`` increments and ``STATUS.FEC_TIMEOUT`` is set. A one-beat packet is discarded. The outcome
+edge ``CNT_TIMEOUT`` increments and ``STATUS.FEC_TIMEOUT`` is set. With no
+earlier packet of the right tag, a payload header taken at or before the
+7,999th rising edge after the edge of the last LLR beat is in time, and a
+later one is discarded. A one-beat packet is discarded. The outcome
 of each packet is given below. A discarded packet is counted in
 ``CNT_PL_DISCARD``.
 
@@ -199,20 +207,25 @@ Each reset alone has the effect given below.
 Reset       Effect
 ==========  ======================================================================
 rst_fe_n    Both ends of the ingress FIFO are cleared and the window being filled
-            is dropped and counted. The cancellation goes on.
+            is dropped and counted. A window of which no RE has yet left the
+            ingress FIFO, and REs being discarded after an earlier reset, are
+            cleared without a count. The cancellation goes on.
 rst_mac_n   Both ends of the report FIFO are cleared. Whole reports only are lost,
             each counted in ``CNT_RPT_LOST``: the one on the link, those in the
             FIFO and those produced while either end is clearing. The stream
             resumes at a report boundary.
 rst_core_n  All work ends and every register returns to its reset value. reg_rdata
             is not reset. ``STATUS.CORE_RESET`` is set. The report FIFO keeps
-            sending a report already started on the link and then clears.
-            The MAC end sees the reset through a two-flop synchronizer, so a
-            report that it starts in the first two clk_mac cycles of the reset
-            is also sent whole. After
-            the reset one abort beat is sent on the LLR link, no LLR stream starts
-            until a whole window has been filled, and payload beats before the
-            first new LLR header are discarded.
+            sending a report already started on the link and then clears. The MAC
+            end sees the reset through a two-flop synchronizer, so a report that
+            it starts in the first two clk_mac cycles of the reset is also sent
+            whole. The MAC end starts a report when it takes the report's first
+            word into the port's two-word buffer, which it can do while the MAC
+            still stalls the last word of the report before it, and that report
+            then follows it on the link. After the reset one abort beat is sent on
+            the LLR link, no LLR stream starts until a whole window has been
+            filled, and payload beats before the first new LLR header are
+            discarded.
 ==========  ======================================================================
 
 fe_ready, fec_pl_ready and reg_ack stay low while the logic behind them, on
@@ -266,7 +279,12 @@ Addr    Name             Access  Reset        Fields
 The counters are 32 bits and wrap. CORE_RESET is set by rst_core_n, FE_RESET
 when the core side sees rst_fe_n and MAC_RESET when it sees rst_mac_n, so
 STATUS reads 0x7 after all three resets at power-up and 0x1 after a core
-reset alone. FEC_TIMEOUT is set at the clk_core edge at which a time-out is
+reset alone. FE_RESET and MAC_RESET are set once for each reset, at the
+edge at which the core side first sees it, so a write of 1 during a long
+reset clears them. CANCELLING is set from the start of a window's
+cancellation until its window report has entered the report FIFO. WINDOW
+gives the banks of the window being cancelled, or of the last one
+cancelled. FEC_TIMEOUT is set at the clk_core edge at which a time-out is
 counted in ``CNT_TIMEOUT`` (section 4) and cleared by rst_core_n or by a
 write of 1. The address is decoded on all 16 bits, so an address that is
 not a multiple of 4 is unmapped. reg_rdata is loaded on every access, writes
@@ -288,7 +306,8 @@ keeps its instance name; in release 2.0 it is the register
 
 The access takes place at a fixed clk_core edge after reg_req rises. Edge 1
 is the first rising edge of clk_core at which reg_req is high and meets the
-synchronizer's setup time. The table below gives what happens at each edge.
+synchronizer's setup time, and after rst_core_n rises it is the third
+rising edge of clk_core at the earliest. The table below gives what happens at each edge.
 A reg_req that changes within the setup window of edge 1 may be taken at
 the next edge instead, and every step then comes one cycle later.
 
@@ -349,7 +368,9 @@ previous window's exchange in flight, if any, has been reported. It takes the
 copies of the registers and runs iterations (plan, section 4.1). It ends when
 the detection finds no user above the threshold, when MAX_USERS users have
 been detected, after a CRC failure or a time-out of the current user, or
-when the other window is accepted (the deadline). The window report is then
+when the other window is accepted (the deadline). MAX_USERS ends the window
+when the pass of its last user ends, and a deadline, CRC failure or time-out
+of that user before then gives its own cause. The window report is then
 sent. ENABLE is sampled when a window is accepted, and a window accepted
 while ENABLE is clear is not cancelled and not reported.
 
@@ -375,4 +396,6 @@ a user report of the window     that report is finished, then the window report
 
 The users detected field counts the user in progress at the deadline. The
 peak metric of the window report is that of the last detection that
-completed in the window, and 0 if none did.
+completed in the window, and 0 if none did. The detection row holds until
+the detected user is taken, a cycle after its detection completes, and the
+window report then carries that detection's peak.

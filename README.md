@@ -40,7 +40,7 @@ typical-only views and are estimates. The power split is given in
 |---|---|---|---|
 | Workload power at tt | 100 mW at most (goal) | 84.1 mW | 82.7 mW |
 | clk_core period | 13.333 ns in the specification; 11.111 ns for the grade | 11.111 ns in func (shift 50 ns) | 11.111 ns |
-| Iteration / four users | 1,624 / 15,625 cycles | 1,314 (K = 40: 1,215) / 13,509 | the same RTL and bench |
+| Iteration / four users | 1,624 / 15,625 cycles | 1,314 (K = 40: 1,284, plan section 4.1) / 13,509 | the same RTL and bench |
 | Setup, func, ss / tt / ff | >= 0 ns | +0.635 / +1.918 / +2.677 ns | +0.628 / +2.060 / +2.763 ns |
 | Setup, shift, ss / tt / ff | >= 0 ns | +6.602 / +9.915 / +11.203 ns | +6.630 / +9.912 / +11.170 ns |
 | Hold, func and shift, ff / ss / tt | >= 0 ns; ff >= +0.05 ns for the release | +0.102 / +0.375 (shift +0.448) / +0.184 ns | +0.134 / +0.415 / +0.241 ns |
