@@ -565,14 +565,20 @@ $(HANDOFF_LIBS): $(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) f
 	  VIEW_SDC=$(abspath $(BUILD)/views_handoff/func_nodrive.sdc) VIEW_SPEF=$(abspath $(call corner_spef,$*)))
 	$(call made_by,flow/views.tcl on $(HANDOFF_STAGE).odb at $* (write_timing_model) $(call spef_note,$*))
 
-# Both modes are written resolved, with no helper file left to source
+# Both modes are written resolved, with no helper file left to source,
+# from the parasitics of every corner, so that the port budgets take the
+# reference pin that sign-off times
 $(HANDOFF)/func.sdc: $(SDC_FUNC)
 $(HANDOFF)/shift.sdc: $(SDC_SHIFT)
-$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) flow/views_sdc.tcl $(FLOW_COMMON)
+$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) flow/views_sdc.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	$(call run_layout,flow/views_sdc.tcl,$(BUILD)/views_handoff/sdc_$*.log,$(call LAYOUT_ENV,views_handoff) \
-	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE_SDC=$(abspath $(call mode_sdc,$*)) VIEW_OUT=$(abspath $@))
-	$(call made_by,flow/views_sdc.tcl on $(HANDOFF_STAGE).odb with $(call mode_sdc,$*) (write_sdc))
+	  VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE_SDC=$(abspath $(call mode_sdc,$*)) VIEW_OUT=$(abspath $@) \
+	  VIEW_SPEFS='$(if $(HANDOFF_SPEFS),$(foreach corner,$(CORNERS),$(corner) $(abspath $(HANDOFF)/$(DESIGN).$(corner).spef)))' \
+	  VIEW_REFERENCE=$(abspath $(BUILD)/views_handoff/reference_$*.txt) \
+	  VIEW_SIGNOFF_TIMING=$(abspath $(wildcard $(SIGNOFF_OUT)/timing)))
+	$(call made_by,flow/views_sdc.tcl on $(HANDOFF_STAGE).odb with $(call mode_sdc,$*) (write_sdc) \
+	  $(if $(HANDOFF_SPEFS),with $(notdir $(HANDOFF_SPEFS)),without parasitics))
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --edge-map $(EDGE_MAP) $(if $(HANDOFF_ROUTED),,--no-spef) --dir
 
