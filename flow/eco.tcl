@@ -96,15 +96,21 @@ remove_fillers
 # latest register the guard before the latest at ss and within 0.1 ns of
 # the latest at ff. A node is left to the level below where the registers
 # it launches from lack the step and 0.15 ns of setup at ss, or those it
-# captures lack the fast step and 0.02 ns of hold at ff in either mode;
-# the hold repair below restores the margin. Arrivals are read again
+# captures lack the fast step of hold at ff in either mode; the hold
+# repair below restores the margin. Arrivals are read again
 # after each level. The aim lies 0.12 ns under the 0.62 ns target: a
 # delay cell takes load off its parent net (a clkbuf_2 input for a
 # buf_16's), so the untrimmed siblings come earlier, and the new routes
 # differ from the estimates; with an aim of 0.56 ns the routed skew came
 # to 0.626 ns, the earliest register on an untrimmed sibling hub (r59).
+# The steps hold for the sharp input edge of a tap (about 0.25 ns at ss).
+# A node on a long net sees a slow one, and its rerouted net arrives later
+# too: on a rib fed by a root with a 0.79 ns slew at ss, a clkbuf_2 added
+# 0.58 ns, not 0.25, and made the latest register 0.17 ns later (r63).
+# Ribs and hubs (0.37 to 0.51 ns) are therefore left to the taps.
 set trim_aim   0.50
 set trim_guard 0.05
+set trim_slew  0.30
 set trim_cells {
   {sky130_fd_sc_hd__clkdlybuf4s15_1 0.48 0.20}
   {sky130_fd_sc_hd__clkbuf_2        0.25 0.10}
@@ -116,6 +122,14 @@ proc edge_arrival {pin scene} {
     return ""
   }
   expr {($early + $late) / 2}
+}
+
+proc input_slew {pin} {
+  with_output_to_variable text [list report_slews -corner ss $pin]
+  if {![regexp {\^ [0-9.]+:([0-9.]+)} $text all slew]} {
+    error "no slew at $pin: $text"
+  }
+  return $slew
 }
 
 proc path_slack {args} {
@@ -192,17 +206,18 @@ foreach level {{^clk_rib_} {^clk_hub_} {^clk_tap_[0-9]+$}} {
 
   foreach candidate $checked {
     lassign $candidate inst cells low high high_ff setup hold hold_shift
+    set slew [input_slew [get_pins [$inst getName]/A]]
     set chosen ""
-    foreach entry $trim_cells {
+    foreach entry [expr {$slew <= $trim_slew ? $trim_cells : {}}] {
       lassign $entry master step step_ff
       if {$high + $step <= $latest_ss - $trim_guard && $high_ff + $step_ff <= $latest_ff + 0.10
-          && $setup >= $step + 0.15 && min($hold, $hold_shift) >= $step_ff + 0.02} {
+          && $setup >= $step + 0.15 && min($hold, $hold_shift) >= $step_ff} {
         set chosen $master
         break
       }
     }
-    set line [format "eco: trunk trim %-26s %5d registers %6.3f to %6.3f ns  setup from %.3f, hold into %.3f / %.3f ns" \
-      [$inst getName] [llength $cells] $low $high $setup $hold $hold_shift]
+    set line [format "eco: trunk trim %-26s %5d registers %6.3f to %6.3f ns  setup from %.3f, hold into %.3f / %.3f ns, slew %.2f ns" \
+      [$inst getName] [llength $cells] $low $high $setup $hold $hold_shift $slew]
     if {$chosen eq ""} {
       puts "$line  left"
       continue
