@@ -862,6 +862,16 @@ turnaround-fails:
 	@! $(MAKE) --no-print-directory sim BENCH_RUNS=fec_timeout SIM_DIR=$(TURNAROUND_DIR)/timer_late_start \
 	  RTL="$(call rtl_copy,$(TURNAROUND_BAD)/timer_late_start)"
 	grep -E '^BENCH FAIL: CNT_TIMEOUT read at edge [0-9]+ reads 1, expected 2' $(TURNAROUND_DIR)/timer_late_start/fec_timeout.log
+	@echo "== stream_not_held, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/stream_not_held,tests/cases/turnaround/stream_not_held.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=stream_not_held \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/stream_not_held)"
+	grep -m1 '^BENCH FAIL: .*payload of tag 1 from before the reset taken' $(TURNAROUND_DIR)/stream_not_held/reset_flight.log
+	@echo "== cut_before_done, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/cut_before_done,tests/cases/turnaround/cut_before_done.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=cut_before_done \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/cut_before_done)"
+	grep -m1 '^BENCH FAIL: .*no abort beat follows its whole stream' $(TURNAROUND_DIR)/cut_before_done/deadline_edge.log
 
 # The extra bench and every run of design.json, on the RTL of release 2.0
 # (at fd2d14a) and on the present RTL. Every line printed must be the same

@@ -20,6 +20,8 @@ module fec_link (
   input  logic [11:0] cur_k,
   output logic        stream_done,
   output logic [7:0]  stream_tag,
+  input  logic        fe_reset_seen,
+  output logic        stream_hold,
 
   input  logic        llr_valid,
   output logic        llr_ready,
@@ -128,8 +130,10 @@ module fec_link (
   assign fec_llr_last = link_out_data[48];
   assign fec_llr_data = link_out_data[47:0];
 
-  // Stream sequence
-  assign cut        = stream_abort & (llr_state != LLR_IDLE);
+  // Stream sequence. A deadline in the cycle whose closing edge takes the
+  // last beat arrives as stream_abort together with stream_done, so the
+  // cut also holds while stream_done is high.
+  assign cut        = stream_abort & ((llr_state != LLR_IDLE) | stream_done);
   assign last_taken = fec_llr_valid & fec_llr_ready & fec_llr_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,6 +186,62 @@ module fec_link (
   end
 
   assign stream_tag = tag;
+
+  // ==================================================================
+  // Payloads across a core reset
+  // ==================================================================
+
+  // The FEC block is not on the core reset, so it can still return the
+  // payload of a stream that it took whole, with the tag that the next
+  // stream reuses after the reset. payload_due has no reset and records
+  // across a core reset that such a payload can still be in time. At
+  // power-up the front-end reset reaches the core within the first cycles
+  // after the release and clears it, and the hold covers those cycles.
+  logic        stream_end;
+  logic        payload_due;
+  logic [12:0] due_count;
+  logic        due_over;
+  logic [2:0]  since_release;
+  logic        settling;
+
+  assign stream_end = last_taken & (fec_llr_data != ABORT_BEAT);
+  assign due_over   = (due_count == TIMEOUT_LAST);
+  assign settling   = (since_release != 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_count <= 13'd0;
+    end else if (stream_end) begin
+      due_count <= 13'd0;
+    end else if (!due_over) begin
+      due_count <= due_count + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_release <= 3'd0;
+    end else if (settling) begin
+      since_release <= since_release + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_end) begin
+      payload_due <= 1'b1;
+    end else if (due_over | (settling & fe_reset_seen)) begin
+      payload_due <= 1'b0;
+    end
+  end
+
+  // Streams held after the release while a payload may be due
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_hold <= 1'b1;
+    end else begin
+      stream_hold <= stream_hold & (settling | payload_due);
+    end
+  end
 
   // ==================================================================
   // Payload link

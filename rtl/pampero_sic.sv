@@ -221,6 +221,7 @@ module pampero_sic #(
   logic        stream_abort;
   logic        stream_done;
   logic [7:0]  stream_tag;
+  logic        stream_hold;
   logic        pl_done;
   logic        pl_crc_ok;
   logic        pl_timeout;
@@ -459,6 +460,8 @@ module pampero_sic #(
     .cur_k          (cur_k),
     .stream_done    (stream_done),
     .stream_tag     (stream_tag),
+    .fe_reset_seen  (fe_reset_seen),
+    .stream_hold    (stream_hold),
     .llr_valid      (llr_valid),
     .llr_ready      (llr_ready),
     .llr_data       (llr_data),
@@ -567,6 +570,7 @@ module pampero_sic #(
     .stream_abort     (stream_abort),
     .stream_done      (stream_done),
     .stream_tag       (stream_tag),
+    .stream_hold      (stream_hold),
     .pl_done          (pl_done),
     .pl_crc_ok        (pl_crc_ok),
     .pl_timeout       (pl_timeout),

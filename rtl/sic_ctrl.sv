@@ -43,6 +43,7 @@ module sic_ctrl (
   output logic        stream_abort,
   input  logic        stream_done,
   input  logic [7:0]  stream_tag,
+  input  logic        stream_hold,
   input  logic        pl_done,
   input  logic        pl_crc_ok,
   input  logic        pl_timeout,
@@ -304,6 +305,13 @@ module sic_ctrl (
 
   logic [1:0]  word;
   state_t      state_next;
+  logic        estimated;
+  logic        est_ready;
+  logic        stream_go;
+
+  // After a core reset the estimate waits while fec_link holds the stream
+  assign est_ready = est_done | estimated;
+  assign stream_go = (state == ESTIMATE) & ~deadline & est_ready & ~stream_hold;
 
   always_comb begin
     state_next = state;
@@ -325,7 +333,7 @@ module sic_ctrl (
       ESTIMATE: begin
         if (deadline) begin
           state_next = USER_REPORT;
-        end else if (est_done) begin
+        end else if (est_ready & ~stream_hold) begin
           state_next = STREAM;
         end
       end
@@ -377,6 +385,14 @@ module sic_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      estimated <= 1'b0;
+    end else begin
+      estimated <= (state_next == ESTIMATE) & est_ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       state         <= IDLE;
       work_abort    <= 1'b0;
       det_start     <= 1'b0;
@@ -393,7 +409,7 @@ module sic_ctrl (
       work_abort    <= deadline;
       det_start     <= start | overlap_start;
       est_start     <= take_user;
-      stream_start  <= (state == ESTIMATE) & ~deadline & est_done;
+      stream_start  <= stream_go;
       stream_abort  <= (state == STREAM) & ~stream_done & deadline;
       prepass_start <= (state == EXCHANGE) & pl_done & pl_crc_ok & ~stop;
       pass_start    <= (state == PREPASS) & ~deadline & prepass_done;

@@ -133,7 +133,7 @@ max = 0
 [[extra_bench]]
 top = "turnaround_tb"
 files = ["tests/bench/turnaround_tb.sv"]
-plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge"]
+plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge", "+test=reset_flight", "+test=deadline_edge"]
 
 # ==================================================================
 # Layout

@@ -17,7 +17,7 @@ module turnaround_tb;
   localparam int MAX_BEATS = 520;
   localparam int MAX_WORDS = 128;
   localparam int PARAMS    = 96;
-  localparam int EXCHANGES = 2 * USERS;
+  localparam int EXCHANGES = 64;
 
   localparam bit [15:0] A_CTRL           = 16'h0004;
   localparam bit [15:0] A_STATUS         = 16'h0008;
@@ -54,6 +54,16 @@ module turnaround_tb;
   localparam int PL_WRONG_TAG = 1;
   localparam int PL_SHORT     = 2;
   localparam int PL_ONE_BEAT  = 3;
+  localparam int PL_STALE     = 4;
+
+  // Offsets of RE 1,119 from the last LLR beat swept by the deadline run,
+  // in clk_core cycles, and its most windows
+  localparam int SWEEP_FIRST   = -14;
+  localparam int SWEEP_LAST    = 0;
+  localparam int SWEEP_WINDOWS = 30;
+
+  // Last edge after its LLR stream at which a payload header is in time
+  localparam int IN_TIME_LAST = 7999;
 
   // ==============================================================
   // Ports
@@ -141,11 +151,13 @@ module turnaround_tb;
 
   string  test_name;
   string  cases_dir;
+  string  run_label;
   int     fail_count;
   real    core_period_ns;
   real    fe_period_ns;
   real    mac_period_ns;
   longint edge_count;
+  real    watchdog_us = 1500.0;
 
   function automatic void fail(string message);
     fail_count++;
@@ -179,6 +191,17 @@ module turnaround_tb;
     clk_fe = 1'b0;
     #(7.9);
     forever #(fe_period_ns / 2.0) clk_fe = ~clk_fe;
+  end
+
+  // Edge times, measured since the half periods are rounded to the picosecond
+  real core_edge_at;
+  real core_step;
+  real fe_edge_at;
+  real fe_step;
+
+  always @(posedge clk_fe) begin
+    fe_step = $realtime - fe_edge_at;
+    fe_edge_at = $realtime;
   end
 
   initial begin
@@ -326,9 +349,10 @@ module turnaround_tb;
   // Front end
   // ==============================================================
 
-  bit fe_busy;
-  bit fe_holding;
-  bit fe_release;
+  bit  fe_busy;
+  bit  fe_holding;
+  bit  fe_release;
+  real fe_last_at;
 
   // Inputs change 1 ns after the rising edge, fe_ready is sampled at the falling edge
   task automatic fe_send(input int w, input int count, input bit hold_last);
@@ -355,6 +379,8 @@ module turnaround_tb;
         @(posedge clk_fe);
         #(DRIVE_NS);
       end while (!taken);
+      if (i == count - 1)
+        fe_last_at = $realtime - DRIVE_NS;
       fe_valid = 1'b0;
       fe_last = 1'b0;
     end
@@ -369,6 +395,8 @@ module turnaround_tb;
   // payload. The offset counts edges from the one that takes the last LLR
   // beat to the first at which the header can be taken. A stray packet
   // with the stream's tag can also be sent some edges after its header.
+  // A stale packet is answered as usual but never taken, since a core
+  // reset follows its stream.
   int plan_offset    [EXCHANGES];
   int plan_gap       [EXCHANGES];
   int plan_pause     [EXCHANGES];
@@ -377,6 +405,7 @@ module turnaround_tb;
   bit plan_lead      [EXCHANGES];
   bit plan_repeat    [EXCHANGES];
   int plan_stray_at  [EXCHANGES];
+  bit plan_stale     [EXCHANGES];
 
   task automatic clear_plan();
     for (int x = 0; x < EXCHANGES; x++) begin
@@ -388,6 +417,7 @@ module turnaround_tb;
       plan_lead[x] = 1'b0;
       plan_repeat[x] = 1'b0;
       plan_stray_at[x] = 0;
+      plan_stale[x] = 1'b0;
     end
   endtask
 
@@ -412,6 +442,7 @@ module turnaround_tb;
   int      expected_discards;
   int      pl_beats_taken;
   int      pl_held_cycles;
+  longint  pl_header_edge;
 
   function automatic packet_t make_packet(int kind, int w, int u, bit [7:0] tag, longint start);
     packet_t p;
@@ -487,6 +518,9 @@ module turnaround_tb;
     crc_ok = (flags_of(p.w, p.u) & 1) != 0;
     tag = (p.kind == PL_WRONG_TAG) ? p.tag + 8'd1 : p.tag;
     pl_beat({tag, 24'h0}, p.kind == PL_ONE_BEAT, crc_ok, 0);
+    pl_header_edge = edge_count;
+    if (p.kind == PL_STALE && run_label != "")
+      run_label = {run_label, $sformatf("; payload of tag %0d from before the reset taken at edge %0d", tag, edge_count)};
     $display("edge %0d: payload header tag %0d kind %0d taken", edge_count, tag, p.kind);
     for (int i = 0; i < words; i++)
       pl_beat(case_pl[p.w][p.u][i], i == words - 1, 1'b0, idle_before(p, i + 1, beats));
@@ -521,6 +555,7 @@ module turnaround_tb;
   int        stream_w   [$];
   int        stream_u   [$];
   int        stream_wn  [$];
+  bit        stream_cut [$];
   bit        expect_abort;
   bit        in_stream;
   int        exchange;
@@ -529,6 +564,17 @@ module turnaround_tb;
   bit [7:0]  next_tag;
   bit [7:0]  stream_tag [WINDOWS][USERS];
   longint    last_beat_edge [EXCHANGES];
+  longint    header_edge    [EXCHANGES];
+  int        stale_lag;
+  bit        note_stream;
+
+  // Streams that a deadline may cut, by window number
+  bit        cut_stream;
+  bit        lone_allowed;
+  int        lone_wn;
+  bit        cut_mid   [SWEEP_WINDOWS];
+  bit        cut_whole [SWEEP_WINDOWS];
+  bit        cut_lone  [SWEEP_WINDOWS];
 
   function automatic void stream_header(bit [47:0] beat, bit last);
     bit [47:0] expected;
@@ -552,6 +598,9 @@ module turnaround_tb;
       fail("LLR header carries fec_llr_last");
     stream_tag[w][u] = beat[47:40];
     next_tag = (next_tag == 8'd255) ? 8'd1 : next_tag + 8'd1;
+    header_edge[exchange] = edge_count;
+    cut_stream = stream_cut[0];
+    lone_allowed = 1'b0;
     in_stream = 1'b1;
     beat_index = 0;
     beat_errors = 0;
@@ -570,12 +619,12 @@ module turnaround_tb;
       queue_packet(make_packet(PL_WRONG_TAG, w, u, tag, start), 1'b1);
       queue_packet(make_packet(PL_SHORT, w, u, tag, start), 1'b1);
     end
-    p = make_packet(PL_GOOD, w, u, tag, start);
+    p = make_packet(plan_stale[x] ? PL_STALE : PL_GOOD, w, u, tag, start);
     p.gap = plan_gap[x];
     p.pause = plan_pause[x];
     p.burst = plan_burst[x];
     p.last_wait = plan_last_wait[x];
-    queue_packet(p, !answered);
+    queue_packet(p, !answered || plan_stale[x]);
     if (plan_repeat[x])
       queue_packet(make_packet(PL_GOOD, w, u, tag, start), 1'b1);
   endfunction
@@ -606,20 +655,70 @@ module turnaround_tb;
     last_beat_edge[exchange] = edge_count;
     $display("edge %0d: last LLR beat of window %0d user %0d", edge_count, stream_wn[0], u);
     plan_payload(exchange, w, u, stream_tag[w][u]);
+    if (cut_stream) begin
+      cut_whole[stream_wn[0]] = 1'b1;
+      lone_allowed = 1'b1;
+      lone_wn = stream_wn[0];
+    end
+    if (stale_lag >= 0)
+      retime_stale();
+    if (note_stream && run_label != "") begin
+      run_label = {run_label, $sformatf("; first stream after it, tag %0d, ended at edge %0d", stream_tag[w][u], edge_count)};
+      note_stream = 1'b0;
+    end
+    next_stream();
+  endfunction
+
+  function automatic void next_stream();
     exchange++;
     void'(stream_w.pop_front());
     void'(stream_u.pop_front());
     void'(stream_wn.pop_front());
+    void'(stream_cut.pop_front());
+  endfunction
+
+  // A stale packet is brought forward to stale_lag edges after the first
+  // stream that ends after the core reset, if that is sooner than its time
+  function automatic void retime_stale();
+    foreach (pl_queue[i])
+      if (pl_queue[i].kind == PL_STALE && pl_queue[i].start > edge_count + stale_lag)
+        pl_queue[i].start = edge_count + stale_lag;
+    stale_lag = -1;
+  endfunction
+
+  // An abort beat inside a stream that may be cut ends it, one after such a
+  // whole stream stands alone and its payload is then discarded
+  function automatic void cut_beat();
+    int wn;
+    if (in_stream) begin
+      wn = stream_wn[0];
+      cut_mid[wn] = 1'b1;
+      $display("edge %0d: abort beat after %0d data beats of window %0d user %0d", edge_count, beat_index,
+               wn, stream_u[0]);
+      in_stream = 1'b0;
+      next_stream();
+    end else begin
+      cut_lone[lone_wn] = 1'b1;
+      lone_allowed = 1'b0;
+      expected_discards++;
+      $display("edge %0d: abort beat after the whole stream of window %0d", edge_count, lone_wn);
+    end
   endfunction
 
   // Edges are numbered from 1, and every event is logged with the edge that takes it
   always @(posedge clk_core) begin
     edge_count++;
+    core_step = $realtime - core_edge_at;
+    core_edge_at = $realtime;
     if (rst_core_n === 1'b1 && fec_llr_valid === 1'b1 && fec_llr_ready === 1'b1) begin
       if (expect_abort) begin
         if (fec_llr_data !== ABORT || fec_llr_last !== 1'b1)
           fail($sformatf("first LLR beat after reset is 0x%012h, not an abort beat", fec_llr_data));
         expect_abort = 1'b0;
+      end else if (fec_llr_data === ABORT && fec_llr_last === 1'b1 && (in_stream ? cut_stream : lone_allowed)) begin
+        cut_beat();
+      end else if (!in_stream && fec_llr_data === ABORT) begin
+        fail("abort beat outside a stream and not after a core reset or a deadline");
       end else if (!in_stream) begin
         stream_header(fec_llr_data, fec_llr_last);
       end else begin
@@ -633,7 +732,8 @@ module turnaround_tb;
   // ==============================================================
 
   // Expected reports in order, with the window of the case and the user
-  // whose stream gives the tag (-1 for a window report)
+  // whose stream gives the tag (-1 for a window report). A held report is
+  // kept by window number and judged at the end of the run.
   typedef struct packed {
     bit [31:0] w0;
     bit [31:0] w1;
@@ -644,6 +744,7 @@ module turnaround_tb;
     int        len;
     int        w;
     int        u;
+    bit        held;
   } report_t;
 
   report_t   exp_q[$];
@@ -653,35 +754,75 @@ module turnaround_tb;
   int        users_reconstructed;
   int        users_crc_failed;
 
-  function automatic void expect_window(int w, int wn);
+  bit [31:0] held_words [SWEEP_WINDOWS][3];
+  int        held_len   [SWEEP_WINDOWS];
+  bit [7:0]  held_tag   [SWEEP_WINDOWS];
+  bit        held_seen  [SWEEP_WINDOWS];
+
+  // User u of a window of the case, or its window report for u = users
+  function automatic report_t case_report(int w, int u, int wn);
     report_t r;
     int      first;
+    first = 3 * u;
+    r.len = (u < case_users[w]) ? 3 : 2;
+    r.w0 = case_rpt[w][first];
+    r.w1 = case_rpt[w][first + 1];
+    r.w2 = (r.len == 3) ? case_rpt[w][first + 2] : 32'h0;
+    r.m0 = case_mask[w][first];
+    r.m1 = case_mask[w][first + 1];
+    r.m2 = (r.len == 3) ? case_mask[w][first + 2] : 32'h0;
+    r.w0[27:20] = wn[7:0];
+    r.w = w;
+    r.u = (u < case_users[w]) ? u : -1;
+    r.held = 1'b0;
+    return r;
+  endfunction
+
+  function automatic void expect_stream(int w, int u, int wn, bit cut);
+    stream_w.push_back(w);
+    stream_u.push_back(u);
+    stream_wn.push_back(wn);
+    stream_cut.push_back(cut);
+  endfunction
+
+  function automatic void expect_window(int w, int wn);
+    report_t r;
     for (int u = 0; u <= case_users[w]; u++) begin
-      first = 3 * u;
-      r.len = (u < case_users[w]) ? 3 : 2;
-      r.w0 = case_rpt[w][first];
-      r.w1 = case_rpt[w][first + 1];
-      r.w2 = (r.len == 3) ? case_rpt[w][first + 2] : 32'h0;
-      r.m0 = case_mask[w][first];
-      r.m1 = case_mask[w][first + 1];
-      r.m2 = (r.len == 3) ? case_mask[w][first + 2] : 32'h0;
-      r.w0[27:20] = wn[7:0];
-      r.w = w;
-      r.u = (u < case_users[w]) ? u : -1;
+      r = case_report(w, u, wn);
       exp_q.push_back(r);
       if (u < case_users[w]) begin
         users_reconstructed += int'(r.w0[10]);
         users_crc_failed += int'(!r.w0[12] && !r.w0[11]);
-        stream_w.push_back(w);
-        stream_u.push_back(u);
-        stream_wn.push_back(wn);
+        expect_stream(w, u, wn, 1'b0);
       end
     end
+  endfunction
+
+  // A window whose second user is met by the deadline near the end of its
+  // LLR stream. That user's report depends on which side of the last beat
+  // the deadline falls, so it is held.
+  function automatic void expect_cut_window(int w, int wn);
+    report_t r;
+    r = case_report(w, 0, wn);
+    exp_q.push_back(r);
+    users_reconstructed += int'(r.w0[10]);
+    users_crc_failed += int'(!r.w0[12] && !r.w0[11]);
+    expect_stream(w, 0, wn, 1'b0);
+    r = case_report(w, 1, wn);
+    r.held = 1'b1;
+    exp_q.push_back(r);
+    expect_stream(w, 1, wn, 1'b1);
+    r = case_report(w, case_users[w], wn);
+    r.w0[19:16] = 4'd2;
+    r.w0[15:13] = 3'd4;
+    r.w1 = case_rpt[w][4];
+    exp_q.push_back(r);
   endfunction
 
   function automatic void check_report();
     report_t e;
     bit      ok;
+    int      wn;
     reports_seen++;
     $display("edge %0d: report %08h %08h %08h (%0d words)", edge_count, mac_words[0], mac_words[1],
              (mac_count == 3) ? mac_words[2] : 32'h0, mac_count);
@@ -690,6 +831,14 @@ module turnaround_tb;
       return;
     end
     e = exp_q.pop_front();
+    if (e.held) begin
+      wn = int'(e.w0[27:20]);
+      held_words[wn] = mac_words;
+      held_len[wn] = mac_count;
+      held_tag[wn] = stream_tag[e.w][e.u];
+      held_seen[wn] = 1'b1;
+      return;
+    end
     ok = (mac_count == e.len);
     ok &= (mac_words[0] & e.m0) == (e.w0 & e.m0);
     ok &= (mac_words[1] & e.m1) == (e.w1 & e.m1);
@@ -698,9 +847,10 @@ module turnaround_tb;
     if (e.u >= 0 && mac_words[0][7:0] !== stream_tag[e.w][e.u])
       ok = 1'b0;
     if (!ok)
-      fail($sformatf("report %08h %08h %08h (%0d words), expected %08h %08h %08h (%0d words) with tag %0d",
+      fail($sformatf("report %08h %08h %08h (%0d words), expected %08h %08h %08h (%0d words) with tag %0d%s",
                      mac_words[0], mac_words[1], mac_words[2], mac_count, e.w0, e.w1, e.w2, e.len,
-                     (e.u >= 0) ? stream_tag[e.w][e.u] : 8'd0));
+                     (e.u >= 0) ? stream_tag[e.w][e.u] : 8'd0,
+                     (run_label == "") ? "" : {", ", run_label}));
   endfunction
 
   always @(posedge clk_mac) begin
@@ -754,6 +904,18 @@ module turnaround_tb;
     end
   endtask
 
+  task automatic wait_streams(input int count, input int limit, input string what);
+    longint start;
+    start = edge_count;
+    while (exchange < count) begin
+      @(exchange or posedge clk_core);
+      if (edge_count - start > limit) begin
+        fail($sformatf("%s: %0d LLR streams after %0d cycles, expected %0d", what, exchange, limit, count));
+        return;
+      end
+    end
+  endtask
+
   // Window 0 is sent whole. Window 1 is sent while window 0 is cancelled,
   // and its last RE is held until window 0 has ended, so no deadline falls.
   task automatic run_case(input int limit);
@@ -784,8 +946,8 @@ module turnaround_tb;
       queue_packet(make_packet(PL_GOOD, 0, case_users[0] - 1, stream_tag[0][case_users[0] - 1], 0), 1'b1);
   endfunction
 
-  task automatic check_counters(input int timeouts);
-    check_reg(A_CNT_WIN_OK, 2, 32'hFFFF_FFFF, "CNT_WIN_OK");
+  task automatic check_counters(input int windows, input int timeouts);
+    check_reg(A_CNT_WIN_OK, windows, 32'hFFFF_FFFF, "CNT_WIN_OK");
     check_reg(A_CNT_RPT_LOST, 0, 32'hFFFF_FFFF, "CNT_RPT_LOST");
     check_reg(A_CNT_TIMEOUT, timeouts, 32'hFFFF_FFFF, "CNT_TIMEOUT");
     check_reg(A_CNT_CRC_FAIL, users_crc_failed, 32'hFFFF_FFFF, "CNT_CRC_FAIL");
@@ -800,7 +962,7 @@ module turnaround_tb;
       plan_offset[x] = x + 1;
     configure();
     run_case(12000);
-    check_counters(0);
+    check_counters(2, 0);
   endtask
 
   // Idle cycles inside the packets
@@ -813,7 +975,7 @@ module turnaround_tb;
     plan_last_wait[3] = 1000;
     configure();
     run_case(12000);
-    check_counters(0);
+    check_counters(2, 0);
   endtask
 
   // Packets that no exchange takes, back to back with the one that it takes
@@ -828,7 +990,7 @@ module turnaround_tb;
     queue_packet(make_packet(PL_GOOD, 0, 0, 8'd1, 0), 1'b1);
     wait (pl_queue.size() == 0 && !pl_busy);
     run_case(12000);
-    check_counters(0);
+    check_counters(2, 0);
   endtask
 
   // The first exchange of the timeout case has no answer in the model. Its
@@ -854,7 +1016,330 @@ module turnaround_tb;
     wait_done(20000, "window 1");
     repeat (200) @(posedge clk_core);
     check_reg(A_STATUS, 32'h0000_0000, 32'h0000_0008, "STATUS after the header on the last edge");
-    check_counters(1);
+    check_counters(2, 1);
+  endtask
+
+  // ==============================================================
+  // Core reset with an exchange in flight
+  // ==============================================================
+
+  // The FEC model is not reset, so its queued packets are sent after the
+  // reset and each stale one is discarded
+  function automatic void core_reset_model();
+    exp_q.delete();
+    stream_w.delete();
+    stream_u.delete();
+    stream_wn.delete();
+    stream_cut.delete();
+    in_stream = 1'b0;
+    lone_allowed = 1'b0;
+    expect_abort = 1'b1;
+    next_tag = 8'd1;
+    users_reconstructed = 0;
+    users_crc_failed = 0;
+    expected_discards = 0;
+    foreach (pl_queue[i])
+      if (pl_queue[i].kind == PL_STALE)
+        expected_discards++;
+  endfunction
+
+  // Three clk_core cycles, from the edge after the call
+  task automatic reset_core();
+    #(0.3 * core_period_ns);
+    rst_core_n = 1'b0;
+    core_reset_model();
+    repeat (3) @(posedge clk_core);
+    #(0.4 * core_period_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  // After a core reset, window 0 runs to the last beat of its first LLR
+  // stream, tag 1, and the next core reset starts after edges later. The
+  // FEC model answers that stream due edges after its last beat, or lag
+  // edges after the first stream that ends after the reset if that is
+  // sooner. Window 1 then follows at full rate, its first stream tag 1
+  // again and each stream answered after answer edges, and it must be
+  // cancelled from its own payloads.
+  task automatic reset_flight_case(input int after, input int due, input int lag, input int answer);
+    int     first;
+    longint last_edge;
+    @(posedge clk_core);
+    reset_core();
+    configure();
+    fe_send(-1, 1, 1'b0);
+
+    // Window 0 up to the reset
+    first = exchange;
+    plan_offset[first] = due;
+    plan_stale[first] = 1'b1;
+    expect_window(0, 0);
+    fe_send(0, RES, 1'b0);
+    wait_streams(first + 1, 20000, "stream before the core reset");
+    if (exchange <= first)
+      return;
+    last_edge = last_beat_edge[first];
+    run_label = $sformatf("core reset from edge %0d, %0d after the last LLR beat of tag %0d, whose payload is due by edge %0d",
+                          last_edge + after, after, stream_tag[0][0], last_edge + due);
+    $display("edge %0d: %s", edge_count, run_label);
+    repeat (after - 1) @(posedge clk_core);
+    stale_lag = lag;
+    note_stream = 1'b1;
+    reset_core();
+
+    // Next window, however long the block waits to start its streams
+    configure();
+    fe_send(-1, 1, 1'b0);
+    for (int x = exchange; x < exchange + case_users[1]; x++)
+      plan_offset[x] = answer;
+    expect_window(1, 0);
+    fe_send(1, RES, 1'b0);
+    wait_done(20000, "window after the core reset");
+    repeat (200) @(posedge clk_core);
+    check_counters(1, 0);
+    run_label = "";
+  endtask
+
+  task automatic run_reset_flight();
+    watchdog_us = 4000.0;
+    load_case("two_users");
+    reset_flight_case(1, IN_TIME_LAST, 5, 1);
+    reset_flight_case(2, IN_TIME_LAST, 1, 1);
+    reset_flight_case(4, IN_TIME_LAST, 150, 300);
+    reset_flight_case(40, IN_TIME_LAST, -1, 3500);
+    reset_flight_case(3, 600, -1, 1);
+    reset_flight_case(900, IN_TIME_LAST, 20, 60);
+  endtask
+
+  // ==============================================================
+  // Deadline at the last LLR beat
+  // ==============================================================
+
+  localparam int SWEEP_OFFSETS = SWEEP_LAST - SWEEP_FIRST + 1;
+
+  int     sweep_offset [SWEEP_WINDOWS];
+  bit     sweep_seen   [SWEEP_OFFSETS];
+  longint header_gap;
+
+  // First rising edge of clk_fe after low and not after high, or -1
+  function automatic real fe_edge_in(real low, real high);
+    real edge_at;
+    edge_at = fe_edge_at + fe_step * $ceil((low - fe_edge_at) / fe_step);
+    if (edge_at <= low)
+      edge_at += fe_step;
+    return (edge_at <= high) ? edge_at : -1.0;
+  endfunction
+
+  // clk_core cycles from the last LLR beat to the edge that takes RE 1,119, rounded up
+  function automatic int beat_offset(real taken_at, real last_at);
+    return int'($ceil((taken_at - last_at) / core_step));
+  endfunction
+
+  // A clk_fe edge that puts RE 1,119 at the lowest offset not yet swept,
+  // or at any offset of the sweep
+  function automatic real sweep_edge(input real last_at, input bit new_only, output int offset);
+    real edge_at;
+    offset = SWEEP_LAST + 1;
+    for (int j = SWEEP_FIRST; j <= SWEEP_LAST; j++) begin
+      if (new_only && sweep_seen[j - SWEEP_FIRST])
+        continue;
+      edge_at = fe_edge_in(last_at + (j - 1) * core_step, last_at + j * core_step);
+      if (edge_at > 0.0) begin
+        offset = j;
+        return edge_at;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic bit sweep_complete();
+    foreach (sweep_seen[i])
+      if (!sweep_seen[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Outcomes of a deadline at the end of a stream, in the order of time
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      1:       return "cut by an abort beat";
+      2:       return "whole, then a lone abort beat";
+      3:       return "whole, exchange completed";
+      default: return "not seen";
+    endcase
+  endfunction
+
+  // The second user of window wn against the abort beat rule and the user
+  // report of a deadline
+  function automatic int judge_cut(int wn);
+    report_t   r;
+    int        outcome;
+    bit [2:0]  flags;
+    bit        ok;
+    string     name;
+    outcome = cut_mid[wn] ? 1 : cut_lone[wn] ? 2 : cut_whole[wn] ? 3 : 0;
+    name = outcome_name(outcome);
+    r = case_report(wn % 2, 1, wn);
+    r.w0[7:0] = held_tag[wn];
+    r.w0[12:10] = 3'b000;
+    if (outcome == 3)
+      r.w0[12] = (flags_of(wn % 2, 1) & 1) != 0;
+    r.w2 = 32'h0;
+    flags = held_words[wn][0][12:10];
+    $display("offset %0d: window %0d user 1 %s, report %08h %08h %08h", sweep_offset[wn], wn, name,
+             held_words[wn][0], held_words[wn][1], held_words[wn][2]);
+
+    if (outcome == 0) begin
+      fail($sformatf("no LLR stream of window %0d user 1", wn));
+      return outcome;
+    end
+    if (!held_seen[wn]) begin
+      fail($sformatf("no user report for window %0d user 1", wn));
+      return outcome;
+    end
+    if (outcome == 3 && flags == 3'b000) begin
+      fail($sformatf("RE 1,119 taken %0d cycles from the last LLR beat: window %0d user 1 is reported cut in its LLR stream (tag %0d, no flags), but no abort beat follows its whole stream",
+                     sweep_offset[wn], wn, held_tag[wn]));
+      return outcome;
+    end
+    if (outcome != 3 && flags != 3'b000) begin
+      fail($sformatf("RE 1,119 taken %0d cycles from the last LLR beat: window %0d user 1 %s, but its report has flags %03b",
+                     sweep_offset[wn], wn, name, flags));
+      return outcome;
+    end
+    ok = (held_len[wn] == 3);
+    ok &= (held_words[wn][0] & r.m0) == (r.w0 & r.m0) && held_words[wn][0][7:0] == r.w0[7:0];
+    ok &= (held_words[wn][1] & r.m1) == (r.w1 & r.m1);
+    ok &= held_words[wn][2] == r.w2;
+    if (!ok)
+      fail($sformatf("RE 1,119 taken %0d cycles from the last LLR beat: report %08h %08h %08h (%0d words) of window %0d user 1, expected %08h %08h %08h",
+                     sweep_offset[wn], held_words[wn][0], held_words[wn][1], held_words[wn][2], held_len[wn], wn,
+                     r.w0, r.w1, r.w2));
+    return outcome;
+  endfunction
+
+  function automatic void judge_sweep(int windows);
+    int outcome [SWEEP_WINDOWS];
+    int count   [4];
+    foreach (count[i])
+      count[i] = 0;
+    for (int wn = 0; wn < windows; wn++) begin
+      outcome[wn] = judge_cut(wn);
+      count[outcome[wn]]++;
+    end
+
+    // A later deadline never gives an earlier outcome
+    for (int a = 0; a < windows; a++)
+      for (int b = 0; b < windows; b++)
+        if (sweep_offset[a] < sweep_offset[b] && outcome[a] > outcome[b])
+          fail($sformatf("window %0d %s at offset %0d, but window %0d %s at the later offset %0d",
+                         a, outcome_name(outcome[a]), sweep_offset[a], b, outcome_name(outcome[b]), sweep_offset[b]));
+
+    for (int j = SWEEP_FIRST; j <= SWEEP_LAST; j++)
+      if (!sweep_seen[j - SWEEP_FIRST])
+        fail($sformatf("no window took RE 1,119 at offset %0d from the last LLR beat", j));
+    for (int i = 1; i < 4; i++)
+      if (count[i] == 0)
+        fail($sformatf("no offset of the sweep gave the outcome %s", outcome_name(i)));
+  endfunction
+
+  // Each window is met by the acceptance of the next near the end of the
+  // LLR stream of its second user, with fec_llr_ready high. The payload of
+  // its first user waits until the next window is filled but for RE 1,119,
+  // and is then timed so that the edges of clk_fe reach an offset not yet
+  // swept. The last window runs to its end.
+  task automatic run_deadline_edge();
+    int     wn;
+    int     x;
+    int     next_w;
+    int     stream_len;
+    int     offset;
+    bit     last;
+    longint start;
+    longint last_edge;
+    real    last_at;
+    real    edge_at;
+
+    watchdog_us = 4000.0;
+    load_case("two_users");
+    configure();
+    header_gap = 0;
+    // The first user's payload is held, and brought forward later
+    expect_cut_window(0, 0);
+    plan_offset[0] = IN_TIME_LAST - 500;
+    fe_send(0, RES, 1'b0);
+    wn = 0;
+    last = 1'b0;
+    while (!last) begin
+      next_w = (wn + 1) % 2;
+      fork
+        fe_send(next_w, RES, 1'b1);
+      join_none
+      x = 2 * wn;
+
+      // First user, answered once the next window is filled
+      wait_streams(x + 1, 20000, $sformatf("window %0d user 0", wn));
+      if (exchange <= x)
+        return;
+      stream_len = int'(last_beat_edge[x] - header_edge[x]);
+      wait (fe_holding);
+      start = edge_count + 20;
+      for (int delay = 0; header_gap > 0 && delay < 8; delay++) begin
+        last_edge = edge_count + 20 + delay + header_gap + stream_len;
+        last_at = core_edge_at + (last_edge - edge_count) * core_step;
+        if (sweep_edge(last_at, 1'b1, offset) > 0.0) begin
+          start = edge_count + 20 + delay;
+          break;
+        end
+      end
+      foreach (pl_queue[i])
+        if (pl_queue[i].start > start)
+          pl_queue[i].start = start;
+
+      // Second user, RE 1,119 placed against its last beat
+      start = edge_count;
+      while (!(exchange > x + 1 || (exchange == x + 1 && in_stream))) begin
+        @(exchange or in_stream or posedge clk_core);
+        if (edge_count - start > 20000) begin
+          fail($sformatf("no LLR stream of window %0d user 1", wn));
+          return;
+        end
+      end
+      header_gap = header_edge[x + 1] - pl_header_edge;
+      last_edge = header_edge[x + 1] + stream_len;
+      last_at = core_edge_at + (last_edge - edge_count) * core_step;
+      edge_at = sweep_edge(last_at, 1'b1, offset);
+      if (edge_at < 0.0)
+        edge_at = sweep_edge(last_at, 1'b0, offset);
+      if (edge_at < $realtime + 2.0 * fe_step) begin
+        fail($sformatf("no clk_fe edge left for RE 1,119 of window %0d", wn + 1));
+        return;
+      end
+      sweep_seen[offset - SWEEP_FIRST] = 1'b1;
+      last = sweep_complete() || wn + 2 >= SWEEP_WINDOWS;
+      #(edge_at - 1.5 * fe_step - $realtime);
+      if (last) begin
+        expect_window(next_w, wn + 1);
+      end else begin
+        expect_cut_window(next_w, wn + 1);
+        plan_offset[x + 2] = IN_TIME_LAST - 500;
+      end
+      fe_release = 1'b1;
+      wait (!fe_busy);
+      sweep_offset[wn] = beat_offset(fe_last_at, last_at);
+      $display("edge %0d: RE 1,119 of window %0d taken %0d cycles from the last LLR beat of window %0d, due at edge %0d",
+               edge_count, wn + 1, sweep_offset[wn], wn, last_edge);
+      if (sweep_offset[wn] != offset) begin
+        sweep_seen[offset - SWEEP_FIRST] = 1'b0;
+        if (sweep_offset[wn] >= SWEEP_FIRST && sweep_offset[wn] <= SWEEP_LAST)
+          sweep_seen[sweep_offset[wn] - SWEEP_FIRST] = 1'b1;
+      end
+      wn++;
+    end
+
+    wait_done(20000, "windows of the deadline sweep");
+    repeat (200) @(posedge clk_core);
+    judge_sweep(wn);
+    check_counters(wn + 1, 0);
   endtask
 
   // ==============================================================
@@ -891,6 +1376,17 @@ module turnaround_tb;
     pl_beats_taken = 0;
     pl_held_cycles = 0;
     stray_between = 1'b0;
+    run_label = "";
+    stale_lag = -1;
+    note_stream = 1'b0;
+    cut_stream = 1'b0;
+    lone_allowed = 1'b0;
+    pl_header_edge = 0;
+    core_edge_at = 0.0;
+    core_step = 0.0;
+    fe_edge_at = 0.0;
+    fe_step = 0.0;
+    fe_last_at = 0.0;
     clear_plan();
 
     if (!$value$plusargs("test=%s", test_name))
@@ -904,11 +1400,13 @@ module turnaround_tb;
     fe_send(-1, 1, 1'b0);
 
     case (test_name)
-      "prompt":       run_prompt();
-      "gaps":         run_gaps();
-      "stray":        run_stray();
-      "timeout_edge": run_timeout_edge();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "prompt":        run_prompt();
+      "gaps":          run_gaps();
+      "stray":         run_stray();
+      "timeout_edge":  run_timeout_edge();
+      "reset_flight":  run_reset_flight();
+      "deadline_edge": run_deadline_edge();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (expect_abort)
@@ -920,10 +1418,11 @@ module turnaround_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, whose limit a run can raise
   initial begin
-    #(1500.0 * 1000.0);
-    fail("watchdog: run still going after 1500 us");
+    while ($realtime < watchdog_us * 1000.0)
+      #(watchdog_us * 1000.0 - $realtime);
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
     finish_run();
   end
 
