@@ -73,7 +73,7 @@ all: place
 # brought up to date on the way, so a make for the hand-off views re-ran
 # the dropped ECO branch in r55. LAYOUT_HELD=yes holds any other goal.
 HELD_CHECKS := rmw-latency xcheck xcheck-rtl xcheck-netlist scan-sim clock-report hold-buffers utilization \
-               spares check-floorplan turnaround sram-gate
+               spares check-floorplan turnaround resets sram-gate
 HELD_GOALS  := views-handoff check-handoff check-handoff-fails own-checks own-checks-fails \
                $(HELD_CHECKS) $(addsuffix -fails,$(HELD_CHECKS)) picture-routed pin-table spare-list layout-digests \
                clock-spread skew-schedule-fails
@@ -839,7 +839,9 @@ rtl_copy = $(addprefix $(1)/,$(RTL))
 
 # The extra bench fails on a payload skid buffer whose clock misses the
 # first edge of the turnaround, which every run of the bench of
-# design.json passes. The acceptance of a window in a turnaround and the
+# design.json passes, on a stream started after a core reset while a
+# payload from before it can still come, and on a deadline in the last
+# beat's cycle that sends no abort beat. The acceptance of a window in a turnaround and the
 # time-out are covered by the deadline and fec_timeout runs, which fail
 # on bad inputs of their own.
 TURNAROUND_BAD := $(TURNAROUND_DIR)/bad
@@ -921,6 +923,70 @@ turnaround-compare-fails:
 	grep -Eq '^locked_fec_timeout +differs' $(TURNAROUND_DIR)/compare_fails.log
 
 # ==================================================================
+# Reset bench
+# ==================================================================
+
+# An extra bench of the top for the ports around core and MAC resets, run
+# as the turnaround bench is, with the runs that signoff/$(DESIGN).toml
+# lists for it. RESETS_RTL and RESETS_CASE name an RTL copy and its log
+# folder.
+RESETS_RUNS := $(shell python3 -c 'import tomllib; \
+  benches = tomllib.load(open("signoff/$(DESIGN).toml", "rb")).get("extra_bench", []); \
+  print(" ".join(arg.removeprefix("+test=") for bench in benches if bench["top"] == "reset_tb" \
+                 for arg in bench["plusargs"]))')
+RESETS_DIR  := $(BUILD)/resets
+RESETS_RTL  ?= $(RTL)
+RESETS_CASE ?= design
+
+.PHONY: resets
+
+resets:
+	@mkdir -p $(RESETS_DIR)/$(RESETS_CASE)
+	@printf '%s\n' $(RESETS_RTL) tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tests/bench/reset_tb.sv > $(RESETS_DIR)/$(RESETS_CASE)/files.f
+	@[ -n "$(RESETS_RUNS)" ] || { echo "no runs of reset_tb in signoff/$(DESIGN).toml"; exit 1; }
+	@failed=0; for run in $(RESETS_RUNS); do \
+	  log=$(RESETS_DIR)/$(RESETS_CASE)/$$run.log; \
+	  $(call run_unit_simulation,$(RESETS_DIR)/$(RESETS_CASE)/files.f,reset_tb,+test=$$run +period_ns=$(CORE_PERIOD),$$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
+	  $(call assertion_any,$$log) && verdict="ASSERTION FAIL"; \
+	  printf '%-24s %s\n' $$run "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# Each copy of rtl/ brings back one cause that the reset bench guards:
+# fe_ready open until the clk_fe end sees a core reset, the delivered
+# count cleared by the MAC reset that the core end has not yet seen, a
+# write-back check guarded on one past edge only, and a core clearing
+# flag that falls before the clk_fe end has closed the port
+RESETS_BAD := $(RESETS_DIR)/bad
+
+.PHONY: resets-fails
+
+resets-fails:
+	@echo "== fe_ready_late, fe_last_in_reset run"
+	$(call patched_rtl,$(RESETS_BAD)/fe_ready_late,tests/cases/resets/fe_ready_late.patch)
+	@! $(MAKE) --no-print-directory resets RESETS_CASE=fe_ready_late RESETS_RTL="$(call rtl_copy,$(RESETS_BAD)/fe_ready_late)"
+	grep -m1 '^BENCH FAIL: fe_ready is 1 at clk_fe edge 1 after rst_core_n fell' $(RESETS_DIR)/fe_ready_late/fe_last_in_reset.log
+	@echo "== delivered_cleared_at_reset, mac_reset_after_report run"
+	$(call patched_rtl,$(RESETS_BAD)/delivered_cleared_at_reset,tests/cases/resets/delivered_cleared_at_reset.patch)
+	@! $(MAKE) --no-print-directory resets RESETS_CASE=delivered_cleared_at_reset \
+	  RESETS_RTL="$(call rtl_copy,$(RESETS_BAD)/delivered_cleared_at_reset)"
+	grep -E -m1 '^BENCH FAIL: CNT_RPT_LOST stepped from [0-9]+ to [0-9]+, expected a step of 0' \
+	  $(RESETS_DIR)/delivered_cleared_at_reset/mac_reset_after_report.log
+	@echo "== write_back_guard_one_edge, core_pulse_in_pass run"
+	$(call patched_rtl,$(RESETS_BAD)/write_back_guard_one_edge,tests/cases/resets/write_back_guard_one_edge.patch)
+	@! $(MAKE) --no-print-directory resets RESETS_CASE=write_back_guard_one_edge \
+	  RESETS_RTL="$(call rtl_copy,$(RESETS_BAD)/write_back_guard_one_edge)"
+	$(call assertion_failed,$(RESETS_DIR)/write_back_guard_one_edge/core_pulse_in_pass.log,u_res_rmw.a_write_back_latency)
+	@echo "== clearing_falls_early, fe_last_in_reset run"
+	$(call patched_rtl,$(RESETS_BAD)/clearing_falls_early,tests/cases/resets/clearing_falls_early.patch)
+	@! $(MAKE) --no-print-directory resets RESETS_CASE=clearing_falls_early \
+	  RESETS_RTL="$(call rtl_copy,$(RESETS_BAD)/clearing_falls_early)"
+	$(call assertion_failed,$(RESETS_DIR)/clearing_falls_early/fe_last_in_reset.log,u_fe_ingress.a_port_closed_at_clearing_fall)
+
+# ==================================================================
 # Clock gate checks of the SRAM wrappers
 # ==================================================================
 
@@ -981,7 +1047,7 @@ bench-signoff:
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench-signoff
-	$(MAKE) turnaround sram-gate gate-checks-fails
+	$(MAKE) turnaround resets sram-gate gate-checks-fails
 	$(MAKE) ci-east
 	$(MAKE) ci-north
 
@@ -1010,7 +1076,7 @@ HOLD_BEFORE ?= $(wildcard $(RESULTS)/6_cts.def)
 RMW_RTL     ?= rtl/res_rmw.sv
 OWN_MODELS   = tb/models/*.v $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 OWN_CHECKS  := rmw-latency xcheck scan-sim clock-report hold-buffers utilization spares check-floorplan \
-               turnaround sram-gate
+               turnaround resets sram-gate
 
 .PHONY: own-checks own-checks-fails balance-surplus clock-spread skew-schedule-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
         xcheck-rtl xcheck-netlist spares spares-fails spare-list

@@ -38,9 +38,11 @@ module fe_ingress (
   logic fe_clearing_seen;
   logic core_clearing;
   logic core_clearing_fe;
+  logic core_clear_ack;
   logic core_clearing_seen;
   logic fe_hold;
   logic core_hold;
+  logic wr_cleared;
 
   sync_2ff u_fe_clearing_sync (
     .clk   (clk),
@@ -66,15 +68,41 @@ module fe_ingress (
   sync_2ff u_core_clearing_echo (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_clearing_fe),
+    .d     (core_clear_ack),
     .q     (core_clearing_seen)
   );
+
+  // The write pointer is cleared at the first edge of the echo, while the
+  // core end holds, and the flag falls one clk_fe edge later. The cleared
+  // pointer leads the fall by a clk_fe period (36.2 ns), which covers the
+  // 11.1 ns crossing bound, a first stage that resolves a cycle late and
+  // wr_gray_core.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      wr_cleared <= 1'b0;
+    end else if (fe_clearing_seen) begin
+      wr_cleared <= 1'b1;
+    end
+  end
 
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
       fe_clearing <= 1'b1;
-    end else if (fe_clearing_seen) begin
+    end else if (fe_clearing_seen & wr_cleared) begin
       fe_clearing <= 1'b0;
+    end
+  end
+
+  // The core flag is acknowledged from the edge that clears the write
+  // pointer. rst_fe_n sets the acknowledge, which then stays up as long as
+  // the front-end flag, so an rst_fe_n during a core reset leaves the core
+  // end holding without a gap. The port stays closed while the acknowledge
+  // is up, since a second core reset can still take it as its own.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      core_clear_ack <= 1'b1;
+    end else begin
+      core_clear_ack <= core_clearing_fe | fe_clearing;
     end
   end
 
@@ -86,7 +114,7 @@ module fe_ingress (
     end
   end
 
-  assign fe_hold   = fe_clearing | fe_clearing_seen | core_clearing_fe;
+  assign fe_hold   = fe_clearing | fe_clearing_seen | core_clearing_fe | core_clear_ack;
   assign core_hold = core_clearing | core_clearing_seen | fe_clearing_core;
 
   // ==================================================================
@@ -94,12 +122,14 @@ module fe_ingress (
   // ==================================================================
 
   logic        fe_open;
+  logic        port_open;
   logic        skid_in_ready;
   logic        skid_valid;
   logic        skid_ready;
   logic [32:0] skid_data;
   logic        fifo_write;
   logic        fifo_full;
+  logic        wr_clear;
   logic [4:0]  wr_bin;
   logic [4:0]  wr_bin_next;
   logic [4:0]  wr_gray;
@@ -114,14 +144,19 @@ module fe_ingress (
     end
   end
 
-  assign fe_ready = skid_in_ready & fe_open;
+  // The core clearing flag closes the port at once, since its synchronized
+  // copy arrives only after two clk_fe edges. The flag rises only with the
+  // asynchronous core reset and falls only while the copy is high, so the
+  // port opens on clk_fe edges alone.
+  assign port_open = fe_open & !core_clearing_fe & !core_clearing;
+  assign fe_ready  = skid_in_ready & port_open;
 
   skid_buffer #(
     .WIDTH (33)
   ) u_fe_skid (
     .clk       (fe_clk),
     .rst_n     (fe_rst_n),
-    .in_valid  (fe_valid & fe_open),
+    .in_valid  (fe_valid & port_open),
     .in_ready  (skid_in_ready),
     .in_data   ({fe_last, fe_data}),
     .out_valid (skid_valid),
@@ -136,13 +171,13 @@ module fe_ingress (
 
   assign wr_bin_next = wr_bin + 5'd1;
 
-  // Pointers jump to zero on a core reset. The core end ignores them until
-  // the handshake completes, so the jump is never read as a count.
-  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
-    if (!fe_rst_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (core_clearing_fe) begin
+  // The pointer has no reset, so that it jumps to zero only while the core
+  // end holds, at a core reset and at the echo of rst_fe_n. Until the core
+  // end sees rst_fe_n it still reads the words written ahead of it.
+  assign wr_clear = core_clearing_fe | (fe_clearing_seen & !wr_cleared);
+
+  always_ff @(posedge fe_clk) begin
+    if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (fifo_write) begin
@@ -185,9 +220,7 @@ module fe_ingress (
     .q     (wr_gray_sync)
   );
 
-  // One stage more than the clearing flag: after rst_fe_n the core end
-  // sees the hold no later than the pointer jump, so it never pops a
-  // half-changed pointer.
+  // Third pointer stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_gray_core <= '0;
@@ -319,6 +352,11 @@ module fe_ingress (
   /* verilator lint_off SYNCASYNCNET */
   a_accept_writes : assert property (@(posedge clk) disable iff (!rst_n) !win_accepted || fill_valid);
   a_index_range   : assert property (@(posedge clk) disable iff (!rst_n) !fill_valid || (fill_index <= LAST_RE));
+
+  // The clearing flag falls only while the clk_fe end still holds the port
+  // closed, so no clocked change of the flag reaches fe_ready
+  a_port_closed_at_clearing_fall : assert property (@(posedge clk) disable iff (!rst_n)
+    !$fell(core_clearing) || core_clearing_fe || !fe_open);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -270,10 +270,12 @@ module res_rmw (
 
   // Reset only disables the checks
   /* verilator lint_off SYNCASYNCNET */
-  // Read sampled at the next edge, write lands three edges later. The
-  // history before reset is ignored, since it may be unknown.
+  // Read sampled at the next edge, write lands three edges later. A read is
+  // skipped when reset was sampled at any edge up to its write-back, because
+  // reset clears the pipeline, and a short pulse covers only two edges.
   a_write_back_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(rst_n, 3) !== 1'b1) || !$past(pass_rd_valid, 3) || $past(work_abort, 2) || $past(work_abort, 1) || work_abort
+    ($past(rst_n, 1) !== 1'b1) || ($past(rst_n, 2) !== 1'b1) || ($past(rst_n, 3) !== 1'b1)
+      || !$past(pass_rd_valid, 3) || $past(work_abort, 2) || $past(work_abort, 1) || work_abort
       || (wb_valid && (wb_index0 == $past(pass_rd_index0, 3)) && (wb_index1 == $past(pass_rd_index1, 3))));
 
   a_det_reads_even : assert property (@(posedge clk) disable iff (!rst_n)

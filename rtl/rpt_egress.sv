@@ -192,42 +192,33 @@ module rpt_egress (
   // ==================================================================
 
   logic [3:0] delivered_gray;
-  logic [3:0] delivered_gray_sync;
-  logic [3:0] delivered_gray_core;
-  logic [3:0] delivered_core;
+  logic [3:0] delivered;
   logic       mac_clearing_prev;
   logic       mac_reset_edge;
   logic [3:0] lost_in_fifo;
 
-  sync_2ff #(
-    .WIDTH (4)
-  ) u_delivered_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (delivered_gray),
-    .q     (delivered_gray_sync)
-  );
+  assign delivered = {delivered_gray[3],
+                      ^delivered_gray[3:2],
+                      ^delivered_gray[3:1],
+                      ^delivered_gray[3:0]};
 
-  // One stage more than the clearing flag, so that the count from before a
-  // MAC reset is still here when the reset is seen
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delivered_gray_core <= '0;
-    end else begin
-      delivered_gray_core <= delivered_gray_sync;
-    end
-  end
-
-  assign delivered_core = {delivered_gray_core[3],
-                           ^delivered_gray_core[3:2],
-                           ^delivered_gray_core[3:1],
-                           ^delivered_gray_core[3:0]};
+  // The core end reads the delivered count without a synchronizer, and only
+  // at the rising edge of the synchronized MAC clearing flag. The count
+  // stops at the MAC reset that raises the flag and is cleared only when
+  // the flag's echo returns, so it has been still for two clk_core cycles,
+  // against the 11.1 ns bound of its path, when it is taken.
+  assign mac_reset_edge = mac_clearing_core & !mac_clearing_prev;
 
   // Committed reports not yet taken by the MAC are lost: the one on the
   // link and those still in the FIFO. Nothing was committed during a core
   // reset, so an edge seen then adds nothing.
-  assign mac_reset_edge = mac_clearing_core & !mac_clearing_prev;
-  assign lost_in_fifo   = (mac_reset_edge & !core_hold) ? (committed - delivered_core) : 4'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_in_fifo <= '0;
+    end else if (mac_reset_edge) begin
+      lost_in_fifo <= core_hold ? 4'd0 : (committed - delivered);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,7 +228,7 @@ module rpt_egress (
     end else begin
       mac_clearing_prev <= mac_clearing_core;
       mac_reset_seen    <= mac_reset_edge;
-      rpt_lost          <= lost_in_fifo + {3'd0, accept & drop_word & rpt_last};
+      rpt_lost          <= (mac_reset_seen ? lost_in_fifo : 4'd0) + {3'd0, accept & drop_word & rpt_last};
     end
   end
 
@@ -255,7 +246,6 @@ module rpt_egress (
   logic        skid_in_ready;
   logic [32:0] word;
   logic        mac_clear;
-  logic [3:0]  delivered;
   logic [3:0]  delivered_next;
   logic [32:0] skid_out;
 
@@ -293,8 +283,6 @@ module rpt_egress (
       in_report       <= 1'b0;
       rd_bin          <= '0;
       rd_gray         <= '0;
-      delivered       <= '0;
-      delivered_gray  <= '0;
       core_clear_done <= 1'b0;
     end else begin
       core_clear_done <= mac_clear;
@@ -308,13 +296,19 @@ module rpt_egress (
         rd_bin  <= rd_bin_next;
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
       end
-      if (mac_clear) begin
-        delivered      <= '0;
-        delivered_gray <= '0;
-      end else if (mac_rpt_valid & mac_rpt_ready & mac_rpt_last) begin
-        delivered      <= delivered_next;
-        delivered_gray <= delivered_next ^ (delivered_next >> 1);
-      end
+    end
+  end
+
+  // The delivered count has no reset, so that a MAC reset leaves it for the
+  // core end to take. It is cleared once the core end has seen the MAC
+  // reset, which also sets it after power-up, and when the MAC end clears
+  // for a core reset. Gray steps leave a MAC reset that meets the edge of a
+  // last word with the old or the new count, never a mix.
+  always_ff @(posedge mac_clk) begin
+    if (mac_clear | mac_clearing_seen) begin
+      delivered_gray <= '0;
+    end else if (mac_rpt_valid & mac_rpt_ready & mac_rpt_last) begin
+      delivered_gray <= delivered_next ^ (delivered_next >> 1);
     end
   end
 

@@ -135,6 +135,12 @@ top = "turnaround_tb"
 files = ["tests/bench/turnaround_tb.sv"]
 plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge", "+test=reset_flight", "+test=deadline_edge"]
 
+# Core and MAC resets at the ports, counted for coverage and mutants too.
+[[extra_bench]]
+top = "reset_tb"
+files = ["tests/bench/reset_tb.sv"]
+plusargs = ["+test=fe_last_in_reset", "+test=mac_reset_after_report", "+test=core_pulse_in_pass"]
+
 # ==================================================================
 # Layout
 # ==================================================================
@@ -167,24 +173,25 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "last cell of scan chain 7, a clk_mac register, drives scan_out, which has no function in func mode"
 
-# delivered_gray crosses to the core end through a two-flop synchronizer,
-# and the same flop ends a scan chain at scan_out, which func times against
-# clk_core. The crossing is listed whole, because the scan output carries
-# no function in func mode.
-[[crossing]]
-scheme = "other"
-from = ["u_rpt_egress.delivered_gray"]
-reason = "Gray count of delivered reports through a two-flop synchronizer; its scan output has no function in func mode"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
 to = ["u_reg_port.u_req_sync.meta"]
 reason = "four-phase request from a requester on no clock of the block"
 
+# The ingress core clearing flag also gates fe_ready and the front-end skid
+# buffer directly, so the port closes at the assertion of rst_core_n. The
+# flag rises only with the asynchronous reset and falls only while its
+# synchronized copy holds the port closed.
+[[crossing]]
+scheme = "other"
+from = ["u_fe_ingress.core_clearing"]
+to = ["fe_ready", "u_fe_ingress.u_fe_skid.*"]
+reason = "core clearing flag closing fe_ready and the skid buffer's input at a core reset; it rises only asynchronously and falls only while its synchronized copy holds the port closed"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe_ingress.core_clearing", "u_fe_ingress.fe_clearing", "u_fe_ingress.rd_gray", "u_fe_ingress.u_core_clearing_sync.q", "u_fe_ingress.u_fe_clearing_sync.q", "u_fe_ingress.wr_gray", "u_rpt_egress.commit_gray", "u_rpt_egress.core_clear_done", "u_rpt_egress.core_clearing", "u_rpt_egress.mac_clearing", "u_rpt_egress.rd_gray", "u_rpt_egress.u_mac_clearing_sync.q"]
+from = ["u_fe_ingress.core_clearing", "u_fe_ingress.fe_clearing", "u_fe_ingress.rd_gray", "u_fe_ingress.core_clear_ack", "u_fe_ingress.u_fe_clearing_sync.q", "u_fe_ingress.wr_gray", "u_rpt_egress.commit_gray", "u_rpt_egress.core_clear_done", "u_rpt_egress.core_clearing", "u_rpt_egress.mac_clearing", "u_rpt_egress.rd_gray", "u_rpt_egress.u_mac_clearing_sync.q"]
 reason = "Gray pointers of the two FIFOs and the reset status of each FIFO end, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -196,6 +203,12 @@ reason = "ingress FIFO words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_rpt_egress.fifo_mem"]
 reason = "report FIFO words, read only behind the synchronized commit pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rpt_egress.delivered_gray"]
+to = ["u_rpt_egress.lost_in_fifo"]
+reason = "count of delivered reports, held through a MAC reset until the core end has taken it, and taken only at the rising edge of the synchronized MAC clearing flag"
 
 [[crossing]]
 scheme = "qualified"
