@@ -31,15 +31,22 @@ R3     112 estimates written two per cycle into    medium    Even subcarriers in
                                                                                                              the LLRs of every run
 R4     A core reset during an FEC exchange         high      Stream tag echoed by the FEC block, no stream   ``test=reset_core`` (reset at LLR
        mispairs every later payload, and a lost              before a whole window after the reset, early    beat 300 and mid-turnaround, FEC on
-       payload hangs the controller.                         payloads discarded, 8,000-cycle time-out.       its own reset), ``test=crc_timeout``
+       payload hangs the controller.                         payloads discarded, 8,000-cycle time-out, and   its own reset),
+                                                             no stream until 8,000 cycles after a reset      ``test=crc_timeout``; turnaround
+                                                             that comes less than 8,000 cycles after a       bench ``reset_flight`` (stale
+                                                             stream's last beat, since the FEC block still   payload against the new stream, run
+                                                             returns that stream's payload with the reused   r63)
+                                                             tag.
 R5     In shift the clk_fe and clk_mac flops join  medium    Designed tap for each clock mux, lockup         Shift timing at ss and ff after the
        the tree at an undesigned point and a                 latches between domains in a chain, hold        tree; scan shift simulation
        chain fails hold at ff.                               repaired with scan_en free.
-R6     A MAC reset after back-pressure loses       medium    Whole reports only, every lost report           ``test=reset_mac``
-       reports uncounted and restarts mid-report.            counted, resume at a report boundary.
+R6     A MAC reset after back-pressure loses       medium    Whole reports only, every lost report counted   ``test=reset_mac``; reset bench
+       reports uncounted and restarts mid-report.            and none taken whole, resume at a report        ``mac_reset_after_report`` (reset
+                                                             boundary.                                       0.1 to 9 ns after a last word)
 R7     After a core reset the front end resumes    medium    Discard through one fe_last after any reset     ``test=reset_fe`` (core reset at RE
-       mid-window and the framing takes RE 700               reaching the ingress; accept only fe_last on    700, fe_last at RE 500 and 1,300)
-       as RE 0.                                              RE 1,119.
+       mid-window and the framing takes RE 700 as            reaching the ingress, fe_ready low from the     700, fe_last at RE 500 and 1,300);
+       RE 0.                                                 reset's assertion; accept only fe_last on RE    reset bench ``fe_last_in_reset``
+                                                             1,119.
 R8     A core reset during a register read clears  medium    reg_rdata is not reset, a sticky bit records    ``test=regport`` (reset swept around
        reg_rdata after the requester has seen                the reset.                                      reg_ack during a read)
        reg_ack.

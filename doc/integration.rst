@@ -152,10 +152,15 @@ each Liberty file says so in its first line.
 
 The project's constraints set the port budgets with ``at_mean_arrival``, a
 procedure of the sign-off installation. The delivered SDC files are
-therefore written by the timer after it has read the final database and the
-mode's constraints. They hold plain commands only, with the port delays
-referenced to a register clock pin of the block, and no ``source`` and no
-file path. The derates on the renamed ff copy of the SRAM views are left
+therefore written by the timer after it has read the final database, the
+parasitics of ss, tt and ff and the mode's constraints. They hold plain
+commands only, with the port delays referenced to the register clock pin of
+the block whose arrival lies nearest the mean at every corner, and no
+``source`` and no file path. The sign-off command times each corner alone
+and takes the register nearest the mean at that corner, so its reference
+pin differs from corner to corner. The arrival of each, against the
+delivered pin's, is written to ``build/views_handoff/reference_MODE.txt``
+and given in the run record of the release. The derates on the renamed ff copy of the SRAM views are left
 out, since the original library name covers the same cells. The driving
 cells of the ports (sky130_fd_sc_hd__buf_2 on data inputs and
 sky130_fd_sc_hd__clkbuf_8 on clock pins) are named without a library, so
@@ -243,7 +248,9 @@ The minimum budget of every port is 0 ns, so the block meets hold for data
 that changes no earlier than the clock edge at its port registers. The
 budgets assume a sky130_fd_sc_hd__buf_2 driving every data input, a
 sky130_fd_sc_hd__clkbuf_8 driving every clock pin and a load of 10 fF on
-every pin (20 fF on the LLR link outputs and fec_pl_ready). The register
+every pin (20 fF on the LLR link outputs and fec_pl_ready). fe_ready also
+falls at once at a core reset, through the core end's clearing flag, and
+that path has no budget. The register
 port and the three resets are asynchronous. Their paths inside the block
 are bounded at 11.1 ns, one clk_core period, and have no hold check, and
 the parent owes them no budget. At 11.111 ns the FEC output budget leaves
@@ -347,23 +354,29 @@ rst_fe_n    Both ends of the ingress FIFO are          fe_ready is low. After th
             goes on.
 rst_mac_n   Both ends of the report FIFO are cleared.  The report on the link, those in the FIFO and
                                                        those produced while either end clears are lost
-                                                       whole and counted in ``CNT_RPT_LOST``. The
-                                                       stream resumes at a report boundary. The other
-                                                       ports work as usual.
-rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready and reg_ack are low. A
-            to its reset value. reg_rdata is not       report already started on the link is sent
-            reset. ``STATUS.CORE_RESET`` is set.       whole, and so is one started in the first two
-                                                       clk_mac cycles of the reset. The MAC end starts
-                                                       a report when it takes the report's first word
-                                                       into the port's two-word buffer, which it can do
-                                                       while the MAC still stalls the last word of the
-                                                       report before it, and that report then follows
-                                                       it on the link. After the release, one abort
-                                                       beat is sent on the LLR link, no LLR stream
-                                                       starts until a whole window is filled, payload
-                                                       beats before the first new LLR header are
-                                                       discarded and REs are discarded up to and
-                                                       including the first fe_last.
+                                                       whole and counted in ``CNT_RPT_LOST``. A report
+                                                       whose last word the MAC took before the reset is
+                                                       not counted. The stream resumes at a report
+                                                       boundary. The other ports work as usual.
+rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready and reg_ack are low,
+            to its reset value. reg_rdata is not       fe_ready from the assertion. A report already
+            reset. ``STATUS.CORE_RESET`` is set.       started on the link is sent whole, and so is one
+                                                       started in the first two clk_mac cycles of the
+                                                       reset. The MAC end starts a report when it takes
+                                                       the report's first word into the port's two-word
+                                                       buffer, which it can do while the MAC still
+                                                       stalls the last word of the report before it,
+                                                       and that report then follows it on the link.
+                                                       After the release, one abort beat is sent on the
+                                                       LLR link, no LLR stream starts until a whole
+                                                       window is filled, payload beats before the first
+                                                       new LLR header are discarded and REs are
+                                                       discarded up to and including the first fe_last.
+                                                       Where the FEC block took the last beat of a
+                                                       stream less than 8,000 clk_core cycles before
+                                                       the reset, no LLR stream starts until 8,000
+                                                       clk_core cycles after the release, unless
+                                                       rst_fe_n was asserted with rst_core_n.
 ==========  =========================================  ================================================
 
 At power-up all three resets are asserted, and ``STATUS`` then reads 0x7.

@@ -11,7 +11,9 @@ Pampero-SIC interface description
 =======
 
 Every valid/ready port has a two-entry skid buffer, so valid, data and ready
-are all registered and a link carries one beat per cycle. A beat is
+are all registered and a link carries one beat per cycle. fe_ready is the
+exception: a core reset lowers it at once, and it rises only at a clk_fe
+edge. A beat is
 transferred on a rising edge of the port's clock where valid and ready are
 both high. A sender holds valid, data and last from the edge at which valid
 rises until the beat is transferred. The ports are given in the next table.
@@ -60,8 +62,9 @@ scan_out           out  8      clk_core    scan chain outputs
 The front end delivers the REs of a window in order of n (plan, section 2),
 with fe_last on RE 1,119. It may pace the REs freely. A window lasts two
 subslots, so at the workload's rate one RE arrives about every tenth clk_fe
-cycle. fe_ready is low while either end of the ingress FIFO is in reset, and
-while the FIFO is full.
+cycle. fe_ready falls as soon as rst_fe_n or rst_core_n is asserted and stays
+low until both ends of the ingress FIFO have left reset. It is also low while
+the FIFO is full.
 
 A window is accepted only when fe_last arrives exactly on RE 1,119. The
 framing rules are given below.
@@ -110,10 +113,12 @@ The block sends one abort beat after every core reset, before any other beat,
 and one when a window deadline cuts a stream that has started. A stream
 starts when its tag is assigned, which can be before its header enters the
 link's buffer, and a deadline then sends a lone abort beat and the user is
-reported with that tag. Where the
-deadline comes after the last data beat has entered the link's buffer, the
-FEC block receives the whole stream and then the lone abort beat, and the
-payload it returns is discarded and counted. The FEC block
+reported with that tag. A deadline up to and including the clk_core cycle
+whose closing edge takes the last data beat cuts the stream, and one in a
+later cycle leaves the exchange in flight. Where the deadline comes after
+the last data beat has entered the link's buffer, the FEC block receives
+the whole stream and then the lone abort beat, and the payload it returns
+is discarded and counted. The FEC block
 discards the packet that an abort beat ends, and any packet of one beat.
 
 4 Payload link
@@ -212,8 +217,9 @@ rst_fe_n    Both ends of the ingress FIFO are cleared and the window being fille
             cleared without a count. The cancellation goes on.
 rst_mac_n   Both ends of the report FIFO are cleared. Whole reports only are lost,
             each counted in ``CNT_RPT_LOST``: the one on the link, those in the
-            FIFO and those produced while either end is clearing. The stream
-            resumes at a report boundary.
+            FIFO and those produced while either end is clearing. A report whose
+            last word the MAC took before rst_mac_n falls is delivered and not
+            counted. The stream resumes at a report boundary.
 rst_core_n  All work ends and every register returns to its reset value. reg_rdata
             is not reset. ``STATUS.CORE_RESET`` is set. The report FIFO keeps
             sending a report already started on the link and then clears. The MAC
@@ -225,7 +231,11 @@ rst_core_n  All work ends and every register returns to its reset value. reg_rda
             then follows it on the link. After the reset one abort beat is sent on
             the LLR link, no LLR stream starts until a whole window has been
             filled, and payload beats before the first new LLR header are
-            discarded.
+            discarded. Where the FEC block took the last beat of an LLR stream
+            less than 8,000 clk_core cycles before the reset, no LLR stream starts
+            until 8,000 clk_core cycles after the release either, so no payload of
+            a stream from before the reset is taken for one after it. A core reset
+            that overlaps rst_fe_n, as at power-up, adds no such wait.
 ==========  ======================================================================
 
 fe_ready, fec_pl_ready and reg_ack stay low while the logic behind them, on
@@ -281,7 +291,9 @@ when the core side sees rst_fe_n and MAC_RESET when it sees rst_mac_n, so
 STATUS reads 0x7 after all three resets at power-up and 0x1 after a core
 reset alone. FE_RESET and MAC_RESET are set once for each reset, at the
 edge at which the core side first sees it, so a write of 1 during a long
-reset clears them. CANCELLING is set from the start of a window's
+reset clears them. The reports lost to a MAC reset are added to
+``CNT_RPT_LOST`` at the clk_core edge after the one that sets MAC_RESET.
+CANCELLING is set from the start of a window's
 cancellation until its window report has entered the report FIFO. WINDOW
 gives the banks of the window being cancelled, or of the last one
 cancelled. FEC_TIMEOUT is set at the clk_core edge at which a time-out is

@@ -424,7 +424,9 @@ forward covers that case too.
 The one-cycle loops are the forward path, the correlator accumulators and the
 smoother accumulator. Multipliers are pipelined over two stages, so each loop
 holds only an adder, a saturation and a multiplexer. Datapath registers have
-no reset. Only control state, valid bits and the register file are reset.
+no reset. Only control state, valid bits and the register file are reset,
+except three registers that a reset of their own domain must leave as they
+are (section 6).
 
 4.4 Port arbitration
 --------------------
@@ -507,8 +509,23 @@ of a domain reaches the other end of each crossing through a ``sync_2ff``
 and clears that end synchronously, and the originating end stays in reset
 until the other end has seen it, so a short pulse also clears both ends.
 No port accepts a transfer while the logic behind it, on either side of a
-crossing, is in reset. The effect of each reset alone is given in section 6
-of the interface description.
+crossing, is in reset. fe_ready is closed at once by the core end's
+clearing flag, which is set with the core reset and falls only while its
+synchronized copy holds the port closed. The effect of each reset alone is
+given in section 6 of the interface description.
+
+Three registers have no reset, because what they hold must outlive a reset
+of their own domain. The ingress write pointer is cleared only when the
+core end holds, at the first clk_fe edge of the echo of rst_fe_n, and the
+clearing flag falls one clk_fe edge later, so its jump never reaches a core
+end that reads it. The report FIFO's delivered count stops at a MAC reset
+and is read by the core end at the edge of the synchronized clearing flag,
+two clk_core cycles after it last moved, and is cleared when the flag's
+echo returns. The FEC link records at the edge that takes a stream's last
+beat that its payload can still come, for 8,000 clk_core cycles, and no
+stream starts after a core reset while it is set. At power-up, rst_fe_n
+clears that record within the first cycles after the release, and the other
+two are cleared by their handshakes while the far end holds.
 
 7 Floorplan and clocking
 ========================
