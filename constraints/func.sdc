@@ -139,8 +139,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
 
 # The core clearing flag closes fe_ready asynchronously at a core reset.
 # Its only clocked change is its fall, which comes while its synchronized
-# copy still holds fe_ready low (assertion a_port_closed_at_clearing_fall in
-# fe_ingress), so no clocked transition of the flag reaches the port.
+# copy or the clk_fe end's own hold still keeps fe_ready low (assertion
+# a_port_closed_at_clearing_fall in fe_ingress), so no clocked transition
+# of the flag reaches the port.
 set_false_path -from [get_cells {u_fe_ingress.core_clearing$*}] -to [get_ports fe_ready]
 
 # clk_core to clk_mac and back: the same scheme for the report FIFO, with

@@ -510,8 +510,11 @@ and clears that end synchronously, and the originating end stays in reset
 until the other end has seen it, so a short pulse also clears both ends.
 No port accepts a transfer while the logic behind it, on either side of a
 crossing, is in reset. fe_ready is closed at once by the core end's
-clearing flag, which is set with the core reset and falls only while its
-synchronized copy holds the port closed. The effect of each reset alone is
+clearing flag, which is set with the core reset and falls only while the
+clk_fe end keeps the port closed, through the flag's synchronized copy or
+its own acknowledge. The clk_fe end acknowledges a core reset from the
+edge that clears its write pointer, and rst_fe_n raises that acknowledge,
+so the core end holds without a gap when the two resets overlap. The effect of each reset alone is
 given in section 6 of the interface description.
 
 Three registers have no reset, because what they hold must outlive a reset

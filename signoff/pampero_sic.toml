@@ -182,12 +182,12 @@ reason = "four-phase request from a requester on no clock of the block"
 # The ingress core clearing flag also gates fe_ready and the front-end skid
 # buffer directly, so the port closes at the assertion of rst_core_n. The
 # flag rises only with the asynchronous reset and falls only while its
-# synchronized copy holds the port closed.
+# synchronized copy or the clk_fe end's hold keeps the port closed.
 [[crossing]]
 scheme = "other"
 from = ["u_fe_ingress.core_clearing"]
 to = ["fe_ready", "u_fe_ingress.u_fe_skid.*"]
-reason = "core clearing flag closing fe_ready and the skid buffer's input at a core reset; it rises only asynchronously and falls only while its synchronized copy holds the port closed"
+reason = "core clearing flag closing fe_ready and the skid buffer's input at a core reset; it rises only asynchronously and falls only while its synchronized copy or the clk_fe end's hold keeps the port closed"
 
 [[crossing]]
 scheme = "synchroniser"
