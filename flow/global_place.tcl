@@ -6,46 +6,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-source $::env(OUTLINE)
-
 read_db $design_dir/2_floorplan.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
-
-# ==================================================================
-# Ingress region
-# ==================================================================
-
-# The ingress unit is held to the column end of the update band, by the
-# front-end pins, as the edge map places it. Left free, timing-driven
-# placement drew its FIFO 1,100 um along the band in one north layout
-# (r64), and the clk_fe tree that followed it put the domain 1.3 ns after
-# clk_core's mean in shift.
-set ingress_reach 600.0
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach entry $regions {
-  lassign $entry name x0 y0 x1 y1
-  if {$name eq "update_band"} {
-    set band [list $y0 $y1]
-  }
-}
-if {$column_side eq "east"} {
-  set ingress_box [list [expr {$column_low - $ingress_reach}] [lindex $band 0] $column_low [lindex $band 1]]
-} else {
-  set ingress_box [list $column_high [lindex $band 0] [expr {$column_high + $ingress_reach}] [lindex $band 1]]
-}
-set ingress_region [odb::dbRegion_create $block u_fe_ingress]
-odb::dbBox_create $ingress_region {*}[lmap value $ingress_box {expr {round($value * $dbu)}}]
-set ingress_group [odb::dbGroup_create $ingress_region u_fe_ingress]
-set ingress_cells 0
-foreach inst [$block getInsts] {
-  if {[string match "u_fe_ingress.*" [$inst getName]]} {
-    $ingress_group addInst $inst
-    incr ingress_cells
-  }
-}
-puts [format "ingress region: %d cells in %.1f %.1f %.1f %.1f um" $ingress_cells {*}$ingress_box]
 
 # ==================================================================
 # Placement
