@@ -16,9 +16,10 @@ hold buffer share, the utilization by the plan's definition, the residual
 update latency, a scan shift flush, a four-state run from reset, the spare
 cells against their committed list and their reach, the placed floorplan
 against its derivation and edge map, the payload link through the FEC
-turnaround and the clock gate checks of the SRAM wrappers. The turnaround
-bench is also listed in the sign-off configuration, where its runs count
-for coverage and mutants (``tb/README.rst``, section 7). None of the other
+turnaround, the ports around resets and the clock gate checks of the
+SRAM wrappers. The turnaround and reset benches are also listed in the
+sign-off configuration, where their runs count for coverage and mutants
+(``tb/README.rst``, sections 7 and 8). None of the other
 checks repeats a check of the sign-off command. The block is one flat
 level, so flat timing across a hierarchy does not apply and has no script.
 
@@ -50,8 +51,10 @@ Target               Measure                                   Limit            
                      scan chains, routing layers               of the cell area; core
                                                                clock pins within 100 um
                                                                of the clock corner
-``turnaround``       payload link and time-out through the     BENCH PASS in all four    ``tests/bench/turnaround_tb.sv``
+``turnaround``       payload link and time-out through the     BENCH PASS in all six     ``tests/bench/turnaround_tb.sv``
                      FEC turnaround, at the ports              runs
+``resets``           ports around core and MAC resets          BENCH PASS in all three   ``tests/bench/reset_tb.sv``
+                                                               runs
 ``sram-gate``        port 1 read one edge after a port 0       the written word on both  ``tests/bench/sram_gate_tb.sv``
                      write, on both SRAM wrappers              wrappers, no failed
                                                                assertion
@@ -541,7 +544,23 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
                         exchange is in flight; and
                         ``turnaround/timer_late_start.patch``: the      the fec_timeout run with ``CNT_TIMEOUT read at
                         time-out timer misses the first edge of the     edge 25159 reads 1, expected 2 counted at edge
-                        exchange                                        25158``, while the four turnaround runs pass
+                        exchange                                        25158``, while the four earlier turnaround runs pass
+                        ``turnaround/stream_not_held.patch``: a stream  the reset_flight run with ``report 10009401
+                        started after a core reset while a payload      ... payload of tag 1 from before the reset
+                        from before it can still come; and              taken``;
+                        ``turnaround/cut_before_done.patch``: no cut    the deadline_edge run with ``RE 1,119 taken -7
+                        in the cycle of stream_done                     cycles ... no abort beat follows its whole
+                                                                        stream``
+``resets``              ``resets/fe_ready_late.patch``: fe_ready        fe_last_in_reset with ``fe_ready is 1 at clk_fe
+                        gated only through the synchronized core        edge 1 after rst_core_n fell``;
+                        clearing flag;
+                        ``resets/delivered_cleared_at_reset.patch``:    mac_reset_after_report with ``CNT_RPT_LOST
+                        release 2.2.1's report FIFO;                    stepped from 4 to 5, expected a step of 0``;
+                        ``resets/write_back_guard_one_edge.patch``:     core_pulse_in_pass with
+                        the write-back check guarded on one past edge;  ``u_res_rmw.a_write_back_latency`` failed;
+                        ``resets/clearing_falls_early.patch``: the      fe_last_in_reset with
+                        core clearing flag falls at the first edge      ``u_fe_ingress.a_port_closed_at_clearing_fall``
+                        after the reset                                 failed (commit e5ab47d, ``make resets-fails``)
 ``gate-checks``         ``clock_gates/payload_port0_closed.patch``:     the short_qam16 run with an assertion failed in
                         the payload store's port 0 gate closed at the   ``u_fec_link.u_payload_store.a_port0_access_open``;
                         edge of its first access after reset;
@@ -626,12 +645,13 @@ Target                  Bad input                             Failure required  
 10 Results
 ==========
 
-The results below are from the release run r58 of release 2.2 at commit
-12519e9, where ``make signoff`` ran the own checks on each floorplan's
+The results below are from the release run r66 of release 2.3 at commit
+e5ab47d, where ``make signoff`` ran the own checks on each floorplan's
 final database with extracted parasitics and the floorplan check on its
-placed DEF. Every check passed in both floorplans. Every figure that rests
-on the SRAM clock pins is an estimate, since the SRAM views are typical
-only.
+placed DEF. Every check passed in the east floorplan. In the north
+floorplan the clock check missed two limits in shift and every other
+check passed. Every figure that rests on the SRAM clock pins is an
+estimate, since the SRAM views are typical only.
 
 The clock figures of both floorplans are given in the next table. The S1
 range is that of its earliest and latest pin.
@@ -639,50 +659,56 @@ range is that of its earliest and latest pin.
 =====  ======  ==================  ==========================  ==========================
 Mode   Corner  Figure              East (ns)                   North (ns)
 =====  ======  ==================  ==========================  ==========================
-func   ss      clk_core insertion  3.637                       3.451
-func   ss      clk_core skew       0.603                       0.684
-func   ss      S1 offset (range)   +0.203 (+0.078 to +0.361)   +0.234 (+0.076 to +0.391)
-func   ss      clk_fe insertion    1.724                       2.085
-func   ss      clk_fe skew         0.035                       0.049
-func   ss      clk_mac insertion   1.425                       1.476
-func   ss      clk_mac skew        0.010                       0.018
-func   ff      clk_core insertion  1.301                       1.199
-func   ff      clk_core skew       0.198                       0.207
-func   ff      S1 offset (range)   +0.078 (+0.041 to +0.133)   +0.070 (+0.006 to +0.111)
-func   ff      clk_fe insertion    0.640                       0.763
-func   ff      clk_fe skew         0.013                       0.021
-func   ff      clk_mac insertion   0.527                       0.538
-func   ff      clk_mac skew        0.005                       0.008
-shift  ss      clk_core insertion  3.637                       3.451
-shift  ss      clk_core skew       0.603                       0.684
-shift  ss      S1 offset (range)   +0.208 (+0.082 to +0.365)   +0.226 (+0.069 to +0.383)
-shift  ff      clk_core insertion  1.301                       1.199
-shift  ff      clk_core skew       0.198                       0.207
-shift  ff      S1 offset (range)   +0.076 (+0.040 to +0.131)   +0.065 (+0.001 to +0.106)
+func   ss      clk_core insertion  3.643                       3.427
+func   ss      clk_core skew       0.564                       0.611
+func   ss      S1 offset (range)   +0.175 (+0.043 to +0.398)   +0.198 (+0.107 to +0.370)
+func   ss      clk_fe insertion    1.697                       3.207
+func   ss      clk_fe skew         0.023                       0.208
+func   ss      clk_mac insertion   1.520                       1.422
+func   ss      clk_mac skew        0.034                       0.008
+func   ff      clk_core insertion  1.327                       1.191
+func   ff      clk_core skew       0.204                       0.201
+func   ff      S1 offset (range)   +0.064 (-0.008 to +0.170)   +0.057 (+0.014 to +0.102)
+func   ff      clk_fe insertion    0.627                       1.144
+func   ff      clk_fe skew         0.008                       0.074
+func   ff      clk_mac insertion   0.556                       0.522
+func   ff      clk_mac skew        0.020                       0.008
+shift  ss      clk_core insertion  3.643                       4.141 (miss)
+shift  ss      clk_core skew       0.564                       1.318 (miss)
+shift  ss      S1 offset (range)   +0.181 (+0.050 to +0.404)   +0.138 (+0.047 to +0.310)
+shift  ff      clk_core insertion  1.327                       1.503
+shift  ff      clk_core skew       0.227                       0.503
+shift  ff      S1 offset (range)   +0.063 (-0.008 to +0.169)   +0.034 (-0.009 to +0.079)
 =====  ======  ==================  ==========================  ==========================
 
-Every clock meets its insertion limit, skew limit and S1 tolerance in both
-modes. The north floorplan's clk_core skew at ss is 0.016 ns inside its
-limit. The other results are given in the next table.
+In shift the clk_fe and clk_mac registers take clk_core through their
+clock muxes. The north floorplan's ingress registers lie about 1,100 um
+from the front-end pins, its clk_fe tree takes five levels, and in shift
+they come last at 3.944 ns, 1.318 ns after the earliest clk_core register
+(run r64, section 3). Every other clock meets its insertion limit, skew
+limit and S1 tolerance in both modes. The other results are given in the
+next table.
 
 ====================  ===========================================  ===========================================
 Check                 East                                         North
 ====================  ===========================================  ===========================================
-hold buffers          214 cells, 985.9 um2, 0.14% of 720,368 um2   220 cells, 912.1 um2, 0.13% of 718,303 um2
-utilization           53.82% of 1,338,494 um2 free area, start     53.66% of 1,338,658 um2 free area, start
-                      46.22%                                       46.21%
+hold buffers          665 cells, 2,796.4 um2, 0.39% of 719,314     171 cells, 1,069.8 um2, 0.15% of 718,198
+                      um2                                          um2
+utilization           53.19% of 1,352,064 um2 free area, start     53.10% of 1,352,229 um2 free area, start
+                      46.06%                                       46.05%
 rmw latency           3 cycles, forward hits 1, 2 and 1 from       the same
                       write-backs 0, 1 and 2 edges after the read
-scan shift            8 chains (4 of 1,326 cells, 4 of 1,327),     the same
+scan shift            8 chains (4 of 1,327 cells, 4 of 1,328),     the same
                       96 of 96 bits each, 172 spare flops on no
                       chain
 four-state, RTL       no output unknown after reset                the same
 four-state, netlist   no output unknown after reset                no output unknown after reset
 spare cells           1,118 listed in 86 groups, all in place and  1,118 listed in 86 groups, all in place and
-                      tied, furthest register 143.6 um from a      tied, furthest register 138.9 um from a
-                      group, 99% within 125.1 um                   group, 99% within 124.0 um
-floorplan             every item, channel use 0.82%                every item, channel use 0.77%
-turnaround bench      four runs pass                               four runs pass
+                      tied, furthest register 141.1 um from a      tied, furthest register 144.3 um from a
+                      group, 99% within 124.9 um                   group, 99% within 124.4 um
+floorplan             every item, channel use 0.65%                every item, channel use 0.76%
+turnaround bench      six runs pass                                six runs pass
+reset bench           three runs pass                              three runs pass
 wrapper gate bench    passes                                       passes
 ====================  ===========================================  ===========================================
 

@@ -73,7 +73,7 @@ S1     With redundancy version 2 and a 2,048-bit    high      The pre-pass ends 
        payload, bit selection starts in the                   every version and size. The budget is kept by   bit-exact)
        parity words while they are still being                hiding the next detection under the pass.
        written.
-S2     A 128-bit 16-QAM payload gives about 4 bits  medium    Below K = 512 the pre-pass drops the dummy      ``test=short_qam16``: 1,215 cycles
+S2     A 128-bit 16-QAM payload gives about 4 bits  medium    Below K = 512 the pre-pass drops the dummy      ``test=short_qam16``: 1,216 cycles
        per column word, so one read per cycle                 bits and packs w into whole words, so each      from header to report of its one
        cannot feed two REs per cycle.                         read gives 32 bits. Column words stay for R of  user; an iteration at K = 40 takes
                                                               17 or more, which hold at least 17 bits. The    1,284 (plan, section 4.1), against

@@ -11,10 +11,9 @@ Pampero-SIC integration notes
 =======
 
 ``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
-notes are those of release 2.2.1, which lays out the block of release
-2.1, the power recovery of the 90 MHz grade of clk_core, in two floorplans
-for two gateway chips, and differs from release 2.2 only in the north
-floorplan's clock tree. Release 2.0 keeps its own notes at its release commit
+notes are those of release 2.3, the 90 MHz grade of clk_core in two
+floorplans for two gateway chips, with the RTL's behaviour at resets and
+deadlines mended and both floorplans laid out afresh. Release 2.0 keeps its own notes at its release commit
 2153315, and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block
 contains nine SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
 sky130_sram_1kbyte_1rw1r_32x256_8). Its outlines and macro places are
@@ -48,8 +47,9 @@ straps        west and east edges   west and east edges         VDD, VSS (met5 s
 ============  ====================  ==========================  ==================================
 
 The timing, power and test figures of sections 3, 6 and 7 are those of
-the release run r60, which signed off both floorplans at commit 297ff33,
-and are given for each floorplan.
+the release run r66, which signed off both floorplans at commit e5ab47d,
+and are given for each floorplan. The north floorplan misses the
+specification's skew and insertion limits in shift (section 3).
 
 ``make pin-table`` writes the layer and position of every pin of the east
 floorplan's final DEF into ``doc/pins_table.rst`` with
@@ -92,16 +92,16 @@ port registers (plan, section 18.2).
 Edge   Layer  Pins                                            Place along the edge
 =====  =====  ==============================================  ===============================================
 south  met2   fe_valid, fe_data, fe_last, fe_ready, clk_fe,   under the east column, from its west side to 40
-              rst_fe_n                                        um from the core's east end (x 2,415 to 2,503
+              rst_fe_n                                        um from the core's east end (x 2,415 to 2,507
                                                               um)
 north  met2   fec_pl_*                                        above the west half of the store gap (x 2,031
                                                               to 2,223 um)
 north  met2   fec_llr_*                                       above the east half of the store gap (x 2,223
                                                               to 2,415 um)
 east   met3   mac_rpt_*, clk_mac, rst_mac_n, reg_*, scan_in,  beside the update band, row B and the datapath
-              scan_out, scan_en, test_mode                    band (y 467 to 1,356 um)
-south  met2   clk_core, rst_core_n                            the last 30 um of the core's east end (x 2,513
-                                                              to 2,543 um)
+              scan_out, scan_en, test_mode                    band (y 468 to 1,357 um)
+south  met2   clk_core, rst_core_n                            the last 30 um of the core's east end (x 2,517
+                                                              to 2,547 um)
 west   met5   VDD, VSS                                        every met5 strap end (section 6)
 east   met5   VDD, VSS                                        every met5 strap end (section 6)
 =====  =====  ==============================================  ===============================================
@@ -191,31 +191,36 @@ tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
 The insertion delay of each clock is given below for both floorplans
-(run r60).
+(run r66).
 
 =====  =========  ==========  ======  ==============  ===============
 Mode   Clock      Frequency   Corner  East (ns)       North (ns)
 =====  =========  ==========  ======  ==============  ===============
-func   clk_core   90 MHz      ss      3.637           3.496
-func   clk_core   90 MHz      ff      1.301           1.271
-func   clk_fe     27.648 MHz  ss      1.724           2.086
-func   clk_fe     27.648 MHz  ff      0.640           0.763
-func   clk_mac    50 MHz      ss      1.425           1.476
-func   clk_mac    50 MHz      ff      0.527           0.538
-shift  clk_core   20 MHz      ss      3.637           3.496
-shift  clk_core   20 MHz      ff      1.301           1.271
+func   clk_core   90 MHz      ss      3.643           3.427
+func   clk_core   90 MHz      ff      1.327           1.191
+func   clk_fe     27.648 MHz  ss      1.697           3.207
+func   clk_fe     27.648 MHz  ff      0.627           1.144
+func   clk_mac    50 MHz      ss      1.520           1.422
+func   clk_mac    50 MHz      ff      0.556           0.522
+shift  clk_core   20 MHz      ss      3.643           4.141
+shift  clk_core   20 MHz      ff      1.327           1.503
 =====  =========  ==========  ======  ==============  ===============
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3. Those at the SRAM clock pins rest on
 the SRAMs' typical view, so every figure that passes through an SRAM is an
 estimate. In the east floorplan the latest clk_core pin at both corners is
-the clk0 pin of the bank-2 residual SRAM of window 0, which carries the S1
-offset behind its clock gate. In the north floorplan it is the clock pin of
-the register ``u_eq_demap.g_equalize[0].u_product.im_re[7]``. In shift the
-clk_fe and clk_mac registers take clk_core through their clock muxes and
-arrive within the clk_core registers' range, so the clk_core insertion
-delay is the same in both modes.
+the clk0 pin of the channel SRAM H1, which carries the S1 offset behind its
+clock gate, and in the north floorplan clk1 of H0 at ss and clk0 of the
+bank-0 residual SRAM of window 0 at ff. In shift the clk_fe and clk_mac
+registers take clk_core through their clock muxes. In the east floorplan
+they arrive within the clk_core registers' range, so the insertion delay
+is the same in both modes. In the north floorplan the ingress registers
+lie about 1,100 um from the front-end pins and their clk_fe tree takes
+five levels, so in shift they arrive last (3.944 ns at ss, 4.141 ns with
+the late derate), over the specification's 3.8 ns, and the shift skew is
+1.318 ns at ss against 0.7 ns. The parent's scan clocking of the north
+floorplan must allow for that skew at ss; at ff it is 0.503 ns.
 
 3.1 Port budgets
 ----------------
@@ -281,30 +286,30 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               the pins (plan, sections 7.4 and 17.6).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 in each floorplan is given below (run r60).
+The achieved arrival of S1 in each floorplan is given below (run r66).
 These figures rest on the SRAM clock pins and are estimates.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      +0.203          +0.161
-func   ff      +0.078          +0.042
-shift  ss      +0.208          +0.166
-shift  ff      +0.076          +0.042
+func   ss      +0.175          +0.198
+func   ff      +0.064          +0.057
+shift  ss      +0.181          +0.138
+shift  ff      +0.063          +0.034
 =====  ======  ==============  ===============
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r60). It is the same in func and
-shift, and the limit is 0.7 ns.
+registers of clk_core is given below (run r66), with the clk_fe and
+clk_mac registers that join it in shift. The limit is 0.7 ns.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      0.603           0.578
-func   ff      0.198           0.214
-shift  ss      0.603           0.578
-shift  ff      0.198           0.214
+func   ss      0.564           0.611
+func   ff      0.204           0.201
+shift  ss      0.564           1.318
+shift  ff      0.227           0.503
 =====  ======  ==============  ===============
 
 4 Register port
@@ -396,7 +401,7 @@ the LEF.
 
 The power of each floorplan at the workload at tt_025C_1v80 is given
 below in mW, split as ``make power-split`` splits sign-off's tables (run
-r60). The sign-off command counts each SRAM from its Liberty power and the
+r66). The sign-off command counts each SRAM from its Liberty power and the
 specification's 5 mW. The SRAM views are typical only, so the SRAM rows
 and the totals are estimates.
 
@@ -404,14 +409,14 @@ and the totals are estimates.
 Part                             East (mW)   North (mW)
 ===============================  ==========  ==========
 SRAM adder of the specification  45.000      45.000
-SRAM Liberty power               4.928       4.929
-Clock network                    20.280      19.029
-Unit registers                   10.025      10.003
-Unit logic                       3.822       3.717
+SRAM Liberty power               4.929       4.928
+Clock network                    19.538      20.665
+Unit registers                   10.041      10.068
+Unit logic                       3.946       3.615
 Fill, tap, decap and diodes      0.000       0.000
 Spare cells                      0.000       0.000
 -------------------------------  ----------  ----------
-Total, VDD to VSS                84.056      82.679
+Total, VDD to VSS                83.454      84.276
 ===============================  ==========  ==========
 
 The SRAM Liberty power follows the macro clock edges alone. Each SRAM
@@ -419,12 +424,12 @@ port's clock runs behind a clock gate only in the phases that use it: over
 the workload each residual bank's ports see 635.5 and 621.1 rising edges
 per user, H0 and H1 604 and 1,110, and P 264 and 711, against 6,072 per
 user and port in release 2.0 (126.5 mW). The two floorplans differ mainly
-in the clock network, whose north tree has fewer balance delay cells (168
-and 42 trim cells, against 354). The spare cells draw nothing, because their inputs are tied
+in the clock network, whose north tree has more balance delay cells (578
+against 220). The spare cells draw nothing, because their inputs are tied
 and their flops take no clock (section 8).
 
-The worst static drop of the supply is 0.20% (3.54 mV) in the east
-floorplan and 0.19% (3.34 mV) in the north one (run r60). The
+The worst static drop of the supply is 0.19% (3.49 mV) in the east
+floorplan and 0.19% (3.35 mV) in the north one (run r66). The
 specification's limit of 3% of the supply is shared with the parent's grid,
 so the parent may use 3% less the drop of its chip's floorplan.
 
@@ -432,8 +437,8 @@ so the parent may use 3% less the drop of its chip's floorplan.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0]. In both
-floorplans of run r60, chains 0, 2, 4 and 6 hold 1,326 cells and chains 1,
-3, 5 and 7 hold 1,327, and the shift simulation saw 96 of 96 pattern bits
+floorplans of run r66, chains 0, 2 and 5 hold 1,327 cells and the other
+five 1,328, and the shift simulation saw 96 of 96 pattern bits
 leave every chain after exactly its length. The chains are ordered by
 placement, so each floorplan has an order of its own. The ``scan_chains.txt`` of each
 floorplan's hand-off gives each chain's cells in shift order, and the

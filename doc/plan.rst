@@ -326,7 +326,7 @@ payload (K = 40) with 16-QAM takes 1,284 cycles per iteration, since its
 pre-pass takes 101 cycles against 131 at K = 2,048, at LANES = 2 and 6
 alike. The short-payload run has one user and counts from its LLR header
 to its user report, without a next user's channel estimation, and reads
-1,215 cycles.
+1,216 cycles.
 
 The first user of a window adds the 236 cycles of its detection, which gives
 1,556 cycles. Four users then take about 4 (1,320 + 2,000) + 236 = 13,516

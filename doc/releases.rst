@@ -19,6 +19,9 @@ newest first.
 =======  =======  ====  ==================================================================
 Release  Commit   Run   Content
 =======  =======  ====  ==================================================================
+2.3      e5ab47d  r66   the RTL's behaviour at resets and deadlines mended, the hand-off SDC
+                        resolved on extracted parasitics, both floorplans laid out afresh;
+                        the north floorplan misses the skew and insertion limits in shift
 2.2.1    297ff33  r60   release 2.2 with the north tree's skew cut from 0.684 to 0.578 ns
                         by the routed-block ECO's trunk trim, and the hand-off views made
                         and checked in the release run; the east layout is release 2.2's
@@ -45,8 +48,8 @@ Release  Commit   Run   Content
                         delay of clk_core open (plan, section 11)
 =======  =======  ====  ==================================================================
 
-2 Releases 2.2 and 2.2.1
-========================
+2 Releases 2.2 to 2.3
+=====================
 
 2.1 Floorplans
 --------------
@@ -65,6 +68,24 @@ column, and the same scripts derive the rest from it (plan, section 18).
 
 2.2 Release runs
 ----------------
+
+Release 2.3 is commit e5ab47d and run r66 (``runs/r66_release.rst``).
+Its ``make signoff`` from a clean checkout with an empty build folder
+signed off both floorplans side by side, each with SIGNOFF PASS, 29
+checks passed and an empty pending list. The east floorplan passed every
+own check and wrote its digests and hand-off views in the run. The north
+floorplan failed the own clock check in shift (skew 1.318 ns and
+insertion 4.141 ns at ss, against 0.7 and 3.8 ns), so its make stopped
+before its digests and views, which were made afterwards from the held
+layout. Its inputs differ from release 2.2.1's in the RTL (five faults
+at resets and deadlines and the ingress pointer mended, commits c154b3c
+and 4e88edd), the reset bench, the false path from the core clearing flag
+to fe_ready, the crossing list, the hand-off SDC writer (ad9e50c) and the
+routed-block ECO's trunk trim (2e938ac). The candidates r64 (4e88edd,
+own checks failed on the spare lists and the north shift skew) and r65
+(an ingress placement region, which made the shift skew worse in both
+floorplans and was taken out) are no releases. CI passed on e5ab47d from
+a clean clone with an empty HOME.
 
 Release 2.2.1 is commit 297ff33 and run r60 (``runs/r60_release.rst``).
 Its ``make signoff`` from a clean checkout with an empty build folder
@@ -105,24 +126,50 @@ release 2.1's run r55 on the same RTL, as the record of r58 gives them.
 2.3 Power split
 ---------------
 
-The workload power at tt of run r60 (release 2.2.1) splits as below, in
-mW, as ``make power-split`` gives it. The north clock network's 0.17 mW
-over release 2.2 is the ECO's 42 trim cells (run r60, section 6); the
-east figures are release 2.2's.
+The workload power at tt of run r66 (release 2.3) splits as below, in
+mW, as ``make power-split`` gives it. The north clock network takes
+1.1 mW more than the east one, with 578 balance delay cells against 220.
 
 =================================  =====  =====
 Part                               East   North
 =================================  =====  =====
 SRAM adder of the specification    45.0   45.0
 SRAMs' own Liberty power           4.9    4.9
-Clock network                      20.3   19.0
-Registers of the units             10.0   10.0
-Logic of the units                 3.8    3.7
-Total                              84.1   82.7
+Clock network                      19.5   20.7
+Registers of the units             10.0   10.1
+Logic of the units                 3.9    3.6
+Total                              83.5   84.3
 =================================  =====  =====
 
 2.4 Closed
 ----------
+
+The items below were closed in release 2.3. Each fault has a run in an
+extra bench that failed on release 2.2.1's RTL and passes now (run r63).
+
+* A payload of a stream from before a core reset is never taken for the
+  stream after it: after a core reset less than 8,000 cycles after a
+  stream's last beat, no stream starts until 8,000 cycles after the
+  release (``reset_flight``).
+* fe_ready falls at the assertion of rst_core_n, so an fe_last offered
+  then is taken after the reset and ends the discard
+  (``fe_last_in_reset``).
+* CNT_RPT_LOST counts no report that the MAC took whole: the delivered
+  count is held through the MAC reset and read two clk_core cycles after
+  it last moved (``mac_reset_after_report``).
+* A deadline in the cycle that takes a stream's last beat sends the lone
+  abort beat (``deadline_edge``).
+* a_write_back_latency holds through a core reset pulse between two
+  edges (``core_pulse_in_pass``).
+* The ingress write pointer is cleared only while the core end holds, so
+  its order behind the clearing flag does not rest on wire delays.
+* The hand-off SDC files are resolved on the parasitics of every corner;
+  their reference pins lie within a few ps of the mean at every corner,
+  and each run record gives them beside sign-off's.
+* The routed-block ECO trims only nodes with a sharp input edge, after a
+  trim on a rib overshot by 0.33 ns (run r63).
+* Release 2.2.1 has its rebuild route, ``make release-build
+  RELEASE=2.2.1``.
 
 The items below were closed in release 2.2.1.
 
@@ -177,7 +224,26 @@ The items below were closed in release 2.2.
 2.5 Open
 --------
 
-The items below are open and are listed in the run records.
+The items below are open in release 2.3 and are listed in the run
+records.
+
+* The north floorplan misses the skew and insertion limits in shift:
+  1.318 ns and 4.141 ns at ss against 0.7 and 3.8 ns. Global placement
+  put the ingress FIFO about 1,100 um from the front-end pins, and its
+  clk_fe tree, which the clk_fe registers ride in shift behind their
+  clock mux, takes five levels (run r64, section 3). A placement region
+  at the column end made it worse in both floorplans (run r65).
+* The north floorplan's setup slack at ss is +0.216 ns and its hold slack
+  at ff +0.076 ns, against +0.628 and +0.134 ns in release 2.2.1.
+* The global route overflows by 10 tracks on 9 gcell edges east and 49
+  on 48 north, at most 2 a gcell; the detailed routes end with no marker.
+* Six mutants survive the design's own bench (cmul_pipe, clk_gate, recon,
+  fe_ingress and two in bit_supply); the bars are met.
+* The ingress pointer's ordering has no test at the ports.
+* No metal-only rehearsal ran on release 2.3; the rehearsal change files
+  name cells of releases 2.0 and 2.2.1 and run at their commits.
+
+The items below were open in release 2.2.1.
 
 * The east floorplan's global route overflows by 3 tracks, at most 1 a
   gcell, in the update band beside B1's west edge and above the east end
@@ -213,6 +279,7 @@ The items below are open and are listed in the run records.
 ------------------
 
 Every earlier release is built from its release commit. ``make
+release-build RELEASE=2.2.1`` exports commit 297ff33, and ``make
 release-build RELEASE=2.2`` exports commit 12519e9 into
 ``build/release_2.2/source`` and builds it with its own Makefile (``make
 signoff``). The same target with ``RELEASE=2.1``, ``2.0``, ``1.3``, ``1.2``,
@@ -223,6 +290,9 @@ checked against the digests given below.
 ==========  ====================================  =============================================  ===============================
 Release     Target                                Digests                                        Rebuilt
 ==========  ====================================  =============================================  ===============================
+2.2.1       ``make release-build RELEASE=2.2.1``  final DEF and all 52 GDS layers of each        not rebuilt
+                                                  floorplan, ``runs/r60_east_digests.txt`` and
+                                                  ``runs/r60_north_digests.txt``
 2.2         ``make release-build RELEASE=2.2``    final DEF and all 52 GDS layers of each        run r62, 53 of 53 in each
                                                   floorplan, ``runs/r58_east_digests.txt`` and
                                                   ``runs/r58_north_digests.txt``
@@ -304,9 +374,11 @@ Target                                           Function
                                                  global placement, the floorplan check and its bad inputs, the
                                                  early sign-off on the placed DEF and the equivalence proof
 ``make sim``                                     the eleven testbench runs in the simulator
-``make turnaround``                              the project's turnaround bench (four runs)
-``make turnaround-compare``                      the turnaround bench and the eleven runs on release 2.0's RTL and
-                                                 on the present RTL, which must give identical port logs
+``make turnaround``                              the project's turnaround bench (six runs)
+``make resets``                                  the project's reset bench (three runs)
+``make turnaround-compare``                      the first four turnaround runs and the eleven runs on release
+                                                 2.0's RTL and on the present RTL, which must give identical port
+                                                 logs; it passes only at commit 2be93ca
 ``make power-split``                             sign-off's workload power split into the SRAM adder, each macro's
                                                  ports, the clock network and each unit's registers and logic,
                                                  with the macro clock edges per user
@@ -353,6 +425,7 @@ Target                                           Function
 ``make check-floorplan-fails``                   the floorplan check on its bad inputs
 ``make gate-checks-fails``                       the gate checks on their bad inputs
 ``make turnaround-fails``                        the turnaround bench on its bad inputs
+``make resets-fails``                            the reset bench on its bad inputs
 ``make eco-fails ECO_CHANGE=FILE``               the metal-only checks on their bad inputs
 ``make balance-surplus``                         the balance cells of the routed block timed on extracted
                                                  arrivals, with what removing the surplus would give
