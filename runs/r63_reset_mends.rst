@@ -33,7 +33,7 @@ report taken whole          ``mac_reset_after_report``      after rst_mac_n 0.1 
 No abort beat for a         ``turnaround_tb``,              RE 1,119 taken -7 cycles from the last LLR beat ... no
 deadline in the last        ``deadline_edge``               abort beat follows its whole stream
 beat's cycle
-a_write_back_latency on a   ``reset_tb``,                   [ProcAssertFail] ``u_res_rmw.a_write_back_latency``,
+a_write_back_latency on a   ``reset_tb``,                   ``u_res_rmw.a_write_back_latency`` failed,
 short core reset pulse      ``core_pulse_in_pass``          18 times over nine pulses
 ==========================  ==============================  ========================================================
 
