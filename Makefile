@@ -824,7 +824,7 @@ turnaround:
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
 	  $(call assertion_any,$$log) && verdict="ASSERTION FAIL"; \
-	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
+	  printf '%-16s %s\n' $$run "$${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
@@ -840,10 +840,11 @@ rtl_copy = $(addprefix $(1)/,$(RTL))
 # The extra bench fails on a payload skid buffer whose clock misses the
 # first edge of the turnaround, which every run of the bench of
 # design.json passes, on a stream started after a core reset while a
-# payload from before it can still come, and on a deadline in the last
-# beat's cycle that sends no abort beat. The acceptance of a window in a turnaround and the
-# time-out are covered by the deadline and fec_timeout runs, which fail
-# on bad inputs of their own.
+# payload from before it can still come, on a front-end reset with the
+# core reset that clears the record of such a payload, and on a deadline
+# in the last beat's cycle that sends no abort beat. The acceptance of a
+# window in a turnaround and the time-out are covered by the deadline and
+# fec_timeout runs, which fail on bad inputs of their own.
 TURNAROUND_BAD := $(TURNAROUND_DIR)/bad
 
 .PHONY: turnaround-fails
@@ -869,6 +870,12 @@ turnaround-fails:
 	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=stream_not_held \
 	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/stream_not_held)"
 	grep -m1 '^BENCH FAIL: .*payload of tag 1 from before the reset taken' $(TURNAROUND_DIR)/stream_not_held/reset_flight.log
+	@echo "== due_cleared_by_fe_reset, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/due_cleared_by_fe_reset,tests/cases/turnaround/due_cleared_by_fe_reset.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=due_cleared_by_fe_reset \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/due_cleared_by_fe_reset)"
+	grep -m1 '^BENCH FAIL: .*front-end reset .*payload of tag 1 from before the reset taken' \
+	  $(TURNAROUND_DIR)/due_cleared_by_fe_reset/reset_flight_fe.log
 	@echo "== cut_before_done, extra bench"
 	$(call patched_rtl,$(TURNAROUND_BAD)/cut_before_done,tests/cases/turnaround/cut_before_done.patch)
 	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=cut_before_done \

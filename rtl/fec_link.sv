@@ -194,9 +194,12 @@ module fec_link (
   // The FEC block is not on the core reset, so it can still return the
   // payload of a stream that it took whole, with the tag that the next
   // stream reuses after the reset. payload_due has no reset and records
-  // across a core reset that such a payload can still be in time. At
-  // power-up the front-end reset reaches the core within the first cycles
-  // after the release and clears it, and the hold covers those cycles.
+  // across a core reset that such a payload can still be in time: from the
+  // last beat of a stream, and from any front-end reset, after which the
+  // block cannot know whether one is due, as at power-up. The clearing
+  // handshake holds the front-end flag until the core end has seen it, so
+  // a front-end reset before or with a core reset reaches the core within
+  // the first cycles after the release, which the hold covers.
   logic        stream_end;
   logic        payload_due;
   logic [12:0] due_count;
@@ -211,7 +214,7 @@ module fec_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due_count <= 13'd0;
-    end else if (stream_end) begin
+    end else if (stream_end | fe_reset_seen) begin
       due_count <= 13'd0;
     end else if (!due_over) begin
       due_count <= due_count + 13'd1;
@@ -227,9 +230,9 @@ module fec_link (
   end
 
   always_ff @(posedge clk) begin
-    if (stream_end) begin
+    if (stream_end | fe_reset_seen) begin
       payload_due <= 1'b1;
-    end else if (due_over | (settling & fe_reset_seen)) begin
+    end else if (due_over) begin
       payload_due <= 1'b0;
     end
   end

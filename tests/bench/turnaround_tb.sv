@@ -1111,6 +1111,109 @@ module turnaround_tb;
   endtask
 
   // ==============================================================
+  // Core reset with rst_fe_n, an exchange in flight
+  // ==============================================================
+
+  // rst_fe_n falls with rst_core_n and is released release_offset clk_fe
+  // periods after it, or before it for a negative offset. rst_core_n is
+  // low for three clk_core cycles, from the edge after the call.
+  task automatic reset_core_and_front_end(input real release_offset);
+    #(0.3 * core_period_ns);
+    rst_core_n = 1'b0;
+    rst_fe_n = 1'b0;
+    core_reset_model();
+    fork
+      begin
+        repeat (3) @(posedge clk_core);
+        #(0.4 * core_period_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(3.1 * core_period_ns + release_offset * fe_period_ns);
+        rst_fe_n = 1'b1;
+      end
+    join
+  endtask
+
+  function automatic string fe_release_text(real release_offset);
+    if (release_offset < 0.0)
+      return $sformatf("rst_fe_n released %0.1f ns before rst_core_n", -release_offset * fe_period_ns);
+    return $sformatf("rst_fe_n released %0.1f ns after rst_core_n", release_offset * fe_period_ns);
+  endfunction
+
+  // As reset_flight_case, with rst_fe_n asserted together with the core
+  // reset. With in_fill set, the front end starts the next window at the
+  // header of tag 1, at full rate, and the reset drops it part way. The
+  // REs left of it, through its fe_last, then bring the ingress back to a
+  // window start, so no lone fe_last is sent after the reset. The next
+  // window is not started earlier because its stream would then come too
+  // late for the stale payload.
+  task automatic reset_flight_fe_case(input int after, input int due, input int lag, input int answer,
+                                      input real release_offset, input bit in_fill);
+    int     first;
+    longint last_edge;
+    @(posedge clk_core);
+    reset_core();
+    configure();
+    fe_send(-1, 1, 1'b0);
+
+    // Window 0 up to the reset
+    first = exchange;
+    plan_offset[first] = due;
+    plan_stale[first] = 1'b1;
+    expect_window(0, 0);
+    fe_send(0, RES, 1'b0);
+    if (in_fill) begin
+      wait (in_stream || exchange > first);
+      fork
+        fe_send(1, RES, 1'b0);
+      join_none
+    end
+    wait_streams(first + 1, 20000, "stream before the core reset");
+    if (exchange <= first)
+      return;
+    last_edge = last_beat_edge[first];
+    run_label = $sformatf("core and front-end reset from edge %0d, %0d after the last LLR beat of tag %0d, whose payload is due by edge %0d, %s%s",
+                          last_edge + after, after, stream_tag[0][0], last_edge + due,
+                          fe_release_text(release_offset), in_fill ? ", next window in its fill" : "");
+    $display("edge %0d: %s", edge_count, run_label);
+    repeat (after - 1) @(posedge clk_core);
+    stale_lag = lag;
+    note_stream = 1'b1;
+    if (in_fill && !fe_busy)
+      fail("the next window was filled before the reset");
+    reset_core_and_front_end(release_offset);
+
+    // Next window
+    configure();
+    if (in_fill)
+      wait (!fe_busy);
+    else
+      fe_send(-1, 1, 1'b0);
+    for (int x = exchange; x < exchange + case_users[1]; x++)
+      plan_offset[x] = answer;
+    expect_window(1, 0);
+    fe_send(1, RES, 1'b0);
+    wait_done(20000, "window after the core reset");
+    repeat (200) @(posedge clk_core);
+    check_counters(1, 0);
+    run_label = "";
+  endtask
+
+  task automatic run_reset_flight_fe();
+    watchdog_us = 6000.0;
+    load_case("two_users");
+    reset_flight_fe_case(1, IN_TIME_LAST, 5, 1, 2.0, 1'b0);
+    reset_flight_fe_case(1, IN_TIME_LAST, 1, 1, -0.5, 1'b0);
+    reset_flight_fe_case(2, IN_TIME_LAST, 150, 300, 30.0, 1'b0);
+    reset_flight_fe_case(40, IN_TIME_LAST, -1, 4500, 2.0, 1'b0);
+    reset_flight_fe_case(3, 600, -1, 1, 2.0, 1'b0);
+    reset_flight_fe_case(1, IN_TIME_LAST, 5, 1, 2.0, 1'b1);
+    reset_flight_fe_case(600, IN_TIME_LAST, 20, 60, -0.5, 1'b1);
+    reset_flight_fe_case(900, IN_TIME_LAST, 300, 1, 30.0, 1'b0);
+  endtask
+
+  // ==============================================================
   // Deadline at the last LLR beat
   // ==============================================================
 
@@ -1400,13 +1503,14 @@ module turnaround_tb;
     fe_send(-1, 1, 1'b0);
 
     case (test_name)
-      "prompt":        run_prompt();
-      "gaps":          run_gaps();
-      "stray":         run_stray();
-      "timeout_edge":  run_timeout_edge();
-      "reset_flight":  run_reset_flight();
-      "deadline_edge": run_deadline_edge();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "prompt":          run_prompt();
+      "gaps":            run_gaps();
+      "stray":           run_stray();
+      "timeout_edge":    run_timeout_edge();
+      "reset_flight":    run_reset_flight();
+      "reset_flight_fe": run_reset_flight_fe();
+      "deadline_edge":   run_deadline_edge();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (expect_abort)
