@@ -419,23 +419,52 @@ proc place_test_tap {mux reach tolerance} {
   foreach root [get_cells clk_root_*] {
     lappend near [[[$block findInst [get_full_name $root]] findITerm X] getNet]
   }
-  set candidates [list $home]
+  set tap [test_tap $mux]
+  set home_place [$tap getLocation]
+  set candidates [list [list $home $home_place]]
   foreach net [lsort -unique $near] {
     if {$net ne $home && $net ni $below && [$net getSigType] eq "CLOCK"
         && abs([net_arrival $net] + $base) <= 0.5} {
-      lappend candidates $net
+      lappend candidates [list $net $home_place]
     }
+  }
+
+  # The pin itself, with the tap among the roots, so that the port takes
+  # one more input and the tap's own wire runs to the mux. A mux tree of
+  # five levels over a spread domain came 0.98 ns after the mean on the
+  # earliest root net (r66, north).
+  set pin_net [[$block findBTerm clk_core] getNet]
+  set root_x 0
+  set root_y 0
+  set roots [get_cells clk_root_*]
+  foreach root $roots {
+    lassign [[$block findInst [get_full_name $root]] getLocation] x y
+    set root_x [expr {$root_x + $x}]
+    set root_y [expr {$root_y + $y}]
+  }
+  set pin_place [list [expr {round($root_x / [llength $roots])}] [expr {round($root_y / [llength $roots])}]]
+  set port_arrival [net_arrival $pin_net]
+  if {$port_arrival eq ""} {
+    set port_arrival 0.0
+  }
+  if {$home ne $pin_net && abs($port_arrival + $base) <= 0.5} {
+    lappend candidates [list $pin_net $pin_place]
   }
 
   # Trials, the first at home
   set trials {}
-  foreach net $candidates {
+  foreach candidate $candidates {
+    lassign $candidate net place
+    $tap setLocation {*}$place
     $tap_input disconnect
     $tap_input connect $net
     global_route -allow_congestion
     estimate_parasitics -global_routing
     lassign [flop_window] earliest latest flop_mean
-    lappend trials [list $net [test_tap_offset $mux $flop_mean] $earliest $latest]
+    set trial_offset [test_tap_offset $mux $flop_mean]
+    lappend trials [list $candidate $trial_offset $earliest $latest]
+    puts [format "clock tree: %-24s trial on %-28s domain %7.3f ns, flops %.3f to %.3f ns" \
+      [$mux getName] [$net getName] $trial_offset $earliest $latest]
   }
 
   # Latest within the tolerance, else the earliest, of the nets that keep
@@ -455,12 +484,14 @@ proc place_test_tap {mux reach tolerance} {
       lassign $trial best offset
     }
   }
+  lassign $best net place
+  $tap setLocation {*}$place
   $tap_input disconnect
-  $tap_input connect $best
+  $tap_input connect $net
   global_route -allow_congestion
   estimate_parasitics -global_routing
   puts [format "clock tree: %-24s test tap on %s, %d of %d nets kept the flops, domain %7.3f ns from the mean in shift" \
-    [$mux getName] [$best getName] [llength $kept] [llength $trials] $offset]
+    [$mux getName] [$net getName] [llength $kept] [llength $trials] $offset]
   return $offset
 }
 
@@ -469,7 +500,7 @@ proc place_test_tap {mux reach tolerance} {
 proc hand_placed_cells {} {
   set cells [get_cells -quiet {clk_root_* clk_rib_* clk_hub_* clk_level_* clk_tap_* clk_leaf_* clk_macro_* tap_step_* \
     clock_step_* route_step_* macro_delay_* route_macro_delay_* test_delay_* \
-    u_fe_clk_mux_tap u_mac_clk_mux_tap port_buffer_*}]
+    u_fe_clk_mux_* u_mac_clk_mux_* port_buffer_*}]
   foreach gate [macro_gates] {
     lappend cells [get_cells [$gate getName]]
   }

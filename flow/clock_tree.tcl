@@ -685,19 +685,67 @@ foreach inst [$block getInsts] {
 # Trees behind the clock muxes
 # ==================================================================
 
-set mux_nets {}
+# Each mux domain takes the stages of the clk_core tree: leaves of at
+# most 24 sinks and 150 um, branches of at most 16 leaves and 400 um,
+# hubs of at most 6 branches, and a trunk buffer beside the mux. The stock tree builder took five levels
+# of clkbuf_16, 2.3 ns, over a north layout's ingress registers, and the
+# clk_fe domain came 0.98 ns after the clk_core mean in shift on the
+# earliest root net (r66).
+proc mux_tree {mux} {
+  global leaf_size leaf_span tap_size tap_span hub_size hub_span trunk_master leaf_master mid_master small_master
+  set prefix [lindex [split [$mux getName] .] 0]
+  set output [[$mux findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [sink_entry $iterm]
+    }
+  }
+
+  set leaves {}
+  set index 0
+  foreach group [split_groups $sinks $leaf_size $leaf_span] {
+    set count [llength $group]
+    set master [expr {$count > 12 ? $leaf_master : ($count > 4 ? $mid_master : $small_master)}]
+    lassign [centroid $group] x y
+    lappend leaves [clock_driver ${prefix}_leaf_$index $master $x $y $group]
+    incr index
+  }
+
+  set loads $leaves
+  set trunk_nets {}
+  foreach {level size reach} [list branch $tap_size $tap_span hub $hub_size $hub_span] {
+    if {[llength $loads] <= $size} {
+      break
+    }
+    set drivers {}
+    set index 0
+    foreach group [split_groups $loads $size $reach] {
+      lassign [centroid $group] x y
+      set driver [clock_driver ${prefix}_${level}_$index $trunk_master $x $y $group]
+      lappend drivers $driver
+      lappend trunk_nets [lindex $driver 3]
+      incr index
+    }
+    set loads $drivers
+  }
+
+  lassign [location [$mux findITerm X]] x y
+  set trunk [clock_driver ${prefix}_trunk $trunk_master [expr {$x + 10.0}] $y $loads]
+  [lindex $trunk 0] connect $output
+  lappend trunk_nets [lindex $trunk 3]
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts [format "clock tree: %-24s %d sinks, %d leaves, %d branches and hubs" [$mux getName] [llength $sinks] \
+    [llength $leaves] [expr {[llength $trunk_nets] - 1}]]
+}
+
 foreach inst [$block getInsts] {
-  if {[string match "u_*_clk_mux*" [$inst getName]]} {
-    lappend mux_nets [[$inst findITerm X] getNet]
+  if {[string match "u_*_clk_mux.u_cell" [$inst getName]]} {
+    mux_tree $inst
   }
 }
-set_wire_rc -clock -layer met3
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -clk_nets [lmap net $mux_nets {$net getName}] \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 100
 
 detailed_placement
 global_connect
