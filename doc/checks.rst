@@ -547,7 +547,11 @@ register map            ``eco/renamed_register.py``: the instance of    ``FAIL u
                         exchange                                        25158``, while the four earlier turnaround runs pass
                         ``turnaround/stream_not_held.patch``: a stream  the reset_flight run with ``report 10009401
                         started after a core reset while a payload      ... payload of tag 1 from before the reset
-                        from before it can still come; and              taken``;
+                        from before it can still come;                  taken``;
+                        ``turnaround/due_cleared_by_fe_reset.patch``:   the reset_flight_fe run with ``core and
+                        a front-end reset in the first cycles after a   front-end reset from edge 4596 ... payload of
+                        core reset's release clears the record of a     tag 1 from before the reset taken at edge
+                        payload that can still come; and                9150``, while reset_flight passes;
                         ``turnaround/cut_before_done.patch``: no cut    the deadline_edge run with ``RE 1,119 taken -7
                         in the cycle of stream_done                     cycles ... no abort beat follows its whole
                                                                         stream``

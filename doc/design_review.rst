@@ -33,10 +33,11 @@ R4     A core reset during an FEC exchange         high      Stream tag echoed b
        mispairs every later payload, and a lost              before a whole window after the reset, early    beat 300 and mid-turnaround, FEC on
        payload hangs the controller.                         payloads discarded, 8,000-cycle time-out, and   its own reset),
                                                              no stream until 8,000 cycles after a reset      ``test=crc_timeout``; turnaround
-                                                             that comes less than 8,000 cycles after a       bench ``reset_flight`` (stale
-                                                             stream's last beat, since the FEC block still   payload against the new stream, run
-                                                             returns that stream's payload with the reused   r63)
-                                                             tag.
+                                                             that comes less than 8,000 cycles after a       bench ``reset_flight`` and
+                                                             stream's last beat or an rst_fe_n, or with      ``reset_flight_fe`` (stale payload
+                                                             rst_fe_n as at power-up, since the FEC block    against the new stream, core reset
+                                                             still returns that stream's payload with the    alone and with rst_fe_n)
+                                                             reused tag.
 R5     In shift the clk_fe and clk_mac flops join  medium    Designed tap for each clock mux, lockup         Shift timing at ss and ff after the
        the tree at an undesigned point and a                 latches between domains in a chain, hold        tree; scan shift simulation
        chain fails hold at ff.                               repaired with scan_en free.

@@ -378,13 +378,20 @@ rst_core_n  All work ends and every register returns   fe_ready, fec_pl_ready an
                                                        new LLR header are discarded and REs are
                                                        discarded up to and including the first fe_last.
                                                        Where the FEC block took the last beat of a
-                                                       stream less than 8,000 clk_core cycles before
-                                                       the reset, no LLR stream starts until 8,000
-                                                       clk_core cycles after the release, unless
-                                                       rst_fe_n was asserted with rst_core_n.
+                                                       stream, or rst_fe_n was asserted, less than
+                                                       8,000 clk_core cycles before the reset or
+                                                       during it, power-up included, no LLR stream
+                                                       starts until at least 8,000 clk_core cycles
+                                                       after the release, and a core reset during
+                                                       that wait starts it again from its own
+                                                       release. Windows whose deadline falls in the
+                                                       wait end in estimation, with a user report
+                                                       of tag 0.
 ==========  =========================================  ================================================
 
 At power-up all three resets are asserted, and ``STATUS`` then reads 0x7.
+No LLR stream then starts until 8,000 clk_core cycles after the release of
+rst_core_n, so a window whose deadline falls before then is not cancelled.
 In shift, test_mode bypasses the reset synchronizers (section 7).
 
 6 Power

@@ -214,7 +214,9 @@ Reset       Effect
 rst_fe_n    Both ends of the ingress FIFO are cleared and the window being filled
             is dropped and counted. A window of which no RE has yet left the
             ingress FIFO, and REs being discarded after an earlier reset, are
-            cleared without a count. The cancellation goes on.
+            cleared without a count. The cancellation goes on. A core reset during
+            rst_fe_n or less than 8,000 clk_core cycles after it holds the first
+            LLR stream, as given for rst_core_n.
 rst_mac_n   Both ends of the report FIFO are cleared. Whole reports only are lost,
             each counted in ``CNT_RPT_LOST``: the one on the link, those in the
             FIFO and those produced while either end is clearing. A report whose
@@ -231,11 +233,14 @@ rst_core_n  All work ends and every register returns to its reset value. reg_rda
             then follows it on the link. After the reset one abort beat is sent on
             the LLR link, no LLR stream starts until a whole window has been
             filled, and payload beats before the first new LLR header are
-            discarded. Where the FEC block took the last beat of an LLR stream
-            less than 8,000 clk_core cycles before the reset, no LLR stream starts
-            until 8,000 clk_core cycles after the release either, so no payload of
-            a stream from before the reset is taken for one after it. A core reset
-            that overlaps rst_fe_n, as at power-up, adds no such wait.
+            discarded. No payload of a stream from before the reset is taken for
+            one after it. Where the FEC block took the last beat of an LLR stream,
+            or rst_fe_n was asserted, less than 8,000 clk_core cycles before the
+            reset or during it, power-up included, no LLR stream starts until at
+            least 8,000 clk_core cycles after the release. A core reset during that wait
+            starts it again from its own release, however long ago the last beat
+            was. A window whose deadline falls in the wait ends in estimation
+            (section 9).
 ==========  ======================================================================
 
 fe_ready, fec_pl_ready and reg_ack stay low while the logic behind them, on

@@ -524,11 +524,13 @@ clearing flag falls one clk_fe edge later, so its jump never reaches a core
 end that reads it. The report FIFO's delivered count stops at a MAC reset
 and is read by the core end at the edge of the synchronized clearing flag,
 two clk_core cycles after it last moved, and is cleared when the flag's
-echo returns. The FEC link records at the edge that takes a stream's last
-beat that its payload can still come, for 8,000 clk_core cycles, and no
-stream starts after a core reset while it is set. At power-up, rst_fe_n
-clears that record within the first cycles after the release, and the other
-two are cleared by their handshakes while the far end holds.
+echo returns. The FEC link records that a payload can still come, for
+8,000 clk_core cycles from the edge that takes a stream's last beat and
+from each rst_fe_n that reaches the core, since after a front-end reset it
+cannot know whether one is due. No stream starts after a core reset while
+the record is set, and the core reset restarts its count. At power-up
+rst_fe_n sets the record within the first cycles after the release, and
+the other two are cleared by their handshakes while the far end holds.
 
 7 Floorplan and clocking
 ========================
@@ -699,6 +701,19 @@ r20).
   within 0.25 ns of the latest with clkbuf_2 cells. Release 1.0 put
   1,703 clkbuf_4 cells into its leaves, because its tree was balanced by
   the length of every path.
+
+The clk_fe and clk_mac registers hang on trees of the same stages behind
+their clock muxes: leaves of at most 24 registers within 150 um, branches
+of at most 16 leaves within 400 um, hubs of at most 6 branches, and a
+buf_16 trunk beside the mux. The balance stage gives each of their leaves
+that lands more than 0.2 ns before the latest of its domain cells of the
+tap mix, since no later stage trims these domains in func. The stock tree
+builder, used up to release 2.3, took five levels of clkbuf_16 (2.3 ns)
+over a north layout whose ingress registers were spread over 1,200 um,
+and the clk_fe domain came 0.98 ns after the clk_core mean in shift (run
+r66). In shift each mux's test tap takes the clk_core net on which its
+domain lands latest without passing the mean by more than 0.1 ns, among
+the nets driven within 0.3 mm, the roots and the clk_core pin itself.
 
 7.3 Stage budget
 ----------------
@@ -1604,8 +1619,9 @@ south strip keeps about 15 um of cell rows beyond the keep-out of row A,
 too little for fe_ingress, which takes 25,532 um2 with scan (design
 review, section 14, T3). fe_ingress is therefore given the update band at
 its column end, the band nearest the southeast corner and the ``fe_`` pins
-at the east end of the south edge, where placement puts most of its cells
-in both floorplans. rpt_egress and reg_port are given the column, beside
+at the east end of the south edge. Global placement holds its cells to the
+last 600 um of that band in both floorplans, which keeps the clk_fe tree
+compact. rpt_egress and reg_port are given the column, beside
 the report and register pins on the east edge. The port registers of
 fec_link (the output flops that fec_llr_ready enables, and the payload
 skid buffer with the flops that fec_pl_valid enables) stand at the north
