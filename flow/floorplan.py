@@ -164,6 +164,10 @@ SPARE_TIES = ("sky130_fd_sc_hd__conb_1", 2)
 # left 99% of them within 129 um of a group (run r29 records the figures).
 SPARE_PITCH = 170.0
 SPARE_COLUMN_PITCH = 150.0
+# The update band is 263 um tall, so at 170 um a register at its edge
+# midway between two groups lies up to 157 um from both (151.1 um on an
+# east placement of r68's trials). At 120 um the farthest is 145 um.
+SPARE_UPDATE_PITCH = 120.0
 SPARE_BLOCK_ROWS = 2
 # A group spreads over a few rows and about 30 um either side of its
 # point, so points nearer a keep-out than this are dropped.
@@ -436,10 +440,10 @@ def spare_sites(plan):
     # beyond row A run across the column too, the update band starts at
     # the column and the store's strip at the block.
     rows = [
-        (store_strip_y, store_row[0], store_row[2]),
-        (datapath_y, 0.0, width),
-        ((update_low + update_high) / 2, regions["update_band"][0], regions["update_band"][2]),
-        (far_strip_y, 0.0, width),
+        (store_strip_y, store_row[0], store_row[2], SPARE_PITCH),
+        (datapath_y, 0.0, width, SPARE_PITCH),
+        ((update_low + update_high) / 2, regions["update_band"][0], regions["update_band"][2], SPARE_UPDATE_PITCH),
+        (far_strip_y, 0.0, width, SPARE_PITCH),
     ]
 
     # Rows across the block beside the store row and the column there
@@ -451,15 +455,15 @@ def spare_sites(plan):
         step = (height - datapath_y) / (SPARE_BLOCK_ROWS + 0.5)
         block_ys = [datapath_y + index * step for index in range(1, SPARE_BLOCK_ROWS + 1)]
     for y in block_ys:
-        rows.append((y, block_x[0], block_x[1]))
+        rows.append((y, block_x[0], block_x[1], SPARE_PITCH))
 
     sites = []
-    for y, low, high in rows:
-        x = SPARE_PITCH / 2
+    for y, low, high, pitch in rows:
+        x = pitch / 2
         while x < width - SPARE_CLEARANCE:
             if low + SPARE_CLEARANCE <= x <= high - SPARE_CLEARANCE:
                 sites.append((x, y))
-            x += SPARE_PITCH
+            x += pitch
 
     # A line along the column, from the datapath band away from the store row
     column_x = (column[0] + column[2]) / 2
@@ -489,14 +493,20 @@ def spare_sites(plan):
     # macros of each row and into the far strip beside A2 and B2, which the
     # grid above leaves more than 150 um from a group (9 registers in
     # release 1.3, 16 on the first 90 MHz placement, two capture flops of
-    # the channel store in the H0-H1 channel in release 2.1). Two groups
-    # stand in each of those channels, a quarter of the row's height in
-    # from either end, where they take 135 um2 of a channel's 25,000.
+    # the channel store in the H0-H1 channel in release 2.1), and into the
+    # face between the store row and the block (148.4 um in r68's trials).
+    # Two groups stand in each of those channels, a quarter of the row's
+    # height in from either end, where they take 135 um2 of a channel's
+    # 25,000.
     for row in ("A", "B", "store"):
         boxes_of_row = [macro_box(role, places[role]) for role in row_roles(plan, row)]
         gaps = [((left[2] + right[0]) / 2) for left, right in zip(boxes_of_row, boxes_of_row[1:])]
         if row != "store":
             gaps.append((boxes_of_row[-1][2] + width) / 2 if west else boxes_of_row[0][0] / 2)
+        elif west:
+            gaps.append((block[2] + min(box[0] for box in boxes_of_row)) / 2)
+        else:
+            gaps.append((max(box[2] for box in boxes_of_row) + block[0]) / 2)
         low = max(box[1] for box in boxes_of_row)
         high = min(box[3] for box in boxes_of_row)
         for x in gaps:
