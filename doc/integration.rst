@@ -478,16 +478,17 @@ the port registers, with a minimum of 0 ns. The register port keeps a
 8 Spare cells and metal-only changes
 ====================================
 
-Each floorplan carries 86 groups of spare cells for functional fixes after
+Each floorplan carries 96 groups of spare cells for functional fixes after
 tape-out that change metal and vias only. Each group holds two-input NAND
 and NOR, two inverters, a buffer, a two-to-one mux, an XOR, an AOI21, an
 OAI21, two scan flops with reset and two tie cells (plan, section 7.5). The
-groups stand in columns 170 um apart, along the middle of each band and
-strip, in two rows in the block at the open end of the store row (the
-south-west block of the east floorplan, the store gap of the north one), in
-a line along the column, and two in each channel of every macro row and in
-the far strip beside A2 and B2, so that every register lies within 150 um
-of a group. Release 2.1 had no group in the channels of the store row, and
+groups stand in columns 170 um apart (120 um in the update band), along
+the middle of each band and strip, in two rows in the block at the open
+end of the store row (the south-west block of the east floorplan, the
+store gap of the north one), in a line along the column, and two in each
+channel of every macro row, in the far strip beside each macro row and
+in the face between the store row and the block, so that every register
+lies within 150 um of a group. Release 2.1 had no group in the channels of the store row, and
 two capture flops of the channel store in the channel between H0 and H1 lay
 160.5 and 205.6 um from one (run r55). The spare check now fails a register
 over 150 um from a group. ``spare_cells.csv`` in the hand-off of each

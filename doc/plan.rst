@@ -972,8 +972,14 @@ A2 and B2 (82 groups). In release 2.1 two capture flops of the channel
 store, u_chest.h1_p0_data[0] and h0_p0_data[0], were legalized into the
 60 um channel between H0 and H1, 205.6 and 160.5 um from the nearest
 group (run r55), so release 2.2 adds two groups in each channel of the
-store row, between H0 and H1 and between H1 and P. The east floorplan
-then has 86 groups, 11,621 um2. The spare check fails a register over 150
+store row, between H0 and H1 and between H1 and P. Release 2.4 gives the
+update band's row a pitch of 120 um, since the band is 263 um tall and at
+170 um a register at its edge midway between two groups lay up to 157 um
+from both, and adds two groups in the face between the store row and the
+block and two in the far strip beside the store row's end macro (H0 in
+the north floorplan, P in the east one), into which four registers placed
+over H0 were legalized 168 to 260 um from the nearest group (run r68).
+Each floorplan then has 96 groups, 12,972 um2. The spare check fails a register over 150
 um from the middle of its nearest group (own checks, section 8.1). The
 north floorplan's groups are given in section 18.7.
 
@@ -1612,7 +1618,9 @@ Utilization at the floorplan                46.22%                    46.21%
 ==========================================  ========================  ========================
 
 Release 2.1 had 82 spare groups and started at 46.18%. The four groups of
-the store row's channels (section 7.5) add 540 um2.
+the store row's channels (section 7.5) add 540 um2. Release 2.4 has 96
+groups, 12,972 um2, on the same die, and starts at 46.21% (east) and
+46.20% (north).
 
 The edge map gives a region to each unit that stands behind pins. The
 south strip keeps about 15 um of cell rows beyond the keep-out of row A,
@@ -1746,13 +1754,14 @@ Each floorplan has spare groups of its own, placed by the derivation on
 the grid of section 7.5 for its own rows: one row along the middle of each
 band and strip, two rows across the store gap, a line at a pitch of 150 um
 along the column from the datapath band away from the store row, and two
-groups in each channel of every macro row and in the far strip beside A2
-and B2, which lies at the west edge in the north floorplan. Both
-floorplans have 86 groups, 11,621 um2, counted in the outline. The spare
+groups in each channel of every macro row, in the far strip beside A2,
+B2 and the store row, which lies at the west edge in the north floorplan,
+and in the face between the store row and the store gap. Both floorplans
+have 96 groups, 12,972 um2, counted in the outline. The spare
 check fails a register over 150 um from the middle of its nearest group in
 either floorplan. The spare list of each floorplan
 (``doc/spare_cells.csv`` and ``doc/spare_cells_north.csv``) is written
-from its final DEF by ``make spare-list``, and the metal-only stage and
+from its DEF by ``make spare-list``, and the metal-only stage and
 its sign-off take the final database of the floorplan that ``FLOORPLAN``
 names.
 

@@ -493,9 +493,10 @@ def spare_sites(plan):
     # macros of each row and into the far strip beside A2 and B2, which the
     # grid above leaves more than 150 um from a group (9 registers in
     # release 1.3, 16 on the first 90 MHz placement, two capture flops of
-    # the channel store in the H0-H1 channel in release 2.1), and into the
-    # face between the store row and the block (148.4 um in r68's trials).
-    # Two groups stand in each of those channels, a quarter of the row's
+    # the channel store in the H0-H1 channel in release 2.1), into the far
+    # strip beside the store row (259.7 um in r68) and into the face
+    # between the store row and the block (148.4 um in r68's trials). Two
+    # groups stand in each of those channels, a quarter of the row's
     # height in from either end, where they take 135 um2 of a channel's
     # 25,000.
     for row in ("A", "B", "store"):
@@ -505,8 +506,10 @@ def spare_sites(plan):
             gaps.append((boxes_of_row[-1][2] + width) / 2 if west else boxes_of_row[0][0] / 2)
         elif west:
             gaps.append((block[2] + min(box[0] for box in boxes_of_row)) / 2)
+            gaps.append((max(box[2] for box in boxes_of_row) + width) / 2)
         else:
             gaps.append((max(box[2] for box in boxes_of_row) + block[0]) / 2)
+            gaps.append(min(box[0] for box in boxes_of_row) / 2)
         low = max(box[1] for box in boxes_of_row)
         high = min(box[3] for box in boxes_of_row)
         for x in gaps:
