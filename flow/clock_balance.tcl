@@ -73,8 +73,10 @@ report_domains after $domains
 
 # The leaves of each mux tree arrive apart by their loads and branches,
 # and no later stage trims them in func: leaves of one to three registers
-# came 0.5 ns ahead of the rest of the clk_fe domain (r67). With test_mode
-# set both domains hang on clk_core, whose arrivals the trim reads.
+# came 0.5 ns ahead of the rest of the clk_fe domain (r67), and at 0.2 ns
+# the routed clk_fe domain spread 0.35 ns, its earliest registers the
+# earliest of all in shift (r70). With test_mode set both domains hang on
+# clk_core, whose arrivals the trim reads.
 set_case_analysis 1 [get_ports test_mode]
 foreach prefix {u_fe_clk_mux u_mac_clk_mux} {
   set leaves {}
@@ -83,7 +85,7 @@ foreach prefix {u_fe_clk_mux u_mac_clk_mux} {
       lappend leaves [$inst findITerm A] [flop_pins [tree_sinks [[$inst findITerm X] getNet]]]
     }
   }
-  trim_mix $leaves $tap_cells 0.20 ${prefix}_step
+  trim_mix $leaves $tap_cells 0.10 ${prefix}_step
 }
 set_case_analysis 0 [get_ports test_mode]
 

@@ -95,7 +95,7 @@ remove_fillers
 # takes a delay cell at its input, the largest of the mix that keeps its
 # latest register the guard before the latest at ss and within 0.1 ns of
 # the latest at ff. A node is left to the level below where the registers
-# it launches from lack the step and 0.15 ns of setup at ss, or those it
+# it launches from lack the step and 0.45 ns of setup at ss, or those it
 # captures lack the fast step of hold at ff in either mode; the hold
 # repair below restores the margin. Arrivals are read again
 # after each level. The aim lies 0.12 ns under the 0.62 ns target: a
@@ -107,8 +107,12 @@ remove_fillers
 # A node on a long net sees a slow one, and its rerouted net arrives later
 # too: on a rib fed by a root with a 0.79 ns slew at ss, a clkbuf_2 added
 # 0.58 ns, not 0.25, and made the latest register 0.17 ns later (r63).
-# Ribs and hubs (0.37 to 0.51 ns) are therefore left to the taps.
+# Ribs and hubs (0.37 to 0.51 ns) are therefore left to the taps. A tap
+# trimmed with 0.24 ns of setup left after its step came out 0.105 ns
+# short once the ECO's routes and repairs were in (r70), so the setup
+# margin is 0.45 ns.
 set trim_aim   0.50
+set trim_setup 0.45
 set trim_guard 0.05
 set trim_slew  0.30
 set trim_cells {
@@ -211,7 +215,7 @@ foreach level {{^clk_rib_} {^clk_hub_} {^clk_tap_[0-9]+$}} {
     foreach entry [expr {$slew <= $trim_slew ? $trim_cells : {}}] {
       lassign $entry master step step_ff
       if {$high + $step <= $latest_ss - $trim_guard && $high_ff + $step_ff <= $latest_ff + 0.10
-          && $setup >= $step + 0.15 && min($hold, $hold_shift) >= $step_ff} {
+          && $setup >= $step + $trim_setup && min($hold, $hold_shift) >= $step_ff} {
         set chosen $master
         break
       }
