@@ -1623,7 +1623,7 @@ eco-fails: $(ECO_RESULT).gds $(ECO_RESULT).odb
 # so sign-off's lock check reads N/A there: the masks are held by the recorded digests below, and the
 # bench is the commit's own. An export beside the checkout would compare
 # that release's bench with the present one and stop.
-RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315 2.1:9b30563 2.2:12519e9 2.2.1:297ff33
+RELEASE_COMMITS := 1.0:06d0103 1.1:a938fa2 1.2:3cfd8c3 1.3:dd6abe7 1.4.1:4fd7cc0 2.0:2153315 2.1:9b30563 2.2:12519e9 2.2.1:297ff33 2.3:e5ab47d 2.4:5a73e7c
 RELEASE         ?= 1.4.1
 RELEASE_COMMIT   = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
 RELEASE_DIR      = $(BUILD_DIR)/release_$(RELEASE)
@@ -1646,8 +1646,9 @@ release-export:
 # the base against its digests, then the recorded digests checked again
 # from this checkout: 29 of the base for 1.3 and 1.4.1, 53 of metal
 # revision 1 for 1.4.1, 53 of release 2.0, those of release 2.1 and
-# those of both floorplans of releases 2.2 and 2.2.1, which runs r58 and
-# r60 wrote.
+# those of both floorplans of releases 2.2, 2.2.1 and 2.4, which runs r58,
+# r60 and r71 wrote. Release 2.3's own make signoff stops at the north
+# floorplan's clock check, as its run r66 did.
 # Release 2.0's digests were taken from the rebuild of run r50, which
 # reproduced run r49's sign-off figures, since r49 kept none. Release
 # 2.1's were taken from run r55's own build.
@@ -1676,6 +1677,13 @@ release-build: release-export
 	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
 	$(if $(filter 2.2.1,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
 	  --digests runs/r60_north_digests.txt \
+	  --def $(RELEASE_SOURCE)/build/north/pampero_sic/final.def \
+	  --gds $(RELEASE_SOURCE)/build/north/pampero_sic/final.gds)
+	$(if $(filter 2.4,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
+	  --digests runs/r71_east_digests.txt \
+	  --def $(RELEASE_RESULTS)/final.def --gds $(RELEASE_RESULTS)/final.gds)
+	$(if $(filter 2.4,$(RELEASE)),python3 scripts/base_digest.py check --layers all \
+	  --digests runs/r71_north_digests.txt \
 	  --def $(RELEASE_SOURCE)/build/north/pampero_sic/final.def \
 	  --gds $(RELEASE_SOURCE)/build/north/pampero_sic/final.gds)
 

@@ -649,13 +649,12 @@ Target                  Bad input                             Failure required  
 10 Results
 ==========
 
-The results below are from the release run r66 of release 2.3 at commit
-e5ab47d, where ``make signoff`` ran the own checks on each floorplan's
+The results below are from the release run r71 of release 2.4 at commit
+5a73e7c, where ``make signoff`` ran the own checks on each floorplan's
 final database with extracted parasitics and the floorplan check on its
-placed DEF. Every check passed in the east floorplan. In the north
-floorplan the clock check missed two limits in shift and every other
-check passed. Every figure that rests on the SRAM clock pins is an
-estimate, since the SRAM views are typical only.
+placed DEF. Every check passed in both floorplans. Every figure that rests
+on the SRAM clock pins is an estimate, since the SRAM views are typical
+only.
 
 The clock figures of both floorplans are given in the next table. The S1
 range is that of its earliest and latest pin.
@@ -663,55 +662,51 @@ range is that of its earliest and latest pin.
 =====  ======  ==================  ==========================  ==========================
 Mode   Corner  Figure              East (ns)                   North (ns)
 =====  ======  ==================  ==========================  ==========================
-func   ss      clk_core insertion  3.643                       3.427
-func   ss      clk_core skew       0.564                       0.611
-func   ss      S1 offset (range)   +0.175 (+0.043 to +0.398)   +0.198 (+0.107 to +0.370)
-func   ss      clk_fe insertion    1.697                       3.207
-func   ss      clk_fe skew         0.023                       0.208
-func   ss      clk_mac insertion   1.520                       1.422
-func   ss      clk_mac skew        0.034                       0.008
-func   ff      clk_core insertion  1.327                       1.191
-func   ff      clk_core skew       0.204                       0.201
-func   ff      S1 offset (range)   +0.064 (-0.008 to +0.170)   +0.057 (+0.014 to +0.102)
-func   ff      clk_fe insertion    0.627                       1.144
-func   ff      clk_fe skew         0.008                       0.074
-func   ff      clk_mac insertion   0.556                       0.522
-func   ff      clk_mac skew        0.020                       0.008
-shift  ss      clk_core insertion  3.643                       4.141 (miss)
-shift  ss      clk_core skew       0.564                       1.318 (miss)
-shift  ss      S1 offset (range)   +0.181 (+0.050 to +0.404)   +0.138 (+0.047 to +0.310)
-shift  ff      clk_core insertion  1.327                       1.503
-shift  ff      clk_core skew       0.227                       0.503
-shift  ff      S1 offset (range)   +0.063 (-0.008 to +0.169)   +0.034 (-0.009 to +0.079)
+func   ss      clk_core insertion  3.385                       3.433
+func   ss      clk_core skew       0.475                       0.627
+func   ss      S1 offset (range)   +0.200 (+0.084 to +0.268)   +0.160 (+0.031 to +0.293)
+func   ss      clk_fe insertion    1.760                       2.241
+func   ss      clk_fe skew         0.111                       0.267
+func   ss      clk_mac insertion   1.181                       1.260
+func   ss      clk_mac skew        0.018                       0.019
+func   ff      clk_core insertion  1.230                       1.238
+func   ff      clk_core skew       0.186                       0.235
+func   ff      S1 offset (range)   +0.067 (+0.004 to +0.118)   +0.049 (-0.019 to +0.139)
+func   ff      clk_fe insertion    0.644                       0.822
+func   ff      clk_fe skew         0.052                       0.117
+func   ff      clk_mac insertion   0.435                       0.462
+func   ff      clk_mac skew        0.009                       0.009
+shift  ss      clk_core insertion  3.385                       3.433
+shift  ss      clk_core skew       0.475                       0.695
+shift  ss      S1 offset (range)   +0.198 (+0.082 to +0.266)   +0.170 (+0.040 to +0.302)
+shift  ff      clk_core insertion  1.230                       1.238
+shift  ff      clk_core skew       0.186                       0.244
+shift  ff      S1 offset (range)   +0.065 (+0.002 to +0.116)   +0.050 (-0.017 to +0.140)
 =====  ======  ==================  ==========================  ==========================
 
 In shift the clk_fe and clk_mac registers take clk_core through their
-clock muxes. The north floorplan's ingress registers lie about 1,100 um
-from the front-end pins, its clk_fe tree takes five levels, and in shift
-they come last at 3.944 ns, 1.318 ns after the earliest clk_core register
-(run r64, section 3). Every other clock meets its insertion limit, skew
-limit and S1 tolerance in both modes. The other results are given in the
-next table.
+clock muxes and arrive within the limits in both floorplans. The other
+results are given in the next table.
 
 ====================  ===========================================  ===========================================
 Check                 East                                         North
 ====================  ===========================================  ===========================================
-hold buffers          665 cells, 2,796.4 um2, 0.39% of 719,314     171 cells, 1,069.8 um2, 0.15% of 718,198
-                      um2                                          um2
-utilization           53.19% of 1,352,064 um2 free area, start     53.10% of 1,352,229 um2 free area, start
-                      46.06%                                       46.05%
+hold buffers          73 cells, 295.3 um2, 0.04% of 734,748 um2    767 cells, 3,248.1 um2, 0.45% of 723,918
+                                                                   um2
+utilization           54.34% of 1,352,064 um2 free area, start     53.54% of 1,352,229 um2 free area, start
+                      46.21%                                       46.20%
 rmw latency           3 cycles, forward hits 1, 2 and 1 from       the same
                       write-backs 0, 1 and 2 edges after the read
 scan shift            8 chains (4 of 1,327 cells, 4 of 1,328),     the same
-                      96 of 96 bits each, 172 spare flops on no
+                      96 of 96 bits each, 192 spare flops on no
                       chain
 four-state, RTL       no output unknown after reset                the same
 four-state, netlist   no output unknown after reset                no output unknown after reset
-spare cells           1,118 listed in 86 groups, all in place and  1,118 listed in 86 groups, all in place and
-                      tied, furthest register 141.1 um from a      tied, furthest register 144.3 um from a
-                      group, 99% within 124.9 um                   group, 99% within 124.4 um
-floorplan             every item, channel use 0.65%                every item, channel use 0.76%
-turnaround bench      six runs pass                                six runs pass
+spare cells           1,248 listed in 96 groups, all in place and  1,248 listed in 96 groups, all in place and
+                      tied, furthest register 140.2 um from a      tied, furthest register 139.9 um from a
+                      group, 99% within 118.8 um                   group, 99% within 121.1 um
+floorplan             every item, channel use 0.85%                every item, channel use 0.70%
+turnaround bench      seven runs pass                              seven runs pass
 reset bench           three runs pass                              three runs pass
 wrapper gate bench    passes                                       passes
 ====================  ===========================================  ===========================================

@@ -11,9 +11,9 @@ Pampero-SIC integration notes
 =======
 
 ``pampero_sic`` is one flat hard block of sky130_fd_sc_hd cells. These
-notes are those of release 2.3, the 90 MHz grade of clk_core in two
-floorplans for two gateway chips, with the RTL's behaviour at resets and
-deadlines mended and both floorplans laid out afresh. Release 2.0 keeps its own notes at its release commit
+notes are those of release 2.4, the 90 MHz grade of clk_core in two
+floorplans for two gateway chips, both laid out afresh and meeting every
+target. Release 2.0 keeps its own notes at its release commit
 2153315, and release 1.4.1, the 75 MHz product, at 4fd7cc0. The block
 contains nine SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
 sky130_sram_1kbyte_1rw1r_32x256_8). Its outlines and macro places are
@@ -47,9 +47,8 @@ straps        west and east edges   west and east edges         VDD, VSS (met5 s
 ============  ====================  ==========================  ==================================
 
 The timing, power and test figures of sections 3, 6 and 7 are those of
-the release run r66, which signed off both floorplans at commit e5ab47d,
-and are given for each floorplan. The north floorplan misses the
-specification's skew and insertion limits in shift (section 3).
+the release run r71, which signed off both floorplans at commit 5a73e7c,
+and are given for each floorplan.
 
 ``make pin-table`` writes the layer and position of every pin of the east
 floorplan's final DEF into ``doc/pins_table.rst`` with
@@ -191,36 +190,31 @@ tree to each clock pin of the block with the figure below as the pin's
 latency, so that the block's registers take the edge together with the
 parent's registers that talk to them. The specification's limit is 3.8 ns.
 The insertion delay of each clock is given below for both floorplans
-(run r66).
+(run r71).
 
 =====  =========  ==========  ======  ==============  ===============
 Mode   Clock      Frequency   Corner  East (ns)       North (ns)
 =====  =========  ==========  ======  ==============  ===============
-func   clk_core   90 MHz      ss      3.643           3.427
-func   clk_core   90 MHz      ff      1.327           1.191
-func   clk_fe     27.648 MHz  ss      1.697           3.207
-func   clk_fe     27.648 MHz  ff      0.627           1.144
-func   clk_mac    50 MHz      ss      1.520           1.422
-func   clk_mac    50 MHz      ff      0.556           0.522
-shift  clk_core   20 MHz      ss      3.643           4.141
-shift  clk_core   20 MHz      ff      1.327           1.503
+func   clk_core   90 MHz      ss      3.385           3.433
+func   clk_core   90 MHz      ff      1.230           1.238
+func   clk_fe     27.648 MHz  ss      1.760           2.241
+func   clk_fe     27.648 MHz  ff      0.644           0.822
+func   clk_mac    50 MHz      ss      1.181           1.260
+func   clk_mac    50 MHz      ff      0.435           0.462
+shift  clk_core   20 MHz      ss      3.385           3.433
+shift  clk_core   20 MHz      ff      1.230           1.238
 =====  =========  ==========  ======  ==============  ===============
 
 The corners are ss_100C_1v60 and ff_n40C_1v95. The arrivals are measured
 as in ``doc/checks.rst``, section 3. Those at the SRAM clock pins rest on
 the SRAMs' typical view, so every figure that passes through an SRAM is an
 estimate. In the east floorplan the latest clk_core pin at both corners is
-the clk0 pin of the channel SRAM H1, which carries the S1 offset behind its
-clock gate, and in the north floorplan clk1 of H0 at ss and clk0 of the
-bank-0 residual SRAM of window 0 at ff. In shift the clk_fe and clk_mac
-registers take clk_core through their clock muxes. In the east floorplan
-they arrive within the clk_core registers' range, so the insertion delay
-is the same in both modes. In the north floorplan the ingress registers
-lie about 1,100 um from the front-end pins and their clk_fe tree takes
-five levels, so in shift they arrive last (3.944 ns at ss, 4.141 ns with
-the late derate), over the specification's 3.8 ns, and the shift skew is
-1.318 ns at ss against 0.7 ns. The parent's scan clocking of the north
-floorplan must allow for that skew at ss; at ff it is 0.503 ns.
+the clk0 pin of the residual SRAM of window 0, bank 0, which carries the
+S1 offset behind its clock gate. In the north floorplan it is the register
+u_chest.u_rotate_odd.im_im[10] at ss, on the longest root, and the same
+SRAM pin at ff. In shift the clk_fe and clk_mac registers take clk_core
+through their clock muxes and arrive within the clk_core registers'
+range, so the insertion delay is the same in both modes.
 
 3.1 Port budgets
 ----------------
@@ -286,30 +280,30 @@ S1     clk0 and clk1 of all nine SRAMs   +0.25 ns  0.25 ns    A late SRAM clock 
                                                               the pins (plan, sections 7.4 and 17.6).
 =====  ================================  ========  =========  ==================================================
 
-The achieved arrival of S1 in each floorplan is given below (run r66).
+The achieved arrival of S1 in each floorplan is given below (run r71).
 These figures rest on the SRAM clock pins and are estimates.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      +0.175          +0.198
-func   ff      +0.064          +0.057
-shift  ss      +0.181          +0.138
-shift  ff      +0.063          +0.034
+func   ss      +0.200          +0.160
+func   ff      +0.067          +0.049
+shift  ss      +0.198          +0.170
+shift  ff      +0.065          +0.050
 =====  ======  ==============  ===============
 
 Every other register is unscheduled, and its insertion delay is bounded
 by that of its clock in the table above. The skew of the unscheduled
-registers of clk_core is given below (run r66), with the clk_fe and
+registers of clk_core is given below (run r71), with the clk_fe and
 clk_mac registers that join it in shift. The limit is 0.7 ns.
 
 =====  ======  ==============  ===============
 Mode   Corner  East (ns)       North (ns)
 =====  ======  ==============  ===============
-func   ss      0.564           0.611
-func   ff      0.204           0.201
-shift  ss      0.564           1.318
-shift  ff      0.227           0.503
+func   ss      0.475           0.627
+func   ff      0.186           0.235
+shift  ss      0.475           0.695
+shift  ff      0.186           0.244
 =====  ======  ==============  ===============
 
 4 Register port
@@ -408,7 +402,7 @@ the LEF.
 
 The power of each floorplan at the workload at tt_025C_1v80 is given
 below in mW, split as ``make power-split`` splits sign-off's tables (run
-r66). The sign-off command counts each SRAM from its Liberty power and the
+r71). The sign-off command counts each SRAM from its Liberty power and the
 specification's 5 mW. The SRAM views are typical only, so the SRAM rows
 and the totals are estimates.
 
@@ -416,14 +410,14 @@ and the totals are estimates.
 Part                             East (mW)   North (mW)
 ===============================  ==========  ==========
 SRAM adder of the specification  45.000      45.000
-SRAM Liberty power               4.929       4.928
-Clock network                    19.538      20.665
-Unit registers                   10.041      10.068
-Unit logic                       3.946       3.615
+SRAM Liberty power               4.249       4.246
+Clock network                    19.867      20.263
+Unit registers                   9.711       9.721
+Unit logic                       3.679       3.200
 Fill, tap, decap and diodes      0.000       0.000
 Spare cells                      0.000       0.000
 -------------------------------  ----------  ----------
-Total, VDD to VSS                83.454      84.276
+Total, VDD to VSS                82.506      82.430
 ===============================  ==========  ==========
 
 The SRAM Liberty power follows the macro clock edges alone. Each SRAM
@@ -431,12 +425,12 @@ port's clock runs behind a clock gate only in the phases that use it: over
 the workload each residual bank's ports see 635.5 and 621.1 rising edges
 per user, H0 and H1 604 and 1,110, and P 264 and 711, against 6,072 per
 user and port in release 2.0 (126.5 mW). The two floorplans differ mainly
-in the clock network, whose north tree has more balance delay cells (578
-against 220). The spare cells draw nothing, because their inputs are tied
+in the clock network, whose north tree has more balance delay cells (437
+against 182). The spare cells draw nothing, because their inputs are tied
 and their flops take no clock (section 8).
 
-The worst static drop of the supply is 0.19% (3.49 mV) in the east
-floorplan and 0.19% (3.35 mV) in the north one (run r66). The
+The worst static drop of the supply is 0.20% (3.58 mV) in the east
+floorplan and 0.18% (3.33 mV) in the north one (run r71). The
 specification's limit of 3% of the supply is shared with the parent's grid,
 so the parent may use 3% less the drop of its chip's floorplan.
 
@@ -444,7 +438,7 @@ so the parent may use 3% less the drop of its chip's floorplan.
 ======
 
 The block has 8 scan chains from scan_in[7:0] to scan_out[7:0]. In both
-floorplans of run r66, chains 0, 2 and 5 hold 1,327 cells and the other
+floorplans of run r71, chains 0, 2 and 5 hold 1,327 cells and the other
 five 1,328, and the shift simulation saw 96 of 96 pattern bits
 leave every chain after exactly its length. The chains are ordered by
 placement, so each floorplan has an order of its own. The ``scan_chains.txt`` of each

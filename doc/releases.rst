@@ -19,6 +19,9 @@ newest first.
 =======  =======  ====  ==================================================================
 Release  Commit   Run   Content
 =======  =======  ====  ==================================================================
+2.4      5a73e7c  r71   the payload record held across a core reset that rst_fe_n overlaps,
+                        new trees behind the clock muxes and 96 spare groups, both floorplans
+                        laid out afresh and every target met in both
 2.3      e5ab47d  r66   the RTL's behaviour at resets and deadlines mended, the hand-off SDC
                         resolved on extracted parasitics, both floorplans laid out afresh;
                         the north floorplan misses the skew and insertion limits in shift
@@ -48,7 +51,7 @@ Release  Commit   Run   Content
                         delay of clk_core open (plan, section 11)
 =======  =======  ====  ==================================================================
 
-2 Releases 2.2 to 2.3
+2 Releases 2.2 to 2.4
 =====================
 
 2.1 Floorplans
@@ -68,6 +71,21 @@ column, and the same scripts derive the rest from it (plan, section 18).
 
 2.2 Release runs
 ----------------
+
+Release 2.4 is commit 5a73e7c and run r71 (``runs/r71_release.rst``).
+Its ``make signoff`` from a clean checkout with an empty build folder
+signed off both floorplans side by side, each with SIGNOFF PASS, 29
+checks passed, an empty pending list and every own check passed, wrote
+the digests of both layouts (``runs/r71_east_digests.txt`` and
+``runs/r71_north_digests.txt``) and made and checked both floorplans'
+hand-off views in the same run. Its inputs differ from release 2.3's in
+the payload record of ``fec_link`` and the turnaround bench's run
+reset_flight_fe, the locked bench's wait after power-up, the trees behind
+the clock muxes with their leaf trim and test taps, the ingress region of
+global placement, the spare groups (96 against 86) and the routed-block
+ECO's setup margin. The candidates r68 (north spare check), r69 (north
+antenna repair) and r70 (north clk_core skew) are no releases. CI passed
+on 5a73e7c from a clean clone with an empty HOME in 7 min 40 s.
 
 Release 2.3 is commit e5ab47d and run r66 (``runs/r66_release.rst``).
 Its ``make signoff`` from a clean checkout with an empty build folder
@@ -126,23 +144,43 @@ release 2.1's run r55 on the same RTL, as the record of r58 gives them.
 2.3 Power split
 ---------------
 
-The workload power at tt of run r66 (release 2.3) splits as below, in
+The workload power at tt of run r71 (release 2.4) splits as below, in
 mW, as ``make power-split`` gives it. The north clock network takes
-1.1 mW more than the east one, with 578 balance delay cells against 220.
+0.4 mW more than the east one, with 437 balance delay cells against 182.
 
 =================================  =====  =====
 Part                               East   North
 =================================  =====  =====
 SRAM adder of the specification    45.0   45.0
-SRAMs' own Liberty power           4.9    4.9
-Clock network                      19.5   20.7
-Registers of the units             10.0   10.1
-Logic of the units                 3.9    3.6
-Total                              83.5   84.3
+SRAMs' own Liberty power           4.2    4.2
+Clock network                      19.9   20.3
+Registers of the units             9.7    9.7
+Logic of the units                 3.7    3.2
+Total                              82.5   82.4
 =================================  =====  =====
 
 2.4 Closed
 ----------
+
+The items below were closed in release 2.4.
+
+* A payload of a stream from before a core reset is never taken for a
+  stream after it, whichever resets come with the core reset. A front-end
+  reset sets the record of a payload that may still come, so after
+  rst_fe_n, power-up included, no stream starts until 8,000 cycles after
+  the release (``reset_flight_fe``, which failed on release 2.3's RTL,
+  and its bad input ``due_cleared_by_fe_reset``).
+* The north floorplan meets the insertion and skew limits in both modes at
+  both corners (3.433 ns, 0.627 ns in func and 0.695 ns in shift at ss).
+  The trees behind the clock muxes take the clk_core tree's stages with
+  their leaves trimmed to 0.1 ns, the ingress unit is held to the column
+  end in global placement only, and the routed-block ECO trims a node only
+  where 0.45 ns of setup stay (runs r67 to r71). Both floorplans' skew
+  schedules, manifests and hand-off checks are made and pass in the run.
+* Every register lies within 150 um of a spare group: two groups stand in
+  the far strip beside the store row and two in the face between the store
+  row and the block, and the update band's row has a 120 um pitch (96
+  groups, worst 140.2 um east and 139.9 um north).
 
 The items below were closed in release 2.3. Each fault has a run in an
 extra bench that failed on release 2.2.1's RTL and passes now (run r63).
@@ -224,24 +262,32 @@ The items below were closed in release 2.2.
 2.5 Open
 --------
 
-The items below are open in release 2.3 and are listed in the run
+The items below are open in release 2.4 and are listed in the run
 records.
 
-* The north floorplan misses the skew and insertion limits in shift:
-  1.318 ns and 4.141 ns at ss against 0.7 and 3.8 ns. Global placement
-  put the ingress FIFO about 1,100 um from the front-end pins, and its
-  clk_fe tree, which the clk_fe registers ride in shift behind their
-  clock mux, takes five levels (run r64, section 3). A placement region
-  at the column end made it worse in both floorplans (run r65).
-* The north floorplan's setup slack at ss is +0.216 ns and its hold slack
-  at ff +0.076 ns, against +0.628 and +0.134 ns in release 2.2.1.
-* The global route overflows by 10 tracks on 9 gcell edges east and 49
-  on 48 north, at most 2 a gcell; the detailed routes end with no marker.
+* The north skew in shift is 0.695 ns at ss, within the 0.7 ns limit and
+  over the release's 0.62 ns aim. Its latest register lies on the longest
+  root, as in release 2.2, and its earliest are clk_fe registers.
+* The global route overflows by 70 tracks on 67 gcell edges east and 52
+  on 46 north, at most 2 a gcell; the detailed routes end with no marker.
 * Six mutants survive the design's own bench (cmul_pipe, clk_gate, recon,
   fe_ingress and two in bit_supply); the bars are met.
+* The RTL check leaves 1,157 compare points to its random runs.
+* The payload runs find a taken stale payload through the reports it
+  corrupts, use the ``two_users`` case, and send no windows at full rate
+  through the hold after power-up.
 * The ingress pointer's ordering has no test at the ports.
-* No metal-only rehearsal ran on release 2.3; the rehearsal change files
+* No metal-only rehearsal ran on release 2.4; the rehearsal change files
   name cells of releases 2.0 and 2.2.1 and run at their commits.
+
+The items below were open in release 2.3. The north floorplan's skew and
+insertion in shift and its setup and hold slacks are closed in release
+2.4; the others stand above.
+
+* The north floorplan missed the skew and insertion limits in shift:
+  1.318 ns and 4.141 ns at ss against 0.7 and 3.8 ns (run r66).
+* The north floorplan's setup slack at ss was +0.216 ns and its hold slack
+  at ff +0.076 ns.
 
 The items below were open in release 2.2.1.
 
@@ -290,6 +336,11 @@ checked against the digests given below.
 ==========  ====================================  =============================================  ===============================
 Release     Target                                Digests                                        Rebuilt
 ==========  ====================================  =============================================  ===============================
+2.4         ``make release-build RELEASE=2.4``    final DEF and all 52 GDS layers of each        not rebuilt
+                                                  floorplan, ``runs/r71_east_digests.txt`` and
+                                                  ``runs/r71_north_digests.txt``
+2.3         ``make release-build RELEASE=2.3``    none; its ``make signoff`` stops at the north  not rebuilt
+                                                  clock check, as run r66 did
 2.2.1       ``make release-build RELEASE=2.2.1``  final DEF and all 52 GDS layers of each        not rebuilt
                                                   floorplan, ``runs/r60_east_digests.txt`` and
                                                   ``runs/r60_north_digests.txt``
