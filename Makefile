@@ -567,7 +567,8 @@ $(HANDOFF_LIBS): $(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) f
 
 # Both modes are written resolved, with no helper file left to source,
 # from the parasitics of every corner, so that the port budgets take the
-# reference pin that sign-off times
+# register nearest the mean of the wired arrivals at every corner; beside
+# each, reference_MODE.txt gives the pin that sign-off took at each corner
 $(HANDOFF)/func.sdc: $(SDC_FUNC)
 $(HANDOFF)/shift.sdc: $(SDC_SHIFT)
 $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc: $(HANDOFF)/%.sdc: $(HANDOFF_STAMP) $(HANDOFF_SPEFS) flow/views_sdc.tcl $(FLOW_COMMON)

@@ -159,8 +159,11 @@ the block whose arrival lies nearest the mean at every corner, and no
 and takes the register nearest the mean at that corner, so its reference
 pin differs from corner to corner. The arrival of each, against the
 delivered pin's, is written to ``build/views_handoff/reference_MODE.txt``
-and given in the run record of the release. The derates on the renamed ff copy of the SRAM views are left
-out, since the original library name covers the same cells. The driving
+and given in the run record of the release. At most corners the two pins
+differ, so the delivered budgets count from a pin other than the one that
+sign-off timed; the README lists this as open. The derates on the renamed
+ff copy of the SRAM views are left out, since the original library name
+covers the same cells. The driving
 cells of the ports (sky130_fd_sc_hd__buf_2 on data inputs and
 sky130_fd_sc_hd__clkbuf_8 on clock pins) are named without a library, so
 the parent's timer takes each from the library of the corner that it
@@ -226,8 +229,8 @@ the north floorplan stand across channels of the same width as those of the
 east one. Every budget counts from the mean arrival of its clock at the
 block's port registers, as the sign-off procedure sets it, and not from the
 edge at the clock pin. The delivered SDC files give that reference as a
-register clock pin (section 2). The maximum budgets in func are given
-below.
+register clock pin, one a clock and mode, which is not sign-off's pin at
+most corners (section 2). The maximum budgets in func are given below.
 
 ==============================================================  ===  ========  ===========
 Ports                                                           Dir  Clock     Budget (ns)

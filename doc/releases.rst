@@ -21,10 +21,12 @@ Release  Commit   Run   Content
 =======  =======  ====  ==================================================================
 2.4      5a73e7c  r71   the payload record held across a core reset that rst_fe_n overlaps,
                         new trees behind the clock muxes and 96 spare groups, both floorplans
-                        laid out afresh and every target met in both
+                        laid out afresh and every target met in both but the hand-off SDC
+                        reference pin
 2.3      e5ab47d  r66   the RTL's behaviour at resets and deadlines mended, the hand-off SDC
                         resolved on extracted parasitics, both floorplans laid out afresh;
-                        the north floorplan misses the skew and insertion limits in shift
+                        the north floorplan misses the skew and insertion limits in shift,
+                        and both floorplans the hand-off SDC reference pin
 2.2.1    297ff33  r60   release 2.2 with the north tree's skew cut from 0.684 to 0.578 ns
                         by the routed-block ECO's trunk trim, and the hand-off views made
                         and checked in the release run; the east layout is release 2.2's
@@ -201,9 +203,8 @@ extra bench that failed on release 2.2.1's RTL and passes now (run r63).
   edges (``core_pulse_in_pass``).
 * The ingress write pointer is cleared only while the core end holds, so
   its order behind the clearing flag does not rest on wire delays.
-* The hand-off SDC files are resolved on the parasitics of every corner;
-  their reference pins lie within a few ps of the mean at every corner,
-  and each run record gives them beside sign-off's.
+* The hand-off SDC files are resolved on the parasitics of every corner,
+  with their reference pins within a few ps of the mean at every corner.
 * The routed-block ECO trims only nodes with a sharp input edge, after a
   trim on a rib overshot by 0.33 ns (run r63).
 * Release 2.2.1 has its rebuild route, ``make release-build
@@ -277,6 +278,10 @@ records.
   corrupts, use the ``two_users`` case, and send no windows at full rate
   through the hold after power-up.
 * The ingress pointer's ordering has no test at the ports.
+* The delivered SDC files name one reference pin a clock and mode, and
+  sign-off takes another at most corners, up to 38.3 ps apart east and
+  22.5 ps north; the delivered pins lie within 4.7 ps of the mean (run
+  r71, section 5).
 * No metal-only rehearsal ran on release 2.4; the rehearsal change files
   name cells of releases 2.0 and 2.2.1 and run at their commits.
 
@@ -288,6 +293,9 @@ insertion in shift and its setup and hold slacks are closed in release
   1.318 ns and 4.141 ns at ss against 0.7 and 3.8 ns (run r66).
 * The north floorplan's setup slack at ss was +0.216 ns and its hold slack
   at ff +0.076 ns.
+* The delivered SDC files named one reference pin a clock and mode, and
+  sign-off took another at each corner, up to 113.6 ps apart (run r66,
+  section 6).
 
 The items below were open in release 2.2.1.
 

@@ -101,7 +101,70 @@ network 19.867 and 20.263 (182 balance delay cells east, 437 north), unit
 registers 9.711 and 9.721, unit logic 3.679 and 3.200, totals 82.506 and
 82.430.
 
-5 Not run
+5 Hand-off reference pins
+=========================
+
+The delivered SDC files of this run name one reference pin a clock and
+mode, and sign-off takes another at most corners, so the port budgets of
+the delivered files count from a pin other than the one that sign-off
+timed. This misses the rule of integration notes 3.1 and stays open.
+
+The tables below are copied from ``build/views_handoff/reference_func.txt``
+and ``reference_shift.txt`` of each floorplan of this run, written by
+``flow/views_sdc.tcl`` in the run after sign-off. Each gives the
+delivered pin of each clock and the pin that sign-off took at each corner
+(from its ``effective.sdc`` of that mode and corner), with each one's
+offset in ps from the mean arrival of the clock's registers at that
+corner on the flow's extraction, and how far apart the two lie. Sign-off
+takes its pin with one corner loaded and its own extraction.
+
+* East: the delivered pins lie within 2.8 ps of the mean, sign-off's
+  within 38.0 ps; the two differ in all 12 rows, by up to 38.3 ps (shift,
+  clk_core, ss).
+* North: the delivered pins lie within 4.7 ps of the mean, sign-off's
+  within 22.7 ps; the two are the same pin for clk_fe in func at ss and
+  tt and differ in the other 10 rows, by up to 22.5 ps (shift, clk_core,
+  tt).
+
+East floorplan:
+
+=====  ========  ======  ============================================================  ====  ===========================================================  =====  =====
+Mode   Clock     Corner  Delivered pin                                                 ps    Sign-off's pin                                               ps     Apart
+=====  ========  ======  ============================================================  ====  ===========================================================  =====  =====
+func   clk_core  ss      ``u_recon.g_turn[0].u_corner_turn.bits[14][28]$_DFF_P_/CLK``  +2.8  ``u_res_store.det_raw_data[5]$_DFF_P_/CLK``                  -4.5   7.3
+func   clk_core  tt      ``u_recon.g_turn[0].u_corner_turn.bits[14][28]$_DFF_P_/CLK``  +1.9  ``u_eq_demap.g_equalize[0].u_product.p_re[17]$_DFF_P_/CLK``  +21.8  19.9
+func   clk_core  ff      ``u_recon.g_turn[0].u_corner_turn.bits[14][28]$_DFF_P_/CLK``  -0.8  ``u_eq_demap.u_scrambler.x1[30]$_DFFE_PP_/CLK``              +15.1  15.9
+func   clk_fe    ss      ``u_fe_ingress.fifo_mem[13][10]$_DFFE_PP_/CLK``               -0.2  ``u_fe_ingress.fifo_mem[0][17]$_DFFE_PP_/CLK``               +8.6   8.8
+func   clk_fe    tt      ``u_fe_ingress.fifo_mem[13][10]$_DFFE_PP_/CLK``               +0.3  ``u_fe_ingress.fifo_mem[0][15]$_DFFE_PP_/CLK``               +5.6   5.3
+func   clk_fe    ff      ``u_fe_ingress.fifo_mem[13][10]$_DFFE_PP_/CLK``               +0.1  ``u_fe_ingress.fifo_mem[12][5]$_DFFE_PP_/CLK``               +3.0   2.9
+func   clk_mac   ss      ``u_rpt_egress.u_mac_skid.out_data[26]$_DFFE_PP_/CLK``        -0.6  ``u_rpt_egress.u_mac_skid.out_data[12]$_DFFE_PP_/CLK``       -1.0   0.4
+func   clk_mac   tt      ``u_rpt_egress.u_mac_skid.out_data[26]$_DFFE_PP_/CLK``        -0.8  ``u_rpt_egress.u_mac_skid.out_data[12]$_DFFE_PP_/CLK``       -0.7   0.1
+func   clk_mac   ff      ``u_rpt_egress.u_mac_skid.out_data[26]$_DFFE_PP_/CLK``        -0.8  ``u_rpt_egress.u_mac_skid.out_data[12]$_DFFE_PP_/CLK``       -0.5   0.3
+shift  clk_core  ss      ``u_eq_demap.beat[3][0]$_DFFE_PP_/CLK``                       -0.3  ``u_res_rmw.estimate1[0][30]$_DFF_P_/CLK``                   +38.0  38.3
+shift  clk_core  tt      ``u_eq_demap.beat[3][0]$_DFFE_PP_/CLK``                       -0.7  ``u_recon.g_turn[2].u_corner_turn.bits[5][23]$_DFF_P_/CLK``  -6.7   6.0
+shift  clk_core  ff      ``u_eq_demap.beat[3][0]$_DFFE_PP_/CLK``                       +1.5  ``u_fe_ingress.wr_bin[0]$_DFFE_PP_/CLK``                     -4.8   6.3
+=====  ========  ======  ============================================================  ====  ===========================================================  =====  =====
+
+North floorplan:
+
+=====  ========  ======  ============================================================  ====  ==========================================================  =====  =====
+Mode   Clock     Corner  Delivered pin                                                 ps    Sign-off's pin                                              ps     Apart
+=====  ========  ======  ============================================================  ====  ==========================================================  =====  =====
+func   clk_core  ss      ``u_eq_demap.g_equalize[0].u_product.im_im[14]$_DFF_P_/CLK``  -0.1  ``u_fec_link.p_rd_data0[12]$_DFF_P_/CLK``                   -10.9  10.8
+func   clk_core  tt      ``u_eq_demap.g_equalize[0].u_product.im_im[14]$_DFF_P_/CLK``  +2.1  ``u_eq_demap.queue[3][38]$_DFFE_PP_/CLK``                   +1.3   0.8
+func   clk_core  ff      ``u_eq_demap.g_equalize[0].u_product.im_im[14]$_DFF_P_/CLK``  -4.6  ``u_fec_link.u_pl_skid.skid_data[31]$_DFFE_PP_/CLK``        -0.2   4.4
+func   clk_fe    ss      ``u_fe_ingress.fifo_mem[7][2]$_DFFE_PP_/CLK``                 +0.2  ``u_fe_ingress.fifo_mem[7][2]$_DFFE_PP_/CLK``               +0.2   0.0
+func   clk_fe    tt      ``u_fe_ingress.fifo_mem[7][2]$_DFFE_PP_/CLK``                 +2.5  ``u_fe_ingress.fifo_mem[7][2]$_DFFE_PP_/CLK``               +2.5   0.0
+func   clk_fe    ff      ``u_fe_ingress.fifo_mem[7][2]$_DFFE_PP_/CLK``                 +1.4  ``u_fe_ingress.u_rd_gray_sync.meta[0]$_DFF_PP0_/CLK``       +0.4   1.0
+func   clk_mac   ss      ``u_rpt_egress.rd_gray[4]$_DFFE_PP0P_/CLK``                   +1.2  ``u_rpt_egress.delivered_gray[0]$_DFFE_PP_/CLK``            +2.9   1.7
+func   clk_mac   tt      ``u_rpt_egress.rd_gray[4]$_DFFE_PP0P_/CLK``                   +1.2  ``u_rpt_egress.commit_gray_mac[1]$_DFF_PP0_/CLK``           +2.1   0.9
+func   clk_mac   ff      ``u_rpt_egress.rd_gray[4]$_DFFE_PP0P_/CLK``                   +0.9  ``u_rpt_egress.commit_gray_mac[0]$_DFF_PP0_/CLK``           +1.5   0.6
+shift  clk_core  ss      ``u_recon.u_bit_supply.slot_state[4][1]$_DFF_PP0_/CLK``       -1.6  ``u_rpt_egress.fifo_mem[1][2]$_DFFE_PP_/CLK``               +5.6   7.2
+shift  clk_core  tt      ``u_recon.u_bit_supply.slot_state[4][1]$_DFF_PP0_/CLK``       +0.2  ``u_recon.g_turn[0].u_corner_turn.bits[4][3]$_DFF_P_/CLK``  +22.7  22.5
+shift  clk_core  ff      ``u_recon.u_bit_supply.slot_state[4][1]$_DFF_PP0_/CLK``       -4.7  ``u_det_corr.g_lane[1].u_lane.acc_im[1]$_DFF_P_/CLK``       +17.6  22.3
+=====  ========  ======  ============================================================  ====  ==========================================================  =====  =====
+
+6 Not run
 =========
 
 No metal-only rehearsal ran on this release's bases. Releases 1.0 to

@@ -24,7 +24,8 @@ build folder gave **SIGNOFF PASS** for each floorplan with 29 checks
 passed and an empty pending list, and every own check, the digests, the
 hand-off views and every hand-off check passed in the run for both
 floorplans. CI passed on 5a73e7c from a clean clone with an empty HOME in
-7 min 40 s. Later commits add only documents, records and pictures.
+7 min 40 s. Later commits change only documents, records, pictures and
+one Makefile comment.
 
 ## Targets and results
 
@@ -52,6 +53,7 @@ are estimates. The power split is given in `doc/releases.rst`, section 2.3.
 | Utilization, floorplan / routed | 46% at the start | 46.21% / 54.34% | 46.20% / 53.54% |
 | Spare cells | every register within 150 um of a group | 96 groups, worst 140.2 um | 96 groups, worst 139.9 um |
 | Global route overflow | none | 70 tracks on 67 gcell edges (open) | 52 tracks on 46 gcell edges (open) |
+| Hand-off SDC reference pin, each clock, mode and corner | sign-off's pin (integration notes 3.1) | another pin in 12 of 12 rows, up to 38.3 ps apart; delivered within 2.8 ps of the mean, sign-off's within 38.0 ps (open) | another pin in 10 of 12 rows, up to 22.5 ps apart; delivered within 4.7 ps, sign-off's within 22.7 ps (open) |
 | Scan chains | 8 chains, every bit shifts | 1,327 and 1,328 cells, 96 of 96 bits | the same |
 | Cells, synthesized / placed | 76,000 at most | 51,815 / 64,014 | 51,815 / 64,182 |
 | Coverage, lines / branches | 90% | 97.9% / 96.1% | the same bench |
@@ -81,6 +83,10 @@ Open, and listed in the run records:
   longest root, and its earliest are clk_fe registers.
 - Global route overflow of 70 tracks east and 52 north, at most 2 a gcell.
   Both detailed routes end with no marker.
+- The delivered SDC files name one reference pin a clock and mode, and
+  sign-off takes another at most corners: the port budgets count from a
+  pin up to 38.3 ps (east) and 22.5 ps (north) from the one that sign-off
+  timed. Run r71's record, section 5, gives both pins of every row.
 - Six mutants survive the design's own bench (in cmul_pipe, clk_gate,
   recon, fe_ingress and two in bit_supply); the bars are met.
 - The RTL check leaves 1,157 compare points to its random runs.
