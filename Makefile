@@ -882,6 +882,12 @@ turnaround-fails:
 	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=cut_before_done \
 	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/cut_before_done)"
 	grep -m1 '^BENCH FAIL: .*no abort beat follows its whole stream' $(TURNAROUND_DIR)/cut_before_done/deadline_edge.log
+	@echo "== no_user_outside_detect, extra bench"
+	$(call patched_rtl,$(TURNAROUND_BAD)/no_user_outside_detect,tests/cases/turnaround/no_user_outside_detect.patch)
+	@! $(MAKE) --no-print-directory turnaround TURNAROUND_CASE=no_user_outside_detect \
+	  TURNAROUND_RTL="$(call rtl_copy,$(TURNAROUND_BAD)/no_user_outside_detect)"
+	grep -m1 '^BENCH FAIL: window 0, no peak above the threshold not done after 1624 cycles' \
+	  $(TURNAROUND_DIR)/no_user_outside_detect/no_user.log
 
 # The extra bench and every run of design.json, on the RTL of release 2.0
 # (at fd2d14a) and on the present RTL. Every line printed must be the same

@@ -133,7 +133,7 @@ max = 0
 [[extra_bench]]
 top = "turnaround_tb"
 files = ["tests/bench/turnaround_tb.sv"]
-plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge", "+test=reset_flight", "+test=reset_flight_fe", "+test=deadline_edge"]
+plusargs = ["+test=prompt", "+test=gaps", "+test=stray", "+test=timeout_edge", "+test=reset_flight", "+test=reset_flight_fe", "+test=deadline_edge", "+test=no_user"]
 
 # Core and MAC resets at the ports, counted for coverage and mutants too.
 [[extra_bench]]

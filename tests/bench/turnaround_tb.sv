@@ -1445,6 +1445,48 @@ module turnaround_tb;
     check_counters(wn + 1, 0);
   endtask
 
+  // Window 0 with DET_THRESHOLD at the first detection's peak, so that
+  // detection finds no user, then again one below it, so that the first
+  // user is taken and the detection under its pass finds none. Each
+  // window must end on its own, with no other window to cut it, and the
+  // first within one iteration's budget of its last RE.
+  localparam int NO_USER_LIMIT = 1624;
+
+  task automatic run_no_user();
+    report_t   r;
+    bit [31:0] peak;
+    longint    start;
+    load_case("two_users");
+    configure();
+    peak = case_rpt[0][1];
+
+    reg_write(A_DET_THRESHOLD, peak);
+    r = case_report(0, case_users[0], 0);
+    r.w0[19:16] = 4'd0;
+    r.w0[15:13] = 3'd0;
+    r.w1 = peak;
+    exp_q.push_back(r);
+    fe_send(0, RES, 1'b0);
+    start = edge_count;
+    wait_done(NO_USER_LIMIT, "window 0, no peak above the threshold");
+    $display("edge %0d: window 0 reported %0d cycles after its last RE", edge_count, edge_count - start);
+
+    reg_write(A_DET_THRESHOLD, peak - 32'd1);
+    r = case_report(0, 0, 1);
+    exp_q.push_back(r);
+    users_reconstructed += int'(r.w0[10]);
+    expect_stream(0, 0, 1, 1'b0);
+    r = case_report(0, case_users[0], 1);
+    r.w0[19:16] = 4'd1;
+    r.w0[15:13] = 3'd0;
+    r.w1 = case_rpt[0][4];
+    exp_q.push_back(r);
+    fe_send(0, RES, 1'b0);
+    wait_done(12000, "window 1, one peak above the threshold");
+    repeat (200) @(posedge clk_core);
+    check_counters(2, 0);
+  endtask
+
   // ==============================================================
   // Main
   // ==============================================================
@@ -1510,6 +1552,7 @@ module turnaround_tb;
       "reset_flight":    run_reset_flight();
       "reset_flight_fe": run_reset_flight_fe();
       "deadline_edge":   run_deadline_edge();
+      "no_user":         run_no_user();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
