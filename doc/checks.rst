@@ -16,8 +16,8 @@ hold buffer share, the utilization by the plan's definition, the residual
 update latency, a scan shift flush, a four-state run from reset, the spare
 cells against their committed list and their reach, the placed floorplan
 against its derivation and edge map, the payload link through the FEC
-turnaround, the ports around resets and the clock gate checks of the
-SRAM wrappers. The turnaround and reset benches are also listed in the
+turnaround, the end of a window whose detection finds no user, the ports
+around resets and the clock gate checks of the SRAM wrappers. The turnaround and reset benches are also listed in the
 sign-off configuration, where their runs count for coverage and mutants
 (``tb/README.rst``, sections 7 and 8). None of the other
 checks repeats a check of the sign-off command. The block is one flat
@@ -51,8 +51,9 @@ Target               Measure                                   Limit            
                      scan chains, routing layers               of the cell area; core
                                                                clock pins within 100 um
                                                                of the clock corner
-``turnaround``       payload link and time-out through the     BENCH PASS in all six     ``tests/bench/turnaround_tb.sv``
-                     FEC turnaround, at the ports              runs
+``turnaround``       payload link and time-out through the     BENCH PASS in every run   ``tests/bench/turnaround_tb.sv``
+                     FEC turnaround, and a window whose
+                     detection finds no user, at the ports
 ``resets``           ports around core and MAC resets          BENCH PASS in all three   ``tests/bench/reset_tb.sv``
                                                                runs
 ``sram-gate``        port 1 read one edge after a port 0       the written word on both  ``tests/bench/sram_gate_tb.sv``
@@ -645,6 +646,23 @@ Target                  Bad input                             Failure required  
                         flop a site east in the DEF and the   FAIL`` on the digests
                         GDS
 ======================  ====================================  ==========================  ==================================================
+
+The bad input in the next table was added after release 2.4. Its failure
+was seen with ``make turnaround-fails`` at commit da2f88f, which exited 0,
+so every earlier bad input of the target failed as required as well. On
+the same patched copy the eleven runs of the locked bench and the three
+runs of the reset bench pass.
+
+======================  ==============================================  ================================================
+Target                  Bad input                                       Result
+======================  ==============================================  ================================================
+``turnaround``          ``turnaround/no_user_outside_detect.patch``:    the no_user run with ``window 0, no peak above
+                        a detection that finds no user ends the         the threshold not done after 1624 cycles``, then
+                        window only outside the DETECT state            ``report 20008000 0023d6f4 00000000 (2 words),
+                                                                        expected 20000000 ...`` (end cause 4, the
+                                                                        deadline) once the next window is accepted,
+                                                                        while the other seven turnaround runs pass
+======================  ==============================================  ================================================
 
 10 Results
 ==========

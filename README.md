@@ -24,8 +24,9 @@ build folder gave **SIGNOFF PASS** for each floorplan with 29 checks
 passed and an empty pending list, and every own check, the digests, the
 hand-off views and every hand-off check passed in the run for both
 floorplans. CI passed on 5a73e7c from a clean clone with an empty HOME in
-7 min 40 s. Later commits change only documents, records, pictures and
-one Makefile comment.
+7 min 40 s. Later commits change no RTL, constraint or layout script.
+They add the turnaround bench's run `no_user` with its bad input, and
+change documents, records, pictures and one Makefile comment.
 
 ## Targets and results
 
@@ -75,6 +76,15 @@ Closed in release 2.4 (runs r67 to r71):
   made and pass in the release run.
 - Every register lies within 150 um of a spare group in both floorplans
   (96 groups).
+
+Closed after release 2.4, with no change to the RTL:
+
+- A window whose detection finds no user above DET_THRESHOLD ends on its
+  own, with no user and end cause 0. The turnaround bench's run `no_user`
+  tests it at the ports, and fails on a controller that ends such a
+  window only outside the DETECT state, which every other run of the
+  three benches passes (commit da2f88f, `doc/checks.rst`, section 9).
+  CI passed on da2f88f from a clean clone with an empty HOME in 8 min 6 s.
 
 Open, and listed in the run records:
 
